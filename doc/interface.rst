@@ -1,0 +1,293 @@
+=================================================
+Mangalia-WDE Interface and Register Specification
+=================================================
+
+1 Overview
+==========
+
+Mangalia-WDE takes compressed weight tiles on a 512-bit AXI4-Stream from the weight DMA and delivers 32-weight INT8 rows to the MAC array, one row a cycle in each of its eight lanes. Configuration packets travel in the same stream. Status replies leave on a 32-bit AXI4-Stream.
+
+All ports are synchronous to the rising edge of ``clk``. Every input and output of ``wde_top`` is registered next to its pin. Cycle numbers in this document count rising edges of ``clk``, and a value "in cycle n" is the value that is present between edge n and edge n+1.
+
+The design constants are given in the following table.
+
+=================  =======  ==========================================
+Constant           Value    Meaning
+=================  =======  ==========================================
+``DECODERS``       4        value sub-streams and decoders in a lane
+``LANES``          8        lanes in ``wde_top``
+``LANE_CHAINS``    17       scan chains in a lane
+``TOP_CHAINS``     20       scan chains in the top's own logic
+=================  =======  ==========================================
+
+2 Ports
+=======
+
+2.1 Top-level ports
+-------------------
+
+The following table lists the ports of ``wde_top``. Vectors indexed by lane hold lane j in slice j.
+
+=========================  ====  =====  =====  ==============================================
+Port                       Dir   Width  Edge   Description
+=========================  ====  =====  =====  ==============================================
+``clk``                    in    1      south  core clock
+``rst_n``                  in    1      south  synchronous reset, active low
+``scan_en``                in    1      south  scan shift enable, low in functional mode
+``scan_in``                in    156    south  scan chain inputs
+``scan_out``               out   156    south  scan chain outputs
+``s_axis_tdata``           in    512    west   beat data
+``s_axis_tkeep``           in    64     west   byte enables
+``s_axis_tuser``           in    32     west   stream number and tile sideband
+``s_axis_tdest``           in    4      west   destination: lane 0 to 7, or 8 for configuration
+``s_axis_tlast``           in    1      west   end of a tile header or of a configuration packet
+``s_axis_tvalid``          in    1      west   beat valid
+``s_axis_tready``          out   1      west   beat accepted
+``m_axis_status_tdata``    out   32     west   status reply word
+``m_axis_status_tvalid``   out   1      west   status word valid
+``m_axis_status_tlast``    out   1      west   last word of a reply
+``m_axis_status_tready``   in    1      west   status word accepted
+``east_row``               out   2048   east   row of lane j in bits 256j+255 to 256j
+``east_valid``             out   8      east   a row is present for lane j
+``east_tag``               out   32     east   tile tag of lane j in bits 4j+3 to 4j
+``east_scale``             out   128    east   tile scale of lane j in bits 16j+15 to 16j
+=========================  ====  =====  =====  ==============================================
+
+Scan chain k of the top's own logic uses ``scan_in[k]`` and ``scan_out[k]`` for k from 0 to 19. Chain k of lane j uses bit 20+17j+k. Scan chains are stitched by the flow, and the RTL ties ``scan_out`` low.
+
+Both AXI4-Stream ports follow the usual rules. A transfer takes place in a cycle in which valid and ready are both high, and a source holds its data stable while valid is high and ready is low.
+
+2.2 Lane ports
+--------------
+
+Each ``wde_lane`` has the ports in the following table. Every lane port is registered inside the lane.
+
+=================  ====  =====  =====  ==============================================
+Port               Dir   Width  Edge   Description
+=================  ====  =====  =====  ==============================================
+``clk``            in    1      south  core clock
+``rst_n``          in    1      south  registered reset from the top, active low
+``scan_en``        in    1      south  scan shift enable
+``scan_in``        in    17     south  scan chain inputs
+``scan_out``       out   17     south  scan chain outputs
+``lnk_valid``      in    1      west   a flit is present
+``lnk_kind``       in    2      west   flit kind (section 5.1)
+``lnk_user``       in    32     west   word mask and sideband (section 5.1)
+``lnk_data``       in    128    west   flit data
+``lnk_credit``     out   1      west   one input slot has been freed
+``lane_status``    out   16     west   lane status (section 7)
+``row_data``       out   256    east   row, weight i in bits 8i+7 to 8i
+``row_valid``      out   1      east   a row is present
+``row_tag``        out   4      east   tile tag of the row
+``row_scale``      out   16     east   tile scale of the row
+=================  ====  =====  =====  ==============================================
+
+3 Stream format
+===============
+
+3.1 Beats
+---------
+
+Each lane owns one header stream and ``DECODERS`` value sub-streams. A beat with ``s_axis_tdest`` from 0 to 7 belongs to that lane, and ``s_axis_tuser`` names its stream. A beat with ``s_axis_tdest`` equal to 8 belongs to the configuration parser (section 6). A beat with ``s_axis_tdest`` from 9 to 15 is accepted and discarded.
+
+The fields of ``s_axis_tuser`` on a lane beat are given in the following table. A value beat uses bits 3 to 0 alone. All header beats of one tile carry the same sideband in bits 26 to 4.
+
+=======  ==================  ===========================================
+Bits     Field               Meaning
+=======  ==================  ===========================================
+2:0      ``substream``       value sub-stream number, 0 to ``DECODERS`` - 1
+3        ``header``          1 for a header beat, 0 for a value beat
+7:4      ``tag``             tile tag, copied to ``east_tag``
+9:8      ``layer``           layer of the tile's codes and values
+25:10    ``scale``           tile scale, copied to ``east_scale``
+26       ``job_end``         the tile is the last tile of its job
+31:27    reserved            zero
+=======  ==================  ===========================================
+
+A value beat is always full, and its ``s_axis_tkeep`` is all ones. A header beat holds up to 16 header words, word w in ``s_axis_tdata`` bits 32w+31 to 32w. Every header beat of a tile but the last is full. The last header beat of a tile has ``s_axis_tlast`` high, and its ``s_axis_tkeep`` marks words 0 to m-1 as valid, all four bytes of each, where m is from 1 to 16. ``s_axis_tlast`` is ignored on value beats. A value sub-stream number of ``DECODERS`` or more makes the lane discard the beat.
+
+3.2 Header words and rows
+-------------------------
+
+A row holds 32 weights. A header word is either a bitmap or the first word of a zero-run token.
+
+* A nonzero word is a bitmap. Bit i set means that weight i of the row is nonzero. With k bits set, the row's k values follow in the value sub-streams, value n (counted from weight 0 upwards, from 0 to k-1) in sub-stream n mod ``DECODERS``.
+* A zero word starts a zero-run token. The next header word of the same tile is the run word, whose bits 15 to 0 give the number of all-zero rows N, from 1 to 65,535. Bits 31 to 16 are zero. A run length of zero is read as one. The two words of a token can lie in two header beats of the tile.
+
+3.3 Value codes
+---------------
+
+Values are canonical prefix codes of 1 to 16 bits, one code for each of the four layers. For layer l and length L, let n(L) be the number of codewords of length L, first(1) = 0 and first(L) = 2 x (first(L-1) + n(L-1)). The codewords of length L are first(L) to first(L) + n(L) - 1, and they are given to the symbols of that length in the order of their symbol index. Symbol indices count from 0 through the lengths in increasing order, so base(L), the sum of n over the lengths below L, is the index of the first symbol of length L. A layer has at most 256 symbols.
+
+The lane holds for each layer and length a 17-bit limit and an 8-bit offset:
+
+* limit(L) = (first(L) + n(L)) x 2^(16-L). A length with no codewords has the limit of the length below it, and a complete code has limit(16) = 2^16.
+* offset(L) = (base(L) - first(L)) mod 256.
+
+A decoder reads the 16-bit window W at its bit pointer, the first bit of the window being its most significant. The code length is the least L with W < limit(L). The code is the top L bits of W, and the symbol index is (code + offset(L)) mod 256. The value is byte l of word index in the lane's value table, as a two's complement INT8. A window that meets no limit is decoded as length 16 with the value zero. Limits must not fall with rising length within a layer.
+
+3.4 Sub-streams
+---------------
+
+A sub-stream is one continuous bit stream across the rows and tiles of a job. Within a value beat the stream runs from 64-bit word 0 (``s_axis_tdata`` bits 63 to 0) to word 7, and within each 64-bit word from bit 63 down to bit 0. Beat b of a sub-stream holds stream bits 512b to 512b+511.
+
+A job ends with its tile whose ``job_end`` bit is set. After the job's last code the encoder pads every sub-stream with zero bits, at least 16 bits and up to a beat boundary, and the next job's first code starts at that boundary. A sub-stream whose last code ends within 16 bits of a beat boundary therefore gets a further padding beat, and a sub-stream that carries no code in a job gets one full padding beat. After the job's last row each decoder moves its bit pointer to the first beat boundary that lies at least 16 bits beyond the pointer, including when the pointer already lies on a boundary, and discards the beats that it passes.
+
+3.5 Order rules for the DMA
+---------------------------
+
+The beats of one lane must keep the following rules. They bound the lane's buffers, so that every legal order completes. Beats of different lanes may be interleaved freely.
+
+1. A value beat comes before the header beat that holds the first row whose 16-bit decode window reaches into the value beat.
+2. Beat n of a sub-stream comes after the header beat of every row that reads a code bit from beat n-32 of that sub-stream. Where beat n-32 holds padding of a job, beat n also comes after the header beat of that job's last row. A stream buffer holds 32 beats.
+3. The header beats of a tile are in order. Configuration writes for an active lane come between tiles, after a tile's last header beat, in the order in which they are to take effect (section 6.3).
+4. The code limits, offsets and value table words that a tile uses are written before the tile's first header beat.
+
+A lane holds four beats or writes in its input FIFO and two header beats in its header buffer, and each stream buffer holds 32 beats.
+
+3.6 Throughput
+--------------
+
+A row with k nonzero weights takes max(1, ceil(k / ``DECODERS``)) cycles in its lane, and each row of a zero run takes one cycle, while the lane's buffers hold the data that the row needs. Rows follow each other without a gap across tiles of a job. For full rate the DMA sends no two beats to one lane within four cycles, and another order costs rate only. With exactly 8 nonzero weights in every row, each lane delivers a row every two cycles, and the engine delivers 128 weights a cycle.
+
+4 Row output
+============
+
+Each lane delivers its rows in order on its slice of the east port. ``east_valid[j]`` is high for exactly one cycle for each row of lane j, with the row on ``east_row``, its tile tag on ``east_tag`` and its tile scale on ``east_scale``. Weight i of the row lies in bits 8i+7 to 8i of the lane's slice, and weights whose bitmap bit is clear are zero. A zero run gives N all-zero rows. While ``east_valid[j]`` is low, lane j's slices of ``east_row``, ``east_tag`` and ``east_scale`` keep their values.
+
+The step of a row that decodes its last nonzero value, or the step of a zero-run row, is the row's last loop cycle t. The row is on the lane's ``row_`` ports in cycle t+4 and on the east port in cycle t+5, exactly, in every lane, because the MAC array's weight loader counts cycles and cannot stall. Nothing after the decode loop stalls.
+
+5 Link between the top and a lane
+=================================
+
+5.1 Flits
+---------
+
+The top sends each lane beat as four flits of 128 bits in four consecutive cycles, flit f carrying ``s_axis_tdata`` bits 128f+127 to 128f. A configuration write is one flit. The flit kinds are given in the following table.
+
+============  ==============  ============================================================
+``lnk_kind``  Kind            ``lnk_data``
+============  ==============  ============================================================
+0             value beat      beat data
+1             header beat     beat data
+2             write           bits 63 to 0: the configuration command (section 6.2)
+3             reserved        never sent
+============  ==============  ============================================================
+
+The fields of ``lnk_user`` are given in the following table.
+
+=======  ==========================================================================
+Bits     Field
+=======  ==========================================================================
+3:0      word mask of the flit's four 32-bit words (words 4f to 4f+3 of the beat)
+4        ``s_axis_tlast`` of the beat
+31:5     ``s_axis_tuser`` bits 26 to 0 of the beat
+=======  ==========================================================================
+
+5.2 Credits
+-----------
+
+A lane's input FIFO has four slots, one for each beat or write. After reset the top holds four credits for each lane. The top takes a credit for each beat that it accepts for the lane and for each write that the parser sends to it, and the lane pulses ``lnk_credit`` for one cycle for each slot that it frees. A credit returned in a cycle counts from the next cycle.
+
+Within the lane, each kind drains from the FIFO on its own: value beats into their stream buffer's write staging, header beats into the header buffer, and writes into the pending write register. A kind whose store is full holds only its own slot.
+
+6 Configuration
+===============
+
+6.1 Packets
+-----------
+
+A configuration packet is one or more beats with ``s_axis_tdest`` equal to 8, the last with ``s_axis_tlast`` high. A beat holds up to eight commands of two words, command c in words 2c and 2c+1. A command is present when ``s_axis_tkeep`` marks both of its words. Commands are executed in stream order, and a packet boundary has no other effect. The parser holds two beats in its queue.
+
+6.2 Commands
+------------
+
+Word 0 of a command holds the opcode in bits 31 to 28 and a lane mask in bits 27 to 20, bit 20+j selecting lane j. The commands are given in the following table.
+
+======  ==========  =====================================================  ==============================
+Opcode  Command     Word 0, bits 19 to 0                                   Word 1
+======  ==========  =====================================================  ==============================
+0       no-op       ignored                                                ignored
+1       limit       19:18 layer, 17:14 length - 1, 7:0 offset              16:0 limit
+2       table       7:0 symbol index                                       byte l: value of layer l
+3       lane        4 enable, 2:0 sub-stream count                         ignored
+4       status      ignored (the lane mask is ignored too)                 ignored
+5-15    reserved    counted as errors, otherwise ignored                   ignored
+======  ==========  =====================================================  ==============================
+
+A limit, table or lane command is sent as one write to each lane in its mask, and it counts as executed even with an empty mask. A table command writes the symbol's word into all ``DECODERS`` value tables of the lane, so that all four layers of a symbol are written together. Bits that the table does not name are reserved and zero.
+
+6.3 When a write takes effect
+-----------------------------
+
+A lane is active while it is enabled and its sub-stream count equals ``DECODERS``, and stopped otherwise.
+
+In an active lane a write waits in the pending write register, while later beats still reach their buffers. It takes effect after every row whose header beat reached the lane before the write has left the decode loop, and before any row whose header beat reached the lane after the write enters it. With t the last loop cycle of the last earlier row, a limit write commits at the end of cycle t+1 at the earliest, and a table write reaches the value table macros in cycle t+2 at the earliest, after that row's last table read. Writes take effect one at a time, in the order in which they reached the lane.
+
+In a stopped lane every write takes effect at once, in arrival order, and every value and header beat is discarded while its credit is returned. A lane command that makes a stopped lane active starts a new job: beats that reach the lane after it are decoded from the first bit of each sub-stream's next beat and from the next header beat. A lane command that leaves an active lane active is a plain write. A lane command that stops an active lane takes effect like any other write, after the earlier rows, and the lane then empties its buffers.
+
+In the top a lane beat waits in the input register until the parser has sent every configuration write that came before it in the stream, so that each lane receives its beats and writes in stream order.
+
+6.4 Status replies
+------------------
+
+A status command gives one reply packet of six words on ``m_axis_status_``, word 5 with ``m_axis_status_tlast`` high. The reply is a snapshot taken when the parser takes the command from its queue. Its words are given in the following table.
+
+====  ==========================================================================
+Word  Content
+====  ==========================================================================
+0     bits 15:0 ``lane_status`` of lane 0, bits 31:16 of lane 1
+1     lanes 2 and 3, likewise
+2     lanes 4 and 5
+3     lanes 6 and 7
+4     commands with opcodes 1 to 4 executed before this one, modulo 2^32
+5     commands with reserved opcodes received before this one, modulo 2^32
+====  ==========================================================================
+
+While a reply waits on ``m_axis_status_tready``, later commands wait in the parser. Once the parser's queue is full, the input stalls through the parser's credit, and lane beats behind an unsent write wait in the input register.
+
+7 Lane status
+=============
+
+Each lane drives ``lane_status`` from a register. Its bits are given in the following table.
+
+=======  ==============  ===================================================================
+Bits     Field           Meaning
+=======  ==============  ===================================================================
+0        ``enabled``     the lane's enable bit
+1        ``mismatch``    the sub-stream count differs from ``DECODERS``
+2        ``idle``        no beat, write, header word, decoder step or row is in the lane (a beat that a decoder has partly read is still in the lane)
+3        reserved        zero in stepping A0 (the invalid-code flag in stepping A1)
+7:4      ``last_tag``    tile tag of the last row delivered
+15:8     ``jobs``        jobs completed, modulo 256
+=======  ==============  ===================================================================
+
+8 Reset
+=======
+
+``rst_n`` is synchronous and active low. It is registered once at the top's south edge and again at each lane's input, so a reset reaches every register of a lane two cycles after the pin. The minimum reset is 8 consecutive cycles with ``rst_n`` low, which covers both reset registers, the input and skid registers, the lane holders and links, and the lane pipelines.
+
+With ``rst_n`` low in cycles a to r-1 and high from cycle r, ``s_axis_tready``, ``m_axis_status_tvalid`` and every ``east_valid`` bit are low in cycles a+1 to r+2, and no port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` is high in cycle r+3.
+
+A reset clears every beat, flit, write, row and reply in flight, the credit counts (to four for each lane and two for the parser), the buffer pointers, the lane configuration (disabled, sub-stream count 0), the lane status and the parser's counters. It keeps the code limits and offsets, the value tables and the data parts of the row and port registers, so configuration must be written again only where it is to change.
+
+9 Where requests meet
+=====================
+
+The following table gives the outcome wherever two requests can meet on one address or resource.
+
+===========================================  ================================================================
+Requests                                     Outcome
+===========================================  ================================================================
+limit or table write against decoding        the write takes effect between the rows as section 6.3 states
+two writes to one limit or table word         both take effect in stream order, and the later one stays
+table write to several lanes                 each lane applies it by its own rule, and the order across lanes is free
+lane beat behind a write for the same lane   the beat waits in the top until the write has been sent
+beats for one lane                           each stream keeps its order, and header beats keep theirs against writes
+beats for different lanes                    independent, and their relative order is free
+status request against rows                  the reply is a snapshot of the top's view, and its order against rows is free
+status request against earlier writes        the command counts are exact, and whether the lane status shows the write yet is free
+beat or write for a stopped lane             beats are discarded with their credits returned, and writes take effect at once
+stream buffer write against decoder read     the read goes first and writes fill the gaps, seen only in timing
+reset against any transfer                   the reset wins, and everything in flight is lost
+===========================================  ================================================================
