@@ -1,0 +1,149 @@
+=============================
+Mangalia-WDE Design Review
+=============================
+
+Before design work, the Mangalia-WDE Design Plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each fault found is kept below with its failing case, its severity, the fix now in the plan or the specification, and the test or run that covers it. Severity is high where the plan as first written failed a requirement, medium where a target was at risk or a rule was missing, and low where the specification had to state a rule.
+
+1 Findings on the plan
+======================
+
+Bench runs are named by their ``test`` setting. The ``test=smoke`` run is a short run of normal traffic, ``test=workload`` is the sustained workload that measures throughput, and ``test=reset`` covers the resets. The ``test=order`` run covers input order, bursts, the kind split, header masks, write order and a lane beat against a parser write. The ``test=codes`` run covers complete and long codes, job ends and two jobs in a row. The ``test=config`` run covers writes during decoding, a table load behind a tile, lane enable and disable, a count mismatch and status backpressure. The following table lists the 19 findings on the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - **Input register overrun.** With ``s_axis_tready`` taken from lane credits alone, beats for lane 0 in cycles 1, 2 and 3 find no register for the third one, because holder 0 is still sending the first.
+     - high
+     - A skid register behind the input register, which the ready register requires free. Full rate needs the DMA to rotate beats over the lanes, and other orders cost rate only.
+     - ``test=order`` (bursts of 2 and 4 beats to one lane), ``test=workload`` (rotating order)
+   * - 2
+     - **Lane FIFO blocked by a header beat.** A header beat sent first fills a small header queue, blocks the in-order FIFO, and holds back the value beats that row 0 needs, so every lane stops once its credits run out.
+     - high
+     - The FIFO drains by kind into separate stores, the header buffer holds 32 words, and value beats come before the header beat of the first row that reads them.
+     - ``test=order`` (stated order, and a header beat one beat early)
+   * - 3
+     - **Configuration write deadlock.** A write at the FIFO head waits for the previous tile's last row, whose last code starts near a beat end and needs the next beat, queued behind the write.
+     - high
+     - A write waits in its own register while later beats reach their buffers, and every job ends with padded, beat-aligned sub-streams.
+     - ``test=config`` (table load behind a tile whose last code starts in the final 16 bits of a beat)
+   * - 4
+     - **16-bit code limits overflow.** A complete code has the limit 2^16 at its longest length, so the window 0xFFFF of the code {0, 10, 11} matches no length and misaligns the sub-stream, and A1 would flag valid data.
+     - high
+     - 17-bit limits.
+     - ``test=codes`` (complete code with all its longest codewords, 255 symbols)
+   * - 5
+     - **Table write collision and missing write mask.** A table write in cycle t+1 meets the last row's read on the single port, and a one-layer load overwrites the other three layers.
+     - medium
+     - Limit writes commit at the end of t+1 at the earliest and table writes reach the macro in t+2 at the earliest. A table load writes the whole 32-bit word.
+     - ``test=config`` (table load behind a tile that reads the entry)
+   * - 6
+     - **Change 1 does not fit 30 gates.** Binary credit counters have no "one or more" net, and A1's "two or more" for nine destinations needs 27 to 45 new gates on long wires, some in the late part of the cone.
+     - medium
+     - Thermometer credit counts beside the ready register, so A1 rewires 16 inputs (two for each lane) with no new gate. Signal wires stay on M2 and above, so M1 is never touched.
+     - A1 ECO gate count, GDS XOR of A0 and A1
+   * - 7
+     - **Change 2 flags idle decoders.** An OR of the raw "no match" nets fires on a decoder that takes no symbol, such as one holding the next layer's bits at a tile switch.
+     - medium
+     - The flag takes "no match" AND "takes a symbol", and both nets stay named in A0.
+     - A1 testbench (flag on an invalid code, never on a tile switch or an idle decoder)
+   * - 8
+     - **Throughput depends on the workload.** Rows drawn at random at 25% density take 2.375 cycles on average, about 108 weights a cycle.
+     - medium
+     - The target refers to exactly 8 nonzeros in every row, with the rotating DMA order.
+     - ``test=workload`` (``weights_per_cycle``)
+   * - 9
+     - **Lane input path below the row rate.** An in-order FIFO, a small header queue and 64-bit buffer writes starve the header queue while value flits drain, about 90% of the row rate at 25% density.
+     - medium
+     - The kind-split drain with write staging for each stream buffer and a 32-word header buffer.
+     - ``test=workload`` (rows a cycle in every lane)
+   * - 10
+     - **No end of stream.** After a job's padding the decoder pointers stay where the last code ended, so the next job's first value is decoded from padding.
+     - medium
+     - A job-end sideband bit, after whose last row every decoder moves to a beat boundary (refined by case 4 of section 2).
+     - ``test=codes`` (two jobs back to back without a reset)
+   * - 11
+     - **Configuration writes out of order.** A lane beat right after a limit write for the same lane can reach the link before the parser's flit, and parser flits outside the credit count can overflow a lane FIFO.
+     - medium
+     - A link carries its lane's beats and writes in stream order, and the parser takes the lane's credits.
+     - ``test=order`` (lane beat behind a parser write, table load into a lane with one credit)
+   * - 12
+     - **Padding words read as tokens.** The second header beat of a 17-row tile holds one valid word, and its zero padding reads as zero-run tokens.
+     - medium
+     - The link carries a word mask from ``s_axis_tkeep``.
+     - ``test=order`` (last header beats of 1 to 16 words)
+   * - 13
+     - **Scan chains overfull.** The lane's flops in 10 chains give over 600 a chain, against the limit of 500.
+     - high
+     - Seventeen lane chains and 24 top chains, set from the synthesized flop count (Mangalia-WDE Design Plan, section 14.10).
+     - scan chain check, scan shift simulation
+   * - 14
+     - **Lane utilization over 53%.** The first outline of 306 x 51 um reached 53.3% before the hold buffers at about 460 macro inputs and those of scan shift were counted.
+     - high
+     - About 4,800 um2 of cells, a lane of about 318 x 53.5 um and a top of about 366 x 468 um, with the outline set from measured area at RTL freeze.
+     - utilization script on the routed lane
+   * - 15
+     - **Top IR share at risk.** With one feed point for each bump on a 50-um pitch, the drop scales to 2.3 to 2.5% at a power density of 1.35 to 1.5 W/mm2, against a share of 2.4%.
+     - medium
+     - Each bump is a 16-um pad modelled as points along the straps under it, and the limit is split 0.5% in the lane and 2.5% at the top.
+     - ``signoff`` ir check at both levels
+   * - 16
+     - **s_axis_tuser too narrow.** A stream number and the tile sideband need 25 bits, and the sub-stream count had no field.
+     - low
+     - A 32-bit ``s_axis_tuser``, and the count in the lane configuration, where a mismatch is flagged.
+     - ``test=config`` (count mismatch is flagged and decodes nothing)
+   * - 17
+     - **Status timing unstated.** A reply could report before an earlier tile finishes, and a reply that is not taken could stall the engine.
+     - low
+     - A reply is a snapshot taken when the command is parsed, and a held reply stalls the parser and then the input.
+     - ``test=config`` (status backpressure in mid-traffic)
+   * - 18
+     - **Value table address stage.** A flop between the index adder and the macro moves the read to t+3 and the row to the limit of six cycles.
+     - low
+     - The index drives the macro's address pins, and the macro's input register is the t+1 stage.
+     - every bench run checks the five-cycle latency in every lane (``test=smoke``, ``test=workload``)
+   * - 19
+     - **Reset shorter than its pipeline.** Each lane registers ``rst_n``, so a one-cycle pulse returns credits at the top but not in the lane.
+     - low
+     - A minimum reset of 8 cycles.
+     - ``test=reset`` (minimum length, alone, in mid-traffic, access in the first cycle after)
+
+2 Further cases
+===============
+
+A second review worked the order and configuration rules of the Mangalia-WDE Interface and Register Specification through further cases. The following table lists them with their outcome, and its section numbers are those of that specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 36 16
+
+   * - No.
+     - Failing case
+     - Outcome
+     - Cover
+   * - 1
+     - A lane waits for 16 window bits from a value beat that may legally arrive later, because value beats were only required before the first row whose codes use them, so the lane deadlocks.
+     - Fixed in the specification. Each value beat must come before the header beat of the first row whose 16-bit decode window reaches into it (section 3.5, rule 1).
+     - ``test=order``
+   * - 2
+     - Rows that follow a configuration write in the stream can decode before the write is applied.
+     - Fixed in the specification. The write's position in the header stream is recorded, and the sequencer holds later rows until it has taken effect (section 6.3).
+     - ``test=config``
+   * - 3
+     - A lane beat can overtake an earlier configuration write that still waits in the parser.
+     - Fixed in the specification. A lane beat waits in the input register until the parser has sent every earlier write (section 6.3).
+     - ``test=config``
+   * - 4
+     - When end-of-job padding spills into another beat, the decoder stops at the wrong beat boundary.
+     - Fixed in the specification. After the job's last row each decoder moves to the first beat boundary at least 16 bits beyond its pointer, also when the pointer already lies on a boundary (section 3.4).
+     - ``test=codes``
+   * - 5
+     - A wrong sub-stream count cannot be corrected once the lane has received a row, so the lane deadlocks.
+     - Fixed in the specification. A stopped lane (disabled or mismatched) empties its buffers, discards beats while returning their credits and applies writes at once, and decoding resumes with a new job (section 6.3).
+     - ``test=config``

@@ -1,0 +1,514 @@
+===========================
+Mangalia-WDE Design Plan
+===========================
+
+1 Design
+========
+
+Mangalia-WDE decompresses sparse INT8 weights for the MAC array of an NPU. The weight DMA delivers compressed tiles on a 512-bit AXI4-Stream at the west edge. The top level ``wde_top`` passes each beat to one of eight identical lanes, and each lane rebuilds 32-weight rows from a bitmap and prefix-coded values and drives them east to its column group of the MAC array. Configuration packets travel in the same stream, and status replies leave on a 32-bit AXI4-Stream at the west edge. The engine is built in the ASAP7 kit for 900 MHz at the slow corner and holds about 224,000 cells and 64 SRAM macros.
+
+1.1 Levels
+----------
+
+The design has two levels, given in the following table. The lane is hardened once and placed eight times, all in R0.
+
+============  ==============================  ===========================================================
+Level         Instances                       Content
+============  ==============================  ===========================================================
+``wde_top``   one                             input and skid registers, lane holders and links, credit counts, configuration parser, status, east port registers
+``wde_lane``  ``u_lane_0`` to ``u_lane_7``    four decoders with their stream buffers and value tables, code limits, header buffer and bitmap parser, sequencer, scatter network, row registers
+============  ==============================  ===========================================================
+
+Stepping A0 is the first release of the design. Stepping A1 is its metal-only respin (section 12), signed off as ``wde_lane_a1`` and ``wde_top_a1`` with the same limits.
+
+1.2 Clock and modes
+-------------------
+
+There is one clock, ``clk``, and there are no asynchronous inputs. Reset ``rst_n`` is synchronous and active low, because no ASAP7 scan flop has an asynchronous reset. The two modes are given in the following table.
+
+=========  ===========  ============  ==============================
+Mode       ``scan_en``  ``clk``       Use
+=========  ===========  ============  ==============================
+``func``   0            1,111 ps      operation at 900 MHz
+``shift``  1            10,000 ps     scan shift at 100 MHz
+=========  ===========  ============  ==============================
+
+1.3 Decoders per lane
+---------------------
+
+``DECODERS`` is planned at 4 and allowed from 3 to 5. Four decoders give exactly eight macros in a lane and the 64 SRAMs of the requirements, so any other count changes the SRAM count. The decision follows the cell count of the first synthesis. The following table compares the three counts, with the throughput of section 14.9.
+
+==========  ===============  ============  =============================  ==========================
+Decoders    Macros a lane    SRAMs         Weights a cycle, 8 nonzeros    Weights a cycle, random 25%
+==========  ===============  ============  =============================  ==========================
+3           6                48            85.3                           85.3
+4           8                64            128                            107.8
+5           10               80            128                            127.8
+==========  ===============  ============  =============================  ==========================
+
+Note that three decoders miss the throughput target of 128 weights a cycle, and five decoders gain nothing on rows with exactly 8 nonzeros.
+
+2 Stream format
+===============
+
+Each lane owns one header stream and ``DECODERS`` value sub-streams. ``s_axis_tdest`` selects lane 0 to 7, or 8 for the configuration parser, and ``s_axis_tuser`` names the stream and carries the tile sideband (tag, layer, scale and the end of a job). A header word is either a nonzero bitmap of the row's 32 weights or the first word of a zero-run token, whose second word gives the number of all-zero rows.
+
+The k nonzero values of a row follow in the value sub-streams, value n in sub-stream n mod ``DECODERS``. Each value is a canonical prefix code of 1 to 16 bits for the tile's layer. A sub-stream is one continuous bit stream across the rows and tiles of a job, and the encoder pads it to a beat boundary at the end of each job. A value beat must reach its lane before the header beat of the first row whose 16-bit decode window reaches into it, and a stream buffer holds 32 beats, which bounds how far a sub-stream may run ahead.
+
+Configuration packets write code limits, value table words and the lane configuration (enable and sub-stream count), and request status replies. The top sends each lane beat as four 128-bit flits on the lane's link, and it accepts a beat only when the beat's destination has room for it, which it tracks with credits.
+
+The fields, codes, DMA order rules, link flits and the timing of configuration writes are specified in the Mangalia-WDE Interface and Register Specification, sections 3, 5 and 6.
+
+3 Lane
+======
+
+3.1 Decode loop
+---------------
+
+The decode loop sets the clock. Each decoder holds a window of valid bits at its bit pointer. In each decode cycle it compares the first 16 bits of the window with the limits of all 16 code lengths of the tile's layer at once. The comparisons form a thermometer code, whose edge is the one-hot code length, and the one-hot length drives the window's shift multiplexer with no encoder in between. A limit has 17 bits, because the longest length of a complete code has the limit 2^16. A window that meets no limit is decoded as length 16 with the value zero.
+
+Refill from the stream buffer merges a 64-bit word behind the valid bits and stays outside the loop. The nets "no match" and "takes a symbol" are kept by name in each decoder, because stepping A1 connects to them.
+
+3.2 Lockstep and pipeline
+-------------------------
+
+The lane advances in lockstep. The sequencer starts one row step a cycle, and it stalls the whole lane before the loop only when the header buffer runs short or an active decoder has fewer than 16 valid bits ahead of its step. Nothing after the loop stalls, because the MAC array's weight loader counts cycles.
+
+A row's last loop cycle t is the step that decodes its last nonzero value, or the step of a zero-run row. The row reaches the east port exactly five cycles later in every lane, one cycle inside the limit of six. The following table gives the pipeline.
+
+=======  =============================================================  ==========================================
+Cycle    Stage                                                          Register at the end of the cycle
+=======  =============================================================  ==========================================
+t        decode loop (length, window shift)                             window, length, code
+t+1      symbol index from the length's offset and the code             value table address, inside the macro
+t+2      value table read (240 ps at SS), layer byte select, scatter    assembly row register
+t+3      completed row moves out                                        lane output register (``row_``)
+t+4      lane boundary                                                  top east register (``east_``)
+t+5      row on the east port
+=======  =============================================================  ==========================================
+
+The symbol index drives the macro's address pins directly, and the macro's input register serves as the t+1 stage. A flop between the index adder and the macro would move the read to t+3 and the row to the limit of six cycles.
+
+3.3 Units
+---------
+
+The following table lists the lane's units. Its figures are estimates. Area counts a flop as an ``SDFHx1`` (0.3645 um2) and any other cell at a mean of 0.10 um2.
+
+======================================  =====================================================  =======  =======  ===========
+Unit                                    Content                                                Flops    Cells    Area (um2)
+======================================  =====================================================  =======  =======  ===========
+Link input FIFO                         16 flits (four beats) with kind, mask and sideband     2,600    3,600    1,048
+Buffer control                          write staging, pointers, refill prefetch               900      1,500    388
+Decoders (4)                            window, loop, index, byte select, clock gate           1,000    10,000   1,265
+Code limits                             4 layers x 16 lengths x (17-bit limit, 8-bit offset)   1,600    2,400    663
+Header buffer and bitmap parser         32 header words, prefix count, sequencer               1,100    2,300    521
+Configuration                           pending write register, lane configuration             100      200      46
+Scatter network                         32 byte multiplexers from four values                  0        1,200    120
+Row registers                           assembly and output rows, tag, scale, clock gated      560      900      238
+Status                                  lane flags, reserved flag bit                          20       100      15
+Total                                                                                          7,880    22,200   4,304
+======================================  =====================================================  =======  =======  ===========
+
+The link input FIFO drains by kind on arrival. Value beats go to the write staging of their stream buffer, header beats to the header buffer and writes to the pending write register, and a kind whose store is full holds only its own slot.
+
+A configuration write waits in the pending write register while later beats still reach their buffers. It takes effect between rows, as the Mangalia-WDE Interface and Register Specification, section 6.3, states. A limit write commits at the end of cycle t+1 at the earliest and a table write reaches the macros in cycle t+2 at the earliest, after the last table read of the row before it.
+
+4 Top
+=====
+
+4.1 Input and skid registers
+----------------------------
+
+Every input beat is registered at the west edge. A skid register behind the input register takes the beat that arrives while the input register waits, either for a busy lane holder or for the parser to send an earlier configuration write. Full rate needs the DMA to rotate its beats over the lanes, so that no lane receives a second beat within four cycles. Another order costs rate, never data.
+
+4.2 Lane holders and links
+--------------------------
+
+Each lane has a holder of one beat in the west column beside it. The holder sends the beat as four 128-bit flits in four consecutive cycles through the lane's link register, each flit with its kind, word mask and sideband. Configuration writes to a lane pass through the same link register, one flit each. The lane thus receives its beats and writes in stream order.
+
+4.3 Credits and the ready term
+------------------------------
+
+The distributor keeps nine credit counts, one for each lane (four after reset) and one for the parser (two after reset). Each count is a thermometer code in flops placed beside the ``s_axis_tready`` register at the middle of the west edge. A count falls for each beat or write sent to its destination and rises for each credit returned, counting from the next cycle.
+
+The ``s_axis_tready`` register is set when the skid register will be free and every destination keeps at least one credit after this cycle's transfer. For each destination the term takes the "two or more" bit of its count when this cycle's beat goes there, and the "one or more" bit otherwise. The late inputs ``s_axis_tvalid`` and ``s_axis_tdest`` enter only at the last gates of the cone, as selects.
+
+4.4 Configuration parser and status
+-----------------------------------
+
+The parser takes beats for destination 8 into a queue of two beats. It sends limit, table and lane writes to the lanes on their links, taking each target lane's credit. A status command gives one reply of six words on ``m_axis_status_``, a snapshot of all eight ``lane_status`` words and the parser's two counters when the command leaves the queue. While a reply waits on ``m_axis_status_tready``, later commands wait in the parser, and once its queue is full the whole input stalls through the parser's credit.
+
+4.5 East port registers
+-----------------------
+
+The east strip holds the port registers of each lane beside that lane. They capture the lane's row, valid bit, tag and scale from the ``row_`` ports and drive the matching slices of the ``east_`` ports. ``east_scale`` carries the tile scale, because the MAC array has no other path to it.
+
+4.6 Units
+---------
+
+The following table lists the top's own units. Its figures are estimates, and the flop counts follow from the widths of the Mangalia-WDE Interface and Register Specification. Area is counted as in section 3.3.
+
+===========================  ===================================================  =======  =======  ===========
+Unit                         Content                                              Flops    Cells    Area (um2)
+===========================  ===================================================  =======  =======  ===========
+Input and skid registers     two beats of 614 bits                                1,228    1,900    515
+Credit counts, ready term    eight counts of 4 bits, one of 2 bits                34       150      24
+Lane holders (8)             one beat of 556 bits each                            4,448    6,200    1,796
+Link registers (8)           one flit of 163 bits each                            1,304    1,950    540
+Configuration parser         queue of two beats of 520 bits, decode, counters     1,104    1,850    477
+Status reply                 snapshot of six words, output register               229      450      106
+East port registers (8)      277 bits each                                        2,216    2,300    816
+Total                                                                             10,563   14,800   4,274
+===========================  ===================================================  =======  =======  ===========
+
+5 Memories
+==========
+
+Each lane holds eight kit macros, each behind one wrapper module. The following table lists them. All macro pins lie on the macro's 42-um west edge on M4.
+
+=============  ====================  ==============  =========  =======  =================================================
+Memory         Macro                 Size (um)       Per lane   Total    Access
+=============  ====================  ==============  =========  =======  =================================================
+Stream buffer  ``fakeram_256x64``    16.72 x 42.0    4          32       one 64-bit word a read, at most every 4 cycles, writes fill the gaps
+Value table    ``fakeram7_256x32``   8.36 x 42.0     4          32       read every decode cycle, written between rows (section 3.3)
+=============  ====================  ==============  =========  =======  =================================================
+
+A stream buffer holds 32 beats of its sub-stream. A value table word holds one symbol's byte for each of the four layers, and a table write always writes the whole word because the macro has no write mask. The macros have a typical Liberty view only, so they are timed with a 10% derate and their figures are estimates. Their hold time of 50 ps needs room for hold buffers at every macro input.
+
+6 Floorplan
+===========
+
+6.1 Lane
+--------
+
+The lane is a strip of about 318 x 53.5 um (section 14.2). Its eight macros sit in one row, 42 um tall, flush with the lane's south core edge, which leaves an 11.5-um band of standard cells along the north edge. The following table gives the order of the regions from west to east.
+
+=====  ==========================================  ===================================================
+Order  Region                                      Content
+=====  ==========================================  ===================================================
+1      link input FIFO                             faces the ``lnk_`` pins on the west edge
+2      stream buffers 0 and 1                      one back-to-back pair
+3      central region                              decode loops, code limits, header buffer, sequencer
+4      stream buffers 2 and 3                      one back-to-back pair
+5      value tables 0 to 3                         two back-to-back pairs with logic between them
+6      scatter network and row registers           faces the ``row_`` pins on the east edge
+=====  ==========================================  ===================================================
+
+The two macros of a pair abut, and each pair's two pin edges face the logic regions on either side, so that no row narrower than 14 um is left between macros. The code limits never cross a macro. The clock, reset and scan pins sit on the south edge under the central region, where no macro lies.
+
+6.2 Top
+-------
+
+The top stacks the eight lanes north to south in one column. Each lane takes beats at its west edge from its holder beside it and sends rows from its east edge to its own east port registers, so no bus crosses another lane. The following table gives the regions of the outline derived in section 14.3.
+
+================  ==================  ==================================================================
+Region            Size (um)           Content
+================  ==================  ==================================================================
+West column       20 wide             input and skid registers, ``s_axis_tready`` cone at mid height, lane holders beside their lanes, parser, status
+Lane column       318 wide            eight lanes, 53.5 high each, with 4-um plain channels between them
+East strip        8 wide              east port registers of each lane, beside that lane
+Gaps              4                   between the columns
+Margins           6                   at the die edges, with the clock, reset and scan buffers in the south margin
+================  ==================  ==================================================================
+
+6.3 Routing and power grid
+--------------------------
+
+The lane routes on M1 to M6. Its signal wires use M2 and above, so that the metal-only respin never touches M1. Its supply uses M5 and M6 straps, and its supply pins lie on M6. Over a macro only M5 and M6 are free, and no more than about 250 signals cross any one macro on M6.
+
+The top routes signals up to M7, and over the lanes on M7 alone. Its grid uses M7 straps, M8 and M9, fed on M9 under pads of 16 um on a 50-um pitch that stand for the package bumps. Each pad is modelled as points along the straps beneath it. The supply of each macro is connected through the lane's grid.
+
+7 Clocks
+========
+
+7.1 Lane tree
+-------------
+
+The lane's clock pin sits on its south edge under the central region. The lane tree reaches about 8,000 flops, the clock gates and the eight macro clock pins. The macro clock pins are taken off the net before clock tree synthesis, so that the tree is built and balanced for the registers alone, and they are then connected to leaves of the register tree near each macro.
+
+Clock gates (``ICGx1_ASAP7_75t_L`` behind the wrapper ``wde_clock_gate``) gate each decoder and the row registers. Their test enable is ``scan_en``, which lets the gated flops shift in scan mode.
+
+7.2 Top tree
+------------
+
+A trunk runs from the south ``clk`` pin north over the lane column on M7. It has a tap in each channel for the lane above it and branches to the west column and the east strip. The top tree is balanced to the lane's clock latency taken from the lane's timing view, so that a path between a top register and a lane register sees little skew. The west and east port registers are held within 30 ps of their mean clock arrival.
+
+8 Reset
+=======
+
+``rst_n`` is registered at the top's south edge and again at the input of each lane. A reset therefore reaches all registers of a lane two cycles after the pin. The minimum reset is 8 cycles with ``rst_n`` low, which covers both reset registers, the input and skid registers, the holders and links, and the lane pipelines. While either register holds reset, ``s_axis_tready`` and all valid outputs are low, and the credit counts return to their reset values. The cycle-exact behaviour and the state that a reset keeps are given in the Mangalia-WDE Interface and Register Specification, section 8.
+
+9 Scan
+======
+
+Every flop is a scan flop. A step of the flow on the database replaces each flop by an ``SDFHx1_ASAP7_75t_L`` and stitches the chains by location. The ``SDFHx1`` has only a ``QN`` output, so each stage of a chain inverts, and the scan shift simulation expects the inversion.
+
+A chain holds at most 500 flops. The lane has 17 chains and the top 24 of its own. The top's south edge then carries 160 chain pairs (24 + 8 x 17). Each lane chain has its own pair of top ``scan_in`` and ``scan_out`` pins, numbered as the Mangalia-WDE Interface and Register Specification, section 2.1, gives. The chain counts are derived in section 14.10.
+
+10 Threshold voltage
+====================
+
+LVT is the primary flavour, for flops, the clock tree and most logic. SLVT serves only paths that need it and stays under 32% of the cells at each level. The port driver in the constraints is ``BUFx2_ASAP7_75t_L``, an LVT cell.
+
+11 Spares
+=========
+
+Spares take at least 2% of the cell area at each level. They are placed in clusters on a grid, so that no standard-cell point lies more than 20 um from a spare of each kind. The following table gives the content of one set.
+
+==============  ==========================  ===========
+Kind            Cell                        Area (um2)
+==============  ==========================  ===========
+NAND2           ``NAND2x1_ASAP7_75t_L``     0.087
+NOR2            ``NOR2x1_ASAP7_75t_L``      0.087
+INV             ``INVx1_ASAP7_75t_L``       0.044
+XOR2            ``XOR2x2_ASAP7_75t_L``      0.160
+MUX2            ``AO22x1_ASAP7_75t_L``      0.131
+INV for MUX2    ``INVx1_ASAP7_75t_L``       0.044
+BUF             ``BUFx2_ASAP7_75t_L``       0.073
+Scan flop       ``SDFHx1_ASAP7_75t_L``      0.365
+Set                                         0.991
+==============  ==========================  ===========
+
+The kit has no MUX2 cell, and an ``AO22x1`` with a spare inverter of its own stands in for it. Spare flops have their clock pins on tree leaves and sit in the scan chains with D tied low. Denser clusters sit beside the ``s_axis_tready`` cone, beside each decoder loop and beside the ``lane_status`` register, where the respin needs its gates.
+
+12 Metal-only respin A1
+=======================
+
+12.1 Changes
+------------
+
+Stepping A1 makes two changes, each within 30 gates, on metal and vias alone. The ECO is a Tcl stage on the routed A0 database, and the RTL change is a patch in ``eco/`` for the equivalence proof.
+
+Change 1 makes the distributor withhold ``s_axis_tready`` while any lane has fewer than two credits, instead of one. The thermometer credit counts make it a pure rewire of 16 inputs with no new gate. For each lane, the two inputs of its ready term move one bit up its count, from "two or more" to "three or more" and from "one or more" to "two or more". The parser is no lane, and its term keeps its threshold of one credit. The moved inputs are early signals, and the late part of the cone keeps its wires.
+
+Change 2 adds a sticky invalid-code flag in each lane. A spare ``SDFHx1`` holds the flag inverted, so that its ``QN`` output is the flag itself. It is set from the OR over the four decoders of the AND of "no match" and "takes a symbol", and cleared by the lane's registered reset. The reserved ``lane_status`` bit is reconnected from its tie cell to ``QN``. Change 2 needs no gate at the top, because the top's status reply already carries that bit. The following table counts the spare cells of change 2 in one lane.
+
+=========================================  ============  =======
+Function                                   Cells         Count
+=========================================  ============  =======
+no match AND takes a symbol, per decoder   NAND2         4
+OR of the four decoders                    NAND2, NOR2   3
+flag OR new term                           INV, NAND2    2
+clear by reset                             NAND2         1
+flag                                       SDFHx1        1
+Total                                                    11
+=========================================  ============  =======
+
+12.2 Frozen layers
+------------------
+
+The following table lists what stepping A1 keeps and what it may change.
+
+===========================================  =======================
+Item                                         A1
+===========================================  =======================
+cell placements and masters                  frozen
+front-end layers, local interconnect, M1     frozen
+V1 and the layers above it                   may change
+new gates                                    spares only
+new flops                                    spare flops already placed
+===========================================  =======================
+
+A layer-by-layer XOR of the A0 and A1 GDS must show no change below V1.
+
+13 Timing
+=========
+
+Timing is closed at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV derate early and late on cells and nets, 10% on the macros, and an uncertainty of 33 ps for setup and 8 ps for hold. Every west and east port of the top is registered next to its pins, and every lane port is registered inside the lane, so no combinational path crosses a lane boundary. The budgets are derived in sections 14.6 and 14.7.
+
+The ``s_axis_tready`` register's input cone must keep 100 ps of setup slack after routing in A0, because change 1 reroutes 16 of its inputs without resizing a cell.
+
+14 Derivations
+==============
+
+The figures in this section rest on estimates of the plan, except where they follow from a dimension of the kit or a figure of the requirements. They will be replaced by the first synthesis and placement.
+
+14.1 Cell counts
+----------------
+
+The units of sections 3.3 and 4.6 exclude the cells that the flow adds. The following table adds them. Tap cells count in the lane's utilization but not in its cell count, and the top has no utilization target, so its taps are left out.
+
+=====================================  ============  ============  ============  ============
+Item                                   Lane cells    Lane (um2)    Top cells     Top (um2)
+=====================================  ============  ============  ============  ============
+units                                  22,200        4,304         14,800        4,274
+hold buffers at 464 macro inputs       928           68            0             0
+clock tree                             450           50            530           58
+hold and repair                        1,600         200           450           56
+spares                                 800           100           760           95
+tap cells (about 2,700 in the lane)    area only     79            not counted   not counted
+total                                  25,978        4,800         16,540        4,483
+=====================================  ============  ============  ============  ============
+
+A macro has 74 (``fakeram_256x64``) or 42 (``fakeram7_256x32``) inputs besides its clock, which makes 4 x 74 + 4 x 42 = 464 in a lane. Each is planned with two ``BUFx2`` for hold. The top's own count comes to about 16,500 cells, close to the 16,000 that the requirements estimate, with the parser's queue of two beats included. The engine then holds 8 x 26,000 + 16,000 = 224,000 cells by the requirements' estimates, or 224,364 by the tables above.
+
+14.2 Lane area and outline
+--------------------------
+
+Utilization is the area of standard cells (taps, spares, tree, hold and repair buffers included, fill and decap excluded) plus macros, over the core. The following table derives the lane core.
+
+======================================  ===========================================  ============
+Item                                    Derivation                                   Value
+======================================  ===========================================  ============
+stream buffer macros                    4 x 16.72 x 42.0 um                          2,809 um2
+value table macros                      4 x 8.36 x 42.0 um                           1,404 um2
+macros                                                                               4,213 um2
+standard cells                          section 14.1                                 4,800 um2
+core at 53%                             (4,800 + 4,213) / 0.53                       17,006 um2
+outline                                 318 x 53.5 um                                17,013 um2
+utilization                             9,013 / 17,013                               53.0%
+macro row width                         4 x 16.72 + 4 x 8.36 um                      100.3 um
+north band                              53.5 - 42.0 um                               11.5 um
+======================================  ===========================================  ============
+
+The height of 53.5 um follows from the top's aspect ratio (section 14.3), and the width from the core area. On the row grid of 0.27 um the height is 198 rows (53.46 um), and the core of 17,006 um2 is then 318.1 um wide. Utilization is taken over the core, so any margin between the die and the core adds to the outline. The outline is set from the measured area at RTL freeze.
+
+14.3 Top outline
+----------------
+
+The following table derives the die from the lane outline. The aspect ratio of the requirements is about 1.3, taller than wide.
+
+==========  ====================================  ==========
+Direction   Derivation                            Size (um)
+==========  ====================================  ==========
+width       6 + 20 + 4 + 318 + 4 + 8 + 6          366
+height      6 + 8 x 53.5 + 7 x 4 + 6              468
+ratio       468 / 366                             1.28
+==========  ====================================  ==========
+
+The channels between the lanes are 4 um wide, inside the limit of 12 um. The west column holds about 3,700 um2 of cells on 9,120 um2 (40%), and the east strip about 820 um2 on 3,650 um2 (22%). A lane holder lies at most about 200 um from the input register at mid height.
+
+14.4 Routing layers
+-------------------
+
+The following table gives the routing layers with the pitches of the ASAP7 technology LEF.
+
+=======  ==========  =====================  ==================================  ==========================================
+Layer    Direction   Pitch (um)             Lane                                Top
+=======  ==========  =====================  ==================================  ==========================================
+M1       vertical    0.036                  cell pins and rails only            cell pins and rails only
+M2       horizontal  0.036, 0.045 at ends   signals                             signals
+M3       vertical    0.036                  signals                             signals
+M4       horizontal  0.048                  signals, pins                       signals, pins
+M5       vertical    0.048                  signals, supply straps, pins        signals, pins
+M6       horizontal  0.064                  signals, supply straps and pins     signals, pins
+M7       vertical    0.064                  not used                            signals (alone over the lanes), clock trunk, supply straps
+M8       horizontal  0.080                  not used                            supply
+M9       vertical    0.080                  not used                            supply and pads
+=======  ==========  =====================  ==================================  ==========================================
+
+Over a macro, M6 offers 656 tracks (42.0 / 0.064). The 250 signals that cross a macro use 38% of them and leave room for the supply straps.
+
+14.5 Pins against edges
+-----------------------
+
+Pins on a west or east edge use the horizontal layers M4 and M6, and pins on a south edge the vertical layers M5 and M7 (M5 alone in the lane). The following table compares the pin count of each edge with its tracks.
+
+==========  ===========  =====  ===========================================  ========  ============
+Edge        Length (um)  Pins   Made up of                                   Tracks    Tracks a pin
+==========  ===========  =====  ===========================================  ========  ============
+top west    468          650    615 ``s_axis_``, 35 ``m_axis_status_``       17,062    26
+top east    468          2,216  8 x (256 + 1 + 4 + 16)                       17,062    7.7
+top south   366          323    3 + 2 x 160                                  13,343    41
+lane west   53.5         180    1 + 2 + 32 + 128 + 1 + 16                    1,949     10.8
+lane east   53.5         277    256 + 1 + 4 + 16                             1,949     7.0
+lane south  30           37     3 + 2 x 17                                   625       17
+==========  ===========  =====  ===========================================  ========  ============
+
+The lane's south pins are counted against 30 um of the south edge under the central region. The densest edge is the top's east edge, where lane j's 277 pins sit beside lane j on 57.5 um (the lane and one channel), about 7.6 tracks a pin on M4 and M6.
+
+14.6 Register paths
+-------------------
+
+The following table gives the time left for a register-to-register path in mode ``func`` at SS.
+
+=====================================================  ==========
+Item                                                   ps
+=====================================================  ==========
+period                                                 1,111
+setup uncertainty                                      -33
+5% late derate on the data path (1,078 x 0.05 / 1.05)  -51
+local skew and derate on the clock paths (allowance)   -77
+left for clock-to-output, logic, wire and setup        950
+=====================================================  ==========
+
+Without the allowance for local skew the path keeps about 1,027 ps. The decode loop is planned at 600 ps, which leaves 350 ps. The value table path (240 ps read, 264 ps with the 10% macro derate, then byte select, about 80 um of wire and the scatter network) is planned at 500 ps, which leaves 450 ps.
+
+14.7 Port budgets
+-----------------
+
+The top's port budgets are locked by the requirements. Because each top port is registered next to its pins, the inside of a port path holds only a buffer, a short wire and the register. The following table gives what each budget leaves inside.
+
+==================================================  ==========  ==========  ==========  =================
+Ports                                               Budget      Inside      Less 33 ps  Less derate, skew
+==================================================  ==========  ==========  ==========  =================
+``s_axis_*``, ``m_axis_status_tready`` (inputs)     550         561         528         473
+``s_axis_tready``, ``m_axis_status_*`` (outputs)    550         561         528         473
+``east_*`` (outputs)                                420         691         658         597
+==================================================  ==========  ==========  ==========  =================
+
+The last column takes off the 5% derate and the 30 ps by which a port register's clock may arrive early or late against the mean. Once the register's setup or clock-to-output is taken, a 550-ps port keeps about 450 ps and an east port about 550 ps for its buffer and wire.
+
+The lane ports are budgeted at 45% of the period on both sides, 500 ps each. A path from a top register to a lane register then has 1,111 - 2 x 500 - 33 = 78 ps left for derate and for the skew between the top tree and the lane tree. Both ends of such a path are registers next to the boundary, and each side uses far less than its 500 ps.
+
+14.8 IR drop and supply current
+-------------------------------
+
+The static IR drop limit of 3% per rail is shared out as 0.5% in the lane and 2.5% at the top, because the drops of the two levels add. IR analysis adds 2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each ``fakeram7_256x32``. The power follows from the density of 1.35 to 1.5 W/mm2 of the Mangalia-WDE Design Review, finding 15. The following table gives the estimate at the nominal 0.70 V.
+
+=======  ======  ===========  ==========================  ==================  ===========================
+Level    Share   Drop (mV)    Power (mW)                  Current a rail      Effective grid resistance
+=======  ======  ===========  ==========================  ==================  ===========================
+lane     0.5%    3.5          23 to 26, macros 12.8       33 to 36 mA         about 0.1 ohm
+top      2.5%    17.5         231 to 257, macros 102.4    330 to 367 mA       about 0.05 ohm
+=======  ======  ===========  ==========================  ==================  ===========================
+
+The die takes 7 x 9 = 63 pads on the 50-um pitch, about 31 for each rail. Each pad then carries about 12 mA.
+
+14.9 Throughput and input bandwidth
+-----------------------------------
+
+A row with k nonzeros takes max(1, ceil(k/4)) cycles in its lane, and every row of a zero run takes one cycle. The following table gives the throughput of eight lanes.
+
+==========================================  ==================  ====================
+Workload                                    Cycles a row        Weights a cycle
+==========================================  ==================  ====================
+exactly 8 nonzeros in every row             2                   8 x 32 / 2 = 128
+rows drawn at random at 25% density         2.375 (mean)        8 x 32 / 2.375 = 108
+zero runs                                   1                   256
+==========================================  ==================  ====================
+
+The target of 128 weights a cycle refers to the first row of the table. With 6-bit codes on average, a row with 8 nonzeros needs a 32-bit header word and 48 value bits, 80 bits in all. A lane needs 40 bits a cycle, and the engine 320 of the 512 bits a cycle that the input carries. A lane's link carries 128 bits a cycle, so it has room for three times its need.
+
+14.10 Scan chains
+-----------------
+
+The following table derives the chain counts from the flops of sections 3.3 and 4.6 and the spare flops of section 14.11.
+
+=======  ========  ============  ==============  ========  ==============
+Level    Flops     Spare flops   Flops / 500     Chains    Flops a chain
+=======  ========  ============  ==============  ========  ==============
+lane     7,880     100           16.0            17        470
+top      10,563    96            21.3            24        444
+=======  ========  ============  ==============  ========  ==============
+
+Seventeen lane chains hold 8,500 flops, 520 more than the estimate. Twenty chains at the top would hold 10,000 flops, which the estimate exceeds, mainly because of the parser's queue of two beats (Mangalia-WDE Interface and Register Specification, section 6.1). The top therefore has 24 chains, which leave room for the spare flops and for growth in repair, and its ``scan_in`` and ``scan_out`` ports are 160 bits wide.
+
+14.11 Spare area
+----------------
+
+The following table derives the spares of each level.
+
+=======  ===========  ==========  ===========  ============================================
+Level    Cell area    Spares      Sets         Grid of 20-um squares
+=======  ===========  ==========  ===========  ============================================
+lane     4,800 um2    100 um2     100          16 x 3 = 48 squares, about 2 sets a square
+top      4,483 um2    95 um2      96           23 in the west column, 23 in the east strip, 7 at the channel taps, 19 in the south margin
+=======  ===========  ==========  ===========  ============================================
+
+A set sits at the centre of its 20-um square, and no point of the square then lies more than 14.1 um from it (20 um measured along the axes). The 2% area therefore sets the number of spares in both levels, and the 20-um rule only sets where they go.
+
+14.12 Measured figures
+----------------------
+
+The measured figures of each run are recorded in the run records, which replace the estimates of this section as they become available.
