@@ -17,7 +17,7 @@ Constant           Value    Meaning
 ``DECODERS``       4        value sub-streams and decoders in a lane
 ``LANES``          8        lanes in ``wde_top``
 ``LANE_CHAINS``    17       scan chains in a lane
-``TOP_CHAINS``     20       scan chains in the top's own logic
+``TOP_CHAINS``     24       scan chains in the top's own logic
 =================  =======  ==========================================
 
 2 Ports
@@ -34,8 +34,8 @@ Port                       Dir   Width  Edge   Description
 ``clk``                    in    1      south  core clock
 ``rst_n``                  in    1      south  synchronous reset, active low
 ``scan_en``                in    1      south  scan shift enable, low in functional mode
-``scan_in``                in    156    south  scan chain inputs
-``scan_out``               out   156    south  scan chain outputs
+``scan_in``                in    160    south  scan chain inputs
+``scan_out``               out   160    south  scan chain outputs
 ``s_axis_tdata``           in    512    west   beat data
 ``s_axis_tkeep``           in    64     west   byte enables
 ``s_axis_tuser``           in    32     west   stream number and tile sideband
@@ -53,7 +53,7 @@ Port                       Dir   Width  Edge   Description
 ``east_scale``             out   128    east   tile scale of lane j in bits 16j+15 to 16j
 =========================  ====  =====  =====  ==============================================
 
-Scan chain k of the top's own logic uses ``scan_in[k]`` and ``scan_out[k]`` for k from 0 to 19. Chain k of lane j uses bit 20+17j+k. Scan chains are stitched by the flow, and the RTL ties ``scan_out`` low.
+Scan chain k of the top's own logic uses ``scan_in[k]`` and ``scan_out[k]`` for k from 0 to 23. Chain k of lane j uses bit 24+17j+k. Scan chains are stitched by the flow, and the RTL ties ``scan_out`` low.
 
 Both AXI4-Stream ports follow the usual rules. A transfer takes place in a cycle in which valid and ready are both high, and a source holds its data stable while valid is high and ready is low.
 
