@@ -222,7 +222,7 @@ A limit, table or lane command is sent as one write to each lane in its mask, an
 
 A lane is active while it is enabled and its sub-stream count equals ``DECODERS``, and stopped otherwise.
 
-In an active lane a write waits in the pending write register, while later beats still reach their buffers. It takes effect after every row whose header beat reached the lane before the write has left the decode loop, and before any row whose header beat reached the lane after the write enters it. With t the last loop cycle of the last earlier row, a limit write commits at the end of cycle t+1 at the earliest, and a table write reaches the value table macros in cycle t+2 at the earliest, after that row's last table read. Writes take effect one at a time, in the order in which they reached the lane.
+In an active lane a limit or table write waits in the pending write register, while later beats still reach their buffers. Beats that reach an active lane after a lane command wait in the input FIFO until that command has taken effect, so that a command that stops the lane cannot discard them. A write takes effect after every row whose header beat reached the lane before the write has left the decode loop, and before any row whose header beat reached the lane after the write enters it. With t the last loop cycle of the last earlier row, a limit write commits at the end of cycle t+1 at the earliest, and a table write reaches the value table macros in cycle t+2 at the earliest, after that row's last table read. Writes take effect one at a time, in the order in which they reached the lane.
 
 In a stopped lane every write takes effect at once, in arrival order, and every value and header beat is discarded while its credit is returned. A lane command that makes a stopped lane active starts a new job: beats that reach the lane after it are decoded from the first bit of each sub-stream's next beat and from the next header beat. A lane command that leaves an active lane active is a plain write. A lane command that stops an active lane takes effect like any other write, after the earlier rows, and the lane then empties its buffers.
 
