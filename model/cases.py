@@ -1,0 +1,894 @@
+# =============================================================================
+# cases.py
+# Testbench cases from fixed seeds
+# =============================================================================
+
+import argparse
+import os
+import sys
+
+from . import packets
+from .codes import Code, limited_lengths
+from .decoder import DECODERS, LANES
+from .encoder import Row, Tile, INVALID
+from .hexfiles import write_case
+from .program import Program
+from .stream import BEAT_BITS
+
+ALL_LANES = 0xFF
+
+
+# -----------------------------------------------------------------------------
+# Codes, values and rows
+# -----------------------------------------------------------------------------
+
+class Layer:
+    """One layer's code with its INT8 value for every symbol index."""
+
+    def __init__(self, code, values):
+        assert len(values) == code.symbols
+        self.code = code
+        self.values = values
+        self.weights = [2.0 ** -length for length in code.lengths]
+        self.by_length = {}
+        for symbol, length in enumerate(code.lengths):
+            self.by_length.setdefault(length, []).append(symbol)
+
+    def pick(self, random):
+        return random.choices(range(self.code.symbols), self.weights)[0]
+
+    def of_length(self, random, length):
+        return random.choice(self.by_length[length])
+
+
+def make_layer(random, symbols, skew=1.0, max_length=16, lengths=None):
+    if lengths is None:
+        weights = [random.random() ** skew + 1e-9 for _ in range(symbols)]
+        lengths = limited_lengths(weights, max_length)
+    code = Code(sorted(lengths))
+    pool = [value for value in range(-128, 128) if value != 0]
+    random.shuffle(pool)
+    return Layer(code, pool[:code.symbols])
+
+
+def load_commands(program, lanes, layers):
+    """Limit writes for every length of each layer, then table words."""
+    commands = []
+    for index, layer in layers.items():
+        commands += packets.layer_commands(lanes, index, layer.code.limits(), layer.code.offsets())
+    reference = min(lane for lane in range(LANES) if (lanes >> lane) & 1)
+    table = program.configs[reference].table
+    symbols = max(layer.code.symbols for layer in layers.values())
+    for symbol in range(symbols):
+        word = table[symbol] or 0
+        for index, layer in layers.items():
+            if symbol < layer.code.symbols:
+                word &= ~(0xFF << (8 * index))
+                word |= (layer.values[symbol] & 0xFF) << (8 * index)
+        commands.append(packets.table(lanes, symbol, word))
+    return commands
+
+
+def bitmap_positions(random, count):
+    positions = random.sample(range(32), count)
+    bitmap = 0
+    for position in positions:
+        bitmap |= 1 << position
+    return bitmap
+
+
+def random_row(random, layer, nonzeros):
+    bitmap = bitmap_positions(random, nonzeros)
+    return Row(bitmap, [layer.pick(random) for _ in range(nonzeros)])
+
+
+def row_of_lengths(random, layer, lengths):
+    """A row whose value n has a code of lengths[n]."""
+    bitmap = bitmap_positions(random, len(lengths))
+    return Row(bitmap, [layer.of_length(random, length) for length in lengths])
+
+
+def random_rows(random, layer, count, density=0.25, runs=0.0):
+    rows = []
+    for _ in range(count):
+        if random.random() < runs:
+            rows.append(Row(run=random.choice([0, 1, 2, 3, 7, 20])))
+        else:
+            nonzeros = min(32, max(1, int(random.gauss(32 * density, 3))))
+            rows.append(random_row(random, layer, nonzeros))
+    return rows
+
+
+def random_tiles(random, layer_index, layer, rows, tiles, tag_base=0, runs=0.05, density=0.25):
+    result = []
+    for index in range(tiles):
+        result.append(Tile(random_rows(random, layer, rows, density, runs),
+                           tag=(tag_base + index) % 16, layer=layer_index,
+                           scale=random.getrandbits(16), job_end=index == tiles - 1))
+    return result
+
+
+def standard_layers(random):
+    """Four layers: short, medium, long codes and a small incomplete code."""
+    return {
+        0: make_layer(random, 40, skew=1.0),
+        1: make_layer(random, 120, skew=3.0),
+        2: make_layer(random, 200, skew=6.0),
+        3: make_layer(random, 12, lengths=[2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 8, 9]),
+    }
+
+
+def setup(program, layers, lanes=ALL_LANES, enable=True):
+    program.packet(load_commands(program, lanes, layers))
+    if enable:
+        program.enable(lanes)
+
+
+# -----------------------------------------------------------------------------
+# smoke: every lane, one short job, one status reply
+# -----------------------------------------------------------------------------
+
+def case_smoke(seed=101):
+    program = Program("smoke", seed)
+    random = program.random
+    program.reset(10)
+    layers = standard_layers(random)
+    setup(program, layers)
+    program.cover("finding18")
+    for lane in range(LANES):
+        layer_index = lane % 4
+        for tile in random_tiles(random, layer_index, layers[layer_index], 24, 2, tag_base=lane):
+            program.tile(lane, tile)
+    program.barrier()
+    program.status()
+    program.barrier()
+    program.cover("finding18", check=True)
+    program.cycle_limit = 20000
+    program.build()
+    return program
+
+
+# -----------------------------------------------------------------------------
+# workload: 8 nonzeros in every row, every lane, rotating order
+# -----------------------------------------------------------------------------
+
+def case_workload(seed=202, rows_per_lane=1024, tile_rows=256):
+    program = Program("workload", seed)
+    random = program.random
+    program.reset(8)
+    layer = make_layer(random, 64, skew=1.5, max_length=12)
+    setup(program, {0: layer})
+    program.barrier()
+    program.cover("finding8")
+    program.cover("finding9")
+    program.cover("finding18")
+    for lane in range(LANES):
+        tiles = rows_per_lane // tile_rows
+        for index in range(tiles):
+            rows = [random_row(random, layer, 8) for _ in range(tile_rows)]
+            program.tile(lane, Tile(rows, tag=(lane + index) % 16, layer=0,
+                                    scale=random.getrandbits(16), job_end=index == tiles - 1))
+    program.barrier()
+    program.cover("finding8", check=True)
+    program.cover("finding9", check=True)
+    program.cover("finding18", check=True)
+    program.status()
+    program.barrier()
+    program.measure = 96
+    program.cycle_limit = 20000
+    program.build(policy="lead", header_lead=48, value_lead=96, rotate=True)
+    return program
+
+
+# -----------------------------------------------------------------------------
+# Exact stream positions
+# -----------------------------------------------------------------------------
+
+# complete code with every length from 3 to 8
+FIXED_LENGTHS = [3] * 4 + [4] * 4 + [5] * 4 + [6] * 4 + [7] * 4 + [8] * 8
+
+
+def fixed_layer(random):
+    return make_layer(random, 0, lengths=FIXED_LENGTHS)
+
+
+def complete_lengths():
+    """Complete 255-symbol code whose four longest codewords have length 16.
+
+    Ten length-7 and 235 length-8 symbols fill all but one length-8 node,
+    which holds a chain of lengths 9 to 14 and four length-16 leaves.
+    """
+    lengths = [7] * 10 + [8] * 235 + list(range(9, 15)) + [16] * 4
+    assert len(lengths) == 255
+    return lengths
+
+
+def pick_length(random, remaining, layer):
+    """A code length that leaves 0 or a reachable remainder."""
+    available = sorted(layer.by_length)
+    shortest = available[0]
+    choices = [length for length in available
+               if remaining - length == 0 or remaining - length >= shortest]
+    assert choices, "remainder %d not reachable" % remaining
+    if remaining in choices and remaining <= available[-1]:
+        return remaining
+    return random.choice(choices)
+
+
+def code_length(layer, symbol):
+    return layer.code.lengths[symbol]
+
+
+def track(pointers, row, layer):
+    for number, symbol in enumerate(row.symbols):
+        pointers[number % DECODERS] += 16 if symbol == INVALID else code_length(layer, symbol)
+
+
+def rows_with_words(random, layer, target, split=False, density=0.25):
+    """Rows whose header words number exactly target."""
+    rows = []
+    words = 0
+    while words < target:
+        remaining = target - words
+        position = words % 16
+        token = remaining >= 2 and ((split and position == 15) or random.random() < 0.08)
+        if token:
+            rows.append(Row(run=random.choice([0, 1, 2, 5])))
+            words += 2
+        else:
+            nonzeros = min(32, max(1, int(random.gauss(32 * density, 3))))
+            rows.append(random_row(random, layer, nonzeros))
+            words += 1
+    return rows
+
+
+def reachable_symbols(config, layer):
+    """Symbols that the lane's present limits and offsets can decode."""
+    symbols = set()
+    below = 0
+    for length in range(1, 17):
+        shift = 16 - length
+        first = below >> shift
+        end = config.limits[layer][length - 1] >> shift
+        for code in range(first, min(end, first + 256)):
+            symbols.add((code + config.offsets[layer][length - 1]) % 256)
+        below = config.limits[layer][length - 1]
+    return sorted(symbols)
+
+
+def quiet_status(program):
+    program.barrier()
+    program.status()
+    program.barrier()
+
+
+# -----------------------------------------------------------------------------
+# order: header word counts, DMA orders, bursts, the window rule
+# -----------------------------------------------------------------------------
+
+def case_order(seed=303):
+    program = Program("order", seed)
+    random = program.random
+    program.reset(8)
+    layers = {0: fixed_layer(random), 1: make_layer(random, 120, skew=3.0),
+              2: make_layer(random, 200, skew=6.0),
+              3: make_layer(random, 12, lengths=[2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 8, 9])}
+    setup(program, layers)
+    program.barrier()
+
+    # last header beat with 1 to 16 words, and tokens split over two beats
+    program.cover("finding12")
+    for words in range(1, 17):
+        lane = words % LANES
+        layer = random.randrange(3)
+        total = 16 * random.randint(0, 2) + words
+        if words in (3, 9, 16):
+            total = 16 + words
+        rows = rows_with_words(random, layers[layer], total, split=total > 16)
+        program.tile(lane, Tile(rows, tag=words % 16, layer=layer, scale=random.getrandbits(16),
+                                job_end=words > 8))
+    for lane in range(LANES):
+        program.stray(lane, 4 + lane % 4)
+    program.junk(9)
+    program.junk(15, 2)
+    program.barrier()
+    program.cover("finding12", check=True)
+
+    # a tile in the stated order, and one whose header runs ahead of its value beats
+    program.cover("finding2")
+    rows = [random_row(random, layers[0], 8) for _ in range(40)]
+    program.tile(1, Tile(rows, tag=1, layer=0, scale=0x1111, policy="early"))
+    rows = [random_row(random, layers[0], 8) for _ in range(120)]
+    program.tile(1, Tile(rows, tag=2, layer=0, scale=0x2222, job_end=True, policy="late"))
+    program.barrier()
+    program.cover("finding2", check=True)
+
+    # bursts to one lane
+    program.cover("finding1")
+    rows = [random_row(random, layers[0], 8) for _ in range(60)]
+    program.tile(2, Tile(rows, tag=3, layer=0, scale=0x3333, job_end=True, policy="early"),
+                 tight=True)
+    program.barrier()
+    rows = [random_row(random, layers[0], 1) for _ in range(12)]
+    program.tile(5, Tile(rows, tag=4, layer=0, scale=0x4444, policy="early"), tight=True)
+    program.barrier()
+    rows = [random_row(random, layers[0], 6) for _ in range(12)]
+    program.tile(5, Tile(rows, tag=5, layer=0, scale=0x5555, job_end=True, policy="early"),
+                 tight=True)
+    program.barrier()
+    program.cover("finding1", check=True)
+
+    # window rule: sub-stream 3 stops 12 bits before a beat end
+    program.cover("case1")
+    program.cover("finding3")
+    layer = layers[0]
+    base = [writer.position for writer in program.segments[6].writers]
+    assert all(position % BEAT_BITS == 0 for position in base)
+    program.situation["case1"] = "value 3.%d" % (base[3] // BEAT_BITS + 2)
+    pointers = [0] * DECODERS
+    rows = []
+    while pointers[3] < 1012:
+        lengths = [random.choice([3, 4, 5]) for _ in range(3)]
+        lengths.append(pick_length(random, 1012 - pointers[3], layer))
+        row = row_of_lengths(random, layer, lengths)
+        track(pointers, row, layer)
+        rows.append(row)
+    assert pointers[3] == 1012
+    last = row_of_lengths(random, layer, [3, 4, 5, 8])
+    rows.append(last)
+    program.tile(6, Tile(rows, tag=6, layer=0, scale=0x6666, policy="late"))
+    assert (1012 % BEAT_BITS) + 16 > BEAT_BITS and (1012 % BEAT_BITS) + 8 <= BEAT_BITS
+    used = [symbol for row in rows[-3:] for symbol in row.symbols]
+    rewritten = random.sample(sorted(set(used)), 2)
+    commands = []
+    for symbol in rewritten:
+        word = program.configs[6].table[symbol]
+        value = (word & 0xFF) ^ 0x5A or 0x11
+        commands.append(packets.table(1 << 6, symbol, (word & ~0xFF) | value))
+    program.packet(commands[:1])
+    program.packet(commands[1:])
+    short_rows = []
+    for _ in range(120):
+        nonzeros = random.randint(1, 3)
+        symbols = [random.choice(rewritten + [layer.pick(random)]) for _ in range(nonzeros)]
+        short_rows.append(Row(bitmap_positions(random, nonzeros), symbols))
+    program.tile(6, Tile(short_rows, tag=7, layer=0, scale=0x7777, policy="late"))
+    rows = [random_row(random, layer, random.randint(4, 10)) for _ in range(30)]
+    program.tile(6, Tile(rows, tag=8, layer=0, scale=0x8888, job_end=True, policy="late"))
+    program.barrier()
+    program.cover("case1", check=True)
+    program.cover("finding3", check=True)
+
+    # every sub-stream 32 beats ahead of the first header
+    rows = [random_row(random, layers[2], 16) for _ in range(700)]
+    program.tile(3, Tile(rows[:350], tag=9, layer=2, scale=0x9999, policy="early"))
+    program.tile(3, Tile(rows[350:], tag=10, layer=2, scale=0xaaaa, job_end=True, policy="early"))
+    program.barrier()
+
+    # every lane together with gaps from the bench
+    for lane in range(LANES):
+        for tile in random_tiles(random, lane % 3, layers[lane % 3], 30, 2, tag_base=lane,
+                                 runs=0.1):
+            tile.policy = random.choice(["early", "late", None])
+            program.tile(lane, tile)
+    quiet_status(program)
+    program.gap_percent = 10
+    program.cycle_limit = 40000
+    program.build(policy="lead")
+    return program
+
+
+# -----------------------------------------------------------------------------
+# config: writes between rows, parser order, status backpressure
+# -----------------------------------------------------------------------------
+
+def case_config(seed=404):
+    program = Program("config", seed)
+    random = program.random
+    program.reset(8)
+    layers = {0: fixed_layer(random), 1: make_layer(random, 60, skew=2.0),
+              2: make_layer(random, 150, skew=4.0),
+              3: make_layer(random, 12, lengths=[2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 8, 9])}
+    setup(program, layers)
+    program.barrier()
+
+    # table write right behind a tile whose last row reads the entry
+    program.cover("finding5")
+    layer = layers[0]
+    rows = [random_row(random, layer, 8) for _ in range(20)]
+    symbol = rows[-1].symbols[-1]
+    program.tile(1, Tile(rows, tag=1, layer=0, scale=0x0101), tight=True)
+    word = program.configs[1].table[symbol]
+    new_word = (word & ~0xFF) | (((word & 0xFF) + 77) % 256 or 1)
+    program.packet([packets.table(1 << 1, symbol, new_word)], tight=True)
+    rows = [Row(bitmap_positions(random, 4), [symbol] * 4) for _ in range(4)]
+    rows += [random_row(random, layer, 8) for _ in range(16)]
+    program.tile(1, Tile(rows, tag=2, layer=0, scale=0x0202, job_end=True), tight=True)
+    program.barrier()
+    program.cover("finding5", check=True)
+
+    # row A, a limit write for its layer, row B with the new offset
+    program.cover("case2")
+    length = 5
+    symbols_at = layer.by_length[length]
+    rows = [random_row(random, layer, 8) for _ in range(10)]
+    rows.append(Row(bitmap_positions(random, 4), [random.choice(symbols_at) for _ in range(4)]))
+    program.tile(2, Tile(rows, tag=3, layer=0, scale=0x0303))
+    limits = layer.code.limits()
+    offsets = layer.code.offsets()
+    program.packet([packets.limit(1 << 2, 0, length, (offsets[length - 1] + 1) % 256,
+                              limits[length - 1])])
+    reachable = reachable_symbols(program.configs[2], 0)
+    moved = [symbol for symbol in reachable if symbol in symbols_at or
+             symbol == max(symbols_at) + 1]
+    rows = [Row(bitmap_positions(random, 4), [random.choice(moved) for _ in range(4)])]
+    rows += [Row(bitmap_positions(random, 8), [random.choice(reachable) for _ in range(8)])
+             for _ in range(10)]
+    program.tile(2, Tile(rows, tag=4, layer=0, scale=0x0404))
+
+    # then a whole new code for the layer
+    new_layer = make_layer(random, 50, skew=1.5)
+    commands = packets.layer_commands(1 << 2, 0, new_layer.code.limits(), new_layer.code.offsets())
+    commands += program.table_commands(1 << 2, 0, new_layer.values)
+    program.packet(commands, per_beat=random.randint(3, 8))
+    rows = [random_row(random, new_layer, random.randint(1, 12)) for _ in range(30)]
+    program.tile(2, Tile(rows, tag=5, layer=0, scale=0x0505, job_end=True))
+    program.barrier()
+    program.cover("case2", check=True)
+
+    # limit write and lane 3 beats behind a held status reply, others in flight
+    program.cover("case3")
+    program.cover("finding17")
+    for lane in (0, 4, 5, 6, 7):
+        for tile in random_tiles(random, 1, layers[1], 40, 2, tag_base=lane):
+            program.tile(lane, tile)
+    program.hold_status(300)
+    program.status()
+    lane3_layer = make_layer(random, 60, skew=2.5)
+    commands = packets.layer_commands(1 << 3, 1, lane3_layer.code.limits(), lane3_layer.code.offsets())
+    commands += program.table_commands(1 << 3, 1, lane3_layer.values)
+    program.packet(commands)
+    for tile in random_tiles(random, 1, lane3_layer, 30, 2, tag_base=9):
+        program.tile(3, tile)
+    for lane in (0, 4, 5, 6, 7):
+        for tile in random_tiles(random, 1, layers[1], 30, 1, tag_base=lane + 2):
+            program.tile(lane, tile)
+    program.barrier()
+    program.cover("case3", check=True)
+    program.cover("finding17", check=True)
+
+    # a packet and at once a tile for the same lane, a write to a lane short of credits
+    program.cover("finding11")
+    commands = [packets.table(1 << 4, 3, program.configs[4].table[3] ^ 0x00000100)]
+    program.packet(commands, tight=True)
+    rows = [random_row(random, layers[1], 6) for _ in range(20)]
+    program.tile(4, Tile(rows, tag=10, layer=1, scale=0x0a0a, policy="late"), tight=True)
+    program.floor(4)
+    commands = [packets.table(1 << 4, symbol, program.configs[4].table[symbol] ^ 0x00002200)
+                for symbol in range(4, 8)]
+    program.packet(commands, tight=True)
+    rows = [random_row(random, layers[1], 12) for _ in range(60)]
+    program.tile(4, Tile(rows, tag=11, layer=1, scale=0x0b0b, job_end=True, policy="early"),
+                 tight=True)
+    program.barrier()
+    program.cover("finding11", check=True)
+
+    # three requests in one beat while the first reply is held
+    program.hold_status(100)
+    program.packet([packets.status(), packets.noop(), packets.status(), packets.status()])
+    program.barrier()
+
+    # parser: no-op, reserved opcodes, absent commands, repeated and shared writes
+    commands = [packets.noop(random.getrandbits(8), random.getrandbits(20), random.getrandbits(32))]
+    commands += [packets.reserved(opcode, random.getrandbits(8), random.getrandbits(20),
+                              random.getrandbits(32)) for opcode in range(5, 16)]
+    word = program.configs[0].table[2]
+    commands += [packets.table(0x63, 2, word ^ 0x01010101), packets.table(0x63, 2, word ^ 0x02020202)]
+    commands += [packets.table(0x63, 5, word)]
+    program.packet(commands, absent=(len(commands) - 1,), per_beat=5)
+    program.status()
+    for lane in range(LANES):
+        rows = [Row(bitmap_positions(random, 3), [2, 2, layers[lane % 2].pick(random)])
+                for _ in range(8)]
+        rows += random_rows(random, layers[lane % 2], 20)
+        program.tile(lane, Tile(rows, tag=lane, layer=lane % 2, scale=random.getrandbits(16),
+                                job_end=True))
+        if lane == 3:
+            program.status()
+    quiet_status(program)
+    program.status_percent = 30
+    program.gap_percent = 5
+    program.cycle_limit = 40000
+    program.build(policy="lead")
+    return program
+
+
+# -----------------------------------------------------------------------------
+# jobs: job ends and padding, complete 255-symbol code, mismatch, enables
+# -----------------------------------------------------------------------------
+
+def case_jobs(seed=505):
+    program = Program("jobs", seed)
+    random = program.random
+    program.reset(8)
+    layers = {0: fixed_layer(random), 1: make_layer(random, 100, skew=2.0),
+              2: make_layer(random, 0, lengths=complete_lengths()),
+              3: make_layer(random, 12, lengths=[2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 8, 9])}
+    assert layers[2].code.complete() and layers[2].code.limits()[15] == 1 << 16
+    setup(program, layers)
+    program.barrier()
+
+    # jobs back to back in every lane
+    program.cover("finding10")
+    for lane in range(LANES):
+        for job in range(3):
+            layer = random.randrange(2)
+            for tile in random_tiles(random, layer, layers[layer], random.randint(5, 25),
+                                     random.randint(1, 2), tag_base=job + lane):
+                program.tile(lane, tile)
+    program.barrier()
+    program.cover("finding10", check=True)
+
+    # complete code with 255 symbols and its longest codewords
+    program.cover("finding4")
+    layer = layers[2]
+    symbols = list(range(255))
+    random.shuffle(symbols)
+    longest = layer.by_length[16]
+    symbols += longest * 3 + [254] * 8
+    rows = []
+    while symbols:
+        count = min(len(symbols), 8)
+        rows.append(Row(bitmap_positions(random, count), symbols[:count]))
+        symbols = symbols[count:]
+    rows.append(Row(bitmap_positions(random, 8), [254] * 8))
+    assert layer.code.codeword(254) == (0xFFFF, 16)
+    for lane in (6, 7):
+        program.tile(lane, Tile(rows, tag=12, layer=2, scale=0xFFFF, job_end=True))
+    program.barrier()
+    program.cover("finding4", check=True)
+
+    # invalid windows and a layer switch, reserved status bit stays zero
+    program.cover("finding7")
+    rows = [Row(bitmap_positions(random, 4), [INVALID, layers[3].pick(random), INVALID,
+                                              layers[3].pick(random)]) for _ in range(6)]
+    rows += [random_row(random, layers[3], 2) for _ in range(6)]
+    program.tile(0, Tile(rows, tag=13, layer=3, scale=0x1313))
+    rows = [random_row(random, layers[0], 1) for _ in range(6)]
+    program.tile(0, Tile(rows, tag=14, layer=0, scale=0x1414, job_end=True))
+    quiet_status(program)
+    program.cover("finding7", check=True)
+
+    # padding past a beat end, a sub-stream without codes, then the next job
+    program.cover("case4")
+    layer = layers[0]
+    base = [writer.position for writer in program.segments[5].writers]
+    assert all(position % BEAT_BITS == 0 for position in base)
+    program.situation["case4"] = ("value 3.%d" % (base[3] // BEAT_BITS),
+                                  "value 1.%d" % (base[1] // BEAT_BITS + 2))
+    pointers = [0] * DECODERS
+    rows = []
+    for _ in range(20):
+        row = row_of_lengths(random, layer, [random.choice([3, 4, 5, 6]) for _ in range(3)])
+        track(pointers, row, layer)
+        rows.append(row)
+    while pointers[1] < 1010:
+        lengths = [pick_length(random, 1010 - pointers[1], layer)]
+        lengths.insert(0, lengths[0] if pointers[0] + lengths[0] <= 1530 else 3)
+        row = row_of_lengths(random, layer, lengths)
+        track(pointers, row, layer)
+        rows.append(row)
+    while pointers[0] < 1536:
+        row = row_of_lengths(random, layer, [pick_length(random, 1536 - pointers[0], layer)])
+        track(pointers, row, layer)
+        rows.append(row)
+    assert pointers[0] == 1536 and pointers[1] == 1010 and pointers[3] == 0
+    assert (pointers[1] - 1) % BEAT_BITS >= 497 and (pointers[0] - 1) % BEAT_BITS == 511
+    program.tile(5, Tile(rows[:40], tag=15, layer=0, scale=0x1515, policy="late"))
+    program.tile(5, Tile(rows[40:], tag=0, layer=0, scale=0x1616, job_end=True, policy="late"))
+    for index in range(2):
+        rows = [random_row(random, layer, random.randint(4, 12)) for _ in range(40)]
+        program.tile(5, Tile(rows, tag=1 + index, layer=0, scale=0x1717, job_end=index == 1,
+                             policy="late"))
+    program.barrier()
+    program.cover("case4", check=True)
+
+    # wrong sub-stream count, a discarded tile, then the correction
+    program.cover("case5")
+    program.cover("finding16")
+    program.packet([packets.lane(1 << 3, 1, 3)])
+    for tile in random_tiles(random, 1, layers[1], 20, 1, tag_base=3):
+        program.tile(3, tile)
+    quiet_status(program)
+    program.packet([packets.lane(1 << 3, 1, DECODERS)])
+    for tile in random_tiles(random, 1, layers[1], 20, 2, tag_base=4):
+        program.tile(3, tile)
+
+    # a disabled lane with beats, then enabled with the next job right behind
+    program.packet([packets.lane(1 << 4, 0, DECODERS)])
+    for tile in random_tiles(random, 0, layers[0], 15, 1, tag_base=6):
+        program.tile(4, tile)
+    program.packet([packets.lane(1 << 4, 1, DECODERS)], tight=True)
+    for tile in random_tiles(random, 0, layers[0], 15, 2, tag_base=7):
+        program.tile(4, tile, tight=True)
+
+    # a stop while the lane holds beats of an open job
+    rows = [random_row(random, layers[1], 9) for _ in range(25)]
+    program.tile(2, Tile(rows, tag=9, layer=1, scale=0x0909))
+    program.packet([packets.lane(1 << 2, 0, DECODERS)])
+    program.packet([packets.lane(1 << 2, 1, DECODERS)])
+    for tile in random_tiles(random, 1, layers[1], 15, 2, tag_base=10):
+        program.tile(2, tile)
+    quiet_status(program)
+    program.cover("case5", check=True)
+    program.cover("finding16", check=True)
+
+    # a job of zero runs alone, then rows with every weight nonzero
+    program.tile(1, Tile([Row(run=3), Row(run=1)], tag=4, layer=0, scale=0x0404, job_end=True))
+    rows = [random_row(random, layers[1], 32) for _ in range(12)]
+    rows += [random_row(random, layers[1], random.choice([1, 31, 32])) for _ in range(12)]
+    program.tile(1, Tile(rows, tag=5, layer=1, scale=0x0505, job_end=True))
+    program.barrier()
+
+    # zero runs: long, zero length read as one, split over beats
+    rows = [Row(run=65535), Row(run=0), random_row(random, layers[0], 3), Row(run=1)]
+    rows += rows_with_words(random, layers[0], 40, split=True)
+    program.tile(7, Tile(rows, tag=3, layer=0, scale=0x7777, job_end=True))
+    quiet_status(program)
+    program.cycle_limit = 110000
+    program.build(policy="lead")
+    return program
+
+
+# -----------------------------------------------------------------------------
+# reset: alone, in mid-traffic at every cycle offset, with access after
+# -----------------------------------------------------------------------------
+
+def traffic(program, layers, rows=30, tiles=2, runs=0.05):
+    random = program.random
+    for lane in range(LANES):
+        layer = lane % 4
+        for tile in random_tiles(random, layer, layers[layer], rows, tiles,
+                                 tag_base=random.randrange(16), runs=runs):
+            program.tile(lane, tile)
+
+
+def case_reset(seed=606):
+    program = Program("reset", seed)
+    random = program.random
+    program.reset(8)
+    layers = standard_layers(random)
+    setup(program, layers)
+    traffic(program, layers)
+    quiet_status(program)
+
+    # alone, then the kept limits and tables serve the next job
+    program.cover("finding19")
+    program.reset(8)
+    program.status()
+    program.enable(ALL_LANES)
+    traffic(program, layers)
+    quiet_status(program)
+
+    # in mid-traffic at every cycle offset of a beat's four flits
+    for delay in range(8):
+        traffic(program, layers, rows=20, tiles=2)
+        program.reset(8 + (delay % 3 == 2), mid=True, cut=0.4 + 0.05 * delay, delay=delay,
+                      access_during=delay % 2 == 0, access_after=True)
+        program.enable(ALL_LANES, tight=True)
+        traffic(program, layers, rows=10, tiles=1)
+        program.barrier()
+
+    # a reset while table writes are in flight, then a full reload
+    program.packet(load_commands(program, ALL_LANES, layers))
+    program.reset(8, mid=True, cut=1.0, delay=40)
+    setup(program, layers)
+    traffic(program, layers, rows=10, tiles=1)
+    program.barrier()
+
+    # a reset while a status reply waits
+    program.hold_status(2000)
+    program.status()
+    program.reset(8, mid=True, cut=1.0, delay=12)
+    program.enable(ALL_LANES)
+    traffic(program, layers, rows=10, tiles=1)
+    quiet_status(program)
+    program.cover("finding19", check=True)
+    program.cycle_limit = 40000
+    program.build(policy="lead")
+    return program
+
+
+def case_reset_random(seed=707):
+    program = Program("reset_random", seed)
+    random = program.random
+    program.random_traffic(300)
+    program.reset(8)
+    layers = standard_layers(random)
+    setup(program, layers)
+    program.cover("finding19")
+    traffic(program, layers, rows=20)
+    program.reset(8, mid=True, cut=0.5, delay=3, access_after=True)
+    program.enable(ALL_LANES)
+    traffic(program, layers, rows=20)
+    quiet_status(program)
+    program.reset(8, access_during=True)
+    program.enable(ALL_LANES)
+    traffic(program, layers, rows=20)
+    quiet_status(program)
+    program.cover("finding19", check=True)
+    program.cycle_limit = 30000
+    program.build(policy="lead")
+    return program
+
+
+# -----------------------------------------------------------------------------
+# random: every lane, random orders, writes between tiles, status in flight
+# -----------------------------------------------------------------------------
+
+def case_random(seed=808):
+    program = Program("random", seed)
+    random = program.random
+    program.reset(8)
+    layers = standard_layers(random)
+    setup(program, layers)
+    for round_index in range(6):
+        for lane in random.sample(range(LANES), LANES):
+            layer = random.randrange(4)
+            for tile in random_tiles(random, layer, layers[layer], random.randint(4, 40),
+                                     random.randint(1, 3), tag_base=random.randrange(16),
+                                     runs=0.08, density=random.choice([0.1, 0.25, 0.4])):
+                tile.policy = random.choice(["early", "late", None])
+                program.tile(lane, tile)
+            if random.random() < 0.3:
+                mask = random.getrandbits(8) | (1 << lane)
+                symbol = random.randrange(12)
+                reference = min(index for index in range(LANES) if (mask >> index) & 1)
+                word = program.configs[reference].table[symbol]
+                program.packet([packets.table(mask, symbol, word)])
+            if random.random() < 0.2:
+                program.status()
+            if random.random() < 0.1:
+                program.junk(random.randint(9, 15))
+        if round_index == 2:
+            quiet_status(program)
+    quiet_status(program)
+    program.gap_percent = 15
+    program.status_percent = 40
+    program.cycle_limit = 60000
+    program.build(policy="lead")
+    return program
+
+
+CASES = {
+    "smoke": case_smoke,
+    "workload": case_workload,
+    "order": case_order,
+    "config": case_config,
+    "jobs": case_jobs,
+    "reset": case_reset,
+    "reset_random": case_reset_random,
+    "random": case_random,
+}
+
+
+# -----------------------------------------------------------------------------
+# Command line
+# -----------------------------------------------------------------------------
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("names", nargs="*")
+    options = parser.parse_args(arguments)
+    names = options.names or list(CASES)
+    for name in names:
+        program = CASES[name]()
+        engine = program.run_model()
+        check_round_trip(program, engine)
+        check_situations(program)
+        write_case(os.path.join(options.out, name), program, engine)
+        print("%-12s %6d entries %6d rows %3d replies" % (
+            name, len(program.entries), len(engine.rows), len(engine.replies)))
+    return 0
+
+
+def positions(entries, predicate):
+    return [index for index, entry in enumerate(entries) if entry.kind == "beat" and predicate(entry)]
+
+
+def header_scale(entry):
+    return (entry.user >> 10) & 0xFFFF if entry.user & 8 else None
+
+
+def check_situations(program):
+    """Each cover's distinguishing situation is present in the beat order."""
+    entries = program.entries
+    covers = program.covers
+
+    if "finding12" in covers:
+        counts = {bin(entry.keep).count("1") // 4 for entry in entries
+                  if entry.kind == "beat" and entry.dest < LANES and entry.user & 8 and entry.last}
+        assert set(range(1, 17)) <= counts, "finding12: last header word counts %s" % counts
+
+    if "finding2" in covers:
+        first = positions(entries, lambda entry: entry.dest == 1 and header_scale(entry) == 0x1111)
+        values = positions(entries, lambda entry: entry.dest == 1 and not entry.user & 8)
+        assert not [index for index in values if first[0] < index < first[-1]], \
+            "finding2: value beat inside the stated-order tile"
+        late = positions(entries, lambda entry: entry.dest == 1 and header_scale(entry) == 0x2222)
+        assert [index for index in values if late[0] < index < late[-1]], \
+            "finding2: no header beat ahead of its tile's value beats"
+
+    if "finding1" in covers:
+        longest = 0
+        run = 0
+        previous = None
+        for entry in entries:
+            if entry.kind == "beat" and entry.dest == 2 and entry.flags & 1:
+                run = run + 1 if previous == 2 else 1
+            else:
+                run = 0
+            previous = entry.dest if entry.kind == "beat" else None
+            longest = max(longest, run)
+        assert longest >= 4, "finding1: no burst of four beats"
+
+    if "case1" in covers:
+        window_beat = positions(entries, lambda entry: entry.dest == 6 and
+                                 entry.note == program.situation["case1"])
+        header = positions(entries, lambda entry: entry.dest == 6 and header_scale(entry) == 0x6666
+                           and entry.last)
+        later = positions(entries, lambda entry: entry.dest == 6 and header_scale(entry) == 0x7777)
+        assert window_beat and header and window_beat[0] < header[0] < later[0], "case1: order"
+        between = positions(entries, lambda entry: entry.dest == 6 and entry.user & 8)
+        assert not [index for index in between if window_beat[0] < index < header[0]], \
+            "case1: the window beat is not right before the header beat"
+
+    if "case4" in covers:
+        job_end = positions(entries, lambda entry: entry.dest == 5 and header_scale(entry) == 0x1616
+                            and entry.last)
+        unused_note, spilled_note = program.situation["case4"]
+        unused = positions(entries, lambda entry: entry.dest == 5 and entry.note == unused_note)
+        spilled = positions(entries, lambda entry: entry.dest == 5 and entry.note == spilled_note)
+        assert unused[0] > job_end[0] and spilled[0] > job_end[0], "case4: padding not late"
+
+    if "finding11" in covers:
+        found_packet = found_credit = False
+        for index in range(1, len(entries) - 1):
+            entry = entries[index]
+            if entry.kind != "beat" or entry.dest != packets.CONFIG_DEST or not entry.last:
+                continue
+            after = entries[index + 1]
+            before = entries[index - 3:index]
+            if after.kind == "beat" and after.dest == 4:
+                found_packet = True
+                if all(item.kind == "beat" and item.dest == 4 and not item.user & 8
+                       for item in before) and after.user & 8:
+                    found_credit = True
+        assert found_packet and found_credit, "finding11: packet and beats not adjacent"
+
+
+def check_round_trip(program, engine):
+    """The model's rows from the beats equal the encoder's rows, epoch by epoch."""
+    decoded = {}
+    for row in engine.rows:
+        decoded.setdefault((row["lane"], row["epoch"]), []).append(row)
+    encoded = {}
+    for segment in program.all_segments:
+        encoded.setdefault((segment.lane, segment.epoch), []).extend(segment.rows)
+    for key in sorted(set(decoded) | set(encoded)):
+        got = decoded.get(key, [])
+        want = encoded.get(key, [])
+        if any(row["droppable"] for row in got):
+            assert len(got) <= len(want), "lane %d epoch %d: more rows than encoded" % key
+        else:
+            assert len(got) == len(want), "lane %d epoch %d: %d rows decoded, %d encoded" % (
+                key + (len(got), len(want)))
+        for index, (row, expected) in enumerate(zip(got, want)):
+            for field in ("data", "tag", "scale", "cycles"):
+                assert row[field] == expected[field], "lane %d epoch %d row %d %s differs" % (
+                    key + (index, field))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
