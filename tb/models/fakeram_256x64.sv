@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeram_256x64.sv
+// Simulation model of the 256x64 stream buffer macro
+// ============================================================================
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [256];
+
+  // Cleared at start so that a four-state simulation stays free of X
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      memory[i] = '0;
+    end
+    rd_out = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
