@@ -54,14 +54,17 @@
     "plusargs": [
       "+test=smoke",
       "+test=workload",
-      "+test=reset",
-      "+test=order",
-      "+test=codes",
-      "+test=config"
+      "+test=order +seed=3",
+      "+test=config +seed=4",
+      "+test=jobs +seed=5",
+      "+test=reset +seed=6",
+      "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=random +seed=8",
+      "+test=random +seed=9"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/wde_model.py",
+  "model": "model/encoder.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",
