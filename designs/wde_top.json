@@ -58,7 +58,7 @@
       "+test=config +seed=4",
       "+test=jobs +seed=5",
       "+test=reset +seed=6",
-      "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+99",
       "+test=random +seed=8",
       "+test=random +seed=9"
     ]

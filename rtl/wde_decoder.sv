@@ -74,7 +74,7 @@ module wde_decoder
 
   // Limit comparisons
   for (genvar l = 0; l < CODE_LENGTHS; l++) begin : g_compare
-    assign below[l] = window_below(window, limit[l]);
+    assign below[l] = {1'b0, window} < limit[l];
   end
 
   // Thermometer edge as one-hot length, with no match taken as length 16

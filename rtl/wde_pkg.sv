@@ -80,21 +80,4 @@ package wde_pkg;
     return total;
   endfunction
 
-  // Window below a code limit, as a log-depth compare from the top bit down
-  function automatic logic window_below(input logic [15:0] window, input logic [16:0] limit);
-    logic [15:0] greater;
-    logic [15:0] equal;
-    for (int i = 0; i < 16; i++) begin
-      greater[i] = !window[i] && limit[i];
-      equal[i]   = window[i] == limit[i];
-    end
-    for (int span = 1; span < 16; span = span * 2) begin
-      for (int i = 0; i < 16; i = i + 2 * span) begin
-        greater[i] = greater[i+span] || (equal[i+span] && greater[i]);
-        equal[i]   = equal[i+span] && equal[i];
-      end
-    end
-    return limit[16] || greater[0];
-  endfunction
-
 endpackage

@@ -64,7 +64,6 @@ module wde_sequencer
   logic [3:0]  end_word;
   logic [3:0]  end_next;
   logic        end_of_beat;
-  logic        skip;
   tile_sideband_t read_sideband;
   tile_sideband_t end_sideband;
 
@@ -95,9 +94,6 @@ module wde_sequencer
 
   assign read_sideband = half_sideband[read_half];
   assign end_sideband  = half_sideband[end_half];
-
-  // An empty word slot at the pointer ends the beat
-  assign skip = active && usable[read_half] && !half_mask[read_half][read_word];
 
   // ==========================================================================
   // Current row
@@ -185,8 +181,6 @@ module wde_sequencer
       if (end_of_beat) begin
         release_half[end_half] = 1'b1;
       end
-    end else if (skip) begin
-      release_half[read_half] = 1'b1;
     end
   end
 
@@ -195,8 +189,6 @@ module wde_sequencer
       pointer <= '0;
     end else if (load) begin
       pointer <= end_of_beat ? {!end_half, 4'd0} : {end_half, end_next};
-    end else if (skip) begin
-      pointer <= {!read_half, 4'd0};
     end
   end
 

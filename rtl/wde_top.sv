@@ -359,7 +359,11 @@ module wde_top (
   // synthesis removes them with it. The flag keeps the check quiet from a
   // random start until a reset has acted.
   logic [7:0] row_valid_seen;
-  bit         reset_seen = 1'b0;
+  bit         reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     row_valid_seen <= row_valid;
