@@ -7,7 +7,7 @@ Before design work, the Mangalia-WDE Design Plan was reviewed against the requir
 1 Findings on the plan
 ======================
 
-Bench runs are named by their ``test`` setting. The ``test=smoke`` run is a short run of normal traffic, ``test=workload`` is the sustained workload that measures throughput, and ``test=reset`` covers the resets. The ``test=order`` run covers input order, bursts, the kind split, header masks, write order and a lane beat against a parser write. The ``test=codes`` run covers complete and long codes, job ends and two jobs in a row. The ``test=config`` run covers writes during decoding, a table load behind a tile, lane enable and disable, a count mismatch and status backpressure. The following table lists the 19 findings on the plan.
+Bench runs are named by their ``test`` setting, and each prints a ``COVER`` line for every item that it covers. The ``test=smoke`` run is a short run of normal traffic, ``test=workload`` is the sustained workload that measures throughput, and ``test=reset`` and ``test=reset_random`` cover the resets. The ``test=order`` run covers input order, bursts, the kind split, header masks and the window rule. The ``test=config`` run covers writes during decoding, a table load behind a tile, parser writes against lane beats and status backpressure. The ``test=jobs`` run covers complete and long codes, job ends, jobs back to back, lane enables and the sub-stream count. The following table lists the 19 findings on the plan.
 
 .. list-table::
    :header-rows: 1
@@ -32,12 +32,12 @@ Bench runs are named by their ``test`` setting. The ``test=smoke`` run is a shor
      - **Configuration write deadlock.** A write at the FIFO head waits for the previous tile's last row, whose last code starts near a beat end and needs the next beat, queued behind the write.
      - high
      - A write waits in its own register while later beats reach their buffers, and every job ends with padded, beat-aligned sub-streams.
-     - ``test=config`` (table load behind a tile whose last code starts in the final 16 bits of a beat)
+     - ``test=order`` (two table writes behind a tile whose last code starts 12 bits before a beat end)
    * - 4
      - **16-bit code limits overflow.** A complete code has the limit 2^16 at its longest length, so the window 0xFFFF of the code {0, 10, 11} matches no length and misaligns the sub-stream, and A1 would flag valid data.
      - high
      - 17-bit limits.
-     - ``test=codes`` (complete code with all its longest codewords, 255 symbols)
+     - ``test=jobs`` (complete code of 255 symbols with its 16-bit codewords, all-ones window)
    * - 5
      - **Table write collision and missing write mask.** A table write in cycle t+1 meets the last row's read on the single port, and a one-layer load overwrites the other three layers.
      - medium
@@ -52,7 +52,7 @@ Bench runs are named by their ``test`` setting. The ``test=smoke`` run is a shor
      - **Change 2 flags idle decoders.** An OR of the raw "no match" nets fires on a decoder that takes no symbol, such as one holding the next layer's bits at a tile switch.
      - medium
      - The flag takes "no match" AND "takes a symbol", and both nets stay named in A0.
-     - A1 testbench (flag on an invalid code, never on a tile switch or an idle decoder)
+     - ``test=jobs`` on A0 (invalid windows and a layer switch, status bit 3 stays zero), and the A1 testbench (flag on an invalid code, never on a tile switch or an idle decoder)
    * - 8
      - **Throughput depends on the workload.** Rows drawn at random at 25% density take 2.375 cycles on average, about 108 weights a cycle.
      - medium
@@ -67,12 +67,12 @@ Bench runs are named by their ``test`` setting. The ``test=smoke`` run is a shor
      - **No end of stream.** After a job's padding the decoder pointers stay where the last code ended, so the next job's first value is decoded from padding.
      - medium
      - A job-end sideband bit, after whose last row every decoder moves to a beat boundary (refined by case 4 of section 2).
-     - ``test=codes`` (two jobs back to back without a reset)
+     - ``test=jobs`` (three jobs back to back in every lane without a reset)
    * - 11
      - **Configuration writes out of order.** A lane beat right after a limit write for the same lane can reach the link before the parser's flit, and parser flits outside the credit count can overflow a lane FIFO.
      - medium
      - A link carries its lane's beats and writes in stream order, and the parser takes the lane's credits.
-     - ``test=order`` (lane beat behind a parser write, table load into a lane with one credit)
+     - ``test=config`` (lane beat in the cycle after a packet, a write behind a burst)
    * - 12
      - **Padding words read as tokens.** The second header beat of a 17-row tile holds one valid word, and its zero padding reads as zero-run tokens.
      - medium
@@ -97,7 +97,7 @@ Bench runs are named by their ``test`` setting. The ``test=smoke`` run is a shor
      - **s_axis_tuser too narrow.** A stream number and the tile sideband need 25 bits, and the sub-stream count had no field.
      - low
      - A 32-bit ``s_axis_tuser``, and the count in the lane configuration, where a mismatch is flagged.
-     - ``test=config`` (count mismatch is flagged and decodes nothing)
+     - ``test=jobs`` (count mismatch is flagged and decodes nothing)
    * - 17
      - **Status timing unstated.** A reply could report before an earlier tile finishes, and a reply that is not taken could stall the engine.
      - low
@@ -107,12 +107,12 @@ Bench runs are named by their ``test`` setting. The ``test=smoke`` run is a shor
      - **Value table address stage.** A flop between the index adder and the macro moves the read to t+3 and the row to the limit of six cycles.
      - low
      - The index drives the macro's address pins, and the macro's input register is the t+1 stage.
-     - every bench run checks the five-cycle latency in every lane (``test=smoke``, ``test=workload``)
+     - the RTL's latency assertions, live in every lane in every run (``test=smoke``, ``test=workload``)
    * - 19
      - **Reset shorter than its pipeline.** Each lane registers ``rst_n``, so a one-cycle pulse returns credits at the top but not in the lane.
      - low
      - A minimum reset of 8 cycles.
-     - ``test=reset`` (minimum length, alone, in mid-traffic, access in the first cycle after)
+     - ``test=reset`` (minimum length, alone, in mid-traffic, access in the first cycle after), ``test=reset_random`` (random start state)
 
 2 Further cases
 ===============
@@ -142,8 +142,26 @@ A second review worked the order and configuration rules of the Mangalia-WDE Int
    * - 4
      - When end-of-job padding spills into another beat, the decoder stops at the wrong beat boundary.
      - Fixed in the specification. After the job's last row each decoder moves to the first beat boundary at least 16 bits beyond its pointer, also when the pointer already lies on a boundary (section 3.4).
-     - ``test=codes``
+     - ``test=jobs``
    * - 5
      - A wrong sub-stream count cannot be corrected once the lane has received a row, so the lane deadlocks.
      - Fixed in the specification. A stopped lane (disabled or mismatched) empties its buffers, discards beats while returning their credits and applies writes at once, and decoding resumes with a new job (section 6.3).
-     - ``test=config``
+     - ``test=jobs``
+
+3 Findings of the protocol models
+=================================
+
+The Murphi models of the ordering rules (``model/murphi``, run by ``make model``) restore each earlier rule in turn and show that it fails, and ``make model-counterexamples`` repeats those failures. They also found one fault in the specification itself, which the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 36 16
+
+   * - No.
+     - Failing case
+     - Outcome
+     - Cover
+   * - 1
+     - A stop command, a start command and the next job's first value beat reach an active lane back to back. The stop waits in the pending write register, the value beat passes into its buffer, the stop then empties the buffers, and the started lane waits for a beat that never comes.
+     - Fixed in the specification. Beats that reach an active lane after a lane command wait in the input FIFO until that command has taken effect (section 6.3).
+     - ``wde_lane_pipeline`` model, and ``test=config``
