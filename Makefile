@@ -1,0 +1,159 @@
+# ==============================================================================
+# Makefile
+# Builds the lane and the top through ORFS
+# ==============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+export FLOW_HOME
+
+# ---- Cell choice -------------------------------------------------------------
+
+# The platform's list is replaced on the command line, because the platform
+# overwrites it. DFFHQx4 has no scan twin. Synthesis maps to LVT alone, and
+# repair swaps to SLVT where a path needs it.
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+
+# ---- Lane --------------------------------------------------------------------
+
+LANE         = $(ORFS) DESIGN_CONFIG=flow/wde_lane/config.mk WORK_HOME=build/flow_lane
+LANE_RESULTS = build/flow_lane/results/asap7/wde_lane/base
+
+.PHONY: synth-lane floorplan-lane gpl-lane place-lane report-lane route-probe-lane
+
+synth-lane:
+	$(LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
+	$(LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+floorplan-lane: $(LANE_RESULTS)/1_synth.odb
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+
+gpl-lane: $(LANE_RESULTS)/2_floorplan.odb
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Placement ends with a setup and hold repair, whose database becomes the
+# placed lane that the tree and the abstract start from.
+place-lane: $(LANE_RESULTS)/3_3_place_gp.odb
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-3_6_place_repair_timing
+	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
+
+report-lane: $(LANE_RESULTS)/3_place.odb
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/figures.tcl \
+	  RUN_LOG_NAME_STEM=figures FIGURES_ODB=3_place.odb FIGURES_SDC=constraints/wde_lane_func.sdc run
+
+# Global route of the placed lane, without writing a database
+route-probe-lane: $(LANE_RESULTS)/3_place.odb
+	$(LANE) RUN_SCRIPT=flow/scripts/route_probe.tcl RUN_LOG_NAME_STEM=route_probe \
+	  PROBE_ODB=3_place.odb PROBE_SDC=constraints/wde_lane_func.sdc run
+
+$(LANE_RESULTS)/1_synth.odb:
+	$(MAKE) synth-lane
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb
+	$(MAKE) floorplan-lane
+
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb
+	$(MAKE) gpl-lane
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) place-lane
+
+# ---- Top ---------------------------------------------------------------------
+
+-include flow/wde_top/top.mk
+
+# ---- Lane abstract for the top -----------------------------------------------
+
+.PHONY: abstract-lane
+
+abstract-lane: $(LANE_RESULTS)/3_place.odb
+	for corner in slow fast; do \
+	  $(LANE) RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(LANE_RESULTS)/3_place.odb \
+	    ABSTRACT_SDC=constraints/wde_lane_flow.sdc ABSTRACT_DIR=$(LANE_RESULTS) run || exit 1; \
+	done
+
+# ---- Lane floorplan and scan checks ------------------------------------------
+
+# $(1) database, $(2) 1 where the placement is legal, $(3) log name
+check_lane = $(LANE) RUN_SCRIPT=flow/checks/check_lane.tcl RUN_LOG_NAME_STEM=$(3) \
+  CHECK_ODB=$(1) CHECK_LEGAL=$(2) run
+
+# The check must fail on a copy with a turned SRAM and a cut chain.
+# $(1) database, $(2) broken copy, $(3) 1 where the placement is legal
+define check_lane_fails
+	$(LANE) RUN_SCRIPT=flow/checks/break_lane.tcl RUN_LOG_NAME_STEM=break_lane \
+	  CHECK_ODB=$(1) BROKEN_ODB=$(2) run
+	if $(call check_lane,$(2),$(3),check_broken); then \
+	  echo "check_lane passed a faulty lane"; exit 1; \
+	else \
+	  echo "check_lane failed on the faulty lane, as it must"; \
+	fi
+endef
+
+.PHONY: check-lane check-lane-fails
+
+check-lane: $(LANE_RESULTS)/3_place.odb
+	$(call check_lane,$(LANE_RESULTS)/3_place.odb,1,check_lane)
+
+check-lane-fails: $(LANE_RESULTS)/3_place.odb
+	$(call check_lane_fails,$(LANE_RESULTS)/3_place.odb,$(LANE_RESULTS)/check_broken.odb,1)
+
+# ---- Continuous integration --------------------------------------------------
+
+# The lane through global placement in its own variant. The gate stops on an
+# unconstrained endpoint, a query in the SDC that matches nothing, an illegal
+# macro or an unconnected supply.
+CI_LANE         = $(LANE) FLOW_VARIANT=ci
+CI_LANE_RESULTS = build/flow_lane/results/asap7/wde_lane/ci
+CI_LANE_GPL     = $(CI_LANE_RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci-lane-gpl ci-check-lane ci-check-lane-fails ci-gate-fails early-lane
+
+ci-lane-gpl:
+	$(CI_LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(CI_LANE) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+	$(CI_LANE) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(CI_LANE) RUN_SCRIPT=flow/checks/gpl_gate.tcl RUN_LOG_NAME_STEM=gpl_gate_func \
+	  GATE_ODB=3_3_place_gp.odb GATE_SDC=constraints/wde_lane_func.sdc GATE_ENDPOINTS=1 run
+	$(CI_LANE) RUN_SCRIPT=flow/checks/gpl_gate.tcl RUN_LOG_NAME_STEM=gpl_gate_shift \
+	  GATE_ODB=3_3_place_gp.odb GATE_SDC=constraints/wde_lane_shift.sdc GATE_ENDPOINTS=0 run
+
+# The gate must fail on constraints with a query that matches nothing.
+ci-gate-fails: $(CI_LANE_GPL)
+	printf 'source constraints/wde_lane_func.sdc\nset_load 5 [get_ports no_such_port]\n' \
+	  > build/flow_lane/gate_broken.sdc
+	if $(CI_LANE) RUN_SCRIPT=flow/checks/gpl_gate.tcl RUN_LOG_NAME_STEM=gpl_gate_broken \
+	  GATE_ODB=3_3_place_gp.odb GATE_SDC=build/flow_lane/gate_broken.sdc GATE_ENDPOINTS=1 run; then \
+	  echo "gpl_gate passed faulty constraints"; exit 1; \
+	else \
+	  echo "gpl_gate failed on the faulty constraints, as it must"; \
+	fi
+
+ci-check-lane: $(CI_LANE_GPL)
+	$(call check_lane,$(CI_LANE_GPL),0,check_lane)
+
+ci-check-lane-fails: $(CI_LANE_GPL)
+	$(call check_lane_fails,$(CI_LANE_GPL),$(CI_LANE_RESULTS)/check_broken.odb,0)
+
+$(CI_LANE_GPL):
+	$(MAKE) ci-lane-gpl
+
+# Sign-off's early checks of the constraints and taps on the CI placement
+early-lane: $(CI_LANE_GPL)
+	signoff run signoff/wde_lane.toml --early $(CI_LANE_GPL) \
+	  --out build/flow_lane/signoff_early -j $(NUM_CORES)
+
+# ---- Protocol models ---------------------------------------------------------
+
+include model/murphi/model.mk
+
+# ---- Pictures and continuous integration ------------------------------------
+
+include flow/pictures.mk
+include ci.mk

@@ -1,0 +1,20 @@
+# ==============================================================================
+# pictures.mk
+# Layout pictures committed under runs/
+# ==============================================================================
+
+.PHONY: picture-lane picture-top
+
+# picture(database, picture, extra LEF files)
+define picture
+	mkdir -p build/pictures
+	PICTURE_ODB=$(1) PICTURE_DEF=build/pictures/$(notdir $(2)).def openroad -no_splash -exit flow/scripts/write_def.tcl
+	klayout -zz -rd definition=build/pictures/$(notdir $(2)).def -rd picture=$(2) -rd width=1200 \
+	  -rd lefs="$(3)" -r flow/scripts/layout_picture.py
+endef
+
+picture-lane: $(LANE_RESULTS)/3_place.odb
+	$(call picture,$<,runs/lane_placed.png,)
+
+picture-top: $(TOP_RESULTS)/3_place.odb
+	$(call picture,$<,runs/top_placed.png,$(abspath $(LANE_RESULTS)/wde_lane.lef))

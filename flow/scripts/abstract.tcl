@@ -1,0 +1,21 @@
+# ==============================================================================
+# abstract.tcl
+# Lane LEF and timing view of one corner
+# ==============================================================================
+
+# One corner a session, because a session with several gives the fast view
+# the slow clock-to-output.
+set corner $::env(ABSTRACT_CORNER)
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(ABSTRACT_ODB)
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+file mkdir $::env(ABSTRACT_DIR)
+write_timing_model -library_name wde_lane_$corner $::env(ABSTRACT_DIR)/wde_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/wde_lane.lef
+}

@@ -1,0 +1,74 @@
+# ==============================================================================
+# config.mk
+# ORFS settings for the wde_lane partition
+# ==============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = wde_lane
+export DESIGN_NICKNAME = wde_lane
+export LANE_FLOW       = flow/wde_lane
+export FLOW_SCRIPTS    = flow/scripts
+
+include flow/outline.mk
+
+# ---- Libraries ---------------------------------------------------------------
+
+export ASAP7_USE_VT = LVT SLVT
+
+SRAM_NAMES             = fakeram_256x64 fakeram7_256x32
+SRAM_LEFS              = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS              = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# ---- Synthesis ---------------------------------------------------------------
+
+export VERILOG_FILES         ?= $(shell $(PYTHON_EXE) flow/scripts/design_files.py designs/wde_lane.json)
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = constraints/wde_lane_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CORNER                 = WC
+export SYNTH_HIERARCHICAL     = 0
+export ADDER_MAP_FILE         =
+
+# ---- Floorplan ---------------------------------------------------------------
+
+export DIE_AREA             = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+export CORE_AREA            = $(LANE_CORE)
+export MACRO_PLACEMENT_TCL  = $(LANE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO     = 1.08 0.54
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 0.54
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL              = $(LANE_FLOW)/pdn.tcl
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+
+# ---- Placement ---------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_IO_PLACEMENT_TCL   = $(LANE_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/post_global_place.tcl
+
+# ORFS joins supply pins again only in its final report, so every stage that
+# adds cells does it itself.
+export POST_RESIZE_TCL                   = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_DETAIL_PLACE_TCL             = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# ---- Scan and spares ---------------------------------------------------------
+
+export SCAN_CHAINS      = 17
+export SCAN_CHAIN_LIMIT = 500
+
+# Denser spare clusters beside the status register and each decode loop
+export SPARE_HOTSPOTS   = port:lane_status \
+                          g_decoder?0?.u_decoder.bits* g_decoder?1?.u_decoder.bits* \
+                          g_decoder?2?.u_decoder.bits* g_decoder?3?.u_decoder.bits*
