@@ -267,7 +267,7 @@ Bits     Field           Meaning
 
 ``rst_n`` is synchronous and active low. It is registered once at the top's south edge and again at each lane's input, so a reset reaches every register of a lane two cycles after the pin. The minimum reset is 8 consecutive cycles with ``rst_n`` low, which covers both reset registers, the input and skid registers, the lane holders and links, and the lane pipelines.
 
-With ``rst_n`` low in cycles a to r-1 and high from cycle r, ``s_axis_tready``, ``m_axis_status_tvalid`` and every ``east_valid`` bit are low in cycles a+1 to r+2, and no port accepts a transfer while the logic behind it is in reset. ``s_axis_tready`` is high in cycle r+3.
+With ``rst_n`` low in cycles a to r-1 and high from cycle r, ``s_axis_tready`` is low in cycles a+1 to r+2, so no port accepts a transfer while the logic behind it is in reset, and it is high in cycle r+3. ``m_axis_status_tvalid`` and every ``east_valid`` bit are low in cycles a+2 to r+2, because they follow the top's reset register. A row on the east port in cycle a+1 is a complete row from before the reset, and a reply that is still being sent is cut off. Only ``s_axis_tready`` takes the ``rst_n`` pin into its register directly, so the pin's net stays short.
 
 A reset clears every beat, flit, write, row and reply in flight, the credit counts (to four for each lane and two for the parser), the buffer pointers, the lane configuration (disabled, sub-stream count 0), the lane status and the parser's counters. It keeps the code limits and offsets, the value tables and the data parts of the row and port registers, so configuration must be written again only where it is to change.
 

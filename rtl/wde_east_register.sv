@@ -22,8 +22,8 @@ module wde_east_register (
 
   logic load;
 
-  // The raw pin gates the load, so that valid drops in the first reset cycle
-  // and the data hold while valid is low.
+  // The registered reset gates the load, so that the data hold from the
+  // cycle in which valid drops. The raw pin would have to cross the die.
   assign load = rst_n & row_valid;
 
   always_ff @(posedge clk) begin

@@ -5,7 +5,6 @@
 
 module wde_status_stream (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         reset_n,
 
   // Snapshot sources
@@ -41,9 +40,7 @@ module wde_status_stream (
   end
 
   // Output register
-  // The raw pin drops valid in the first reset cycle.
-  assign valid_next = rst_n
-                    & reset_n
+  assign valid_next = reset_n
                     & (request | (m_axis_status_tvalid & ~(m_axis_status_tready & m_axis_status_tlast)));
 
   always_ff @(posedge clk) begin

@@ -181,7 +181,6 @@ module wde_top (
   // Status replies
   wde_status_stream u_status (
     .clk                  (clk),
-    .rst_n                (rst_n),
     .reset_n              (reset_top_n),
     .request              (status_request),
     .lane_status          (lane_status),
@@ -342,7 +341,7 @@ module wde_top (
   for (genvar j = 0; j < LANES; j++) begin : g_east
     wde_east_register u_east (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (reset_top_n),
       .row_valid  (row_valid[j]),
       .row_data   (row_data[j]),
       .row_tag    (row_tag[j]),
