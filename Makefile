@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 LANE         = $(ORFS) DESIGN_CONFIG=flow/wde_lane/config.mk WORK_HOME=build/flow_lane
 LANE_RESULTS = build/flow_lane/results/asap7/wde_lane/base
 
-.PHONY: synth-lane floorplan-lane gpl-lane place-lane report-lane route-probe-lane
+.PHONY: synth-lane floorplan-lane gpl-lane place-lane cts-lane report-lane report-cts-lane route-probe-lane
 
 synth-lane:
 	$(LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
@@ -42,9 +42,16 @@ place-lane: $(LANE_RESULTS)/3_3_place_gp.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-3_6_place_repair_timing
 	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
 
+cts-lane: $(LANE_RESULTS)/3_place.odb
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-cts
+
 report-lane: $(LANE_RESULTS)/3_place.odb
-	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/figures.tcl \
-	  RUN_LOG_NAME_STEM=figures FIGURES_ODB=3_place.odb FIGURES_SDC=constraints/wde_lane_func.sdc run
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/figures.tcl RUN_LOG_NAME_STEM=figures \
+	  FIGURES_ODB=3_place.odb FIGURES_SDC=constraints/wde_lane_func.sdc FIGURES_TREE=0 run
+
+report-cts-lane: $(LANE_RESULTS)/4_cts.odb
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/figures.tcl RUN_LOG_NAME_STEM=figures_cts \
+	  FIGURES_ODB=4_cts.odb FIGURES_SDC=constraints/wde_lane_func.sdc FIGURES_TREE=1 run
 
 # Global route of the placed lane, without writing a database
 route-probe-lane: $(LANE_RESULTS)/3_place.odb
@@ -72,7 +79,7 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
 .PHONY: abstract-lane
 
 abstract-lane: $(LANE_RESULTS)/3_place.odb
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  $(LANE) RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(LANE_RESULTS)/3_place.odb \
 	    ABSTRACT_SDC=constraints/wde_lane_flow.sdc ABSTRACT_DIR=$(LANE_RESULTS) run || exit 1; \

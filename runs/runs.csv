@@ -5,3 +5,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 004,uncommitted,wde_lane,global route probe of 3_place,-87.1,-16916.5,,0,,7626.5
 005,uncommitted,wde_lane,3_6_place_repair_timing,-3.2,-11.2,0.0,344,,6421.9
 005,uncommitted,wde_lane,global route probe of 3_place,-47.1,-2240.1,,0,,6421.9
+006,uncommitted,wde_top,3_5_place_dp (lane abstract 381.24 x 64.80),-405.9,-424176.6,-1.4,2178,,7585.4
+007,uncommitted,wde_lane,4_cts (chains by location),-30.0,-197.5,-65.8,,,7366.6
+007,uncommitted,wde_lane,4_cts (chains by clock net),-30.3,-347.1,-39.0,,,6935.9
+007,uncommitted,wde_lane,3_6_place_repair_timing (chains by clock net),-1.4,-6.4,0.0,,,6421.9

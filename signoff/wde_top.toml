@@ -7,6 +7,10 @@ include  = "signoff/wde_top.limits.toml"
 design   = "designs/wde_top.json"
 patience = 4
 
+# The lane views come from the lane's own build, or from the CI placement.
+[vars]
+lane_views = "build/flow_lane/results/asap7/wde_lane/base"
+
 [files]
 synth = "build/flow_top/results/asap7/wde_top/base/1_2_yosys.v"
 odb   = "build/flow_top/results/asap7/wde_top/base/6_final.odb"
@@ -34,9 +38,12 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "wde_lane"
-lef  = "build/flow_lane/results/asap7/wde_lane/base/wde_lane.lef"
-gds  = "build/flow_lane/results/asap7/wde_lane/base/6_final.gds"
-lib  = { slow = "build/flow_lane/results/asap7/wde_lane/base/wde_lane_slow.lib", fast = "build/flow_lane/results/asap7/wde_lane/base/wde_lane_fast.lib" }
+lef  = "$lane_views/wde_lane.lef"
+gds  = "$lane_views/6_final.gds"
+[macro.lib]
+slow    = "$lane_views/wde_lane_slow.lib"
+typical = "$lane_views/wde_lane_typ.lib"
+fast    = "$lane_views/wde_lane_fast.lib"
 
 # ---- Scan --------------------------------------------------------------------
 

@@ -6,6 +6,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(FIGURES_ODB)
+
+# After the tree the clocks are propagated and port budgets follow its arrival.
+set ::clock_tree_built $::env(FIGURES_TREE)
 read_sdc $::env(FIGURES_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
@@ -72,6 +75,10 @@ foreach corner {slow fast} {
   }
 }
 
+if {$::clock_tree_built} {
+  report_clock_skew -setup
+  report_clock_min_period
+}
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes fast -digits 1
 check_setup -verbose

@@ -69,6 +69,31 @@ proc serpentine {flops units} {
   return $order
 }
 
+# Flops of one clock net follow each other, in the order of their mean place
+# along the serpentine. Gated branches of the tree are balanced only coarsely,
+# so each hop between two clock nets is a likely hold fix in shift mode.
+proc by_clock_net {order} {
+  set members {}
+  set rank {}
+  set index 0
+  foreach flop $order {
+    set net [[[lindex $flop 2] findITerm CLK] getNet]
+    set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    dict lappend members $name $flop
+    dict incr rank $name $index
+    incr index
+  }
+  set keyed {}
+  dict for {name flops} $members {
+    lappend keyed [list [expr {double([dict get $rank $name]) / [llength $flops]}] $name]
+  }
+  set result {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend result {*}[dict get $members [lindex $entry 1]]
+  }
+  return $result
+}
+
 set groups [bisect $flops $chains]
 
 # ---- Chains to ports ---------------------------------------------------------
@@ -127,7 +152,7 @@ proc drop_dangling {net} {
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach group $groups input $inputs {
   set k     [lindex $input 1]
-  set order [serpentine $group $units]
+  set order [by_clock_net [serpentine $group $units]]
   set scan_in  [$block findBTerm "scan_in\[$k\]"]
   set scan_out [$block findBTerm "scan_out\[$k\]"]
 

@@ -25,6 +25,9 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
+# Typical view of the lane, for the top's sign-off only
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
 # ---- Synthesis ---------------------------------------------------------------
 
 export VERILOG_FILES         ?= $(shell $(PYTHON_EXE) flow/scripts/design_files.py designs/wde_lane.json)
@@ -72,3 +75,14 @@ export SCAN_CHAIN_LIMIT = 500
 export SPARE_HOTSPOTS   = port:lane_status \
                           g_decoder?0?.u_decoder.bits* g_decoder?1?.u_decoder.bits* \
                           g_decoder?2?.u_decoder.bits* g_decoder?3?.u_decoder.bits*
+
+# ---- Clock tree --------------------------------------------------------------
+
+# Repair waits for POST_CTS_TCL, which reads the constraints again on the
+# built tree.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
