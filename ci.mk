@@ -7,7 +7,8 @@ CI_OUT   = build/ci
 CI_CORES = 4
 
 # Each step runs even when an earlier one failed, and the summary line
-# counts the steps. A step that cannot run fails.
+# counts the steps. A step that cannot run fails. The function and flow
+# halves run side by side on four cores each.
 CI_STEP = step() { name=$$1; shift; \
   if "$$@" > $(CI_OUT)/$$name.log 2>&1; then echo "PASS  $$name"; echo pass >> $(CI_OUT)/steps.txt; \
   else echo "FAIL  $$name (log in $(CI_OUT)/$$name.log)"; tail -n 20 $(CI_OUT)/$$name.log; echo fail >> $(CI_OUT)/steps.txt; fi; }
@@ -16,8 +17,7 @@ CI_STEP = step() { name=$$1; shift; \
 
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory ci-function
-	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 	@passed=$$(grep -c pass $(CI_OUT)/steps.txt || true); failed=$$(grep -c fail $(CI_OUT)/steps.txt || true); \
 	  echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
 
@@ -45,6 +45,7 @@ ci-flow:
 	step lane_gpl          $(MAKE) --no-print-directory ci-lane-gpl NUM_CORES=$(CI_CORES); \
 	step lane_check        $(MAKE) --no-print-directory ci-check-lane NUM_CORES=$(CI_CORES); \
 	step lane_check_fails  $(MAKE) --no-print-directory ci-check-lane-fails NUM_CORES=$(CI_CORES); \
+	step lane_gate_fails   $(MAKE) --no-print-directory ci-gate-fails NUM_CORES=$(CI_CORES); \
 	step lane_early        signoff run signoff/wde_lane.toml --early $(CI_LANE_GPL) \
 	  --out $(CI_OUT)/signoff_lane_early -j $(CI_CORES); \
 	step top_synth         $(MAKE) --no-print-directory ci-top-synth NUM_CORES=$(CI_CORES); \

@@ -8,9 +8,9 @@ import os
 import sys
 
 from . import packets
-from .codes import Code, limited_lengths
+from .codes import Code, decode_window, limited_lengths
 from .decoder import DECODERS, LANES
-from .encoder import Row, Tile, INVALID
+from .encoder import Row, Tile, Window, INVALID
 from .hexfiles import write_case
 from .program import Program
 from .stream import BEAT_BITS
@@ -256,10 +256,239 @@ def reachable_symbols(config, layer):
     return sorted(symbols)
 
 
+def burst_rows(random, layer, beats):
+    """At most 16 full rows of a new job whose windows reach exactly this many value beats."""
+    while True:
+        rows = []
+        starts = [0] * DECODERS
+        ends = [0] * DECODERS
+        while len(rows) < 16:
+            row = random_row(random, layer, 32)
+            for number, symbol in enumerate(row.symbols):
+                stream = number % DECODERS
+                starts[stream] = ends[stream]
+                ends[stream] += code_length(layer, symbol)
+            rows.append(row)
+            reached = sum((start + 15) // BEAT_BITS + 1 for start in starts)
+            if reached == beats:
+                return rows
+            if reached > beats:
+                break
+
+
+def rows_reaching(random, layer, segment, beats):
+    """At most 16 full rows whose windows reach exactly this many new value beats."""
+    reached = [0] * DECODERS
+    for codes in segment.codes:
+        for stream, start, _ in codes:
+            reached[stream] = max(reached[stream], (start + 15) // BEAT_BITS)
+    for _ in range(1000):
+        rows = []
+        ends = [writer.position for writer in segment.writers]
+        starts = list(ends)
+        while len(rows) < 16:
+            row = random_row(random, layer, random.randint(1, 32))
+            for number, symbol in enumerate(row.symbols):
+                stream = number % DECODERS
+                starts[stream] = ends[stream]
+                ends[stream] += code_length(layer, symbol)
+            rows.append(row)
+            new = sum((start + 15) // BEAT_BITS - old for start, old in zip(starts, reached))
+            if new == beats:
+                return rows
+            if new > beats:
+                break
+    raise AssertionError("no rows reach %d new value beats" % beats)
+
+
 def quiet_status(program):
     program.barrier()
     program.status()
     program.barrier()
+
+
+# -----------------------------------------------------------------------------
+# Windows on both sides of every limit
+# -----------------------------------------------------------------------------
+
+LIMIT_SHAPES = ("uniform", "high", "low", "complete", "gaps", "canonical")
+WINDOW_MASK = 0xFFFF
+
+
+def shaped_limits(random, shape):
+    """Sixteen limits that never fall, with limit(15) below 2^16."""
+    if shape == "uniform":
+        values = random.sample(range(1, 0x10000), 16)
+    elif shape == "high":
+        values = random.sample(range(0x8000, 0x10000), 16)
+    elif shape == "low":
+        values = random.sample(range(1, 0x8000), 13) + random.sample(range(0x8000, 0x10000), 3)
+    elif shape == "complete":
+        values = random.sample(range(1, 0x10000), 15) + [0x10000]
+    elif shape == "gaps":
+        values = random.sample(range(1, 0x10000), 9)
+        values += [0, 0] + random.sample(values, 5)
+    else:
+        lengths = [2, 3, 3, 4, 5, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 16]
+        values = Code(lengths).limits()
+    values = sorted(values)
+    assert values[14] <= WINDOW_MASK
+    return values
+
+
+def limit_targets(limits):
+    """Windows that tell a one-bit change of a limit or window apart."""
+    found = set()
+    for limit in limits:
+        found.update((limit - 1, limit))
+        for position in range(16):
+            bit = 1 << position
+
+            # nearest window above, bit set
+            if not limit & bit and limit % bit:
+                found.add((limit & ~(bit - 1)) | bit)
+
+            # nearest window below, bit clear
+            below = limit - 1
+            if below & bit:
+                window = (below - bit) | (bit - 1)
+                if window + bit >= limit:
+                    found.add(window)
+    return sorted(window for window in found if 0 <= window <= WINDOW_MASK)
+
+
+def window_chain(random, limits, offsets, targets):
+    """Windows of one sub-stream that meet every target and end on a whole code.
+
+    A window shorter than 16 bits fixes the start of the next window, so a
+    target is taken only where it fits, and filler windows move the stream
+    back to a length-16 window in between.
+    """
+    remaining = list(targets)
+    random.shuffle(remaining)
+    chain = []
+    prefix = 0
+    free = 16
+    while remaining or free < 16:
+        assert len(chain) < 64 * (len(targets) + 16), "window chain does not close"
+        window = None
+        for index, target in enumerate(remaining):
+            if target >> free == prefix:
+                window = remaining.pop(index)
+                break
+        if window is None:
+            low = prefix << free
+            high = low | ((1 << free) - 1)
+            if high >= limits[14]:
+                window = random.randint(max(low, limits[14]), high)
+            else:
+                window = high
+        length = decode_window(window, limits, offsets)[0]
+        chain.append(window)
+        free = length
+        prefix = window & ((1 << (16 - length)) - 1) if length < 16 else 0
+    return chain
+
+
+def whole_window(random, limits):
+    """A window of a 16-bit code, valid where the limits leave room."""
+    top = min(limits[15], 1 << 16) - 1
+    if top >= limits[14]:
+        return random.randint(limits[14], top)
+    return random.randint(limits[14], WINDOW_MASK)
+
+
+def window_rows(random, limits, offsets):
+    """Rows of 4 to 32 values whose windows meet every target in every decoder."""
+    targets = limit_targets(limits)
+    chains = [window_chain(random, limits, offsets, targets) for _ in range(DECODERS)]
+    size = max(len(chain) for chain in chains)
+    for chain in chains:
+        chain.extend(whole_window(random, limits) for _ in range(size - len(chain)))
+    rows = []
+    position = 0
+    while position < size:
+        per_stream = min(size - position, random.choice([1, 4, 8, 8]))
+        windows = []
+        for step in range(per_stream):
+            windows += [Window(chains[stream][position + step]) for stream in range(DECODERS)]
+        rows.append(Row(bitmap_positions(random, len(windows)), windows))
+        position += per_stream
+    return rows
+
+
+def single_bit_rows(random, limits, lane):
+    """One nonzero weight a row, at every bit of every header word position."""
+    rows = []
+    for beat in range(32):
+        for word in range(16):
+            bit = (beat + word + lane) % 32
+            rows.append(Row(1 << bit, [Window(whole_window(random, limits))]))
+    return rows
+
+
+def limit_commands(lanes, layer, limits, offsets):
+    return [packets.limit(lanes, layer, length, offsets[length - 1], limits[length - 1])
+            for length in range(1, 17)]
+
+
+def case_limits(seed=909):
+    program = Program("limits", seed)
+    random = program.random
+    program.reset(8)
+
+    # values of every symbol
+    commands = []
+    for symbol in range(256):
+        word = 0
+        for layer in range(4):
+            word |= random.randrange(1, 256) << (8 * layer)
+        commands.append(packets.table(ALL_LANES, symbol, word))
+    program.packet(commands)
+
+    # two limit sets, the second written behind the first set's tiles
+    shapes = list(LIMIT_SHAPES)
+    random.shuffle(shapes)
+    sets = []
+    for index in range(2):
+        chosen = {}
+        for layer in range(4):
+            shape = shapes[(layer + 3 * index) % len(shapes)]
+            if layer == 0:
+                shape = ("complete", "gaps")[index]
+            chosen[layer] = (shaped_limits(random, shape),
+                             [random.randrange(256) for _ in range(16)])
+        sets.append(chosen)
+
+    for index, chosen in enumerate(sets):
+        commands = []
+        for layer, (limits, offsets) in chosen.items():
+            commands += limit_commands(ALL_LANES, layer, limits, offsets)
+        program.packet(commands)
+        if index == 0:
+            program.enable(ALL_LANES)
+        for lane in range(LANES):
+            layers = list(range(4))
+            random.shuffle(layers)
+            for position, layer in enumerate(layers):
+                limits, offsets = chosen[layer]
+                rows = window_rows(random, limits, offsets)
+                program.tile(lane, Tile(rows, tag=(lane + layer) % 16, layer=layer,
+                                        scale=random.getrandbits(16),
+                                        job_end=position == len(layers) - 1))
+
+    # single-bit header words
+    limits, offsets = sets[1][0]
+    for lane in range(LANES):
+        rows = single_bit_rows(random, limits, lane)
+        words = {(index % 16, row.bitmap.bit_length() - 1) for index, row in enumerate(rows)}
+        assert len(words) == 512
+        program.tile(lane, Tile(rows, tag=lane, layer=0, scale=random.getrandbits(16),
+                                job_end=True))
+    quiet_status(program)
+    program.cycle_limit = 40000
+    program.build(policy="lead")
+    return program
 
 
 # -----------------------------------------------------------------------------
@@ -496,6 +725,63 @@ def case_config(seed=404):
         if lane == 3:
             program.status()
     quiet_status(program)
+
+    # up to five table writes behind their readers, then stray beats or a last header beat
+    plans = [(0, True, 0), (0, True, 0), (1, True, 0), (2, True, 0), (3, True, 0), (3, True, 0),
+             (4, True, 0), (5, False, 0), (3, True, 1)]
+    for lane in range(LANES):
+        layer_index = lane % 2
+        layer = layers[layer_index]
+        for plan, (count, strays, later) in enumerate(plans):
+            rows = [random_row(random, layer, 12) for _ in range(20)]
+            used = []
+            for row in reversed(rows):
+                used += [symbol for symbol in row.symbols if symbol not in used]
+            commands = []
+            for symbol in used[:count + later]:
+                word = program.configs[lane].table[symbol]
+                byte = (word >> (8 * layer_index)) & 0xFF
+                new_byte = (byte + 1 + random.randrange(254)) % 256 or 1
+                word = (word & ~(0xFF << (8 * layer_index))) | (new_byte << (8 * layer_index))
+                commands.append(packets.table(1 << lane, symbol, word))
+            program.tile(lane, Tile(rows, tag=plan, layer=layer_index, scale=random.getrandbits(16),
+                                    policy="late"), tight=True)
+            if count:
+                program.packet(commands[:count], tight=True)
+            if strays:
+                numbers = [5, 4, 7, 6] if plan % 2 else [4, 5, 6, 7]
+                for number in numbers[:1 if later else 4]:
+                    program.stray(lane, number, tight=True)
+            if later:
+                program.packet(commands[count:], tight=True)
+
+            # a header beat alone behind the writes, its value beats sent before them
+            if count >= 3 and (later or not strays):
+                rows = [random_row(random, layer, random.randint(1, 8)) for _ in range(12)]
+                program.tile(lane, Tile(rows, tag=(8 + plan) % 16, layer=layer_index,
+                                        scale=random.getrandbits(16), job_end=bool(later),
+                                        policy="early"), tight=True)
+                program.barrier()
+    quiet_status(program)
+
+    # writes, a stray, value beats and a last header beat behind a decoding tile
+    layer = layers[2]
+    for writes, strays, beats in ((2, 0, 3), (3, 1, 1), (1, 0, 2)):
+        for lane in range(LANES):
+            rows = [random_row(random, layer, 12) for _ in range(20)]
+            program.tile(lane, Tile(rows, tag=writes, layer=2, scale=random.getrandbits(16),
+                                    policy="late"), tight=True)
+            symbols = sorted(set(rows[-1].symbols + rows[-2].symbols))[:writes]
+            program.packet([packets.table(1 << lane, symbol,
+                                          program.configs[lane].table[symbol] ^ 0x00330000)
+                            for symbol in symbols], tight=True)
+            for number in range(strays):
+                program.stray(lane, DECODERS + number, tight=True)
+            rows = rows_reaching(random, layer, program.segments[lane], beats)
+            program.tile(lane, Tile(rows, tag=beats, layer=2, scale=random.getrandbits(16),
+                                    job_end=True, policy="late"), tight=True)
+            program.barrier()
+    quiet_status(program)
     program.status_percent = 30
     program.gap_percent = 5
     program.cycle_limit = 40000
@@ -622,6 +908,28 @@ def case_jobs(seed=505):
     quiet_status(program)
     program.cover("case5", check=True)
     program.cover("finding16", check=True)
+
+    # stop, start and next value beat back to back
+    restarts = []
+    for lane in range(LANES):
+        layer = random.randrange(2)
+        rows = [random_row(random, layers[layer], random.randint(4, 12)) for _ in range(30)]
+        program.tile(lane, Tile(rows, tag=lane, layer=layer, scale=random.getrandbits(16),
+                                policy="early"))
+        program.segments[lane].spare = 2
+        stop = packets.lane(1 << lane, 0, DECODERS)
+        start = packets.lane(1 << lane, 1, DECODERS)
+        if lane % 2:
+            program.packet([stop], tight=True)
+            program.packet([start], tight=True)
+        else:
+            program.packet([stop, start], tight=True)
+        rows = [random_row(random, layers[layer], random.randint(1, 16)) for _ in range(20)]
+        program.tile(lane, Tile(rows, tag=15 - lane, layer=layer, scale=random.getrandbits(16),
+                                job_end=True, policy="early"), tight=True)
+        program.barrier()
+        restarts.append(lane)
+    program.situation["restart"] = restarts
 
     # a job of zero runs alone, then rows with every weight nonzero
     program.tile(1, Tile([Row(run=3), Row(run=1)], tag=4, layer=0, scale=0x0404, job_end=True))
@@ -769,6 +1077,7 @@ CASES = {
     "reset": case_reset,
     "reset_random": case_reset_random,
     "random": case_random,
+    "limits": case_limits,
 }
 
 
@@ -851,6 +1160,23 @@ def check_situations(program):
         unused = positions(entries, lambda entry: entry.dest == 5 and entry.note == unused_note)
         spilled = positions(entries, lambda entry: entry.dest == 5 and entry.note == spilled_note)
         assert unused[0] > job_end[0] and spilled[0] > job_end[0], "case4: padding not late"
+
+    for lane in program.situation.get("restart", []):
+        stop = packets.command_head(packets.OP_LANE, 1 << lane, DECODERS)
+        start = packets.command_head(packets.OP_LANE, 1 << lane, 0x10 | DECODERS)
+        found = False
+        for index in range(1, len(entries) - 1):
+            before, entry, after = entries[index - 1:index + 2]
+            if not (entry.kind == "beat" and entry.dest == packets.CONFIG_DEST and
+                    after.kind == "beat" and after.dest == lane and not after.user & 8):
+                continue
+            heads = [(entry.data >> (64 * command)) & 0xFFFFFFFF for command in range(2)]
+            if heads == [stop, start]:
+                found = True
+            elif (heads[0] == start and before.kind == "beat" and
+                  before.dest == packets.CONFIG_DEST and before.data & 0xFFFFFFFF == stop):
+                found = True
+        assert found, "lane %d: stop, start and value beat not back to back" % lane
 
     if "finding11" in covers:
         found_packet = found_credit = False

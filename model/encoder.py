@@ -3,12 +3,22 @@
 # Rows, tiles and jobs of one lane into beats
 # =============================================================================
 
-from .codes import encode_symbol, invalid_window
+from .codes import decode_window, encode_symbol, invalid_window
 from .decoder import DECODERS, row_cycles
 from .stream import (BEAT_BITS, BEAT_WORDS, WINDOW_BITS, BitWriter, Beat, FULL_KEEP,
                      header_user, words_to_data, word_keep)
 
 INVALID = "invalid"
+
+
+class Window:
+    """A value given by its whole 16-bit decode window."""
+
+    __slots__ = ("value",)
+
+    def __init__(self, value):
+        assert 0 <= value < (1 << 16)
+        self.value = value
 
 
 # -----------------------------------------------------------------------------
@@ -113,6 +123,7 @@ class Segment:
         self.header_beats = []    # HeaderBeat, in order
         self.tiles = []
         self.open_job = False
+        self.spare = 0            # unread beats after an open job, per sub-stream
 
     def add_tile(self, tile, config):
         limits = config.limits[tile.layer]
@@ -133,6 +144,13 @@ class Segment:
                 for number, (weight, symbol) in enumerate(zip(positions, row.symbols)):
                     writer = self.writers[number % DECODERS]
                     start = writer.position
+                    if isinstance(symbol, Window):
+                        length, index = decode_window(symbol.value, limits, offsets)
+                        writer.write_window(symbol.value, length)
+                        codes.append((number % DECODERS, start, length))
+                        if index is not None:
+                            data |= config.layer_value(index, tile.layer) << (8 * weight)
+                        continue
                     if symbol == INVALID:
                         window = invalid_window(limits)
                         assert window is not None, "complete code has no invalid window"
@@ -188,8 +206,10 @@ class Segment:
 
         # an open job's last beats are filled with random bits
         for writer in self.writers:
-            while writer.position % BEAT_BITS:
-                writer.write(self.random.getrandbits(1), 1)
+            end = -(-writer.position // BEAT_BITS) * BEAT_BITS
+            if self.open_job:
+                end += self.spare * BEAT_BITS
+            writer.fill(self.random, end)
 
         streams = []
         for substream, writer in enumerate(self.writers):

@@ -14,7 +14,7 @@ from .codes import Code, decode_window, encode_symbol, limited_lengths, kraft_su
 from .decoder import Engine, OrderError
 from .encoder import Row, Tile
 from .program import Program
-from .stream import beat_to_bits, bits_to_beat
+from .stream import BitWriter, beat_to_bits, bits_to_beat
 
 # set by --inject: corrupt one value beat before the round trip
 INJECT = False
@@ -91,6 +91,26 @@ class CodeTest(unittest.TestCase):
         bits[64] = 1
         self.assertEqual(bits_to_beat(bits), (1 << 63) | (1 << 127))
         self.assertEqual(beat_to_bits(bits_to_beat(bits)), bits)
+
+
+class WindowTest(unittest.TestCase):
+
+    def test_chain_meets_every_target(self):
+        random = random_module.Random(8)
+        for shape in cases.LIMIT_SHAPES:
+            limits = cases.shaped_limits(random, shape)
+            offsets = [random.randrange(256) for _ in range(16)]
+            targets = cases.limit_targets(limits)
+            chain = cases.window_chain(random, limits, offsets, targets)
+            self.assertLessEqual(set(targets), set(chain))
+            self.assertEqual(decode_window(chain[-1], limits, offsets)[0], 16)
+
+    def test_pinned_bits_are_kept(self):
+        writer = BitWriter()
+        writer.write_window(0x8123, 4)
+        writer.write(0x12, 8)
+        with self.assertRaises(AssertionError):
+            writer.write(0x1, 2)
 
 
 # -----------------------------------------------------------------------------

@@ -46,20 +46,41 @@ class BitWriter:
 
     def __init__(self):
         self.bits = []
+        self.pinned = []
 
     @property
     def position(self):
         return len(self.bits)
 
     def write(self, value, length):
-        for position in range(length - 1, -1, -1):
-            self.bits.append((value >> position) & 1)
+        bits = [(value >> position) & 1 for position in range(length - 1, -1, -1)]
+        self.append(bits)
+
+    def append(self, bits):
+        # The window of an earlier explicit code fixed the bits that follow it
+        count = min(len(bits), len(self.pinned))
+        assert bits[:count] == self.pinned[:count], "code breaks a pinned window"
+        self.bits.extend(bits)
+        self.pinned = self.pinned[len(bits):]
+
+    def write_window(self, window, length):
+        """The top length bits of a 16-bit window, its other bits pinned."""
+        bits = [(window >> position) & 1 for position in range(WINDOW_BITS - 1, -1, -1)]
+        self.append(bits[:length])
+        count = len(self.pinned)
+        assert bits[length:length + count] == self.pinned, "window breaks a pinned window"
+        self.pinned = bits[length:]
+
+    def fill(self, random, end):
+        """Random bits up to position end, pinned bits first."""
+        while self.position < end:
+            self.append([self.pinned[0] if self.pinned else random.getrandbits(1)])
 
     def pad_to_boundary(self):
         """Job end padding: at least 16 zero bits, up to a beat boundary."""
         target = self.position + WINDOW_BITS
         target = -(-target // BEAT_BITS) * BEAT_BITS
-        self.bits.extend([0] * (target - self.position))
+        self.append([0] * (target - self.position))
 
     def beats(self):
         assert self.position % BEAT_BITS == 0

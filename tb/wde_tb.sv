@@ -9,7 +9,7 @@ module wde_tb;
 
   localparam int LANES = 8;
   localparam int MAX_ENTRIES = 8192;
-  localparam int MAX_ROWS = 16384;
+  localparam int MAX_ROWS = 32768;
   localparam int MAX_LANE_ROWS = 8192;
   localparam int MAX_STATUS = 1024;
   localparam int ENTRY_TOKENS = 8;
@@ -207,6 +207,11 @@ module wde_tb;
   int reset_high_cycle = -100;
   bit in_reset = 1'b0;
 
+  // position in the epoch that the last reset ended, for cycle a+1
+  int ended_epoch = -1;
+  int ended_pointer [LANES];
+  int ended_status = 0;
+
   // rows
   int lane_pointer [LANES];
   int lane_repeat [LANES];
@@ -309,13 +314,21 @@ module wde_tb;
     return at >= reset_low_cycle + 1 && at <= reset_high_cycle + 2;
   endfunction
 
+  // Outputs behind the top's reset register still show the epoch that the
+  // reset ends in cycle a+1, so they are judged against it there.
+  function automatic bit late_cycle(int at);
+    return at == reset_low_cycle + 1;
+  endfunction
+
   task automatic monitor();
 
     // reset rules
     if (checking && (in_reset || reset_window(cycle))) begin
       if (s_axis_tready) fail("s_axis_tready high in reset window");
-      if (m_axis_status_tvalid) fail("m_axis_status_tvalid high in reset window");
-      if (east_valid != 8'h00) fail($sformatf("east_valid %02h in reset window", east_valid));
+      if (!late_cycle(cycle) && m_axis_status_tvalid)
+        fail("m_axis_status_tvalid high in reset window");
+      if (!late_cycle(cycle) && east_valid != 8'h00)
+        fail($sformatf("east_valid %02h in reset window", east_valid));
     end
     if (checking && !in_reset && cycle == reset_high_cycle + 3 && !s_axis_tready)
       fail("s_axis_tready low in the third cycle after reset");
@@ -328,7 +341,8 @@ module wde_tb;
       data = east_row[256*lane +: 256];
       tag = east_tag[4*lane +: 4];
       scale = east_scale[16*lane +: 16];
-      if (checking && east_valid[lane]) check_row(lane, data, tag, scale);
+      if (checking && east_valid[lane] && late_cycle(cycle)) check_late_row(lane, data, tag, scale);
+      else if (checking && east_valid[lane]) check_row(lane, data, tag, scale);
       if (checking && held_known && !east_valid[lane] &&
           (data != held_row[lane] || tag != held_tag[lane] || scale != held_scale[lane]))
         fail($sformatf("lane %0d east data changed while east_valid low", lane));
@@ -379,6 +393,21 @@ module wde_tb;
     delivered[lane]++;
   endtask
 
+  task automatic check_late_row(int lane, logic [255:0] data, logic [3:0] tag, logic [15:0] scale);
+    int pointer;
+    int row;
+    pointer = ended_pointer[lane];
+    if (pointer >= lane_row_count[lane] || row_epoch(lane_rows[lane][pointer]) != ended_epoch) begin
+      fail($sformatf("lane %0d extra row in the cycle after reset, tag %0h", lane, tag));
+      return;
+    end
+    row = lane_rows[lane][pointer];
+    if (data != row_data(row) || tag != row_tag(row) || scale != row_scale(row))
+      fail($sformatf("lane %0d row %0d in the cycle after reset: got tag %0h scale %04h data %064h",
+                     lane, pointer, tag, scale, data));
+    delivered[lane]++;
+  endtask
+
   task automatic drive_status_ready();
     bit ready;
     ready = !chance(status_percent);
@@ -417,6 +446,17 @@ module wde_tb;
     stalled_data = m_axis_status_tdata;
     stalled_last = m_axis_status_tlast;
     if (!(m_axis_status_tvalid && m_axis_status_tready)) return;
+
+    // a word of a reply that the reset cuts off
+    if (late_cycle(cycle)) begin
+      if (ended_status >= status_count || status_epoch(ended_status) != ended_epoch)
+        fail($sformatf("unexpected status word %08h in the cycle after reset", m_axis_status_tdata));
+      else if ((m_axis_status_tdata & status_mask(ended_status)) != status_value(ended_status))
+        fail($sformatf("status word in the cycle after reset: got %08h, expected %08h under mask %08h",
+                       m_axis_status_tdata, status_value(ended_status), status_mask(ended_status)));
+      ended_status++;
+      return;
+    end
 
     // a word taken in this cycle
     if (status_pointer >= status_count || status_epoch(status_pointer) != epoch) begin
@@ -565,6 +605,9 @@ module wde_tb;
     mid = (flags & RESET_MID) != 0;
 
     // the ending epoch must be complete unless the reset cuts it
+    ended_epoch = checking ? epoch : -1;
+    ended_status = status_pointer;
+    for (int lane = 0; lane < lane_total; lane++) ended_pointer[lane] = lane_pointer[lane];
     if (checking) close_epoch(mid);
     if (length == 8 && checking) begin
       if (!mid) reset_quiet_minimum++;
