@@ -49,5 +49,27 @@ ci-flow:
 	step lane_early        signoff run signoff/wde_lane.toml --early $(CI_LANE_GPL) \
 	  --out $(CI_OUT)/signoff_lane_early -j $(CI_CORES); \
 	step top_synth         $(MAKE) --no-print-directory ci-top-synth NUM_CORES=$(CI_CORES); \
-	step top_early         signoff run signoff/wde_top.toml --early $(CI_TOP_SYNTH) \
+	step top_early         signoff run signoff/wde_top.toml --early $(CI_TOP_SYNTH) -D lane_views=$(CI_LANE_VIEWS) \
 	  --out $(CI_OUT)/signoff_top_early -j $(CI_CORES)
+
+# ---- Top synthesis for the early sign-off ------------------------------------
+
+# The top is synthesized against views of the lane's CI placement, so that
+# the early run reads the top's netlist with the lane's pins and arcs.
+CI_LANE_VIEWS = $(CI_LANE_RESULTS)
+CI_TOP        = $(ORFS) DESIGN_CONFIG=flow/wde_top/config.mk WORK_HOME=build/flow_top FLOW_VARIANT=ci \
+                LANE_VIEWS=$(CI_LANE_VIEWS)
+CI_TOP_SYNTH  = build/flow_top/results/asap7/wde_top/ci/1_2_yosys.v
+
+.PHONY: ci-lane-views ci-top-synth
+
+ci-lane-views: $(CI_LANE_GPL)
+	for corner in slow fast typ; do \
+	  $(CI_LANE) RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(CI_LANE_GPL) \
+	    ABSTRACT_SDC=constraints/wde_lane_flow.sdc ABSTRACT_DIR=$(CI_LANE_VIEWS) run || exit 1; \
+	done
+
+ci-top-synth: ci-lane-views
+	$(CI_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
+	$(CI_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth

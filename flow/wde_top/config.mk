@@ -1,0 +1,87 @@
+# ==============================================================================
+# config.mk
+# ORFS settings for the wde_top level
+# ==============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = wde_top
+export DESIGN_NICKNAME = wde_top
+export TOP_FLOW        = flow/wde_top
+export FLOW_SCRIPTS    = flow/scripts
+
+# ---- Libraries ---------------------------------------------------------------
+
+export ASAP7_USE_VT = LVT SLVT
+
+# The lane's abstract and timing views, as make abstract-lane writes them
+LANE_VIEWS             = build/flow_lane/results/asap7/wde_lane/base
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/wde_lane.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/wde_lane_slow.lib
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/wde_lane_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/wde_lane_fast.lib
+
+# ---- Synthesis ---------------------------------------------------------------
+
+# The lane's RTL stays out, so that its Liberty view makes wde_lane a black
+# box. The package is shared by both levels.
+TOP_FILES                    := $(shell $(PYTHON_EXE) flow/scripts/design_files.py designs/wde_top.json)
+LANE_FILES                   := $(shell $(PYTHON_EXE) flow/scripts/design_files.py designs/wde_lane.json)
+export VERILOG_FILES         ?= $(filter %_pkg.sv,$(LANE_FILES)) $(filter-out $(LANE_FILES),$(TOP_FILES))
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = constraints/wde_top_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CORNER                 = WC
+export SYNTH_HIERARCHICAL     = 0
+export ADDER_MAP_FILE         =
+
+# ---- Floorplan ---------------------------------------------------------------
+
+# Width  6 + 20 + 4 + lane + 4 + 8 + 6 um, on the site grid.
+# Height 6 + 8 lanes + 7 channels of about 4 um + 6 um, on the row grid, with
+# the lane pitch on the 48 nm grid that macros.tcl keeps.
+include flow/outline.mk
+TOP_WIDTH  := $(shell awk 'BEGIN { w = 48 + $(LANE_WIDTH); print 2.16 + 0.054 * int((w - 2.16) / 0.054 + 0.999) }')
+TOP_HEIGHT := $(shell awk 'BEGIN { p = 0.048 * int(($(LANE_HEIGHT) + 4) / 0.048 + 0.999); \
+                                  h = 12 + 7 * p + $(LANE_HEIGHT); print 2.16 + 0.27 * int((h - 2.16) / 0.27 + 0.999) }')
+
+export DIE_AREA            := 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA           := 1.08 1.08 $(shell awk 'BEGIN { print $(TOP_WIDTH) - 1.08, $(TOP_HEIGHT) - 1.08 }')
+export REMOVE_ABC_BUFFERS   = 1
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO     = 1.08 0.54
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 0.54
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# ---- Placement ---------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL   = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H            = M4 M6
+export IO_PLACER_V            = M5 M7
+
+# Fences start at 60% fill and take repair buffers up to 75%, so the
+# placer's target density sits between.
+# The timing-driven pass stops in its rebuffering on the scan_en port buffer
+# (RSZ-2008, wire step options empty), so placement is driven by wire length
+# and routability, and synthesis buffers go at the floorplan instead.
+export PLACE_DENSITY          = 0.66
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SCAN_CHAINS            = 24
+export SCAN_CHAIN_LIMIT       = 500
+export SPARE_HOTSPOTS         = u_ready.*
+
+export PRE_RESIZE_TCL         = $(TOP_FLOW)/reset_tree.tcl
+export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/supplies.tcl
+export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/fence_members.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/supplies.tcl
+export SKIP_REPORT_METRICS    = 0

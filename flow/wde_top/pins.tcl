@@ -1,0 +1,153 @@
+# ==============================================================================
+# pins.tcl
+# Top pin sides, beside the logic that each port meets
+# ==============================================================================
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+# Port bits whose names match any of the patterns
+proc port_bits {block patterns} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+proc microns {value units} {
+  return [format %.3f [expr {double($value) / $units}]]
+}
+
+# Span of a fence, from its region boxes
+proc fence_span {block name} {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    utl::error FLW 961 "no fence $name"
+  }
+  set y0 {}
+  set y1 {}
+  foreach box [$region getBoundaries] {
+    lappend y0 [$box yMin]
+    lappend y1 [$box yMax]
+  }
+  return [list [tcl::mathfunc::min {*}$y0] [tcl::mathfunc::max {*}$y1]]
+}
+
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_lane_(\d+)$} [$inst getName] -> index]} {
+    lappend lanes [list $index $inst]
+  }
+}
+set lanes [lsort -integer -index 0 $lanes]
+
+# ---- West: stream input and ready ----------------------------------------------
+
+# The stream pins face the input registers, 0.2 um of edge a pin.
+set stream_pins [port_bits $block {s_axis_tdata* s_axis_tkeep* s_axis_tuser* s_axis_tdest* s_axis_tlast s_axis_tvalid}]
+lassign [fence_span $block input] y0 y1
+set middle [expr {($y0 + $y1) / 2}]
+set half   [expr {round(0.1 * [llength $stream_pins] * $units)}]
+set_io_pin_constraint -region left:[microns [expr {$middle - $half}] $units]-[microns [expr {$middle + $half}] $units] \
+  -pin_names $stream_pins
+
+# s_axis_tready sits at mid height on an M4 track.
+set track  [expr {round(0.048 * $units)}]
+set offset [expr {round(0.012 * $units)}]
+set lane_middle [expr {([[[lindex $lanes end 1] getBBox] yMin] + [[[lindex $lanes 0 1] getBBox] yMax]) / 2}]
+set ready_y [expr {$offset + round(double($lane_middle - $offset) / $track) * $track}]
+place_pin -pin_name s_axis_tready -layer M4 -location [list 0 [microns $ready_y $units]] \
+  -pin_size {0.084 0.024} -force_to_die_boundary
+
+# ---- West: status stream -----------------------------------------------------
+
+lassign [fence_span $block status] y0 y1
+set_io_pin_constraint -region left:[microns $y0 $units]-[microns $y1 $units] \
+  -pin_names [port_bits $block {m_axis_status_*}]
+
+# ---- East: rows beside their lane --------------------------------------------
+
+foreach entry $lanes {
+  lassign $entry index inst
+  set box [$inst getBBox]
+  set names {}
+  foreach {port width} {east_row 256 east_valid 1 east_tag 4 east_scale 16} {
+    for {set bit [expr {$index * $width}]} {$bit < ($index + 1) * $width} {incr bit} {
+      lappend names "$port\[$bit\]"
+    }
+  }
+  set_io_pin_constraint -region right:[microns [$box yMin] $units]-[microns [$box yMax] $units] \
+    -pin_names $names
+}
+
+# ---- South: clock, scan enable and lane chains --------------------------------
+
+# The lane's south pins lie under its central region. The top's pins for the
+# lane chains and scan enable line up with them, and clk sits right under the
+# lane clock pins, where the trunk starts.
+set lane   [lindex $lanes end 1]
+set master [$lane getMaster]
+set xs {}
+foreach mterm [$master getMTerms] {
+  if {![regexp {^(clk|rst_n|scan_en|scan_in|scan_out)} [$mterm getName]]} continue
+  set box [$mterm getBBox]
+  lappend xs [expr {[[$lane getBBox] xMin] + ([$box xMin] + [$box xMax]) / 2}]
+  if {[$mterm getName] eq "clk"} {
+    set clock_x [lindex $xs end]
+  }
+}
+set south_x0 [expr {[tcl::mathfunc::min {*}$xs] - round(4.0 * $units)}]
+set south_x1 [expr {[tcl::mathfunc::max {*}$xs] + round(4.0 * $units)}]
+
+place_pin -pin_name clk -layer M5 -location [list [microns $clock_x $units] 0] \
+  -pin_size {0.024 0.084} -force_to_die_boundary
+
+set lane_chain_pins {scan_en}
+for {set bit 24} {$bit < 160} {incr bit} {
+  lappend lane_chain_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set_io_pin_constraint -region bottom:[microns $south_x0 $units]-[microns $south_x1 $units] \
+  -pin_names $lane_chain_pins
+
+# ---- South: top chains -------------------------------------------------------
+
+# Chains are stitched west to east, so the chains of the east port registers
+# take the highest numbers. Their share follows the register count.
+set east_flops 0
+set all_flops  0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  incr all_flops
+  if {[string match {g_east*} [$inst getName]]} {
+    incr east_flops
+  }
+}
+set east_chains [expr {round(24.0 * $east_flops / $all_flops)}]
+set west_pins {}
+set east_pins {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  if {$chain < 24 - $east_chains} {
+    lappend west_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+  } else {
+    lappend east_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+
+set west_x1 [expr {[[$lane getBBox] xMin] - round(4.0 * $units)}]
+set east_x0 [expr {[[$lane getBBox] xMax] + round(4.0 * $units)}]
+set_io_pin_constraint -region bottom:[microns [$die xMin] $units]-[microns $west_x1 $units] \
+  -pin_names $west_pins
+# rst_n gates the load of every east port register within its 550 ps budget,
+# so it enters at the foot of the east strip. The reset registers and the
+# ready register take it over a longer way, but with a few loads.
+set_io_pin_constraint -region bottom:[microns $east_x0 $units]-[microns [$die xMax] $units] \
+  -pin_names [concat rst_n $east_pins]
+puts "pins: $east_chains of 24 top chains at the east end, from $east_flops of $all_flops scan flops"

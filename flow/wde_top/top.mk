@@ -1,0 +1,58 @@
+# ==============================================================================
+# top.mk
+# Make targets of the wde_top level
+# ==============================================================================
+
+TOP         = $(ORFS) DESIGN_CONFIG=flow/wde_top/config.mk WORK_HOME=build/flow_top
+TOP_RESULTS = build/flow_top/results/asap7/wde_top/base
+
+.PHONY: synth-top floorplan-top gpl-top place-top report-top congestion-top
+
+# ---- Top stages --------------------------------------------------------------
+
+# The lane enters as its abstract and timing views.
+synth-top: $(LANE_RESULTS)/wde_lane_slow.lib
+	$(TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
+	$(TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+$(LANE_RESULTS)/wde_lane_slow.lib:
+	$(MAKE) abstract-lane
+
+floorplan-top: $(TOP_RESULTS)/1_synth.odb
+	$(TOP) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+
+gpl-top: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Placement ends with a setup repair that keeps the fences, whose database
+# becomes the placed top.
+place-top: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/wde_top/repair_place.tcl \
+	  RUN_LOG_NAME_STEM=3_6_place_repair_timing REPAIR_SDC=constraints/wde_top_func.sdc run
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+
+# Slack in mode func (scan_en held low) and with the flow's own constraints
+report-top: $(TOP_RESULTS)/3_place.odb
+	$(TOP) RUN_SCRIPT=flow/scripts/figures.tcl RUN_LOG_NAME_STEM=figures \
+	  FIGURES_ODB=3_place.odb FIGURES_SDC=constraints/wde_top_func.sdc FIGURES_TREE=0 run
+	$(TOP) RUN_SCRIPT=flow/scripts/figures.tcl RUN_LOG_NAME_STEM=figures_flow \
+	  FIGURES_ODB=3_place.odb FIGURES_SDC=constraints/wde_top_flow.sdc FIGURES_TREE=0 run
+	$(TOP) RUN_SCRIPT=flow/wde_top/region_figures.tcl RUN_LOG_NAME_STEM=region_figures \
+	  FIGURES_ODB=3_place.odb run
+
+# Congestion and slack on global-route parasitics, before the tree exists
+congestion-top: $(TOP_RESULTS)/3_place.odb
+	$(TOP) RUN_SCRIPT=flow/wde_top/route_probe.tcl RUN_LOG_NAME_STEM=route_probe run
+
+$(TOP_RESULTS)/1_synth.odb:
+	$(MAKE) synth-top
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb
+	$(MAKE) floorplan-top
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(MAKE) gpl-top
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(MAKE) place-top
