@@ -48,6 +48,8 @@ Decoders    Macros a lane    SRAMs         Weights a cycle, 8 nonzeros    Weight
 
 Note that three decoders miss the throughput target of 128 weights a cycle, and five decoders gain nothing on rows with exactly 8 nonzeros.
 
+The first synthesis counted 43,530 cells in a lane and 45,254 in the top (lane run 005 and top run 006, whose top synthesis run 008 repeats), so the engine comes to about 394,000 cells after synthesis and about 402,000 after placement, against the estimate of 224,000. ``DECODERS`` stays at 4. Three decoders would bring the count nearer the estimate, but they miss the throughput target and change the SRAM count to 48, and five move it further away. The count is limited by the flops without an enable, because the kit has no enable flop and no 2:1 mux, so each loaded register costs a clock gate branch or an AND-OR pair, and by the decoders' 128-bit bit buffers with their shift and refill multiplexers. The design is neither padded nor cut to meet the estimate.
+
 2 Stream format
 ===============
 
@@ -181,7 +183,7 @@ A stream buffer holds 32 beats of its sub-stream. A value table word holds one s
 6.1 Lane
 --------
 
-The lane is a strip of about 318 x 53.5 um (section 14.2). Its eight macros sit in one row, 42 um tall, flush with the lane's south core edge, which leaves an 11.5-um band of standard cells along the north edge. The following table gives the order of the regions from west to east.
+The lane is a strip of 361.368 x 61.56 um, which the first synthesis and placement set from the measured cell area (section 14.12). The estimate of section 14.2 gave 318 x 53.5 um. Its eight macros sit in one row, 42 um tall, flush with the lane's south core edge, which leaves a 16.3-um band of standard cells along the north edge. The following table gives the order of the regions from west to east.
 
 =====  ==========================================  ===================================================
 Order  Region                                      Content
@@ -199,13 +201,13 @@ The two macros of a pair abut, and each pair's two pin edges face the logic regi
 6.2 Top
 -------
 
-The top stacks the eight lanes north to south in one column. Each lane takes beats at its west edge from its holder beside it and sends rows from its east edge to its own east port registers, so no bus crosses another lane. The following table gives the regions of the outline derived in section 14.3.
+The top stacks the eight lanes north to south in one column. Each lane takes beats at its west edge from its holder beside it and sends rows from its east edge to its own east port registers, so no bus crosses another lane. The die is 409.374 x 532.71 um (ratio 1.30) around the measured lane, with the column widths of section 14.3. The following table gives the regions.
 
 ================  ==================  ==================================================================
 Region            Size (um)           Content
 ================  ==================  ==================================================================
 West column       20 wide             input and skid registers, ``s_axis_tready`` cone at mid height, lane holders beside their lanes, parser, status
-Lane column       318 wide            eight lanes, 53.5 high each, with 4-um plain channels between them
+Lane column       361.368 wide        eight lanes, 61.56 high each, with plain channels of about 4 um between them
 East strip        8 wide              east port registers of each lane, beside that lane
 Gaps              4                   between the columns
 Margins           6                   at the die edges, with the clock, reset and scan buffers in the south margin
@@ -511,4 +513,20 @@ A set sits at the centre of its 20-um square, and no point of the square then li
 14.12 Measured figures
 ----------------------
 
-The measured figures of each run are recorded in the run records, which replace the estimates of this section as they become available.
+The measured figures of each run are recorded in the run records, which replace the estimates of this section. The following table compares the main estimates with the first synthesis and placement. Placed figures use placement parasitics and an ideal clock at the slow corner.
+
+====================================  ==================  ======================================  ==========
+Figure                                Estimate            Measured                                Run
+====================================  ==================  ======================================  ==========
+lane cells after synthesis            22,200              43,530                                  005
+lane flops                            7,900               7,648, and 135 spare flops              005
+lane cell area after placement        4,800 um2           6,422 um2                               005
+lane outline                          318 x 53.5 um       361.368 x 61.56 um                      005
+lane utilization after placement      53%                 50.8%                                   005
+lane chains                           17                  17 of 457 or 458 flops                  007
+top cells after synthesis             14,800              45,254                                  006
+top flops                             10,563              9,586                                   006
+top die                               366 x 468 um        409.374 x 532.71 um                     008
+====================================  ==================  ======================================  ==========
+
+The lane outline keeps a core that holds the measured cells, with about 8% for the clock tree and its repair, and the SRAMs at 53%, and the top keeps the columns of section 14.3 and the ratio of 1.30 around it.
