@@ -23,7 +23,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 LANE         = $(ORFS) DESIGN_CONFIG=flow/wde_lane/config.mk WORK_HOME=build/flow_lane
 LANE_RESULTS = build/flow_lane/results/asap7/wde_lane/base
 
-.PHONY: synth-lane floorplan-lane gpl-lane place-lane cts-lane report-lane report-cts-lane route-probe-lane
+.PHONY: synth-lane floorplan-lane gpl-lane place-lane cts-lane grt-lane route-lane final-lane \
+        report-lane report-cts-lane tree-report-lane route-probe-lane
 
 synth-lane:
 	$(LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
@@ -45,6 +46,17 @@ place-lane: $(LANE_RESULTS)/3_3_place_gp.odb
 cts-lane: $(LANE_RESULTS)/3_place.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-cts
 
+# Global route with repair and antenna diodes, judged before detailed routing
+grt-lane: $(LANE_RESULTS)/4_cts.odb
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+
+route-lane: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-lane: $(LANE_RESULTS)/5_route.odb
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(LANE) do-gds
+
 report-lane: $(LANE_RESULTS)/3_place.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/figures.tcl RUN_LOG_NAME_STEM=figures \
 	  FIGURES_ODB=3_place.odb FIGURES_SDC=constraints/wde_lane_func.sdc FIGURES_TREE=0 run
@@ -52,6 +64,15 @@ report-lane: $(LANE_RESULTS)/3_place.odb
 report-cts-lane: $(LANE_RESULTS)/4_cts.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/figures.tcl RUN_LOG_NAME_STEM=figures_cts \
 	  FIGURES_ODB=4_cts.odb FIGURES_SDC=constraints/wde_lane_func.sdc FIGURES_TREE=1 run
+
+# Clock arrival, skew and slew of a stage, one corner a session
+TREE_ODB ?= 4_cts.odb
+
+tree-report-lane: $(LANE_RESULTS)/$(TREE_ODB)
+	for corner in slow typ fast; do \
+	  $(LANE) RUN_SCRIPT=flow/scripts/tree_report.tcl RUN_LOG_NAME_STEM=tree_$$corner \
+	    TREE_CORNER=$$corner TREE_ODB=$(TREE_ODB) TREE_SDC=constraints/wde_lane_func.sdc run || exit 1; \
+	done
 
 # Global route of the placed lane, without writing a database
 route-probe-lane: $(LANE_RESULTS)/3_place.odb
@@ -69,6 +90,15 @@ $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) place-lane
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb
+	$(MAKE) cts-lane
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
+	$(MAKE) grt-lane
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(MAKE) route-lane
 
 # ---- Top ---------------------------------------------------------------------
 

@@ -48,7 +48,7 @@ Decoders    Macros a lane    SRAMs         Weights a cycle, 8 nonzeros    Weight
 
 Note that three decoders miss the throughput target of 128 weights a cycle, and five decoders gain nothing on rows with exactly 8 nonzeros.
 
-The first synthesis counted 43,530 cells in a lane and 45,254 in the top (lane run 005 and top run 006, whose top synthesis run 008 repeats), so the engine comes to about 394,000 cells after synthesis and about 402,000 after placement, against the estimate of 224,000. ``DECODERS`` stays at 4. Three decoders would bring the count nearer the estimate, but they miss the throughput target and change the SRAM count to 48, and five move it further away. The count is limited by the flops without an enable, because the kit has no enable flop and no 2:1 mux, so each loaded register costs a clock gate branch or an AND-OR pair, and by the decoders' 128-bit bit buffers with their shift and refill multiplexers. The design is neither padded nor cut to meet the estimate.
+The first synthesis counted 43,530 cells in a lane and 45,205 in the top, 4,404 of them buffers that the floorplan removes (lane run 005 and top run 006), so the engine comes to about 394,000 cells after synthesis and about 402,000 after placement, against the estimate of 224,000. ``DECODERS`` stays at 4. Three decoders would bring the count nearer the estimate, but they miss the throughput target and change the SRAM count to 48, and five move it further away. The count is limited by the flops without an enable, because the kit has no enable flop and no 2:1 mux, so each loaded register costs a clock gate branch or an AND-OR pair, and by the decoders' 128-bit bit buffers with their shift and refill multiplexers. The design is neither padded nor cut to meet the estimate.
 
 2 Stream format
 ===============
@@ -524,7 +524,7 @@ lane cell area after placement        4,800 um2           6,422 um2             
 lane outline                          318 x 53.5 um       361.368 x 61.56 um                      005
 lane utilization after placement      53%                 50.8%                                   005
 lane chains                           17                  17 of 457 or 458 flops                  007
-top cells after synthesis             14,800              45,254                                  006
+top cells after synthesis             14,800              45,205                                  006
 top flops                             10,563              9,586                                   006
 top die                               366 x 468 um        409.374 x 532.71 um                     008
 ====================================  ==================  ======================================  ==========

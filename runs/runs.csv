@@ -9,3 +9,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 007,uncommitted,wde_lane,4_cts (chains by location),-30.0,-197.5,-65.8,,,7366.6
 007,uncommitted,wde_lane,4_cts (chains by clock net),-30.3,-347.1,-39.0,,,6935.9
 007,uncommitted,wde_lane,3_6_place_repair_timing (chains by clock net),-1.4,-6.4,0.0,,,6421.9
+008,uncommitted,wde_top,3_6 repair (spine; lane abstract 381.24 x 64.80),-146.7,-51206.4,-1.4,,,7604.1
+008,uncommitted,wde_top,3_6 repair (spine; lane abstract 361.368 x 61.56),-181.0,-44211.8,-3.0,,,8490.8
+008,uncommitted,wde_top,3_6 repair (spine and load clusters),-111.4,-35338.4,-3.0,,,8461.3

@@ -81,8 +81,30 @@ export SPARE_HOTSPOTS   = port:lane_status \
 # Repair waits for POST_CTS_TCL, which reads the constraints again on the
 # built tree.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# The builder's delay buffers and dummy loads balance gated branches only
+# coarsely, so POST_CTS_TCL balances the branches on measured arrivals.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+                  -delay_buffer_derate 0 -dont_use_dummy_load
+export CLOCK_SLEW_LIMIT        = 55
+export CLOCK_GATE_SPAN         = 150
+export CLOCK_BALANCE_TOLERANCE = 8
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+
+# ---- Global route ------------------------------------------------------------
+
+# Antenna diodes and repair buffers join the supplies here too.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# ---- Detailed route ----------------------------------------------------------
+
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# ---- Final -------------------------------------------------------------------
+
+# The kit's SRAM macros come with an abstract but no layout.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -38,11 +38,13 @@ export ADDER_MAP_FILE         =
 
 # ---- Floorplan ---------------------------------------------------------------
 
-# Width  6 + 20 + 4 + lane + 4 + 8 + 6 um, on the site grid.
+# Width  6 + 20 + 4 + lane + 4 + 8 + 6 um, on the site grid. The west column
+# width can be set on the command line to study its routing.
 # Height 6 + 8 lanes + 7 channels of about 4 um + 6 um, on the row grid, with
 # the lane pitch on the 48 nm grid that macros.tcl keeps.
 include flow/outline.mk
-TOP_WIDTH  := $(shell awk 'BEGIN { w = 48 + $(LANE_WIDTH); print 2.16 + 0.054 * int((w - 2.16) / 0.054 + 0.999) }')
+export WEST_COLUMN ?= 20
+TOP_WIDTH  := $(shell awk 'BEGIN { w = 28 + $(WEST_COLUMN) + $(LANE_WIDTH); print 2.16 + 0.054 * int((w - 2.16) / 0.054 + 0.999) }')
 TOP_HEIGHT := $(shell awk 'BEGIN { p = 0.048 * int(($(LANE_HEIGHT) + 4) / 0.048 + 0.999); \
                                   h = 12 + 7 * p + $(LANE_HEIGHT); print 2.16 + 0.27 * int((h - 2.16) / 0.27 + 0.999) }')
 

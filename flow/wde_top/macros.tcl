@@ -10,7 +10,7 @@ set die   [$block getDieArea]
 # ---- Column geometry (um) ----------------------------------------------------
 
 set margin      6.0
-set west_column 20.0
+set west_column $::env(WEST_COLUMN)
 set column_gap  4.0
 set channel     4.0
 

@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 }
 set lanes [lsort -integer -index 0 $lanes]
 
-# ---- West: stream input and ready ----------------------------------------------
+# ---- West: stream input and ready --------------------------------------------
 
 # The stream pins face the input registers, 0.2 um of edge a pin.
 set stream_pins [port_bits $block {s_axis_tdata* s_axis_tkeep* s_axis_tuser* s_axis_tdest* s_axis_tlast s_axis_tvalid}]
@@ -88,7 +88,7 @@ foreach entry $lanes {
     -pin_names $names
 }
 
-# ---- South: clock, scan enable and lane chains --------------------------------
+# ---- South: clock, scan enable and lane chains -------------------------------
 
 # The lane's south pins lie under its central region. The top's pins for the
 # lane chains and scan enable line up with them, and clk sits right under the

@@ -176,13 +176,15 @@ foreach entry $lanes {
   set group [$block findGroup east_$lane]
   set drop  [[[$block findInst reset_drop_$lane] findITerm Y] getNet]
   set clusters [split_fanout $block $branch_master $drop reset_cluster_$lane $group]
+  set gates 0
   foreach iterm [$drop getITerms] {
     if {![$iterm isInputSignal]} continue
     set gate [$iterm getInst]
     if {[string match reset_cluster_* [$gate getName]]} continue
     foreach output [$gate getITerms] {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      incr clusters [split_fanout $block $branch_master [$output getNet] load_cluster_$lane $group]
+      incr clusters [split_fanout $block $branch_master [$output getNet] load_cluster_${lane}_$gates $group]
+      incr gates
     }
   }
   puts "reset_tree: lane $lane, $clusters load clusters"

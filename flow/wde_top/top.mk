@@ -4,7 +4,7 @@
 # ==============================================================================
 
 TOP         = $(ORFS) DESIGN_CONFIG=flow/wde_top/config.mk WORK_HOME=build/flow_top
-TOP_RESULTS = build/flow_top/results/asap7/wde_top/base
+TOP_RESULTS = build/flow_top/results/asap7/wde_top/$(or $(FLOW_VARIANT),base)
 
 .PHONY: synth-top floorplan-top gpl-top place-top report-top congestion-top
 
