@@ -194,3 +194,7 @@ include model/murphi/model.mk
 
 include flow/pictures.mk
 include ci.mk
+
+# ---- Four-state reset simulation ---------------------------------------------
+
+include tests/fourstate/fourstate.mk

@@ -33,6 +33,8 @@ ci-function:
 	step model       python3 -m model.selftest; \
 	step model_fails sh -c '! python3 -m model.selftest --inject'; \
 	step cases       $(MAKE) --no-print-directory ci-cases; \
+	step fourstate   $(MAKE) --no-print-directory fourstate; \
+	step fourstate_fails $(MAKE) --no-print-directory fourstate-fails; \
 	step signoff_lane_function signoff run signoff/wde_lane.toml --only lock,design,bench,mutants \
 	  --out $(CI_OUT)/signoff_lane_function -j $(CI_CORES); \
 	step signoff_top_function signoff run signoff/wde_top.toml --only lock,design,bench,mutants \
