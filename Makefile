@@ -198,3 +198,7 @@ include ci.mk
 # ---- Four-state reset simulation ---------------------------------------------
 
 include tests/fourstate/fourstate.mk
+
+# ---- Scan shift simulation ---------------------------------------------------
+
+include tests/scan/scan.mk

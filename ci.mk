@@ -42,12 +42,16 @@ ci-function:
 
 # ---- Lane flow through global placement, checks and early sign-off -----------
 
+CI_SCAN = SCAN_ODB=$(CI_LANE_GPL) SCAN_REPORT=build/flow_lane/reports/asap7/wde_lane/ci/scan_chains.txt
+
 ci-flow:
 	@$(CI_STEP); \
 	step lane_gpl          $(MAKE) --no-print-directory ci-lane-gpl NUM_CORES=$(CI_CORES); \
 	step lane_check        $(MAKE) --no-print-directory ci-check-lane NUM_CORES=$(CI_CORES); \
 	step lane_check_fails  $(MAKE) --no-print-directory ci-check-lane-fails NUM_CORES=$(CI_CORES); \
 	step lane_gate_fails   $(MAKE) --no-print-directory ci-gate-fails NUM_CORES=$(CI_CORES); \
+	step lane_scan         $(MAKE) --no-print-directory scan-lane $(CI_SCAN); \
+	step lane_scan_fails   $(MAKE) --no-print-directory scan-lane-fails $(CI_SCAN); \
 	step lane_early        signoff run signoff/wde_lane.toml --early $(CI_LANE_GPL) \
 	  --out $(CI_OUT)/signoff_lane_early -j $(CI_CORES); \
 	step top_synth         $(MAKE) --no-print-directory ci-top-synth NUM_CORES=$(CI_CORES); \
