@@ -143,11 +143,10 @@ for {set chain 0} {$chain < 24} {incr chain} {
 
 set west_x1 [expr {[[$lane getBBox] xMin] - round(4.0 * $units)}]
 set east_x0 [expr {[[$lane getBBox] xMax] + round(4.0 * $units)}]
+# Besides the reset registers, rst_n reaches only the s_axis_tready register
+# at mid height in the west column, so it enters at the foot of that column.
 set_io_pin_constraint -region bottom:[microns [$die xMin] $units]-[microns $west_x1 $units] \
-  -pin_names $west_pins
-# rst_n gates the load of every east port register within its 550 ps budget,
-# so it enters at the foot of the east strip. The reset registers and the
-# ready register take it over a longer way, but with a few loads.
+  -pin_names [concat rst_n $west_pins]
 set_io_pin_constraint -region bottom:[microns $east_x0 $units]-[microns [$die xMax] $units] \
-  -pin_names [concat rst_n $east_pins]
+  -pin_names $east_pins
 puts "pins: $east_chains of 24 top chains at the east end, from $east_flops of $all_flops scan flops"
