@@ -3,13 +3,15 @@
 # Layout pictures committed under runs/
 # ==============================================================================
 
+PICTURE_WIDTH ?= 600
+
 .PHONY: picture-lane picture-top
 
 # picture(database, picture, extra LEF files)
 define picture
 	mkdir -p build/pictures
 	PICTURE_ODB=$(1) PICTURE_DEF=build/pictures/$(notdir $(2)).def openroad -no_splash -exit flow/scripts/write_def.tcl
-	klayout -zz -rd definition=build/pictures/$(notdir $(2)).def -rd picture=$(2) -rd width=1200 \
+	klayout -zz -rd definition=build/pictures/$(notdir $(2)).def -rd picture=$(2) -rd width=$(PICTURE_WIDTH) \
 	  -rd lefs="$(3)" -r flow/scripts/layout_picture.py
 endef
 

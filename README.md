@@ -2,7 +2,7 @@
 
 Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in ASAP7 at 900 MHz. It takes compressed weight tiles from the weight DMA on a 512-bit AXI4-Stream at its west edge and delivers 32-weight INT8 rows to the MAC array at its east edge, one row a cycle in each of eight lanes. Each lane (`wde_lane`, a hardened partition placed eight times) holds four canonical-code decoders, each with a 256x64 stream buffer and a 256x32 value table, so the engine holds 64 SRAMs. The top (`wde_top`) holds the input registers, the distributor with thermometer credit counts, the configuration parser, the status stream and the east port registers.
 
-![Placed lane](runs/lane_placed.png)
+![Placed top with its eight lanes (run 010), made by make picture-top](runs/top_placed.png)
 
 ## Targets and results
 
@@ -11,10 +11,10 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane placed: WNS -1.4 ps (0.1% of the period); global route probe -47.1 ps | lane 007, 54b6a01; 005, 6d1049f |
-| | | top placed: WNS -111.4 ps (10% of the period), TNS -35.3 ns | top 008, 6b5864b |
+| | | top placed: WNS -59.4 ps (5.3% of the period), TNS -133 ps on 12 endpoints, 5 of them lane scan inputs that the lane's timing view keeps in mode func; global route probe overflows (296,309) | top 010, 84dcc1d |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`) | bench `test=workload`, 7f63e5b |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench, 7f63e5b |
-| Cells | about 224,000 (estimate) | lane 43,186 placed; top 56,252 placed; engine about 402,000 | lane 005; top 008 |
+| Cells | about 224,000 (estimate) | lane 43,186 placed; top 55,709 placed; engine about 401,000 | lane 005; top 010 |
 | SRAMs | 64 | 64 (8 a lane) | lane 005 |
 | Lane utilization | 53% with spares | 50.8% placed, 53.2% after a first clock tree | lane 005, 007 |
 | SLVT share | at most 32% a level | lane 0.0% placed, 0.5% after the tree | lane 005, 007 |
@@ -33,12 +33,13 @@ Closed:
 - The RTL of both levels at full size: eight lanes of four decoders, 64 SRAMs, the distributor with thermometer credits, the parser, the status stream and the east registers.
 - The Murphi models of the ordering rules (`make model`), which pass, and show each earlier rule failing.
 - The constraints of both levels and modes, and the lane flow through placement at full size with its floorplan, grid, scan swap and stitching, spares and repair, held to its floorplan and scan targets by `make check-lane`.
+- The scan shift simulation of the lane (`make scan-lane`: all 17 chains shift with their length and inversion) and the four-state reset simulation of both levels (`make fourstate`: no control output unknown after the minimum reset), each shown failing on a broken copy.
 
 Open:
-- The top's placement timing: WNS -111.4 ps against the 5% aim of -56 ps (run 008), on the raw reset pin's path to the ready register and on scan inputs, and its global route overflows in the west column, whose beat bus to the eight holders needs a wider column.
+- The top's routing: the global route probe overflows (296,309, run 010) because the west column's vertical wiring (the 512-bit beat bus to the eight holders and the parser) spills over the lanes, where only M7 is free; a wider west column is the planned fix. Placed, the top misses by 59.4 ps, on lane scan inputs that the lane's view keeps in mode func and on parser paths of -6 ps or better.
 - The clock trees, routing, GDS, hand-off views and the whole sign-off run of both levels. A first lane clock tree (run 007) has about 320 ps of skew and misses hold at the fast corner, and needs its own structure.
-- The cell count is about 402,000 placed against the estimate of 224,000. Four decoders a lane are needed for the throughput target and the 64 SRAMs, and the flops without an enable variant in the kit (ASAP7 has none) cost a mux or a clock gate each (section 1.3 of the plan).
-- The A1 respin, the ECO scripts, the scan shift simulation, the four-state reset simulation and the flat timing script are not written yet.
+- The cell count is about 401,000 placed against the estimate of 224,000. Four decoders a lane are needed for the throughput target and the 64 SRAMs, and the flops without an enable variant in the kit (ASAP7 has none) cost a mux or a clock gate each (section 1.3 of the plan).
+- The A1 respin, the ECO scripts, the flat timing script and the scan shift simulation through the top's pins are not written yet.
 - The design is not signed off.
 
 ## Tools
@@ -53,6 +54,8 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make synth-lane`, `make place-lane` | synthesis and placement of the lane, each from the previous stage's database |
 | `make synth-top`, `make place-top` | the same for the top, with the lane's abstract and timing views |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
+| `make fourstate`, `make scan-lane` | the four-state reset simulation and the lane's scan shift simulation, each with a `-fails` twin on a broken copy |
+| `make picture-top`, `make picture-lane` | the layout pictures under `runs/` |
 | `python3 -m model.cases` | writes the test inputs in `tests/cases/` |
 
 `build/` holds every result, and is best a link to a folder outside the checkout.
