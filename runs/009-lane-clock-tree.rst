@@ -123,6 +123,56 @@ endpoints left, the worst on ``u_code_limits.g_layer[2].g_length[0].u_entry_gate
 That is the scan enable at the functional period, which the flow
 constraints leave free. Hold repair then found 1,111 endpoints (worst
 -13.4 ps). It got down to -6.4 ps at ``spare_38_flop/SI`` but kept
-inserting buffers (1,830, +1.2% area) with no further gain. Detailed
-routing was not started, because the stage did not finish and the hold
-buffers push utilization further above 53%.
+inserting buffers with no further gain, and stopped at 1,874 hold
+buffers. Antenna repair found no violation. The database of this route
+(variant ``g2``, the committed settings on the base 4_cts) is now the
+base 5_1_grt. The final figures of the stage (19:25 run time) follow::
+
+    globalroute__timing__setup__ws -61.6196
+    globalroute__timing__setup__tns -618.183
+    globalroute__timing__hold__ws 1.70597
+    globalroute__design__instance__utilization 0.542045
+    globalroute__timing__drv__max_slew 15
+
+The hold buffers cost setup. The worst path (``u_sequencer.pointer[1]``
+to ``u_sequencer.current_remaining[1]``) is launched behind about 220 ps
+of delay cells on a free leaf and captured on another leaf, so the 5% late
+and early derates act on almost the whole latency. The clock port net
+alone takes 57 ps to reach the register tree's first buffer.
+
+On global-route parasitics the tree has also drifted from the balance it
+was built to. The following table gives the clock figures of 5_1_grt
+(functional constraints, one corner a session).
+
+==========  ====================  ======  ==================  ==========
+Corner      Sink arrival (ps)     Spread  Port registers      Slew max
+==========  ====================  ======  ==================  ==========
+slow        513.5 / 563.2 / 613.7  100.2  -44.9 / +32.4 ps    103.5 ps
+typical     374.1 / 414.4 / 457.7   83.6  -37.9 / +28.7 ps     97.5 ps
+fast        293.0 / 331.1 / 370.4   77.4  -34.3 / +26.4 ps     95.2 ps
+==========  ====================  ======  ==================  ==========
+
+The branches were balanced on placement estimates with every clock wire
+priced on M5, while the router lays them on M4 to M6. The slew limit is
+missed at the input of a long-wire repeater (``wire9176/A``).
+
+Detailed routing was not started. Setup is 62 ps short at global route,
+utilization is 54.2% against the plan's 53%, and the port registers and
+clock slew are outside their limits.
+
+Next
+----
+
+The next tree must shorten the latency instead of padding it:
+
+* a root buffer at the south clock pin, and the repeaters of
+  ``repair_clock_nets`` checked for their input slew;
+* the deep gated branches (header buffer halves, link flits, decoders)
+  copied per register group, like the long gates, so that fewer and
+  smaller delay cells are needed;
+* the balancing read on global-route parasitics (``global_route`` before
+  the passes, or clock nets held to M4 and M5), so that it holds after
+  routing;
+* hold margin reconsidered once the tree is shallower, since 3,606 hold
+  buffers after the tree and 1,874 at global route cost both area and
+  setup.

@@ -13,5 +13,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 008,uncommitted,wde_top,3_6 repair (spine; lane abstract 361.368 x 61.56),-181.0,-44211.8,-3.0,,,8490.8
 008,uncommitted,wde_top,3_6 repair (spine and load clusters),-111.4,-35338.4,-3.0,,,8461.3
 009,uncommitted,wde_lane,4_cts (branches balanced; func SDC),-21.6,-682.7,-20.5,,,6986.4
+009,uncommitted,wde_lane,5_1_grt (default rule below clock gates),-61.6,-618.2,1.7,0,,7141.9
 010,uncommitted,wde_top,3_6 repair (registered reset in RTL; load clusters),-59.4,-133.1,-4.1,,,8438.1
 010,uncommitted,wde_top,global route probe of 3_place (5 congestion iterations),-407.3,-393451.8,,296309,,8438.1

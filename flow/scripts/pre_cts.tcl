@@ -1,6 +1,6 @@
 # ==============================================================================
 # pre_cts.tcl
-# Clock wire model and SRAM clock pins before the tree
+# Clock wires, SRAM clock pins and gate copies before the tree
 # ==============================================================================
 
 # The platform prices clock wires at 51 ohm/um; the tree is routed on M5.

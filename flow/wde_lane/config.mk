@@ -97,6 +97,8 @@ export HOLD_SLACK_MARGIN      = 10
 
 # ---- Global route ------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
+
 # Antenna diodes and repair buffers join the supplies here too.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
