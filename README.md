@@ -23,7 +23,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Top aspect ratio | about 1.3 | 532.71 / 409.374 = 1.30 | top floorplan |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, both levels, 7f63e5b |
 | Static IR drop | 3% in all | not measured yet | |
-| CI (`make ci`) | passes, aim 20 minutes | 12 passed, 0 failed in 14.7 minutes on a clean clone | 6b5864b |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 15.1 minutes on a clean clone | da4a433 |
 
 ## Closed and open
 
@@ -32,19 +32,19 @@ Closed:
 - The reference model, the generated test inputs and the self-checking testbench, whose ten runs pass and give 128 weights a cycle. The mutants check of `signoff` catches every drawn mutant in the lane, and in the top all but three, which the testbench notes list as unreachable (a 32-bit counter's bit 27, a holder register that no port reads, and a refill read that only comes earlier).
 - The RTL of both levels at full size: eight lanes of four decoders, 64 SRAMs, the distributor with thermometer credits, the parser, the status stream and the east registers.
 - The Murphi models of the ordering rules (`make model`), which pass, and show each earlier rule failing.
-- The constraints of both levels and modes, and the lane flow through placement at full size with its floorplan, grid, scan swap and stitching, spares and repair, held to its floorplan and scan targets by `make check-lane`.
+- The constraints of both levels and modes, and the lane flow through placement at full size with its floorplan, grid, scan swap and stitching, spares and repair, held to its floorplan and scan targets by `make check-lane`, and the top flow through placement with the lane abstracts, fences designed from the data flow, pins by side and its M7 to M9 grid.
 - The scan shift simulation of the lane (`make scan-lane`: all 17 chains shift with their length and inversion) and the four-state reset simulation of both levels (`make fourstate`: no control output unknown after the minimum reset), each shown failing on a broken copy.
 
 Open:
 - The top's routing: the global route probe overflows (296,309, run 010) because the west column's vertical wiring (the 512-bit beat bus to the eight holders and the parser) spills over the lanes, where only M7 is free; a wider west column is the planned fix. Placed, the top misses by 59.4 ps, on lane scan inputs that the lane's view keeps in mode func and on parser paths of -6 ps or better.
-- The clock trees, routing, GDS, hand-off views and the whole sign-off run of both levels. A first lane clock tree (run 007) has about 320 ps of skew and misses hold at the fast corner, and needs its own structure.
+- The clock trees, routing, GDS, hand-off views and the whole sign-off run of both levels. A first lane clock tree with balanced gate branches (run 009) keeps the port registers within 30 ps of their mean at placement, but its insertion of about 530 ps is hardly shared between launch and capture: the lane's global route has no overflow, yet after hold repair it misses setup by 61.6 ps at 54.2% utilization, and the clock slew reaches 97.5 ps at typical against 60. The tree needs a shallower structure before detailed routing.
 - The cell count is about 401,000 placed against the estimate of 224,000. Four decoders a lane are needed for the throughput target and the 64 SRAMs, and the flops without an enable variant in the kit (ASAP7 has none) cost a mux or a clock gate each (section 1.3 of the plan).
 - The A1 respin, the ECO scripts, the flat timing script and the scan shift simulation through the top's pins are not written yet.
 - The design is not signed off.
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the sign-off command, whose verdict SIGNOFF PASS alone signs a level off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), the ASAP7 platform of the flow, Verilator 5, Python 3, and `rumur` for the protocol models (installed from Debian by `make model`).
+The project needs these installed tools: `signoff` (the sign-off command, whose verdict SIGNOFF PASS alone signs a level off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), the ASAP7 platform of the flow, Verilator 5, Icarus Verilog, KLayout, Python 3, and `rumur` for the protocol models (from Debian, `apt-get install rumur`; `make model` stops without it).
 
 ## Use
 
