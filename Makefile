@@ -3,10 +3,11 @@
 # Builds the lane and the top through ORFS
 # ==============================================================================
 
-FLOW_HOME ?= /opt/orfs/flow
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 NUM_CORES ?= 4
 
-export FLOW_HOME
+export FLOW_HOME PYTHON_EXE
 
 # ---- Cell choice -------------------------------------------------------------
 
