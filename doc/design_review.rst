@@ -164,4 +164,4 @@ The Murphi models of the ordering rules (``model/murphi``, run by ``make model``
    * - 1
      - A stop command, a start command and the next job's first value beat reach an active lane back to back. The stop waits in the pending write register, the value beat passes into its buffer, the stop then empties the buffers, and the started lane waits for a beat that never comes.
      - Fixed in the specification. Beats that reach an active lane after a lane command wait in the input FIFO until that command has taken effect (section 6.3).
-     - ``wde_lane_pipeline`` model, and ``test=config``
+     - ``wde_lane_pipeline`` model, and ``test=jobs`` (every lane stopped behind an open job, started, and given the next job's first value beat at once)
