@@ -12,7 +12,17 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(ABSTRACT_ODB)
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# ---- Parasitics --------------------------------------------------------------
+
+if {$::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# ---- Views -------------------------------------------------------------------
 
 file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -library_name wde_lane_$corner $::env(ABSTRACT_DIR)/wde_lane_$corner.lib
