@@ -354,13 +354,16 @@ module wde_top (
   end
 
   // East valid check
-  // The copy of row_valid and the reset flag feed only the assertion, so
-  // synthesis removes them with it. The flag keeps the check quiet from a
-  // random start until a reset has acted.
+  // The copy of row_valid and the reset flags feed only the assertion, so
+  // synthesis removes them with it. A random start can show the registered
+  // reset low for one cycle before any reset, so the check is armed only
+  // after two cycles of reset.
   logic [7:0] row_valid_seen;
+  bit         reset_low;
   bit         reset_seen;
 
   initial begin
+    reset_low  = 1'b0;
     reset_seen = 1'b0;
   end
 
@@ -369,8 +372,11 @@ module wde_top (
   end
 
   always @(posedge clk) begin
+    reset_low <= !reset_top_n;
     if (!reset_top_n) begin
-      reset_seen <= 1'b1;
+      if (reset_low) begin
+        reset_seen <= 1'b1;
+      end
     end else if (reset_seen) begin
       assert (east_valid == row_valid_seen)
         else $error("east_valid does not follow row_valid by one cycle");

@@ -40,6 +40,18 @@ output_ns = [0.0, 3.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
+# ---- Structure ---------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["lane_status[3]"]
+reason = "reserved status bit, tied low in stepping A0; stepping A1 drives it from a spare flop"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lnk_user[8]"]
+reason = "the beat's header flag (s_axis_tuser bit 3) also arrives as lnk_kind, which the lane reads instead"
+
 # ---- Memories ----------------------------------------------------------------
 
 [[macro]]

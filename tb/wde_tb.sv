@@ -396,6 +396,9 @@ module wde_tb;
   task automatic check_late_row(int lane, logic [255:0] data, logic [3:0] tag, logic [15:0] scale);
     int pointer;
     int row;
+
+    // The first reset ends no epoch, and its late cycle shows the power-up state.
+    if (ended_epoch < 0) return;
     pointer = ended_pointer[lane];
     if (pointer >= lane_row_count[lane] || row_epoch(lane_rows[lane][pointer]) != ended_epoch) begin
       fail($sformatf("lane %0d extra row in the cycle after reset, tag %0h", lane, tag));
@@ -449,6 +452,7 @@ module wde_tb;
 
     // a word of a reply that the reset cuts off
     if (late_cycle(cycle)) begin
+      if (ended_epoch < 0) return;
       if (ended_status >= status_count || status_epoch(ended_status) != ended_epoch)
         fail($sformatf("unexpected status word %08h in the cycle after reset", m_axis_status_tdata));
       else if ((m_axis_status_tdata & status_mask(ended_status)) != status_value(ended_status))
