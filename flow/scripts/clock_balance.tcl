@@ -117,7 +117,7 @@ proc delay_branch {entry gap} {
     set step [dict get $::delay_step $cell]
     if {$gap < 0.6 * $step} break
     insert_buffer -buffer_cell $cell -load_pins [sta_pin $entry] \
-      -location [location $entry] -buffer_name clock_delay -net_name clock_delay
+      -location [location $entry] -buffer_name clock_delay -net_name clock_delay_net
     set gap [expr {$gap - $step}]
     incr added
   }
@@ -270,7 +270,7 @@ foreach net [clock_nets $block] {
     }
     insert_buffer -buffer_cell $branch_cell -net [$net getName] -load_pins $pins \
       -location [list [expr {$sx / [llength $cluster]}] [expr {$sy / [llength $cluster]}]] \
-      -buffer_name clock_split -net_name clock_split
+      -buffer_name clock_split -net_name clock_split_net
     incr split
   }
 }

@@ -108,5 +108,9 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # ---- Final -------------------------------------------------------------------
 
+# Nets that share an instance's name are renamed before the netlist and the
+# parasitics are written.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/unique_names.tcl
+
 # The kit's SRAM macros come with an abstract but no layout.
 export GDS_ALLOW_EMPTY = fakeram.*
