@@ -1,0 +1,116 @@
+# ==============================================================================
+# checks.mk
+# Utilization, Vt share and spare checks of both levels
+# ==============================================================================
+
+# Any stage can be checked, for example LANE_CHECK_ODB=$(LANE_RESULTS)/5_1_grt.odb.
+LANE_CHECK_ODB ?= $(LANE_RESULTS)/6_final.odb
+TOP_CHECK_ODB  ?= $(TOP_RESULTS)/6_final.odb
+
+OWN_CHECKS     = build/own_checks
+CHECK_THREADS  = 2
+CHECK_TIMEOUT  = 180
+
+# ---- Limits ------------------------------------------------------------------
+
+LANE_UTILIZATION = UTILIZATION_LIMIT=53.0
+TOP_UTILIZATION  = UTILIZATION_LIMIT=
+VT_LIMIT         = SLVT_LIMIT=32.0
+
+# The tree exists from stage 4 on, so spare flops are held to tree leaves
+# there and only to the clock before. CHECK_TREE=0 or 1 overrides it.
+tree_built = $(or $(CHECK_TREE),$(if $(filter 1_% 2_% 3_%,$(notdir $(1))),0,1))
+spare_limits = CHECK_TREE=$(call tree_built,$(1)) CHECK_CLOCK=clk SPARE_AREA_LIMIT=2.0 \
+  SPARE_REACH=20 SPARE_SAMPLE_PITCH=2
+clock_figure = $(if $(filter 1,$(call tree_built,$(1))),spare.flops.off.tree.leaves,spare.flops.off.the.clock)
+
+# ---- Check runs --------------------------------------------------------------
+
+# The databases are only read. A missing database, a crash or a time-out
+# fails the check.
+# $(1) script, $(2) database, $(3) settings, $(4) log name
+own_check = ( mkdir -p $(OWN_CHECKS) && test -f $(2) || { echo "no database $(2)"; exit 1; }; \
+  env CHECK_ODB=$(2) $(3) timeout $(CHECK_TIMEOUT) openroad -no_splash -threads $(CHECK_THREADS) \
+    -exit flow/checks/$(1) > $(OWN_CHECKS)/$(4).log 2>&1; \
+  status=$$?; grep -v -e '^OpenROAD' -e '^Features' -e '^This program' -e '^license' \
+    $(OWN_CHECKS)/$(4).log; exit $$status )
+
+# Each check must fail on a faulty copy, on every figure that the copy breaks.
+# $(1) break script, $(2) check script, $(3) database, $(4) settings, $(5) name,
+# $(6) figures that must fail, with dots for spaces
+define own_check_fails
+	mkdir -p $(OWN_CHECKS)
+	test -f $(3) || { echo "no database $(3)"; exit 1; }
+	env CHECK_ODB=$(3) BROKEN_ODB=$(OWN_CHECKS)/$(5)_broken.odb $(4) timeout $(CHECK_TIMEOUT) \
+	  openroad -no_splash -threads $(CHECK_THREADS) -exit flow/checks/$(1) \
+	  > $(OWN_CHECKS)/$(5)_break.log 2>&1 || { cat $(OWN_CHECKS)/$(5)_break.log; exit 1; }
+	grep '^break' $(OWN_CHECKS)/$(5)_break.log
+	if $(call own_check,$(2),$(OWN_CHECKS)/$(5)_broken.odb,$(4),$(5)_broken); then \
+	  echo "$(2) passed a faulty copy"; exit 1; \
+	fi
+	for figure in $(6); do \
+	  grep -q -E "^RESULT +[^ ]+ +$$figure +.* FAIL$$" $(OWN_CHECKS)/$(5)_broken.log || \
+	    { echo "$(2) did not fail on $$figure"; exit 1; }; \
+	done
+	rm -f $(OWN_CHECKS)/$(5)_broken.odb
+	echo "$(2) failed on the faulty copy, as it must"
+endef
+
+.PHONY: check-utilization-lane check-utilization-lane-fails check-utilization-top \
+        check-vt-lane check-vt-lane-fails check-vt-top check-vt-top-fails \
+        check-spares-lane check-spares-lane-fails check-spares-top check-spares-top-fails \
+        check-targets-lane check-targets-top
+
+# ---- Utilization -------------------------------------------------------------
+
+check-utilization-lane:
+	$(call own_check,utilization.tcl,$(LANE_CHECK_ODB),$(LANE_UTILIZATION),utilization_lane)
+
+check-utilization-lane-fails:
+	$(call own_check_fails,break_utilization.tcl,utilization.tcl,$(LANE_CHECK_ODB),$(LANE_UTILIZATION),utilization_lane,utilization)
+
+# The top has no utilization target, so its figures are only reported.
+check-utilization-top:
+	$(call own_check,utilization.tcl,$(TOP_CHECK_ODB),$(TOP_UTILIZATION),utilization_top)
+
+# ---- Vt share ----------------------------------------------------------------
+
+check-vt-lane:
+	$(call own_check,vt_share.tcl,$(LANE_CHECK_ODB),$(VT_LIMIT),vt_lane)
+
+check-vt-lane-fails:
+	$(call own_check_fails,break_vt.tcl,vt_share.tcl,$(LANE_CHECK_ODB),$(VT_LIMIT),vt_lane,SLVT.share)
+
+check-vt-top:
+	$(call own_check,vt_share.tcl,$(TOP_CHECK_ODB),$(VT_LIMIT),vt_top)
+
+check-vt-top-fails:
+	$(call own_check_fails,break_vt.tcl,vt_share.tcl,$(TOP_CHECK_ODB),$(VT_LIMIT),vt_top,SLVT.share)
+
+# ---- Spares ------------------------------------------------------------------
+
+LANE_SPARES = $(call spare_limits,$(LANE_CHECK_ODB))
+TOP_SPARES  = $(call spare_limits,$(TOP_CHECK_ODB))
+
+# The faulty copy breaks the area, the XOR2 reach, a clock pin and a chain.
+SPARE_FIGURES      = spare.share.of.cell.area reach.to.spare.XOR2 spare.flops.off.scan.chains
+LANE_SPARE_FIGURES = $(SPARE_FIGURES) $(call clock_figure,$(LANE_CHECK_ODB))
+TOP_SPARE_FIGURES  = $(SPARE_FIGURES) $(call clock_figure,$(TOP_CHECK_ODB))
+
+check-spares-lane:
+	$(call own_check,spares_check.tcl,$(LANE_CHECK_ODB),$(LANE_SPARES),spares_lane)
+
+check-spares-lane-fails:
+	$(call own_check_fails,break_spares.tcl,spares_check.tcl,$(LANE_CHECK_ODB),$(LANE_SPARES),spares_lane,$(LANE_SPARE_FIGURES))
+
+check-spares-top:
+	$(call own_check,spares_check.tcl,$(TOP_CHECK_ODB),$(TOP_SPARES),spares_top)
+
+check-spares-top-fails:
+	$(call own_check_fails,break_spares.tcl,spares_check.tcl,$(TOP_CHECK_ODB),$(TOP_SPARES),spares_top,$(TOP_SPARE_FIGURES))
+
+# ---- All figures of a level --------------------------------------------------
+
+check-targets-lane: check-utilization-lane check-vt-lane check-spares-lane
+
+check-targets-top: check-utilization-top check-vt-top check-spares-top

@@ -1,0 +1,62 @@
+# ==============================================================================
+# utilization.tcl
+# Utilization of a level over its core
+# ==============================================================================
+
+source [file join [file dirname [info script]] results.tcl]
+
+# An empty limit reports the figure without judging it.
+set limit $::env(UTILIZATION_LIMIT)
+if {$limit ne ""} {
+  set limit [expr {double($limit)}]
+}
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# ---- Areas -------------------------------------------------------------------
+
+# Taps, spares, tree, hold and repair buffers count as standard cells. Fill
+# and decap cells are left out.
+set cell_area  0.0
+set macro_area 0.0
+set fill_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [area_um2 $master]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[is_fill $master]} {
+    set fill_area [expr {$fill_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set core      [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+
+result "standard-cell area"   [format "%.1f um2" $cell_area]  none REPORT
+result "macro area"           [format "%.1f um2" $macro_area] none REPORT
+result "fill and decap area"  [format "%.1f um2" $fill_area]  none REPORT
+result "core area"            [format "%.1f um2" $core_area]  none REPORT
+
+# ---- Utilization -------------------------------------------------------------
+
+# The requirement of 53% is a ceiling, so the figure passes at or below it.
+if {$core_area <= 0.0 || $cell_area <= 0.0} {
+  result "utilization" "not measured" [expr {$limit eq "" ? "none" : "at most $limit %"}] FAIL
+} else {
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  if {$limit eq ""} {
+    result "utilization" [format "%.2f %%" $utilization] none REPORT
+  } else {
+    result "utilization" [format "%.2f %%" $utilization] [format "at most %.1f %%" $limit] \
+      [verdict [expr {$utilization <= $limit}]]
+  }
+  result "cells over the core outside macros" \
+    [format "%.2f %%" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]] none REPORT
+}
+
+finish utilization
