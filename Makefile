@@ -51,8 +51,17 @@ cts-lane: $(LANE_RESULTS)/3_place.odb
 grt-lane: $(LANE_RESULTS)/4_cts.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 
+# Detailed route, then an ECO stage on the extracted wires that repairs
+# slew, setup and hold and buffers the scan outputs. Its database is the
+# routed lane that the final stage reads.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN  ?= 5
+
 route-lane: $(LANE_RESULTS)/5_1_grt.odb
-	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_3_fillcell.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
+	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
 
 final-lane: $(LANE_RESULTS)/5_route.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -107,13 +116,21 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 
 # ---- Lane abstract for the top -----------------------------------------------
 
+# The views come from the final lane and its extracted parasitics. An earlier
+# stage (ABSTRACT_STAGE=5_1_grt) gives views from estimated parasitics, for a
+# top that starts before the lane is routed.
+ABSTRACT_STAGE ?= 6_final
+LANE_VIEWS_DIR ?= $(LANE_RESULTS)
+ABSTRACT_SPEF   = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(LANE_RESULTS)/6_final.spef)
+
 .PHONY: abstract-lane
 
-abstract-lane: $(LANE_RESULTS)/3_place.odb
+abstract-lane: $(LANE_RESULTS)/$(ABSTRACT_STAGE).odb
 	for corner in slow fast typ; do \
 	  $(LANE) RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(LANE_RESULTS)/3_place.odb \
-	    ABSTRACT_SDC=constraints/wde_lane_flow.sdc ABSTRACT_DIR=$(LANE_RESULTS) run || exit 1; \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(LANE_RESULTS)/$(ABSTRACT_STAGE).odb \
+	    ABSTRACT_SPEF="$(ABSTRACT_SPEF)" ABSTRACT_SDC=constraints/wde_lane_abstract.sdc \
+	    ABSTRACT_DIR=$(LANE_VIEWS_DIR) run || exit 1; \
 	done
 
 # ---- Lane floorplan and scan checks ------------------------------------------
@@ -203,3 +220,13 @@ include tests/fourstate/fourstate.mk
 # ---- Scan shift simulation ---------------------------------------------------
 
 include tests/scan/scan.mk
+include tests/scan/top_scan.mk
+
+# ---- Utilization, Vt share, spares and flat timing ---------------------------
+
+include flow/checks/checks.mk
+-include flow/checks/flat.mk
+
+# ---- Sign-off ----------------------------------------------------------------
+
+include signoff.mk

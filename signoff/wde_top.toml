@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ==============================================================================
 
-include  = "signoff/wde_top.limits.toml"
+include  = ["signoff/wde_top.limits.toml", "signoff/wde_top_supply.toml"]
 design   = "designs/wde_top.json"
 patience = 4
 

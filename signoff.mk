@@ -1,0 +1,53 @@
+# ==============================================================================
+# signoff.mk
+# Both levels to GDS, sign-off and own checks
+# ==============================================================================
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT   = build/signoff
+
+.PHONY: signoff signoff-lane signoff-top own-checks
+
+# ---- Layout ------------------------------------------------------------------
+
+# The lane is routed and its views written before the top is synthesized
+# against them.
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
+	$(MAKE) final-lane
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.gds
+	$(MAKE) final-top
+
+# ---- Sign-off ----------------------------------------------------------------
+
+signoff-lane: $(LANE_RESULTS)/6_final.gds
+	signoff run signoff/wde_lane.toml --out $(SIGNOFF_OUT)/wde_lane -j $(SIGNOFF_JOBS)
+
+signoff-top: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/wde_top.toml --out $(SIGNOFF_OUT)/wde_top -j $(SIGNOFF_JOBS)
+
+# ---- Own checks --------------------------------------------------------------
+
+# Each check and its failing twin run on the final databases, and every one
+# runs even when an earlier one failed.
+OWN_CHECK_TARGETS = fourstate fourstate-fails scan-lane scan-lane-fails scan-top scan-top-fails \
+                    flat-timing flat-timing-fails check-targets-lane check-targets-top \
+                    check-utilization-lane-fails check-vt-lane-fails check-vt-top-fails \
+                    check-spares-lane-fails check-spares-top-fails
+OWN_CHECK_INPUTS  = SCAN_ODB=$(LANE_RESULTS)/6_final.odb SCAN_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+                    SCAN_TOP_LANE_ODB=$(LANE_RESULTS)/6_final.odb
+
+own-checks: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
+	@mkdir -p build/own
+	@failed=0; for check in $(OWN_CHECK_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$check $(OWN_CHECK_INPUTS) > build/own/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; else echo "FAIL  $$check (log in build/own/$$check.log)"; failed=$$((failed + 1)); fi; \
+	done; echo "own checks: $$failed failed"; test $$failed -eq 0
+
+# The whole sign-off: every run even when an earlier one failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top  || status=1; \
+	$(MAKE) --no-print-directory own-checks   || status=1; \
+	exit $$status
