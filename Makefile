@@ -51,17 +51,21 @@ cts-lane: $(LANE_RESULTS)/3_place.odb
 grt-lane: $(LANE_RESULTS)/4_cts.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 
-# Detailed route, then an ECO stage on the extracted wires that repairs
-# slew, setup and hold and buffers the scan outputs. Its database is the
-# routed lane that the final stage reads.
+# Detailed route. The ECO stage (flow/scripts/eco_timing.tcl) repairs slew,
+# setup and hold on the extracted wires and routes the lane again; run 011
+# found its result worse than the plain route, so it runs only on request
+# (LANE_ECO=1).
+LANE_ECO         ?= 0
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 5
 
 route-lane: $(LANE_RESULTS)/5_1_grt.odb
-	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+ifeq ($(LANE_ECO),1)
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=5_3_fillcell.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
 	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
+endif
 
 final-lane: $(LANE_RESULTS)/5_route.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

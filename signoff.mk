@@ -51,3 +51,11 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top  || status=1; \
 	$(MAKE) --no-print-directory own-checks   || status=1; \
 	exit $$status
+
+# ---- Supply points -----------------------------------------------------------
+
+# The committed supply points follow the top's floorplan.
+.PHONY: supply-points-top
+
+supply-points-top: $(TOP_RESULTS)/2_floorplan.odb
+	SUPPLY_ODB=$< SUPPLY_TOML=signoff/wde_top_supply.toml openroad -no_splash -exit flow/wde_top/supply_points.tcl

@@ -23,7 +23,7 @@ endef
 scan-lane-inputs: $(SCAN_ODB)
 	mkdir -p $(SCAN_BUILD)
 	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(SCAN_BUILD)/lane.v \
-	  openroad -no_splash -exit tests/scan/write_netlist.tcl > $(SCAN_BUILD)/netlist.log 2>&1
+	  openroad -no_splash -exit tests/scan/logic_netlist.tcl > $(SCAN_BUILD)/netlist.log 2>&1
 	awk '{ count[$$1]++ } END { for (k = 0; k < 17; k++) printf "%x\n", count[k] }' $(SCAN_REPORT) \
 	  > $(SCAN_BUILD)/lengths.hex
 	python3 tests/scan/cell_models.py $(SCAN_BUILD)/cells.v
