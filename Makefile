@@ -51,12 +51,18 @@ cts-lane: $(LANE_RESULTS)/3_place.odb
 grt-lane: $(LANE_RESULTS)/4_cts.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 
-# Detailed route. The ECO stage (flow/scripts/eco_timing.tcl) repairs slew,
-# setup and hold on the extracted wires and routes the lane again; run 011
-# found its result worse than the plain route, so it runs only on request
-# (LANE_ECO=1).
-LANE_ECO         ?= 0
+# Detailed route, then threshold voltage swaps on the extracted wires
+# (flow/scripts/eco_vt_swap.tcl), which move no cell and keep every wire.
+# The swapped database is the routed lane that the final stage reads.
 ECO_SETUP_MARGIN ?= 10
+ECO_DATA_SLEW    ?= 300
+ECO_CLOCK_SLEW   ?= 70
+ECO_ROUNDS       ?= 14
+
+# The resizing ECO (flow/scripts/eco_timing.tcl) repairs slew, setup and hold
+# on the extracted wires and routes the lane again. Run 011 found its result
+# worse than the plain route, so it runs only on request (LANE_ECO=1).
+LANE_ECO         ?= 0
 ECO_HOLD_MARGIN  ?= 5
 
 route-lane: $(LANE_RESULTS)/5_1_grt.odb
@@ -66,6 +72,10 @@ ifeq ($(LANE_ECO),1)
 	  ECO_INPUT=5_3_fillcell.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
 	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
 endif
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap \
+	  ECO_INPUT=5_route.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DATA_SLEW=$(ECO_DATA_SLEW) \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUNDS=$(ECO_ROUNDS) run
+	cp $(LANE_RESULTS)/5_4_vt_swap.odb $(LANE_RESULTS)/5_route.odb
 
 final-lane: $(LANE_RESULTS)/5_route.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
