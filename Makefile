@@ -75,6 +75,7 @@ endif
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap \
 	  ECO_INPUT=5_route.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DATA_SLEW=$(ECO_DATA_SLEW) \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUNDS=$(ECO_ROUNDS) run
+	$(LANE) RUN_SCRIPT=flow/scripts/apply_swaps.tcl RUN_LOG_NAME_STEM=5_4_apply_swaps ECO_INPUT=5_route.odb run
 	cp $(LANE_RESULTS)/5_4_vt_swap.odb $(LANE_RESULTS)/5_route.odb
 
 final-lane: $(LANE_RESULTS)/5_route.odb

@@ -34,6 +34,7 @@ eco_figures before
 # ---- Swaps -------------------------------------------------------------------
 
 set db [ord::get_db]
+set swaps {}
 proc swap_to_slvt {cell} {
   global db
   set inst [sta::sta_to_db_inst $cell]
@@ -46,6 +47,7 @@ proc swap_to_slvt {cell} {
     return 0
   }
   replace_cell $cell ${base}_ASAP7_75t_SL
+  lappend ::swaps [list [$inst getName] ${base}_ASAP7_75t_SL]
   return 1
 }
 
@@ -125,5 +127,11 @@ eco_figures after
 
 # ---- Result ------------------------------------------------------------------
 
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_4_vt_swap.odb
+# Extraction drops the router's patches from the database, so the swaps are
+# written out and applied to the routed database in a session of their own.
+set out [open $::env(RESULTS_DIR)/5_4_vt_swap.txt w]
+foreach swap $swaps {
+  puts $out $swap
+}
+close $out
+puts "vt swap: [llength $swaps] swaps written"
