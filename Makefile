@@ -137,6 +137,7 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 ABSTRACT_STAGE ?= 6_final
 LANE_VIEWS_DIR ?= $(LANE_RESULTS)
 ABSTRACT_SPEF   = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(LANE_RESULTS)/6_final.spef)
+ABSTRACT_TREE   = $(if $(filter 1_% 2_% 3_%,$(ABSTRACT_STAGE)),0,1)
 
 .PHONY: abstract-lane
 
@@ -144,7 +145,7 @@ abstract-lane: $(LANE_RESULTS)/$(ABSTRACT_STAGE).odb
 	for corner in slow fast typ; do \
 	  $(LANE) RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(LANE_RESULTS)/$(ABSTRACT_STAGE).odb \
-	    ABSTRACT_SPEF="$(ABSTRACT_SPEF)" ABSTRACT_SDC=constraints/wde_lane_abstract.sdc \
+	    ABSTRACT_SPEF="$(ABSTRACT_SPEF)" ABSTRACT_TREE=$(ABSTRACT_TREE) ABSTRACT_SDC=constraints/wde_lane_abstract.sdc \
 	    ABSTRACT_DIR=$(LANE_VIEWS_DIR) run || exit 1; \
 	done
 

@@ -72,7 +72,7 @@ CI_TOP_SYNTH  = build/flow_top/results/asap7/wde_top/ci/1_2_yosys.v
 ci-lane-views: $(CI_LANE_GPL)
 	for corner in slow fast typ; do \
 	  $(CI_LANE) RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(CI_LANE_GPL) ABSTRACT_SPEF= \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(CI_LANE_GPL) ABSTRACT_SPEF= ABSTRACT_TREE=0 \
 	    ABSTRACT_SDC=constraints/wde_lane_abstract.sdc ABSTRACT_DIR=$(CI_LANE_VIEWS) run || exit 1; \
 	done
 

@@ -10,6 +10,13 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(ABSTRACT_ODB)
+
+# The timer does not use a view's clock tree path groups, so a view of a
+# lane with its tree is written with the clock propagated, and its arcs
+# then carry the lane's insertion.
+if {$::env(ABSTRACT_TREE)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
