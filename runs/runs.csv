@@ -16,3 +16,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 009,uncommitted,wde_lane,5_1_grt (default rule below clock gates),-61.6,-618.2,1.7,0,,7141.9
 010,uncommitted,wde_top,3_6 repair (registered reset in RTL; load clusters),-59.4,-133.1,-4.1,,,8438.1
 010,uncommitted,wde_top,global route probe of 3_place (5 congestion iterations),-407.3,-393451.8,,296309,,8438.1
+011,5a8bc53,wde_lane,6_final (plain detailed route; sign-off),-94.1,-1444.0,-0.6,0,0,7057.1
+011,5a8bc53,wde_lane,5_4_eco (repair on extracted wires and new route; not kept),-99.2,-6680.7,-12.3,0,0,
+012,e809ff5,wde_lane,6_final (threshold voltage swaps; sign-off),8.4,0.0,-0.6,0,0,7057.1

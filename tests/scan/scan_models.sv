@@ -23,3 +23,13 @@ endmodule
 module SDFHx2_ASAP7_75t_SL (output logic QN, input logic D, SE, SI, CLK);
   always @(posedge CLK) QN <= #0.01 ~(SE ? SI : D);
 endmodule
+
+module SDFHx1_ASAP7_75t_SL (output logic QN, input logic D, SE, SI, CLK);
+  always @(posedge CLK) QN <= #0.01 ~(SE ? SI : D);
+endmodule
+
+module ICGx1_ASAP7_75t_SL (output logic GCLK, input logic ENA, SE, CLK);
+  logic enable_latch;
+  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
