@@ -201,12 +201,12 @@ The two macros of a pair abut, and each pair's two pin edges face the logic regi
 6.2 Top
 -------
 
-The top stacks the eight lanes north to south in one column. Each lane takes beats at its west edge from its holder beside it and sends rows from its east edge to its own east port registers, so no bus crosses another lane. The die is 409.374 x 532.71 um (ratio 1.30) around the measured lane, with the column widths of section 14.3. The following table gives the regions.
+The top stacks the eight lanes north to south in one column. Each lane takes beats at its west edge from its holder beside it and sends rows from its east edge to its own east port registers, so no bus crosses another lane. The die is 437.4 x 532.71 um around the measured lane, with the column widths of section 14.3. The west column was planned 20 um wide, and the beat bus and the parser's nets need 48 um of it to route (runs 010 and 013), so the die is 1.22 times taller than wide, below the ratio of about 1.3 that the requirements give. The following table gives the regions.
 
 ================  ==================  ==================================================================
 Region            Size (um)           Content
 ================  ==================  ==================================================================
-West column       20 wide             input and skid registers, ``s_axis_tready`` cone at mid height, lane holders beside their lanes, parser, status
+West column       48 wide             input and skid registers, ``s_axis_tready`` cone at mid height, lane holders beside their lanes, parser, status
 Lane column       361.368 wide        eight lanes, 61.56 high each, with plain channels of about 4 um between them
 East strip        8 wide              east port registers of each lane, beside that lane
 Gaps              4                   between the columns
@@ -373,9 +373,9 @@ The following table derives the die from the lane outline. The aspect ratio of t
 ==========  ====================================  ==========
 Direction   Derivation                            Size (um)
 ==========  ====================================  ==========
-width       6 + 20 + 4 + 318 + 4 + 8 + 6          366
+width       6 + 48 + 4 + 318 + 4 + 8 + 6          394
 height      6 + 8 x 53.5 + 7 x 4 + 6              468
-ratio       468 / 366                             1.28
+ratio       468 / 394                             1.19
 ==========  ====================================  ==========
 
 The channels between the lanes are 4 um wide, inside the limit of 12 um. The west column holds about 3,700 um2 of cells on 9,120 um2 (40%), and the east strip about 820 um2 on 3,650 um2 (22%). A lane holder lies at most about 200 um from the input register at mid height.
@@ -526,7 +526,20 @@ lane utilization after placement      53%                 50.8%                 
 lane chains                           17                  17 of 457 or 458 flops                  007
 top cells after synthesis             14,800              45,205                                  006
 top flops                             10,563              9,586                                   006
-top die                               366 x 468 um        409.374 x 532.71 um                     008
+top die                               366 x 468 um        437.4 x 532.71 um                       013
+lane cells routed                     22,200              50,737                                  012
+lane cell area routed                 4,800 um2           7,057 um2                               012
+lane utilization routed               53%                 54.2%                                   012
+lane power at the workload            36 to 39 mW         43.6 mW                                 012
+lane static IR drop                   0.5%                3.76%                                   012
+top clock insertion at SS             not planned         1,067 ps                                014
 ====================================  ==================  ======================================  ==========
 
 The lane outline keeps a core that holds the measured cells, with about 8% for the clock tree and its repair, and the SRAMs at 53%, and the top keeps the columns of section 14.3 and the ratio of 1.30 around it.
+
+15 RTL freeze
+=============
+
+The RTL of both levels is frozen at commit ``b5a858e``, after the first pass from placement to a routed layout and a whole sign-off run of the lane. That pass called for one change only, in a simulation check that synthesis removes, so the netlists of both levels are those of the RTL before it. Any later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and is recorded in ``runs/``. The stepping A1 changes are made as an ECO on the frozen design (section 12).
+
+The outlines at the freeze are those of section 14.12. At this outline the routed lane reaches 54.2% utilization against its 53% target, and its grid misses the IR drop share of section 14.8, so the next floorplan of the lane changes its outline and grid for these two measured reasons.

@@ -14,13 +14,16 @@ export FLOW_SCRIPTS    = flow/scripts
 export ASAP7_USE_VT = LVT SLVT
 
 # The lane's abstract and timing views, as make abstract-lane writes them
-LANE_VIEWS             = build/flow_lane/results/asap7/wde_lane/base
+LANE_VIEWS            ?= build/flow_lane/results/asap7/wde_lane/base
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/wde_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/wde_lane_slow.lib
 
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/wde_lane_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/wde_lane_fast.lib
+
+# Typical view, for the clock report only
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(LANE_VIEWS)/wde_lane_typ.lib
 
 # ---- Synthesis ---------------------------------------------------------------
 
@@ -38,12 +41,12 @@ export ADDER_MAP_FILE         =
 
 # ---- Floorplan ---------------------------------------------------------------
 
-# Width  6 + 20 + 4 + lane + 4 + 8 + 6 um, on the site grid. The west column
+# Width  6 + 48 + 4 + lane + 4 + 8 + 6 um, on the site grid. The west column
 # width can be set on the command line to study its routing.
 # Height 6 + 8 lanes + 7 channels of about 4 um + 6 um, on the row grid, with
 # the lane pitch on the 48 nm grid that macros.tcl keeps.
 include flow/outline.mk
-export WEST_COLUMN ?= 20
+export WEST_COLUMN ?= 48
 TOP_WIDTH  := $(shell awk 'BEGIN { w = 28 + $(WEST_COLUMN) + $(LANE_WIDTH); print 2.16 + 0.054 * int((w - 2.16) / 0.054 + 0.999) }')
 TOP_HEIGHT := $(shell awk 'BEGIN { p = 0.048 * int(($(LANE_HEIGHT) + 4) / 0.048 + 0.999); \
                                   h = 12 + 7 * p + $(LANE_HEIGHT); print 2.16 + 0.27 * int((h - 2.16) / 0.27 + 0.999) }')
@@ -87,3 +90,52 @@ export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/supplies.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/fence_members.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/supplies.tcl
 export SKIP_REPORT_METRICS    = 0
+
+# ---- Clock tree --------------------------------------------------------------
+
+# PRE_CTS_TCL builds the trunk and its taps and hands the tree builder only
+# the branch nets. POST_CTS_TCL balances the leaves and taps to the lane's
+# latency and repairs with the constraints read again on the built tree.
+export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+                                 -dont_use_dummy_load -distance_between_buffers 50
+export CLOCK_BALANCE_TOLERANCE = 8
+export PRE_CTS_TCL             = $(TOP_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL            = $(TOP_FLOW)/post_cts.tcl
+export SHIFT_SDC               = constraints/wde_top_shift.sdc
+export FUNC_SDC                = constraints/wde_top_func.sdc
+export SKIP_CTS_REPAIR_TIMING  = 1
+export HOLD_SLACK_MARGIN       = 10
+
+# ---- Global route ------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/pre_global_route.tcl
+
+# The hold buffers of the input ports and chains crowd the input fence at the
+# west edge, where global routing still overflows after its iterations. The
+# detailed router is left to resolve that corner.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 \
+                                 -allow_congestion -verbose
+
+# After repair, the incremental global route of that corner ran for over 20
+# minutes without an end, so timing is repaired after the tree only, and
+# antennas after detailed routing only.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/supplies.tcl
+
+# ---- Detailed route ----------------------------------------------------------
+
+# The router's late iterations on the west corner are bounded, so that the
+# run ends with a count of violations instead of running for hours.
+export DETAILED_ROUTE_END_ITERATION = 20
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/supplies.tcl
+
+# ---- Final -------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layers.tcl
+
+# The lane's layout is merged once the lane is routed. Its SRAMs come with an
+# abstract but no layout, and so does the lane itself until then.
+export ADDITIONAL_GDS  = $(wildcard $(LANE_VIEWS)/6_final.gds)
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fakeram.*,fakeram.*|wde_lane)

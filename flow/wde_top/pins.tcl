@@ -90,32 +90,59 @@ foreach entry $lanes {
 
 # ---- South: clock, scan enable and lane chains -------------------------------
 
-# The lane's south pins lie under its central region. The top's pins for the
-# lane chains and scan enable line up with them, and clk sits right under the
-# lane clock pins, where the trunk starts.
+# The lane's south pins lie under its central region, and clk sits right
+# under the lane clock pins, where the trunk starts.
 set lane   [lindex $lanes end 1]
 set master [$lane getMaster]
-set xs {}
+set lane_x [[$lane getBBox] xMin]
+set chain_xs {}
 foreach mterm [$master getMTerms] {
-  if {![regexp {^(clk|rst_n|scan_en|scan_in|scan_out)} [$mterm getName]]} continue
   set box [$mterm getBBox]
-  lappend xs [expr {[[$lane getBBox] xMin] + ([$box xMin] + [$box xMax]) / 2}]
+  set x [expr {$lane_x + ([$box xMin] + [$box xMax]) / 2}]
   if {[$mterm getName] eq "clk"} {
-    set clock_x [lindex $xs end]
+    set clock_x $x
+  } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} [$mterm getName] -> kind chain]} {
+    lappend chain_xs [list $x $kind $chain]
   }
 }
-set south_x0 [expr {[tcl::mathfunc::min {*}$xs] - round(4.0 * $units)}]
-set south_x1 [expr {[tcl::mathfunc::max {*}$xs] + round(4.0 * $units)}]
+set chain_xs [lsort -integer -index 0 $chain_xs]
+set cluster_x0 [lindex $chain_xs 0 0]
+set cluster_x1 [lindex $chain_xs end 0]
 
 place_pin -pin_name clk -layer M5 -location [list [microns $clock_x $units] 0] \
   -pin_size {0.024 0.084} -force_to_die_boundary
 
-set lane_chain_pins {scan_en}
-for {set bit 24} {$bit < 160} {incr bit} {
-  lappend lane_chain_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+set_io_pin_constraint -region bottom:[microns [expr {$cluster_x0 - round(1.0 * $units)}] $units]-[microns [expr {$cluster_x1 + round(1.0 * $units)}] $units] \
+  -pin_names scan_en
+
+# Over the lanes only M7 is free, and it runs north to south, so a lane's
+# chain wires can move sideways only in the channel below that lane. Each
+# lane's chain pins therefore get a band of the south edge of their own,
+# west and east of the lane pins in turn, in the order of the lane pins.
+set pin_pitch  [expr {round(0.192 * $units)}]
+set band_gap   [expr {round(2.0 * $units)}]
+set band_width [expr {[llength $chain_xs] * $pin_pitch}]
+set west_edge  [expr {$cluster_x0 - $band_gap}]
+set east_edge  [expr {$cluster_x1 + $band_gap}]
+foreach entry $lanes {
+  lassign $entry index inst
+  if {$index % 2 == 0} {
+    set x [expr {$west_edge - $band_width}]
+    set west_edge [expr {$x - $band_gap}]
+  } else {
+    set x $east_edge
+    set east_edge [expr {$x + $band_width + $band_gap}]
+  }
+  set x [expr {$cluster_x0 + (($x - $cluster_x0) / $pin_pitch) * $pin_pitch}]
+  foreach item $chain_xs {
+    lassign $item lane_pin kind chain
+    place_pin -pin_name "scan_$kind\[[expr {24 + 17 * $index + $chain}]\]" -layer M5 \
+      -location [list [microns $x $units] 0] -pin_size {0.024 0.084} -force_to_die_boundary
+    incr x $pin_pitch
+  }
 }
-set_io_pin_constraint -region bottom:[microns $south_x0 $units]-[microns $south_x1 $units] \
-  -pin_names $lane_chain_pins
+puts [format "pins: lane chain bands from %.3f to %.3f um" [expr {double($west_edge + $band_gap) / $units}] \
+  [expr {double($east_edge - $band_gap) / $units}]]
 
 # ---- South: top chains -------------------------------------------------------
 

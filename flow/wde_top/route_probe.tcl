@@ -9,6 +9,7 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc constraints/wde_top_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
+source $::env(TOP_FLOW)/pre_global_route.tcl
 
 global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_probe.rpt

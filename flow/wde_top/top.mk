@@ -6,7 +6,8 @@
 TOP         = $(ORFS) DESIGN_CONFIG=flow/wde_top/config.mk WORK_HOME=build/flow_top
 TOP_RESULTS = build/flow_top/results/asap7/wde_top/$(or $(FLOW_VARIANT),base)
 
-.PHONY: synth-top floorplan-top gpl-top place-top report-top congestion-top
+.PHONY: synth-top floorplan-top gpl-top place-top report-top congestion-top \
+        cts-top grt-top route-top final-top clock-report-top lane-views-top
 
 # ---- Top stages --------------------------------------------------------------
 
@@ -45,6 +46,50 @@ report-top: $(TOP_RESULTS)/3_place.odb
 congestion-top: $(TOP_RESULTS)/3_place.odb
 	$(TOP) RUN_SCRIPT=flow/wde_top/route_probe.tcl RUN_LOG_NAME_STEM=route_probe run
 
+# ---- Lane views with the built lane tree --------------------------------------
+
+# The tree and the later stages read the lane's final views, whose arcs carry
+# the lane's insertion (make abstract-lane), and merge its layout from beside them.
+TOP_LANE_VIEWS = $(LANE_RESULTS)
+
+lane-views-top: $(LANE_RESULTS)/6_final.odb
+	$(MAKE) abstract-lane
+
+$(TOP_LANE_VIEWS)/wde_lane_typ.lib:
+	$(MAKE) lane-views-top
+
+# ---- Clock tree, routing and final -------------------------------------------
+
+# The trunk and tap balance run in the tree step's hooks. This step and the
+# later ones read the lane views with the lane's insertion in their arcs.
+TREE_VIEWS ?= $(TOP_LANE_VIEWS)
+TREE_TOP    = $(TOP) LANE_VIEWS=$(TREE_VIEWS)
+
+cts-top: $(TOP_RESULTS)/3_place.odb $(TREE_VIEWS)/wde_lane_typ.lib
+	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-cts
+
+# Global route with repair and antenna diodes, judged before detailed routing
+grt-top: $(TOP_RESULTS)/4_cts.odb
+	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+
+route-top: $(TOP_RESULTS)/5_1_grt.odb
+	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The lane's layout is merged from $(TREE_VIEWS)/6_final.gds where it exists.
+final-top: $(TOP_RESULTS)/5_route.odb
+	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TREE_TOP) do-gds
+
+# Clock arrival at the lane pins and the port registers, one corner a session
+CLOCK_ODB ?= 4_cts.odb
+
+clock-report-top: $(TOP_RESULTS)/$(CLOCK_ODB)
+	for corner in slow typ fast; do \
+	  $(TREE_TOP) RUN_SCRIPT=flow/wde_top/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=clock_$(basename $(CLOCK_ODB))_$$corner \
+	    CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) run || exit 1; \
+	done
+
 $(TOP_RESULTS)/1_synth.odb:
 	$(MAKE) synth-top
 
@@ -56,3 +101,12 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(MAKE) place-top
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
+	$(MAKE) cts-top
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(MAKE) grt-top
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(MAKE) route-top
