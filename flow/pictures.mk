@@ -5,7 +5,7 @@
 
 PICTURE_WIDTH ?= 600
 
-.PHONY: picture-lane picture-top
+.PHONY: picture-lane picture-lane-routed picture-top
 
 # picture(database, picture, extra LEF files)
 define picture
@@ -17,6 +17,9 @@ endef
 
 picture-lane: $(LANE_RESULTS)/3_place.odb
 	$(call picture,$<,runs/lane_placed.png,)
+
+picture-lane-routed: $(LANE_RESULTS)/6_final.odb
+	$(call picture,$<,runs/lane_routed.png,)
 
 picture-top: $(TOP_RESULTS)/3_place.odb
 	$(call picture,$<,runs/top_placed.png,$(abspath $(LANE_RESULTS)/wde_lane.lef))
