@@ -19,6 +19,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 011,5a8bc53,wde_lane,6_final (plain detailed route; sign-off),-94.1,-1444.0,-0.6,0,0,7057.1
 011,5a8bc53,wde_lane,5_4_eco (repair on extracted wires and new route; not kept),-99.2,-6680.7,-12.3,0,0,
 012,e809ff5,wde_lane,6_final (threshold voltage swaps; sign-off),8.4,0.0,-0.6,0,0,7057.1
-013,uncommitted,wde_top,3_6 repair (48 um west column; probe overflow 0),-56.4,-103.4,,0,,
-014,uncommitted,wde_top,4_cts (trunk and taps; placement parasitics),-163.6,-6944.0,-6.2,,,
-015,uncommitted,wde_top,5_1_grt (5 congestion iterations allowed),-166.3,-22479.0,-10.4,4158,,9659.8
+013,a928011,wde_top,3_6 repair (48 um west column; probe overflow 0),-56.4,-103.4,,0,,
+014,a928011,wde_top,4_cts (trunk and taps; placement parasitics),-163.6,-6944.0,-6.2,,,
+015,a928011,wde_top,5_1_grt (5 congestion iterations allowed),-166.3,-22479.0,-10.4,4158,,9659.8
+016,7e2d0da,wde_top+wde_lane,flat timing func SS (top at 5_1_grt with estimated parasitics; lane final SPEF),-176.4,-17796.1,-23.6,,,
