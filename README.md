@@ -37,7 +37,7 @@ Closed:
 - Own checks, each seen failing on a broken input: utilization, SLVT share and spares (`make check-targets-lane`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), and flat timing across the hierarchy with the clock arrival at both levels' port registers (`make flat-timing`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top is not routed. Its global route after the tree keeps an overflow of 3,939 at the input corner of the west column, where hold buffers crowd the input fence, and its detailed route had 62,325 markers halfway through its first pass when this work was landed (run 015). So the top has no GDS and no sign-off run yet. Flat timing ran once, in mode func at SS on the top's global-route estimates (run 016): inside every lane +8.4 ps setup and +13.9 ps hold, top paths -176.4 ps, and port registers up to 47.5 ps from their mean. The tree is long (1,067 ps at SS, half of it the lane's own insertion) and the shift-mode hold repair added 10,991 buffers on chain paths between branches, which is what crowds the corner.
+- The top is not routed. Its global route after the tree keeps an overflow of 4,158 at the input corner of the west column, where hold buffers crowd the input fence, and its detailed route still had over 90,000 markers in its first pass after an hour (run 015). So the top has no GDS and no sign-off run yet. Flat timing ran once, in mode func at SS on the top's global-route estimates (run 016): inside every lane +8.4 ps setup and +13.9 ps hold, top paths -176.4 ps, and port registers up to 47.5 ps from their mean. The tree is long (1,067 ps at SS, half of it the lane's own insertion) and the shift-mode hold repair added 10,991 buffers on chain paths between branches, which is what crowds the corner.
 - The lane's IR drop is 3.76% against its 0.5% share: the grid needs denser straps, and with it the lane needs a larger outline for its 53% utilization (54.20% now). Both change the lane's floorplan.
 - Lane sign-off items: 14 pins over the slew limit on routed high-fanout nets, 7 scan outputs without a port buffer, one hold miss of 0.6 ps between spare flops, and the clock slew of one leaf at TT (62.8 ps against 60). The lane's spares are 1.90% of cell area against 2%.
 - An ECO that repairs on the routed lane and keeps the unchanged wires was tried four ways and not achieved (run 011). `make route-lane LANE_ECO=1` keeps the version that routes the lane again.
