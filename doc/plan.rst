@@ -183,7 +183,7 @@ A stream buffer holds 32 beats of its sub-stream. A value table word holds one s
 6.1 Lane
 --------
 
-The lane is a strip of 361.368 x 61.56 um, which the first synthesis and placement set from the measured cell area (section 14.12). The estimate of section 14.2 gave 318 x 53.5 um. Its eight macros sit in one row, 42 um tall, flush with the lane's south core edge, which leaves a 16.3-um band of standard cells along the north edge. The following table gives the order of the regions from west to east.
+The lane is a strip of 361.368 x 63.72 um. The first synthesis and placement set it at 61.56 um high from the measured cell area (section 14.12), and the routed lane then filled 54.2% of its core against the 53% target (run 012), so it was made eight rows taller (run 017). The estimate of section 14.2 gave 318 x 53.5 um. Its eight macros sit in one row, 42 um tall, flush with the lane's south core edge, which leaves an 18.5-um band of standard cells along the north edge. The following table gives the order of the regions from west to east.
 
 =====  ==========================================  ===================================================
 Order  Region                                      Content
@@ -201,13 +201,13 @@ The two macros of a pair abut, and each pair's two pin edges face the logic regi
 6.2 Top
 -------
 
-The top stacks the eight lanes north to south in one column. Each lane takes beats at its west edge from its holder beside it and sends rows from its east edge to its own east port registers, so no bus crosses another lane. The die is 437.4 x 532.71 um around the measured lane, with the column widths of section 14.3. The west column was planned 20 um wide, and the beat bus and the parser's nets need 48 um of it to route (runs 010 and 013), so the die is 1.22 times taller than wide, below the ratio of about 1.3 that the requirements give. The following table gives the regions.
+The top stacks the eight lanes north to south in one column. Each lane takes beats at its west edge from its holder beside it and sends rows from its east edge to its own east port registers, so no bus crosses another lane. The die is 437.4 x 549.99 um around the measured lane, with the column widths of section 14.3. The west column was planned 20 um wide, and the beat bus and the parser's nets need 48 um of it to route (runs 010 and 013), so the die is 1.26 times taller than wide, below the ratio of about 1.3 that the requirements give. The following table gives the regions.
 
 ================  ==================  ==================================================================
 Region            Size (um)           Content
 ================  ==================  ==================================================================
 West column       48 wide             input and skid registers, ``s_axis_tready`` cone at mid height, lane holders beside their lanes, parser, status
-Lane column       361.368 wide        eight lanes, 61.56 high each, with plain channels of about 4 um between them
+Lane column       361.368 wide        eight lanes, 63.72 high each, with plain channels of about 4 um between them
 East strip        8 wide              east port registers of each lane, beside that lane
 Gaps              4                   between the columns
 Margins           6                   at the die edges, with the clock, reset and scan buffers in the south margin
@@ -521,12 +521,12 @@ Figure                                Estimate            Measured              
 lane cells after synthesis            22,200              43,530                                  005
 lane flops                            7,900               7,648, and 135 spare flops              005
 lane cell area after placement        4,800 um2           6,422 um2                               005
-lane outline                          318 x 53.5 um       361.368 x 61.56 um                      005
+lane outline                          318 x 53.5 um       361.368 x 63.72 um                      017
 lane utilization after placement      53%                 50.8%                                   005
 lane chains                           17                  17 of 457 or 458 flops                  007
 top cells after synthesis             14,800              45,205                                  006
 top flops                             10,563              9,586                                   006
-top die                               366 x 468 um        437.4 x 532.71 um                       013
+top die                               366 x 468 um        437.4 x 549.99 um                       017
 lane cells routed                     22,200              50,737                                  012
 lane cell area routed                 4,800 um2           7,057 um2                               012
 lane utilization routed               53%                 54.2%                                   012

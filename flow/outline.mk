@@ -3,12 +3,11 @@
 # Lane outline, read by both levels
 # ==============================================================================
 
-# The lane core holds the cells (5,590 um2 synthesized, about 6,900 with scan,
-# taps, spares, repair and the tree) and the SRAMs (4,213 um2) at 53%. The
-# eight lanes stacked with the top's columns then give a die 1.3 times taller
-# than wide.
+# The lane core holds the cells (7,142 um2 routed with taps) and the SRAMs
+# (4,213 um2) at about 52%, eight rows taller than the first outline, whose
+# 54.2% missed the 53% target.
 LANE_WIDTH  = 361.368
-LANE_HEIGHT = 61.56
+LANE_HEIGHT = 63.72
 
 # Core insets: 20 sites at the sides, 1.08 um north, and 2.16 um south so that
 # the SRAM pins on the south core edge lie on M4 tracks.

@@ -149,6 +149,9 @@ proc drop_dangling {net} {
   odb::dbNet_destroy $net
 }
 
+set core        [$block getCoreArea]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach group $groups input $inputs {
   set k     [lindex $input 1]
@@ -182,11 +185,20 @@ foreach group $groups input $inputs {
     incr position
   }
 
-  # The RTL ties scan_out low; the chain's last QN takes the port instead.
+  # The RTL ties scan_out low. The chain's last QN drives the port through a
+  # buffer at the pin, because stitching comes after the flow's port buffers.
   set tied [$scan_out getNet]
   $scan_out disconnect
   drop_dangling $tied
-  $scan_out connect $previous
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$k]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block scan_out_port_$k]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  lassign [pin_centre $scan_out] px py
+  $buffer setLocation [expr {min(max($px, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}] \
+                      [expr {min(max($py, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setPlacementStatus PLACED
 
   puts [format "scan_stitch: chain %2d, %3d flops" $k [llength $order]]
 }

@@ -145,8 +145,8 @@ foreach hotspot $hotspots {
 }
 
 # Further clusters beside the hotspots, then between grid sites, until the
-# spares reach 2.2% of the cell area.
-set target_area [expr {0.022 * $cell_area}]
+# spares reach their share of the cell area.
+set target_area [expr {$::env(SPARE_SHARE) * $cell_area}]
 set offset [expr {6 * $units}]
 set round 1
 while {[llength $sites] * $cluster_area < $target_area} {

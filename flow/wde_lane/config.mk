@@ -71,6 +71,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export SCAN_CHAINS      = 17
 export SCAN_CHAIN_LIMIT = 500
 
+# Placement and repair grow the cell area by about 11% after the spares are
+# placed, so 2.6% at global placement leaves 2% at sign-off.
+export SPARE_SHARE      = 0.026
+
 # Denser spare clusters beside the status register and each decode loop
 export SPARE_HOTSPOTS   = port:lane_status \
                           g_decoder?0?.u_decoder.bits* g_decoder?1?.u_decoder.bits* \
@@ -86,7 +90,7 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 # coarsely, so POST_CTS_TCL balances the branches on measured arrivals.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
                   -delay_buffer_derate 0 -dont_use_dummy_load
-export CLOCK_SLEW_LIMIT        = 55
+export CLOCK_SLEW_LIMIT        = 45
 export CLOCK_GATE_SPAN         = 150
 export CLOCK_BALANCE_TOLERANCE = 8
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
@@ -95,12 +99,20 @@ export FLOW_SDC               = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
+# ---- Repair margins -----------------------------------------------------------
+
+# Routed nets came out up to 23% slower than their global-route estimate
+# (394 ps against the 320 ps limit), so repair aims 20% under the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # ---- Global route ------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
 
-# Antenna diodes and repair buffers join the supplies here too.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+# Slew repair once more after the timing repair; its buffers join the
+# supplies there too.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
 # ---- Detailed route ----------------------------------------------------------
 

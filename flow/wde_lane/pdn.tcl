@@ -26,7 +26,9 @@ add_pdn_connect -grid lane -layers {M5 M6}
 
 # ---- SRAM macros -------------------------------------------------------------
 
-# The macros' supply bars lie on M4, under the lane's M5 straps.
+# The macros' supply bars lie on M4, under the lane's M5 straps. The halo
+# above the macros stays under the rows' halo (0.54 um), because a rail inside
+# it gets no via to M5 and feeds the row above a macro pair over 33 um of M2.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram_256x64 fakeram7_256x32} -halo {1.0 1.0 1.0 1.0}
+  -cells {fakeram_256x64 fakeram7_256x32} -halo {1.0 0.3 1.0 0.3}
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -84,6 +84,7 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_CHAINS            = 24
 export SCAN_CHAIN_LIMIT       = 500
 export SPARE_HOTSPOTS         = u_ready.*
+export SPARE_SHARE           = 0.022
 
 export PRE_RESIZE_TCL         = $(TOP_FLOW)/reset_tree.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/supplies.tcl
