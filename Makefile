@@ -52,8 +52,11 @@ grt-lane: $(LANE_RESULTS)/4_cts.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 
 # Detailed route, then threshold voltage swaps on the extracted wires
-# (flow/scripts/eco_vt_swap.tcl), which move no cell and keep every wire.
-# The swapped database is the routed lane that the final stage reads.
+# (flow/scripts/eco_vt_swap.tcl), which move no cell and keep every wire,
+# and on request (LANE_HOLD_ECO=1) a hold ECO (flow/scripts/eco_hold.tcl,
+# apply_hold.tcl) that puts buffers in front of the pins that miss hold on
+# the extracted wires and routes their nets again. Its detailed route has
+# not yet been seen to finish (run 017), so it stays off by default.
 ECO_SETUP_MARGIN ?= 10
 ECO_DATA_SLEW    ?= 300
 ECO_CLOCK_SLEW   ?= 70
@@ -63,6 +66,7 @@ ECO_ROUNDS       ?= 14
 # on the extracted wires and routes the lane again. Run 011 found its result
 # worse than the plain route, so it runs only on request (LANE_ECO=1).
 LANE_ECO         ?= 0
+LANE_HOLD_ECO    ?= 0
 ECO_HOLD_MARGIN  ?= 5
 
 route-lane: $(LANE_RESULTS)/5_1_grt.odb
@@ -77,6 +81,13 @@ endif
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUNDS=$(ECO_ROUNDS) run
 	$(LANE) RUN_SCRIPT=flow/scripts/apply_swaps.tcl RUN_LOG_NAME_STEM=5_4_apply_swaps ECO_INPUT=5_route.odb run
 	cp $(LANE_RESULTS)/5_4_vt_swap.odb $(LANE_RESULTS)/5_route.odb
+ifeq ($(LANE_HOLD_ECO),1)
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
+	  ECO_INPUT=5_route.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/apply_hold.tcl RUN_LOG_NAME_STEM=5_5_apply_hold \
+	  ECO_INPUT=5_route.odb run
+	cp $(LANE_RESULTS)/5_5_hold.odb $(LANE_RESULTS)/5_route.odb
+endif
 
 final-lane: $(LANE_RESULTS)/5_route.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

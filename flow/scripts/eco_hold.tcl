@@ -1,0 +1,65 @@
+# ==============================================================================
+# eco_hold.tcl
+# Hold misses of the routed lane, listed for the ECO
+# ==============================================================================
+
+# Extraction in this session drops the router's patches, so this session
+# only lists the fixes and apply_hold.tcl makes them on a fresh database.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_route.sdc
+set_propagated_clock [all_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_5_hold.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# ---- Misses in both scan states ----------------------------------------------
+
+# A BUFx2 adds about 10 ps at the fast corner. A fix needs the setup slack at
+# its pin to carry the added delay at the slow corner, 40 ps a buffer.
+set margin     $::env(ECO_HOLD_MARGIN)
+set step       10.0
+set setup_cost 40.0
+set needs [dict create]
+foreach scan {0 1} {
+  set_case_analysis $scan [get_ports scan_en]
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name $pin]
+    set need [expr {$margin - [get_property $path slack]}]
+    if {![dict exists $needs $name] || [dict get $needs $name] < $need} {
+      dict set needs $name $need
+    }
+  }
+}
+
+set file [open $::env(RESULTS_DIR)/5_5_hold.txt w]
+set fixed 0
+set skipped 0
+dict for {name need} $needs {
+  set buffers [expr {int(ceil($need / $step))}]
+  set setup 1e9
+  foreach scan {0 1} {
+    set_case_analysis $scan [get_ports scan_en]
+    set slack [get_property [get_pins $name] slack_max]
+    if {$slack ne "" && $slack < $setup} {
+      set setup $slack
+    }
+  }
+  if {$setup < $buffers * $setup_cost} {
+    puts [format "eco_hold: %s needs %.1f ps, setup slack %.1f ps too small" $name $need $setup]
+    incr skipped
+    continue
+  }
+  puts $file [list $name $buffers]
+  incr fixed
+}
+close $file
+puts "eco_hold: $fixed pins to fix, $skipped left for lack of setup slack"
