@@ -25,7 +25,7 @@ while {[gets $file line] >= 0} {
   lappend touched [$iterm getNet]
   for {set k 0} {$k < $buffers} {incr k} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location $location \
-      -buffer_name hold_eco -net_name hold_eco
+      -buffer_name hold_eco -net_name hold_eco_net
     incr count
   }
   lappend touched [$iterm getNet]
