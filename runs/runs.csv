@@ -23,3 +23,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014,a928011,wde_top,4_cts (trunk and taps; placement parasitics),-163.6,-6944.0,-6.2,,,
 015,a928011,wde_top,5_1_grt (5 congestion iterations allowed),-166.3,-22479.0,-10.4,4158,,9659.8
 016,7e2d0da,wde_top+wde_lane,flat timing func SS (top at 5_1_grt with estimated parasitics; lane final SPEF),-176.4,-17796.1,-23.6,,,
+017a,uncommitted,wde_lane,5_1_grt (taller outline; spare-flop scan enable at 509 ps),-6.3,-52.7,,0,,
+017b,b429ffb,wde_lane,6_final (vias over SRAM rows; slew repair after timing repair; sign-off),6.0,0.0,-14.1,0,0,7049.0
