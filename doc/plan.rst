@@ -527,11 +527,11 @@ lane chains                           17                  17 of 457 or 458 flops
 top cells after synthesis             14,800              45,205                                  006
 top flops                             10,563              9,586                                   006
 top die                               366 x 468 um        437.4 x 549.99 um                       017
-lane cells routed                     22,200              50,737                                  012
-lane cell area routed                 4,800 um2           7,057 um2                               012
-lane utilization routed               53%                 54.2%                                   012
-lane power at the workload            36 to 39 mW         43.6 mW                                 012
-lane static IR drop                   0.5%                3.76%                                   012
+lane cells routed                     22,200              49,302                                  017b
+lane cell area routed                 4,800 um2           7,049 um2                               017b
+lane utilization routed               53%                 51.84%                                  017b
+lane power at the workload            36 to 39 mW         43.6 mW                                 017b
+lane static IR drop                   0.5%                0.17% VDD, 0.22% VSS                    017b
 top clock insertion at SS             not planned         1,067 ps                                014
 ====================================  ==================  ======================================  ==========
 
@@ -542,4 +542,4 @@ The lane outline keeps a core that holds the measured cells, with about 8% for t
 
 The RTL of both levels is frozen at commit ``b5a858e``, after the first pass from placement to a routed layout and a whole sign-off run of the lane. That pass called for one change only, in a simulation check that synthesis removes, so the netlists of both levels are those of the RTL before it. Any later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and is recorded in ``runs/``. The stepping A1 changes are made as an ECO on the frozen design (section 12).
 
-The outlines at the freeze are those of section 14.12. At this outline the routed lane reaches 54.2% utilization against its 53% target, and its grid misses the IR drop share of section 14.8, so the next floorplan of the lane changes its outline and grid for these two measured reasons.
+The outlines at the freeze were those of section 14.12. At that outline the routed lane reached 54.2% utilization against its 53% target, and its grid missed the IR drop share of section 14.8 (3.76%). The lane was then made eight rows taller, and its macro grid's halo above the SRAMs was cut from 1.0 to 0.3 um, so that the rails of the first rows above them get vias to M5 (run 017b: 51.84%, and 0.17% and 0.22% of drop). The RTL did not change.
