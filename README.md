@@ -32,7 +32,7 @@ Closed:
 - The specification (`doc/interface.rst`), the design plan with its derivations (`doc/plan.rst`) and the design review table (`doc/design_review.rst`).
 - The reference model, the generated test inputs and the self-checking testbench, whose ten runs pass on the RTL and, from random and all-ones starts, on the lane's synthesized and final netlists.
 - The RTL of both levels at full size, frozen at commit b5a858e (plan section 15).
-- The lane from RTL to a routed GDS (`make route-lane final-lane`) on an outline eight rows taller than before, with its setup closed by threshold voltage swaps on the routed wires, its timing views written one corner a session from the final SPEF with the clock propagated (`make abstract-lane`), and a whole sign-off run (run 017b). Utilization (51.84%), spares (2.23%), IR drop (0.17% and 0.22% against 0.5%) and the scan output port buffers now pass; they failed in run 012.
+- The lane from RTL to a routed GDS (`make route-lane final-lane`) on an outline eight rows taller than before, with its setup closed by threshold voltage swaps on the routed wires, its timing views written one corner a session from the final SPEF with the clock propagated (`make abstract-lane`), and a whole sign-off run, SIGNOFF OPEN with 24 checks passed and three open items listed in `signoff/pending` (run 017b). Utilization (51.84%), spares (2.23%), IR drop (0.17% and 0.22% against 0.5%) and the scan output port buffers now pass; they failed in run 012.
 - The top's floorplan with a 48 um west column, whose global route probe has no overflow (run 013), and its clock trunk with a tap in each channel, balanced to the lane's insertion from its views (run 014).
 - Own checks, each seen failing on a broken input: utilization, SLVT share and spares (`make check-targets-lane`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), and flat timing across the hierarchy with the clock arrival at both levels' port registers (`make flat-timing`).
 
