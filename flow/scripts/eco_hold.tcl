@@ -40,19 +40,26 @@ foreach scan {0 1} {
   }
 }
 
+# Setup slack of every listed pin, one scan state at a time, since each
+# change of the case analysis times the whole lane again.
+set setups [dict create]
+foreach scan {0 1} {
+  set_case_analysis $scan [get_ports scan_en]
+  dict for {name need} $needs {
+    set slack [get_property [get_pins $name] slack_max]
+    if {$slack eq ""} continue
+    if {![dict exists $setups $name] || $slack < [dict get $setups $name]} {
+      dict set setups $name $slack
+    }
+  }
+}
+
 set file [open $::env(RESULTS_DIR)/5_5_hold.txt w]
 set fixed 0
 set skipped 0
 dict for {name need} $needs {
   set buffers [expr {int(ceil($need / $step))}]
-  set setup 1e9
-  foreach scan {0 1} {
-    set_case_analysis $scan [get_ports scan_en]
-    set slack [get_property [get_pins $name] slack_max]
-    if {$slack ne "" && $slack < $setup} {
-      set setup $slack
-    }
-  }
+  set setup [expr {[dict exists $setups $name] ? [dict get $setups $name] : 1e9}]
   if {$setup < $buffers * $setup_cost} {
     puts [format "eco_hold: %s needs %.1f ps, setup slack %.1f ps too small" $name $need $setup]
     incr skipped

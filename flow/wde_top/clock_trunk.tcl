@@ -1,6 +1,6 @@
 # ==============================================================================
 # clock_trunk.tcl
-# Clock trunk over the lane column, taps and branches
+# Clock spine over the lane column, taps and branches
 # ==============================================================================
 
 source $::env(TOP_FLOW)/fence_placement.tcl
@@ -73,41 +73,69 @@ foreach iterm [$clock_net getITerms] {
   dict lappend sinks ${side}_[lindex $lanes $best 1] $iterm
 }
 
-# ---- Trunk and taps ----------------------------------------------------------
+# ---- Feed, root and spine ----------------------------------------------------
 
+# The clk pin feeds two roots in the channel nearest mid height, and each
+# root drives a spine over its half of the column with a buffer in each
+# channel. Every channel then sits three stages from the pin, so taps differ
+# only by the spines' wire, and a chain that crosses channels meets little
+# unshared clock.
 set offset [expr {round(2.0 * $units)}]
-set feed   $clock_net
+set middle [expr {([lindex $channel_y 0] + [lindex $channel_y end]) / 2}]
+set root_y [lindex $channel_y 0]
+foreach y $channel_y {
+  if {abs($y - $middle) < abs($root_y - $middle)} {
+    set root_y $y
+  }
+}
+
+set feed [odb::dbInst_create $block $trunk_master clock_feed]
+[$feed findITerm A] connect $clock_net
+set feed_net [new_net $block clock_feed]
+[$feed findITerm Y] connect $feed_net
+place_cell $feed [expr {$trunk_x - 8 * $offset}] [lindex $channel_y 0]
+
+foreach half {south north} step {-4 -8} {
+  set root [odb::dbInst_create $block $trunk_master clock_root_$half]
+  [$root findITerm A] connect $feed_net
+  set spine($half) [new_net $block clock_spine_$half]
+  [$root findITerm Y] connect $spine($half)
+  place_cell $root [expr {$trunk_x + $step * $offset}] $root_y
+}
+
+# ---- Channel buffers and taps ------------------------------------------------
+
 set branch_nets {}
 foreach entry $lanes y $channel_y {
   lassign $entry lane_y index lane
 
   set trunk [odb::dbInst_create $block $trunk_master clock_trunk_$index]
-  [$trunk findITerm A] connect $feed
-  set feed [new_net $block clock_trunk_$index]
-  [$trunk findITerm Y] connect $feed
+  [$trunk findITerm A] connect $spine([expr {$y < $root_y ? "south" : "north"}])
+  set channel_net [new_net $block clock_trunk_$index]
+  [$trunk findITerm Y] connect $channel_net
   place_cell $trunk [expr {$trunk_x - 2 * $offset}] $y
 
   set tap [odb::dbInst_create $block $lane_master clock_lane_$index]
   set net [new_net $block clock_lane_$index]
-  [$tap findITerm A] connect $feed
+  [$tap findITerm A] connect $channel_net
   [$tap findITerm Y] connect $net
   set pin [$lane findITerm clk]
   $pin disconnect
   $pin connect $net
   place_cell $tap $trunk_x $y
 
-  foreach side {west east} step {-4 2} {
+  foreach side {west east} step {-6 2} {
     if {![dict exists $sinks ${side}_$index]} continue
     set name clock_${side}_$index
-    set root [odb::dbInst_create $block $branch_master $name]
+    set branch [odb::dbInst_create $block $branch_master $name]
     set net [new_net $block $name]
-    [$root findITerm A] connect $feed
-    [$root findITerm Y] connect $net
+    [$branch findITerm A] connect $channel_net
+    [$branch findITerm Y] connect $net
     foreach iterm [dict get $sinks ${side}_$index] {
       $iterm disconnect
       $iterm connect $net
     }
-    place_cell $root [expr {$trunk_x + $step * $offset}] $y
+    place_cell $branch [expr {$trunk_x + $step * $offset}] $y
     lappend branch_nets $name
     puts [format "clock_trunk: %-14s %5d registers" $name [llength [dict get $sinks ${side}_$index]]]
   }

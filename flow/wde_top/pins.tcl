@@ -170,10 +170,31 @@ for {set chain 0} {$chain < 24} {incr chain} {
 
 set west_x1 [expr {[[$lane getBBox] xMin] - round(4.0 * $units)}]
 set east_x0 [expr {[[$lane getBBox] xMax] + round(4.0 * $units)}]
-# Besides the reset registers, rst_n reaches only the s_axis_tready register
-# at mid height in the west column, so it enters at the foot of that column.
+# Top chains of the west column enter at its foot.
 set_io_pin_constraint -region bottom:[microns [$die xMin] $units]-[microns $west_x1 $units] \
-  -pin_names [concat rst_n $west_pins]
+  -pin_names $west_pins
 set_io_pin_constraint -region bottom:[microns $east_x0 $units]-[microns [$die xMax] $units] \
   -pin_names $east_pins
 puts "pins: $east_chains of 24 top chains at the east end, from $east_flops of $all_flops scan flops"
+
+# ---- Reset registers ---------------------------------------------------------
+
+# The reset registers sit on the south rows right beside rst_n. Left free,
+# the placer pulls them toward their loads, 186 um east, and the pin's wire
+# then misses its 550 ps budget by 86 ps.
+set reset_pin_x [expr {$offset + round(40.0 * $units / $track) * $track}]
+place_pin -pin_name rst_n -layer M5 -location [list [microns $reset_pin_x $units] 0] \
+  -pin_size {0.024 0.084} -force_to_die_boundary
+set core    [$block getCoreArea]
+set site    [[[lindex [$block getRows] 0] getSite] getWidth]
+set reset_x [expr {[$core xMin] + (($reset_pin_x - [$core xMin]) / $site) * $site}]
+foreach {name row} {u_reset.reset_top_n$_DFF_P_ 0 u_reset.reset_lane_n$_DFF_P_ 1} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 962 "no reset register $name"
+  }
+  set row [lindex [$block getRows] $row]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $reset_x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+}

@@ -170,6 +170,12 @@ foreach pass {1 2 3 4} {
 detailed_placement
 global_connect
 
+# ---- Chains by leaf ----------------------------------------------------------
+
+# With the leaves known, each chain is ordered so that its hops stay on one
+# leaf where they can, before the shift-mode hold repair sizes its buffers.
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+
 # ---- Repair on the built tree ------------------------------------------------
 
 # Port budgets count from the mean arrival of the built tree, so the

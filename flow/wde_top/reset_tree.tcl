@@ -10,30 +10,16 @@ set cluster_master [$db findMaster BUFx4f_ASAP7_75t_L]
 
 # ---- Reset registers ---------------------------------------------------------
 
-# The reset registers sit on the south edge halfway between the west column
-# and the east strip, which are the far ends of their output nets. rst_n has
-# over 400 ps to reach them from its pin at the foot of the west column.
+# The reset registers sit on the south rows beside rst_n, where pins.tcl
+# fixed them, so that the pin's wire stays short. Their output nets have the
+# whole cycle to reach the west column and the east strip.
 set units [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-set lane_box [[$block findInst u_lane_0] getBBox]
-set west_x {}
-set east_x {}
-foreach group [$block getGroups] {
-  foreach box [[$group getRegion] getBoundaries] {
-    if {[$box xMax] <= [$lane_box xMin]} {
-      lappend west_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    } elseif {[$box xMin] >= [$lane_box xMax]} {
-      lappend east_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-  }
-}
-set reset_x [expr {([tcl::mathfunc::max {*}$west_x] + [tcl::mathfunc::min {*}$east_x]) / 2}]
 set reset_registers {}
 foreach inst [$block getInsts] {
-  if {![string match u_reset.* [$inst getName]]} continue
-  $inst setLocation [expr {$reset_x + [llength $reset_registers] * round(2.0 * $units)}] [$core yMin]
-  $inst setPlacementStatus PLACED
-  lappend reset_registers $inst
+  if {[string match u_reset.* [$inst getName]]} {
+    lappend reset_registers $inst
+  }
 }
 
 # ---- Reset distribution ------------------------------------------------------
