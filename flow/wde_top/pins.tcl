@@ -179,12 +179,15 @@ puts "pins: $east_chains of 24 top chains at the east end, from $east_flops of $
 
 # ---- Reset registers ---------------------------------------------------------
 
-# The reset registers sit on the south rows right beside rst_n. Left free,
-# the placer pulls them toward their loads, 186 um east, and the pin's wire
-# then misses its 550 ps budget by 86 ps.
-set reset_pin_x [expr {$offset + round(40.0 * $units / $track) * $track}]
+# The reset registers sit on the south rows right beside rst_n, which
+# enters just east of the lane chain bands, near the middle of the die.
+# Left free, the placer pulled them 186 um from the pin, whose wire then
+# missed its 550 ps budget by 86 ps; fixed at the west column's foot, their
+# 640 ps of wire to the far east strip missed by 139 ps at global route.
+set reset_pin_x [expr {$offset + round(double($east_edge + $band_gap) / $track) * $track}]
 place_pin -pin_name rst_n -layer M5 -location [list [microns $reset_pin_x $units] 0] \
   -pin_size {0.024 0.084} -force_to_die_boundary
+puts [format "pins: rst_n at %.3f um" [expr {double($reset_pin_x) / $units}]]
 set core    [$block getCoreArea]
 set site    [[[lindex [$block getRows] 0] getSite] getWidth]
 set reset_x [expr {[$core xMin] + (($reset_pin_x - [$core xMin]) / $site) * $site}]
@@ -194,7 +197,23 @@ foreach {name row} {u_reset.reset_top_n$_DFF_P_ 0 u_reset.reset_lane_n$_DFF_P_ 1
     utl::error FLW 962 "no reset register $name"
   }
   set row [lindex [$block getRows] $row]
+  set y   [[$row getBBox] yMin]
+  set x   $reset_x
+  # Step east past any fixed cell (a tap) in the way.
+  set width [[$inst getMaster] getWidth]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![$other isFixed]} continue
+      set box [$other getBBox]
+      if {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] <= $y && [$box yMax] > $y} {
+        set x [expr {[$core xMin] + (([$box xMax] - [$core xMin] + $site - 1) / $site) * $site}]
+        set moved 1
+      }
+    }
+  }
   $inst setOrient [$row getOrient]
-  $inst setLocation $reset_x [[$row getBBox] yMin]
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
 }

@@ -167,6 +167,67 @@ foreach pass {1 2 3 4} {
   }
 }
 
+# ---- Input port leaves early -------------------------------------------------
+
+# A stream input's hold counts from the mean register arrival, through a
+# reference pin that shares no clock path with the capture register, so the
+# 5% derates act on the whole tree (about 50 ps at the fast corner) and each
+# input needed five hold buffers. Leaves that clock only input port
+# registers are therefore advanced by CLOCK_INPUT_ADVANCE ps, within the
+# port registers' window about the mean, by taking delay cells out in front
+# of them.
+set advance $::env(CLOCK_INPUT_ADVANCE)
+if {$advance > 0} {
+  estimate_parasitics -placement
+  # Registers reached from a stream input through logic alone
+  set input_registers [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^s_axis_t(data|keep|user|dest|last|valid)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        dict set input_registers [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  set advanced 0
+  set removed 0
+  foreach tap [$block getInsts] {
+    if {![regexp {^clock_west_\d+$} [$tap getName]]} continue
+    set leaves [dict create]
+    foreach sink [branch_sinks [[$tap findITerm Y] getNet]] {
+      set driver [[[$sink getNet] getFirstOutput] getInst]
+      dict lappend leaves [$driver findITerm A] [dict exists $input_registers [[$sink getInst] getName]]
+    }
+    dict for {entry flags} $leaves {
+      if {[tcl::mathop::+ {*}$flags] < 0.9 * [llength $flags]} continue
+      incr removed [expr {-[delay_entry $entry [expr {-$advance}]]}]
+      incr advanced
+    }
+  }
+  puts [format "post_cts: %d input leaves of %d registers advanced, %d delay cells out" \
+    $advanced [dict size $input_registers] $removed]
+}
+
 detailed_placement
 global_connect
 
@@ -183,6 +244,10 @@ source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 # the chains get their hold buffers, then setup and hold in mode func. The
 # flow's own constraints, with scan_en free at the functional period, would
 # block hold repair on every path that the scan enable reaches.
+# The hold delay cells, which the platform's *xp* pattern bars, serve the
+# hold repair here: one HB4xp67 replaces about three BUFx2 (run 018).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 estimate_parasitics -placement
@@ -192,6 +257,8 @@ read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 report_clock_skew -setup
 repair_timing_helper
+
+set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 
 detailed_placement
 global_connect
