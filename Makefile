@@ -53,10 +53,10 @@ grt-lane: $(LANE_RESULTS)/4_cts.odb
 
 # Detailed route, then threshold voltage swaps on the extracted wires
 # (flow/scripts/eco_vt_swap.tcl), which move no cell and keep every wire,
-# and on request (LANE_HOLD_ECO=1) a hold ECO (flow/scripts/eco_hold.tcl,
-# apply_hold.tcl) that puts buffers in front of the pins that miss hold on
-# the extracted wires and routes their nets again. Its detailed route has
-# not yet been seen to finish (run 017), so it stays off by default.
+# and a hold ECO (flow/scripts/eco_hold.tcl, apply_hold.tcl) that puts
+# buffers in front of the pins that miss hold on the extracted wires, with
+# a margin of 10 ps for flat timing, and routes their nets again (run 018:
+# 372 buffers, no violation). LANE_HOLD_ECO=0 leaves it out.
 ECO_SETUP_MARGIN ?= 10
 ECO_DATA_SLEW    ?= 300
 ECO_CLOCK_SLEW   ?= 70
@@ -66,8 +66,8 @@ ECO_ROUNDS       ?= 14
 # on the extracted wires and routes the lane again. Run 011 found its result
 # worse than the plain route, so it runs only on request (LANE_ECO=1).
 LANE_ECO         ?= 0
-LANE_HOLD_ECO    ?= 0
-ECO_HOLD_MARGIN  ?= 5
+LANE_HOLD_ECO    ?= 1
+ECO_HOLD_MARGIN  ?= 10
 
 route-lane: $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

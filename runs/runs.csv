@@ -25,3 +25,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 016,7e2d0da,wde_top+wde_lane,flat timing func SS (top at 5_1_grt with estimated parasitics; lane final SPEF),-176.4,-17796.1,-23.6,,,
 017a,uncommitted,wde_lane,5_1_grt (taller outline; spare-flop scan enable at 509 ps),-6.3,-52.7,,0,,
 017b,b429ffb,wde_lane,6_final (vias over SRAM rows; slew repair after timing repair; sign-off),6.0,0.0,-14.1,0,0,7049.0
+018,bf6f86d,wde_lane,6_final (hold ECO on 017b's routed lane; sign-off),6.9,0.0,-5.1,0,0,7076.1
+018a,bf6f86d,wde_top,5_1_grt (clock spine; chains by leaf; rst_n at x 40 um),-139.4,-17489.1,-20.2,156,,
+018b,18cfe79,wde_top,5_1_grt (rst_n mid die; hold with delay cells; input leaves advanced),-123.4,-2672.0,-12.0,17,,

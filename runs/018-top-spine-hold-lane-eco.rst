@@ -1,0 +1,132 @@
+Run 018: top clock spine, chains by leaf, hold with delay cells; lane hold ECO
+=============================================================================
+
+Lane: hold ECO on the routed lane (018)
+---------------------------------------
+
+The routed lane of run 017b went through the hold ECO
+(``flow/scripts/eco_hold.tcl`` then ``apply_hold.tcl``, the steps that
+``make route-lane LANE_HOLD_ECO=1`` runs after the threshold voltage
+swaps) with a margin of 10 ps, since flat timing found hold inside a block
+4 to 6 ps worse than alone. The listing read setup slack again for every
+pin, two timing updates a pin, and was stopped after 55 minutes; it now
+reads all pins in one update for each scan state, and the whole step,
+extraction included, then took 2 minutes::
+
+    eco_hold: 331 pins to fix, 0 left for lack of setup slack
+    apply_hold: 372 buffers
+    apply_hold: wires of 255 nets destroyed
+    [INFO DRT-0199]   Number of violations = 0.      (16 minutes, 8 threads, 22 GB peak)
+
+``make final-lane`` and ``make abstract-lane`` followed, and then
+``signoff run signoff/wde_lane.toml --record`` (SIGNOFF OPEN, 24 passed).
+
+==============================  ===================  ===================
+Figure                          017b                 018
+==============================  ===================  ===================
+Hold, FF (sign-off)             -14.1 ps, 35 ends    -5.1 ps, 1 end
+Hold, TT (sign-off)             -3.3 ps, 4 ends      met
+Setup (sign-off)                +6.0 ps              +6.9 ps
+Slew pins over 320 ps at FF     29                   30
+Clock slew at TT                60.7 ps, 7 pins      60.7 ps, 7 pins
+Cells (own check)               49,302               49,674
+Utilization (own check)         51.84%               51.97%
+Spares (own check)              2.23%                2.22%
+SLVT share (own check)          2.24%                2.22%
+==============================  ===================  ===================
+
+The one hold miss left runs from ``u_configuration.pending[48]`` to the
+``wd_in[16]`` pin of decoder 1's value table SRAM. The SRAM has a
+typical-only view with a 10% derate in sign-off, and the flow's listing did
+not see it within its margin.
+
+Top: clock spine and chains by leaf (018a)
+------------------------------------------
+
+The top was placed again on the lane views of 017b with the clock spine of
+``clock_trunk.tcl``: a feed buffer at the south channel drives two roots in
+the channel nearest mid height, each with a spine over its half of the lane
+column and a BUFx16f in every channel, in place of the eight-stage serial
+trunk. rst_n was pinned at x 40 um with both reset registers fixed beside
+it.
+
+An earlier build of the same spine with an input fence as tall as the 615
+stream pins (123 um) stopped in the post-tree legalisation with DPL-0017 on
+an input register, its cells clumped in the fence's north half; that fence
+was dropped. With the fence of run 015, the tree passed. The shift-mode hold
+repair still met 3,405 endpoints, and a probe on the tree (hold buffers
+taken out, fast corner, mode shift) classed the 7,715 hold buffers by the
+pin that each chain of them ends on::
+
+    AO21x1:A1 2726    BUFx2:A 1952     (stream inputs, before and after the port buffers)
+    SDFHx1:SI 1310    SDFHx1:D 922     (chain hops; other register inputs)
+    shift hold misses FF: SI 267 (under 10 ps: 444), D 1441 (under 10: 2187)
+
+So the chains were not the main cause. Two thirds of the buffers sit on
+the 615 stream inputs, at the input corner. An input's hold counts from the
+mean register arrival through a -reference_pin, with no clock path shared
+with the capture register, so the 5% derates act on the whole tree::
+
+    u_input.skid_data[276]/D, mode shift, FF: reference spare_126_flop/CLK 492.2 ps (early),
+    capture 568.1 ps (late), data 26.1 ps, slack -62.8 ps
+
+``scan_reorder.tcl`` still earns its place: after the tree it orders each
+chain (first and last flop kept) so that flops of one leaf net follow each
+other, and the leaf hops fell from 6,065 to 1,541.
+
+The global route (6 threads, 9 minutes) ended with an overflow of 156,
+against 4,158 in run 015. One corner a session on global-route parasitics
+(``make clock-report-top CLOCK_ODB=5_1_grt.odb``), mode func:
+
+==============================  ==============  ==============
+Figure                          slow            fast
+==============================  ==============  ==============
+Setup WNS / TNS (ps)            -139.4 / -17,489  +141.7 / 0
+Hold WNS / TNS (ps)             -19.8 / -133      -20.2 / -802
+Top registers about the mean    -34.2 / +122.3  -23.4 / +85.4
+All port registers              -34.0 / +60.3   -23.6 / +28.4
+Clock slew, worst tree pin      89.2 ps         72.6 ps
+==============================  ==============  ==============
+
+The worst setup path ran from the reset register at x 40 um to the far
+east strip, 640 ps of buffered wire and then the synchronous reset logic
+(-139.4 ps). Its detailed route was started with 8 threads and was killed
+by the kernel's out-of-memory killer at 50% of the first iteration (27 GB,
+while the lane's ECO route held 20 GB), with 31,742 violations.
+
+Top: reset in the middle, hold with delay cells, inputs advanced (018b)
+------------------------------------------------------------------------
+
+Three changes followed from 018a:
+
+- rst_n enters just east of the lane chain bands (x 184.1 um), with the
+  reset registers fixed above it (``pins.tcl``).
+- The hold repairs after the tree may use the HB*xp67 delay cells, which
+  the platform's *xp* pattern bars elsewhere (``post_cts.tcl``). In the
+  probe the same misses took 6,798 cells with them against 13,803
+  without.
+- Leaves that clock only stream input registers are advanced by 30 ps
+  (``CLOCK_INPUT_ADVANCE``), by taking delay cells out in front of them:
+  114 leaves and 118 delay cells.
+
+==============================  ==============  ==============
+Figure                          018a            018b
+==============================  ==============  ==============
+Shift hold endpoints, repaired  3,405           3,392
+Hold cells after the tree       7,711 + 11      3,247 + 20
+Flow TNS after the tree (ps)    -11,982         -5,653
+Global route overflow           156             17
+Setup WNS / TNS, slow (ps)      -139.4 / -17,489  -123.4 / -2,672
+Hold WNS / TNS, slow (ps)       -19.8 / -133    -11.0 / -87
+Hold WNS / TNS, fast (ps)       -20.2 / -802    -12.0 / -519
+Input port registers, slow      -29.6 / +49.5   -30.5 / +24.8
+Clock slew, worst tree pin      89.2 ps         104.8 ps
+==============================  ==============  ==============
+
+The worst setup path of 018b enters at ``s_axis_tdest[1]`` and ends on the
+``s_axis_tready`` register: 131 ps of HB4xp67 and 36 ps of BUFx2 sit in
+front of the port buffer, where the hold repair put them for a short path
+from the same input, and the ready register's leaf was among those
+advanced. The worst clock slew is at the input of a leaf buffer behind a
+chain of delay cells (``clkbuf_leaf_36_clock_east_0/A``), not at a
+register pin.
