@@ -5,7 +5,7 @@
 
 PICTURE_WIDTH ?= 600
 
-.PHONY: picture-lane picture-lane-routed picture-top
+.PHONY: picture-lane picture-lane-routed picture-top picture-top-routed
 
 # picture(database, picture, extra LEF files)
 define picture
@@ -23,3 +23,6 @@ picture-lane-routed: $(LANE_RESULTS)/6_final.odb
 
 picture-top: $(TOP_RESULTS)/3_place.odb
 	$(call picture,$<,runs/top_placed.png,$(abspath $(LANE_RESULTS)/wde_lane.lef))
+
+picture-top-routed: $(TOP_RESULTS)/6_final.odb
+	$(call picture,$<,runs/top_routed.png,$(abspath $(LANE_RESULTS)/wde_lane.lef))
