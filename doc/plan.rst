@@ -527,12 +527,14 @@ lane chains                           17                  17 of 457 or 458 flops
 top cells after synthesis             14,800              45,205                                  006
 top flops                             10,563              9,586                                   006
 top die                               366 x 468 um        437.4 x 549.99 um                       017
-lane cells routed                     22,200              49,302                                  017b
-lane cell area routed                 4,800 um2           7,049 um2                               017b
-lane utilization routed               53%                 51.84%                                  017b
-lane power at the workload            36 to 39 mW         43.6 mW                                 017b
-lane static IR drop                   0.5%                0.17% VDD, 0.22% VSS                    017b
-top clock insertion at SS             not planned         1,067 ps                                014
+lane cells routed                     22,200              49,674                                  018
+lane cell area routed                 4,800 um2           7,076 um2                               018
+lane utilization routed               53%                 51.97%                                  018
+lane power at the workload            36 to 39 mW         43.6 mW                                 018
+lane static IR drop                   0.5%                0.17% VDD, 0.22% VSS                    018
+top clock insertion at SS             not planned         977 ps (mean of top registers)          018b
+top cells at global route             14,800              61,259                                  018b
+top cell area at global route         not planned         9,211 um2                               018b
 ====================================  ==================  ======================================  ==========
 
 The lane outline keeps a core that holds the measured cells, with about 8% for the clock tree and its repair, and the SRAMs at 53%, and the top keeps the columns of section 14.3 and the ratio of 1.30 around it.

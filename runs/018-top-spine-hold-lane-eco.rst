@@ -130,3 +130,47 @@ from the same input, and the ready register's leaf was among those
 advanced. The worst clock slew is at the input of a leaf buffer behind a
 chain of delay cells (``clkbuf_leaf_36_clock_east_0/A``), not at a
 register pin.
+
+Top: detailed route (018b)
+--------------------------
+
+The global route of 018b was routed in detail with 10 threads and at most
+20 iterations, alone on the machine but for the lane's sign-off run. Its
+first three iterations::
+
+    iteration 0   55,599 violations   31 minutes   (28 GB peak)
+    iteration 1   37,040              30 minutes   (31 GB peak)
+    iteration 2   37,714               9 minutes
+
+Iteration 0 by type and layer::
+
+    Viol/Layer     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl       0      0      0   2029      0    875      0     84      0     35      0
+    EOL          1783      0   1561      0   1129      0    312      0     36      0      9
+    Metal Sp.    1258      0   2479      0    528      0    400      0    267      0      9
+    Short        4888    459   4398    136   2239     76    677      7    117      2     11
+    eolKeepOut   8991      0   5022      0   6447      0   1661      0    222      0     27
+
+At that pace the remaining 17 iterations would have taken several hours,
+so the run was stopped in its fourth iteration, and the top was routed
+again with iterations 0 and 1 only (DETAILED_ROUTE_END_ITERATION = 1, 14
+threads) and no antenna repair after them, to give a routed database, a
+GDS and a sign-off run of where the top stands.
+
+The second route ended after iteration 1 with 37,040 violations (28
+minutes for iteration 0 and 31 for iteration 1, 31 GB peak). Of the
+30,517 markers in its report, 25,117 lie in the west column between y
+250 and 350 um, where the 615 stream pins enter and the input fence holds
+the input registers and their hold cells, 3,712 in the east strip and 48
+over the lanes and channels::
+
+    x 0-50 um, y 300-350 um   12,878
+    x 0-50 um, y 250-300 um   12,239
+    x 400-450 um (east strip)  3,712 in all, up to 771 a 50-um square
+
+The input corner therefore still decides whether the top routes: the
+stream inputs' hold cells and the input registers need more room or more
+tracks there (a wider or taller input region at a lower density, or hold
+margin taken on the registers' side), before the next route with 20
+iterations. ``make final-top`` then wrote the database, SPEF and GDS, with
+the lane's layout of run 018 merged (8 minutes).

@@ -128,9 +128,14 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/supplies.tcl
 
 # ---- Detailed route ----------------------------------------------------------
 
-# The router's late iterations on the west corner are bounded, so that the
-# run ends with a count of violations instead of running for hours.
-export DETAILED_ROUTE_END_ITERATION = 20
+# The router is bounded so that a run ends with a count of violations. With
+# 20 iterations the global route of run 018b still had 37,714 violations
+# after three iterations and 70 minutes, so the routed top of run 018 comes
+# from the first two (iterations 0 and 1), and antennas are not repaired
+# after them (each repair round routes again). Give DETAILED_ROUTE_END_ITERATION=20 and
+# SKIP_ANTENNA_REPAIR_POST_DRT=0 for a route that aims at a clean layout.
+export DETAILED_ROUTE_END_ITERATION ?= 1
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/supplies.tcl
 
 # ---- Final -------------------------------------------------------------------
