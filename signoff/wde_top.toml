@@ -45,6 +45,19 @@ slow    = "$lane_views/wde_lane_slow.lib"
 typical = "$lane_views/wde_lane_typ.lib"
 fast    = "$lane_views/wde_lane_fast.lib"
 
+# ---- Structure and crossings -------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tuser[27]", "s_axis_tuser[28]", "s_axis_tuser[29]", "s_axis_tuser[30]", "s_axis_tuser[31]"]
+reason = "reserved bits of the beat sideband, zero by the interface specification (s_axis_tuser fields)"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_lane_0.lane_status[3]", "u_lane_1.lane_status[3]", "u_lane_2.lane_status[3]", "u_lane_3.lane_status[3]",
+          "u_lane_4.lane_status[3]", "u_lane_5.lane_status[3]", "u_lane_6.lane_status[3]", "u_lane_7.lane_status[3]"]
+reason = "reserved lane status bit, tied low inside the lane in stepping A0, so the lane's timing view gives it no clock"
+
 # ---- Scan --------------------------------------------------------------------
 
 [[inserted]]
