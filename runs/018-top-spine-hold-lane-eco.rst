@@ -174,3 +174,65 @@ tracks there (a wider or taller input region at a lower density, or hold
 margin taken on the registers' side), before the next route with 20
 iterations. ``make final-top`` then wrote the database, SPEF and GDS, with
 the lane's layout of run 018 merged (8 minutes).
+
+Top: sign-off, flat timing and own checks on the routed top
+-----------------------------------------------------------
+
+``signoff run signoff/wde_top.toml --record`` on the routed top (10 cores,
+about 55 minutes): SIGNOFF FAIL, 18 groups passed (lock, size, placement,
+bench, coverage, design, equiv, parasitics, corners, grid, gatesim, power,
+exceptions, constrained, sdc, rtl, mutants, goals). The failing items, each
+listed in ``signoff/pending``::
+
+    routing      35,953 router violations, 7,863 shorts (two router iterations)
+    drc          64,107 markers; 59,981 of them V6.S.1-2-3 in the grid's M6 to M7 via arrays
+    lvs          492 shorted nets, VDD to VSS among them
+    ir           17.4% VDD, 16.3% VSS against 2.5%, worst at u_lane_7
+    slack        setup -190.0 ps at SS (486 of 21,191 endpoints), hold -25.1 ps at SS, -15.5 ps at FF
+    clocks       4 port registers 56.5 ps from the mean (at most 55.6); clock slew 66.3 ps at TT
+    electrical   426 pins over 320 ps at SS, worst 947 ps on spare_445_flop/SI
+    macros       the lane LEF of run 017b (placement) against the lane of run 018 (merged)
+    levels       the lane is SIGNOFF OPEN
+    structure    5 reserved s_axis_tuser bits unread
+    crossings    the lanes' tied-low lane_status[3] without an entry
+
+The last two were configuration: ``signoff/wde_top.toml`` now allows the
+reserved bits and lists lane_status[3] as a static crossing, and a run of
+those two groups alone (``--only structure,crossings``) passed. The long
+SI nets come from the chain order by leaf, which joins leaves in the order
+of their mean place and leaves the new hops without a repair_design; the
+V6 markers need add_pdn_connect -cut_pitch in the top's pdn.tcl. The IR
+drop was not analysed further; the layout it was read on has a VDD to VSS
+short.
+
+``make own-checks`` on the final databases (about 40 minutes): fourstate,
+scan-lane, scan-top (160 chains, longest 460 flops, on the chains ordered
+by leaf), their failing twins, check-targets-lane and the failing twins of
+the utilization, Vt and spares checks pass. The scan simulations first
+stopped on an ICGx3_ASAP7_75t_SL of the lane's routed swaps, which had no
+model; ``tests/scan/scan_models.sv`` now models the stronger clock gates,
+and the four scan checks then passed. check-targets-top fails: at global
+route (61,259 cells, 9,211 um2, spares 6.32%, SLVT 0.61%) up to 10 points of
+the west column near (32, 330) um lie 21.6 to 22.6 um from a spare of each
+kind, against 20 um.
+
+Flat timing (``make flat-timing``, top and lane final netlists and SPEF,
+every lane instance, one mode and corner a session, 11 to 12 minutes and
+7.5 GB each):
+
+==============================  ==================  ==================
+Figure                          func                shift
+==============================  ==================  ==================
+Setup, SS (ps)                  -190.0 / -24,123    met
+                                590 endpoints
+Setup into lanes 0 to 3, SS     -95.1 (lane 1)      met
+Setup inside each lane, SS      +6.9                +6.9
+Hold, SS (ps)                   -13.1, 3 endpoints  -14.0, 6 endpoints
+Hold, FF (ps)                   -15.5, 36           -15.5, 38
+Hold inside each lane, FF       -5.1, 1             -5.1, 1
+Top port registers about mean   -54.0 / +34.4 (SS)  -27.8 / +35.1 (FF)
+==============================  ==================  ==================
+
+Inside every lane the flat figures equal the lane's own sign-off (+6.9 ps
+setup, -5.1 ps hold on the table SRAM input). The top's port registers lie
+up to 54 ps from their mean against the plan's 30 ps.

@@ -28,3 +28,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 018,bf6f86d,wde_lane,6_final (hold ECO on 017b's routed lane; sign-off),6.9,0.0,-5.1,0,0,7076.1
 018a,bf6f86d,wde_top,5_1_grt (clock spine; chains by leaf; rst_n at x 40 um),-139.4,-17489.1,-20.2,156,,
 018b,18cfe79,wde_top,5_1_grt (rst_n mid die; hold with delay cells; input leaves advanced),-123.4,-2672.0,-12.0,17,,
+018,b423a25,wde_top,6_final (two router iterations; sign-off),-190.0,,-25.1,,64107,8894.5
+018,b423a25,wde_top+wde_lane,flat timing in four sessions (top 6_final; lane 018 6_final),-190.0,-24123.4,-15.5,,,

@@ -11,19 +11,19 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +6.9 ps at every corner, hold -5.1 ps at FF on 1 of 16,027 endpoints (sign-off) | lane 018, 78e4a05 |
-| | | top, global route: setup -123.4 ps (TNS -2,672 ps) at SS, hold -12.0 ps at FF (see Open) | top 018b, 18cfe79 |
+| | | top, routed for two router iterations: setup -190.0 ps at SS on 486 of 21,191 endpoints, hold -25.1 ps at SS and -15.5 ps at FF (sign-off); flat timing gives the same -190.0 ps | top 018, b423a25 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`, also on the lane's final netlist, gatesim 20 of 20) | lane 018 |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
-| Cells | about 224,000 (estimate) | lane 43,522 after synthesis and 49,674 routed; engine about 470,000 with the top (top of run 015) | lane 018 |
+| Cells | about 224,000 (estimate) | lane 43,522 after synthesis and 49,674 routed, top 61,259 placed: 458,651 in the engine | lane 018, top 018 |
 | SRAMs | 64 | 64 (8 a lane) | lane 005 |
 | Lane utilization | 53% with spares | 51.97% routed (own check) | lane 018 |
-| SLVT share | at most 32% a level | lane 2.22% routed | lane 018 |
-| Spares | at least 2% of cell area, 20 um rule | lane 2.22%, every sampled point within 16.5 um of each kind | lane 018 |
+| SLVT share | at most 32% a level | lane 2.22% routed, top 0.61% at global route | lane 018, top 018b |
+| Spares | at least 2% of cell area, 20 um rule | lane 2.22%, every sampled point within 16.5 um of each kind; top 6.32%, but up to 10 points of the west column 21.6 to 22.6 um from a spare | lane 018, top 018b |
 | Scan chains | at most 500 flops | lane 17 of at most 458, top 24 of at most 421; every chain shifts through the top's pins | lane 012, top 013 |
 | Top aspect ratio | about 1.3 | 549.99 / 437.4 = 1.26 (floorplan with the taller lane) | top 017 |
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 018 |
-| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.17% VDD, 0.22% VSS | lane 018 |
-| Lane DRC and LVS | clean | clean (`signoff` drc, lvs, routing) | lane 018 |
+| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.17% VDD, 0.22% VSS; top 17.4% on a layout with a supply short | lane 018, top 018 |
+| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top 64,107 DRC markers and 492 shorted nets | lane 018, top 018 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 19.8 minutes on a clean clone | 78e4a05 |
 
 ## Closed and open
@@ -34,14 +34,15 @@ Closed:
 - The RTL of both levels at full size, frozen at commit b5a858e (plan section 15).
 - The lane from RTL to a routed GDS (`make route-lane final-lane`) on an outline eight rows taller than before, with its setup closed by threshold voltage swaps on the routed wires and its hold by an ECO on the routed wires (372 buffers, routed with no violation), its timing views written one corner a session from the final SPEF with the clock propagated (`make abstract-lane`), and a whole sign-off run, SIGNOFF OPEN with 24 checks passed and three open items listed in `signoff/pending` (run 018).
 - The top's floorplan with a 48 um west column (run 013), its clock spine fed from mid height with a tap in each channel, balanced to the lane's insertion from its final views, its chains ordered by clock leaf after the tree, and its global route with an overflow of 17 (run 018b, was 4,158 in run 015).
+- The top routed for two router iterations to a GDS with the lanes merged (`make route-top final-top`), a whole sign-off run on it (SIGNOFF FAIL, 18 groups passed, every failing item in `signoff/pending`), and flat timing on both levels' final netlists and SPEF in all four mode and corner sessions (run 018).
 - Own checks, each seen failing on a broken input: utilization, SLVT share and spares (`make check-targets-lane`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), and flat timing across the hierarchy with the clock arrival at both levels' port registers (`make flat-timing`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top's detailed route, GDS and sign-off run (see the end of run 018). At global route (run 018b), mode func: setup -123.4 ps at SS (TNS -2,672 ps), on the stream inputs into the `s_axis_tready` register, where hold cells for a short path from the same input sit in front of the port buffer, on lane scan inputs 465 um from their pins, and on the reset; hold -12.0 ps at FF (TNS -519 ps); the worst clock slew 104.8 ps at a leaf buffer's input behind delay cells. Top registers lie -38.1/+96.5 ps about their mean at SS, the port registers -36.0/+41.4.
+- The top does not route clean. A route with 20 iterations still had 37,714 violations after three iterations and 70 minutes, so the committed top comes from two iterations (35,953 violations, 7,863 shorts); 82% of the markers lie at the input corner of the west column, where the 615 stream pins, the input registers and their hold cells meet (run 018). Its sign-off run fails routing, DRC (also 59,981 V6 markers in the grid's M6 to M7 via arrays, which need a wider cut pitch), LVS (shorts), IR drop (17.4%, on a layout with a supply short), slack (setup -190.0 ps at SS, hold -25.1 ps), clocks (port registers 56.5 ps from the mean, clock slew 66.3 ps at TT), electrical (SI nets made long by the chain order by leaf, without a repair after it) and macros (placed with the lane LEF of run 017b). Flat timing gives -190.0 ps setup on the top's paths and into lanes 0 to 3 (-95.1 ps), hold -15.5 ps at FF, and top port registers up to 54 ps from their mean against the plan's 30 ps.
 - Lane sign-off items (run 018): hold -5.1 ps at FF on 1 of 16,027 endpoints (an input of a table SRAM, whose view is typical only), 30 pins at FF over the slew limit (333 ps against 320), and the clock slew of one leaf at TT (60.7 ps against 60).
 - An ECO that repairs on the routed lane and keeps the unchanged wires was tried four ways and not achieved (run 011). `make route-lane LANE_ECO=1` keeps the version that routes the lane again.
-- The top's aspect ratio is 1.26 against about 1.3, because the west column grew to 48 um for routing. Flat timing was last run on the estimates of run 016, on the lane of run 012.
-- The cell count is about 470,000 against the estimate of 224,000 (plan section 1.3).
+- The top's aspect ratio is 1.26 against about 1.3, because the west column grew to 48 um for routing.
+- The cell count is 458,651 against the estimate of 224,000 (plan section 1.3).
 - The A1 respin is not done. The design is not signed off.
 
 ## Tools
@@ -59,7 +60,7 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check with its failing twin |
 | `make check-targets-lane`, `make scan-lane`, `make scan-top`, `make flat-timing`, `make fourstate` | the own checks, each with a `-fails` twin on a broken copy |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
-| `make picture-lane-routed`, `make picture-top` | the layout pictures under `runs/` |
+| `make picture-lane-routed`, `make picture-top`, `make picture-top-routed` | the layout pictures under `runs/` |
 | `python3 -m model.cases` | writes the test inputs in `tests/cases/` |
 
 `build/` holds every result, and is best a link to a folder outside the checkout.
