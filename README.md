@@ -24,7 +24,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 018 |
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.17% VDD, 0.22% VSS; top 17.4% on a layout with a supply short | lane 018, top 018 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top 64,107 DRC markers and 492 shorted nets | lane 018, top 018 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 19.8 minutes on a clean clone | 78e4a05 |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 19.1 minutes on a clean clone | c0dcb3b |
 
 ## Closed and open
 
