@@ -25,3 +25,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at 53% utilization with spares (RTL frozen): 52.5% to 54% of the routed cell and SRAM area
+[[goal]]
+figure = "die_area_um2"
+min = 22150.0
+max = 22800.0

@@ -62,3 +62,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_weights_per_cycle"
 min = 128.0
+
+# Outline: eight lanes at 53%, plain channels of at most 12 um, 1.3 times taller than wide
+[[goal]]
+figure = "die_area_um2"
+max = 273000.0
