@@ -56,10 +56,13 @@ grt-lane: $(LANE_RESULTS)/4_cts.odb
 # and a hold ECO (flow/scripts/eco_hold.tcl, apply_hold.tcl) that puts
 # buffers in front of the pins that miss hold on the extracted wires, with
 # a margin of 10 ps for flat timing, and routes their nets again (run 018:
-# 372 buffers, no violation). LANE_HOLD_ECO=0 leaves it out.
+# 372 buffers, no violation). LANE_HOLD_ECO=0 leaves it out. The clock
+# slew limit of 60 ps at TT is met at SS: a register clock pin over 60 ps at
+# SS gets its leaf driver swapped to SLVT (run 018 had a leaf at 60.7 ps at
+# TT with this limit at 70 ps).
 ECO_SETUP_MARGIN ?= 10
 ECO_DATA_SLEW    ?= 300
-ECO_CLOCK_SLEW   ?= 70
+ECO_CLOCK_SLEW   ?= 60
 ECO_ROUNDS       ?= 14
 
 # The resizing ECO (flow/scripts/eco_timing.tcl) repairs slew, setup and hold
@@ -68,6 +71,7 @@ ECO_ROUNDS       ?= 14
 LANE_ECO         ?= 0
 LANE_HOLD_ECO    ?= 1
 ECO_HOLD_MARGIN  ?= 10
+ECO_SRAM_HOLD_MARGIN ?= 20
 
 route-lane: $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -83,7 +87,7 @@ endif
 	cp $(LANE_RESULTS)/5_4_vt_swap.odb $(LANE_RESULTS)/5_route.odb
 ifeq ($(LANE_HOLD_ECO),1)
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
-	  ECO_INPUT=5_route.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
+	  ECO_INPUT=5_route.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) run
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/apply_hold.tcl RUN_LOG_NAME_STEM=5_5_apply_hold \
 	  ECO_INPUT=5_route.odb run
 	cp $(LANE_RESULTS)/5_5_hold.odb $(LANE_RESULTS)/5_route.odb

@@ -13,3 +13,9 @@ set drive_clock  0
 
 source constraints/wde_clock.tcl
 source constraints/wde_lane_ports.tcl
+
+# Fanout limit for repair only. Run 018's single over-limit data net was a
+# BUFx10 driving 87 pins across the lane: 316 ps at SS and 333 ps at FF on
+# the routed wires against 320 ps, where the global-route estimate had it
+# 20% under the limit. Nets of more than 48 pins are split by repair.
+set_max_fanout 48 [current_design]

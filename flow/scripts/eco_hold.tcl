@@ -24,16 +24,29 @@ foreach corner $::env(CORNERS) {
 # its pin to carry the added delay at the slow corner, 40 ps a buffer.
 set margin     $::env(ECO_HOLD_MARGIN)
 set step       10.0
+
+# An SRAM input's hold check comes from the macro's typical-only view, whose
+# 50 ps hold time is the same at every corner. Sign-off saw such a pin 15 ps
+# worse at FF than this session did (run 018: -5.1 ps on a value table's
+# wd_in[16] after a fix to +10 ps), so SRAM inputs get ECO_SRAM_HOLD_MARGIN
+# on top of the margin.
+set sram_margin [expr {$margin + $::env(ECO_SRAM_HOLD_MARGIN)}]
+proc pin_margin {pin} {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    return $::sram_margin
+  }
+  return $::margin
+}
 set setup_cost 40.0
 set needs [dict create]
 foreach scan {0 1} {
   set_case_analysis $scan [get_ports scan_en]
   foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                  -slack_max $margin] {
+                  -slack_max $sram_margin] {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} continue
     set name [get_full_name $pin]
-    set need [expr {$margin - [get_property $path slack]}]
+    set need [expr {[pin_margin $pin] - [get_property $path slack]}]
     if {![dict exists $needs $name] || [dict get $needs $name] < $need} {
       dict set needs $name $need
     }
