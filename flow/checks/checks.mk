@@ -13,8 +13,8 @@ CHECK_TIMEOUT  = 180
 
 # ---- Limits ------------------------------------------------------------------
 
-LANE_UTILIZATION = UTILIZATION_LIMIT=53.0
-TOP_UTILIZATION  = UTILIZATION_LIMIT=
+LANE_UTILIZATION = UTILIZATION_TARGET=53.0 UTILIZATION_TOLERANCE=0.5
+TOP_UTILIZATION  = UTILIZATION_TARGET=
 VT_LIMIT         = SLVT_LIMIT=32.0
 
 # The tree exists from stage 4 on, so spare flops are held to tree leaves
@@ -66,8 +66,10 @@ endef
 check-utilization-lane:
 	$(call own_check,utilization.tcl,$(LANE_CHECK_ODB),$(LANE_UTILIZATION),utilization_lane)
 
+# One faulty copy over the target and one under it
 check-utilization-lane-fails:
-	$(call own_check_fails,break_utilization.tcl,utilization.tcl,$(LANE_CHECK_ODB),$(LANE_UTILIZATION),utilization_lane,utilization)
+	$(call own_check_fails,break_utilization.tcl,utilization.tcl,$(LANE_CHECK_ODB),$(LANE_UTILIZATION) BREAK_SIDE=over,utilization_lane_over,utilization)
+	$(call own_check_fails,break_utilization.tcl,utilization.tcl,$(LANE_CHECK_ODB),$(LANE_UTILIZATION) BREAK_SIDE=under,utilization_lane_under,utilization)
 
 # The top has no utilization target, so its figures are only reported.
 check-utilization-top:

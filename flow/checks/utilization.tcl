@@ -5,10 +5,11 @@
 
 source [file join [file dirname [info script]] results.tcl]
 
-# An empty limit reports the figure without judging it.
-set limit $::env(UTILIZATION_LIMIT)
-if {$limit ne ""} {
-  set limit [expr {double($limit)}]
+# An empty target reports the figure without judging it.
+set target $::env(UTILIZATION_TARGET)
+if {$target ne ""} {
+  set target    [expr {double($target)}]
+  set tolerance [expr {double($::env(UTILIZATION_TOLERANCE))}]
 }
 
 read_db $::env(CHECK_ODB)
@@ -44,16 +45,18 @@ result "core area"            [format "%.1f um2" $core_area]  none REPORT
 
 # ---- Utilization -------------------------------------------------------------
 
-# The requirement of 53% is a ceiling, so the figure passes at or below it.
+# The requirement of 53% with spares is a target, so the figure passes within
+# the tolerance on both sides of it.
 if {$core_area <= 0.0 || $cell_area <= 0.0} {
-  result "utilization" "not measured" [expr {$limit eq "" ? "none" : "at most $limit %"}] FAIL
+  result "utilization" "not measured" [expr {$target eq "" ? "none" : "$target % within $tolerance"}] FAIL
 } else {
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  if {$limit eq ""} {
+  if {$target eq ""} {
     result "utilization" [format "%.2f %%" $utilization] none REPORT
   } else {
-    result "utilization" [format "%.2f %%" $utilization] [format "at most %.1f %%" $limit] \
-      [verdict [expr {$utilization <= $limit}]]
+    result "utilization" [format "%.2f %%" $utilization] \
+      [format "%.1f to %.1f %%" [expr {$target - $tolerance}] [expr {$target + $tolerance}]] \
+      [verdict [expr {abs($utilization - $target) <= $tolerance}]]
   }
   result "cells over the core outside macros" \
     [format "%.2f %%" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]] none REPORT

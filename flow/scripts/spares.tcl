@@ -82,11 +82,30 @@ proc covered {sites x y reach} {
 
 set core  [$block getCoreArea]
 set sites {}
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    set site [nearest_sample $samples $x $y]
-    if {[lsearch -exact $sites $site] < 0} {
-      lappend sites $site
+if {![info exists ::env(SPARE_LATTICE)] || !$::env(SPARE_LATTICE)} {
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+      set site [nearest_sample $samples $x $y]
+      if {[lsearch -exact $sites $site] < 0} {
+        lappend sites $site
+      }
+    }
+  }
+} else {
+  # Diamonds of the reach tile the plane on a checkerboard of the reach, so
+  # a level whose rows lie between macros (the top's column, strip and
+  # channels) takes only the lattice points near its rows.
+  set rows_near [expr {$reach / 2}]
+  for {set n 0} {[$core yMin] + $n * $reach < [$core yMax]} {incr n} {
+    for {set m [expr {$n % 2}]} {[$core xMin] + $m * $reach < [$core xMax]} {incr m 2} {
+      set x [expr {[$core xMin] + $m * $reach}]
+      set y [expr {[$core yMin] + $n * $reach}]
+      set site [nearest_sample $samples $x $y]
+      lassign $site sx sy
+      if {abs($sx - $x) + abs($sy - $y) > $rows_near} continue
+      if {[lsearch -exact $sites $site] < 0} {
+        lappend sites $site
+      }
     }
   }
 }

@@ -41,14 +41,21 @@ export ADDER_MAP_FILE         =
 
 # ---- Floorplan ---------------------------------------------------------------
 
-# Width  6 + 48 + 4 + lane + 4 + 8 + 6 um, on the site grid. The west column
-# width can be set on the command line to study its routing.
-# Height 6 + 8 lanes + 7 channels of about 4 um + 6 um, on the row grid, with
-# the lane pitch on the 48 nm grid that macros.tcl keeps.
+# Width 6 + west column + 4 + lane + 4 + 8 + 6 um, on the site grid. The
+# west column holds the input stripe (INPUT_WIDTH) at the pins and, beside
+# it, the holders, parser and status.
+# Height 6 + 8 lanes + 7 channels + 6 um, on the row grid, with the channel
+# chosen so that the die is TOP_RATIO times taller than wide, and the lane
+# pitch on the 48 nm grid that macros.tcl keeps.
 include flow/outline.mk
-export WEST_COLUMN ?= 48
-TOP_WIDTH  := $(shell awk 'BEGIN { w = 28 + $(WEST_COLUMN) + $(LANE_WIDTH); print 2.16 + 0.054 * int((w - 2.16) / 0.054 + 0.999) }')
-TOP_HEIGHT := $(shell awk 'BEGIN { p = 0.048 * int(($(LANE_HEIGHT) + 4) / 0.048 + 0.999); \
+export WEST_COLUMN ?= 60
+export INPUT_WIDTH ?= 10
+export STREAM_PIN_PITCH ?= 0.5
+export TOP_RATIO   ?= 1.3
+TOP_WIDTH   := $(shell awk 'BEGIN { w = 28 + $(WEST_COLUMN) + $(LANE_WIDTH); print 2.16 + 0.054 * int((w - 2.16) / 0.054 + 0.999) }')
+export TOP_CHANNEL := $(shell awk 'BEGIN { c = ($(TOP_RATIO) * $(TOP_WIDTH) - 12 - 8 * $(LANE_HEIGHT)) / 7; \
+                                  p = 0.048 * int(($(LANE_HEIGHT) + c) / 0.048 + 0.999); print p - $(LANE_HEIGHT) }')
+TOP_HEIGHT  := $(shell awk 'BEGIN { p = 0.048 * int(($(LANE_HEIGHT) + $(TOP_CHANNEL)) / 0.048 + 0.5); \
                                   h = 12 + 7 * p + $(LANE_HEIGHT); print 2.16 + 0.27 * int((h - 2.16) / 0.27 + 0.999) }')
 
 export DIE_AREA            := 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -83,8 +90,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_CHAINS            = 24
 export SCAN_CHAIN_LIMIT       = 500
-export SPARE_HOTSPOTS         = u_ready.*
-export SPARE_SHARE           = 0.022
+# Spares cover the rows by the reach rule alone, then cluster beside the
+# input stripe, the ready cone, the parser and the east strip.
+export SPARE_LATTICE          = 1
+export SPARE_HOTSPOTS         = u_input.* u_ready.* u_parser.* g_east?0?.* g_east?7?.*
+export SPARE_SHARE            = 0.022
 
 export PRE_RESIZE_TCL         = $(TOP_FLOW)/reset_tree.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/supplies.tcl
@@ -101,7 +111,7 @@ export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
                                  -dont_use_dummy_load -distance_between_buffers 50
 export CLOCK_BALANCE_TOLERANCE = 8
-export CLOCK_INPUT_ADVANCE     ?= 30
+export CLOCK_INPUT_ADVANCE     ?= 45
 export PRE_CTS_TCL             = $(TOP_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL            = $(TOP_FLOW)/post_cts.tcl
 export SHIFT_SDC               = constraints/wde_top_shift.sdc

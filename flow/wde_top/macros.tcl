@@ -12,7 +12,7 @@ set die   [$block getDieArea]
 set margin      6.0
 set west_column $::env(WEST_COLUMN)
 set column_gap  4.0
-set channel     4.0
+set channel     $::env(TOP_CHANNEL)
 
 # Lane origins stay on the 48-nm grid of M4 and M5, so that the lane's pins
 # sit on the top's tracks.

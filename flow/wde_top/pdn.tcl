@@ -24,15 +24,17 @@ add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.8   -pitch 25.0 -offs
 add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.8   -pitch 25.0 -offset 5.0
 
 # V8 arrays at the default pitch fail the stream-out check, so M8 to M9 gets
-# a wider cut pitch.
+# a wider cut pitch. The V6 cuts of the rail stacks stood 34 nm apart under
+# the M7 straps of the west column and east strip, against 45 nm in the deck
+# (V6.S.1-2-3, run 018), so that stack gets one too.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ---- Lanes -------------------------------------------------------------------
 
-# A lane brings its supply on M6 straps. V6 arrays at the default pitch break
-# the cut spacing rule (V6.S), so they get a wider pitch.
+# A lane brings its supply on M6 straps, joined to the M7 straps with the
+# same V6 cut pitch as the rail stacks.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells {wde_lane} -halo {0 0 0 0}
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -51,13 +51,49 @@ set lanes [lsort -integer -index 0 $lanes]
 
 # ---- West: stream input and ready --------------------------------------------
 
-# The stream pins face the input registers, 0.2 um of edge a pin.
+# The stream pins are spread over the input stripe at STREAM_PIN_PITCH,
+# alternating M4 and M6, so that each layer carries a pin every two pitches
+# and the router can escape between them. The pins take the order of their
+# loads along the stripe after the placement without pins.
 set stream_pins [port_bits $block {s_axis_tdata* s_axis_tkeep* s_axis_tuser* s_axis_tdest* s_axis_tlast s_axis_tvalid}]
+set ordered {}
+foreach name $stream_pins {
+  set net [[$block findBTerm $name] getNet]
+  set sum 0.0
+  set count 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  lappend ordered [list $name [expr {$count ? $sum / $count : 0.0}]]
+}
+set ordered [lsort -real -index 1 $ordered]
+
 lassign [fence_span $block input] y0 y1
-set middle [expr {($y0 + $y1) / 2}]
-set half   [expr {round(0.1 * [llength $stream_pins] * $units)}]
-set_io_pin_constraint -region left:[microns [expr {$middle - $half}] $units]-[microns [expr {$middle + $half}] $units] \
-  -pin_names $stream_pins
+set pitch  [expr {round($::env(STREAM_PIN_PITCH) * $units)}]
+set span   [expr {[llength $ordered] * $pitch}]
+set stream_y0 [expr {($y0 + $y1 - $span) / 2}]
+if {$stream_y0 < $y0 || $stream_y0 + $span > $y1} {
+  utl::error FLW 963 "[llength $ordered] stream pins at [microns $pitch $units] um overrun the input stripe"
+}
+set tracks {M4 {0.048 0.012 {0.084 0.024}} M6 {0.064 0.016 {0.128 0.032}}}
+set index 0
+foreach entry $ordered {
+  set layer  [expr {$index % 2 ? "M6" : "M4"}]
+  lassign [dict get $tracks $layer] track_pitch track_offset size
+  set track_pitch  [expr {round($track_pitch * $units)}]
+  set track_offset [expr {round($track_offset * $units)}]
+  set y [expr {$stream_y0 + round(($index + 0.5) * $pitch)}]
+  set y [expr {$track_offset + round(double($y - $track_offset) / $track_pitch) * $track_pitch}]
+  place_pin -pin_name [lindex $entry 0] -layer $layer -location [list 0 [microns $y $units]] \
+    -pin_size $size -force_to_die_boundary
+  incr index
+}
+puts [format "pins: %d stream pins from %.3f to %.3f um" [llength $ordered] \
+  [expr {double($stream_y0) / $units}] [expr {double($stream_y0 + $span) / $units}]]
 
 # s_axis_tready sits at mid height on an M4 track.
 set track  [expr {round(0.048 * $units)}]

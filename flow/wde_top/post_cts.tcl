@@ -209,8 +209,23 @@ if {$advance > 0} {
       }
     }
   }
+  # A leaf whose registers have less setup slack than the advance and a
+  # margin keeps its clock (the ready register, whose input paths from
+  # s_axis_tvalid and s_axis_tdest are the tightest at the west edge).
+  set tight_leaves [dict create]
+  dict for {name flag} $input_registers {
+    set pin [get_pins -quiet "$name/D"]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack >= $advance + 30.0} continue
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    dict set tight_leaves [$driver findITerm A] 1
+  }
+
   set advanced 0
   set removed 0
+  set kept 0
   foreach tap [$block getInsts] {
     if {![regexp {^clock_west_\d+$} [$tap getName]]} continue
     set leaves [dict create]
@@ -220,12 +235,16 @@ if {$advance > 0} {
     }
     dict for {entry flags} $leaves {
       if {[tcl::mathop::+ {*}$flags] < 0.9 * [llength $flags]} continue
+      if {[dict exists $tight_leaves $entry]} {
+        incr kept
+        continue
+      }
       incr removed [expr {-[delay_entry $entry [expr {-$advance}]]}]
       incr advanced
     }
   }
-  puts [format "post_cts: %d input leaves of %d registers advanced, %d delay cells out" \
-    $advanced [dict size $input_registers] $removed]
+  puts [format "post_cts: %d input leaves of %d registers advanced, %d delay cells out, %d leaves kept for setup" \
+    $advanced [dict size $input_registers] $removed $kept]
 }
 
 detailed_placement
@@ -236,6 +255,11 @@ global_connect
 # With the leaves known, each chain is ordered so that its hops stay on one
 # leaf where they can, before the shift-mode hold repair sizes its buffers.
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+
+# The new order leaves some scan-in wires long (947 ps of slew on a spare
+# flop's SI in run 018), so the design rules are repaired again.
+estimate_parasitics -placement
+repair_design_helper
 
 # ---- Repair on the built tree ------------------------------------------------
 

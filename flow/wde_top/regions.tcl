@@ -123,49 +123,41 @@ proc fence_height {area density width row_height} {
 set space [expr {round($fence_space * $units)}]
 set boxes [dict create]
 
-# Input, skid and ready registers at mid height
-set middle [expr {($lane_south + $lane_north) / 2}]
-set height [fence_height [dict get $group_area input] $density $west_width $row_height]
-set y0 [to_row [expr {$middle - $height / 2}] $core $row_height]
-dict set boxes input [list [list $west_x0 $y0 $west_x1 [expr {$y0 + $height}]]]
-
-# Holders beside their lanes, pushed outwards from the input where needed
-set north_edge [expr {$y0 + $height}]
-set south_edge $y0
-set north_lanes {}
-set south_lanes {}
-foreach entry $lanes {
-  lassign $entry index box
-  if {[$box yMin] > $middle} {
-    lappend north_lanes $entry
-  } else {
-    lappend south_lanes $entry
+# Input stripe along the west edge, as tall as the stream pins at their
+# pitch, so that each input and skid register faces its pin. The holders,
+# parser and status take the rest of the column east of it.
+set stream_count 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^s_axis_t(data|keep|user|dest|last|valid)} [$bterm getName]]} {
+    incr stream_count
   }
 }
+set middle [expr {($lane_south + $lane_north) / 2}]
+set input_x1 [expr {$west_x0 + round($::env(INPUT_WIDTH) * $units)}]
+set input_x1 [expr {[$core xMin] + (($input_x1 - [$core xMin]) / $site_width) * $site_width}]
+set height [expr {round(($stream_count * $::env(STREAM_PIN_PITCH) + 2.0) * $units)}]
+set height [expr {int(ceil(double($height) / $row_height)) * $row_height}]
+set y0 [to_row [expr {$middle - $height / 2}] $core $row_height]
+dict set boxes input [list [list $west_x0 $y0 $input_x1 [expr {$y0 + $height}]]]
+puts [format "input stripe %.2f x %.2f um, %.0f%% planned for its registers" \
+  [expr {double($input_x1 - $west_x0) / $units}] [expr {double($height) / $units}] \
+  [expr {100.0 * [dict get $group_area input] / (double($input_x1 - $west_x0) * $height)}]]
 
-foreach entry [lreverse $north_lanes] {
+set holder_x0 [expr {$input_x1 + 2 * $space}]
+set holder_x0 [expr {[$core xMin] + (($holder_x0 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+set holder_width [expr {$west_x1 - $holder_x0}]
+
+# Holders beside their lanes
+set holders [dict create]
+foreach entry $lanes {
   lassign $entry index box
-  set height [fence_height [dict get $group_area holder_$index] $density $west_width $row_height]
+  set height [fence_height [dict get $group_area holder_$index] $density $holder_width $row_height]
   set y0 [to_row [expr {([$box yMin] + [$box yMax] - $height) / 2}] $core $row_height]
-  set y0 [expr {max($y0, $north_edge + $space)}]
-  dict set boxes holder_$index [list [list $west_x0 $y0 $west_x1 [expr {$y0 + $height}]]]
-  set north_edge [expr {$y0 + $height}]
+  dict set holders holder_$index [list [list $holder_x0 $y0 $west_x1 [expr {$y0 + $height}]]]
 }
+set boxes [dict merge $boxes $holders]
 
-foreach entry $south_lanes {
-  lassign $entry index box
-  set height [fence_height [dict get $group_area holder_$index] $density $west_width $row_height]
-  set y1 [to_row [expr {([$box yMin] + [$box yMax] + $height) / 2}] $core $row_height]
-  set y1 [expr {min($y1, $south_edge - $space)}]
-  dict set boxes holder_$index [list [list $west_x0 [expr {$y1 - $height}] $west_x1 $y1]]
-  set south_edge [expr {$y1 - $height}]
-}
-
-if {$north_edge > [$core yMax] || $south_edge < [$core yMin]} {
-  utl::error FLW 951 "lane holders overrun the west column"
-}
-
-# Free bands of the column, nearest the input first
+# Free bands of the holder side, nearest the middle first
 proc free_bands {boxes side middle y_limit space} {
   set edges {}
   dict for {group list} $boxes {
@@ -180,7 +172,7 @@ proc free_bands {boxes side middle y_limit space} {
     set y0 [expr {[lindex $edges $i 1] + $space}]
     set y1 [expr {[lindex $edges [expr {$i + 1}] 0] - $space}]
     if {$y1 <= $y0} continue
-    if {($side eq "north" && $y0 > $middle) || ($side eq "south" && $y1 < $middle)} {
+    if {($side eq "north" && $y1 > $middle) || ($side eq "south" && $y0 < $middle)} {
       lappend bands [list $y0 $y1]
     }
   }
@@ -190,35 +182,38 @@ proc free_bands {boxes side middle y_limit space} {
   return $bands
 }
 
-# Parser in the free bands north of the input, status south of it
-set parser_need [expr {double([dict get $group_area parser]) / $density / $west_width}]
-set parser_boxes {}
-foreach band [free_bands $boxes north $middle [$core yMax] $space] {
-  if {$parser_need <= 0} break
+# Parser across the middle, where the beat bus leaves the input stripe
+set parser_need [expr {double([dict get $group_area parser]) / $density / $holder_width}]
+set parser_height [expr {int(ceil($parser_need / $row_height)) * $row_height}]
+set parser_box {}
+foreach band [free_bands $holders north $middle [$core yMax] $space] {
   lassign $band y0 y1
-  set y0 [to_row $y0 $core $row_height]
-  set y1 [expr {min($y1, $y0 + int(ceil($parser_need / $row_height)) * $row_height)}]
-  set y1 [to_row $y1 $core $row_height]
-  lappend parser_boxes [list $west_x0 $y0 $west_x1 $y1]
-  set parser_need [expr {$parser_need - ($y1 - $y0)}]
+  if {$y1 - $y0 < $parser_height} continue
+  set y0 [to_row [expr {max($y0, min($middle - $parser_height / 2, $y1 - $parser_height))}] $core $row_height]
+  set parser_box [list $holder_x0 $y0 $west_x1 [expr {$y0 + $parser_height}]]
+  break
 }
-if {$parser_need > 0} {
-  utl::error FLW 952 "the parser lacks [expr {$parser_need / $units}] um of the west column"
+if {$parser_box eq ""} {
+  utl::error FLW 952 "no free band of the holder side holds the parser ([expr {$parser_height / $units}] um)"
 }
-dict set boxes parser $parser_boxes
+dict set boxes parser [list $parser_box]
 
-set height [fence_height [dict get $group_area status] $density $west_width $row_height]
+# Status south of the input stripe, full column width, beside its pins
+set height [fence_height [dict get $group_area status] $density [expr {$west_x1 - $west_x0}] $row_height]
+set input_y0 [lindex [dict get $boxes input] 0 1]
 set status_band {}
-foreach band [free_bands $boxes south $middle [$core yMin] $space] {
+foreach band [free_bands $holders south $input_y0 [$core yMin] $space] {
   lassign $band y0 y1
+  set y1 [expr {min($y1, $input_y0 - $space)}]
   if {$y1 - $y0 >= $height} {
-    set status_band $band
+    set status_band [list $y0 $y1]
     break
   }
 }
 if {$status_band eq ""} {
-  utl::error FLW 953 "no free band south of the input registers holds the status fence"
+  utl::error FLW 953 "no free band south of the input stripe holds the status fence"
 }
+lassign $status_band y0 y1
 set y1 [expr {$y0 + (($y1 - $y0) / $row_height) * $row_height}]
 dict set boxes status [list [list $west_x0 [expr {$y1 - $height}] $west_x1 $y1]]
 
