@@ -33,13 +33,38 @@ set cluster_area [expr {double($cluster_width) * [$flop_master getHeight] / $uni
 # Sample points every 2 um along every fourth row stand for the cell area.
 set samples {}
 set row_index 0
+# Without the grid (SPARE_GRID=0), rows that run under a macro give no
+# samples there.
+set grid [expr {![info exists ::env(SPARE_GRID)] || $::env(SPARE_GRID)}]
+set macro_boxes {}
+if {!$grid} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+}
 foreach row [$block getRows] {
   if {[incr row_index] % 4 != 1} continue
   set box [$row getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [expr {2 * $units}]} {
-    lappend samples [list $x $y]
+    set inside 0
+    foreach macro $macro_boxes {
+      if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend samples [list $x $y]
+    }
   }
+}
+
+foreach sample $samples {
+  lassign $sample x y
+  lappend sample_bins([expr {$x / (32 * $units)}],[expr {$y / (32 * $units)}]) $sample
 }
 
 set cell_area 0.0
@@ -82,7 +107,7 @@ proc covered {sites x y reach} {
 
 set core  [$block getCoreArea]
 set sites {}
-if {![info exists ::env(SPARE_LATTICE)] || !$::env(SPARE_LATTICE)} {
+if {$grid} {
   for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
     for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
       set site [nearest_sample $samples $x $y]
@@ -91,18 +116,22 @@ if {![info exists ::env(SPARE_LATTICE)] || !$::env(SPARE_LATTICE)} {
       }
     }
   }
-} else {
-  # Diamonds of the reach tile the plane on a checkerboard of the reach, so
-  # a level whose rows lie between macros (the top's column, strip and
-  # channels) takes only the lattice points near its rows.
-  set rows_near [expr {$reach / 2}]
-  for {set n 0} {[$core yMin] + $n * $reach < [$core yMax]} {incr n} {
-    for {set m [expr {$n % 2}]} {[$core xMin] + $m * $reach < [$core xMax]} {incr m 2} {
-      set x [expr {[$core xMin] + $m * $reach}]
-      set y [expr {[$core yMin] + $n * $reach}]
+}
+
+# Without the grid (a level whose rows lie between macros: the top's column,
+# strip and channels), the sites start from the diamond lattice of the reach
+# (a checkerboard whose diamonds tile the plane, 2 um tighter than the reach
+# so that a point moved to its nearest sample still overlaps its neighbours),
+# and sites that cover nothing of their own are taken out again.
+if {!$grid} {
+  set step [expr {$reach - 2 * $units}]
+  for {set n 0} {[$core yMin] + $n * $step <= [$core yMax] + $step} {incr n} {
+    for {set m [expr {$n % 2}]} {[$core xMin] + $m * $step <= [$core xMax] + $step} {incr m 2} {
+      set x [expr {[$core xMin] + $m * $step}]
+      set y [expr {[$core yMin] + $n * $step}]
       set site [nearest_sample $samples $x $y]
       lassign $site sx sy
-      if {abs($sx - $x) + abs($sy - $y) > $rows_near} continue
+      if {abs($sx - $x) + abs($sy - $y) > $reach} continue
       if {[lsearch -exact $sites $site] < 0} {
         lappend sites $site
       }
@@ -115,6 +144,61 @@ foreach sample $samples {
     lappend sites $sample
   }
 }
+
+if {!$grid} {
+  set bin [expr {2 * $reach}]
+  foreach site $sites {
+    lassign $site x y
+    dict lappend binned [expr {$x / $bin}],[expr {$y / $bin}] $site
+  }
+  set cover_count [dict create]
+  foreach sample $samples {
+    lassign $sample x y
+    set hits 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$x / $bin + $dx}],[expr {$y / $bin + $dy}]
+        if {![dict exists $binned $key]} continue
+        foreach site [dict get $binned $key] {
+          lassign $site sx sy
+          if {abs($sx - $x) + abs($sy - $y) <= $reach} {
+            incr hits
+          }
+        }
+      }
+    }
+    dict set cover_count $sample $hits
+  }
+  set kept {}
+  foreach site [lreverse $sites] {
+    lassign $site sx sy
+    set own 0
+    set mine {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$sx / $bin + $dx}],[expr {$sy / $bin + $dy}]
+        if {![info exists sample_bins($key)]} continue
+        foreach sample $sample_bins($key) {
+          lassign $sample x y
+          if {abs($sx - $x) + abs($sy - $y) > $reach} continue
+          lappend mine $sample
+          if {[dict get $cover_count $sample] <= 1} {
+            set own 1
+          }
+        }
+      }
+    }
+    if {$own} {
+      lappend kept $site
+    } else {
+      foreach sample $mine {
+        dict incr cover_count $sample -1
+      }
+    }
+  }
+  set sites [lreverse $kept]
+}
+
 set grid_clusters [llength $sites]
 
 # ---- Hotspots ----------------------------------------------------------------

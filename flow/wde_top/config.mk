@@ -92,7 +92,7 @@ export SCAN_CHAINS            = 24
 export SCAN_CHAIN_LIMIT       = 500
 # Spares cover the rows by the reach rule alone, then cluster beside the
 # input stripe, the ready cone, the parser and the east strip.
-export SPARE_LATTICE          = 1
+export SPARE_GRID             = 0
 export SPARE_HOTSPOTS         = u_input.* u_ready.* u_parser.* g_east?0?.* g_east?7?.*
 export SPARE_SHARE            = 0.022
 

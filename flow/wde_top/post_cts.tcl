@@ -247,6 +247,9 @@ if {$advance > 0} {
     $advanced [dict size $input_registers] $removed $kept]
 }
 
+# Delay, hold and repair cells join the fence that they sit in, so that the
+# input registers' hold cells stay in the input stripe.
+source $::env(TOP_FLOW)/fence_members.tcl
 detailed_placement
 global_connect
 
@@ -284,6 +287,7 @@ repair_timing_helper
 
 set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 
+source $::env(TOP_FLOW)/fence_members.tcl
 detailed_placement
 global_connect
 estimate_parasitics -placement
