@@ -15,3 +15,10 @@ source constraints/wde_clock.tcl
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/wde_top_ports.tcl
+
+# With scan_en low every scan flop takes D, and the scan inputs reach only SI
+# pins and the lanes' scan_in pins (make check-scan-paths-top and
+# check-scan-paths-lane show both, and that scan_en reaches every scan flop),
+# so no value on them is captured in this mode. The chain wires to the
+# northern lanes cross the lane column and cannot meet the functional period.
+set_false_path -from [get_ports scan_in*]

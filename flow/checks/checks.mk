@@ -59,6 +59,7 @@ endef
 .PHONY: check-utilization-lane check-utilization-lane-fails check-utilization-top \
         check-vt-lane check-vt-lane-fails check-vt-top check-vt-top-fails \
         check-spares-lane check-spares-lane-fails check-spares-top check-spares-top-fails \
+        check-scan-paths-lane check-scan-paths-lane-fails check-scan-paths-top check-scan-paths-top-fails \
         check-targets-lane check-targets-top
 
 # ---- Utilization -------------------------------------------------------------
@@ -111,8 +112,25 @@ check-spares-top:
 check-spares-top-fails:
 	$(call own_check_fails,break_spares.tcl,spares_check.tcl,$(TOP_CHECK_ODB),$(TOP_SPARES),spares_top,$(TOP_SPARE_FIGURES))
 
+# ---- Scan paths --------------------------------------------------------------
+
+# Mode func holds scan_en low and takes the scan inputs out of timing; this
+# shows that they reach nothing but scan data pins and that scan_en reaches
+# every scan flop.
+check-scan-paths-lane:
+	$(call own_check,scan_paths.tcl,$(LANE_CHECK_ODB),,scan_paths_lane)
+
+check-scan-paths-lane-fails:
+	$(call own_check_fails,break_scan_paths.tcl,scan_paths.tcl,$(LANE_CHECK_ODB),,scan_paths_lane,other.ends.of.scan.inputs)
+
+check-scan-paths-top:
+	$(call own_check,scan_paths.tcl,$(TOP_CHECK_ODB),,scan_paths_top)
+
+check-scan-paths-top-fails:
+	$(call own_check_fails,break_scan_paths.tcl,scan_paths.tcl,$(TOP_CHECK_ODB),,scan_paths_top,other.ends.of.scan.inputs)
+
 # ---- All figures of a level --------------------------------------------------
 
-check-targets-lane: check-utilization-lane check-vt-lane check-spares-lane
+check-targets-lane: check-utilization-lane check-vt-lane check-spares-lane check-scan-paths-lane
 
-check-targets-top: check-utilization-top check-vt-top check-spares-top
+check-targets-top: check-utilization-top check-vt-top check-spares-top check-scan-paths-top

@@ -122,30 +122,22 @@ export HOLD_SLACK_MARGIN       = 10
 # ---- Global route ------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/pre_global_route.tcl
-
-# The hold buffers of the input ports and chains crowd the input fence at the
-# west edge, where global routing still overflows after its iterations. The
-# detailed router is left to resolve that corner.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 \
                                  -allow_congestion -verbose
 
-# After repair, the incremental global route of that corner ran for over 20
-# minutes without an end, so timing is repaired after the tree only, and
-# antennas after detailed routing only.
-export SKIP_INCREMENTAL_REPAIR = 1
-export SKIP_ANTENNA_REPAIR     = 1
+# Timing and antennas are repaired on the global route again, now that the
+# input corner no longer overflows (in run 018 its incremental route ran for
+# over 20 minutes without an end, so both were left out there).
+export SKIP_INCREMENTAL_REPAIR ?= 0
+export SKIP_ANTENNA_REPAIR     ?= 0
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/supplies.tcl
 
 # ---- Detailed route ----------------------------------------------------------
 
-# The router is bounded so that a run ends with a count of violations. With
-# 20 iterations the global route of run 018b still had 37,714 violations
-# after three iterations and 70 minutes, so the routed top of run 018 comes
-# from the first two (iterations 0 and 1), and antennas are not repaired
-# after them (each repair round routes again). Give DETAILED_ROUTE_END_ITERATION=20 and
-# SKIP_ANTENNA_REPAIR_POST_DRT=0 for a route that aims at a clean layout.
-export DETAILED_ROUTE_END_ITERATION ?= 1
-export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
+# The router is bounded, so that a run that does not converge ends with a
+# count of violations (run 018 routed two iterations and left 35,953).
+export DETAILED_ROUTE_END_ITERATION ?= 20
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/supplies.tcl
 
 # ---- Final -------------------------------------------------------------------

@@ -1,0 +1,21 @@
+# ==============================================================================
+# break_scan_paths.tcl
+# Copy with a scan input on a data pin
+# ==============================================================================
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+
+# The first scan flop's D pin moves to the net of scan_in[0], as if a chain
+# were stitched into the data path.
+set net [[$block findBTerm {scan_in[0]}] getNet]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL"} continue
+  set data [$inst findITerm D]
+  $data disconnect
+  $data connect $net
+  puts "break_scan_paths: [$inst getName]/D on scan_in\[0\]"
+  break
+}
+
+write_db $::env(BROKEN_ODB)
