@@ -14,3 +14,8 @@ set scan_output_budget 420
 
 source constraints/wde_clock.tcl
 source constraints/wde_top_ports.tcl
+
+# Setup from the scan inputs is false in mode func and met at the shift
+# period, so repair leaves the chain wires to the northern lanes alone and
+# keeps their hold.
+set_false_path -setup -from [get_ports scan_in*]
