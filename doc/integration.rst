@@ -1,0 +1,270 @@
+================================
+Mangalia-WDE Integration Notes
+================================
+
+1 Design
+========
+
+``wde_top`` is the Mangalia-WDE sparse weight decompression engine, delivered as one hard block in ASAP7 for 900 MHz at the slow corner. It is placed between the weight DMA on its west edge and the MAC array, which abuts its east edge. Clock, reset and scan pins are on the south edge, and the north edge carries no pin. The block holds eight hardened lanes, ``u_lane_0`` in the north to ``u_lane_7`` in the south, all in R0, with the top's own logic in a west column and an east strip beside them. The function, the stream format, the DMA order rules and the cycle behaviour at every port are given in the Mangalia-WDE Interface and Register Specification, and the floorplan and clocking in the Mangalia-WDE Design Plan.
+
+The following table gives the outline as ``flow/outline.mk`` and ``flow/wde_top/config.mk`` compute it. Horizontal positions are measured from the west die edge and vertical positions from the south die edge.
+
+===================  ==============================  ============================================================
+Item                 Size or position (um)           Content
+===================  ==============================  ============================================================
+die                  449.388 x 584.55                1.30 times taller than wide, 262,690 um2
+west column          60 wide, x 6 to 66              input stripe of 10 um at the pins, holders, parser, status
+lane column          361.368 wide, x 70.032          eight lanes of 62.64 um on a pitch of 72.816 um
+channels             10.176 high                     plain channels between the lanes
+east strip           8 wide, x 435.4 to 443.3        east port registers beside their lanes
+gaps                 4                               between the lane column and each side column
+margins              6                               at the die edges
+===================  ==============================  ============================================================
+
+No build of this outline is recorded yet. Every measured top figure in these notes comes from runs 013 to 018 on earlier outlines, the latest of them run 018, which placed and routed a die of 437.4 x 549.99 um with a 48-um west column and lanes 63.72 um high. Every lane figure comes from the lane's runs up to 018, at 63.72 um. New runs of both levels on the current outline are pending, so each figure names its run, and a figure that no run has produced is given as not measured yet. The design is not signed off (section 11).
+
+2 Pins
+======
+
+The block has 3,189 signal pins: 650 on the west edge, 2,216 on the east edge and 323 on the south edge. Pins on the west and east edges use the horizontal layers M4 and M6, and pins on the south edge the vertical layers M5 and M7. The following table gives each group, as ``flow/wde_top/pins.tcl`` places it.
+
+=====  ============================================  ========  ========  ==================================================================
+Edge   Ports                                         Pins      Layers    Place
+=====  ============================================  ========  ========  ==================================================================
+west   ``s_axis_t*`` inputs                          614       M4, M6    y 138.8 to 445.8 um at a pitch of 0.5 um, the layers in turn
+west   ``s_axis_tready``                             1         M4        mid height of the lane column, y 292.2 um
+west   ``m_axis_status_*``                           35        M4, M6    within the height of the status fence, south of the stream pins
+east   ``east_*`` of lane j                          8 x 277   M4, M6    within the height of lane j (section 9)
+south  ``clk``                                       1         M5        under the lanes' clock pins
+south  ``scan_en``                                   1         M5, M7    over the span of the lanes' scan pins, 1 um beyond each end
+south  ``scan_in``, ``scan_out`` 24 to 159           272       M5        eight bands of 34 pins at 0.192 um, west and east in turn
+south  ``rst_n``                                     1         M5        just east of the lane chain bands
+south  ``scan_in``, ``scan_out`` 0 to 23             48        M5, M7    x 0 to 66 um (west column chains), x 435.4 to 449.4 um (east strip chains)
+=====  ============================================  ========  ========  ==================================================================
+
+The 614 stream pins (``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tuser``, ``s_axis_tdest``, ``s_axis_tlast`` and ``s_axis_tvalid``) face the input stripe, where each input and skid register sits beside its pin. Each layer carries one pin every 1.0 um. The pins are ordered along the edge by the height of the registers that they feed, as found by a placement without pins, and not by bit index. The DMA's wires must therefore follow the pin positions of the block's final database. ``s_axis_tready`` sits among them at mid height, beside the ready register and the credit counts. M4 pins are 0.084 x 0.024 um and M6 pins 0.128 x 0.032 um.
+
+The lane chain bands lie in lane order, lane 0 west of the lanes' own scan pins, lane 1 east of them, and so on outwards, 2 um apart. The top's chains are split between the foot of the west column and the foot of the east strip by their share of scan flops, which the floorplan counts at each build. Positions that the table gives as a rule and not as a figure are set at floorplan by ``pins.tcl`` and the pin placer, and the Makefile does not write a LEF of ``wde_top`` yet, so they are read from the final database.
+
+3 Port budgets
+==============
+
+All port budgets count from the mean clock arrival at the block's own registers (``constraints/wde_top_ports.tcl``), so they assume that the neighbours' port registers are clocked at that arrival (section 4). Each top port is registered next to its pin. An input delay is the time that the neighbour takes after the clock edge, and an output delay is the time that the neighbour keeps before the next edge. Every minimum delay is 0 ps, so inputs may change from the mean arrival on, and outputs change no earlier than it. The following table gives the budgets of both modes.
+
+============================  ====  ===========  ============  =============  ==================================
+Ports                         Dir   func (ps)    block's part  shift (ps)     Driver or load
+============================  ====  ===========  ============  =============  ==================================
+``s_axis_t*`` inputs          in    550          561           3,000          ``BUFx2_ASAP7_75t_L``
+``s_axis_tready``             out   550          561           3,000          10 fF
+``m_axis_status_*`` outputs   out   550          561           3,000          10 fF
+``m_axis_status_tready``      in    550          561           3,000          ``BUFx2_ASAP7_75t_L``
+``east_*``                    out   420          691           3,000          5 fF
+``rst_n``, ``scan_en``        in    550          561           3,000          ``BUFx2_ASAP7_75t_L``
+``scan_in``                   in    550          561           3,000          ``BUFx2_ASAP7_75t_L``
+``scan_out``                  out   420          691           3,000          5 fF
+============================  ====  ===========  ============  =============  ==================================
+
+Mode ``func`` has a period of 1,111 ps with ``scan_en`` at 0, and mode ``shift`` a period of 10,000 ps with ``scan_en`` at 1. Both modes carry an uncertainty of 33 ps for setup and 8 ps for hold, and a derate of 5% on cells and nets (10% on the SRAMs, whose views are typical only). Setup is timed at SS (0.63 V, 100 C) and hold also at FF. The input driver ``BUFx2_ASAP7_75t_L`` is an LVT cell. The same budgets, drivers and loads stand in ``signoff/wde_top.limits.toml``.
+
+4 Clock
+=======
+
+4.1 Structure
+-------------
+
+``clk`` is the only clock, and no port is asynchronous. The ``clk`` pin feeds a ``BUFx16f`` in the south margin, which drives two roots in the channel nearest mid height. Each root drives a spine over its half of the lane column with a ``BUFx16f`` below every lane (``flow/wde_top/clock_trunk.tcl``). Each channel buffer feeds a ``BUFx4`` tap for the lane clock pin above it and a ``BUFx12`` branch to the top registers at that height on each side, which the tree builder buffers down to the leaves. After the tree every tap is delayed to the latest one within 8 ps, with a lane tap counted at its pin arrival plus the lane's insertion from its timing view, so a lane register and a top register see the same arrival (``flow/wde_top/post_cts.tcl``).
+
+The leaves that clock only stream input and skid registers are then advanced by 45 ps (``CLOCK_INPUT_ADVANCE``) by taking delay cells out in front of them, because a stream input's hold counts from the mean arrival with no clock path in common with its register. The advance is taken from the block's own part of the input budgets. A leaf whose registers have less setup slack than the advance plus 30 ps keeps its clock, such as the leaf of the ``s_axis_tready`` register, whose input paths are the tightest at the west edge. ``signoff/wde_top.toml`` lists the advanced registers (``u_input.*``) as a clock offset with that reason. Runs 018b and 018 used an advance of 30 ps (114 leaves), and the advance of 45 ps has not been built yet.
+
+4.2 Latency and skew at the ports
+---------------------------------
+
+Chip integration must clock the DMA's and the MAC array's port registers at the block's mean register arrival, since every budget of section 3 counts from it. Any difference between the two is taken from the neighbour's share of the budget, on its setup side in one direction and on its hold side in the other. The following table gives the measured figures. Those of runs 014 and 018b are on estimated parasitics, and those of run 018 on the top routed for two router iterations only.
+
+===========================================  ==========================================  =====  ======================================
+Figure                                       Value                                       Run    Basis
+===========================================  ==========================================  =====  ======================================
+insertion, ``clk`` pin to top registers, SS  977 ps (mean of the top registers)          018b   clock spine, global route
+port registers about their mean, SS          -56.5 ps worst, 4 of 3,544 over 55.6 ps     018    sign-off, routed
+top port registers about their mean          -54.0 / +34.4 ps at SS, mode func           018    flat timing, both levels
+                                             -27.8 / +35.1 ps at FF, mode shift
+input port registers about the mean, SS      -30.5 / +24.8 ps                            018b   global route
+clock slew, worst tree pin                   66.3 ps at TT, against 60 ps                018    sign-off, routed
+port registers, mean arrival                 1,075 / 791 / 633 ps at SS / TT / FF        014    earlier serial trunk, placement
+===========================================  ==========================================  =====  ======================================
+
+The plan holds the west and east port registers within 30 ps of their mean arrival, and the sign-off clock check allows 55.6 ps. The spine's insertion at TT and FF and every figure of the current outline are not measured yet. The run 014 row comes from a serial trunk that the spine has replaced, and is given only as the latest figure at three corners.
+
+5 Reset
+=======
+
+``rst_n`` is synchronous and active low, so ``clk`` must run while it is low. It is registered once in the south rows beside its pin and again at each lane's input, so a reset reaches every register of a lane two cycles after the pin. The minimum reset is 8 consecutive cycles with ``rst_n`` low, which covers both reset registers, the input and skid registers, the lane holders and links, and the lane pipelines (Mangalia-WDE Interface and Register Specification, section 8). Its input budget is 550 ps in mode ``func``.
+
+The following table gives what the ports show for ``rst_n`` low in cycles a to r-1 and high from cycle r.
+
+============================================  ===================================================================
+Port                                          Behaviour
+============================================  ===================================================================
+``s_axis_tready``                             low in cycles a+1 to r+2, high in cycle r+3
+``m_axis_status_tvalid``, ``east_valid``      low in cycles a+2 to r+2
+``east_*`` in cycle a+1                       may carry a complete row from before the reset
+``m_axis_status_*``                           a reply that is being sent is cut off and never gets its last word
+============================================  ===================================================================
+
+A reset clears every beat, flit, write, row and reply in flight, the credit counts (four for each lane, two for the parser), the buffer pointers, the lane configuration (disabled, sub-stream count 0), the lane status and the parser's counters. It keeps the code limits, offsets and value tables, which hold no defined value after power-up until configuration packets write them. After every reset each lane must be enabled again by a lane command before its tiles are sent.
+
+6 Scan
+======
+
+Every flop is an ``SDFHx1`` scan flop, and the chains are stitched by location after synthesis. The cell has only a ``QN`` output, so every stage of a chain inverts. Spare flops sit in the chains with D tied low. The clock gates take ``scan_en`` as their test enable, so gated flops shift. Chains shift in mode ``shift``, with ``scan_en`` high and ``clk`` at 100 MHz (10,000 ps), and every port has a budget of 3,000 ps in that mode (section 3). Only the modes ``func`` and ``shift`` are constrained.
+
+The block has 160 chains, one ``scan_in`` and one ``scan_out`` bit each, at most 500 flops a chain. The following table gives their numbering and the lengths measured.
+
+==================  =======================  =====================  ==================================  ========
+Chains              Pins                     Count                  Longest measured                    Run
+==================  =======================  =====================  ==================================  ========
+top's own logic     bits 0 to 23             24                     421 flops                           013
+chain k of lane j   bit 24 + 17j + k         8 x 17                 458 flops                           012
+all, by clock leaf  bits 0 to 159            160                    460 flops, every chain shifts       018
+==================  =======================  =====================  ==================================  ========
+
+The run 018 figure is from the scan shift simulation through the top's pins (``make scan-top``) on the routed top with its chains reordered by clock leaf. Chain lengths of the current outline are not measured yet.
+
+7 Supply grid and IR drop
+=========================
+
+The block has one supply domain (VDD and VSS), and its supply pins are on M9. The top's rows take their rails straight up to M7, so the channels and side columns have no strap below M7. Each lane brings its supply on M6 straps, joined to the top's M7 straps. The following table gives the grid (``flow/wde_top/pdn.tcl`` and ``flow/wde_lane/pdn.tcl``).
+
+=====  =====  ========================  ==========  ============  ==========  ======================================
+Level  Layer  Use                       Width (um)  Spacing (um)  Pitch (um)  Vias
+=====  =====  ========================  ==========  ============  ==========  ======================================
+top    M1     rails, following rows     0.018                     0.54        M1 to M2
+top    M2     rails, following rows     0.018                     0.54        M2 to M7, cut pitch 0.34 x 0.08 um
+top    M7     vertical straps           0.544       0.224         10.8        M7 to M8
+top    M8     horizontal straps         1.6         0.8           25.0        M8 to M9, cut pitch 0.114 um
+top    M9     vertical straps, pins     1.6         0.8           25.0
+lane   M5     vertical straps           0.12        0.072         2.7         M2 to M5, M5 to M6
+lane   M6     horizontal straps, pins   0.288       0.096         5.4         M6 to top M7, cut pitch 0.34 x 0.08 um
+=====  =====  ========================  ==========  ============  ==========  ======================================
+
+The analysis assumes package bumps as 63 pads of 16 um on a 50-um pitch, 7 columns by 9 rows centred on the die, with VDD and VSS alternating in a checkerboard (32 VDD and 31 VSS pads). The first column sits on the M9 strap pair nearest to a centred array, so that each pad covers one strap of each rail, and each pad feeds the strap of its rail at five points 3 um apart (``flow/wde_top/supply_points.tcl``). The pad points are ideal sources, so the drop in the bumps, the package and any chip grid above M9 is outside the shares below. The committed ``signoff/wde_top_supply.toml`` was generated on the die of run 018 (437.4 x 549.99 um), and ``make supply-points-top`` writes it again from the floorplan of the current outline once that is built.
+
+The static IR drop limit is 3% per rail in all, split as 0.5% in the lane and 2.5% at the top, because the drops of the two levels add. The following table gives the measured drop.
+
+=====  ======  ======================  ========================================================  =====
+Level  Share   Measured (VDD, VSS)     Note                                                      Run
+=====  ======  ======================  ========================================================  =====
+lane   0.5%    0.17%, 0.22%            sign-off, routed lane                                     018
+top    2.5%    17.4%, 16.3%            sign-off on a layout with a VDD to VSS short, worst at    018
+                                       ``u_lane_7``, not analysed further
+=====  ======  ======================  ========================================================  =====
+
+The top's drop on a layout without the short is not measured yet.
+
+8 Power
+=======
+
+IR analysis and the sign-off power figure add a fixed power to each SRAM macro, as the requirements set it (``signoff/wde_lane.limits.toml``). The following table gives these figures for the 64 SRAMs.
+
+=======================  ==============  ======  ==========  ==========
+Macro                    Power each      Count   Per lane    Engine
+=======================  ==============  ======  ==========  ==========
+``fakeram_256x64``       2.0 mW          32      8.0 mW      64.0 mW
+``fakeram7_256x32``      1.2 mW          32      4.8 mW      38.4 mW
+total                                    64      12.8 mW     102.4 mW
+=======================  ==============  ======  ==========  ==========
+
+The following table gives the block's power figures from the sign-off power check, which runs the bench's sustained workload (8 nonzeros in every row, 128 weights a cycle) on the final netlist in mode ``func`` at the typical corner with extracted parasitics.
+
+==============  ==========  ====================================================================  =====
+Level           Power       Basis                                                                 Run
+==============  ==========  ====================================================================  =====
+``wde_lane``    43.6 mW     routed lane of 63.72 um, SRAM figures added                           018
+``wde_top``     379.4 mW    top routed for two iterations, each lane at its own run's power       018
+==============  ==========  ====================================================================  =====
+
+The top figure of run 018 is the latest whole-block figure. It comes from a layout with shorts (section 11), and the figure of the current outline is not measured yet.
+
+9 East abutment
+===============
+
+The MAC array abuts the east die edge at x 449.388 um. Each lane's row bundle leaves through its own port registers in the east strip, right beside the lane, so no row bus crosses another lane, and a row reaches the east port exactly five cycles after its last nonzero leaves the decode loop, in every lane. The following table gives what lies within each distance of the east edge, as the floorplan scripts set it for the current outline.
+
+==================  =================================================================================
+From the edge (um)  Content
+==================  =================================================================================
+0                   2,216 pins on M4 and M6, at the die boundary
+0 to 1.08           no rows (core inset)
+1.08 to 6.05        rows outside every fence, where port buffers, repair cells and spares may be placed
+6.05 to 13.99       east strip fences with the 277 east port registers of each lane, beside it
+13.99 to 17.99      gap beside the lane column, no fence
+from 17.99          lane east edges, where each lane's scatter network and row registers sit
+==================  =================================================================================
+
+Top signals route on M2 to M7, and the grid's M7, M8 and M9 straps cover the whole core. The east pins of lane j lie within the lane's own height and none beside the channels. The following table gives those heights, which follow from the lane pitch of 72.816 um.
+
+=====  ====================  =====  ====================
+Lane   y (um)                Lane   y (um)
+=====  ====================  =====  ====================
+0      515.712 to 578.352    4      224.448 to 287.088
+1      442.896 to 505.536    5      151.632 to 214.272
+2      370.080 to 432.720    6      78.816 to 141.456
+3      297.264 to 359.904    7      6.000 to 68.640
+=====  ====================  =====  ====================
+
+Lane j drives ``east_row`` bits 256j+255 to 256j, ``east_valid[j]``, ``east_tag`` bits 4j+3 to 4j and ``east_scale`` bits 16j+15 to 16j, 277 pins in all. Over its 62.64 um the band has 1,305 M4 tracks and 978 M6 tracks, about 8.2 tracks a pin, and a mean pin pitch of 0.226 um. The pin placer spreads the pins within the band, so the exact pitch and order are read from the final database and are not measured yet for the current outline.
+
+10 Steppings A0 and A1
+======================
+
+Stepping A0 is the design described in these notes. Stepping A1 is its metal-only respin, and it has the same pins, the same outline and the same placements. Its cell placements and masters, front-end layers, local interconnect and M1 are frozen, only spare cells are used, and a layer-by-layer XOR of the A0 and A1 GDS must show no change below V1. Each change is at most 30 gates. The Mangalia-WDE Interface and Register Specification has no section on stepping A1 yet and gives bit 3 of ``lane_status`` as reserved, so the following table gives for A1 only what the requirements state.
+
+========  ===================================================================  ============================================================
+Change    A1                                                                   A0
+========  ===================================================================  ============================================================
+1         ``s_axis_tready`` withheld while any lane has fewer than two         ``s_axis_tready`` set only while every destination keeps at
+          credits, for the DMA revision that answers ready a cycle later       least one credit after the cycle's transfer
+2         sticky per-lane invalid-code flag, set when a window matches no      bit 3 of ``lane_status`` is reserved and reads zero
+          code length, read as bit 3 of the lane status word in a status
+          reply
+========  ===================================================================  ============================================================
+
+Change 1 serves the next DMA revision, which the requirements give as still awaiting approval. It touches the ready path at the west edge, whose setup fails in A0 at global route (run 018b, section 11), and the A0 rule is given in the Mangalia-WDE Design Plan, section 4.3. Change 2 is requested by the customer's safety review. The A1 respin is not done, and no A1 figure exists.
+
+11 Open items
+=============
+
+The design is not signed off. The lane's last sign-off run is SIGNOFF OPEN with three items, and the top's is SIGNOFF FAIL, both in run 018. The following table gives every open item of ``signoff/pending`` and the README with its figure, and the missing hand-off views.
+
+================================  ================================================================================  ==========
+Item                              Figure                                                                            Run
+================================  ================================================================================  ==========
+lane hold                         -5.1 ps at FF on 1 of 16,027 endpoints, at a value table SRAM input               lane 018
+lane slew                         30 pins over 320 ps at FF, worst 333 ps                                           lane 018
+lane clock slew                   60.7 ps at TT against 60 ps on one leaf                                           lane 018
+top routing                       35,953 router violations after two iterations, 25,117 of 30,517 markers at the    top 018
+                                  input corner of the west column
+top shorts                        7,863 router shorts, 492 shorted nets in LVS, VDD to VSS among them               top 018
+top DRC                           64,107 markers, 59,981 of them V6 spacing in the M6 to M7 via arrays              top 018
+top IR drop                       17.4% VDD, 16.3% VSS against 2.5%, on a layout with a supply short                top 018
+top setup                         -190.0 ps at SS on 486 of 21,191 endpoints, ``u_parser.tail`` to                  top 018
+                                  ``u_parser.command``
+top setup at the west edge        stream inputs into the ``s_axis_tready`` register and lane scan inputs of         top 018b
+                                  lanes 0 to 3 fail, worst -123.4 ps at global route from ``s_axis_tdest[1]``
+top hold                          -25.1 ps at SS on 6 endpoints, -15.5 ps at FF on 22                               top 018
+port register skew                4 of 3,544 over 55.6 ps from the mean, worst -56.5 ps                             top 018
+top clock slew                    66.3 ps at TT against 60 ps                                                       top 018
+top slew                          426 pins over 320 ps at SS, worst 947 ps on a spare flop's scan input             top 018
+top capacitance                   46.2 fF against 46.08 fF on one spare flop output                                 top 018
+lane abstract                     top placed with the lane LEF of run 017b and merged with the lane of run 018       top 018
+top levels                        the lane is SIGNOFF OPEN                                                          top 018
+flat timing                       setup -190.0 ps, into lanes 0 to 3 -95.1 ps, hold -15.5 ps at FF                  018
+spares at the top                 up to 10 points of the west column 21.6 to 22.6 um from a spare, against 20 um    top 018b
+lane ECO keeping wires            repair on the routed lane keeping unchanged wires, not achieved in four ways      lane 011
+cell count                        458,651 against the estimate of 224,000                                           018, 018b
+top aspect ratio                  1.26 measured against about 1.3, 1.30 computed for the current outline            top 017
+stepping A1                       not done                                                                          none
+top views                         no LEF or Liberty view of ``wde_top`` is written by the Makefile yet              none
+================================  ================================================================================  ==========
+
+The V6 via spacing and the slew on the reordered scan inputs have fixes in the flow (a cut pitch in ``flow/wde_top/pdn.tcl`` and a design repair after the chain order in ``flow/wde_top/post_cts.tcl``) that no recorded run has built yet.

@@ -76,5 +76,5 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and hooks of each level, and the flow's own checks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
-| `doc/` | the design plan, the interface specification and the design review |
+| `doc/` | the design plan, the interface specification, the design review and the integration notes |
 | `runs/` | the run table and the record of each deciding run |
