@@ -61,6 +61,7 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make check-targets-lane`, `make scan-lane`, `make scan-top`, `make flat-timing`, `make fourstate` | the own checks, each with a `-fails` twin on a broken copy |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make picture-lane-routed`, `make picture-top`, `make picture-top-routed` | the layout pictures under `runs/` |
+| `make picture-input-region REGION_ODB=... REGION_PICTURE=runs/....png` | cell density, fences, stream pins and global-route overflow of the top's west 80 um, with a `-fails` twin |
 | `python3 -m model.cases` | writes the test inputs in `tests/cases/` |
 
 `build/` holds every result, and is best a link to a folder outside the checkout.
