@@ -148,7 +148,8 @@ for column, row, density in bins:
 
 for name, box in macros:
     macro_shapes.insert(box)
-    label_shapes.insert(pya.DText(name, pya.DTrans(pya.DVector(box.left + 1, box.top - 3))))
+    label = name.replace("u_", "").replace("_", " ")
+    label_shapes.insert(pya.DText(label, pya.DTrans(pya.DVector(box.left + 1, box.top - 3))))
 
 for name, box in regions:
     region_shapes.insert(box)
