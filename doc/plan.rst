@@ -183,7 +183,7 @@ A stream buffer holds 32 beats of its sub-stream. A value table word holds one s
 6.1 Lane
 --------
 
-The lane is a strip of 361.368 x 63.72 um. The first synthesis and placement set it at 61.56 um high from the measured cell area (section 14.12), and the routed lane then filled 54.2% of its core against the 53% target (run 012), so it was made eight rows taller (run 017). The estimate of section 14.2 gave 318 x 53.5 um. Its eight macros sit in one row, 42 um tall, flush with the lane's south core edge, which leaves an 18.5-um band of standard cells along the north edge. The following table gives the order of the regions from west to east.
+The lane is a strip of 361.368 x 62.64 um. The first synthesis and placement set it at 61.56 um high from the measured cell area (section 14.12), and the routed lane then filled 54.2% of its core against the 53% target (run 012). Eight rows more (63.72 um, run 017) gave 51.97% on the routed area of run 018, so the outline was set four rows lower, between the two, at RTL freeze (run 019). It holds 11,289 um2 of cells and macros at 52.9% of its core of 359.208 x 59.40 um, and the die of 22,636 um2 lies inside the outline goal of 22,150 to 22,800 um2. Its eight macros sit in one row, 42 um tall, flush with the lane's south core edge, which leaves a 17.4-um band of standard cells along the north edge. The following table gives the order of the regions from west to east.
 
 =====  ==========================================  ===================================================
 Order  Region                                      Content
@@ -201,16 +201,21 @@ The two macros of a pair abut, and each pair's two pin edges face the logic regi
 6.2 Top
 -------
 
-The top stacks the eight lanes north to south in one column. Each lane takes beats at its west edge from its holder beside it and sends rows from its east edge to its own east port registers, so no bus crosses another lane. The die is 437.4 x 549.99 um around the measured lane, with the column widths of section 14.3. The west column was planned 20 um wide, and the beat bus and the parser's nets need 48 um of it to route (runs 010 and 013), so the die is 1.26 times taller than wide, below the ratio of about 1.3 that the requirements give. The following table gives the regions.
+The top stacks the eight lanes north to south in one column. Each lane takes beats at its west edge from its holder beside it and sends rows from its east edge to its own east port registers, so no bus crosses another lane. The die is 449.388 x 584.55 um (1.30 times taller than wide, 262,690 um2 against the outline goal of at most 273,000 um2), with the column widths of section 14.3.
+
+The west column is laid out from the data flow of the beats. The 614 stream input pins are spread over 307 um of the west edge at a pitch of 0.5 um, alternating M4 and M6, so that each layer carries a pin every micrometre and the router can escape between them. The input and skid registers and the ready term sit in a stripe 10 um wide right behind the pins, as tall as the pin span, so that each register faces its pin. The beat bus leaves the stripe eastwards into the holder side of the column, where each lane's holder sits beside its lane and the parser sits across the middle, where the bus leaves the stripe. Run 018 had the 615 pins on 123 um of edge (0.2 um a pin) in front of a 48 x 28 um input fence at 75%, where 82% of the router's markers lay.
+
+The following table gives the regions.
 
 ================  ==================  ==================================================================
 Region            Size (um)           Content
 ================  ==================  ==================================================================
-West column       48 wide             input and skid registers, ``s_axis_tready`` cone at mid height, lane holders beside their lanes, parser, status
-Lane column       361.368 wide        eight lanes, 63.72 high each, with plain channels of about 4 um between them
+Input stripe      10 x 309            input and skid registers and the ready term, behind the stream pins
+Holder side       44 wide             lane holders beside their lanes, parser across the middle, status south of the stripe
+Lane column       361.368 wide        eight lanes, 62.64 high each, with plain channels of 10.176 um between them
 East strip        8 wide              east port registers of each lane, beside that lane
-Gaps              4                   between the columns
-Margins           6                   at the die edges, with the clock, reset and scan buffers in the south margin
+Gaps              2.16 and 4          between the stripe and the holder side, and between the columns
+Margins           6                   at the die edges, with the port buffers in the west margin and the clock, reset and scan buffers in the south margin
 ================  ==================  ==================================================================
 
 6.3 Routing and power grid
@@ -233,7 +238,9 @@ Clock gates (``ICGx1_ASAP7_75t_L`` behind the wrapper ``wde_clock_gate``) gate e
 7.2 Top tree
 ------------
 
-A trunk runs from the south ``clk`` pin north over the lane column on M7. It has a tap in each channel for the lane above it and branches to the west column and the east strip. The top tree is balanced to the lane's clock latency taken from the lane's timing view, so that a path between a top register and a lane register sees little skew. The west and east port registers are held within 30 ps of their mean clock arrival.
+A trunk runs from the south ``clk`` pin north over the lane column on M7. It has a tap in each channel for the lane above it and branches to the west column and the east strip. The top tree is balanced to the lane's clock latency taken from the lane's timing view, so that a path between a top register and a lane register sees little skew. The east port registers and the ready register are held within 30 ps of their mean clock arrival.
+
+The leaves that clock only stream input and skid registers are taken 45 ps early by removing delay cells in front of them. A stream input's hold is counted from the mean register arrival through a reference pin that shares no clock path with the capture register, so the 5% derates act on the whole tree of about 500 ps, and each input needed several hold buffers before (two thirds of the top's 7,711 hold buffers sat on the stream inputs in run 018a). A leaf whose registers have less setup slack than the offset and a margin of 30 ps keeps its clock, which keeps the ready register on the tree. The offset is listed for sign-off as a clock offset of the ``u_input`` registers.
 
 8 Reset
 =======
@@ -255,7 +262,7 @@ LVT is the primary flavour, for flops, the clock tree and most logic. SLVT serve
 11 Spares
 =========
 
-Spares take at least 2% of the cell area at each level. They are placed in clusters on a grid, so that no standard-cell point lies more than 20 um from a spare of each kind. The following table gives the content of one set.
+Spares take at least 2% of the cell area at each level. They are placed in clusters, so that no standard-cell point lies more than 20 um from a spare of each kind. The lane places them on a 16-um grid. The top's rows lie between the lanes, so it starts from a lattice of the reach over its rows alone (points 14 um apart on a checkerboard), fills what the lattice leaves, and then takes out every cluster that covers no point of its own. The following table gives the content of one set.
 
 ==============  ==========================  ===========
 Kind            Cell                        Area (um2)
@@ -368,17 +375,18 @@ The height of 53.5 um follows from the top's aspect ratio (section 14.3), and th
 14.3 Top outline
 ----------------
 
-The following table derives the die from the lane outline. The aspect ratio of the requirements is about 1.3, taller than wide.
+The following table derives the die from the lane outline. The aspect ratio of the requirements is about 1.3, taller than wide, and the channels are then set to make it so.
 
-==========  ====================================  ==========
-Direction   Derivation                            Size (um)
-==========  ====================================  ==========
-width       6 + 48 + 4 + 318 + 4 + 8 + 6          394
-height      6 + 8 x 53.5 + 7 x 4 + 6              468
-ratio       468 / 394                             1.19
-==========  ====================================  ==========
+==========  =================================================  ==========
+Direction   Derivation                                         Size (um)
+==========  =================================================  ==========
+width       6 + 60 + 4 + 361.368 + 4 + 8 + 6, on the site      449.388
+channel     (1.3 x 449.388 - 12 - 8 x 62.64) / 7, on 48 nm    10.176
+height      6 + 8 x 62.64 + 7 x 10.176 + 6, on the row grid    584.55
+ratio       584.55 / 449.388                                   1.30
+==========  =================================================  ==========
 
-The channels between the lanes are 4 um wide, inside the limit of 12 um. The west column holds about 3,700 um2 of cells on 9,120 um2 (40%), and the east strip about 820 um2 on 3,650 um2 (22%). A lane holder lies at most about 200 um from the input register at mid height.
+The channels are inside the limit of 12 um. The west column holds about 5,600 um2 of placed cells (input 1,021, holders 3,470, parser 862, status 144 um2 in run 018) on 35,070 um2. The input stripe plans 26% for its registers after synthesis, which leaves room for their port buffers and hold cells. A lane holder lies at most about 290 um from the far end of the input stripe.
 
 14.4 Routing layers
 -------------------
