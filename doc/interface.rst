@@ -187,7 +187,7 @@ Bits     Field
 5.2 Credits
 -----------
 
-A lane's input FIFO has four slots, one for each beat or write. After reset the top holds four credits for each lane. The top takes a credit for each beat that it accepts for the lane and for each write that the parser sends to it, and the lane pulses ``lnk_credit`` for one cycle for each slot that it frees. A credit returned in a cycle counts from the next cycle.
+A lane's input FIFO has four slots, one for each beat or write. After reset the top holds four credits for each lane. The top takes a credit for each beat that it accepts for the lane and for each write that the parser sends to it, and the lane pulses ``lnk_credit`` for one cycle for each slot that it frees. A credit returned in a cycle counts from the next cycle. The rule by which the counts hold back ``s_axis_tready`` is given for both steppings in section 10.1.
 
 Within the lane, each kind drains from the FIFO on its own: value beats into their stream buffer's write staging, header beats into the header buffer, and writes into the pending write register. A kind whose store is full holds only its own slot.
 
@@ -257,7 +257,7 @@ Bits     Field           Meaning
 0        ``enabled``     the lane's enable bit
 1        ``mismatch``    the sub-stream count differs from ``DECODERS``
 2        ``idle``        no beat, write, header word, decoder step or row is in the lane (a beat that a decoder has partly read is still in the lane)
-3        reserved        zero in stepping A0 (the invalid-code flag in stepping A1)
+3        ``invalid``     zero in stepping A0, the sticky invalid-code flag in stepping A1 (section 10.3)
 7:4      ``last_tag``    tile tag of the last row delivered
 15:8     ``jobs``        jobs completed, modulo 256
 =======  ==============  ===================================================================
@@ -291,3 +291,94 @@ beat or write for a stopped lane             beats are discarded with their cred
 stream buffer write against decoder read     the read goes first and writes fill the gaps, seen only in timing
 reset against any transfer                   the reset wins, and everything in flight is lost
 ===========================================  ================================================================
+
+10 Stepping A1
+==============
+
+Stepping A1 is the metal-only respin of stepping A0. It makes two changes. The stream input keeps one credit of every lane in reserve (change 1), and each lane gains a sticky invalid-code flag in bit 3 of its ``lane_status`` (change 2). Sections 1 to 9 hold for both steppings except where this section says otherwise.
+
+10.1 Stream ready and credits
+-----------------------------
+
+The stream input keeps the AXI4-Stream handshake of section 2.1 in both steppings. A beat is transferred only in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high, and the engine takes nothing from the port in a cycle with ``s_axis_tready`` low.
+
+Let c(d, n) be the credit count of destination d in cycle n, with d from 0 to 7 for the lanes and 8 for the parser. Let k(d, n) be 1 when a beat for d is transferred in cycle n or the parser sends a write to lane d in cycle n, and let r(d, n) be 1 when lane d pulses ``lnk_credit`` in cycle n or the parser frees a queue entry in cycle n. Then c(d, n+1) = c(d, n) - k(d, n) + r(d, n), with c = 4 for a lane and 2 for the parser after reset (section 5.2).
+
+``s_axis_tready`` is high in cycle n+1 exactly when every condition in the following table holds in cycle n. Only the lane threshold differs between the steppings.
+
+=================================================  ==============  ==============
+Condition in cycle n                               A0              A1
+=================================================  ==============  ==============
+``rst_n`` high, neither reset register in reset    required        required
+no configuration write staged in the parser        required        required
+skid register free in cycle n+1                    required        required
+c(d, n) - k(d, n) for each lane d                  1 or more       2 or more
+c(8, n) - k(8, n) for the parser                   1 or more       1 or more
+=================================================  ==============  ==============
+
+A credit returned in cycle n does not enter the rule before cycle n+1. A parser write to lane d goes out only in a cycle with ``s_axis_tready`` low and c(d, n) of 1 or more, in both steppings, so no cycle takes two credits from one destination. In A1 stream beats therefore never take a lane's last credit, and only a configuration write can fill the last slot of a lane's input FIFO. The reset timing of section 8 is unchanged, because every count returns to its reset value.
+
+10.2 A DMA that answers ready a cycle later
+-------------------------------------------
+
+A DMA that samples ``s_axis_tready`` in a register sees the fall of ``s_axis_tready`` in cycle n+1 only in cycle n+2, so it may present one more beat, with ``s_axis_tvalid`` high, in cycle n+1. That beat is not transferred in cycle n+1. The DMA must keep it on the port, with ``s_axis_tvalid`` high and ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tuser``, ``s_axis_tdest`` and ``s_axis_tlast`` unchanged, until a cycle with ``s_axis_tready`` high, in which it is transferred like any other beat. The engine neither takes nor drops the beat while ``s_axis_tready`` is low. It cannot take it, because the input and skid registers are sure to have room only in a cycle with ``s_axis_tready`` high, and a staged configuration write may take a lane's credit in any cycle with ``s_axis_tready`` low. A DMA that withdraws or replaces such a beat loses it, in A0 and A1 alike.
+
+The following table follows lane 0 through a burst from such a DMA in A1. Every other lane holds four credits, and lane 0 returns one credit in cycle m.
+
+=========  ==========  ===================  ===============================  ===========  ==========
+Cycle      c(0, n)     ``s_axis_tready``    DMA at the port                  Transfer     k(0, n)
+=========  ==========  ===================  ===============================  ===========  ==========
+n          3           1                    beat A for lane 0                A            1
+n+1        2           1                    beat B for lane 0                B            1
+n+2        1           0                    beat C for lane 0, sent late     none         0
+n+3        1           0                    beat C held                      none         0
+m          1           0                    beat C held, credit returned     none         0
+m+1        2           0                    beat C held                      none         0
+m+2        2           1                    beat C held                      C            1
+m+3        1           0                    next beat or idle                none         0
+=========  ==========  ===================  ===============================  ===========  ==========
+
+The following table gives the credit argument for any order of beats and writes. A lane's entries are the beats and writes that have taken one of its credits and whose FIFO slot is not yet freed, in the input, skid and holder registers, on the link or in the input FIFO. They number 4 - c(d, n), so the FIFO can overrun only through a credit taken at c(d, n) = 0.
+
+===================================================================  ==========  ==========
+Quantity                                                             A0          A1
+===================================================================  ==========  ==========
+c(d, n) in a cycle with ``s_axis_tready`` high                       1 or more   2 or more
+c(d, n+1) after a beat for lane d in that cycle                      0 or more   1 or more
+c(d, n) needed by a parser write to lane d                           1 or more   1 or more
+lowest count that stream beats alone can reach                       0           1
+lane entries held by stream beats, at most                           4           3
+beats transferred in a cycle with ``s_axis_tready`` low              none        none
+===================================================================  ==========  ==========
+
+The first row holds because the ready register was set from c(d, n-1) - k(d, n-1), and c(d, n) is at least that value. No credit is therefore taken at zero, and no lane's input FIFO overruns. Every beat that the DMA presents is either transferred against a credit or held on the port, so no beat is lost. Change 1 adds no wait inside the engine. It withholds beats as a DMA may do at any time by holding ``s_axis_tvalid`` low, every lane frees its slots without further beats as in A0, and ``s_axis_tready`` rises again once every lane holds two credits.
+
+While a lane frees no slot, for example in a long zero run with its header buffer full, the input stalls in A1 once three beats for that lane are held in the engine, where A0 holds four. A burst to one lane therefore stalls the input one beat sooner in A1.
+
+10.3 Invalid-code flag
+----------------------
+
+Each lane holds one sticky invalid-code flag, read as bit 3 of its ``lane_status`` and so in every status reply (section 6.4). It is set when a decoder takes a symbol whose window meets no limit, that is W of limit(16) or more for the row's layer (section 3.3). With t the loop cycle in which the decoder takes that symbol, the flag is set at the end of cycle t+1, and ``lane_status`` bit 3 is high from cycle t+2. The symbol is decoded as in A0, as length 16 with the value zero, and the flag changes no row.
+
+A decoder takes a symbol in a loop cycle in which the row steps and the row needs a value from that decoder's sub-stream. A decoder that takes no symbol never sets the flag, whatever its window holds. This covers a decoder that waits for window bits, one that the row does not need, every decoder in a zero-run row or in the cycle of the pointer jump at a job end, and every decoder of a stopped lane. The window of such a decoder may hold padding, another job's bits or the next layer's bits at a tile switch.
+
+The flag is one bit for the lane. It is the OR over the lane's ``DECODERS`` decoders and over time, so it shows neither which decoder nor how many symbols were invalid.
+
+A reset clears the flag, together with the rest of ``lane_status`` (section 8), and nothing else clears it. A status reply does not, a lane command does not, and neither a stop, a restart nor a job end does. A safety monitor expects a latched fault indication that no reader can lose. A reply is a snapshot that several agents may request, so a clear on read would let one reader hide the fault from another, and a symbol taken between the snapshot and the clear would leave no trace. An invalid code also leaves its sub-stream misaligned for the rest of the job, so the lane's later rows are suspect until the engine has been reset, and the flag covers exactly the time since that reset.
+
+A reply shows the flag of every symbol taken at least two cycles before the parser takes the status command. Whether it shows a symbol in flight is free, as for the other status bits (section 9). After a quiet point, with every expected row delivered, the flag in a reply is exact: set if and only if a decoder of the lane took a symbol with an invalid window since the last reset.
+
+10.4 Differences at the ports
+-----------------------------
+
+The following table lists every difference between the steppings at the ports of ``wde_top`` and ``wde_lane``. All other ports behave as in A0, cycle for cycle.
+
+===================================================  ==========================================  ==========================================
+Port or field                                        A0                                          A1
+===================================================  ==========================================  ==========================================
+``s_axis_tready``                                    high only if every lane keeps one credit    high only if every lane keeps two credits
+                                                     after the cycle's transfer                  after the cycle's transfer (section 10.1)
+``m_axis_status_tdata``, bit 3 of word w (0 to 3)    zero                                        invalid-code flag of lane 2w (section 10.3)
+``m_axis_status_tdata``, bit 19 of word w (0 to 3)   zero                                        invalid-code flag of lane 2w+1
+``lane_status`` bit 3 (lane port)                    tied low                                    invalid-code flag
+===================================================  ==========================================  ==========================================
