@@ -69,7 +69,7 @@ The fields, codes, DMA order rules, link flits and the timing of configuration w
 
 The decode loop sets the clock. Each decoder holds a window of valid bits at its bit pointer. In each decode cycle it compares the first 16 bits of the window with the limits of all 16 code lengths of the tile's layer at once. The comparisons form a thermometer code, whose edge is the one-hot code length, and the one-hot length drives the window's shift multiplexer with no encoder in between. A limit has 17 bits, because the longest length of a complete code has the limit 2^16. A window that meets no limit is decoded as length 16 with the value zero.
 
-Refill from the stream buffer merges a 64-bit word behind the valid bits and stays outside the loop. The nets "no match" and "takes a symbol" are kept by name in each decoder, because stepping A1 connects to them.
+Refill from the stream buffer merges a 64-bit word behind the valid bits and stays outside the loop. The nets "no match" and "takes a symbol" are kept by name in each decoder, and stepping A1 takes its invalid-code flag from their registered copies.
 
 3.2 Lockstep and pipeline
 -------------------------
@@ -283,7 +283,7 @@ Stepping A1 makes two changes, each within 30 gates, on metal and vias alone. Th
 
 Change 1 makes the distributor withhold ``s_axis_tready`` while any lane has fewer than two credits, instead of one. The thermometer credit counts make it a pure rewire of 16 inputs with no new gate. For each lane, the two inputs of its ready term move one bit up its count, from "two or more" to "three or more" and from "one or more" to "two or more". The parser is no lane, and its term keeps its threshold of one credit. The moved inputs are early signals, and the late part of the cone keeps its wires.
 
-Change 2 adds a sticky invalid-code flag in each lane. A spare ``SDFHx1`` holds the flag inverted, so that its ``QN`` output is the flag itself. It is set from the OR over the four decoders of the AND of "no match" and "takes a symbol", and cleared by the lane's registered reset. The reserved ``lane_status`` bit is reconnected from its tie cell to ``QN``. Change 2 needs no gate at the top, because the top's status reply already carries that bit. The following table counts the spare cells of change 2 in one lane.
+Change 2 adds a sticky invalid-code flag in each lane. A spare ``SDFHx1`` holds the flag inverted, so that its ``QN`` output is the flag itself. It is set from the OR over the four decoders of the AND of "no match" and "takes a symbol", taken from their registered copies one cycle after the loop so that the loop nets get no load, and cleared by the lane's registered reset alone. The reserved ``lane_status`` bit is reconnected from its tie cell to ``QN``. Change 2 needs no gate at the top, because the top's status reply already carries that bit. The following table counts the spare cells of change 2 in one lane.
 
 =========================================  ============  =======
 Function                                   Cells         Count

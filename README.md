@@ -60,6 +60,7 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check with its failing twin |
 | `make check-targets-lane`, `make scan-lane`, `make scan-top`, `make flat-timing`, `make fourstate` | the own checks, each with a `-fails` twin on a broken copy |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
+| `make a1-rtl`, `a1-lint`, `a1-gates` | the stepping A1 RTL from the frozen RTL and the patches in `eco/`, its lint and its gate estimate, each check with a `-fails` twin |
 | `make picture-lane-routed`, `make picture-top`, `make picture-top-routed` | the layout pictures under `runs/` |
 | `python3 -m model.cases` | writes the test inputs in `tests/cases/` |
 
@@ -76,5 +77,6 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and hooks of each level, and the flow's own checks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
+| `eco/` | the stepping A1 RTL patches and their make targets |
 | `doc/` | the design plan, the interface specification and the design review |
 | `runs/` | the run table and the record of each deciding run |
