@@ -302,7 +302,7 @@ Stepping A1 is the metal-only respin of stepping A0. It makes two changes. The s
 
 The stream input keeps the AXI4-Stream handshake of section 2.1 in both steppings. A beat is transferred only in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high, and the engine takes nothing from the port in a cycle with ``s_axis_tready`` low.
 
-Let c(d, n) be the credit count of destination d in cycle n, with d from 0 to 7 for the lanes and 8 for the parser. Let k(d, n) be 1 when a beat for d is transferred in cycle n or the parser sends a write to lane d in cycle n, and let r(d, n) be 1 when lane d pulses ``lnk_credit`` in cycle n or the parser frees a queue entry in cycle n. Then c(d, n+1) = c(d, n) - k(d, n) + r(d, n), with c = 4 for a lane and 2 for the parser after reset (section 5.2).
+Let c(d, n) be the credit count of destination d in cycle n, with d from 0 to 7 for the lanes and 8 for the parser. Let k(d, n) be 1 when a beat for d is transferred in cycle n or the parser sends a write to lane d in cycle n, and let r(d, n) be 1 when lane d pulses ``lnk_credit`` in cycle n or the parser frees a queue entry in cycle n. Then c(d, n+1) = c(d, n) - k(d, n) + r(d, n), with c = 4 for a lane and 2 for the parser after reset (sections 5.2 and 8).
 
 ``s_axis_tready`` is high in cycle n+1 exactly when every condition in the following table holds in cycle n. Only the lane threshold differs between the steppings.
 
