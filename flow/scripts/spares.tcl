@@ -62,6 +62,33 @@ foreach row [$block getRows] {
   }
 }
 
+# Without the grid, sites are taken only from samples outside the fences, so
+# that a cluster is never split by a fence edge.
+set free_samples $samples
+if {!$grid} {
+  set fence_boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set free_samples {}
+  foreach sample $samples {
+    lassign $sample x y
+    set inside 0
+    foreach box $fence_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 - 2 * $units && $x <= $x1 + 2 * $units && $y >= $y0 - $units && $y <= $y1 + $units} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend free_samples $sample
+    }
+  }
+}
+
 foreach sample $samples {
   lassign $sample x y
   lappend sample_bins([expr {$x / (32 * $units)}],[expr {$y / (32 * $units)}]) $sample
@@ -129,7 +156,7 @@ if {!$grid} {
     for {set m [expr {$n % 2}]} {[$core xMin] + $m * $step <= [$core xMax] + $step} {incr m 2} {
       set x [expr {[$core xMin] + $m * $step}]
       set y [expr {[$core yMin] + $n * $step}]
-      set site [nearest_sample $samples $x $y]
+      set site [nearest_sample $free_samples $x $y]
       lassign $site sx sy
       if {abs($sx - $x) + abs($sy - $y) > $reach} continue
       if {[lsearch -exact $sites $site] < 0} {
@@ -141,7 +168,11 @@ if {!$grid} {
 
 foreach sample $samples {
   if {![covered $sites {*}$sample $reach]} {
-    lappend sites $sample
+    if {$grid} {
+      lappend sites $sample
+    } else {
+      lappend sites [nearest_sample $free_samples {*}$sample]
+    }
   }
 }
 

@@ -3,10 +3,12 @@
 # Cells added since the fences join the fence they sit in
 # ==============================================================================
 
-# Port, repair and spare cells belong to no group, and the detailed placer
-# would push them out of every fence. Each joins the fence around its centre
-# while that fence stays under the fill limit. The rest are legalized just
-# outside, in the free bands and gaps.
+# Port and repair cells belong to no group, and the detailed placer would
+# push them out of every fence. Each joins the fence around its centre while
+# that fence stays under the fill limit. The rest are legalized just outside,
+# in the free bands and gaps. Spare clusters stay out of the fences: a
+# cluster that straddled a fence edge was split, and its flop legalized 23 um
+# away inside the fence (run 019).
 set block [ord::get_db_block]
 set fill_limit 0.75
 
@@ -34,6 +36,7 @@ set joined 0
 set left   0
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
