@@ -240,7 +240,7 @@ Clock gates (``ICGx1_ASAP7_75t_L`` behind the wrapper ``wde_clock_gate``) gate e
 
 A trunk runs from the south ``clk`` pin north over the lane column on M7. It has a tap in each channel for the lane above it and branches to the west column and the east strip. The top tree is balanced to the lane's clock latency taken from the lane's timing view, so that a path between a top register and a lane register sees little skew. The east port registers and the ready register are held within 30 ps of their mean clock arrival.
 
-The leaves that clock only stream input and skid registers are taken 45 ps early by removing delay cells in front of them. A stream input's hold is counted from the mean register arrival through a reference pin that shares no clock path with the capture register, so the 5% derates act on the whole tree of about 500 ps, and each input needed several hold buffers before (two thirds of the top's 7,711 hold buffers sat on the stream inputs in run 018a). A leaf whose registers have less setup slack than the offset and a margin of 30 ps keeps its clock, which keeps the ready register on the tree. The offset is listed for sign-off as a clock offset of the ``u_input`` registers.
+The leaves that clock only stream input and skid registers are taken 40 ps early by removing delay cells in front of them. A stream input's hold is counted from the mean register arrival through a reference pin that shares no clock path with the capture register, so the 5% derates act on the whole tree of about 500 ps, and each input needed several hold buffers before (two thirds of the top's 7,711 hold buffers sat on the stream inputs in run 018a). A leaf whose registers have less setup slack than the offset and a margin of 15 ps keeps its clock, which keeps the ready register on the tree. The offset is listed for sign-off as a clock offset of the ``u_input`` registers.
 
 8 Reset
 =======

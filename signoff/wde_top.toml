@@ -47,13 +47,13 @@ fast    = "$lane_views/wde_lane_fast.lib"
 
 # ---- Clock offsets -----------------------------------------------------------
 
-# The stream input and skid registers take their clock 45 ps ahead of the
+# The stream input and skid registers take their clock 40 ps ahead of the
 # tree (CLOCK_INPUT_ADVANCE), so that stream input hold, counted from the
 # mean register arrival with no shared clock path, is met by the clock and
 # not by delay cells in the input stripe.
 [[timing.offset]]
 name   = ["u_input.*"]
-reason = "stream input and skid registers clocked 45 ps early for stream input hold (plan, clock distribution)"
+reason = "stream input and skid registers clocked 40 ps early for stream input hold (plan, clock distribution)"
 
 # ---- Structure and crossings -------------------------------------------------
 

@@ -58,12 +58,17 @@ proc new_net {block name} {
 # ---- Register branches -------------------------------------------------------
 
 # Every top register joins the branch of the nearest channel on its side of
-# the lane column, west or east.
+# the lane column, west or east. The stream input and skid registers get
+# branches of their own, which post_cts.tcl balances CLOCK_INPUT_ADVANCE
+# ahead of the others.
 set sinks [dict create]
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
   lassign [$iterm getAvgXY] found x y
   set side [expr {$x - $west_x < $east_x - $x ? "west" : "east"}]
+  if {[string match {u_input.*} [string map {\\ ""} [[$iterm getInst] getName]]]} {
+    set side input
+  }
   set best 0
   for {set k 1} {$k < [llength $lanes]} {incr k} {
     if {abs($y - [lindex $channel_y $k]) < abs($y - [lindex $channel_y $best])} {
@@ -124,7 +129,7 @@ foreach entry $lanes y $channel_y {
   $pin connect $net
   place_cell $tap $trunk_x $y
 
-  foreach side {west east} step {-6 2} {
+  foreach side {west input east} step {-6 -9 2} {
     if {![dict exists $sinks ${side}_$index]} continue
     set name clock_${side}_$index
     set branch [odb::dbInst_create $block $branch_master $name]

@@ -111,7 +111,7 @@ export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
                                  -dont_use_dummy_load -distance_between_buffers 50
 export CLOCK_BALANCE_TOLERANCE = 8
-export CLOCK_INPUT_ADVANCE     ?= 45
+export CLOCK_INPUT_ADVANCE     ?= 40
 export PRE_CTS_TCL             = $(TOP_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL            = $(TOP_FLOW)/post_cts.tcl
 export SHIFT_SDC               = constraints/wde_top_shift.sdc

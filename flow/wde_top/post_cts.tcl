@@ -6,6 +6,25 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# A hold cell that joined a crowded fence can lie beyond the placer's default
+# reach of a free site, so a failed legalization is reported and tried again
+# with a wider reach.
+proc legalize {} {
+  if {![catch {detailed_placement} message]} {
+    return
+  }
+  puts "post_cts: $message"
+  if {[regexp {instance (\S+)\.} $message -> name]} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      set group [$inst getGroup]
+      puts "post_cts: [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]\
+        in [expr {$group eq "NULL" ? "no fence" : [$group getName]}]"
+    }
+  }
+  detailed_placement -max_displacement {2000 400}
+}
+
 # Hooks are sourced inside a procedure, so the procedures below share these
 # through the global namespace.
 set ::delay_cells [dict create BUFx2_ASAP7_75t_L 20.0 HB4xp67_ASAP7_75t_L 55.0]
@@ -68,7 +87,7 @@ proc branch_sinks {net} {
 proc tap_arrivals {block insertion} {
   set taps {}
   foreach inst [$block getInsts] {
-    if {![regexp {^clock_(lane|west|east)_\d+$} [$inst getName] -> kind]} continue
+    if {![regexp {^clock_(lane|west|east|input)_\d+$} [$inst getName] -> kind]} continue
     set sinks [branch_sinks [[$inst findITerm Y] getNet]]
     set sum 0.0
     foreach sink $sinks {
@@ -122,7 +141,7 @@ foreach pass {1 2} {
   estimate_parasitics -placement
   set added 0
   foreach tap [$block getInsts] {
-    if {![regexp {^clock_(west|east)_\d+$} [$tap getName]]} continue
+    if {![regexp {^clock_(west|east|input)_\d+$} [$tap getName]]} continue
     set leaves [dict create]
     foreach sink [branch_sinks [[$tap findITerm Y] getNet]] {
       set driver [[[$sink getNet] getFirstOutput] getInst]
@@ -144,22 +163,38 @@ foreach pass {1 2} {
   puts [format "post_cts: leaf pass %d, %+d delay cells" $pass $added]
 }
 
-# Each tap is then delayed to the latest one.
+# ---- Input registers early ---------------------------------------------------
+
+# A stream input's hold counts from the mean register arrival, through a
+# reference pin that shares no clock path with the capture register, so the
+# 5% derates act on the whole tree (about 50 ps at the fast corner) and each
+# input needed several hold buffers. The input and skid registers therefore
+# hang on taps of their own, balanced CLOCK_INPUT_ADVANCE ps ahead of the
+# other taps above. Their enables from the holders' busy flags kept 65 to
+# 100 ps of setup at placement (run 019), which pays for it.
+
+# Each tap is then delayed to the latest one, the input taps to the
+# latest one less the advance.
 foreach pass {1 2 3 4} {
   estimate_parasitics -placement
   set taps [tap_arrivals $block $insertion]
   set target 0.0
   dict for {name tap} $taps {
-    set target [expr {max($target, [lindex $tap 1])}]
+    set mean [lindex $tap 1]
+    if {[string match clock_input_* $name]} {
+      set mean [expr {$mean + $::env(CLOCK_INPUT_ADVANCE)}]
+    }
+    set target [expr {max($target, $mean)}]
   }
   set added 0
   dict for {name tap} $taps {
     lassign $tap entry mean count
+    set goal [expr {[string match clock_input_* $name] ? $target - $::env(CLOCK_INPUT_ADVANCE) : $target}]
     if {$pass == 1 || $pass == 4} {
-      puts [format "post_cts: pass %d %-14s %5d sinks %7.1f ps %+7.1f" $pass $name $count $mean [expr {$mean - $target}]]
+      puts [format "post_cts: pass %d %-14s %5d sinks %7.1f ps %+7.1f" $pass $name $count $mean [expr {$mean - $goal}]]
     }
     if {$pass < 4} {
-      incr added [delay_entry $entry [expr {$target - $mean}]]
+      incr added [delay_entry $entry [expr {$goal - $mean}]]
     }
   }
   if {$pass < 4} {
@@ -167,90 +202,10 @@ foreach pass {1 2 3 4} {
   }
 }
 
-# ---- Input port leaves early -------------------------------------------------
-
-# A stream input's hold counts from the mean register arrival, through a
-# reference pin that shares no clock path with the capture register, so the
-# 5% derates act on the whole tree (about 50 ps at the fast corner) and each
-# input needed five hold buffers. Leaves that clock only input port
-# registers are therefore advanced by CLOCK_INPUT_ADVANCE ps, within the
-# port registers' window about the mean, by taking delay cells out in front
-# of them.
-set advance $::env(CLOCK_INPUT_ADVANCE)
-if {$advance > 0} {
-  estimate_parasitics -placement
-  # Registers reached from a stream input through logic alone
-  set input_registers [dict create]
-  set queue {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp {^s_axis_t(data|keep|user|dest|last|valid)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      lappend queue [$bterm getNet]
-    }
-  }
-  set seen [dict create]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} continue
-      if {[$master isSequential]} {
-        dict set input_registers [$inst getName] 1
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  # A leaf whose registers have less setup slack than the advance and a
-  # margin keeps its clock (the ready register, whose input paths from
-  # s_axis_tvalid and s_axis_tdest are the tightest at the west edge).
-  set tight_leaves [dict create]
-  dict for {name flag} $input_registers {
-    set pin [get_pins -quiet "$name/D"]
-    if {$pin eq ""} continue
-    set slack [get_property $pin slack_max]
-    if {$slack eq "" || $slack >= $advance + 30.0} continue
-    set clock_pin [[$block findInst $name] findITerm CLK]
-    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
-    dict set tight_leaves [$driver findITerm A] 1
-  }
-
-  set advanced 0
-  set removed 0
-  set kept 0
-  foreach tap [$block getInsts] {
-    if {![regexp {^clock_west_\d+$} [$tap getName]]} continue
-    set leaves [dict create]
-    foreach sink [branch_sinks [[$tap findITerm Y] getNet]] {
-      set driver [[[$sink getNet] getFirstOutput] getInst]
-      dict lappend leaves [$driver findITerm A] [dict exists $input_registers [[$sink getInst] getName]]
-    }
-    dict for {entry flags} $leaves {
-      if {[tcl::mathop::+ {*}$flags] < 0.9 * [llength $flags]} continue
-      if {[dict exists $tight_leaves $entry]} {
-        incr kept
-        continue
-      }
-      incr removed [expr {-[delay_entry $entry [expr {-$advance}]]}]
-      incr advanced
-    }
-  }
-  puts [format "post_cts: %d input leaves of %d registers advanced, %d delay cells out, %d leaves kept for setup" \
-    $advanced [dict size $input_registers] $removed $kept]
-}
-
 # Delay, hold and repair cells join the fence that they sit in, so that the
 # input registers' hold cells stay in the input stripe.
 source $::env(TOP_FLOW)/fence_members.tcl
-detailed_placement
+legalize
 global_connect
 
 # ---- Chains by leaf ----------------------------------------------------------
@@ -288,7 +243,7 @@ repair_timing_helper
 set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 
 source $::env(TOP_FLOW)/fence_members.tcl
-detailed_placement
+legalize
 global_connect
 estimate_parasitics -placement
 report_worst_slack -max
