@@ -22,3 +22,8 @@ source constraints/wde_top_ports.tcl
 # so no value on them is captured in this mode. The chain wires to the
 # northern lanes cross the lane column and cannot meet the functional period.
 set_false_path -from [get_ports scan_in*]
+
+# The scan outputs are read only in mode shift, and each follows the last flop
+# of its chain through buffers (make check-scan-paths-top), so nothing samples
+# them in this mode.
+set_false_path -to [get_ports scan_out*]

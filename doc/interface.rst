@@ -35,7 +35,7 @@ Port                       Dir   Width  Edge   Description
 ``rst_n``                  in    1      south  synchronous reset, active low
 ``scan_en``                in    1      south  scan shift enable, low in functional mode
 ``scan_in``                in    160    south  scan chain inputs
-``scan_out``               out   160    south  scan chain outputs
+``scan_out``               out   160    south  scan chain outputs, read in scan shift only
 ``s_axis_tdata``           in    512    west   beat data
 ``s_axis_tkeep``           in    64     west   byte enables
 ``s_axis_tuser``           in    32     west   stream number and tile sideband

@@ -1,6 +1,6 @@
 # ==============================================================================
 # break_scan_paths.tcl
-# Copy with a scan input on a data pin
+# Copy with a scan input and output in logic
 # ==============================================================================
 
 read_db $::env(CHECK_ODB)
@@ -15,6 +15,18 @@ foreach inst [$block getInsts] {
   $data disconnect
   $data connect $net
   puts "break_scan_paths: [$inst getName]/D on scan_in\[0\]"
+  break
+}
+
+# scan_out[0] moves onto the output of a NAND2, as if a chain ended in logic.
+foreach inst [$block getInsts] {
+  if {![string match NAND2* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set port [$block findBTerm {scan_out[0]}]
+  $port disconnect
+  $port connect $net
+  puts "break_scan_paths: scan_out\[0\] on [$inst getName]/Y"
   break
 }
 

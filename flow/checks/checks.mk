@@ -114,20 +114,20 @@ check-spares-top-fails:
 
 # ---- Scan paths --------------------------------------------------------------
 
-# Mode func holds scan_en low and takes the scan inputs out of timing; this
-# shows that they reach nothing but scan data pins and that scan_en reaches
-# every scan flop.
+# Mode func holds scan_en low and takes the scan ports out of timing. This
+# shows that the scan inputs reach nothing but scan data pins, that each scan
+# output ends a chain, and that scan_en reaches every scan flop.
 check-scan-paths-lane:
 	$(call own_check,scan_paths.tcl,$(LANE_CHECK_ODB),,scan_paths_lane)
 
 check-scan-paths-lane-fails:
-	$(call own_check_fails,break_scan_paths.tcl,scan_paths.tcl,$(LANE_CHECK_ODB),,scan_paths_lane,other.ends.of.scan.inputs)
+	$(call own_check_fails,break_scan_paths.tcl,scan_paths.tcl,$(LANE_CHECK_ODB),,scan_paths_lane,other.ends.of.scan.inputs scan.outputs.behind.logic)
 
 check-scan-paths-top:
 	$(call own_check,scan_paths.tcl,$(TOP_CHECK_ODB),,scan_paths_top)
 
 check-scan-paths-top-fails:
-	$(call own_check_fails,break_scan_paths.tcl,scan_paths.tcl,$(TOP_CHECK_ODB),,scan_paths_top,other.ends.of.scan.inputs)
+	$(call own_check_fails,break_scan_paths.tcl,scan_paths.tcl,$(TOP_CHECK_ODB),,scan_paths_top,other.ends.of.scan.inputs scan.outputs.behind.logic)
 
 # ---- All figures of a level --------------------------------------------------
 

@@ -1,6 +1,6 @@
 # ==============================================================================
 # scan_paths.tcl
-# Scan inputs reach only scan data pins
+# Scan inputs and outputs touch only the chains
 # ==============================================================================
 
 source [file join [file dirname [info script]] results.tcl]
@@ -54,6 +54,49 @@ result "scan data ends" $ends "at least 1" [verdict [expr {$ends > 0}]]
 result "other ends of scan inputs" [llength $wrong] "0" [verdict [expr {[llength $wrong] == 0}]]
 foreach name [lrange $wrong 0 4] {
   puts "scan_paths: scan input reaches $name"
+}
+
+# ---- Scan outputs ------------------------------------------------------------
+
+# Each scan_out port hangs through buffers and inverters on a scan flop or a
+# lane's scan_out pin, so mode func leaves nothing behind it to time.
+set outputs 0
+set wrong {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  incr outputs
+  set net [$bterm getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      lappend wrong [$bterm getName]
+      break
+    }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      if {![string match {scan_out*} [[$driver getMTerm] getName]]} {
+        lappend wrong "[$inst getName]/[[$driver getMTerm] getName]"
+      }
+      break
+    }
+    if {[$master isSequential]} {
+      if {[$inst findITerm SI] eq "NULL"} {
+        lappend wrong "[$inst getName]"
+      }
+      break
+    }
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      lappend wrong "[$inst getName]"
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+result "scan outputs" $outputs "at least 1" [verdict [expr {$outputs > 0}]]
+result "scan outputs behind logic" [llength $wrong] "0" [verdict [expr {[llength $wrong] == 0}]]
+foreach name [lrange $wrong 0 4] {
+  puts "scan_paths: a scan output is driven through $name"
 }
 
 # ---- Scan enable -------------------------------------------------------------
