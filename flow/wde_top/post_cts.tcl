@@ -6,24 +6,6 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# A hold cell that joined a crowded fence can lie beyond the placer's default
-# reach of a free site, so a failed legalization is reported and tried again
-# with a wider reach.
-proc legalize {} {
-  if {![catch {detailed_placement} message]} {
-    return
-  }
-  puts "post_cts: $message"
-  if {[regexp {instance (\S+)\.} $message -> name]} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst ne "NULL"} {
-      set group [$inst getGroup]
-      puts "post_cts: [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]\
-        in [expr {$group eq "NULL" ? "no fence" : [$group getName]}]"
-    }
-  }
-  detailed_placement -max_displacement {2000 400}
-}
 
 # Hooks are sourced inside a procedure, so the procedures below share these
 # through the global namespace.
@@ -202,10 +184,10 @@ foreach pass {1 2 3 4} {
   }
 }
 
-# Delay, hold and repair cells join the fence that they sit in, so that the
-# input registers' hold cells stay in the input stripe.
-source $::env(TOP_FLOW)/fence_members.tcl
-legalize
+# Delay, hold and repair cells stay out of the fences. Joined to them, the
+# hold cells of the stream inputs crowded the input stripe until a skid
+# register found no site within the placer's reach (run 019).
+detailed_placement
 global_connect
 
 # ---- Chains by leaf ----------------------------------------------------------
@@ -242,8 +224,7 @@ repair_timing_helper
 
 set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 
-source $::env(TOP_FLOW)/fence_members.tcl
-legalize
+detailed_placement
 global_connect
 estimate_parasitics -placement
 report_worst_slack -max
