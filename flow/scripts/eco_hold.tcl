@@ -47,6 +47,7 @@ foreach scan {0 1} {
     if {[get_property $pin is_port]} continue
     set name [get_full_name $pin]
     set need [expr {[pin_margin $pin] - [get_property $path slack]}]
+    if {$need <= 0} continue
     if {![dict exists $needs $name] || [dict get $needs $name] < $need} {
       dict set needs $name $need
     }
