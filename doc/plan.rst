@@ -203,15 +203,15 @@ The two macros of a pair abut, and each pair's two pin edges face the logic regi
 
 The top stacks the eight lanes north to south in one column. Each lane takes beats at its west edge from its holder beside it and sends rows from its east edge to its own east port registers, so no bus crosses another lane. The die is 449.388 x 584.55 um (1.30 times taller than wide, 262,690 um2 against the outline goal of at most 273,000 um2), with the column widths of section 14.3.
 
-The west column is laid out from the data flow of the beats. The 614 stream input pins are spread over 307 um of the west edge at a pitch of 0.5 um, alternating M4 and M6, so that each layer carries a pin every micrometre and the router can escape between them. The input and skid registers and the ready term sit in a stripe 10 um wide right behind the pins, as tall as the pin span, so that each register faces its pin. The beat bus leaves the stripe eastwards into the holder side of the column, where each lane's holder sits beside its lane and the parser sits across the middle, where the bus leaves the stripe. Run 018 had the 615 pins on 123 um of edge (0.2 um a pin) in front of a 48 x 28 um input fence at 75%, where 82% of the router's markers lay.
+The west column is laid out from the data flow of the beats. The 614 stream input pins are spread over 307 um of the west edge at a pitch of 0.5 um, alternating M4 and M6, so that each layer carries a pin every micrometre and the router can escape between them. The input and skid registers and the ready term sit in a stripe 16 um wide right behind the pins, as tall as the pin span, so that each register faces its pin. The beat bus leaves the stripe eastwards into the holder side of the column, where each lane's holder sits beside its lane and the parser sits across the middle, where the bus leaves the stripe. Run 018 had the 615 pins on 123 um of edge (0.2 um a pin) in front of a 48 x 28 um input fence at 75%, where 82% of the router's markers lay.
 
 The following table gives the regions.
 
 ================  ==================  ==================================================================
 Region            Size (um)           Content
 ================  ==================  ==================================================================
-Input stripe      10 x 309            input and skid registers and the ready term, behind the stream pins
-Holder side       44 wide             lane holders beside their lanes, parser across the middle, status south of the stripe
+Input stripe      16 x 309            input and skid registers and the ready term, behind the stream pins
+Holder side       38 wide             lane holders beside their lanes, parser across the middle, status south of the stripe
 Lane column       361.368 wide        eight lanes, 62.64 high each, with plain channels of 10.176 um between them
 East strip        8 wide              east port registers of each lane, beside that lane
 Gaps              2.16 and 4          between the stripe and the holder side, and between the columns
@@ -386,7 +386,7 @@ height      6 + 8 x 62.64 + 7 x 10.176 + 6, on the row grid    584.55
 ratio       584.55 / 449.388                                   1.30
 ==========  =================================================  ==========
 
-The channels are inside the limit of 12 um. The west column holds about 5,600 um2 of placed cells (input 1,021, holders 3,470, parser 862, status 144 um2 in run 018) on 35,070 um2. The input stripe plans 26% for its registers after synthesis, which leaves room for their port buffers and hold cells. A lane holder lies at most about 290 um from the far end of the input stripe.
+The channels are inside the limit of 12 um. The west column holds about 5,600 um2 of placed cells (input 1,021, holders 3,470, parser 862, status 144 um2 in run 018) on 35,070 um2. The input stripe plans 16% for its registers after synthesis. At 10 um wide (26%) it could not legalize its registers once about 2,000 hold cells of the stream inputs had been inserted among them (run 019). A lane holder lies at most about 290 um from the far end of the input stripe.
 
 14.4 Routing layers
 -------------------

@@ -49,7 +49,7 @@ export ADDER_MAP_FILE         =
 # pitch on the 48 nm grid that macros.tcl keeps.
 include flow/outline.mk
 export WEST_COLUMN ?= 60
-export INPUT_WIDTH ?= 10
+export INPUT_WIDTH ?= 16
 export STREAM_PIN_PITCH ?= 0.5
 export TOP_RATIO   ?= 1.3
 TOP_WIDTH   := $(shell awk 'BEGIN { w = 28 + $(WEST_COLUMN) + $(LANE_WIDTH); print 2.16 + 0.054 * int((w - 2.16) / 0.054 + 0.999) }')

@@ -187,7 +187,13 @@ foreach pass {1 2 3 4} {
 # Delay, hold and repair cells stay out of the fences. Joined to them, the
 # hold cells of the stream inputs crowded the input stripe until a skid
 # register found no site within the placer's reach (run 019).
-detailed_placement
+proc legalize {stage} {
+  if {[catch {detailed_placement} message]} {
+    write_db $::env(RESULTS_DIR)/4_1_${stage}_failed.odb
+    error "legalization after $stage failed: $message"
+  }
+}
+legalize balance
 global_connect
 
 # ---- Chains by leaf ----------------------------------------------------------
@@ -224,7 +230,7 @@ repair_timing_helper
 
 set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 
-detailed_placement
+legalize repair
 global_connect
 estimate_parasitics -placement
 report_worst_slack -max
