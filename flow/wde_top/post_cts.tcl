@@ -188,10 +188,12 @@ foreach pass {1 2 3 4} {
 # hold cells of the stream inputs crowded the input stripe until a skid
 # register found no site within the placer's reach (run 019).
 proc legalize {stage} {
-  if {[catch {detailed_placement} message]} {
-    write_db $::env(RESULTS_DIR)/4_1_${stage}_failed.odb
-    error "legalization after $stage failed: $message"
+  if {![catch {detailed_placement} message]} {
+    return
   }
+  write_db $::env(RESULTS_DIR)/4_1_${stage}_failed.odb
+  puts "post_cts: legalization after $stage failed ($message), tried again with twice the reach"
+  detailed_placement -max_displacement {1000 200}
 }
 legalize balance
 global_connect
