@@ -10,6 +10,22 @@
 # cluster that straddled a fence edge was split, and its flop legalized 23 um
 # away inside the fence (run 019).
 set block [ord::get_db_block]
+
+# The input stripe's fence goes once global placement has put the input
+# registers behind their pins. The detailed placer could not legalize that
+# tall, narrow fence (DPL-0017 on its registers, moving others 130 um along
+# it, run 019), and without it the stream inputs' hold cells can sit beside
+# their registers.
+set group [$block findGroup input]
+if {$group ne "NULL"} {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  puts "fence_members: input fence taken away after global placement"
+}
 set fill_limit 0.75
 
 set fences {}
