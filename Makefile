@@ -92,6 +92,24 @@ ifeq ($(LANE_HOLD_ECO),1)
 	  ECO_INPUT=5_route.odb run
 	cp $(LANE_RESULTS)/5_5_hold.odb $(LANE_RESULTS)/5_route.odb
 endif
+ifeq ($(LANE_SLEW_ECO),1)
+	$(MAKE) slew-eco-lane
+endif
+
+# Repeaters on data nets and stronger clock leaf drivers where the routed
+# wires miss the slew limits (run 019: the scan enable of the row register's
+# clock gate at 434 ps over 274 um of wire, one code limit leaf at 65 ps at
+# TT), routed again in the same way as the hold buffers.
+LANE_SLEW_ECO ?= 1
+
+.PHONY: slew-eco-lane
+
+slew-eco-lane:
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew \
+	  ECO_INPUT=5_route.odb ECO_DATA_SLEW=$(ECO_DATA_SLEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) run
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/apply_slew.tcl RUN_LOG_NAME_STEM=5_6_apply_slew \
+	  ECO_INPUT=5_route.odb run
+	cp $(LANE_RESULTS)/5_6_slew.odb $(LANE_RESULTS)/5_route.odb
 
 final-lane: $(LANE_RESULTS)/5_route.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
