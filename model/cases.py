@@ -9,11 +9,11 @@ import sys
 
 from . import packets
 from .codes import Code, decode_window, limited_lengths
-from .decoder import DECODERS, LANES
+from .decoder import DECODERS, LANES, held_header_beats
 from .encoder import Row, Tile, Window, INVALID
 from .hexfiles import write_case
-from .program import Program
-from .stream import BEAT_BITS
+from .program import Program, DMA_LATE_READY, BEAT_TIGHT
+from .stream import BEAT_BITS, BEAT_WORDS, Beat, Control, FULL_KEEP
 
 ALL_LANES = 0xFF
 
@@ -1068,6 +1068,251 @@ def case_random(seed=808):
     return program
 
 
+# -----------------------------------------------------------------------------
+# a1_credit: lanes held at the ready threshold, a DMA that sees ready late
+# -----------------------------------------------------------------------------
+
+# Lane beats of a probe are this many cycles apart, so that each has returned
+# its credit before the next one comes. A header beat of zero runs lasts
+# 8 x PROBE_RUN cycles, far beyond the stall that the bench waits for.
+PROBE_SPACING = 24
+PROBE_RUN = 48
+
+
+def stray_beats(random, lanes, count, start=0):
+    """Value beats with unused sub-stream numbers, which their lanes discard."""
+    beats = []
+    for index in range(count):
+        lane = lanes[(start + index) % len(lanes)]
+        beat = Beat(lane, DECODERS + random.randrange(DECODERS), FULL_KEEP, 0,
+                    random.getrandbits(512), "stray value")
+        beat.flags |= BEAT_TIGHT
+        beats.append(beat)
+    return beats
+
+
+def credit_probe(program, lane, beats, commands=(), expected=None):
+    """Header beats of long zero runs for one lane, each followed by stray beats for
+    the other lanes, and configuration writes for the lane behind the last one.
+
+    The lane frees no slot while its first header beat decodes, so the input must
+    stall once the header buffer and the credits above the reserve are used up.
+    """
+    random = program.random
+    segment = program.segments[lane]
+    rows = [Row(run=PROBE_RUN) for _ in range(BEAT_WORDS // 2 * beats)]
+    tile = Tile(rows, tag=lane, layer=0, scale=random.getrandbits(16))
+    first = len(segment.header_beats)
+    segment.add_tile(tile, program.configs[lane])
+
+    # the probe places the header beats itself
+    headers = [header.beat for header in segment.header_beats[first:]]
+    del segment.header_beats[first:]
+    assert len(headers) == beats
+
+    others = [other for other in range(LANES) if other != lane]
+    if expected is None:
+        expected = held_header_beats(program.stepping)
+    entries = [Control("probe", expected, lane, "credit probe")]
+    for index, header in enumerate(headers):
+        header.flags |= BEAT_TIGHT
+        entries.append(header)
+        if index == beats - 1 and commands:
+            for head, second in commands:
+                program.apply(lane, head >> 28, head, second)
+            config = packets.packet_beats(commands)
+            for beat in config:
+                beat.flags |= BEAT_TIGHT
+            entries += config
+        entries += stray_beats(random, others, PROBE_SPACING - 1, start=index * (PROBE_SPACING - 1))
+    program.add_shared(range(LANES), entries)
+
+
+def rewrite_commands(program, lane, layer_index, symbols):
+    commands = []
+    for symbol in symbols:
+        word = program.configs[lane].table[symbol]
+        byte = (word >> (8 * layer_index)) & 0xFF
+        new_byte = (byte + 1 + program.random.randrange(254)) % 256 or 1
+        word = (word & ~(0xFF << (8 * layer_index))) | (new_byte << (8 * layer_index))
+        commands.append(packets.table(1 << lane, symbol, word))
+    return commands
+
+
+def case_a1_credit(seed=1101):
+    program = Program("a1_credit", seed, stepping="A1")
+    random = program.random
+    program.reset(8)
+    program.dma(DMA_LATE_READY)
+    layers = {0: fixed_layer(random), 1: make_layer(random, 60, skew=2.0)}
+    setup(program, layers)
+
+    # the reply comes once the parser has sent every write, which holds ready low
+    program.status()
+    program.barrier()
+    program.cover("credits")
+
+    # one credit left: the input stalls with a beat for another lane held
+    held = held_header_beats(program.stepping)
+    for lane in range(LANES):
+        credit_probe(program, lane, held + 1)
+        rows = [random_row(random, layers[lane % 2], random.randint(1, 12)) for _ in range(12)]
+        program.tile(lane, Tile(rows, tag=15 - lane, layer=lane % 2, scale=random.getrandbits(16),
+                                job_end=True), tight=True)
+        program.barrier()
+
+    # two writes take the last slots behind four header beats, then rows read them
+    for lane in range(LANES):
+        layer_index = lane % 2
+        layer = layers[layer_index]
+        rows = [random_row(random, layer, random.randint(4, 12)) for _ in range(16)]
+        symbols = []
+        for row in rows:
+            symbols += [symbol for symbol in row.symbols if symbol not in symbols]
+        commands = rewrite_commands(program, lane, layer_index, symbols[:2])
+        credit_probe(program, lane, 4, commands, expected=4)
+        program.tile(lane, Tile(rows, tag=lane, layer=layer_index, scale=random.getrandbits(16),
+                                job_end=True), tight=True)
+        program.barrier()
+    program.cover("credits", check=True)
+
+    # full rate on every lane, then bursts to one lane at a time
+    for lane in range(LANES):
+        rows = [random_row(random, layers[0], 8) for _ in range(48)]
+        program.tile(lane, Tile(rows, tag=lane, layer=0, scale=random.getrandbits(16),
+                                job_end=True), tight=True)
+    program.barrier()
+    for lane in (0, 3, 6):
+        rows = [random_row(random, layers[1], random.randint(8, 16)) for _ in range(60)]
+        program.tile(lane, Tile(rows, tag=lane, layer=1, scale=random.getrandbits(16),
+                                job_end=True, policy="early"), tight=True)
+        program.barrier()
+    quiet_status(program)
+    program.cycle_limit = 60000
+    program.build(policy="lead")
+    return program
+
+
+# -----------------------------------------------------------------------------
+# a1_flag: invalid codes in every decoder, idle decoders, sticky until reset
+# -----------------------------------------------------------------------------
+
+EMPTY_LAYER = 2
+
+
+def invalid_job(random, program, lane, layers, decoder, tag):
+    """Invalid codes in one decoder alone, then valid codes and a job end."""
+    layer = layers[1]
+    rows = [random_row(random, layer, random.randint(1, 8)) for _ in range(6)]
+    for _ in range(2):
+        count = random.randint(decoder + 1, 8)
+        symbols = [INVALID if number % DECODERS == decoder else layer.pick(random)
+                   for number in range(count)]
+        rows.append(Row(bitmap_positions(random, count), symbols))
+    rows += [random_row(random, layer, random.randint(1, 12)) for _ in range(8)]
+    program.tile(lane, Tile(rows, tag=tag, layer=1, scale=random.getrandbits(16)))
+    rows = [random_row(random, layers[0], random.randint(1, 12)) for _ in range(10)]
+    program.tile(lane, Tile(rows, tag=tag + 1, layer=0, scale=random.getrandbits(16),
+                            job_end=True))
+
+
+def idle_jobs(random, program, lane, layers, tag):
+    """Decoders that take no symbol while their windows meet no limit.
+
+    Decoder 3 waits through a tile of the incomplete code with at most three
+    values a row, holding a length-8 code of the complete one, whose window lies
+    above every limit there. Zero runs under the empty code, the job end among
+    them, leave every decoder holding a window that meets no limit.
+    """
+    complete, incomplete = layers[0], layers[1]
+    longest = complete.by_length[max(complete.by_length)]
+    assert (complete.code.codeword(longest[0])[0] << 8) >= incomplete.code.limits()[15]
+    rows = [random_row(random, complete, random.randint(4, 12)) for _ in range(6)]
+    program.tile(lane, Tile(rows, tag=tag, layer=0, scale=random.getrandbits(16)))
+    rows = [random_row(random, incomplete, random.randint(1, 3)) for _ in range(12)]
+    program.tile(lane, Tile(rows, tag=tag + 1, layer=1, scale=random.getrandbits(16),
+                            policy="late"))
+    count = random.randint(4, 8)
+    symbols = [complete.pick(random) for _ in range(count)]
+    symbols[3] = random.choice(longest)
+    rows = [Row(bitmap_positions(random, count), symbols)]
+    rows += [random_row(random, complete, random.randint(1, 8)) for _ in range(5)]
+    program.tile(lane, Tile(rows, tag=tag + 2, layer=0, scale=random.getrandbits(16)))
+    program.tile(lane, Tile([Row(run=3), Row(run=1)], tag=tag + 3, layer=EMPTY_LAYER,
+                            scale=random.getrandbits(16), job_end=True))
+    program.tile(lane, Tile([Row(run=2)], tag=tag + 4, layer=EMPTY_LAYER,
+                            scale=random.getrandbits(16)))
+    rows = [random_row(random, incomplete, random.randint(1, 8)) for _ in range(6)]
+    program.tile(lane, Tile(rows, tag=tag + 5, layer=1, scale=random.getrandbits(16),
+                            job_end=True, policy="late"))
+
+
+def stopped_with_ones(random, program, lane, layers, tag):
+    """An open job whose unused sub-stream 3 holds ones, then a stop and a start."""
+    rows = [random_row(random, layers[1], random.randint(1, 3)) for _ in range(10)]
+    program.tile(lane, Tile(rows, tag=tag, layer=1, scale=random.getrandbits(16)))
+    segment = program.segments[lane]
+    segment.spare = 1
+    segment.writers[3].pinned = [1] * 16
+
+
+def case_a1_flag(seed=1202):
+    program = Program("a1_flag", seed, stepping="A1")
+    random = program.random
+    program.reset(8)
+    layers = {0: fixed_layer(random),
+              1: make_layer(random, 12, lengths=[2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 8, 9])}
+    setup(program, layers)
+    program.packet(packets.layer_commands(ALL_LANES, EMPTY_LAYER, [0] * 16, [0] * 16))
+    program.cover("flag_set")
+    program.cover("flag_clear")
+
+    # five epochs: lane j has invalid codes in decoder (j + r) mod 5 of epoch r
+    # where that is a decoder, and none in its fifth epoch
+    for epoch in range(5):
+        if epoch:
+            program.reset(8)
+            program.enable(ALL_LANES)
+        quiet_status(program)
+        for lane in range(LANES):
+            decoder = (lane + epoch) % 5
+            if decoder < DECODERS:
+                invalid_job(random, program, lane, layers, decoder, tag=lane)
+            else:
+                idle_jobs(random, program, lane, layers, tag=lane)
+        program.status()
+        quiet_status(program)
+
+        # kept through replies, stops, starts and later jobs
+        for lane in range(LANES):
+            stopped_with_ones(random, program, lane, layers, tag=lane)
+        program.packet([packets.lane(ALL_LANES, 0, DECODERS)])
+        program.packet([packets.lane(ALL_LANES, 1, DECODERS)])
+        for lane in range(LANES):
+            rows = [random_row(random, layers[0], random.randint(1, 12)) for _ in range(10)]
+            program.tile(lane, Tile(rows, tag=lane, layer=0, scale=random.getrandbits(16),
+                                    job_end=True))
+            if lane == 4:
+                program.status()
+        quiet_status(program)
+        program.status()
+        program.barrier()
+    program.cover("flag_set", check=True)
+    program.cover("flag_clear", check=True)
+    program.cycle_limit = 60000
+    program.build(policy="lead")
+    return program
+
+
+def stepped(builder, stepping="A1"):
+    """A case of stepping A0 with the results of another stepping."""
+    def build():
+        program = builder()
+        program.stepping = stepping
+        return program
+    return build
+
+
 CASES = {
     "smoke": case_smoke,
     "workload": case_workload,
@@ -1078,7 +1323,13 @@ CASES = {
     "reset_random": case_reset_random,
     "random": case_random,
     "limits": case_limits,
+    "a1_credit": case_a1_credit,
+    "a1_flag": case_a1_flag,
 }
+
+# Cases whose results differ in stepping A1, all in the invalid-code flag
+for name in ("config", "jobs", "random", "limits"):
+    CASES["a1_" + name] = stepped(CASES[name])
 
 
 # -----------------------------------------------------------------------------

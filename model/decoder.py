@@ -10,6 +10,12 @@ from .stream import (BEAT_BITS, WINDOW_BITS, BEAT_WORDS, beat_to_bits, data_to_w
 DECODERS = 4
 LANES = 8
 STREAM_BUFFER_BEATS = 32
+HEADER_BUFFER_BEATS = 2
+LANE_CREDITS = 4
+STEPPINGS = ("A0", "A1")
+
+# Lane credits that a stream beat must leave, by stepping
+READY_RESERVE = {"A0": 0, "A1": 1}
 
 
 class OrderError(Exception):
@@ -22,6 +28,11 @@ def row_cycles(nonzeros):
 
 def signed_byte(value):
     return value - 256 if value >= 128 else value
+
+
+def held_header_beats(stepping):
+    """Header beats that a lane which frees no slot takes before the input stalls."""
+    return HEADER_BUFFER_BEATS + LANE_CREDITS - READY_RESERVE[stepping]
 
 
 # -----------------------------------------------------------------------------
@@ -75,8 +86,10 @@ class SubStream:
 
 class Lane:
 
-    def __init__(self, index):
+    def __init__(self, index, stepping="A0"):
+        assert stepping in STEPPINGS
         self.index = index
+        self.stepping = stepping
         self.limits = [[None] * 16 for _ in range(4)]
         self.offsets = [[None] * 16 for _ in range(4)]
         self.table = [None] * 256
@@ -88,6 +101,8 @@ class Lane:
         self.count = 0
         self.jobs = 0
         self.last_tag = 0
+        self.invalid = False
+        self.invalid_settled = False
         self.clear_buffers()
 
     def clear_buffers(self):
@@ -111,6 +126,8 @@ class Lane:
             idle = None if idle == 1 else idle
         word = (self.enable | (int(self.count != DECODERS) << 1) | (self.last_tag << 4)
                 | ((self.jobs % 256) << 8))
+        if self.stepping == "A1":
+            word |= int(self.invalid) << 3
         return word, idle
 
     # writes
@@ -191,6 +208,8 @@ class Lane:
             stream.advance(length)
             if symbol is None:
                 value = 0
+                if self.stepping == "A1":
+                    self.invalid = True
             else:
                 word = self.table[symbol]
                 if word is None:
@@ -212,8 +231,10 @@ class Lane:
 class Engine:
     """Runs the global entry list as the specification defines it."""
 
-    def __init__(self):
-        self.lanes = [Lane(index) for index in range(LANES)]
+    def __init__(self, stepping="A0"):
+        self.stepping = stepping
+        self.lanes = [Lane(index, stepping) for index in range(LANES)]
+        self.zero_candidates = [[] for _ in range(LANES)]
         self.rows = []
         self.replies = []
         self.epoch = 0
@@ -229,6 +250,8 @@ class Engine:
     def mark_quiet(self):
         self.quiet = True
         self.lane_touched = [False] * LANES
+        for lane in self.lanes:
+            lane.invalid_settled = lane.invalid
 
     def run(self, entries):
         for entry in entries:
@@ -256,6 +279,7 @@ class Engine:
             self.mark_quiet()
 
     def close_epoch(self, mid):
+        self.settle_flags()
         for row in self.rows:
             if row["epoch"] == self.epoch:
                 row["droppable"] = mid
@@ -317,6 +341,10 @@ class Engine:
                     lane_mask &= ~0x4
                 if not self.quiet:
                     lane_mask &= 0x3 if not self.lane_touched[lane.index] else 0
+                    if self.stepping == "A1" and lane.invalid_settled:
+                        lane_mask |= 0x8
+                    elif self.stepping == "A1" and not lane.invalid:
+                        self.zero_candidates[lane.index].append((len(self.replies), pair, half))
                 value |= status << (16 * half)
                 mask |= lane_mask << (16 * half)
             words.append((mask, value & mask))
@@ -325,3 +353,13 @@ class Engine:
         self.replies.append({"epoch": self.epoch, "phase": self.phase, "words": words,
                              "droppable": False,
                              "quiet": self.quiet})
+
+    def settle_flags(self):
+        """Compare the flag as zero in every reply of an epoch in which its lane takes no
+        invalid symbol, since only such a symbol sets it and only a reset clears it."""
+        for lane in self.lanes:
+            if not lane.invalid:
+                for reply, pair, half in self.zero_candidates[lane.index]:
+                    mask, value = self.replies[reply]["words"][pair]
+                    self.replies[reply]["words"][pair] = (mask | (0x8 << (16 * half)), value)
+            self.zero_candidates[lane.index] = []

@@ -11,7 +11,8 @@ from .encoder import LaneConfig, Segment
 from .stream import Beat, Control, FULL_KEEP, header_user, words_to_data, word_keep
 
 # control kinds as the testbench numbers them
-CONTROL_CODES = {"gap": 1, "barrier": 2, "reset": 3, "hold": 4, "random": 5, "cover": 6}
+CONTROL_CODES = {"gap": 1, "barrier": 2, "reset": 3, "hold": 4, "random": 5, "cover": 6,
+                 "probe": 7, "dma": 8}
 
 RESET_MID = 1
 RESET_ACCESS_DURING = 2
@@ -22,9 +23,18 @@ COVER_CHECK = 1
 FINDINGS = 19
 CASE_BASE = 20
 
+# covers of stepping A1, after case5
+STEPPING_COVERS = {"credits": 26, "flag_set": 27, "flag_clear": 28}
+
+# DMA models of the testbench
+DMA_AT_ONCE = 0
+DMA_LATE_READY = 1
+
 
 def cover_number(name):
-    """finding1..finding19 are 1..19, case1..case5 are 21..25."""
+    """finding1..finding19 are 1..19, case1..case5 are 21..25, stepping covers 26 on."""
+    if name in STEPPING_COVERS:
+        return STEPPING_COVERS[name]
     if name.startswith("finding"):
         return int(name[len("finding"):])
     return CASE_BASE + int(name[len("case"):])
@@ -54,8 +64,9 @@ class LaneBeat:
 
 class Program:
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, stepping="A0"):
         self.name = name
+        self.stepping = stepping
         self.random = random_module.Random(seed)
         self.steps = []
         self.configs = [LaneConfig() for _ in range(LANES)]
@@ -110,6 +121,9 @@ class Program:
 
     def random_traffic(self, cycles):
         self.control("random", cycles, note="random start")
+
+    def dma(self, model):
+        self.control("dma", model, note="dma model")
 
     def cover(self, name, check=False):
         self.covers.add(name)
@@ -473,5 +487,5 @@ class Program:
     # -------------------------------------------------------------------------
 
     def run_model(self):
-        self.engine = Engine().run(self.entries)
+        self.engine = Engine(self.stepping).run(self.entries)
         return self.engine

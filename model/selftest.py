@@ -11,8 +11,8 @@ import unittest
 from . import cases
 from . import packets
 from .codes import Code, decode_window, encode_symbol, limited_lengths, kraft_sum
-from .decoder import Engine, OrderError
-from .encoder import Row, Tile
+from .decoder import Engine, OrderError, held_header_beats
+from .encoder import INVALID, Row, Tile
 from .program import Program
 from .stream import BitWriter, beat_to_bits, bits_to_beat
 
@@ -111,6 +111,69 @@ class WindowTest(unittest.TestCase):
         writer.write(0x12, 8)
         with self.assertRaises(AssertionError):
             writer.write(0x1, 2)
+
+
+# -----------------------------------------------------------------------------
+# Stepping A1
+# -----------------------------------------------------------------------------
+
+def flag_program(stepping, seed=13):
+    """Lane 0 takes an invalid symbol in decoder 2, lane 1 takes none."""
+    program = Program("unit", seed, stepping)
+    random = program.random
+    program.reset(8)
+    layer = cases.make_layer(random, 12, lengths=[2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 8, 9])
+    cases.setup(program, {0: layer}, lanes=0x03)
+    for lane in (0, 1):
+        rows = [cases.random_row(random, layer, random.randint(1, 8)) for _ in range(8)]
+        if lane == 0:
+            rows.append(Row(cases.bitmap_positions(random, 4), [1, 2, INVALID, 3]))
+        rows += [cases.random_row(random, layer, random.randint(1, 8)) for _ in range(8)]
+        program.tile(lane, Tile(rows, tag=lane, layer=0, scale=0x1234, job_end=True))
+    cases.quiet_status(program)
+    program.enable(0x03, enable=0)
+    program.enable(0x03)
+    cases.quiet_status(program)
+    program.reset(8)
+    cases.quiet_status(program)
+    program.build()
+    return program
+
+
+def reply_flags(reply):
+    """Bit 3 of lanes 0 and 1 in a reply, None where it is not compared."""
+    mask, value = reply["words"][0]
+    return [bool(value & (8 << shift)) if mask & (8 << shift) else None for shift in (0, 16)]
+
+
+class SteppingTest(unittest.TestCase):
+
+    def test_flag_is_sticky_until_reset(self):
+        program = flag_program("A1")
+        engine = program.run_model()
+        cases.check_round_trip(program, engine)
+        flags = [reply_flags(reply) for reply in engine.replies]
+        self.assertEqual(flags, [[True, False], [True, False], [False, False]])
+
+    def test_flag_is_zero_in_a0(self):
+        engine = flag_program("A0").run_model()
+        flags = [reply_flags(reply) for reply in engine.replies]
+        self.assertEqual(flags, [[False, False], [False, False], [False, False]])
+
+    def test_held_header_beats(self):
+        self.assertEqual(held_header_beats("A0"), 6)
+        self.assertEqual(held_header_beats("A1"), 5)
+
+    def test_generated_a1_cases_differ_in_flags_alone(self):
+        for name in ("jobs", "limits"):
+            program = cases.CASES[name]()
+            a0 = program.run_model()
+            a1 = cases.CASES["a1_" + name]().run_model()
+            self.assertEqual(a0.rows, a1.rows)
+            for first, second in zip(a0.replies, a1.replies):
+                for (mask, value), (mask_a1, value_a1) in zip(first["words"], second["words"]):
+                    self.assertEqual((mask | mask_a1) & ~0x00080008, mask & ~0x00080008)
+                    self.assertEqual(value & ~0x00080008, value_a1 & ~0x00080008)
 
 
 # -----------------------------------------------------------------------------
