@@ -261,6 +261,7 @@ include flow/checks/checks.mk
 # ---- Stepping A1 -------------------------------------------------------------
 
 include eco/eco.mk
+include tests/a1/a1.mk
 
 # ---- Sign-off ----------------------------------------------------------------
 
