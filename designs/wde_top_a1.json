@@ -44,7 +44,7 @@
   "bench": {
     "top": "wde_tb",
     "files": [
-      "tb/wde_tb.sv"
+      "build/a1_tb/tb/wde_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -55,13 +55,15 @@
       "+test=smoke",
       "+test=workload",
       "+test=order +seed=3",
-      "+test=config +seed=4",
-      "+test=jobs +seed=5",
+      "+test=a1_config +seed=4",
+      "+test=a1_jobs +seed=5",
       "+test=reset +seed=6",
       "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+99",
-      "+test=random +seed=8",
-      "+test=random +seed=9",
-      "+test=limits +seed=10"
+      "+test=a1_random +seed=8",
+      "+test=a1_random +seed=9 +dma=late",
+      "+test=a1_limits +seed=10",
+      "+test=a1_credit +seed=11",
+      "+test=a1_flag +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
