@@ -13,7 +13,7 @@
  
    localparam int RESET_MID = 1;
    localparam int RESET_ACCESS_DURING = 2;
-@@ -34,6 +36,14 @@
+@@ -34,6 +36,15 @@
    localparam int BEAT_TIGHT = 1;
    localparam int COVER_CHECK = 1;
    localparam int CASE_BASE = 20;
@@ -25,10 +25,11 @@
 +  // A probe passes once the input has held a beat this long. It is far below
 +  // the decode time of the probe's zero runs.
 +  localparam int PROBE_STALL = 48;
++  localparam int PROBE_WRITES = 8;
  
    // ===========================================================================
    // Device under test
-@@ -254,6 +264,9 @@
+@@ -254,6 +265,9 @@
    int mismatch_replies = 0;
    logic [16:0] header_counts = '0;
    int packet_then_lane = 0;
@@ -38,7 +39,7 @@
    bit last_accept_packet_end = 1'b0;
    bit measured = 1'b0;
    bit measure_passed = 1'b0;
-@@ -268,10 +281,29 @@
+@@ -268,10 +282,30 @@
    int cover_flag [32];
    int cover_mismatch [32];
    int cover_packet [32];
@@ -61,6 +62,7 @@
 +  int probe_expected = 0;
 +  int probe_count = 0;
 +  int probe_stall = 0;
++  bit probe_writes = 1'b0;
 +
 +  // invalid-code flags seen set in this epoch
 +  bit flag_seen [LANES];
@@ -68,7 +70,7 @@
    // ===========================================================================
    // Reporting
    // ===========================================================================
-@@ -303,6 +335,9 @@
+@@ -303,6 +337,9 @@
  
    function automatic string cover_name(int number);
      if (number < CASE_BASE) return $sformatf("finding%0d", number);
@@ -78,7 +80,7 @@
      return $sformatf("case%0d", number - CASE_BASE);
    endfunction
  
-@@ -322,6 +357,10 @@
+@@ -322,6 +359,10 @@
  
    task automatic monitor();
  
@@ -89,7 +91,7 @@
      // reset rules
      if (checking && (in_reset || reset_window(cycle))) begin
        if (s_axis_tready) fail("s_axis_tready high in reset window");
-@@ -472,6 +511,7 @@
+@@ -472,6 +513,7 @@
                       m_axis_status_tdata, status_value(status_pointer), status_mask(status_pointer)));
      if (m_axis_status_tlast != (reply_word == REPLY_WORDS - 1))
        fail($sformatf("status word %0d with tlast %0b", reply_word, m_axis_status_tlast));
@@ -97,7 +99,7 @@
      status_pointer++;
      progress_cycle = cycle;
      reply_word++;
-@@ -481,6 +521,18 @@
+@@ -481,6 +523,18 @@
      end
    endtask
  
@@ -116,7 +118,7 @@
    // cover evidence from a reply that matched
    task automatic note_reply(int first);
      bit all_flags;
-@@ -495,6 +547,8 @@
+@@ -495,6 +549,8 @@
          value = status_value(first + word)[16*half +: 16];
          if (!mask[3]) all_flags = 1'b0;
          if (mask[1:0] == 2'b11 && value[1:0] == 2'b11) mismatch = 1'b1;
@@ -125,7 +127,7 @@
        end
      end
      if (all_flags) flag_replies++;
-@@ -551,6 +605,11 @@
+@@ -551,6 +607,11 @@
        repeat (idle) step();
      end
  
@@ -137,7 +139,7 @@
      // same-lane bursts
      if (dest < LANES && dest == last_accept_dest && last_accept_cycle == cycle - 1) begin
        run_length++;
-@@ -567,6 +626,7 @@
+@@ -567,6 +628,7 @@
      waited = 0;
      while (!s_axis_tready) begin
        if (run_length >= 3) run_stalled = 1'b1;
@@ -145,7 +147,7 @@
        if (hold_armed) hold_input_stalls++;
        step();
        waited++;
-@@ -584,6 +644,7 @@
+@@ -584,6 +646,7 @@
      last_accept_packet_end = dest == 8 && s_axis_tlast;
      if (dest < LANES && run_length >= 2) burst_short++;
      if (dest < LANES && run_length == 4 && run_stalled) burst_long++;
@@ -153,7 +155,7 @@
      last_accept_cycle = cycle;
      last_accept_dest = dest;
      step();
-@@ -591,6 +652,53 @@
+@@ -591,6 +654,55 @@
      presented_last_cycle = 1'b0;
    endtask
  
@@ -164,11 +166,13 @@
 +  // A lane that frees no slot takes a known number of beats, and then the
 +  // input must hold the next beat, whatever its lane. Below that number the
 +  // input must not stall at all, because the probe spaces the lane's beats so
-+  // that each returns its credit before the next one.
++  // that each returns its credit before the next one. A probe with writes
++  // among its beats allows the short stalls of the parser's writes.
 +  task automatic do_probe(int entry);
 +    end_probe();
 +    probe_armed = 1'b1;
-+    probe_lane = entry_field(entry, 1);
++    probe_lane = entry_field(entry, 1) & 7;
++    probe_writes = (entry_field(entry, 1) & PROBE_WRITES) != 0;
 +    probe_expected = entry_field(entry, 2);
 +    probe_count = 0;
 +    probe_stall = 0;
@@ -176,7 +180,7 @@
 +
 +  task automatic probe_stalled();
 +    probe_stall++;
-+    if (probe_count < probe_expected) begin
++    if (probe_count < probe_expected && (!probe_writes || probe_stall == PROBE_STALL)) begin
 +      fail($sformatf("lane %0d probe: input stalled with %0d of %0d beats taken", probe_lane,
 +                     probe_count, probe_expected));
 +      probe_armed = 1'b0;
@@ -207,7 +211,7 @@
    task automatic idle(int cycles);
      s_axis_tvalid = 1'b0;
      repeat (cycles) step();
-@@ -608,6 +716,8 @@
+@@ -608,6 +720,8 @@
      flags = entry_field(entry, 1);
      mid = (flags & RESET_MID) != 0;
  
@@ -216,7 +220,7 @@
      // the ending epoch must be complete unless the reset cuts it
      ended_epoch = checking ? epoch : -1;
      ended_status = status_pointer;
-@@ -662,6 +772,7 @@
+@@ -662,6 +776,7 @@
      status_was_stalled = 1'b0;
      hold_request = 0;
      hold_armed = 1'b0;
@@ -224,7 +228,7 @@
      epoch++;
    endtask
  
-@@ -685,6 +796,7 @@
+@@ -685,6 +800,7 @@
  
    task automatic do_barrier(int entry);
      int waited;
@@ -232,7 +236,7 @@
      s_axis_tvalid = 1'b0;
      progress_cycle = cycle;
      while (!barrier_met(barriers)) begin
-@@ -737,6 +849,11 @@
+@@ -737,6 +853,11 @@
        cover_flag[number] = flag_replies;
        cover_mismatch[number] = mismatch_replies;
        cover_packet[number] = packet_then_lane;
@@ -244,7 +248,7 @@
        if (number == 12) header_counts = '0;
        for (int lane = 0; lane < lane_total; lane++) cover_delivered[number][lane] = delivered[lane];
        return;
-@@ -750,6 +867,11 @@
+@@ -750,6 +871,11 @@
          hit &= measure_passed;
        end
        16, CASE_BASE + 5: hit &= mismatch_replies > cover_mismatch[number];
@@ -256,7 +260,7 @@
        17, CASE_BASE + 3: hit &= held_replies > cover_held[number];
        11: hit &= packet_then_lane > cover_packet[number];
        12: hit &= header_counts[16:1] == 16'hFFFF;
-@@ -825,6 +947,7 @@
+@@ -825,6 +951,7 @@
  
    initial begin
      int seed;
@@ -264,7 +268,7 @@
      for (int index = 0; index < 16; index++) parameters[index] = '0;
      for (int lane = 0; lane < lane_total; lane++) begin
        lane_row_count[lane] = 0;
-@@ -838,10 +961,23 @@
+@@ -838,10 +965,23 @@
        cover_begun[number] = 1'b0;
        cover_hit[number] = 1'b0;
      end
@@ -288,7 +292,7 @@
      random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
      if (random_state == 0) random_state = 1;
      folder = {"tests/cases/", test_name};
-@@ -885,6 +1021,8 @@
+@@ -885,6 +1025,8 @@
          KIND_HOLD: hold_request = entry_field(entry, 2);
          KIND_RANDOM: do_random(entry);
          KIND_COVER: do_cover(entry);
@@ -297,7 +301,7 @@
          default: fail($sformatf("entry %0d: unknown kind", entry));
        endcase
      end
-@@ -896,6 +1034,7 @@
+@@ -896,6 +1038,7 @@
    end
  
    task automatic do_final();

@@ -1078,6 +1078,9 @@ def case_random(seed=808):
 PROBE_SPACING = 24
 PROBE_RUN = 48
 
+# probe flag: writes come before the last beat
+PROBE_WRITES = 8
+
 
 def stray_beats(random, lanes, count, start=0):
     """Value beats with unused sub-stream numbers, which their lanes discard."""
@@ -1091,33 +1094,41 @@ def stray_beats(random, lanes, count, start=0):
     return beats
 
 
-def credit_probe(program, lane, beats, commands=(), expected=None):
+def credit_probe(program, lane, beats, writes=(), expected=None):
     """Header beats of long zero runs for one lane, each followed by stray beats for
-    the other lanes, and configuration writes for the lane behind the last one.
+    the other lanes, and packets of configuration writes for the lane behind chosen
+    header beats (writes holds pairs of a beat index and the packet's commands).
 
     The lane frees no slot while its first header beat decodes, so the input must
     stall once the header buffer and the credits above the reserve are used up.
+    Each header beat is a tile of its own with its own tag, so that a beat taken
+    out of order or a tile end lost in the lane shows in the rows.
     """
     random = program.random
     segment = program.segments[lane]
-    rows = [Row(run=PROBE_RUN) for _ in range(BEAT_WORDS // 2 * beats)]
-    tile = Tile(rows, tag=lane, layer=0, scale=random.getrandbits(16))
-    first = len(segment.header_beats)
-    segment.add_tile(tile, program.configs[lane])
+    headers = []
+    for index in range(beats):
+        rows = [Row(run=PROBE_RUN) for _ in range(BEAT_WORDS // 2)]
+        tile = Tile(rows, tag=(lane + index) % 16, layer=0, scale=random.getrandbits(16))
+        first = len(segment.header_beats)
+        segment.add_tile(tile, program.configs[lane])
 
-    # the probe places the header beats itself
-    headers = [header.beat for header in segment.header_beats[first:]]
-    del segment.header_beats[first:]
+        # the probe places the header beats itself
+        headers += [header.beat for header in segment.header_beats[first:]]
+        del segment.header_beats[first:]
     assert len(headers) == beats
 
     others = [other for other in range(LANES) if other != lane]
     if expected is None:
         expected = held_header_beats(program.stepping)
-    entries = [Control("probe", expected, lane, "credit probe")]
+    flags = lane | (PROBE_WRITES if any(after < beats - 1 for after, _ in writes) else 0)
+    entries = [Control("probe", expected, flags, "credit probe")]
     for index, header in enumerate(headers):
         header.flags |= BEAT_TIGHT
         entries.append(header)
-        if index == beats - 1 and commands:
+        for after, commands in writes:
+            if after != index:
+                continue
             for head, second in commands:
                 program.apply(lane, head >> 28, head, second)
             config = packets.packet_beats(commands)
@@ -1161,19 +1172,30 @@ def case_a1_credit(seed=1101):
                                 job_end=True), tight=True)
         program.barrier()
 
-    # two writes take the last slots behind four header beats, then rows read them
+    # Writes take the last slots. In the first round three writes follow four
+    # header beats: the first waits in the pending write register behind the
+    # zero runs and the other two fill the input FIFO. In the second round a
+    # header beat between the first write and the other two keeps the second
+    # waiting in the pending write register, so that the third stays in the
+    # FIFO's last slot while the next tile's header beats arrive. Those rows
+    # read the rewritten entries, whose values come ahead of the probe.
     for lane in range(LANES):
-        layer_index = lane % 2
-        layer = layers[layer_index]
-        rows = [random_row(random, layer, random.randint(4, 12)) for _ in range(16)]
-        symbols = []
-        for row in rows:
-            symbols += [symbol for symbol in row.symbols if symbol not in symbols]
-        commands = rewrite_commands(program, lane, layer_index, symbols[:2])
-        credit_probe(program, lane, 4, commands, expected=4)
-        program.tile(lane, Tile(rows, tag=lane, layer=layer_index, scale=random.getrandbits(16),
-                                job_end=True), tight=True)
-        program.barrier()
+        for split in (False, True):
+            layer_index = lane % 2
+            layer = layers[layer_index]
+            rows = [random_row(random, layer, random.randint(4, 12)) for _ in range(24)]
+            symbols = []
+            for row in rows:
+                symbols += [symbol for symbol in row.symbols if symbol not in symbols]
+            commands = rewrite_commands(program, lane, layer_index, symbols[:3])
+            if split:
+                writes = [(2, commands[:1]), (3, commands[1:])]
+            else:
+                writes = [(3, commands)]
+            credit_probe(program, lane, 4, writes, expected=4)
+            program.tile(lane, Tile(rows, tag=lane, layer=layer_index, scale=random.getrandbits(16),
+                                    job_end=True, policy="early"), tight=True)
+            program.barrier()
     program.cover("credits", check=True)
 
     # full rate on every lane, then bursts to one lane at a time
