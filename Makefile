@@ -279,6 +279,7 @@ include flow/checks/checks.mk
 # ---- Stepping A1 -------------------------------------------------------------
 
 include eco/eco.mk
+include tests/a1/a1.mk
 
 # ---- Sign-off ----------------------------------------------------------------
 
