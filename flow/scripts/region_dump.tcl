@@ -147,6 +147,27 @@ foreach region [$block getRegions] {
   }
 }
 
+# The input fence is taken away after global placement; later databases
+# draw the stripe from the extent of its registers.
+if {[$block findRegion input] eq "NULL"} {
+  set box {}
+  foreach inst [$block getInsts] {
+    if {![string match {u_input.*} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set b [$inst getBBox]
+    if {$box eq ""} {
+      set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    } else {
+      lassign $box bx0 by0 bx1 by1
+      set box [list [expr {min($bx0, [$b xMin])}] [expr {min($by0, [$b yMin])}] \
+                    [expr {max($bx1, [$b xMax])}] [expr {max($by1, [$b yMax])}]]
+    }
+  }
+  if {$box ne ""} {
+    lassign $box bx0 by0 bx1 by1
+    puts $stream [join [list region input [microns $bx0] [microns $by0] [microns $bx1] [microns $by1]]]
+  }
+}
+
 foreach bterm [$block getBTerms] {
   if {![string match s_axis_t* [$bterm getName]]} continue
   foreach bpin [$bterm getBPins] {
