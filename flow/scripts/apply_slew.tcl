@@ -25,7 +25,10 @@ set resized {}
 set file [open $::env(RESULTS_DIR)/5_6_slew.txt]
 while {[gets $file line] >= 0} {
   lassign $line name kind
-  set net [$block findNet $name]
+  set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
   if {$net eq "NULL"} {
     utl::error FLW 981 "no net $name"
   }
