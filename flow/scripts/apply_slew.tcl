@@ -17,8 +17,12 @@ global_route -start_incremental
 # repeater halfway out, which roughly halves each wire and quarters its slew.
 # A clock leaf gets the next stronger driver of its family instead, so that
 # its sinks keep their order of arrival.
-set stronger {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
-              BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set stronger {}
+foreach flavour {L SL} {
+  foreach {from to} {BUFx2 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f BUFx16f BUFx24} {
+    dict set stronger ${from}_ASAP7_75t_$flavour ${to}_ASAP7_75t_$flavour
+  }
+}
 set touched {}
 set repeaters 0
 set resized {}
