@@ -53,7 +53,7 @@ while {[gets $file line] >= 0} {
     $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
     lappend resized $inst
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
         lappend touched [$iterm getNet]
       }
     }
