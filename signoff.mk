@@ -33,7 +33,8 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 OWN_CHECK_TARGETS = fourstate fourstate-fails scan-lane scan-lane-fails scan-top scan-top-fails \
                     flat-timing flat-timing-fails check-targets-lane check-targets-top \
                     check-utilization-lane-fails check-vt-lane-fails check-vt-top-fails \
-                    check-spares-lane-fails check-spares-top-fails
+                    check-spares-lane-fails check-spares-top-fails \
+                    check-scan-paths-lane-fails check-scan-paths-top-fails
 OWN_CHECK_INPUTS  = SCAN_ODB=$(LANE_RESULTS)/6_final.odb SCAN_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
                     SCAN_TOP_LANE_ODB=$(LANE_RESULTS)/6_final.odb
 
