@@ -13,7 +13,7 @@ The following table gives the outline as ``flow/outline.mk`` and ``flow/wde_top/
 Item                 Size or position (um)           Content
 ===================  ==============================  ============================================================
 die                  449.388 x 584.55                1.30 times taller than wide, 262,690 um2
-west column          60 wide, x 6 to 66              input stripe of 10 um at the pins, holders, parser, status
+west column          60 wide, x 6 to 66              input stripe of 16 um at the pins, holders, parser, status
 lane column          361.368 wide, x 70.032          eight lanes of 62.64 um on a pitch of 72.816 um
 channels             10.176 high                     plain channels between the lanes
 east strip           8 wide, x 435.4 to 443.3        east port registers beside their lanes
@@ -74,7 +74,7 @@ Mode ``func`` has a period of 1,111 ps with ``scan_en`` at 0, and mode ``shift``
 
 ``clk`` is the only clock, and no port is asynchronous. The ``clk`` pin feeds a ``BUFx16f`` in the south margin, which drives two roots in the channel nearest mid height. Each root drives a spine over its half of the lane column with a ``BUFx16f`` below every lane (``flow/wde_top/clock_trunk.tcl``). Each channel buffer feeds a ``BUFx4`` tap for the lane clock pin above it and a ``BUFx12`` branch to the top registers at that height on each side, which the tree builder buffers down to the leaves. After the tree every tap is delayed to the latest one within 8 ps, with a lane tap counted at its pin arrival plus the lane's insertion from its timing view, so a lane register and a top register see the same arrival (``flow/wde_top/post_cts.tcl``).
 
-The leaves that clock only stream input and skid registers are then advanced by 45 ps (``CLOCK_INPUT_ADVANCE``) by taking delay cells out in front of them, because a stream input's hold counts from the mean arrival with no clock path in common with its register. The advance is taken from the block's own part of the input budgets. A leaf whose registers have less setup slack than the advance plus 30 ps keeps its clock, such as the leaf of the ``s_axis_tready`` register, whose input paths are the tightest at the west edge. ``signoff/wde_top.toml`` lists the advanced registers (``u_input.*``) as a clock offset with that reason. Runs 018b and 018 used an advance of 30 ps (114 leaves), and the advance of 45 ps has not been built yet.
+The stream input and skid registers hang on clock taps of their own, balanced 40 ps (``CLOCK_INPUT_ADVANCE``) ahead of the other taps, because a stream input's hold counts from the mean arrival with no clock path in common with its register. The advance is taken from the block's own part of the input budgets. The ready register stays on the ordinary taps. ``signoff/wde_top.toml`` lists the advanced registers (``u_input.*``) as a clock offset with that reason. In run 019 the input taps came 42 to 56 ps ahead of the target after the tree, on placement parasitics; runs 018b and 018 used an advance of 30 ps by removing delay cells in front of 114 leaves.
 
 4.2 Latency and skew at the ports
 ---------------------------------
