@@ -258,6 +258,10 @@ include tests/scan/top_scan.mk
 include flow/checks/checks.mk
 -include flow/checks/flat.mk
 
+# ---- Stepping A1 ECO checks and hand-off views --------------------------------
+
+include flow/eco/eco.mk
+
 # ---- Sign-off ----------------------------------------------------------------
 
 include signoff.mk
