@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco.mk
-# Stepping A1 checks: GDS XOR
+# Stepping A1 checks: GDS XOR and gate count
 # ==============================================================================
 
 ECO_OUT         = build/eco
@@ -9,7 +9,7 @@ ECO_TIMEOUT     = 1800
 LANE_A1_RESULTS = build/flow_lane/results/asap7/wde_lane/a1
 TOP_A1_RESULTS  = build/flow_top/results/asap7/wde_top/a1
 
-.PHONY: xor-lane xor-top xor-lane-fails
+.PHONY: xor-lane xor-top xor-lane-fails gate-count-lane gate-count-top gate-count-lane-fails
 
 # ---- GDS XOR -----------------------------------------------------------------
 
@@ -52,3 +52,66 @@ xor-lane-fails:
 	fi
 	grep "^FAIL" $(ECO_OUT)/xor_broken_missing.txt
 	echo "gds_xor failed on every faulty copy, as it must"
+
+# ---- Gate count --------------------------------------------------------------
+
+# Databases or the flow's netlists, both of one kind (GATE_A0, GATE_A1).
+# Nets are matched by name, which an ECO on the database keeps.
+GATE_LIMIT      = 30
+GATE_LANE_A0    = $(or $(GATE_A0),$(LANE_RESULTS)/6_final.odb)
+GATE_LANE_A1    = $(or $(GATE_A1),$(LANE_A1_RESULTS)/6_final.odb)
+GATE_TOP_A0     = $(or $(GATE_A0),build/flow_top/results/asap7/wde_top/base/6_final.odb)
+GATE_TOP_A1     = $(or $(GATE_A1),$(TOP_A1_RESULTS)/6_final.odb)
+
+# $(1) level's flow command, $(2) database or netlist, $(3) dump name
+netlist_dump = mkdir -p $(ECO_OUT)/dumps && rm -f $(ECO_OUT)/dumps/$(3).txt && timeout $(ECO_TIMEOUT) $(1) NUM_CORES=$(ECO_THREADS) \
+  RUN_SCRIPT=flow/eco/netlist_dump.tcl RUN_LOG_NAME_STEM=dump_$(3) \
+  DUMP_INPUT=$(abspath $(2)) DUMP_OUTPUT=$(abspath $(ECO_OUT)/dumps/$(3).txt) run > /dev/null && \
+  test -s $(ECO_OUT)/dumps/$(3).txt
+
+# $(1) A0 dump name, $(2) A1 dump name, $(3) report
+gate_count = tclsh flow/eco/gate_count.tcl $(ECO_OUT)/dumps/$(1).txt $(ECO_OUT)/dumps/$(2).txt $(3) \
+  $(GATE_LIMIT) 'spare_*'
+
+gate-count-lane:
+	$(call netlist_dump,$(LANE),$(GATE_LANE_A0),lane_a0)
+	$(call netlist_dump,$(LANE),$(GATE_LANE_A1),lane_a1)
+	$(call gate_count,lane_a0,lane_a1,$(ECO_OUT)/gate_count_lane.txt)
+
+gate-count-top:
+	$(call netlist_dump,$(TOP),$(GATE_TOP_A0),top_a0)
+	$(call netlist_dump,$(TOP),$(GATE_TOP_A1),top_a1)
+	$(call gate_count,top_a0,top_a1,$(ECO_OUT)/gate_count_top.txt)
+
+# A0 against itself counts nothing. Copies with 31 spare gates connected, a
+# moved cell and a swapped master must each fail with their reason, the
+# first as a database and as a netlist.
+# $(1) fault, $(2) text that the report must hold
+define gate_count_must_fail
+	rm -f $(ECO_OUT)/gate_broken_$(1).odb
+	timeout $(ECO_TIMEOUT) $(LANE) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=flow/eco/break_netlist.tcl \
+	  RUN_LOG_NAME_STEM=break_netlist_$(1) BREAK_KIND=$(1) BREAK_INPUT=$(abspath $(GATE_LANE_A0)) \
+	  BREAK_OUTPUT=$(abspath $(ECO_OUT)/gate_broken_$(1).odb) run | grep '^break'
+	test -f $(ECO_OUT)/gate_broken_$(1).odb
+	$(call netlist_dump,$(LANE),$(ECO_OUT)/gate_broken_$(1).odb,broken_$(1))
+	if $(call gate_count,lane_a0,broken_$(1),$(ECO_OUT)/gate_broken_$(1).txt) > /dev/null; then \
+	  echo "gate_count passed the $(1) fault"; exit 1; \
+	fi
+	grep -q "$(2)" $(ECO_OUT)/gate_broken_$(1).txt || { echo "gate_count did not report: $(2)"; exit 1; }
+	grep -m 3 "^FAIL" $(ECO_OUT)/gate_broken_$(1).txt
+endef
+
+gate-count-lane-fails:
+	$(call netlist_dump,$(LANE),$(GATE_LANE_A0),lane_a0)
+	$(call gate_count,lane_a0,lane_a0,$(ECO_OUT)/gate_self.txt) | tail -n 2
+	$(call gate_count_must_fail,count,^FAIL 31 gates changed)
+	$(call gate_count_must_fail,moved,^FAIL cell .* moved)
+	$(call gate_count_must_fail,master,^FAIL cell spare_0_nand changed master)
+	$(call netlist_dump,$(LANE),$(basename $(GATE_LANE_A0)).v,lane_a0_netlist)
+	$(call netlist_dump,$(LANE),$(ECO_OUT)/gate_broken_count.v,broken_count_netlist)
+	if $(call gate_count,lane_a0_netlist,broken_count_netlist,$(ECO_OUT)/gate_broken_netlist.txt) > /dev/null; then \
+	  echo "gate_count passed the netlist with 31 gates changed"; exit 1; \
+	fi
+	grep "^FAIL 31 gates changed" $(ECO_OUT)/gate_broken_netlist.txt
+	rm -f $(ECO_OUT)/gate_broken_*.odb
+	echo "gate_count failed on every faulty copy, as it must"
