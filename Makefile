@@ -261,6 +261,7 @@ include flow/checks/checks.mk
 # ---- Stepping A1 ECO checks and hand-off views --------------------------------
 
 include flow/eco/eco.mk
+include flow/handoff/handoff.mk
 
 # ---- Sign-off ----------------------------------------------------------------
 
