@@ -258,8 +258,9 @@ include tests/scan/top_scan.mk
 include flow/checks/checks.mk
 -include flow/checks/flat.mk
 
-# ---- Stepping A1 ECO checks and hand-off views --------------------------------
+# ---- Stepping A1 -------------------------------------------------------------
 
+include eco/eco.mk
 include flow/eco/eco.mk
 include flow/handoff/handoff.mk
 
