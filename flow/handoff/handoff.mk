@@ -11,7 +11,7 @@ HANDOFF_MODES     = func shift
 handoff_variant   = $(if $(filter A0,$(HANDOFF_STEPPING)),base,$(shell echo $(HANDOFF_STEPPING) | tr A-Z a-z))
 handoff_design    = wde_$(HANDOFF_LEVEL)
 handoff_lane      = build/flow_lane/results/asap7/wde_lane/$(handoff_variant)
-handoff_flow      = $(if $(filter lane,$(HANDOFF_LEVEL)),$(LANE),$(TOP) LANE_VIEWS=$(handoff_lane))
+handoff_flow      = $(if $(filter lane,$(HANDOFF_LEVEL)),$(LANE),$(TOP) LANE_VIEWS=$(handoff_lane)) FLOW_VARIANT=$(handoff_variant)
 HANDOFF_RESULTS  ?= build/flow_$(HANDOFF_LEVEL)/results/asap7/$(handoff_design)/$(handoff_variant)
 HANDOFF_DIR       = build/handoff/$(HANDOFF_STEPPING)/$(HANDOFF_LEVEL)
 
@@ -22,6 +22,19 @@ HANDOFF_VIEWS       = $(handoff_design).gds $(handoff_design).lef $(handoff_desi
                       $(foreach mode,$(HANDOFF_MODES),$(handoff_design)_$(mode).sdc)
 
 .PHONY: handoff handoff-views abstract-top handoff-fails
+
+# ---- Lane LEF and timing views -----------------------------------------------
+
+# As make abstract-lane writes them from the final lane, but without its
+# prerequisites, which would rebuild a stepping from RTL.
+define lane_views
+	for corner in slow fast typ; do \
+	  $(LANE) FLOW_VARIANT=$(handoff_variant) RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(1)/6_final.odb ABSTRACT_SPEF=$(1)/6_final.spef ABSTRACT_TREE=1 \
+	    ABSTRACT_SDC=constraints/wde_lane_abstract.sdc ABSTRACT_DIR=$(1) run || exit 1; \
+	  test -s $(1)/wde_lane_$$corner.lib || exit 1; \
+	done
+endef
 
 # ---- Top LEF and timing views ------------------------------------------------
 
@@ -47,9 +60,10 @@ handoff:
 	@missing=0; for view in $(HANDOFF_FLOW_VIEWS); do \
 	  test -s $(HANDOFF_RESULTS)/$$view || { echo "missing view $(HANDOFF_RESULTS)/$$view"; missing=1; }; \
 	done; test $$missing -eq 0
-	test -s $(HANDOFF_RESULTS)/$(handoff_design)_typ.lib -a -s $(HANDOFF_RESULTS)/$(handoff_design).lef || \
-	  $(if $(filter lane,$(HANDOFF_LEVEL)),$(MAKE) abstract-lane LANE_RESULTS=$(HANDOFF_RESULTS), \
-	    $(MAKE) abstract-top TOP_VIEWS_RESULTS=$(HANDOFF_RESULTS) ABSTRACT_LANE_VIEWS=$(handoff_lane))
+	if ! test -s $(HANDOFF_RESULTS)/$(handoff_design)_typ.lib -a -s $(HANDOFF_RESULTS)/$(handoff_design).lef; then \
+	  $(if $(filter lane,$(HANDOFF_LEVEL)),$(call lane_views,$(HANDOFF_RESULTS)), \
+	    $(MAKE) abstract-top TOP_VIEWS_RESULTS=$(HANDOFF_RESULTS) ABSTRACT_LANE_VIEWS=$(handoff_lane)); \
+	fi
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	for mode in $(HANDOFF_MODES); do \
 	  $(handoff_flow) RUN_SCRIPT=flow/handoff/mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
