@@ -283,17 +283,18 @@ Stepping A1 makes two changes, each within 30 gates, on metal and vias alone. Th
 
 Change 1 makes the distributor withhold ``s_axis_tready`` while any lane has fewer than two credits, instead of one. The thermometer credit counts make it a pure rewire of 16 inputs with no new gate. For each lane, the two inputs of its ready term move one bit up its count, from "two or more" to "three or more" and from "one or more" to "two or more". The parser is no lane, and its term keeps its threshold of one credit. The moved inputs are early signals, and the late part of the cone keeps its wires.
 
-Change 2 adds a sticky invalid-code flag in each lane. A spare ``SDFHx1`` holds the flag inverted, so that its ``QN`` output is the flag itself. It is set from the OR over the four decoders of the AND of "no match" and "takes a symbol", and cleared by the lane's registered reset. The reserved ``lane_status`` bit is reconnected from its tie cell to ``QN``. Change 2 needs no gate at the top, because the top's status reply already carries that bit. The following table counts the spare cells of change 2 in one lane.
+Change 2 adds a sticky invalid-code flag in each lane (interface specification, section 10.3). A spare ``SDFHx1`` on a clock leaf and in a scan chain holds the flag, and a spare inverter on its ``QN`` gives the flag to the feedback and to the port. The flag is set from the OR over the four decoders of the registered "takes a symbol" and "no match" (``take_late`` and ``no_match_late``). Their flops offer only the complements, so a single NOR2 forms each product. The flag is cleared by the lane's registered reset through the AO22 spare, which takes ``~reset`` from the nearest net of the reset tree. The reserved ``lane_status`` bit is released from its tie cell and driven by a spare buffer beside its pin, 180 um west of the flag, with spare buffers repeating the flag at least every 60 um on the way. Change 2 needs no gate at the top, because the top's status reply already carries that bit. The following table counts the spare cells of change 2 in one lane, as run A1-01 placed them. The gate count of the ECO adds the released tie cell, 15 in all.
 
 =========================================  ============  =======
 Function                                   Cells         Count
 =========================================  ============  =======
-no match AND takes a symbol, per decoder   NAND2         4
-OR of the four decoders                    NAND2, NOR2   3
-flag OR new term                           INV, NAND2    2
-clear by reset                             NAND2         1
+takes a symbol AND no match, per decoder   NOR2          4
+OR of the four decoders                    NOR2, NAND2   3
+next state, cleared by reset               AO22          1
+flag from QN                               INV           1
+repeaters and port buffer                  BUF           4
 flag                                       SDFHx1        1
-Total                                                    11
+Total                                                    14
 =========================================  ============  =======
 
 12.2 Frozen layers

@@ -30,3 +30,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 018b,18cfe79,wde_top,5_1_grt (rst_n mid die; hold with delay cells; input leaves advanced),-123.4,-2672.0,-12.0,17,,
 018,b423a25,wde_top,6_final (two router iterations; sign-off),-190.0,,-25.1,,64107,8894.5
 018,b423a25,wde_top+wde_lane,flat timing in four sessions (top 6_final; lane 018 6_final),-190.0,-24123.4,-15.5,,,
+A1-01,uncommitted,wde_lane,6_final (change 2 ECO on 018; 15 gates; XOR fails on M1 by 0.011332 um2 of V1 pads),8.75,0.0,,,0,

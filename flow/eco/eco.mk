@@ -115,3 +115,23 @@ gate-count-lane-fails:
 	grep "^FAIL 31 gates changed" $(ECO_OUT)/gate_broken_netlist.txt
 	rm -f $(ECO_OUT)/gate_broken_*.odb
 	echo "gate_count failed on every faulty copy, as it must"
+
+# ---- Lane change 2 -----------------------------------------------------------
+
+# The ECO reads the routed A0 lane and writes the fill stage of the variant
+# a1, from which the flow's final step writes the A1 views. The A0 lane is
+# not rebuilt here (make final-lane).
+LANE_A1 = $(LANE) FLOW_VARIANT=a1 NUM_CORES=$(ECO_THREADS)
+
+.PHONY: eco-lane
+
+eco-lane:
+	test -f $(LANE_RESULTS)/6_final.odb -a -f $(LANE_RESULTS)/6_final.sdc
+	mkdir -p $(LANE_A1_RESULTS)
+	rm -f $(LANE_A1_RESULTS)/6_1_fill.odb
+	timeout $(ECO_TIMEOUT) $(LANE_A1) RUN_SCRIPT=flow/eco/lane_invalid_flag.tcl RUN_LOG_NAME_STEM=6_0_eco_invalid_flag \
+	  ECO_INPUT=$(abspath $(LANE_RESULTS)/6_final.odb) ECO_OUTPUT=$(abspath $(LANE_A1_RESULTS)/6_1_fill.odb) run
+	test -f $(LANE_A1_RESULTS)/6_1_fill.odb
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_A1_RESULTS)/6_1_fill.sdc
+	$(LANE_A1) do-6_report
+	$(LANE_A1) do-gds

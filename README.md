@@ -43,7 +43,7 @@ Open (`signoff/pending` lists each sign-off item with its figure):
 - An ECO that repairs on the routed lane and keeps the unchanged wires was tried four ways and not achieved (run 011). `make route-lane LANE_ECO=1` keeps the version that routes the lane again.
 - The top's aspect ratio is 1.26 against about 1.3, because the west column grew to 48 um for routing.
 - The cell count is 458,651 against the estimate of 224,000 (plan section 1.3).
-- The A1 respin is not done. The design is not signed off.
+- Stepping A1: change 2 runs as an ECO on the routed lane (`make eco-lane`, run A1-01) with 15 gates, but its XOR fails on M1 by 0.011 um2, the pads of 63 V1 landings that the router moved, added or removed at the pins of the rerouted nets. Change 1 at the top has no ECO yet, and neither level has an A1 sign-off configuration, equivalence proof or hand-off. The design is not signed off.
 
 ## Tools
 
@@ -60,6 +60,10 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check with its failing twin |
 | `make check-targets-lane`, `make scan-lane`, `make scan-top`, `make flat-timing`, `make fourstate` | the own checks, each with a `-fails` twin on a broken copy |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
+| `make eco-lane` | change 2 of stepping A1 on the routed A0 lane (`flow/eco/lane_invalid_flag.tcl`), then the flow's final step and GDS in the variant `a1` |
+| `make xor-lane`, `make xor-top` | the layer-by-layer XOR of the A0 and A1 GDS (or `XOR_A0`, `XOR_A1`), which fails on any difference below V1; `xor-lane-fails` moves an M1 and a gate polygon |
+| `make gate-count-lane`, `make gate-count-top` | the gates that an ECO changed (or of `GATE_A0`, `GATE_A1`, databases or netlists), which fails over 30 or on an added, removed, moved or resized cell; `gate-count-lane-fails` |
+| `make handoff HANDOFF_LEVEL=lane HANDOFF_STEPPING=A0` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode under `build/handoff/STEPPING/LEVEL/`, failing on a missing view; `make abstract-top` writes the top's LEF and Liberty; `handoff-fails` |
 | `make picture-lane-routed`, `make picture-top`, `make picture-top-routed` | the layout pictures under `runs/` |
 | `python3 -m model.cases` | writes the test inputs in `tests/cases/` |
 
