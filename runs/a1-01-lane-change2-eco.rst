@@ -100,6 +100,15 @@ No sign-off run was made on the A1 lane, and neither the
 equivalence proof against the A1 RTL nor a ``[frozen]`` configuration for
 A1 exists yet.
 
+Hand-off
+--------
+
+``make handoff HANDOFF_LEVEL=lane HANDOFF_STEPPING=A1`` then wrote the A1
+lane's LEF and Liberty at SS, TT and FF from its final SPEF and gathered
+its eleven views in 4.0 minutes. The XOR of the routed top of run 018
+against itself passed in 208 s with 1.2 GB, so the top's A1 XOR fits the
+machine.
+
 Run times
 ---------
 

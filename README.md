@@ -43,7 +43,7 @@ Open (`signoff/pending` lists each sign-off item with its figure):
 - An ECO that repairs on the routed lane and keeps the unchanged wires was tried four ways and not achieved (run 011). `make route-lane LANE_ECO=1` keeps the version that routes the lane again.
 - The top's aspect ratio is 1.26 against about 1.3, because the west column grew to 48 um for routing.
 - The cell count is 458,651 against the estimate of 224,000 (plan section 1.3).
-- Stepping A1: change 2 runs as an ECO on the routed lane (`make eco-lane`, run A1-01) with 15 gates, but its XOR fails on M1 by 0.011 um2, the pads of 63 V1 landings that the router moved, added or removed at the pins of the rerouted nets. Change 1 at the top has no ECO yet, and neither level has an A1 sign-off configuration, equivalence proof or hand-off. The design is not signed off.
+- Stepping A1: change 2 runs as an ECO on the routed lane (`make eco-lane`, run A1-01) with 15 gates, but its XOR fails on M1 by 0.011 um2, the pads of 63 V1 landings that the router moved, added or removed at the pins of the rerouted nets. Its hand-off views were gathered (`make handoff HANDOFF_STEPPING=A1`). Change 1 at the top has no ECO yet, and neither level has an A1 sign-off configuration or equivalence proof. The design is not signed off.
 
 ## Tools
 
