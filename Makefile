@@ -280,6 +280,8 @@ include flow/checks/checks.mk
 
 include eco/eco.mk
 include tests/a1/a1.mk
+include flow/eco/eco.mk
+include flow/handoff/handoff.mk
 
 # ---- Sign-off ----------------------------------------------------------------
 

@@ -1,0 +1,137 @@
+# ==============================================================================
+# eco.mk
+# Stepping A1 checks: GDS XOR and gate count
+# ==============================================================================
+
+ECO_OUT         = build/eco
+ECO_THREADS     = 2
+ECO_TIMEOUT     = 1800
+LANE_A1_RESULTS = build/flow_lane/results/asap7/wde_lane/a1
+TOP_A1_RESULTS  = build/flow_top/results/asap7/wde_top/a1
+
+.PHONY: xor-lane xor-top xor-lane-fails gate-count-lane gate-count-top gate-count-lane-fails
+
+# ---- GDS XOR -----------------------------------------------------------------
+
+# XOR_A0 and XOR_A1 name other files, for example a copy under build/.
+XOR_LANE_A0 = $(or $(XOR_A0),$(LANE_RESULTS)/6_final.gds)
+XOR_LANE_A1 = $(or $(XOR_A1),$(LANE_A1_RESULTS)/6_final.gds)
+XOR_TOP_A0  = $(or $(XOR_A0),build/flow_top/results/asap7/wde_top/base/6_final.gds)
+XOR_TOP_A1  = $(or $(XOR_A1),$(TOP_A1_RESULTS)/6_final.gds)
+
+# $(1) A0 GDS, $(2) A1 GDS, $(3) report
+gds_xor = mkdir -p $(ECO_OUT) && timeout $(ECO_TIMEOUT) $(PYTHON_EXE) flow/eco/gds_xor.py --a $(1) --b $(2) \
+  --platform $(FLOW_HOME)/platforms/asap7 --flow-home $(FLOW_HOME) --report $(3) --threads $(ECO_THREADS)
+
+xor-lane:
+	$(call gds_xor,$(XOR_LANE_A0),$(XOR_LANE_A1),$(ECO_OUT)/xor_lane.txt)
+
+xor-top:
+	$(call gds_xor,$(XOR_TOP_A0),$(XOR_TOP_A1),$(ECO_OUT)/xor_top.txt)
+
+# Copies of A0 with one M1 polygon and one gate polygon moved, and a missing
+# file, must each fail, and the report must name the frozen layer.
+# $(1) layer, $(2) shift in um, $(3) name
+define xor_must_fail
+	$(PYTHON_EXE) flow/eco/break_gds.py --gds $(XOR_LANE_A0) --out $(ECO_OUT)/xor_broken_$(3).gds \
+	  --layer $(1) --shift-um $(2)
+	if $(call gds_xor,$(XOR_LANE_A0),$(ECO_OUT)/xor_broken_$(3).gds,$(ECO_OUT)/xor_broken_$(3).txt) > /dev/null; then \
+	  echo "gds_xor passed a moved $(1) polygon"; exit 1; \
+	fi
+	grep -q "^FAIL $(1) " $(ECO_OUT)/xor_broken_$(3).txt || { echo "gds_xor did not name $(1)"; exit 1; }
+	grep "^FAIL" $(ECO_OUT)/xor_broken_$(3).txt
+	rm -f $(ECO_OUT)/xor_broken_$(3).gds
+endef
+
+xor-lane-fails:
+	mkdir -p $(ECO_OUT)
+	$(call xor_must_fail,19/0,0.036,m1)
+	$(call xor_must_fail,7/0,0.054,gate)
+	if $(call gds_xor,$(XOR_LANE_A0),$(ECO_OUT)/no_such.gds,$(ECO_OUT)/xor_broken_missing.txt) > /dev/null; then \
+	  echo "gds_xor passed a missing file"; exit 1; \
+	fi
+	grep "^FAIL" $(ECO_OUT)/xor_broken_missing.txt
+	echo "gds_xor failed on every faulty copy, as it must"
+
+# ---- Gate count --------------------------------------------------------------
+
+# Databases or the flow's netlists, both of one kind (GATE_A0, GATE_A1).
+# Nets are matched by name, which an ECO on the database keeps.
+GATE_LIMIT      = 30
+GATE_LANE_A0    = $(or $(GATE_A0),$(LANE_RESULTS)/6_final.odb)
+GATE_LANE_A1    = $(or $(GATE_A1),$(LANE_A1_RESULTS)/6_final.odb)
+GATE_TOP_A0     = $(or $(GATE_A0),build/flow_top/results/asap7/wde_top/base/6_final.odb)
+GATE_TOP_A1     = $(or $(GATE_A1),$(TOP_A1_RESULTS)/6_final.odb)
+
+# $(1) level's flow command, $(2) database or netlist, $(3) dump name
+netlist_dump = mkdir -p $(ECO_OUT)/dumps && rm -f $(ECO_OUT)/dumps/$(3).txt && timeout $(ECO_TIMEOUT) $(1) NUM_CORES=$(ECO_THREADS) \
+  RUN_SCRIPT=flow/eco/netlist_dump.tcl RUN_LOG_NAME_STEM=dump_$(3) \
+  DUMP_INPUT=$(abspath $(2)) DUMP_OUTPUT=$(abspath $(ECO_OUT)/dumps/$(3).txt) run > /dev/null && \
+  test -s $(ECO_OUT)/dumps/$(3).txt
+
+# $(1) A0 dump name, $(2) A1 dump name, $(3) report
+gate_count = tclsh flow/eco/gate_count.tcl $(ECO_OUT)/dumps/$(1).txt $(ECO_OUT)/dumps/$(2).txt $(3) \
+  $(GATE_LIMIT) 'spare_*'
+
+gate-count-lane:
+	$(call netlist_dump,$(LANE),$(GATE_LANE_A0),lane_a0)
+	$(call netlist_dump,$(LANE),$(GATE_LANE_A1),lane_a1)
+	$(call gate_count,lane_a0,lane_a1,$(ECO_OUT)/gate_count_lane.txt)
+
+gate-count-top:
+	$(call netlist_dump,$(TOP),$(GATE_TOP_A0),top_a0)
+	$(call netlist_dump,$(TOP),$(GATE_TOP_A1),top_a1)
+	$(call gate_count,top_a0,top_a1,$(ECO_OUT)/gate_count_top.txt)
+
+# A0 against itself counts nothing. Copies with 31 spare gates connected, a
+# moved cell and a swapped master must each fail with their reason, the
+# first as a database and as a netlist.
+# $(1) fault, $(2) text that the report must hold
+define gate_count_must_fail
+	rm -f $(ECO_OUT)/gate_broken_$(1).odb
+	timeout $(ECO_TIMEOUT) $(LANE) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=flow/eco/break_netlist.tcl \
+	  RUN_LOG_NAME_STEM=break_netlist_$(1) BREAK_KIND=$(1) BREAK_INPUT=$(abspath $(GATE_LANE_A0)) \
+	  BREAK_OUTPUT=$(abspath $(ECO_OUT)/gate_broken_$(1).odb) run | grep '^break'
+	test -f $(ECO_OUT)/gate_broken_$(1).odb
+	$(call netlist_dump,$(LANE),$(ECO_OUT)/gate_broken_$(1).odb,broken_$(1))
+	if $(call gate_count,lane_a0,broken_$(1),$(ECO_OUT)/gate_broken_$(1).txt) > /dev/null; then \
+	  echo "gate_count passed the $(1) fault"; exit 1; \
+	fi
+	grep -q "$(2)" $(ECO_OUT)/gate_broken_$(1).txt || { echo "gate_count did not report: $(2)"; exit 1; }
+	grep -m 3 "^FAIL" $(ECO_OUT)/gate_broken_$(1).txt
+endef
+
+gate-count-lane-fails:
+	$(call netlist_dump,$(LANE),$(GATE_LANE_A0),lane_a0)
+	$(call gate_count,lane_a0,lane_a0,$(ECO_OUT)/gate_self.txt) | tail -n 2
+	$(call gate_count_must_fail,count,^FAIL 31 gates changed)
+	$(call gate_count_must_fail,moved,^FAIL cell .* moved)
+	$(call gate_count_must_fail,master,^FAIL cell spare_0_nand changed master)
+	$(call netlist_dump,$(LANE),$(basename $(GATE_LANE_A0)).v,lane_a0_netlist)
+	$(call netlist_dump,$(LANE),$(ECO_OUT)/gate_broken_count.v,broken_count_netlist)
+	if $(call gate_count,lane_a0_netlist,broken_count_netlist,$(ECO_OUT)/gate_broken_netlist.txt) > /dev/null; then \
+	  echo "gate_count passed the netlist with 31 gates changed"; exit 1; \
+	fi
+	grep "^FAIL 31 gates changed" $(ECO_OUT)/gate_broken_netlist.txt
+	rm -f $(ECO_OUT)/gate_broken_*.odb
+	echo "gate_count failed on every faulty copy, as it must"
+
+# ---- Lane change 2 -----------------------------------------------------------
+
+# The ECO reads the routed A0 lane and writes the fill stage of the variant
+# a1, from which the flow's final step writes the A1 views. The A0 lane is
+# not rebuilt here (make final-lane).
+LANE_A1 = $(LANE) FLOW_VARIANT=a1 NUM_CORES=$(ECO_THREADS)
+
+.PHONY: eco-lane
+
+eco-lane:
+	test -f $(LANE_RESULTS)/6_final.odb -a -f $(LANE_RESULTS)/6_final.sdc
+	mkdir -p $(LANE_A1_RESULTS)
+	rm -f $(LANE_A1_RESULTS)/6_1_fill.odb
+	timeout $(ECO_TIMEOUT) $(LANE_A1) RUN_SCRIPT=flow/eco/lane_invalid_flag.tcl RUN_LOG_NAME_STEM=6_0_eco_invalid_flag \
+	  ECO_INPUT=$(abspath $(LANE_RESULTS)/6_final.odb) ECO_OUTPUT=$(abspath $(LANE_A1_RESULTS)/6_1_fill.odb) run
+	test -f $(LANE_A1_RESULTS)/6_1_fill.odb
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_A1_RESULTS)/6_1_fill.sdc
+	$(LANE_A1) do-6_report
+	$(LANE_A1) do-gds
