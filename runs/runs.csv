@@ -31,3 +31,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 018,b423a25,wde_top,6_final (two router iterations; sign-off),-190.0,,-25.1,,64107,8894.5
 018,b423a25,wde_top+wde_lane,flat timing in four sessions (top 6_final; lane 018 6_final),-190.0,-24123.4,-15.5,,,
 A1-01,uncommitted,wde_lane,6_final (change 2 ECO on 018; 15 gates; XOR fails on M1 by 0.011332 um2 of V1 pads),8.75,0.0,,,0,
+019,a9a74f4,wde_lane,6_final (outline at 53%; hold ECO with SRAM margin; slew ECO; sign-off PASS),10.0,0.0,7.1,0,0,7103.6
+019,a9a74f4,wde_top,5_1_grt (1.3 die; input stripe; input taps 40 ps ahead; repair on the global route),2.9,0.0,,0,,9321.6
