@@ -2,48 +2,52 @@
 
 Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in ASAP7 at 900 MHz. It takes compressed weight tiles from the weight DMA on a 512-bit AXI4-Stream at its west edge and delivers 32-weight INT8 rows to the MAC array at its east edge, one row a cycle in each of eight lanes. Each lane (`wde_lane`, a hardened partition placed eight times) holds four canonical-code decoders, each with a 256x64 stream buffer and a 256x32 value table, so the engine holds 64 SRAMs. The top (`wde_top`) holds the input registers, the distributor with thermometer credit counts, the configuration parser, the status stream and the east port registers.
 
-![Routed lane (run 017b), made by make picture-lane-routed](runs/lane_routed.png)
+![Routed lane (run 019), made by make picture-lane-routed](runs/lane_routed.png)
 
 ## Targets and results
 
-Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate.
+Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate. `wde_lane` is signed off (SIGNOFF PASS, run 019); `wde_top` is not, and the design is not signed off.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +6.9 ps at every corner, hold -5.1 ps at FF on 1 of 16,027 endpoints (sign-off) | lane 018, 78e4a05 |
-| | | top, routed for two router iterations: setup -190.0 ps at SS on 486 of 21,191 endpoints, hold -25.1 ps at SS and -15.5 ps at FF (sign-off); flat timing gives the same -190.0 ps | top 018, b423a25 |
-| Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`, also on the lane's final netlist, gatesim 20 of 20) | lane 018 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 checks passed; top not routed in this commit (its last sign-off, run 018 on the old floorplan, was SIGNOFF FAIL) | lane 019, a9a74f4 |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +10.0 ps at SS, hold +7.1 ps at FF (sign-off) | lane 019, a9a74f4 |
+| | | top: +2.9 ps at global route with the flow's constraints; not measured on routed wires (run 018 on the old floorplan: -190.0 ps) | top 019, a9a74f4 |
+| Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`, also on the lane's final netlist, gatesim 20 of 20) | lane 019 |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
-| Cells | about 224,000 (estimate) | lane 43,522 after synthesis and 49,674 routed, top 61,259 placed: 458,651 in the engine | lane 018, top 018 |
+| Cells | about 224,000 (estimate) | lane 43,522 after synthesis and 51,375 routed, top 73,630 at global route: 484,630 in the engine | lane 019, top 019 |
 | SRAMs | 64 | 64 (8 a lane) | lane 005 |
-| Lane utilization | 53% with spares | 51.97% routed (own check) | lane 018 |
-| SLVT share | at most 32% a level | lane 2.22% routed, top 0.61% at global route | lane 018, top 018b |
-| Spares | at least 2% of cell area, 20 um rule | lane 2.22%, every sampled point within 16.5 um of each kind; top 6.32%, but up to 10 points of the west column 21.6 to 22.6 um from a spare | lane 018, top 018b |
-| Scan chains | at most 500 flops | lane 17 of at most 458, top 24 of at most 421; every chain shifts through the top's pins | lane 012, top 013 |
-| Top aspect ratio | about 1.3 | 549.99 / 437.4 = 1.26 (floorplan with the taller lane) | top 017 |
-| Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 018 |
-| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.17% VDD, 0.22% VSS; top 17.4% on a layout with a supply short | lane 018, top 018 |
-| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top 64,107 DRC markers and 492 shorted nets | lane 018, top 018 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 19.1 minutes on a clean clone | c0dcb3b |
+| Lane outline and utilization | 53% with spares; die 22,150 to 22,800 um2 | 53.44% routed (own check, 53% within half a point), die 361.368 x 62.64 um, 22,636 um2 | lane 019 |
+| Top outline | about 1.3 taller than wide, plain channels of at most 12 um, die at most 273,000 um2 | 584.55 / 449.388 = 1.30, channels 10.176 um, 262,690 um2 | top 019 |
+| SLVT share | at most 32% a level | lane 2.65% routed, top 0.50% at global route | lane 019, top 019 |
+| Spares | at least 2% of cell area, 20 um rule | lane 2.24%, every sampled point within 17.7 um of each kind; top 5.32% at global route, within 17.5 um | lane 019, top 019 |
+| Scan chains | at most 500 flops | lane 17 of at most 458, top 24 of at most 418; every chain shifts through the top's pins (run 013) | lane 012, top 019 |
+| Clock slew | at most 60 ps at TT | lane 51.6 ps (sign-off); top not measured in this commit | lane 019 |
+| Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 019 |
+| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 019 |
+| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 019 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2: 15 gates, but M1 differs in 63 V1 landing pads (trial on the lane of run 018); top change 1 not done | A1-01 |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 22.8 minutes on a clean clone (machine shared with a sign-off run) | a9a74f4 |
 
 ## Closed and open
 
 Closed:
-- The specification (`doc/interface.rst`), the design plan with its derivations (`doc/plan.rst`) and the design review table (`doc/design_review.rst`).
+- The specification (`doc/interface.rst`, with stepping A1 in section 10), the design plan with its derivations (`doc/plan.rst`), the design review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
 - The reference model, the generated test inputs and the self-checking testbench, whose ten runs pass on the RTL and, from random and all-ones starts, on the lane's synthesized and final netlists.
 - The RTL of both levels at full size, frozen at commit b5a858e (plan section 15).
-- The lane from RTL to a routed GDS (`make route-lane final-lane`) on an outline eight rows taller than before, with its setup closed by threshold voltage swaps on the routed wires and its hold by an ECO on the routed wires (372 buffers, routed with no violation), its timing views written one corner a session from the final SPEF with the clock propagated (`make abstract-lane`), and a whole sign-off run, SIGNOFF OPEN with 24 checks passed and three open items listed in `signoff/pending` (run 018).
-- The top's floorplan with a 48 um west column (run 013), its clock spine fed from mid height with a tap in each channel, balanced to the lane's insertion from its final views, its chains ordered by clock leaf after the tree, and its global route with an overflow of 17 (run 018b, was 4,158 in run 015).
-- The top routed for two router iterations to a GDS with the lanes merged (`make route-top final-top`), a whole sign-off run on it (SIGNOFF FAIL, 18 groups passed, every failing item in `signoff/pending`), and flat timing on both levels' final netlists and SPEF in all four mode and corner sessions (run 018).
-- Own checks, each seen failing on a broken input: utilization, SLVT share and spares (`make check-targets-lane`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), and flat timing across the hierarchy with the clock arrival at both levels' port registers (`make flat-timing`).
+- The lane, signed off (run 019): the outline at 53% (62.64 um, inside the outline goal), the repair constraints holding nets to 48 pins (the FF slew of run 018), 20 ps more hold margin on SRAM inputs in the routed hold ECO (the value table miss of run 018), leaf drivers over 60 ps at SS swapped to SLVT, and a slew ECO on the routed wires for the two nets and one clock leaf that the first sign-off run found (`make route-lane` runs all ECOs; `signoff run` SIGNOFF PASS with 28 checks).
+- The top's floorplan from the beat data flow (run 019): a die 1.30 times taller than wide with 10.176 um channels, the 614 stream pins over 307 um of the west edge at 0.5 um on M4 and M6, the input registers in a 16 um stripe behind them, the holders, parser and status beside it, input taps 40 ps ahead of the tree, a V6 cut pitch in the grid, spares by the reach rule, design repair after the chain order, and a global route with no overflow and +2.9 ps (`runs/input_region_018.png` and `runs/input_region_019.png` show the west column before and after).
+- Scan ports false in mode func, with `make check-scan-paths-top` and `check-scan-paths-lane` showing that the scan inputs reach only scan data pins, that each scan output ends a chain and that scan_en reaches every scan flop.
+- Stepping A1 specification, RTL patches (`eco/`, 0 and 15 gates), testbench (`make a1-bench`, 12 of 12 on the A1 RTL, failing on the A0 RTL), the GDS XOR (`make xor-lane`), the ECO gate count and the hand-off views (`make handoff`), each own check with a failing twin.
+- Own checks, each seen failing on a broken input: utilization at 53% within half a point (a twin on each side), SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), and flat timing across the hierarchy (`make flat-timing`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top does not route clean. A route with 20 iterations still had 37,714 violations after three iterations and 70 minutes, so the committed top comes from two iterations (35,953 violations, 7,863 shorts); 82% of the markers lie at the input corner of the west column, where the 615 stream pins, the input registers and their hold cells meet (run 018). Its sign-off run fails routing, DRC (also 59,981 V6 markers in the grid's M6 to M7 via arrays, which need a wider cut pitch), LVS (shorts), IR drop (17.4%, on a layout with a supply short), slack (setup -190.0 ps at SS, hold -25.1 ps), clocks (port registers 56.5 ps from the mean, clock slew 66.3 ps at TT), electrical (SI nets made long by the chain order by leaf, without a repair after it) and macros (placed with the lane LEF of run 017b). Flat timing gives -190.0 ps setup on the top's paths and into lanes 0 to 3 (-95.1 ps), hold -15.5 ps at FF, and top port registers up to 54 ps from their mean against the plan's 30 ps.
-- Lane sign-off items (run 018): hold -5.1 ps at FF on 1 of 16,027 endpoints (an input of a table SRAM, whose view is typical only), 30 pins at FF over the slew limit (333 ps against 320), and the clock slew of one leaf at TT (60.7 ps against 60).
-- An ECO that repairs on the routed lane and keeps the unchanged wires was tried four ways and not achieved (run 011). `make route-lane LANE_ECO=1` keeps the version that routes the lane again.
-- The top's aspect ratio is 1.26 against about 1.3, because the west column grew to 48 um for routing.
-- The cell count is 458,651 against the estimate of 224,000 (plan section 1.3).
-- Stepping A1: change 2 runs as an ECO on the routed lane (`make eco-lane`, run A1-01) with 15 gates, but its XOR fails on M1 by 0.011 um2, the pads of 63 V1 landings that the router moved, added or removed at the pins of the rerouted nets. Its hand-off views were gathered (`make handoff HANDOFF_STEPPING=A1`). Change 1 at the top has no ECO yet, and neither level has an A1 sign-off configuration or equivalence proof. The design is not signed off.
+- The top of run 019 is not routed: two detailed routes were killed by the kernel for memory (30 GB and 25 GB) in their first iteration, while other builds ran beside them; the first reached 25,990 violations at half of that iteration. Its sign-off, flat timing, clock slew and port skew, IR drop and the setup of the parser path (-190.0 ps in run 018, a weak inverter left by a route without repair on the global route, which run 019 repairs) wait for that route.
+- The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
+- Stepping A1: change 2 runs as an ECO on the routed lane of run 018 (`make eco-lane`, run A1-01) with 15 gates, but its XOR fails on M1 by 0.011 um2, the pads of 63 V1 landings that the router moved, added or removed at the pins of the rerouted nets. Change 1 at the top has no ECO yet, the ECO has not run on the lane of run 019, and neither level has an A1 sign-off run or equivalence proof.
+- `make signoff` has not run end to end from a clean checkout; its parts ran separately.
+- The cell count is 484,630 against the estimate of 224,000 (plan section 1.3).
+- The routed lane picture shows the layout mostly as its rails and fill; cells and pins are hard to read at this size.
 
 ## Tools
 
