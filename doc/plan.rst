@@ -530,23 +530,23 @@ Figure                                Estimate            Measured              
 lane cells after synthesis            22,200              43,530                                  005
 lane flops                            7,900               7,648, and 135 spare flops              005
 lane cell area after placement        4,800 um2           6,422 um2                               005
-lane outline                          318 x 53.5 um       361.368 x 63.72 um                      017
+lane outline                          318 x 53.5 um       361.368 x 62.64 um                      019
 lane utilization after placement      53%                 50.8%                                   005
 lane chains                           17                  17 of 457 or 458 flops                  007
 top cells after synthesis             14,800              45,205                                  006
 top flops                             10,563              9,586                                   006
-top die                               366 x 468 um        437.4 x 549.99 um                       017
-lane cells routed                     22,200              49,674                                  018
-lane cell area routed                 4,800 um2           7,076 um2                               018
-lane utilization routed               53%                 51.97%                                  018
-lane power at the workload            36 to 39 mW         43.6 mW                                 018
-lane static IR drop                   0.5%                0.17% VDD, 0.22% VSS                    018
+top die                               366 x 468 um        449.388 x 584.55 um                     019
+lane cells routed                     22,200              51,375                                  019
+lane cell area routed                 4,800 um2           7,104 um2                               019
+lane utilization routed               53%                 53.44%                                  019
+lane power at the workload            36 to 39 mW         43.4 mW                                 019
+lane static IR drop                   0.5%                0.22%                                   019
 top clock insertion at SS             not planned         977 ps (mean of top registers)          018b
-top cells at global route             14,800              61,259                                  018b
-top cell area at global route         not planned         9,211 um2                               018b
+top cells at global route             14,800              73,630                                  019
+top cell area at global route         not planned         9,322 um2                               019
 ====================================  ==================  ======================================  ==========
 
-The lane outline keeps a core that holds the measured cells, with about 8% for the clock tree and its repair, and the SRAMs at 53%, and the top keeps the columns of section 14.3 and the ratio of 1.30 around it.
+The lane outline keeps a core that holds the measured cells, with about 8% for the clock tree and its repair, and the SRAMs at 53%, and the top keeps the columns of section 14.3 and the ratio of 1.30 around it, with the channels set to reach that ratio.
 
 15 RTL freeze
 =============
