@@ -123,3 +123,19 @@ final report and GDS        5.6 minutes
 gate count                  33 s
 XOR                         3.0 minutes
 ==========================  ===========
+
+On the lane of run 019
+----------------------
+
+``make eco-lane`` ran again on the signed-off lane of run 019 (same script,
+two threads). The edits and the held wires went through, but the detailed
+route of the changed nets did not converge: it kept 2 violations through 22
+guide iterations and was stopped by the stage's 30-minute time-out::
+
+    [INFO DRT-0199]   Number of violations = 2.
+    make: *** [flow/eco/eco.mk:132: eco-lane] Error 124
+
+``make xor-lane`` and ``make gate-count-lane`` then failed, as they must, on
+the missing A1 database (``build/flow_lane/results/asap7/wde_lane/a1/6_final.gds
+does not exist``). The two violations were not read; the change-2 ECO on the
+closed A0 lane is open.
