@@ -27,7 +27,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 019 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 019 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2: 15 gates, but M1 differs in 63 V1 landing pads (trial on the lane of run 018); top change 1 not done | A1-01 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 22.8 minutes on a clean clone (machine shared with a sign-off run) | a9a74f4 |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 15.7 minutes on a clean clone | f4047ca |
 
 ## Closed and open
 
@@ -44,7 +44,7 @@ Closed:
 Open (`signoff/pending` lists each sign-off item with its figure):
 - The top of run 019 is not routed: two detailed routes were killed by the kernel for memory (30 GB and 25 GB) in their first iteration, while other builds ran beside them; the first reached 25,990 violations at half of that iteration. Its sign-off, flat timing, clock slew and port skew, IR drop and the setup of the parser path (-190.0 ps in run 018, a weak inverter left by a route without repair on the global route, which run 019 repairs) wait for that route.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
-- Stepping A1: change 2 runs as an ECO on the routed lane of run 018 (`make eco-lane`, run A1-01) with 15 gates, but its XOR fails on M1 by 0.011 um2, the pads of 63 V1 landings that the router moved, added or removed at the pins of the rerouted nets. Change 1 at the top has no ECO yet, the ECO has not run on the lane of run 019, and neither level has an A1 sign-off run or equivalence proof.
+- Stepping A1: change 2 runs as an ECO on the routed lane of run 018 (`make eco-lane`, run A1-01) with 15 gates, but its XOR fails on M1 by 0.011 um2, the pads of 63 V1 landings that the router moved, added or removed at the pins of the rerouted nets. On the signed-off lane of run 019 the same ECO left 2 router violations and stopped at its 30-minute time-out. Change 1 at the top has no ECO yet, and neither level has an A1 sign-off run or equivalence proof.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - The cell count is 484,630 against the estimate of 224,000 (plan section 1.3).
 - The routed lane picture shows the layout mostly as its rails and fill; cells and pins are hard to read at this size.
