@@ -27,7 +27,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 019 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 019 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2: 15 gates, but M1 differs in 63 V1 landing pads (trial on the lane of run 018); top change 1 not done | A1-01 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 15.7 minutes on a clean clone | f4047ca |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 17.3 minutes on a clean clone | 9b93f72 |
 
 ## Closed and open
 
