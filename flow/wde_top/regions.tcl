@@ -89,6 +89,11 @@ set column_gap  4.0
 set density     0.60
 set fence_space 1.08
 
+# The parser is planned at 40%. At 60% (run 020) and 45% (run 021) the
+# detailed router's markers gathered in its fence, most at its west
+# corners, where the beat bus to the holders passes it.
+set parser_density 0.40
+
 set lanes {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_lane_(\d+)$} [$inst getName] -> index]} {
@@ -183,10 +188,10 @@ proc free_bands {boxes side middle y_limit space} {
 }
 
 # Parser across the middle, where the beat bus leaves the input stripe
-set parser_need [expr {double([dict get $group_area parser]) / $density / $holder_width}]
+set parser_need [expr {double([dict get $group_area parser]) / $parser_density / $holder_width}]
 set parser_height [expr {int(ceil($parser_need / $row_height)) * $row_height}]
 set parser_box {}
-foreach band [free_bands $holders north $middle [$core yMax] $space] {
+foreach band [free_bands $holders north $middle [$core yMax] [expr {2 * $space}]] {
   lassign $band y0 y1
   if {$y1 - $y0 < $parser_height} continue
   set y0 [to_row [expr {max($y0, min($middle - $parser_height / 2, $y1 - $parser_height))}] $core $row_height]
