@@ -73,28 +73,38 @@ LANE_HOLD_ECO    ?= 1
 ECO_HOLD_MARGIN  ?= 10
 ECO_SRAM_HOLD_MARGIN ?= 20
 
-route-lane: $(LANE_RESULTS)/5_1_grt.odb
-	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-ifeq ($(LANE_ECO),1)
-	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=5_3_fillcell.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
-	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
-endif
-	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap \
+# Slew repair on the routed wires: $(1) the level's flow command, $(2) its
+# results folder
+define slew_eco
+$(1) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew \
+  ECO_INPUT=5_route.odb ECO_DATA_SLEW=$(ECO_DATA_SLEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) run || exit 1; \
+if [ -s $(2)/5_6_slew.txt ]; then \
+  $(1) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/apply_slew.tcl RUN_LOG_NAME_STEM=5_6_apply_slew \
+    ECO_INPUT=5_route.odb run || exit 1; \
+  cp $(2)/5_6_slew.odb $(2)/5_route.odb; \
+fi
+endef
+
+# The routed ECOs of a level: $(1) its flow command, $(2) its results
+# folder, $(3) 1 for the hold ECO, $(4) 1 for the slew ECO. An empty
+# listing skips its apply step, which would route the whole level again.
+define routed_ecos
+	$(1) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap \
 	  ECO_INPUT=5_route.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DATA_SLEW=$(ECO_DATA_SLEW) \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUNDS=$(ECO_ROUNDS) run
-	$(LANE) RUN_SCRIPT=flow/scripts/apply_swaps.tcl RUN_LOG_NAME_STEM=5_4_apply_swaps ECO_INPUT=5_route.odb run
-	cp $(LANE_RESULTS)/5_4_vt_swap.odb $(LANE_RESULTS)/5_route.odb
-ifeq ($(LANE_HOLD_ECO),1)
-	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
-	  ECO_INPUT=5_route.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) run
-	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/apply_hold.tcl RUN_LOG_NAME_STEM=5_5_apply_hold \
-	  ECO_INPUT=5_route.odb run
-	cp $(LANE_RESULTS)/5_5_hold.odb $(LANE_RESULTS)/5_route.odb
-endif
-ifeq ($(LANE_SLEW_ECO),1)
-	$(MAKE) slew-eco-lane
-endif
+	$(1) RUN_SCRIPT=flow/scripts/apply_swaps.tcl RUN_LOG_NAME_STEM=5_4_apply_swaps ECO_INPUT=5_route.odb run
+	cp $(2)/5_4_vt_swap.odb $(2)/5_route.odb
+	if [ "$(3)" = 1 ]; then \
+	  $(1) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
+	    ECO_INPUT=5_route.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) run || exit 1; \
+	  if [ -s $(2)/5_5_hold.txt ]; then \
+	    $(1) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/apply_hold.tcl RUN_LOG_NAME_STEM=5_5_apply_hold \
+	      ECO_INPUT=5_route.odb run || exit 1; \
+	    cp $(2)/5_5_hold.odb $(2)/5_route.odb; \
+	  fi; \
+	fi
+	if [ "$(4)" = 1 ]; then $(call slew_eco,$(1),$(2)); fi
+endef
 
 # Repeaters on data nets and stronger clock leaf drivers where the routed
 # wires miss the slew limits (run 019: the scan enable of the row register's
@@ -102,14 +112,19 @@ endif
 # TT), routed again in the same way as the hold buffers.
 LANE_SLEW_ECO ?= 1
 
+route-lane: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+ifeq ($(LANE_ECO),1)
+	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_3_fillcell.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
+	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
+endif
+	$(call routed_ecos,$(LANE),$(LANE_RESULTS),$(LANE_HOLD_ECO),$(LANE_SLEW_ECO))
+
 .PHONY: slew-eco-lane
 
 slew-eco-lane:
-	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew \
-	  ECO_INPUT=5_route.odb ECO_DATA_SLEW=$(ECO_DATA_SLEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) run
-	$(LANE) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/apply_slew.tcl RUN_LOG_NAME_STEM=5_6_apply_slew \
-	  ECO_INPUT=5_route.odb run
-	cp $(LANE_RESULTS)/5_6_slew.odb $(LANE_RESULTS)/5_route.odb
+	$(call slew_eco,$(LANE),$(LANE_RESULTS))
 
 final-lane: $(LANE_RESULTS)/5_route.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -72,8 +72,20 @@ cts-top: $(TOP_RESULTS)/3_place.odb $(TREE_VIEWS)/wde_lane_typ.lib
 grt-top: $(TOP_RESULTS)/4_cts.odb
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 
+# The routed ECOs of the lane (threshold voltage swaps, hold buffers, slew
+# repeaters) follow the detailed route, each skipped where it lists nothing.
+TOP_HOLD_ECO ?= 1
+TOP_SLEW_ECO ?= 1
+
 route-top: $(TOP_RESULTS)/5_1_grt.odb
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) route-eco-top
+
+.PHONY: route-eco-top
+
+route-eco-top:
+	test -f $(TOP_RESULTS)/5_route.odb
+	$(call routed_ecos,$(TREE_TOP),$(TOP_RESULTS),$(TOP_HOLD_ECO),$(TOP_SLEW_ECO))
 
 # The lane's layout is merged from $(TREE_VIEWS)/6_final.gds where it exists.
 final-top: $(TOP_RESULTS)/5_route.odb
