@@ -3,29 +3,97 @@
 # Layout pictures committed under runs/
 # ==============================================================================
 
-PICTURE_WIDTH ?= 600
+# ---- Lane and top ------------------------------------------------------------
 
-.PHONY: picture-lane picture-lane-routed picture-top picture-top-routed
+# Cells coloured by the group of their RTL path, macros, fences and pins, with
+# the router's DRC markers or the global route's overflow as a heat map.
+# PICTURE_CELLS=none draws a floorplan, whose cells are not placed yet.
+PICTURE_ODB        ?=
+PICTURE            ?=
+PICTURE_DRC        ?= none
+PICTURE_CONGESTION ?= none
+PICTURE_CELLS      ?= placed
+PICTURE_RUN        ?=
+PICTURE_TIMEOUT     = 600
 
-# picture(database, picture, extra LEF files)
-define picture
-	mkdir -p build/pictures
-	PICTURE_ODB=$(1) PICTURE_DEF=build/pictures/$(notdir $(2)).def openroad -no_splash -exit flow/scripts/write_def.tcl
-	klayout -zz -rd definition=build/pictures/$(notdir $(2)).def -rd picture=$(2) -rd width=$(PICTURE_WIDTH) \
-	  -rd lefs="$(3)" -r flow/scripts/layout_picture.py
+LANE_PICTURE_ODB = $(or $(PICTURE_ODB),$(LANE_RESULTS)/6_final.odb)
+LANE_PICTURE     = $(or $(PICTURE),runs/lane_routed.png)
+TOP_PICTURE_ODB  = $(or $(PICTURE_ODB),$(TOP_RESULTS)/3_place.odb)
+TOP_PICTURE      = $(or $(PICTURE),runs/top_placed.png)
+
+.PHONY: picture-lane picture-lane-fails picture-top picture-top-fails
+
+# layout_picture(database, picture, width, DRC report, congestion report)
+# The PNG is written beside its name and moved in place only when both steps
+# have passed, so that a failed step leaves no picture.
+define layout_picture
+	mkdir -p build/pictures $(dir $(2))
+	rm -f build/pictures/$(basename $(notdir $(2))).dump build/pictures/$(notdir $(2)).part
+	env PICTURE_ODB=$(1) PICTURE_DUMP=build/pictures/$(basename $(notdir $(2))).dump \
+	  PICTURE_DRC=$(4) PICTURE_CONGESTION=$(5) PICTURE_CELLS=$(PICTURE_CELLS) \
+	  timeout $(PICTURE_TIMEOUT) openroad -python -no_splash -threads 1 -exit flow/scripts/picture_dump.py
+	timeout $(PICTURE_TIMEOUT) klayout -zz -rd dump=build/pictures/$(basename $(notdir $(2))).dump \
+	  -rd picture=build/pictures/$(notdir $(2)).part -rd width=$(3) -rd run="$(PICTURE_RUN)" \
+	  -r flow/scripts/picture_draw.py
+	mv build/pictures/$(notdir $(2)).part $(2)
 endef
 
-picture-lane: $(LANE_RESULTS)/3_place.odb
-	$(call picture,$<,runs/lane_placed.png,)
+picture-lane:
+	$(call layout_picture,$(LANE_PICTURE_ODB),$(LANE_PICTURE),900,$(PICTURE_DRC),$(PICTURE_CONGESTION))
 
-picture-lane-routed: $(LANE_RESULTS)/6_final.odb
-	$(call picture,$<,runs/lane_routed.png,)
+picture-top:
+	$(call layout_picture,$(TOP_PICTURE_ODB),$(TOP_PICTURE),720,$(PICTURE_DRC),$(PICTURE_CONGESTION))
 
-picture-top: $(TOP_RESULTS)/3_place.odb
-	$(call picture,$<,runs/top_placed.png,$(abspath $(LANE_RESULTS)/wde_lane.lef))
+# Each faulty input must stop the picture with its own error and leave no PNG.
+# picture_fails(target, name, error, make arguments)
+define picture_fails
+	if $(MAKE) --no-print-directory $(1) PICTURE=build/pictures/fails_$(2).png $(4) \
+	     > build/pictures/fails_$(2).log 2>&1; then \
+	  echo "picture drawn from the faulty input $(2)"; exit 1; \
+	fi
+	grep '$(3)' build/pictures/fails_$(2).log || { cat build/pictures/fails_$(2).log; exit 1; }
+	test ! -e build/pictures/fails_$(2).png
+	test ! -e build/pictures/fails_$(2).png.part
+endef
 
-picture-top-routed: $(TOP_RESULTS)/6_final.odb
-	$(call picture,$<,runs/top_routed.png,$(abspath $(LANE_RESULTS)/wde_lane.lef))
+# A dump cut short before its end line
+define truncated_dump
+	printf '# cut short\ndatabase fails.odb\nblock wde\nmarkers none\ndie 0 0 10 10\ncore 1 1 9 9\n' \
+	  > build/pictures/fails_truncated.dump
+	if klayout -zz -rd dump=build/pictures/fails_truncated.dump -rd picture=build/pictures/fails_truncated.png \
+	     -rd width=300 -rd run= -r flow/scripts/picture_draw.py > build/pictures/fails_truncated.log 2>&1; then \
+	  echo "picture drawn from a truncated dump"; exit 1; \
+	fi
+	grep 'FLW-1021' build/pictures/fails_truncated.log || { cat build/pictures/fails_truncated.log; exit 1; }
+	test ! -e build/pictures/fails_truncated.png
+endef
+
+FAULTY_DRC = printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1.0, 2.0) - (1.5, 2.5) on Layer M2\n\tsize 3\n'
+FAULTY_CONGESTION = printf 'violation type: Horizontal congestion\n\tsrcs: net:a\n\tcomment: capacity:3 usage:4 overflow:1\n'
+
+picture-lane-fails:
+	test -f $(LANE_PICTURE_ODB) || { echo "no database $(LANE_PICTURE_ODB)"; exit 1; }
+	mkdir -p build/pictures
+	rm -f build/pictures/fails_*
+	$(call picture_fails,picture-lane,missing,FLW-1006,PICTURE_ODB=build/pictures/fails_missing.odb)
+	$(call picture_fails,picture-lane,unplaced,FLW-1010,PICTURE_ODB=$(dir $(LANE_PICTURE_ODB))2_floorplan.odb PICTURE_CELLS=placed)
+	$(FAULTY_DRC) > build/pictures/fails_drc.rpt
+	$(call picture_fails,picture-lane,drc,FLW-1004,PICTURE_ODB=$(LANE_PICTURE_ODB) PICTURE_DRC=build/pictures/fails_drc.rpt PICTURE_CONGESTION=none)
+	$(truncated_dump)
+	echo "picture-lane failed on all four faulty inputs, as it must"
+
+picture-top-fails:
+	test -f $(TOP_PICTURE_ODB) || { echo "no database $(TOP_PICTURE_ODB)"; exit 1; }
+	mkdir -p build/pictures
+	rm -f build/pictures/fails_*
+	$(call picture_fails,picture-top,missing,FLW-1006,PICTURE_ODB=build/pictures/fails_missing.odb)
+	$(call picture_fails,picture-top,unplaced,FLW-1010,PICTURE_ODB=$(dir $(TOP_PICTURE_ODB))2_floorplan.odb PICTURE_CELLS=placed)
+	$(FAULTY_DRC) > build/pictures/fails_drc.rpt
+	$(call picture_fails,picture-top,drc,FLW-1004,PICTURE_ODB=$(TOP_PICTURE_ODB) PICTURE_DRC=build/pictures/fails_drc.rpt PICTURE_CONGESTION=none)
+	$(FAULTY_CONGESTION) > build/pictures/fails_congestion.rpt
+	$(call picture_fails,picture-top,congestion,FLW-1005,PICTURE_ODB=$(TOP_PICTURE_ODB) PICTURE_CONGESTION=build/pictures/fails_congestion.rpt PICTURE_DRC=none)
+	$(truncated_dump)
+	echo "picture-top failed on all five faulty inputs, as it must"
 
 # ---- Input region ------------------------------------------------------------
 

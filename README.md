@@ -70,7 +70,7 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make xor-lane`, `make xor-top` | the layer-by-layer XOR of the A0 and A1 GDS (or `XOR_A0`, `XOR_A1`), which fails on any difference below V1; `xor-lane-fails` moves an M1 and a gate polygon |
 | `make gate-count-lane`, `make gate-count-top` | the gates that an ECO changed (or of `GATE_A0`, `GATE_A1`, databases or netlists), which fails over 30 or on an added, removed, moved or resized cell; `gate-count-lane-fails` |
 | `make handoff HANDOFF_LEVEL=lane HANDOFF_STEPPING=A0` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode under `build/handoff/STEPPING/LEVEL/`, failing on a missing view; `make abstract-top` writes the top's LEF and Liberty; `handoff-fails` |
-| `make picture-lane-routed`, `make picture-top`, `make picture-top-routed` | the layout pictures under `runs/` |
+| `make picture-lane`, `make picture-top` | the layout pictures under `runs/`: cells coloured by RTL group, SRAMs, lanes, fences and pins, with DRC markers (`PICTURE_DRC=report` or `database`) or global-route overflow (`PICTURE_CONGESTION=report`) as a heat map; `PICTURE_ODB`, `PICTURE` and `PICTURE_RUN` choose the database, the file and the caption, and each has a `-fails` twin |
 | `make picture-input-region REGION_ODB=... REGION_PICTURE=runs/....png` | cell density, fences, stream pins and global-route overflow of the top's west 80 um, with a `-fails` twin |
 | `python3 -m model.cases` | writes the test inputs in `tests/cases/` |
 
