@@ -42,7 +42,7 @@ picture-lane:
 	$(call layout_picture,$(LANE_PICTURE_ODB),$(LANE_PICTURE),900,$(PICTURE_DRC),$(PICTURE_CONGESTION))
 
 picture-top:
-	$(call layout_picture,$(TOP_PICTURE_ODB),$(TOP_PICTURE),720,$(PICTURE_DRC),$(PICTURE_CONGESTION))
+	$(call layout_picture,$(TOP_PICTURE_ODB),$(TOP_PICTURE),880,$(PICTURE_DRC),$(PICTURE_CONGESTION))
 
 # Each faulty input must stop the picture with its own error and leave no PNG.
 # picture_fails(target, name, error, make arguments)

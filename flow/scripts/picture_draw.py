@@ -170,34 +170,47 @@ for name, boxes in cells.items():
     for box in boxes:
         group_shapes[name].insert(box)
 
+# A label that the row font cannot fit inside its box is written in a stroke
+# font, along the long side and scaled to fit, or below a box too thin for it.
+def label_box(shapes, label, box, centred):
+    if len(label) * 8 * pixel <= box.width() and 12 * pixel <= box.height():
+        if centred:
+            text(shapes, label, box.center().x, box.center().y, pya.HAlign.HAlignCenter, pya.VAlign.VAlignCenter)
+        else:
+            text(shapes, label, box.left + pixel, box.top - pixel, valign=pya.VAlign.VAlignTop)
+        return
+    tall = box.height() > box.width()
+    across, along = (box.width(), box.height()) if tall else (box.height(), box.width())
+    size = min(0.6 * across, 0.9 * along / (0.8 * len(label)), 10 * pixel)
+    if size < 5 * pixel:
+        text(shapes, label, box.left, box.bottom - pixel, valign=pya.VAlign.VAlignTop)
+        return
+    shape = pya.DText(label, pya.DTrans(pya.DTrans.R90 if tall else pya.DTrans.R0, box.center().to_v()))
+    shape.size = size
+    shape.font = 2
+    shape.halign = pya.HAlign.HAlignCenter
+    shape.valign = pya.VAlign.VAlignCenter
+    shapes.insert(shape)
+
+
 # Macros are labelled with the group of their path and their last instance,
-# along their long side in a stroke font when the row font does not fit.
+# without the group's name when that does not fit.
 for name, master, box in macros:
     macro_fill.insert(box)
     macro_frames.insert(box)
     parts = name.split(".")
     label = parts[0] if len(parts) == 1 else "%s %s" % (parts[0], parts[-2] if len(parts) > 2 else parts[-1])
     label = re.sub(r"^g_(\w+)\[(\d+)\]", r"\1 \2", label).replace("u_", "")
-    short = re.sub(r"^(\w+) (\d+) ", r"\2 ", label)
-    centre = box.center()
-    if len(label) * 8 * pixel > box.width() and box.height() > box.width():
-        size = min(0.5 * box.width(), 10 * pixel)
-        if len(label) * 0.9 * size > 0.9 * box.height():
-            label = short
-        shape = pya.DText(label, pya.DTrans(pya.DTrans.R90, pya.DVector(centre.x, centre.y)))
-        shape.size = size
-        shape.font = 1
-        shape.halign = pya.HAlign.HAlignCenter
-        shape.valign = pya.VAlign.VAlignCenter
-        macro_text.insert(shape)
-        continue
-    if len(label) * 8 * pixel > box.width():
-        label = short[:max(1, int(box.width() / (8 * pixel)))]
-    text(macro_text, label, centre.x, centre.y, pya.HAlign.HAlignCenter, pya.VAlign.VAlignCenter)
+    if len(label) * 0.5 * min(box.width(), box.height()) > 0.9 * max(box.width(), box.height()):
+        label = re.sub(r"^(\w+) (\d+) ", r"\2 ", label)
+    label_box(macro_text, label, box, True)
 
+labelled = set()
 for name, box in regions:
     region_shapes.insert(box)
-    text(region_text, name, box.left + pixel, box.top - pixel, valign=pya.VAlign.VAlignTop)
+    if name not in labelled:
+        labelled.add(name)
+        label_box(region_text, name, box, False)
 
 # ---- Pins --------------------------------------------------------------------
 
@@ -255,7 +268,9 @@ for (column, row), value in heat.items():
     step = max(index for index, floor in enumerate(steps) if value >= floor)
     x0 = die.left + column * bin_size
     y0 = die.bottom + row * bin_size
-    marker_shapes[step].insert(pya.DBox(x0, y0, x0 + bin_size, y0 + bin_size))
+    cell = pya.DBox(x0, y0, x0 + bin_size, y0 + bin_size) & die
+    if not cell.empty():
+        marker_shapes[step].insert(cell)
 
 # ---- Legend ------------------------------------------------------------------
 
