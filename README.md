@@ -47,7 +47,7 @@ Open (`signoff/pending` lists each sign-off item with its figure):
 - Stepping A1: change 2 runs as an ECO on the routed lane of run 018 (`make eco-lane`, run A1-01) with 15 gates, but its XOR fails on M1 by 0.011 um2, the pads of 63 V1 landings that the router moved, added or removed at the pins of the rerouted nets. On the signed-off lane of run 019 the same ECO left 2 router violations and stopped at its 30-minute time-out. Change 1 at the top has no ECO yet, and neither level has an A1 sign-off run or equivalence proof.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - The cell count is 484,630 against the estimate of 224,000 (plan section 1.3).
-- The routed lane picture shows the layout mostly as its rails and fill; cells and pins are hard to read at this size.
+- The routed lane picture (`runs/lane_routed.png`, run 019) is still the older drawing, mostly rails and fill. `make picture-lane` draws cells by group, SRAMs and pins, so far on a placed lane (`runs/lane_placed.png`) and a placed top (`runs/top_placed.png`), as recorded in `runs/pictures.rst`.
 
 ## Tools
 
