@@ -105,7 +105,6 @@ Dump without its end line                      FLW-1021   lane, top
 
 No routed database of either level was drawn, so the DRC heat map was tried
 only on inputs made for it: 70 markers written into a copy of the lane's
-global placement
-(drawn from the database and from the report that the database writes) and
-3,000 markers in a report over the top's global placement. The floorplan
-mode was tried on the top's ``2_floorplan.odb``.
+global placement (drawn from the database and from the report that the
+database writes) and 3,000 markers in a report over the top's global
+placement. The floorplan mode was tried on the top's ``2_floorplan.odb``.

@@ -3,7 +3,6 @@
 # Layout picture of a level from its dump
 # ==============================================================================
 
-import os
 import re
 
 import pya
@@ -153,8 +152,8 @@ text_shapes = layer("text", 0, 0xffffff, 1)
 region_text = layer("region_text", 0, 0xffffff, 1)
 macro_text = layer("macro_text", 0, 0xf2f2f2, 1)
 region_shapes = layer("region", 0, 0x0030c0, 1, 2)
-marker_shapes = [layer("heat_%d" % step, colour, colour, 0)
-                 for step, colour in enumerate((0xffd000, 0xff9000, 0xff4000, 0xd00000, 0x800000))]
+heat_colours = (0xffd000, 0xff9000, 0xff4000, 0xd00000, 0x800000)
+marker_shapes = [layer("heat_%d" % step, colour, colour) for step, colour in enumerate(heat_colours)]
 macro_frames = layer("macro_frame", 0, 0x202020, 1, 2)
 macro_fill = layer("macro_fill", 0xf2f2f2, 0xf2f2f2)
 input_pins = layer("input_pin", 0x008000, 0x008000)
@@ -303,15 +302,14 @@ if regions:
 if marker_kind != "none":
     unit = "marker" if marker_kind == "drc" else "overflow"
     names = ["%s 1" % unit, "%s 2-3" % unit, "%s 4-9" % unit, "%s 10-31" % unit, "%s 32 up" % unit]
-    entries += list(zip((0xffd000, 0xff9000, 0xff4000, 0xd00000, 0x800000), names))
+    entries += list(zip(heat_colours, names))
 
 left = die.left - margin["west"]
 right = die.right + margin["east"]
 column_width = max(len(label) for colour, label in entries) * 8 * pixel + 16 * pixel
 columns = max(1, int((right - left) // column_width))
 rows = (len(entries) + columns - 1) // columns
-south = die.bottom - tick - (14 * pixel if labels["south"] else 2 * pixel)
-legend_top = south - 2 * pixel
+legend_top = die.bottom - tick - (16 * pixel if labels["south"] else 4 * pixel)
 swatches = {}
 for index, (colour, label) in enumerate(entries):
     x = left + (index % columns) * column_width
