@@ -2,7 +2,7 @@
 
 Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in ASAP7 at 900 MHz. It takes compressed weight tiles from the weight DMA on a 512-bit AXI4-Stream at its west edge and delivers 32-weight INT8 rows to the MAC array at its east edge, one row a cycle in each of eight lanes. Each lane (`wde_lane`, a hardened partition placed eight times) holds four canonical-code decoders, each with a 256x64 stream buffer and a 256x32 value table, so the engine holds 64 SRAMs. The top (`wde_top`) holds the input registers, the distributor with thermometer credit counts, the configuration parser, the status stream and the east port registers.
 
-![Routed lane (run 019), made by make picture-lane-routed](runs/lane_routed.png)
+![Routed lane (run 019), drawn from its DEF by the earlier picture target](runs/lane_routed.png)
 
 ## Targets and results
 
