@@ -2,7 +2,7 @@
 
 Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in ASAP7 at 900 MHz. It takes compressed weight tiles from the weight DMA on a 512-bit AXI4-Stream at its west edge and delivers 32-weight INT8 rows to the MAC array at its east edge, one row a cycle in each of eight lanes. Each lane (`wde_lane`, a hardened partition placed eight times) holds four canonical-code decoders, each with a 256x64 stream buffer and a 256x32 value table, so the engine holds 64 SRAMs. The top (`wde_top`) holds the input registers, the distributor with thermometer credit counts, the configuration parser, the status stream and the east port registers.
 
-![Routed lane (run 019), made by make picture-lane-routed](runs/lane_routed.png)
+![Routed lane (run 019), drawn from its DEF by the earlier picture target](runs/lane_routed.png)
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ Open (`signoff/pending` lists each sign-off item with its figure):
 - Stepping A1: change 2 runs as an ECO on the routed lane of run 018 (`make eco-lane`, run A1-01) with 15 gates, but its XOR fails on M1 by 0.011 um2, the pads of 63 V1 landings that the router moved, added or removed at the pins of the rerouted nets. On the signed-off lane of run 019 the same ECO left 2 router violations and stopped at its 30-minute time-out. Change 1 at the top has no ECO yet, and neither level has an A1 sign-off run or equivalence proof.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - The cell count is 484,630 against the estimate of 224,000 (plan section 1.3).
-- The routed lane picture shows the layout mostly as its rails and fill; cells and pins are hard to read at this size.
+- The routed lane picture (`runs/lane_routed.png`, run 019) is still the older drawing, mostly rails and fill. `make picture-lane` draws cells by group, SRAMs and pins, so far on a placed lane (`runs/lane_placed.png`) and a placed top (`runs/top_placed.png`), as recorded in `runs/pictures.rst`.
 
 ## Tools
 
@@ -70,7 +70,7 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make xor-lane`, `make xor-top` | the layer-by-layer XOR of the A0 and A1 GDS (or `XOR_A0`, `XOR_A1`), which fails on any difference below V1; `xor-lane-fails` moves an M1 and a gate polygon |
 | `make gate-count-lane`, `make gate-count-top` | the gates that an ECO changed (or of `GATE_A0`, `GATE_A1`, databases or netlists), which fails over 30 or on an added, removed, moved or resized cell; `gate-count-lane-fails` |
 | `make handoff HANDOFF_LEVEL=lane HANDOFF_STEPPING=A0` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode under `build/handoff/STEPPING/LEVEL/`, failing on a missing view; `make abstract-top` writes the top's LEF and Liberty; `handoff-fails` |
-| `make picture-lane-routed`, `make picture-top`, `make picture-top-routed` | the layout pictures under `runs/` |
+| `make picture-lane`, `make picture-top` | the layout pictures under `runs/`: cells coloured by RTL group, SRAMs, lanes, fences and pins, with DRC markers (`PICTURE_DRC=report` or `database`) or global-route overflow (`PICTURE_CONGESTION=report`) as a heat map; `PICTURE_ODB`, `PICTURE` and `PICTURE_RUN` choose the database, the file and the caption, and each has a `-fails` twin |
 | `make picture-input-region REGION_ODB=... REGION_PICTURE=runs/....png` | cell density, fences, stream pins and global-route overflow of the top's west 80 um, with a `-fails` twin |
 | `python3 -m model.cases` | writes the test inputs in `tests/cases/` |
 
