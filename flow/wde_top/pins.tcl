@@ -215,18 +215,24 @@ puts "pins: $east_chains of 24 top chains at the east end, from $east_flops of $
 
 # ---- Reset registers ---------------------------------------------------------
 
-# The reset registers sit on the south rows right beside rst_n, which
-# enters just east of the lane chain bands, near the middle of the die.
-# Left free, the placer pulled them 186 um from the pin, whose wire then
-# missed its 550 ps budget by 86 ps; fixed at the west column's foot, their
-# 640 ps of wire to the far east strip missed by 139 ps at global route.
-set reset_pin_x [expr {$offset + round(double($east_edge + $band_gap) / $track) * $track}]
+# The reset registers sit on the south rows just east of the lane chain
+# bands, near the middle of the die. Left free, the placer pulled them 186 um
+# from rst_n, and fixed at the west column's foot, their wire to the far east
+# strip missed by 139 ps at global route (run 018). rst_n itself enters
+# below the input stripe, because the raw pin also drops the ready register
+# at the stripe's middle, whose path from the middle of the die missed by
+# 88 ps after the tree (run 022). The registers' own input is hold-bound
+# (275 ps of hold cells there in run 022) and takes the longer wire in place
+# of hold delay.
+set reset_x [expr {$offset + round(double($east_edge + $band_gap) / $track) * $track}]
+set reset_pin_x [expr {[$die xMin] + round((6.0 + $::env(INPUT_WIDTH) / 2.0) * $units)}]
+set reset_pin_x [expr {$offset + round(double($reset_pin_x) / $track) * $track}]
 place_pin -pin_name rst_n -layer M5 -location [list [microns $reset_pin_x $units] 0] \
   -pin_size {0.024 0.084} -force_to_die_boundary
 puts [format "pins: rst_n at %.3f um" [expr {double($reset_pin_x) / $units}]]
 set core    [$block getCoreArea]
 set site    [[[lindex [$block getRows] 0] getSite] getWidth]
-set reset_x [expr {[$core xMin] + (($reset_pin_x - [$core xMin]) / $site) * $site}]
+set reset_x [expr {[$core xMin] + (($reset_x - [$core xMin]) / $site) * $site}]
 foreach {name row} {u_reset.reset_top_n$_DFF_P_ 0 u_reset.reset_lane_n$_DFF_P_ 1} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {

@@ -223,11 +223,13 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
 # Hold delay on a stream input's pin net also delays the ready cone behind
 # its port buffer (run 020: s_axis_tdest[0] and s_axis_tvalid carried hold
 # cells ahead of their buffers, and the ready register began its repair at
-# -367 ps). These nets are kept untouched, so that the repair puts its
-# delay after the port buffer, on the branch to the short path's sink.
+# -367 ps). rst_n also feeds the ready register, and its pin net took the
+# first hold cell of the reset registers' input (run 022). These nets are
+# kept untouched, so that the repair puts its delay after the port buffer,
+# on the branch to the short path's sink.
 set protected 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || ![string match s_axis_t* [$bterm getName]]} continue
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(s_axis_t|rst_n$)} [$bterm getName]]} continue
   set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] != 1} continue
@@ -236,7 +238,7 @@ foreach bterm [$block getBTerms] {
   $net setDoNotTouch 1
   incr protected
 }
-puts "post_cts: $protected stream input pin nets kept out of repair"
+puts "post_cts: $protected stream input and reset pin nets kept out of repair"
 
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)

@@ -10,9 +10,9 @@ set cluster_master [$db findMaster BUFx4f_ASAP7_75t_L]
 
 # ---- Reset registers ---------------------------------------------------------
 
-# The reset registers sit on the south rows beside rst_n, where pins.tcl
-# fixed them, so that the pin's wire stays short. Their output nets have the
-# whole cycle to reach the west column and the east strip.
+# The reset registers sit on the south rows near the middle of the die,
+# where pins.tcl fixed them. Their output nets have the whole cycle to reach
+# the west column and the east strip.
 set units [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set reset_registers {}
