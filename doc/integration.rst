@@ -38,7 +38,7 @@ east   ``east_*`` of lane j                          8 x 277   M4, M6    within 
 south  ``clk``                                       1         M5        under the lanes' clock pins
 south  ``scan_en``                                   1         M5, M7    over the span of the lanes' scan pins, 1 um beyond each end
 south  ``scan_in``, ``scan_out`` 24 to 159           272       M5        eight bands of 34 pins at 0.192 um, west and east in turn
-south  ``rst_n``                                     1         M5        just east of the lane chain bands
+south  ``rst_n``                                     1         M5        below the input stripe, 14 um from the west die edge
 south  ``scan_in``, ``scan_out`` 0 to 23             48        M5, M7    x 0 to 66 um (west column chains), x 435.4 to 449.4 um (east strip chains)
 =====  ============================================  ========  ========  ==================================================================
 
@@ -98,7 +98,7 @@ The plan holds the west and east port registers within 30 ps of their mean arriv
 5 Reset
 =======
 
-``rst_n`` is synchronous and active low, so ``clk`` must run while it is low. It is registered once in the south rows beside its pin and again at each lane's input, so a reset reaches every register of a lane two cycles after the pin. The minimum reset is 8 consecutive cycles with ``rst_n`` low, which covers both reset registers, the input and skid registers, the lane holders and links, and the lane pipelines (Mangalia-WDE Interface and Register Specification, section 8). Its input budget is 550 ps in mode ``func``.
+``rst_n`` is synchronous and active low, so ``clk`` must run while it is low. It is registered once in the south rows near the middle of the die and again at each lane's input, so a reset reaches every register of a lane two cycles after the pin. The minimum reset is 8 consecutive cycles with ``rst_n`` low, which covers both reset registers, the input and skid registers, the lane holders and links, and the lane pipelines (Mangalia-WDE Interface and Register Specification, section 8). Its input budget is 550 ps in mode ``func``.
 
 The following table gives what the ports show for ``rst_n`` low in cycles a to r-1 and high from cycle r.
 
