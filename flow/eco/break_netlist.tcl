@@ -1,6 +1,6 @@
 # ==============================================================================
 # break_netlist.tcl
-# Faulty A1 copies for the gate count
+# Faulty copies for the ECO checks
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -46,6 +46,20 @@ switch -- $kind {
     $inst setDoNotTouch 0
     $inst swapMaster $twin
     puts "break: spare_0_nand now [$twin getName]"
+  }
+  ready_open {
+    # The top's ready register without its D net
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match {u_ready.s_axis_tready$*} [$inst getName]]} continue
+      [$inst findITerm D] disconnect
+      puts "break: [$inst getName]/D open"
+      incr found
+    }
+    if {$found != 1} {
+      puts "break: $found ready registers found, not one"
+      exit 1
+    }
   }
   default {
     puts "break: unknown kind $kind"

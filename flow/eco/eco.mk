@@ -135,3 +135,86 @@ eco-lane:
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_A1_RESULTS)/6_1_fill.sdc
 	$(LANE_A1) do-6_report
 	$(LANE_A1) do-gds
+
+# ---- Top change 1 ------------------------------------------------------------
+
+# The top is synthesized from the A1 RTL for the equivalence proof of the top
+# after its ECO. Its netlist goes to the variant a1 beside the ECO's layout.
+TOP_A1_VIEWS ?= $(LANE_A1_RESULTS)
+TOP_A1        = $(TOP) FLOW_VARIANT=a1 LANE_VIEWS=$(TOP_A1_VIEWS) NUM_CORES=$(ECO_THREADS)
+TOP_A1_FILES  = $(shell $(PYTHON_EXE) flow/scripts/design_files.py designs/wde_top_a1.json)
+LANE_A1_FILES = $(shell $(PYTHON_EXE) flow/scripts/design_files.py designs/wde_lane_a1.json)
+TOP_A1_RTL    = $(filter %_pkg.sv,$(LANE_A1_FILES)) $(filter-out $(LANE_A1_FILES),$(TOP_A1_FILES))
+
+.PHONY: synth-top-a1 eco-top
+
+synth-top-a1: a1-rtl
+	$(TOP_A1) VERILOG_FILES="$(TOP_A1_RTL)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
+	$(TOP_A1) VERILOG_FILES="$(TOP_A1_RTL)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+# The ECO reads the routed A0 top and writes the fill stage of the variant a1,
+# from which the flow's final step writes the A1 views. On a database with
+# global routes alone (ECO_DETAILED_ROUTE=0) it writes the global route stage
+# of the variant a1 instead and stops there.
+ECO_TOP_INPUT      ?= $(TOP_RESULTS)/6_final.odb
+ECO_DETAILED_ROUTE ?= 1
+ECO_TOP_STAGE       = $(if $(filter 1,$(ECO_DETAILED_ROUTE)),6_1_fill,5_1_grt)
+
+eco-top:
+	test -f $(ECO_TOP_INPUT) -a -f $(basename $(ECO_TOP_INPUT)).sdc
+	mkdir -p $(TOP_A1_RESULTS)
+	rm -f $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb
+	timeout $(ECO_TIMEOUT) $(TOP_A1) RUN_SCRIPT=flow/eco/top_ready_credit.tcl RUN_LOG_NAME_STEM=eco_ready_credit \
+	  ECO_INPUT=$(abspath $(ECO_TOP_INPUT)) ECO_OUTPUT=$(abspath $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb) \
+	  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) run
+	test -f $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb
+	cp $(basename $(ECO_TOP_INPUT)).sdc $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).sdc
+ifeq ($(ECO_DETAILED_ROUTE),1)
+	$(TOP_A1) do-6_report
+	$(TOP_A1) do-gds
+endif
+
+# ---- Ready cone timing -------------------------------------------------------
+
+# Setup at SS and hold at FF of the ready register, one corner a session, on
+# the database before the ECO and after it. A database without extracted
+# parasitics beside it is timed on its global routes.
+READY_A0_ODB   ?= $(ECO_TOP_INPUT)
+READY_A1_ODB   ?= $(TOP_A1_RESULTS)/$(if $(filter 1,$(ECO_DETAILED_ROUTE)),6_final,5_1_grt).odb
+READY_A0_VIEWS ?= $(TOP_LANE_VIEWS)
+READY_A1_VIEWS ?= $(TOP_A1_VIEWS)
+
+.PHONY: timing-ready-top timing-ready-top-fails
+
+# $(1) database, $(2) lane views, $(3) corner, $(4) report name
+ready_timing = mkdir -p $(ECO_OUT) && rm -f $(ECO_OUT)/ready_$(4).txt && \
+  timeout $(ECO_TIMEOUT) $(TOP) FLOW_VARIANT=a1 LANE_VIEWS=$(2) NUM_CORES=1 RUN_SCRIPT=flow/eco/ready_timing.tcl \
+  RUN_LOG_NAME_STEM=ready_$(4) READY_ODB=$(abspath $(1)) READY_CORNER=$(3) \
+  READY_REPORT=$(abspath $(ECO_OUT)/ready_$(4).txt) run > /dev/null; \
+  grep -q '^READY TIMING PASS' $(ECO_OUT)/ready_$(4).txt
+
+timing-ready-top:
+	@status=0; \
+	for corner in slow fast; do \
+	  $(call ready_timing,$(READY_A0_ODB),$(READY_A0_VIEWS),$$corner,a0_$$corner) || status=1; \
+	  $(call ready_timing,$(READY_A1_ODB),$(READY_A1_VIEWS),$$corner,a1_$$corner) || status=1; \
+	done; \
+	for run in a0_slow a1_slow a0_fast a1_fast; do \
+	  echo "== $$run"; grep -v '^endpoint' $(ECO_OUT)/ready_$$run.txt || status=1; \
+	done; \
+	exit $$status
+
+# A copy of the input whose ready register has lost its D net must fail.
+timing-ready-top-fails:
+	mkdir -p $(ECO_OUT)
+	rm -f $(ECO_OUT)/ready_broken.odb
+	timeout $(ECO_TIMEOUT) $(TOP) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=flow/eco/break_netlist.tcl \
+	  RUN_LOG_NAME_STEM=break_ready BREAK_KIND=ready_open BREAK_INPUT=$(abspath $(READY_A0_ODB)) \
+	  BREAK_OUTPUT=$(abspath $(ECO_OUT)/ready_broken.odb) run | grep '^break'
+	test -f $(ECO_OUT)/ready_broken.odb
+	if $(call ready_timing,$(ECO_OUT)/ready_broken.odb,$(READY_A0_VIEWS),slow,broken); then \
+	  echo "ready timing passed a register without its D net"; exit 1; \
+	fi
+	grep '^FAIL no constrained path' $(ECO_OUT)/ready_broken.txt
+	rm -f $(ECO_OUT)/ready_broken.odb $(ECO_OUT)/ready_broken.v
+	echo "ready timing failed on the faulty copy, as it must"

@@ -1,0 +1,492 @@
+# ==============================================================================
+# top_ready_credit.tcl
+# Change 1 of stepping A1 on the top
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+read_db $::env(ECO_INPUT)
+set block    [ord::get_db_block]
+set units    [$block getDbUnitsPerMicron]
+set start    [clock seconds]
+set detailed $::env(ECO_DETAILED_ROUTE)
+
+# ---- Registers ---------------------------------------------------------------
+
+# Registers are found by their names up to the suffix that synthesis appends,
+# without the escapes that the netlist puts before brackets.
+set ready_flop {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_ready\.g_lane_credit\[(\d)\]\.u_count\.count\[(\d)\]\$} $name -> lane bit]} {
+    lappend count_flop($lane,$bit) $inst
+  } elseif {[string match {u_ready.s_axis_tready$*} $name]} {
+    lappend ready_flop $inst
+  }
+}
+if {[llength $ready_flop] != 1} {
+  utl::error FLW 1001 "[llength $ready_flop] ready registers, not one"
+}
+set lanes 8
+set depth 4
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  for {set bit 0} {$bit < $depth} {incr bit} {
+    if {![info exists count_flop($lane,$bit)] || [llength $count_flop($lane,$bit)] != 1} {
+      utl::error FLW 1002 "lane $lane has no single register for count bit $bit"
+    }
+  }
+}
+
+# ---- Netlist helpers ---------------------------------------------------------
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc outputs {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# A register, latch, clock gate or macro ends a cone.
+proc boundary {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
+}
+
+# Buffers keep the phase of their input, inverters turn it.
+proc phase_through {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master] || [string match HB* $master]} {
+    return 1
+  }
+  if {[string match INV* $master]} {
+    return 0
+  }
+  return {}
+}
+
+# ---- Ready cone --------------------------------------------------------------
+
+set ready_d [[lindex $ready_flop 0] findITerm D]
+array set cone {}
+set queue [list [$ready_d getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set source [driver $net]
+  if {$source eq "NULL"} continue
+  set inst [$source getInst]
+  if {[info exists cone($inst)] || [boundary $inst]} continue
+  set cone($inst) 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+}
+
+# A cone cell is private when everything it drives is the ready register or
+# another private cell. Only private cells may change, because the count
+# logic, the parser's write issue and the holders share the rest.
+array set private [array get cone]
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [array names private] {
+    set keep 1
+    foreach net [outputs $inst] {
+      if {[llength [$net getBTerms]]} {
+        set keep 0
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || $iterm eq $ready_d} continue
+        if {![info exists private([$iterm getInst])]} {
+          set keep 0
+        }
+      }
+    }
+    if {!$keep} {
+      unset private($inst)
+      set changed 1
+    }
+  }
+}
+puts "eco: ready cone of [array size cone] cells, [array size private] of them private"
+
+# ---- Count bits --------------------------------------------------------------
+
+# The flops keep only QN, so each count register offers the complement of
+# its bit (phase 0). Buffers and inverters of repair and synthesis carry
+# either phase. A walk down each bit stops at a private cone cell, whose pin
+# is to move, and collects the nets that stay as they are.
+#
+# The parser's write issue (send) reads bit 0 in gates that the cone shares
+# with the counts and the holders, and those keep their inputs. A write goes
+# out only while one is staged, and a staged write clears the ready
+# register's next state by itself, so these inputs do not matter to it.
+set shared_reads 0
+proc walk {lane bit} {
+  global count_flop private cone shared_reads
+  set flop [lindex $count_flop($lane,$bit) 0]
+  set queue [list [list [[$flop findITerm QN] getNet] 0]]
+  set stable {}
+  set reads {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net phase
+    set queue [lrange $queue 1 end]
+    lappend stable [list $net $phase]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[info exists private($inst)]} {
+        lappend reads [list $iterm $phase]
+        continue
+      }
+      set kept [phase_through $inst]
+      if {$kept ne ""} {
+        foreach next [outputs $inst] {
+          lappend queue [list $next [expr {$kept ? $phase : !$phase}]]
+        }
+      } elseif {[info exists cone($inst)]} {
+        if {$bit != 0} {
+          utl::error FLW 1003 "[$inst getName] reads count bit $bit of lane $lane and also feeds other logic"
+        }
+        incr shared_reads
+      }
+    }
+  }
+  return [list $stable $reads]
+}
+
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  for {set bit 0} {$bit < $depth} {incr bit} {
+    lassign [walk $lane $bit] stable($lane,$bit) reads($lane,$bit)
+  }
+  foreach bit {2 3} {
+    if {[llength $reads($lane,$bit)]} {
+      utl::error FLW 1004 "the ready cone of lane $lane already reads count bit $bit"
+    }
+  }
+  if {![llength $reads($lane,0)] || ![llength $reads($lane,1)]} {
+    utl::error FLW 1005 "the ready cone of lane $lane does not read count bits 0 and 1"
+  }
+}
+puts "eco: $shared_reads shared cone cells keep their input from count bit 0"
+
+# ---- Spares ------------------------------------------------------------------
+
+# spares.tcl names each cell spare_INDEX_KIND. An unused spare drives no load.
+set inverters {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_inv$} [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+  lappend inverters $inst
+}
+
+proc take_inverter {point} {
+  global inverters
+  set best {}
+  foreach inst $inverters {
+    set length [distance [centre $inst] $point]
+    if {$best eq "" || $length < $best_length} {
+      set best $inst
+      set best_length $length
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1006 "no spare inverter left"
+  }
+  set inverters [lsearch -all -inline -not -exact $inverters $best]
+  $best setDoNotTouch 0
+  return $best
+}
+
+# ---- Rewire ------------------------------------------------------------------
+
+# Each pin that reads bit k moves to bit k+1 in the same phase. The nearest
+# net of that phase among those that stay is taken. Where bit k+1 has no net
+# of that phase, a spare inverter next to the pins makes one from the
+# nearest net of the other phase ("Multilevel Logic Synthesis -- Algebraic
+# Methods", Algebraic Resubstitution, where a node or its complement serves
+# as the divisor).
+if {!$detailed} {
+  source $::env(FASTROUTE_TCL)
+  source $::env(TOP_FLOW)/pre_global_route.tcl
+  global_route -start_incremental
+}
+
+set touched {}
+set used {}
+set spares_used {}
+set untouchable {}
+set moved_pins 0
+proc nearest_net {candidates point} {
+  set best {}
+  foreach net $candidates {
+    set source [driver $net]
+    set length [distance [centre [$source getInst]] $point]
+    if {$best eq "" || $length < $best_length} {
+      set best $net
+      set best_length $length
+    }
+  }
+  return $best
+}
+
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  foreach bit {0 1} {
+    set next [expr {$bit + 1}]
+    foreach phase {0 1} {
+      set pins {}
+      foreach read $reads($lane,$bit) {
+        lassign $read iterm read_phase
+        if {$read_phase == $phase} {
+          lappend pins $iterm
+        }
+      }
+      if {![llength $pins]} continue
+
+      set same {}
+      set other {}
+      foreach entry $stable($lane,$next) {
+        lassign $entry net net_phase
+        if {$net_phase == $phase} {
+          lappend same $net
+        } else {
+          lappend other $net
+        }
+      }
+
+      set x 0
+      set y 0
+      foreach iterm $pins {
+        lassign [centre [$iterm getInst]] px py
+        incr x $px
+        incr y $py
+      }
+      set point [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+
+      if {[llength $same]} {
+        set target [nearest_net $same $point]
+      } else {
+        set inverter [take_inverter $point]
+        set source [nearest_net $other [centre $inverter]]
+        set target [odb::dbNet_create $block eco_ready_lane${lane}_bit${next}_phase${phase}]
+        foreach {pin net} [list A $source Y $target] {
+          set iterm [$inverter findITerm $pin]
+          if {[$iterm getNet] ne "NULL"} {
+            lappend touched [$iterm getNet]
+            $iterm disconnect
+          }
+          $iterm connect $net
+        }
+        lappend touched $source $target
+        lappend used $inverter
+        lappend spares_used $inverter
+        puts [format "eco: %-24s %-20s lane %d bit %d phase %d from %s" [$inverter getName] \
+          [[$inverter getMaster] getName] $lane $next $phase [$source getName]]
+      }
+
+      foreach iterm $pins {
+        set inst [$iterm getInst]
+        set old [$iterm getNet]
+        if {[$inst isDoNotTouch]} {
+          $inst setDoNotTouch 0
+          lappend untouchable $inst
+        }
+        $iterm disconnect
+        $iterm connect $target
+        lappend touched $old $target
+        lappend used $inst
+        incr moved_pins
+        puts [format "eco: %-40s %-4s lane %d bit %d -> %d phase %d, %s -> %s" [$inst getName] \
+          [[$iterm getMTerm] getName] $lane $bit $next $phase [$old getName] [$target getName]]
+      }
+    }
+  }
+}
+set used [lsort -unique $used]
+set touched [lsort -unique $touched]
+puts "eco: $moved_pins pins moved on [llength $used] cells, [llength $touched] nets touched"
+
+# ---- Global route only -------------------------------------------------------
+
+# On a database with global routes alone the touched nets get new guides
+# and every other net keeps its own.
+if {!$detailed} {
+  global_route -end_incremental -verbose
+  foreach net $touched {
+    if {![llength [$net getGuides]]} {
+      utl::error FLW 1007 "[$net getName] has no global route"
+    }
+  }
+  foreach inst [concat $spares_used $untouchable] {
+    $inst setDoNotTouch 1
+  }
+  write_db $::env(ECO_OUTPUT)
+  puts "eco: written $::env(ECO_OUTPUT) after [expr {[clock seconds] - $start}] s"
+  exit
+}
+
+# ---- Held wires --------------------------------------------------------------
+
+# As in the lane's ECO, every other routed net is made special for the
+# router, with its wires copied as special wires, which the router takes as
+# fixed. Its own wires are detached meanwhile and attached again afterwards,
+# and its guides are dropped (DRT-0218).
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set held {}
+set path  [odb::new_dbWirePath]
+set shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set special [odb::dbSWire_create $net ROUTED]
+  set extent {}
+  set iterator [odb::new_dbWirePathItr]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {[$box isVia]} {
+        set point [odb::dbWirePathShape_point_get $shape]
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $special [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      lappend extent [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  $net clearGuides
+  $net setSpecial
+  lappend held $net
+  set fingerprint($net) [list [[$net getWire] length] [[$net getWire] count]]
+  set kept_wire($net) [$net getWire]
+  $kept_wire($net) detach
+  set xs [lmap {x1 y1 x2 y2} $extent { list $x1 $x2 }]
+  set ys [lmap {x1 y1 x2 y2} $extent { list $y1 $y2 }]
+  set bounds($net) [list [tcl::mathfunc::min {*}[join $xs]] [tcl::mathfunc::min {*}[join $ys]] \
+    [tcl::mathfunc::max {*}[join $xs]] [tcl::mathfunc::max {*}[join $ys]]]
+}
+puts "eco: [llength $touched] nets to route, [llength $held] nets held, [expr {[clock seconds] - $start}] s"
+
+# ---- Route -------------------------------------------------------------------
+
+# The flow's layer settings, from M2 up, so that a pin is reached only
+# through V1 and M1 keeps its shapes.
+source $::env(FASTROUTE_TCL)
+source $::env(TOP_FLOW)/pre_global_route.tcl
+global_route -allow_congestion -verbose
+
+# Only held wires within 3 um of the new guides stay as obstacles.
+set bin    [expr {5 * $units}]
+set margin [expr {3 * $units}]
+array set near {}
+foreach net $touched {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
+      for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+        set near($x,$y) 1
+      }
+    }
+  }
+}
+set obstacles 0
+foreach net $held {
+  lassign $bounds($net) x1 y1 x2 y2
+  set close 0
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin && !$close} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+      if {[info exists near($x,$y)]} {
+        set close 1
+        break
+      }
+    }
+  }
+  if {$close} {
+    incr obstacles
+  } else {
+    $net destroySWires
+  }
+}
+puts "eco: $obstacles of [llength $held] held nets near the new guides"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_ready_credit_drc.rpt -verbose 1 -no_pin_access
+puts "eco: routed after [expr {[clock seconds] - $start}] s"
+
+# ---- Held wires back ---------------------------------------------------------
+
+set cleared 0
+set differ 0
+foreach net $held {
+  $net destroySWires
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  $kept_wire($net) attach $net
+  if {[list [[$net getWire] length] [[$net getWire] count]] ne $fingerprint($net)} {
+    incr differ
+  }
+}
+puts "eco: $cleared held nets had router wires, $differ held nets differ from A0"
+
+# A wire on M1 beyond the V1 landings would change the frozen first metal.
+set m1_segments 0
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 1008 "[$net getName] is not routed"
+  }
+  set iterator [odb::new_dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M1"} {
+        incr m1_segments
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+}
+puts "eco: $m1_segments wire segments on M1 in the routed nets"
+
+foreach inst [concat $spares_used $untouchable] {
+  $inst setDoNotTouch 1
+}
+write_db $::env(ECO_OUTPUT)
+puts "eco: written $::env(ECO_OUTPUT) after [expr {[clock seconds] - $start}] s"
