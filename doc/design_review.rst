@@ -46,7 +46,7 @@ Bench runs are named by their ``test`` setting, and each prints a ``COVER`` line
    * - 6
      - **Change 1 does not fit 30 gates.** Binary credit counters have no "one or more" net, and A1's "two or more" for nine destinations needs 27 to 45 new gates on long wires, some in the late part of the cone.
      - medium
-     - Thermometer credit counts beside the ready register, so A1 rewires 16 inputs (two for each lane) with no new gate. Signal wires stay on M2 and above, so M1 is never touched.
+     - Thermometer credit counts beside the ready register, so A1 moves the cone's count inputs one bit up (18 pins on 14 cells and one spare inverter on the placed top, design plan section 12.1). Signal wires stay on M2 and above, so M1 is never touched.
      - A1 ECO gate count, GDS XOR of A0 and A1
    * - 7
      - **Change 2 flags idle decoders.** An OR of the raw "no match" nets fires on a decoder that takes no symbol, such as one holding the next layer's bits at a tile switch.

@@ -56,17 +56,20 @@ set counts {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   if {[string match {u_ready.s_axis_tready$*} $name]} {
-    lappend ready [$inst getName]
+    lappend ready [sta::find_instance [$inst getName]]
   } elseif {[regexp {^u_ready\.g_lane_credit\[\d\]\.u_count\.count\[\d\]\$} $name]} {
-    lappend counts [$inst getName]
+    lappend counts [sta::find_instance [$inst getName]]
   }
 }
 if {[llength $ready] != 1 || [llength $counts] != 32} {
   lappend failures "[llength $ready] ready registers and [llength $counts] count registers, not 1 and 32"
   finish
 }
-set endpoint [get_pins [list "[lindex $ready 0]/D"]]
-set counts   [get_cells $counts]
+foreach pin [get_pins -of_objects [lindex $ready 0]] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    set endpoint $pin
+  }
+}
 
 # ---- Slack -------------------------------------------------------------------
 
