@@ -10,6 +10,19 @@ set units    [$block getDbUnitsPerMicron]
 set start    [clock seconds]
 set detailed $::env(ECO_DETAILED_ROUTE)
 
+# A routed input needs the detailed route, and one with global routes alone
+# must not get it.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed != $detailed} {
+  utl::error FLW 1009 "[file tail $::env(ECO_INPUT)] is [expr {$routed ? {} : {not }}]routed, but ECO_DETAILED_ROUTE is $detailed"
+}
+
 # ---- Registers ---------------------------------------------------------------
 
 # Registers are found by their names up to the suffix that synthesis appends,
