@@ -342,12 +342,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 set used [lsort -unique $used]
 set touched [lsort -unique $touched]
-puts "eco: $moved_pins pins moved on [llength $used] cells, [llength $touched] nets touched"
+puts "eco: $moved_pins pins moved on [expr {[llength $used] - [llength $spares_used]}] cells,\
+  [llength $spares_used] spare inverters, [llength $touched] nets touched"
 
 # ---- Global route only -------------------------------------------------------
 
 # On a database with global routes alone the touched nets get new guides
-# and every other net keeps its own.
+# and every other net keeps its own. The router does not take the A0 guides
+# back into its usage, so the new guides see no congestion. Loading them
+# first (grt::have_routes) made the router write back the routes of all
+# 60,991 nets of the trial top, so that is not done.
 if {!$detailed} {
   global_route -end_incremental -verbose
   foreach net $touched {
