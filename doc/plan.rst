@@ -290,7 +290,7 @@ Stepping A1 makes two changes, each within 30 gates, on metal and vias alone. Th
 
 Change 1 makes the distributor withhold ``s_axis_tready`` while any lane has fewer than two credits, instead of one. In the RTL each lane's select moves both inputs one bit up its thermometer count, from "two or more" to "three or more" and from "one or more" to "two or more". The parser is no lane, and its term keeps its threshold of one credit.
 
-The synthesized top keeps no select of two inputs per lane. Synthesis merges the terms of different lanes into one gate (lanes 0 and 4 share an ``AO21``), reads either phase of a count bit, and lets the parser's write issue read bit 0 in gates that the cone shares with the counts and the holders. The ECO therefore works on the cone's private gates, those that drive only the ready register or other private gates. Every input of a private gate that reads bit 0 or 1 of a lane moves to bit 1 or 2 of that lane in the same phase, and where that phase of the new bit has no net, a spare inverter makes it. The shared write-issue gates keep bit 0. A write goes out only while one is staged, and a staged write holds the ready register low by itself, so their inputs do not reach it. On the synthesized and placed top this moves 18 pins on 14 cells and takes one spare inverter, 15 gates in all. The moved inputs are early signals, and the late part of the cone keeps its wires.
+The synthesized top keeps no select of two inputs per lane. Synthesis merges the terms of different lanes into one gate (lanes 0 and 4 share an ``AO21``), reads either phase of a count bit, and lets the parser's write issue read bit 0 in gates that the cone shares with the counts and the holders. The ECO therefore works on the cone's private gates, those that drive only the ready register or other private gates. Every input of a private gate that reads bit 0 or 1 of a lane moves to bit 1 or 2 of that lane in the same phase, and where that phase of the new bit has no net, a spare inverter makes it. The shared write-issue gates keep bit 0. A write goes out only while one is staged, and a staged write holds the ready register low by itself, so their inputs do not reach it. On the synthesized top, and on a trial top placed and at global route (run A1-03), this moves 18 pins on 14 cells and takes one spare inverter, 15 gates in all. The moved inputs are early signals, and the late part of the cone keeps its wires.
 
 Change 2 adds a sticky invalid-code flag in each lane (interface specification, section 10.3). A spare ``SDFHx1`` on a clock leaf and in a scan chain holds the flag, and a spare inverter on its ``QN`` gives the flag to the feedback and to the port. The flag is set from the OR over the four decoders of the registered "takes a symbol" and "no match" (``take_late`` and ``no_match_late``). Their flops offer only the complements, so a single NOR2 forms each product. The flag is cleared by the lane's registered reset through the AO22 spare, which takes ``~reset`` from the nearest net of the reset tree. The reserved ``lane_status`` bit is released from its tie cell and driven by a spare buffer beside its pin, 180 um west of the flag, with spare buffers repeating the flag at least every 60 um on the way. Change 2 needs no gate at the top, because the top's status reply already carries that bit. The following table counts the spare cells of change 2 in one lane, as run A1-01 placed them. The gate count of the ECO adds the released tie cell, 15 in all.
 

@@ -35,3 +35,4 @@ A1-01,uncommitted,wde_lane,6_final (change 2 ECO on 018; 15 gates; XOR fails on 
 019,a9a74f4,wde_top,5_1_grt (1.3 die; input stripe; input taps 40 ps ahead; repair on the global route),2.9,0.0,,0,,9321.6
 020,not landed,wde_top,5_2_route stopped (final lane views; 42982 violations after 3 iterations),0.7,,,0,42982,
 021,not landed,wde_top,5_2_route stopped (parser at 45%; 4643 violations after 11 iterations),-15.5,-45.0,,0,4643,
+A1-03,uncommitted,wde_top,5_1_grt trial (change 1 ECO on an unrouted trial top; 15 gates; equiv and frozen pass; ready register setup -0.1 ps before and -0.2 ps after at SS; hold +12.9 ps at FF),,,,0,,
