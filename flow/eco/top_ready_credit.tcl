@@ -3,7 +3,6 @@
 # Change 1 of stepping A1 on the top
 # ==============================================================================
 
-source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(ECO_INPUT)
 set block    [ord::get_db_block]
 set units    [$block getDbUnitsPerMicron]
@@ -342,6 +341,12 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 set used [lsort -unique $used]
 set touched [lsort -unique $touched]
+
+# A spare's tie net may be left with its driver alone, and needs no route.
+set to_route [lmap net $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set net
+}]
 puts "eco: $moved_pins pins moved on [expr {[llength $used] - [llength $spares_used]}] cells,\
   [llength $spares_used] spare inverters, [llength $touched] nets touched"
 
@@ -354,7 +359,7 @@ puts "eco: $moved_pins pins moved on [expr {[llength $used] - [llength $spares_u
 # 60,991 nets of the trial top, so that is not done.
 if {!$detailed} {
   global_route -end_incremental -verbose
-  foreach net $touched {
+  foreach net $to_route {
     if {![llength [$net getGuides]]} {
       utl::error FLW 1007 "[$net getName] has no global route"
     }
@@ -416,7 +421,7 @@ foreach net [$block getNets] {
   set bounds($net) [list [tcl::mathfunc::min {*}[join $xs]] [tcl::mathfunc::min {*}[join $ys]] \
     [tcl::mathfunc::max {*}[join $xs]] [tcl::mathfunc::max {*}[join $ys]]]
 }
-puts "eco: [llength $touched] nets to route, [llength $held] nets held, [expr {[clock seconds] - $start}] s"
+puts "eco: [llength $to_route] nets to route, [llength $held] nets held, [expr {[clock seconds] - $start}] s"
 
 # ---- Route -------------------------------------------------------------------
 
@@ -483,7 +488,7 @@ puts "eco: $cleared held nets had router wires, $differ held nets differ from A0
 
 # A wire on M1 beyond the V1 landings would change the frozen first metal.
 set m1_segments 0
-foreach net $touched {
+foreach net $to_route {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     utl::error FLW 1008 "[$net getName] is not routed"
