@@ -99,6 +99,8 @@ Not run
 The routed branch of ``flow/eco/top_ready_credit.tcl`` (held wires,
 detailed route of the touched nets, M1 check), the final report and GDS of
 ``make eco-top``, ``make xor-top`` and a full ``signoff run`` of
-``wde_top_a1.toml`` wait for a routed A0 top and A1 lanes. The timing above
+``wde_top_a1.toml`` wait for a routed A0 top and A1 lanes. The run time and
+memory of that detailed route on the whole top are not known, and the
+stage keeps the lane ECO's 30-minute time-out. The timing above
 rests on global routes and on the lane's views from its global route, so
 every figure is an estimate.
