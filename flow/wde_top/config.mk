@@ -118,6 +118,7 @@ export SHIFT_SDC               = constraints/wde_top_shift.sdc
 export FUNC_SDC                = constraints/wde_top_func.sdc
 export SKIP_CTS_REPAIR_TIMING  = 1
 export HOLD_SLACK_MARGIN       = 10
+export HOLD_SETUP_GUARD        = 100
 
 # ---- Global route ------------------------------------------------------------
 

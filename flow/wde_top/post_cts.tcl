@@ -248,7 +248,14 @@ repair_timing_helper -hold
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 report_clock_skew -setup
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold is repaired first where HOLD_SETUP_GUARD ps of setup slack stays,
+# then by delay cells at the sink pins, and the rest as before.
+source $::env(TOP_FLOW)/sink_hold.tcl
+repair_timing_helper -hold -setup_margin $::env(HOLD_SETUP_GUARD)
+sink_hold_delay $::env(HOLD_SLACK_MARGIN) $::env(HOLD_SETUP_GUARD)
+repair_timing_helper -hold
 
 set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 
