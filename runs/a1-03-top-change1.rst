@@ -1,11 +1,11 @@
 Run A1-03: change 1 on the top, a trial on an unrouted top
 ==========================================================
 
-No routed A0 top exists, so ``make eco-top`` ran on a copy of a trial top
-at global route (``5_1_grt.odb``, built from the frozen RTL against the
-lane's views from its global route), with ``ECO_DETAILED_ROUTE=0`` and two
-threads. This is a trial on an
-unrouted top. The detailed route, the final report, the GDS and the XOR
+No routed A0 top exists, so ``make eco-top`` ran on a copy of the trial
+top of run 022 at global route (``5_1_grt.odb``, built from the frozen RTL
+against the lane's views from its global route), with
+``ECO_DETAILED_ROUTE=0`` and two threads. This is a trial on an unrouted
+top. The detailed route, the final report, the GDS and the XOR
 were not run. The edits and the incremental global route took 12 s.
 
 Logic
