@@ -159,7 +159,11 @@ for inst in instances:
     if physical_kind(master):
         continue
     named = path_group(name)
-    if named is not None:
+    # Tree buffers are named after the gated clock net that they drive, which
+    # carries the RTL path of its clock gate.
+    if name.startswith(("clkbuf_", "clkload")):
+        special[name] = "clock"
+    elif named is not None:
         group[name] = named
     elif name.startswith("spare_"):
         special[name] = "spare"
