@@ -7,7 +7,23 @@ include = "signoff/wde_lane.limits.toml"
 design  = "designs/wde_lane_a1.json"
 
 # The design's RTL is the patched copy of make a1-rtl and its bench the
-# patched copy of make a1-tb, both under build/.
+# patched copy of make a1-tb, both under build/. The netlist to prove
+# against is that copy synthesized (make synth-lane-a1), and the layout is
+# the ECO's (make eco-lane).
+[files]
+synth = "build/flow_lane/results/asap7/wde_lane/a1_synth/1_2_yosys.v"
+odb   = "build/flow_lane/results/asap7/wde_lane/a1/6_final.odb"
+gds   = "build/flow_lane/results/asap7/wde_lane/a1/6_final.gds"
+
+# ---- Metal-only change -------------------------------------------------------
+
+# The ECO starts from its copy of the routed A0 lane (make eco-lane-start).
+# Cells, their places and fill, pins and outline stay, and so does M1.
+[frozen]
+start  = "build/flow_lane/results/asap7/wde_lane/a1/a0_6_final.odb"
+keep   = ["placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1"]
+reason = "stepping A1 is a metal-only respin, with no change below V1"
 
 # ---- Modes -------------------------------------------------------------------
 

@@ -116,22 +116,100 @@ gate-count-lane-fails:
 	rm -f $(ECO_OUT)/gate_broken_*.odb
 	echo "gate_count failed on every faulty copy, as it must"
 
+# ---- A1 netlist ---------------------------------------------------------------
+
+# The patched RTL synthesized with the lane's own settings, for the
+# equivalence proof of the A1 layout.
+LANE_A1_SYNTH         = $(LANE) FLOW_VARIANT=a1_synth NUM_CORES=$(ECO_THREADS) \
+                        VERILOG_FILES="$(shell $(PYTHON_EXE) flow/scripts/design_files.py designs/wde_lane_a1.json)"
+LANE_A1_SYNTH_RESULTS = build/flow_lane/results/asap7/wde_lane/a1_synth
+
+.PHONY: synth-lane-a1
+
+synth-lane-a1: a1-rtl
+	$(LANE_A1_SYNTH) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
+	$(LANE_A1_SYNTH) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	grep -q invalid_flag $(LANE_A1_SYNTH_RESULTS)/1_2_yosys.v
+
 # ---- Lane change 2 -----------------------------------------------------------
 
-# The ECO reads the routed A0 lane and writes the fill stage of the variant
-# a1, from which the flow's final step writes the A1 views. The A0 lane is
-# not rebuilt here (make final-lane).
-LANE_A1 = $(LANE) FLOW_VARIANT=a1 NUM_CORES=$(ECO_THREADS)
+# The ECO reads a copy of the routed A0 lane (make eco-lane-start), so that
+# a rebuilt A0 lane does not move its start, and writes the fill stage of the
+# variant a1, from which the flow's final step writes the A1 views. The
+# edits (lane_invalid_flag.tcl) name the nets to route, access_points.py
+# gives their pins landings that keep M1, and lane_route.tcl routes them
+# around the held wires. Corner faults against held wires are routed again,
+# at most ECO_CORNER_PASSES times.
+LANE_A1              = $(LANE) FLOW_VARIANT=a1 NUM_CORES=$(ECO_THREADS)
+LANE_A1_REPORTS      = build/flow_lane/reports/asap7/wde_lane/a1
+LANE_A1_LOGS         = build/flow_lane/logs/asap7/wde_lane/a1
+ECO_NETS             = $(LANE_A1_REPORTS)/eco_nets.txt
+ECO_PYTHON           = timeout $(ECO_TIMEOUT) openroad -no_splash -python -exit
+ECO_ROUTE_ITERATIONS = 10
+ECO_CORNER_PASSES    = 3
+ECO_CORNER_BLOCK_NM  = 2
 
-.PHONY: eco-lane
+.PHONY: eco-lane-start eco-lane eco-lane-corner eco-lane-corner-fails
 
-eco-lane:
+eco-lane-start:
 	test -f $(LANE_RESULTS)/6_final.odb -a -f $(LANE_RESULTS)/6_final.sdc
 	mkdir -p $(LANE_A1_RESULTS)
-	rm -f $(LANE_A1_RESULTS)/6_1_fill.odb
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_A1_RESULTS)/a0_6_final.odb
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_A1_RESULTS)/a0_6_final.sdc
+
+$(LANE_A1_RESULTS)/a0_6_final.odb:
+	$(MAKE) eco-lane-start
+
+# $(1) input, $(2) output, $(3) nets, $(4) 1 for a new global route, $(5) faults, $(6) log stem
+eco_route = timeout $(ECO_TIMEOUT) $(LANE_A1) RUN_SCRIPT=flow/eco/lane_route.tcl RUN_LOG_NAME_STEM=$(6) \
+  ECO_INPUT=$(abspath $(1)) ECO_OUTPUT=$(abspath $(2)) ECO_NETS=$(abspath $(3)) ECO_GLOBAL_ROUTE=$(4) \
+  ECO_FAULTS=$(if $(5),$(abspath $(5))) ECO_STEM=$(6) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+  ECO_CORNER_BLOCK_NM=$(ECO_CORNER_BLOCK_NM) run
+
+# $(1) database, $(2) nets, $(3) faults
+corner_check = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(1) --nets $(2) --faults $(3) 2>&1 | grep -v 'memory leak'; \
+  test $${PIPESTATUS[0]} -eq 0
+
+eco-lane: SHELL = /bin/bash
+eco-lane: $(LANE_A1_RESULTS)/a0_6_final.odb
+	mkdir -p $(LANE_A1_REPORTS) $(LANE_A1_LOGS)
+	rm -f $(LANE_A1_RESULTS)/6_0_eco_*.odb $(LANE_A1_RESULTS)/6_1_fill.odb $(LANE_A1_REPORTS)/eco_*
 	timeout $(ECO_TIMEOUT) $(LANE_A1) RUN_SCRIPT=flow/eco/lane_invalid_flag.tcl RUN_LOG_NAME_STEM=6_0_eco_invalid_flag \
-	  ECO_INPUT=$(abspath $(LANE_RESULTS)/6_final.odb) ECO_OUTPUT=$(abspath $(LANE_A1_RESULTS)/6_1_fill.odb) run
-	test -f $(LANE_A1_RESULTS)/6_1_fill.odb
-	cp $(LANE_RESULTS)/6_final.sdc $(LANE_A1_RESULTS)/6_1_fill.sdc
+	  ECO_INPUT=$(abspath $(LANE_A1_RESULTS)/a0_6_final.odb) ECO_OUTPUT=$(abspath $(LANE_A1_RESULTS)/6_0_eco_edit.odb) \
+	  ECO_NETS=$(abspath $(ECO_NETS)) run
+	$(ECO_PYTHON) flow/eco/access_points.py --input $(LANE_A1_RESULTS)/6_0_eco_edit.odb \
+	  --output $(LANE_A1_RESULTS)/6_0_eco_access.odb --nets $(ECO_NETS) --report $(LANE_A1_REPORTS)/eco_access.txt \
+	  > $(LANE_A1_LOGS)/6_0_eco_access.log 2>&1 || { tail -n 5 $(LANE_A1_LOGS)/6_0_eco_access.log; exit 1; }
+	grep '^access:' $(LANE_A1_LOGS)/6_0_eco_access.log
+	$(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_access.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_NETS),1,,6_0_eco_route)
+	for pass in $$(seq 1 $(ECO_CORNER_PASSES)); do \
+	  if $(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_NETS),$(LANE_A1_REPORTS)/eco_corner_$$pass.txt); then \
+	    break; \
+	  fi; \
+	  awk '{ print "net", $$1 }' $(LANE_A1_REPORTS)/eco_corner_$$pass.txt | sort -u > $(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt; \
+	  $(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt,0,$(LANE_A1_REPORTS)/eco_corner_$$pass.txt,6_0_eco_corner_$$pass) || exit 1; \
+	done
+	$(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_NETS),$(LANE_A1_REPORTS)/eco_corner.txt)
+	cp $(LANE_A1_RESULTS)/6_0_eco_route.odb $(LANE_A1_RESULTS)/6_1_fill.odb
+	cp $(LANE_A1_RESULTS)/a0_6_final.sdc $(LANE_A1_RESULTS)/6_1_fill.sdc
 	$(LANE_A1) do-6_report
 	$(LANE_A1) do-gds
+
+# The corner check on the A1 lane, and on a copy with two planted faults,
+# where it must fail and name both.
+eco-lane-corner: SHELL = /bin/bash
+eco-lane-corner:
+	$(call corner_check,$(LANE_A1_RESULTS)/6_final.odb,$(ECO_NETS),$(ECO_OUT)/corner_faults.txt)
+
+eco-lane-corner-fails: SHELL = /bin/bash
+eco-lane-corner-fails:
+	mkdir -p $(ECO_OUT)
+	$(ECO_PYTHON) flow/eco/plant_corner.py --odb $(LANE_A1_RESULTS)/6_final.odb --out $(ECO_OUT)/corner_broken.odb \
+	  --nets $(ECO_NETS) --nets-out $(ECO_OUT)/corner_broken_nets.txt 2>&1 | grep '^plant'
+	if $(call corner_check,$(ECO_OUT)/corner_broken.odb,$(ECO_OUT)/corner_broken_nets.txt,$(ECO_OUT)/corner_broken_faults.txt); then \
+	  echo "corner_check passed two planted faults"; exit 1; \
+	fi
+	grep -q '^eco_corner_planted_m2 M2 ' $(ECO_OUT)/corner_broken_faults.txt || { echo "corner_check missed the M2 fault"; exit 1; }
+	grep -q '^eco_corner_planted_m3 M3 ' $(ECO_OUT)/corner_broken_faults.txt || { echo "corner_check missed the M3 fault"; exit 1; }
+	rm -f $(ECO_OUT)/corner_broken.odb
+	echo "corner_check failed on both planted faults, as it must"

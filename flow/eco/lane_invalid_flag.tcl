@@ -308,157 +308,20 @@ foreach inst $used {
 }
 puts "eco: [llength $used] spares used, [$status_tie getName] released from lane_status\[3\], ~reset from [[driver $not_reset] getName]"
 
-# ---- Held wires --------------------------------------------------------------
+# ---- Nets to route -----------------------------------------------------------
 
-# The detailed router rips up and reroutes the nets around the ones it
-# routes. Every other routed net is therefore made special for the
-# router, with its wires copied as special wires, which the router takes as
-# fixed. Its own wires are detached meanwhile, because the router clears
-# the wires of special nets, and attached again afterwards. Their global
-# route guides are dropped, which the router would otherwise read for nets
-# it no longer routes (DRT-0218).
+# lane_route.tcl routes these nets, and access_points.py gives their pins
+# their landings. The tie cell's pin keeps no net, so its A0 landing goes.
 set touched [lsort -unique [lmap net $touched { if {[$net getSigType] in {POWER GROUND}} continue; set net }]]
-
+set handle [open $::env(ECO_NETS) w]
 foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  puts $handle "net [$net getName]"
 }
-
-set held {}
-set path [odb::new_dbWirePath]
-set shape [odb::new_dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set special [odb::dbSWire_create $net ROUTED]
-  set extent {}
-  set iterator [odb::new_dbWirePathItr]
-  $iterator begin [$net getWire]
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $shape]} {
-      set box [odb::dbWirePathShape_shape_get $shape]
-      if {[$box isVia]} {
-        set point [odb::dbWirePathShape_point_get $shape]
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getVia]
-        }
-        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
-      } else {
-        odb::dbSBox_create $special [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-      lappend extent [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-  }
-  odb::delete_dbWirePathItr $iterator
-  $net clearGuides
-  $net setSpecial
-  lappend held $net
-  set fingerprint($net) [list [[$net getWire] length] [[$net getWire] count]]
-  set kept_wire($net) [$net getWire]
-  $kept_wire($net) detach
-  set xs [lmap {x1 y1 x2 y2} $extent { list $x1 $x2 }]
-  set ys [lmap {x1 y1 x2 y2} $extent { list $y1 $y2 }]
-  set bounds($net) [list [tcl::mathfunc::min {*}[join $xs]] [tcl::mathfunc::min {*}[join $ys]] \
-    [tcl::mathfunc::max {*}[join $xs]] [tcl::mathfunc::max {*}[join $ys]]]
-}
-puts "eco: [llength $touched] nets to route, [llength $held] nets held, [expr {[clock seconds] - $start}] s"
-
-# ---- Route -------------------------------------------------------------------
-
-# M1 is frozen, so routing starts on M2 and reaches a pin only through V1.
-set_global_routing_layer_adjustment M2-M6 0.25
-set_routing_layers -signal M2-M6 -clock M2-M6
-global_route -allow_congestion -verbose
-
-# Only held wires within 3 um of the new guides stay as obstacles, which
-# spares the router most of them. Bins of 5 um mark the guides.
-set bin    [expr {5 * $units}]
-set margin [expr {3 * $units}]
-array set near {}
-foreach net $touched {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
-      for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
-        set near($x,$y) 1
-      }
-    }
-  }
-}
-set obstacles 0
-foreach net $held {
-  lassign $bounds($net) x1 y1 x2 y2
-  set close 0
-  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin && !$close} {incr x} {
-    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
-      if {[info exists near($x,$y)]} {
-        set close 1
-        break
-      }
-    }
-  }
-  if {$close} {
-    incr obstacles
-  } else {
-    $net destroySWires
-  }
-}
-puts "eco: [llength $held] held nets, $obstacles of them near the new guides"
-
-# The router takes the access points that the A0 route left in the
-# database and runs no pin access of its own. When they were destroyed and
-# computed again, the run took 2 minutes longer and ended the same, and
-# keeping them while computing new ones crashed the router as it wrote
-# them (signal 11 in dbITerm::setAccessPoint). Its memory stays near 5.9 GB
-# on the whole lane at two threads. Setting fill and decap cells aside, or
-# vias in pin, did not lower it.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_invalid_flag_drc.rpt -verbose 1 -no_pin_access
-puts "eco: routed after [expr {[clock seconds] - $start}] s"
-
-# ---- Held wires back ---------------------------------------------------------
-
-set cleared 0
-set moved 0
-foreach net $held {
-  $net destroySWires
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  $kept_wire($net) attach $net
-  if {[list [[$net getWire] length] [[$net getWire] count]] ne $fingerprint($net)} {
-    incr moved
-  }
-}
-puts "eco: $cleared held nets had router wires, $moved held nets differ from A0"
-
-# New wires on M1 beyond the V1 landings would break the frozen first metal.
-set m1_segments 0
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    puts "eco: [$net getName] is not routed"
-    continue
-  }
-  set iterator [odb::new_dbWirePathItr]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $shape]} {
-      set box [odb::dbWirePathShape_shape_get $shape]
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M1"} {
-        incr m1_segments
-      }
-    }
-  }
-  odb::delete_dbWirePathItr $iterator
-}
-puts "eco: $m1_segments wire segments on M1 in the routed nets"
+puts $handle "released [$status_tie getName] L"
+close $handle
 
 foreach inst $used {
   $inst setDoNotTouch 1
 }
 write_db $::env(ECO_OUTPUT)
-puts "eco: written $::env(ECO_OUTPUT) after [expr {[clock seconds] - $start}] s"
+puts "eco: [llength $touched] nets to route, written $::env(ECO_OUTPUT) after [expr {[clock seconds] - $start}] s"

@@ -1,0 +1,161 @@
+# ==============================================================================
+# corner_check.py
+# Corner spacing of the ECO's M2 and M3 wires
+# ==============================================================================
+
+import argparse
+import math
+import sys
+from collections import defaultdict
+
+import odb
+from openroad import Design, Tech
+
+BIN = 500
+
+
+def via_rects(via, x, y, layers):
+    rects = []
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer is not None and layer.getName() in layers:
+            rects.append((layer.getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
+    return rects
+
+
+def net_rects(net, layers):
+    rects = []
+    wire = net.getWire()
+    if wire is not None:
+        iterator = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        iterator.begin(wire)
+        while iterator.getNextPath(path):
+            while iterator.getNextShape(shape):
+                box = shape.shape
+                if box.isVia():
+                    via = box.getTechVia() or box.getVia()
+                    rects += via_rects(via, shape.point.getX(), shape.point.getY(), layers)
+                elif box.getTechLayer().getName() in layers:
+                    rects.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    for special in net.getSWires():
+        for box in special.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                x, y = box.getViaXY()
+                rects += via_rects(via, x, y, layers)
+            elif box.getTechLayer().getName() in layers:
+                rects.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    return rects
+
+
+def bins_of(rect, margin):
+    x1, y1, x2, y2 = rect
+    for bx in range((x1 - margin) // BIN, (x2 + margin) // BIN + 1):
+        for by in range((y1 - margin) // BIN, (y2 + margin) // BIN + 1):
+            yield bx, by
+
+
+def covers(index, net, layer, x, y):
+    for other_net, other_layer, (x1, y1, x2, y2) in index.get((x // BIN, y // BIN), ()):
+        if other_net == net and other_layer == layer and x1 <= x <= x2 and y1 <= y <= y2:
+            return True
+    return False
+
+
+# A corner of a rectangle is a corner of its net's merged shape only when
+# no other shape of that net continues past it.
+def convex(index, net, layer, x, y, sx, sy):
+    return not any(covers(index, net, layer, px, py)
+                   for px, py in ((x + sx, y - sy), (x - sx, y + sy), (x + sx, y + sy)))
+
+
+def corner_faults(block, names, layers, spacing):
+    checked = set(names)
+    index = defaultdict(list)
+    own = []
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            raise SystemExit(f"corner: no net {name}")
+        rects = net_rects(net, layers)
+        if not rects:
+            raise SystemExit(f"corner: {name} has no wire on {' '.join(layers)}")
+        for layer, rect in rects:
+            own.append((name, layer, rect))
+    wanted = set()
+    for _, _, rect in own:
+        wanted.update(bins_of(rect, spacing))
+    for net in block.getNets():
+        for layer, rect in net_rects(net, layers):
+            for key in bins_of(rect, 0):
+                if key in wanted:
+                    index[key].append((net.getName(), layer, rect))
+
+    faults = {}
+    for name, layer, (ax1, ay1, ax2, ay2) in own:
+        seen = set()
+        for key in bins_of((ax1, ay1, ax2, ay2), spacing):
+            for other, other_layer, rect in index.get(key, ()):
+                if other == name or other_layer != layer or (other, rect) in seen:
+                    continue
+                seen.add((other, rect))
+                bx1, by1, bx2, by2 = rect
+                sx = 1 if bx1 >= ax2 else -1
+                sy = 1 if by1 >= ay2 else -1
+                dx = bx1 - ax2 if sx > 0 else ax1 - bx2
+                dy = by1 - ay2 if sy > 0 else ay1 - by2
+                if dx <= 0 or dy <= 0 or dx * dx + dy * dy >= spacing * spacing:
+                    continue
+                ax, ay = (ax2 if sx > 0 else ax1), (ay2 if sy > 0 else ay1)
+                bx, by = (bx1 if sx > 0 else bx2), (by1 if sy > 0 else by2)
+                if not convex(index, name, layer, ax, ay, sx, sy):
+                    continue
+                if not convex(index, other, layer, bx, by, -sx, -sy):
+                    continue
+                pair = tuple(sorted(((name, ax, ay), (other, bx, by))))
+                if pair in faults:
+                    continue
+                faults[pair] = (name, layer, bx, by, other, ax, ay, math.hypot(dx, dy), other in checked)
+    return list(faults.values())
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--nets", required=True)
+    parser.add_argument("--faults", required=True)
+    parser.add_argument("--spacing-nm", type=float, default=20.0)
+    parser.add_argument("--layers", nargs="+", default=["M2", "M3"])
+    args = parser.parse_args()
+
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(args.odb)
+    block = design.getBlock()
+    spacing = round(args.spacing_nm * block.getDbUnitsPerMicron() / 1000)
+
+    names = []
+    with open(args.nets) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "net":
+                names.append(fields[1])
+    if not names:
+        raise SystemExit(f"corner: no nets in {args.nets}")
+
+    faults = corner_faults(block, names, args.layers, spacing)
+    with open(args.faults, "w") as handle:
+        for name, layer, bx, by, other, ax, ay, distance, both in faults:
+            handle.write(f"{name} {layer} {bx} {by}\n")
+    for name, layer, bx, by, other, ax, ay, distance, both in faults:
+        print(f"corner: {layer} {name} at {ax} {ay} is {distance:.1f} nm from {other} at {bx} {by}")
+    verdict = "FAIL" if faults else "PASS"
+    print(f"corner: {len(names)} nets, {len(faults)} corners under {args.spacing_nm:g} nm on "
+          f"{' '.join(args.layers)}\nCORNER {verdict}")
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()

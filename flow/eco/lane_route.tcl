@@ -1,0 +1,239 @@
+# ==============================================================================
+# lane_route.tcl
+# Lane ECO routing around held wires
+# ==============================================================================
+
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set start [clock seconds]
+
+# ---- Nets --------------------------------------------------------------------
+
+set touched {}
+set handle [open $::env(ECO_NETS)]
+foreach line [split [read $handle] \n] {
+  if {[lindex $line 0] ne "net"} continue
+  set net [$block findNet [lindex $line 1]]
+  if {$net eq "NULL"} {
+    utl::error FLW 961 "no net [lindex $line 1]"
+  }
+  lappend touched $net
+}
+close $handle
+if {![llength $touched]} {
+  utl::error FLW 962 "no nets to route in $::env(ECO_NETS)"
+}
+
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# ---- Held wires --------------------------------------------------------------
+
+# The detailed router rips up and reroutes the nets around the ones it
+# routes. Every other routed net is therefore made special for the
+# router, with its wires copied as special wires, which the router takes as
+# fixed. Its own wires are detached meanwhile, because the router clears
+# the wires of special nets, and attached again afterwards. Their global
+# route guides are dropped, which the router would otherwise read for nets
+# it no longer routes (DRT-0218).
+set held {}
+set path [odb::new_dbWirePath]
+set shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set special [odb::dbSWire_create $net ROUTED]
+  set extent {}
+  set iterator [odb::new_dbWirePathItr]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {[$box isVia]} {
+        set point [odb::dbWirePathShape_point_get $shape]
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $special [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      lappend extent [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  $net clearGuides
+  $net setSpecial
+  lappend held $net
+  set fingerprint($net) [list [[$net getWire] length] [[$net getWire] count]]
+  set kept_wire($net) [$net getWire]
+  $kept_wire($net) detach
+  set xs [lmap {x1 y1 x2 y2} $extent { list $x1 $x2 }]
+  set ys [lmap {x1 y1 x2 y2} $extent { list $y1 $y2 }]
+  set bounds($net) [list [tcl::mathfunc::min {*}[join $xs]] [tcl::mathfunc::min {*}[join $ys]] \
+    [tcl::mathfunc::max {*}[join $xs]] [tcl::mathfunc::max {*}[join $ys]]]
+}
+puts "eco: [llength $touched] nets to route, [llength $held] nets held, [expr {[clock seconds] - $start}] s"
+
+# ---- Global route ------------------------------------------------------------
+
+# M1 is frozen, so routing starts on M2 and reaches a pin only through V1.
+# A repair pass keeps the guides of the first route, which the database
+# holds, unless a net lost them while it was held in an earlier pass.
+set_routing_layers -signal M2-M6 -clock M2-M6
+set unguided [llength [lmap net $touched { if {[llength [$net getGuides]]} continue; set net }]]
+if {$::env(ECO_GLOBAL_ROUTE) || $unguided} {
+  set_global_routing_layer_adjustment M2-M6 0.25
+  global_route -allow_congestion -verbose
+}
+foreach net $touched {
+  if {![llength [$net getGuides]]} {
+    utl::error FLW 963 "[$net getName] has no route guides"
+  }
+}
+
+# Only held wires within 3 um of the guides stay as obstacles, which
+# spares the router most of them. Bins of 5 um mark the guides.
+set bin    [expr {5 * $units}]
+set margin [expr {3 * $units}]
+array set near {}
+foreach net $touched {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
+      for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+        set near($x,$y) 1
+      }
+    }
+  }
+}
+set obstacles 0
+foreach net $held {
+  lassign $bounds($net) x1 y1 x2 y2
+  set close 0
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin && !$close} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+      if {[info exists near($x,$y)]} {
+        set close 1
+        break
+      }
+    }
+  }
+  if {$close} {
+    incr obstacles
+  } else {
+    $net destroySWires
+  }
+}
+puts "eco: [llength $held] held nets, $obstacles of them near the guides"
+
+# ---- Corner blockages --------------------------------------------------------
+
+# The router checks the corner spacing of M2 and M3 (20 nm) only between the
+# nets it routes, never against special wires. Where a repair pass follows a
+# corner fault, a small blockage on the held corner keeps the new wire at
+# least the plain spacing away from it, which clears the corner rule.
+set blockages {}
+if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
+  set size [expr {$::env(ECO_CORNER_BLOCK_NM) * $units / 1000}]
+  set handle [open $::env(ECO_FAULTS)]
+  foreach line [split [read $handle] \n] {
+    if {![llength $line]} continue
+    lassign $line net layer x y
+    set layer [[[ord::get_db] getTech] findLayer $layer]
+    lappend blockages [odb::dbObstruction_create $block $layer \
+      [expr {$x - $size}] [expr {$y - $size}] [expr {$x + $size}] [expr {$y + $size}]]
+  }
+  close $handle
+  puts "eco: [llength $blockages] corner blockages of [expr {2 * $::env(ECO_CORNER_BLOCK_NM)}] nm"
+}
+
+# ---- Detailed route ----------------------------------------------------------
+
+# Pin access is not run. Every pin of a routed net has its own access point
+# (access_points.py), which keeps M1 as it was.
+set drc_report $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1 -no_pin_access \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+puts "eco: routed after [expr {[clock seconds] - $start}] s"
+
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+# ---- Held wires back ---------------------------------------------------------
+
+set cleared 0
+set moved 0
+foreach net $held {
+  $net destroySWires
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  $kept_wire($net) attach $net
+  if {[list [[$net getWire] length] [[$net getWire] count]] ne $fingerprint($net)} {
+    incr moved
+  }
+}
+puts "eco: $cleared held nets had router wires, $moved held nets differ from A0"
+
+# ---- Landings ----------------------------------------------------------------
+
+# New wires on M1 beyond the V1 landings would break the frozen first metal,
+# and a landing away from its pin's access point leaves a pad that A0 lacks.
+set m1_segments 0
+set landings 0
+set strays {}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 964 "[$net getName] is not routed"
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x0 y0
+    foreach access [$iterm getPrefAccessPoints] {
+      lassign [$access getPoint] x y
+      lappend points [list [expr {$x0 + $x}] [expr {$y0 + $y}]]
+    }
+  }
+  set iterator [odb::new_dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] eq "M1"} {
+          incr m1_segments
+        }
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
+      set point [odb::dbWirePathShape_point_get $shape]
+      incr landings
+      if {[lsearch -exact $points [list [$point getX] [$point getY]]] < 0} {
+        lappend strays "[$net getName] [$point getX] [$point getY]"
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+}
+puts "eco: $m1_segments wire segments on M1, $landings V1 landings, [llength $strays] away from their access points"
+foreach stray $strays {
+  puts "eco: landing off its access point: $stray"
+}
+
+write_db $::env(ECO_OUTPUT)
+puts "eco: written $::env(ECO_OUTPUT) after [expr {[clock seconds] - $start}] s"
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+  utl::error FLW 965 "the router left violations, listed in $drc_report"
+}
