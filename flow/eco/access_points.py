@@ -5,9 +5,16 @@
 
 import argparse
 import bisect
+import math
+import os
+import sys
+from collections import defaultdict
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_shapes import cell_rects, net_rects, place_rect  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--input", required=True)
@@ -47,17 +54,9 @@ with open(args.nets) as handle:
             raise SystemExit(f"access: unread line: {line.strip()}")
 if not nets:
     raise SystemExit("access: no nets to route")
-
+net_names = {net.getName() for net in nets}
 
 # ---- Pin shapes --------------------------------------------------------------
-
-def place_rect(inst, box):
-    x0, y0 = inst.getOrigin()
-    orient = inst.getOrient()
-    sign_x, sign_y = {"R0": (1, 1), "MX": (1, -1), "MY": (-1, 1), "R180": (-1, -1)}[orient]
-    xs = (x0 + sign_x * box.xMin(), x0 + sign_x * box.xMax())
-    ys = (y0 + sign_y * box.yMin(), y0 + sign_y * box.yMax())
-    return (min(xs), min(ys), max(xs), max(ys))
 
 
 def m1_rects(iterm):
@@ -85,6 +84,26 @@ def check_outline(inst):
                                  f"lies outside its cell ({inst.getOrient()})")
 
 
+candidates = {}
+for net in nets:
+    for iterm in net.getITerms():
+        candidates[iterm.getInst().getName()] = iterm.getInst()
+for iterm in released:
+    candidates[iterm.getInst().getName()] = iterm.getInst()
+for inst in candidates.values():
+    check_outline(inst)
+
+pin_shapes = {}
+for inst in candidates.values():
+    for iterm in signal_iterms(inst):
+        pin_shapes[iterm.getName()] = (iterm, m1_rects(iterm))
+
+
+def inside(rects, x, y, half_x, half_y):
+    return any(x1 <= x - half_x and x + half_x <= x2 and y1 <= y - half_y and y + half_y <= y2
+               for _, (x1, y1, x2, y2) in rects)
+
+
 # ---- A0 landings -------------------------------------------------------------
 
 def via_landings(net):
@@ -107,20 +126,6 @@ def via_landings(net):
     return landings
 
 
-candidates = {}
-for net in nets:
-    for iterm in net.getITerms():
-        candidates[iterm.getInst().getName()] = iterm.getInst()
-for iterm in released:
-    candidates[iterm.getInst().getName()] = iterm.getInst()
-for inst in candidates.values():
-    check_outline(inst)
-
-pin_shapes = {}
-for inst in candidates.values():
-    for iterm in signal_iterms(inst):
-        pin_shapes[iterm.getName()] = (iterm, m1_rects(iterm))
-
 landing = {}
 stray = 0
 for net in nets:
@@ -137,33 +142,150 @@ for net in nets:
                         if x1 <= x <= x2 and y1 <= y <= y2)
             landing[owner] = (mpin, x, y, via)
 
-# ---- New points --------------------------------------------------------------
+# ---- Choice of each pin's point ----------------------------------------------
 
-# A new landing puts the whole M1 pad of VIA12 inside one pin shape, centred
-# across the pin and on an M2 track, as near the middle of the shape as the
-# tracks allow.
+# In order: the pin's A0 landing, so the A0 pad is drawn again; else its A0
+# preferred point, where the whole VIA12 pad lies inside the pin; else a
+# point of its own (below).
 new_via = layout_tech.findVia("VIA12")
-pad = [box for box in new_via.getBoxes() if box.getTechLayer().getName() == "M1"][0]
-half_x = (pad.xMax() - pad.xMin()) // 2
-half_y = (pad.yMax() - pad.yMin()) // 2
+via_boxes = {box.getTechLayer().getName(): box for box in new_via.getBoxes()}
+pad_x = (via_boxes["M1"].xMax() - via_boxes["M1"].xMin()) // 2
+pad_y = (via_boxes["M1"].yMax() - via_boxes["M1"].yMin()) // 2
+
+routed = {}
+for net in nets:
+    for iterm in net.getITerms():
+        routed[iterm.getName()] = iterm
+
+choice = {}
+own = []
+for name, iterm in routed.items():
+    rects = pin_shapes[name][1]
+    if not rects:
+        continue
+    if name in landing:
+        mpin, x, y, via = landing[name]
+        choice[name] = (mpin, x, y, via, None, "A0 landing")
+        continue
+    x0, y0 = iterm.getInst().getLocation()
+    preferred = None
+    for point in iterm.getPrefAccessPoints():
+        px, py = point.getPoint()
+        if point.getLayer().getName() != "M1":
+            preferred = (point.getMPin(), x0 + px, y0 + py, None, point, f"A0 point on {point.getLayer().getName()}")
+        elif inside(rects, x0 + px, y0 + py, pad_x, pad_y):
+            preferred = (point.getMPin(), x0 + px, y0 + py, new_via, point, "A0 point, pad inside the pin")
+    if preferred:
+        choice[name] = preferred
+    else:
+        own.append(name)
+
+# ---- Points of their own -----------------------------------------------------
+
+# A pin with neither gets a point where the whole VIA12 pad lies inside one
+# pin shape, with 5 nm of M1 beyond the cut along the pin (V1.M1.EN.1), on
+# an M2 track, and clear of the M2 and V1 shapes of other nets, of cell
+# obstructions and of the points already chosen. The M2 pad keeps 40 nm
+# along its track (end of line) and 20 nm at a corner, and the cut 18 nm
+# from a cut in line with it and 30 nm at a corner.
+BIN = 1000
+REACH = 2000
+end_y = via_boxes["V1"].yMax() + 5
 tracks = sorted(block.findTrackGrid(m2).getGridY())
+shapes = defaultdict(list)
 
 
-def inside_point(rects):
+def bins_of(rect, margin):
+    x1, y1, x2, y2 = rect
+    for bx in range((x1 - margin) // BIN, (x2 + margin) // BIN + 1):
+        for by in range((y1 - margin) // BIN, (y2 + margin) // BIN + 1):
+            yield bx, by
+
+
+def add_shape(owner, layer, rect, wanted=None):
+    for key in bins_of(rect, 0):
+        if wanted is None or key in wanted:
+            shapes[key].append((owner, layer, rect))
+
+
+def point_shapes(x, y, via):
+    return [(box.getTechLayer().getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+            for box in via.getBoxes() if box.getTechLayer().getName() in ("M2", "V1")]
+
+
+def gaps(a, b):
+    return max(b[0] - a[2], a[0] - b[2]), max(b[1] - a[3], a[1] - b[3])
+
+
+def conflicts(owner, x, y):
+    count = 0
+    for layer, rect in point_shapes(x, y, new_via):
+        seen = set()
+        for key in bins_of(rect, 100):
+            for other, other_layer, other_rect in shapes.get(key, ()):
+                if other == owner or other_layer != layer or (other, other_rect) in seen:
+                    continue
+                seen.add((other, other_rect))
+                gap_x, gap_y = gaps(rect, other_rect)
+                if layer == "M2":
+                    bad = (gap_y < 18 and gap_x < 40) or (gap_x > 0 and gap_y > 0 and math.hypot(gap_x, gap_y) < 20)
+                elif gap_x <= 0 or gap_y <= 0:
+                    bad = max(gap_x, gap_y) < 18
+                else:
+                    bad = math.hypot(gap_x, gap_y) < 30
+                count += bad
+    return count
+
+
+def own_point(owner, rects):
     best = None
     for mpin, (x1, y1, x2, y2) in rects:
-        if x2 - x1 < 2 * half_x or y2 - y1 < 2 * half_y:
+        if x2 - x1 < 2 * pad_x or y2 - y1 < 2 * max(pad_y, end_y):
             continue
         x = (x1 + x2) // 2
         middle = (y1 + y2) / 2
-        low = bisect.bisect_left(tracks, y1 + half_y)
-        high = bisect.bisect_right(tracks, y2 - half_y)
+        low = bisect.bisect_left(tracks, y1 + max(pad_y, end_y))
+        high = bisect.bisect_right(tracks, y2 - max(pad_y, end_y))
         for y in tracks[low:high]:
-            distance = abs(y - middle)
-            if best is None or distance < best[0]:
-                best = (distance, mpin, x, y)
-    return None if best is None else best[1:]
+            score = (conflicts(owner, x, y), abs(y - middle))
+            if best is None or score < best[0]:
+                best = (score, mpin, x, y)
+    return best
 
+
+wanted = set()
+for name in own:
+    for _, rect in pin_shapes[name][1]:
+        wanted.update(bins_of(rect, REACH))
+if own:
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        if any(key in wanted for key in bins_of((box.xMin(), box.yMin(), box.xMax(), box.yMax()), 0)):
+            for owner, layer, rect in cell_rects(inst, ("M2", "V1")):
+                add_shape(owner, layer, rect, wanted)
+    for net in block.getNets():
+        if net.getName() in net_names:
+            continue
+        for layer, rect in net_rects(net, ("M2", "V1")):
+            add_shape(net.getName(), layer, rect, wanted)
+    for name, (mpin, x, y, via, source, how) in choice.items():
+        if via is not None:
+            for layer, rect in point_shapes(x, y, via):
+                add_shape(routed[name].getNet().getName(), layer, rect)
+
+crowded = []
+for name in own:
+    owner = routed[name].getNet().getName()
+    found = own_point(owner, pin_shapes[name][1])
+    if found is None:
+        raise SystemExit(f"access: no point on {name} holds the VIA12 pad")
+    (clashes, _), mpin, x, y = found
+    choice[name] = (mpin, x, y, new_via, None, "own point, pad inside the pin" +
+                    (f", {clashes} shapes too near" if clashes else ""))
+    if clashes:
+        crowded.append(name)
+    for layer, rect in point_shapes(x, y, new_via):
+        add_shape(owner, layer, rect)
 
 # ---- Access points -----------------------------------------------------------
 
@@ -187,6 +309,7 @@ if template is None:
     raise SystemExit("access: no preferred access point to copy the types from")
 
 next_index = max(inst.getPinAccessIdx() for inst in block.getInsts()) + 1
+up_via = {"M1": new_via, "M2": layout_tech.findVia("VIA23")}
 
 
 # The router places an access point from the cell's lower left corner, not
@@ -205,13 +328,13 @@ def add_point(iterm, mpin, x, y, via, source):
                 point.setAccess(True, direction)
     else:
         point.setAccess(True, "UP")
-    if via is not None:
-        point.addTechVia(1, via)
+    # The router takes the via of an upward access from the point itself.
+    if point.hasAccess("UP"):
+        point.addTechVia(1, via or up_via[point.getLayer().getName()])
     iterm.setAccessPoint(mpin, point)
 
 
-routed = {iterm.getName() for net in nets for iterm in net.getITerms()}
-counts = {"kept": 0, "new": 0, "copied": 0}
+counts = defaultdict(int)
 lines = []
 for inst in candidates.values():
     if not any(iterm.getName() in routed for iterm in signal_iterms(inst)):
@@ -224,40 +347,30 @@ for inst in candidates.values():
         rects = pin_shapes[name][1]
         if not rects:
             continue
-        net = iterm.getNet().getName() if iterm.getNet() else "-"
-        if name in routed and name in landing:
-            mpin, x, y, via = landing[name]
-            add_point(iterm, mpin, x, y, via, None)
-            counts["kept"] += 1
-            lines.append(f"{name:48} {net:40} {x:8d} {y:8d} A0 landing")
-        elif name in routed:
-            found = inside_point(rects)
-            if found is None:
-                raise SystemExit(f"access: no point on {name} holds the VIA12 pad")
-            mpin, x, y = found
-            add_point(iterm, mpin, x, y, new_via, None)
-            counts["new"] += 1
-            lines.append(f"{name:48} {net:40} {x:8d} {y:8d} new, pad inside the pin")
+        if name in choice:
+            mpin, x, y, via, source, how = choice[name]
+            add_point(iterm, mpin, x, y, via, source)
+            counts[how.split(",")[0]] += 1
+            lines.append(f"{name:64} {iterm.getNet().getName():40} {x:8d} {y:8d} {how}")
         elif preferred[name]:
+            x0, y0 = inst.getLocation()
             for source in preferred[name]:
-                x0, y0 = inst.getLocation()
                 sx, sy = source.getPoint()
-                add_point(iterm, source.getMPin(), x0 + sx, y0 + sy, new_via, source)
+                via = new_via if source.getLayer().getName() == "M1" else None
+                add_point(iterm, source.getMPin(), x0 + sx, y0 + sy, via, source)
                 counts["copied"] += 1
         else:
             # The router reads an index of every pin, so an open pin gets one too.
-            found = inside_point(rects)
             mpin, (x1, y1, x2, y2) = rects[0]
-            mpin, x, y = found if found else (mpin, (x1 + x2) // 2, (y1 + y2) // 2)
-            add_point(iterm, mpin, x, y, new_via, None)
+            add_point(iterm, mpin, (x1 + x2) // 2, (y1 + y2) // 2, new_via, None)
             counts["copied"] += 1
 
 lost = [iterm.getName() for iterm in released if iterm.getName() in landing]
 with open(args.report, "w") as handle:
-    handle.write("\n".join(lines) + "\n")
+    handle.write("\n".join(sorted(lines)) + "\n")
     for name in lost:
-        handle.write(f"{name:48} released, its A0 landing goes\n")
-print(f"access: {counts['kept'] + counts['new']} pins of {len(nets)} nets, {counts['kept']} at their "
-      f"A0 landing, {counts['new']} new inside the pin, {counts['copied']} other pins copied, "
-      f"{len(lost)} landings of released pins dropped, {stray} landings off a pin")
+        handle.write(f"{name:64} released, its A0 landing goes\n")
+summary = ", ".join(f"{count} {how}" for how, count in sorted(counts.items()))
+print(f"access: {len(choice)} pins of {len(nets)} nets ({summary}), {len(crowded)} own points near other "
+      f"shapes, {len(lost)} landings of released pins dropped, {stray} landings off a pin")
 design.writeDb(args.output)

@@ -5,49 +5,16 @@
 
 import argparse
 import math
+import os
 import sys
 from collections import defaultdict
 
-import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_shapes import net_rects  # noqa: E402
+
 BIN = 500
-
-
-def via_rects(via, x, y, layers):
-    rects = []
-    for box in via.getBoxes():
-        layer = box.getTechLayer()
-        if layer is not None and layer.getName() in layers:
-            rects.append((layer.getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
-    return rects
-
-
-def net_rects(net, layers):
-    rects = []
-    wire = net.getWire()
-    if wire is not None:
-        iterator = odb.dbWirePathItr()
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        iterator.begin(wire)
-        while iterator.getNextPath(path):
-            while iterator.getNextShape(shape):
-                box = shape.shape
-                if box.isVia():
-                    via = box.getTechVia() or box.getVia()
-                    rects += via_rects(via, shape.point.getX(), shape.point.getY(), layers)
-                elif box.getTechLayer().getName() in layers:
-                    rects.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
-    for special in net.getSWires():
-        for box in special.getWires():
-            if box.isVia():
-                via = box.getTechVia() or box.getBlockVia()
-                x, y = box.getViaXY()
-                rects += via_rects(via, x, y, layers)
-            elif box.getTechLayer().getName() in layers:
-                rects.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
-    return rects
 
 
 def bins_of(rect, margin):

@@ -12,11 +12,13 @@ set start [clock seconds]
 
 set touched {}
 set handle [open $::env(ECO_NETS)]
+# Names keep the escapes of the netlist, so lines are split, never read as
+# lists.
 foreach line [split [read $handle] \n] {
-  if {[lindex $line 0] ne "net"} continue
-  set net [$block findNet [lindex $line 1]]
+  if {![regexp {^net (\S+)$} $line -> name]} continue
+  set net [$block findNet $name]
   if {$net eq "NULL"} {
-    utl::error FLW 961 "no net [lindex $line 1]"
+    utl::error FLW 961 "no net $name"
   }
   lappend touched $net
 }
@@ -143,8 +145,8 @@ if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
   set size [expr {$::env(ECO_CORNER_BLOCK_NM) * $units / 1000}]
   set handle [open $::env(ECO_FAULTS)]
   foreach line [split [read $handle] \n] {
-    if {![llength $line]} continue
-    lassign $line net layer x y
+    if {[string trim $line] eq ""} continue
+    lassign [split $line " "] net layer x y
     set layer [[[ord::get_db] getTech] findLayer $layer]
     lappend blockages [odb::dbObstruction_create $block $layer \
       [expr {$x - $size}] [expr {$y - $size}] [expr {$x + $size}] [expr {$y + $size}]]
