@@ -6,7 +6,9 @@
 ECO_OUT         = build/eco
 ECO_THREADS     = 2
 ECO_TIMEOUT     = 1800
-LANE_A1_RESULTS = build/flow_lane/results/asap7/wde_lane/a1
+# A1_VARIANT names another variant, for a trial on another start.
+A1_VARIANT      = a1
+LANE_A1_RESULTS = build/flow_lane/results/asap7/wde_lane/$(A1_VARIANT)
 TOP_A1_RESULTS  = build/flow_top/results/asap7/wde_top/a1
 
 .PHONY: xor-lane xor-top xor-lane-fails gate-count-lane gate-count-top gate-count-lane-fails
@@ -140,10 +142,11 @@ synth-lane-a1: a1-rtl
 # gives their pins landings that keep M1, and lane_route.tcl routes them
 # around the held wires. Corner faults against held wires are routed again,
 # at most ECO_CORNER_PASSES times.
-LANE_A1              = $(LANE) FLOW_VARIANT=a1 NUM_CORES=$(ECO_THREADS)
-LANE_A1_REPORTS      = build/flow_lane/reports/asap7/wde_lane/a1
-LANE_A1_LOGS         = build/flow_lane/logs/asap7/wde_lane/a1
+LANE_A1              = $(LANE) FLOW_VARIANT=$(A1_VARIANT) NUM_CORES=$(ECO_THREADS)
+LANE_A1_REPORTS      = build/flow_lane/reports/asap7/wde_lane/$(A1_VARIANT)
+LANE_A1_LOGS         = build/flow_lane/logs/asap7/wde_lane/$(A1_VARIANT)
 ECO_NETS             = $(LANE_A1_REPORTS)/eco_nets.txt
+ECO_ROUTED           = $(LANE_A1_REPORTS)/eco_nets_routed.txt
 ECO_PYTHON           = timeout $(ECO_TIMEOUT) openroad -no_splash -python -exit
 ECO_ROUTE_ITERATIONS = 10
 ECO_CORNER_PASSES    = 3
@@ -178,18 +181,19 @@ eco-lane: $(LANE_A1_RESULTS)/a0_6_final.odb
 	  ECO_INPUT=$(abspath $(LANE_A1_RESULTS)/a0_6_final.odb) ECO_OUTPUT=$(abspath $(LANE_A1_RESULTS)/6_0_eco_edit.odb) \
 	  ECO_NETS=$(abspath $(ECO_NETS)) run
 	$(ECO_PYTHON) flow/eco/access_points.py --input $(LANE_A1_RESULTS)/6_0_eco_edit.odb \
-	  --output $(LANE_A1_RESULTS)/6_0_eco_access.odb --nets $(ECO_NETS) --report $(LANE_A1_REPORTS)/eco_access.txt \
+	  --output $(LANE_A1_RESULTS)/6_0_eco_access.odb --nets $(ECO_NETS) --nets-out $(ECO_ROUTED) \
+	  --report $(LANE_A1_REPORTS)/eco_access.txt \
 	  > $(LANE_A1_LOGS)/6_0_eco_access.log 2>&1 || { tail -n 5 $(LANE_A1_LOGS)/6_0_eco_access.log; exit 1; }
 	grep '^access:' $(LANE_A1_LOGS)/6_0_eco_access.log
-	$(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_access.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_NETS),1,,6_0_eco_route)
+	$(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_access.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),1,,6_0_eco_route)
 	for pass in $$(seq 1 $(ECO_CORNER_PASSES)); do \
-	  if $(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_NETS),$(LANE_A1_REPORTS)/eco_corner_$$pass.txt); then \
+	  if $(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),$(LANE_A1_REPORTS)/eco_corner_$$pass.txt); then \
 	    break; \
 	  fi; \
 	  awk '{ print "net", $$1 }' $(LANE_A1_REPORTS)/eco_corner_$$pass.txt | sort -u > $(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt; \
 	  $(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt,0,$(LANE_A1_REPORTS)/eco_corner_$$pass.txt,6_0_eco_corner_$$pass) || exit 1; \
 	done
-	$(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_NETS),$(LANE_A1_REPORTS)/eco_corner.txt)
+	$(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),$(LANE_A1_REPORTS)/eco_corner.txt)
 	cp $(LANE_A1_RESULTS)/6_0_eco_route.odb $(LANE_A1_RESULTS)/6_1_fill.odb
 	cp $(LANE_A1_RESULTS)/a0_6_final.sdc $(LANE_A1_RESULTS)/6_1_fill.sdc
 	$(LANE_A1) do-6_report
@@ -199,13 +203,13 @@ eco-lane: $(LANE_A1_RESULTS)/a0_6_final.odb
 # where it must fail and name both.
 eco-lane-corner: SHELL = /bin/bash
 eco-lane-corner:
-	$(call corner_check,$(LANE_A1_RESULTS)/6_final.odb,$(ECO_NETS),$(ECO_OUT)/corner_faults.txt)
+	$(call corner_check,$(LANE_A1_RESULTS)/6_final.odb,$(ECO_ROUTED),$(ECO_OUT)/corner_faults.txt)
 
 eco-lane-corner-fails: SHELL = /bin/bash
 eco-lane-corner-fails:
 	mkdir -p $(ECO_OUT)
 	$(ECO_PYTHON) flow/eco/plant_corner.py --odb $(LANE_A1_RESULTS)/6_final.odb --out $(ECO_OUT)/corner_broken.odb \
-	  --nets $(ECO_NETS) --nets-out $(ECO_OUT)/corner_broken_nets.txt 2>&1 | grep '^plant'
+	  --nets $(ECO_ROUTED) --nets-out $(ECO_OUT)/corner_broken_nets.txt 2>&1 | grep '^plant'
 	if $(call corner_check,$(ECO_OUT)/corner_broken.odb,$(ECO_OUT)/corner_broken_nets.txt,$(ECO_OUT)/corner_broken_faults.txt); then \
 	  echo "corner_check passed two planted faults"; exit 1; \
 	fi
