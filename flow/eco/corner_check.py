@@ -12,9 +12,10 @@ from collections import defaultdict
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_shapes import net_rects  # noqa: E402
+from layout_shapes import net_rects, via_rects  # noqa: E402
 
 BIN = 500
+up_via = {}
 
 
 def bins_of(rect, margin):
@@ -38,6 +39,13 @@ def convex(index, net, layer, x, y, sx, sy):
                    for px, py in ((x + sx, y - sy), (x - sx, y + sy), (x + sx, y + sy)))
 
 
+# The blockage of a repair pass covers the held shape within 40 nm of the
+# corner, which takes in both corners of a line end.
+def end_box(rect, x, y):
+    x1, y1, x2, y2 = rect
+    return (max(x1, x - 40), max(y1, y - 40), min(x2, x + 40), min(y2, y + 40))
+
+
 def corner_faults(block, names, layers, spacing):
     checked = set(names)
     index = defaultdict(list)
@@ -59,6 +67,20 @@ def corner_faults(block, names, layers, spacing):
             for key in bins_of(rect, 0):
                 if key in wanted:
                     index[key].append((net.getName(), layer, rect))
+
+    # The M2 pads of the checked nets' access points are fixed, so a fault
+    # at one is mended by routing the other net, with the blockage on the pad.
+    pads = defaultdict(set)
+    for name in names:
+        for iterm in block.findNet(name).getITerms():
+            x0, y0 = iterm.getInst().getLocation()
+            for point in iterm.getPrefAccessPoints():
+                via = up_via.get(point.getLayer().getName())
+                if via is None:
+                    continue
+                px, py = point.getPoint()
+                for layer, rect in via_rects(via, x0 + px, y0 + py, layers):
+                    pads[name].add((layer, rect))
 
     faults = {}
     for name, layer, (ax1, ay1, ax2, ay2) in own:
@@ -84,7 +106,11 @@ def corner_faults(block, names, layers, spacing):
                 pair = tuple(sorted(((name, ax, ay), (other, bx, by))))
                 if pair in faults:
                     continue
-                faults[pair] = (name, layer, bx, by, other, ax, ay, math.hypot(dx, dy), other in checked)
+                reroute, blockage = name, end_box(rect, bx, by)
+                if (layer, (ax1, ay1, ax2, ay2)) in pads[name] and other in checked \
+                        and (layer, rect) not in pads[other]:
+                    reroute, blockage = other, end_box((ax1, ay1, ax2, ay2), ax, ay)
+                faults[pair] = (name, layer, bx, by, other, ax, ay, math.hypot(dx, dy), reroute, blockage)
     return list(faults.values())
 
 
@@ -101,6 +127,8 @@ def main():
     design = Design(tech)
     design.readDb(args.odb)
     block = design.getBlock()
+    layout_tech = block.getTech()
+    up_via.update({"M1": layout_tech.findVia("VIA12"), "M2": layout_tech.findVia("VIA23")})
     spacing = round(args.spacing_nm * block.getDbUnitsPerMicron() / 1000)
 
     names = []
@@ -114,9 +142,9 @@ def main():
 
     faults = corner_faults(block, names, args.layers, spacing)
     with open(args.faults, "w") as handle:
-        for name, layer, bx, by, other, ax, ay, distance, both in faults:
-            handle.write(f"{name} {layer} {bx} {by}\n")
-    for name, layer, bx, by, other, ax, ay, distance, both in faults:
+        for name, layer, bx, by, other, ax, ay, distance, reroute, (x1, y1, x2, y2) in faults:
+            handle.write(f"{reroute} {layer} {x1} {y1} {x2} {y2}\n")
+    for name, layer, bx, by, other, ax, ay, distance, reroute, blockage in faults:
         print(f"corner: {layer} {name} at {ax} {ay} is {distance:.1f} nm from {other} at {bx} {by}")
     verdict = "FAIL" if faults else "PASS"
     print(f"corner: {len(names)} nets, {len(faults)} corners under {args.spacing_nm:g} nm on "

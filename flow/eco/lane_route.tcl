@@ -136,23 +136,46 @@ puts "eco: [llength $held] held nets, $obstacles of them near the guides"
 
 # ---- Corner blockages --------------------------------------------------------
 
-# The router checks the corner spacing of M2 and M3 (20 nm) only between the
-# nets it routes, never against special wires. Where a repair pass follows a
-# corner fault, a small blockage on the held corner keeps the new wire at
-# least the plain spacing away from it, which clears the corner rule.
+# The router does not keep the corner spacing of M2 and M3 (20 nm) against
+# special wires. Where a repair pass follows a corner fault, a blockage a
+# little larger than the held line end keeps the new wire at least the plain
+# spacing away from it, which clears the corner rule.
+# A blockage beside the fixed access point of a net being routed would
+# leave a fault that the router cannot mend, so none is placed there.
 set blockages {}
 if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
+  set points {}
+  foreach net $touched {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x0 y0
+      foreach access [$iterm getPrefAccessPoints] {
+        lassign [$access getPoint] x y
+        lappend points [expr {$x0 + $x}] [expr {$y0 + $y}]
+      }
+    }
+  }
   set size [expr {$::env(ECO_CORNER_BLOCK_NM) * $units / 1000}]
+  set skipped 0
   set handle [open $::env(ECO_FAULTS)]
   foreach line [split [read $handle] \n] {
     if {[string trim $line] eq ""} continue
-    lassign [split $line " "] net layer x y
+    lassign [split $line " "] net layer x1 y1 x2 y2
+    set beside 0
+    foreach {px py} $points {
+      if {$px >= $x1 - 36 && $px <= $x2 + 36 && $py >= $y1 - 31 && $py <= $y2 + 31} {
+        set beside 1
+      }
+    }
+    if {$beside} {
+      incr skipped
+      continue
+    }
     set layer [[[ord::get_db] getTech] findLayer $layer]
     lappend blockages [odb::dbObstruction_create $block $layer \
-      [expr {$x - $size}] [expr {$y - $size}] [expr {$x + $size}] [expr {$y + $size}]]
+      [expr {$x1 - $size}] [expr {$y1 - $size}] [expr {$x2 + $size}] [expr {$y2 + $size}]]
   }
   close $handle
-  puts "eco: [llength $blockages] corner blockages of [expr {2 * $::env(ECO_CORNER_BLOCK_NM)}] nm"
+  puts "eco: [llength $blockages] corner blockages of [expr {2 * $::env(ECO_CORNER_BLOCK_NM)}] nm, $skipped beside access points"
 }
 
 # ---- Detailed route ----------------------------------------------------------
