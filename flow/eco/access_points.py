@@ -22,6 +22,7 @@ parser.add_argument("--output", required=True)
 parser.add_argument("--nets", required=True)
 parser.add_argument("--nets-out", required=True)
 parser.add_argument("--report", required=True)
+parser.add_argument("--pads-out", required=True)
 args = parser.parse_args()
 
 tech = Tech()
@@ -451,7 +452,16 @@ for inst in candidates.values():
             add_point(iterm, mpin, (x1 + x2) // 2, (y1 + y2) // 2, new_via, None)
             counts["copied"] += 1
 
+# A released pin's A0 pad that juts out of the pin is drawn again by
+# keep_pads.py, else M1 would lose it.
 lost = [iterm.getName() for iterm in released if iterm.getName() in landing]
+with open(args.pads_out, "w") as handle:
+    for iterm in released:
+        if iterm.getName() not in landing:
+            continue
+        mpin, x, y, via, former = landing[iterm.getName()]
+        if not inside(pin_shapes[iterm.getName()][1], x, y, pad_x, pad_y):
+            handle.write(f"{iterm.getInst().getName()} {iterm.getMTerm().getName()} {x} {y} {via.getName()}\n")
 with open(args.report, "w") as handle:
     handle.write("\n".join(sorted(lines)) + "\n")
     for name in lost:

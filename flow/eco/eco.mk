@@ -139,8 +139,9 @@ synth-lane-a1: a1-rtl
 # a rebuilt A0 lane does not move its start, and writes the fill stage of the
 # variant a1, from which the flow's final step writes the A1 views. The
 # edits (lane_invalid_flag.tcl) name the nets to route, access_points.py
-# gives their pins landings that keep M1, and lane_route.tcl routes them
-# around the held wires. Corner faults against held wires are routed again,
+# gives their pins landings that keep M1, keep_pads.py keeps the A0 pad of
+# the released tie cell, and lane_route.tcl routes the nets around the held
+# wires. Corner faults against held wires are routed again,
 # at most ECO_CORNER_PASSES times.
 LANE_A1              = $(LANE) FLOW_VARIANT=$(A1_VARIANT) NUM_CORES=$(ECO_THREADS)
 LANE_A1_REPORTS      = build/flow_lane/reports/asap7/wde_lane/$(A1_VARIANT)
@@ -182,10 +183,14 @@ eco-lane: $(LANE_A1_RESULTS)/a0_6_final.odb
 	  ECO_NETS=$(abspath $(ECO_NETS)) run
 	$(ECO_PYTHON) flow/eco/access_points.py --input $(LANE_A1_RESULTS)/6_0_eco_edit.odb \
 	  --output $(LANE_A1_RESULTS)/6_0_eco_access.odb --nets $(ECO_NETS) --nets-out $(ECO_ROUTED) \
-	  --report $(LANE_A1_REPORTS)/eco_access.txt \
+	  --report $(LANE_A1_REPORTS)/eco_access.txt --pads-out $(LANE_A1_REPORTS)/eco_pads.txt \
 	  > $(LANE_A1_LOGS)/6_0_eco_access.log 2>&1 || { tail -n 5 $(LANE_A1_LOGS)/6_0_eco_access.log; exit 1; }
 	grep '^access:' $(LANE_A1_LOGS)/6_0_eco_access.log
-	$(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_access.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),1,,6_0_eco_route)
+	$(ECO_PYTHON) flow/eco/keep_pads.py --input $(LANE_A1_RESULTS)/6_0_eco_access.odb \
+	  --output $(LANE_A1_RESULTS)/6_0_eco_pads.odb --pads $(LANE_A1_REPORTS)/eco_pads.txt \
+	  > $(LANE_A1_LOGS)/6_0_eco_pads.log 2>&1 || { tail -n 5 $(LANE_A1_LOGS)/6_0_eco_pads.log; exit 1; }
+	grep '^pads:' $(LANE_A1_LOGS)/6_0_eco_pads.log
+	$(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_pads.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),1,,6_0_eco_route)
 	for pass in $$(seq 1 $(ECO_CORNER_PASSES)); do \
 	  if $(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),$(LANE_A1_REPORTS)/eco_corner_$$pass.txt); then \
 	    break; \
