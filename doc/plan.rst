@@ -321,6 +321,8 @@ new flops                                    spare flops already placed
 
 A layer-by-layer XOR of the A0 and A1 GDS must show no change below V1.
 
+The ECO routes only the nets whose pins changed, with every other wire held as a fixed obstacle. A V1 landing draws an M1 pad of 18 x 22 nm, which juts out of an 18 nm pin where the landing lies near a pin end. Each pin of a rerouted net therefore gets an access point of its own: its A0 landing where it had one, so that the A0 pad is drawn again, and otherwise a point whose whole pad and 5 nm of pin beyond the cut lie inside one pin shape. The router takes corner spacing on M2 and M3 (20 nm) into account only between the nets that it routes, so a net whose line end comes too near a held wire's corner is routed again with a small blockage on that corner.
+
 13 Timing
 =========
 

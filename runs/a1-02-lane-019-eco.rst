@@ -1,0 +1,80 @@
+Run A1-02: change 2 on the routed lane of run 019
+=================================================
+
+Run A1-01 left two faults in the change-2 ECO. On the lane of run 018 the
+GDS XOR failed on M1 by 63 V1 pads that jutted out of their 18 nm pins, and
+on the lane of run 019 the router kept 2 violations until its time-out.
+Both came from the access points. The router may land on any access point
+of a pin's pin access index, which every cell of that master and
+orientation shares, and the flow's pin access puts many of them at pin ends.
+The ECO now gives each pin of a rerouted net an access point of its own,
+under a pin access index of its own cell, and routes with ``-no_pin_access``.
+
+Access points
+-------------
+
+``flow/eco/access_points.py`` takes, for each pin, in this order: the A0 V1
+landing on the same net, so that the A0 pad is drawn again, an M2 access
+point where the A0 wire reached an M2 pin shape (scan flop D, SI and SE,
+XOR inputs), the A0 preferred point where the whole VIA12 pad lies inside
+the pin, and otherwise a point of its own on an M2 track with the pad and
+5 nm of pin beyond the cut inside one pin shape, clear of nearby M2 and V1
+shapes. A pin that moved from a spare's tie net keeps its A0 landing only
+where the pad juts out. Where every point of a new landing meets a held
+signal wire, that net is routed again on its own A0 landings. The tie cell
+released from ``lane_status[3]`` keeps its A0 pad as a lone VIA12 on a net
+of its own (``keep_pads.py``), because that pad juts out of its pin.
+
+The router does not keep the corner spacing of M2 and M3 (20 nm) against
+special wires, so ``corner_check.py`` finds each corner of the ECO's wires
+under 20 nm from another net, and a repair pass routes the net whose corner
+is not a fixed pad again, with a blockage over the held line end. At most
+three passes run, and ``make eco-lane-corner-fails`` shows the check failing
+on two planted faults.
+
+Trial before the post-route ECOs
+--------------------------------
+
+While run 019's flow was rebuilt, the ECO ran on its routed lane before the
+threshold voltage, hold and slew ECOs (``5_2_route.odb``, ``A1_VARIANT``
+``a1trial``), each step as it was added. The following table gives the
+results.
+
+====================================================  ==========  ================  ==========  =============
+Step                                                  Router      Corner faults     M1 XOR      Time, memory
+                                                      violations  under 20 nm       polygons
+====================================================  ==========  ================  ==========  =============
+own points only, preferred points and landings        6 shorts    not checked       not run     29 min, 4.9 GB
+M2 contacts, moved pins, 2 held nets routed again     0           6                 not run     10 min, 5.2 GB
+corner pass 1 (6 nets)                                0           1                 not run     4 min
+corner pass 2 (1 net)                                 0           0                 1           2 min
+tie cell pad kept                                     0           0                 see below
+====================================================  ==========  ================  ==========  =============
+
+Times are at two threads for the first row and four for the others. The one
+M1 difference of the repaired trial was the tie cell's pad (0.000072 um2),
+which ``keep_pads.py`` now keeps.
+
+On the final lane
+-----------------
+
+``make eco-lane ECO_THREADS=3`` then started on a copy of the final A0 lane
+of run 019 (``make eco-lane-start``), before the tie cell's pad was kept::
+
+    eco: 14 spares used, _76391__1 released from lane_status[3], ~reset from place9430
+    access: 246 pins of 37 nets (37 A0 contact on M2, 173 A0 landing,
+      20 A0 landing of another net, 248 copied, 16 own point), 2 held nets routed again,
+      0 own points near fixed shapes, 1 landings of released pins dropped, 0 landings off a pin
+    [INFO DRT-0199]   Number of violations = 96.
+
+Its result was not in when this record was written.
+
+Not run
+-------
+
+The ECO with the tie cell's pad kept has not run on the final lane, so
+neither ``make xor-lane`` nor ``make gate-count-lane`` has a result on it,
+and no ``signoff run`` of ``signoff/wde_lane_a1.toml`` was made. That
+configuration now names the A1 netlist (``make synth-lane-a1``, which ran),
+the A1 layout and a ``[frozen]`` table from the A0 copy, and
+``signoff validate`` reads it without error.

@@ -26,7 +26,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 019 |
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 019 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 019 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2: 15 gates, but M1 differs in 63 V1 landing pads (trial on the lane of run 018); top change 1 not done | A1-01 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 with own access points: on the routed lane of run 019 before its post-route ECOs, 0 router violations and 0 corner faults, and M1 differs in one pad (0.000072 um2, the released tie cell's, which the ECO now keeps); not yet run to the end on the final lane; top change 1 not done | A1-02 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 17.3 minutes on a clean clone | 9b93f72 |
 
 ## Closed and open
@@ -44,7 +44,7 @@ Closed:
 Open (`signoff/pending` lists each sign-off item with its figure):
 - The top of run 019 is not routed: two detailed routes were killed by the kernel for memory (30 GB and 25 GB) in their first iteration, while other builds ran beside them; the first reached 25,990 violations at half of that iteration. Its sign-off, flat timing, clock slew and port skew, IR drop and the setup of the parser path (-190.0 ps in run 018, a weak inverter left by a route without repair on the global route, which run 019 repairs) wait for that route.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
-- Stepping A1: change 2 runs as an ECO on the routed lane of run 018 (`make eco-lane`, run A1-01) with 15 gates, but its XOR fails on M1 by 0.011 um2, the pads of 63 V1 landings that the router moved, added or removed at the pins of the rerouted nets. On the signed-off lane of run 019 the same ECO left 2 router violations and stopped at its 30-minute time-out. Change 1 at the top has no ECO yet, and neither level has an A1 sign-off run or equivalence proof.
+- Stepping A1: change 2 now gives each pin of a rerouted net its own access point, which keeps M1 (run A1-02). On the routed lane of run 019 before its post-route ECOs it routed with no violation and no corner fault after two repair passes, and its XOR differed on M1 only by the released tie cell's pad, which the ECO now keeps but which has not been run again. The run on the final lane of run 019 had not ended when this was written, so `make xor-lane`, `make gate-count-lane` and the A1 sign-off (`signoff/wde_lane_a1.toml`, with its `[frozen]` table and the A1 netlist of `make synth-lane-a1`) have no result on it. Change 1 at the top has no ECO yet.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - The cell count is 484,630 against the estimate of 224,000 (plan section 1.3).
 - The routed lane picture shows the layout mostly as its rails and fill; cells and pins are hard to read at this size.
@@ -66,7 +66,9 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make a1-rtl`, `a1-lint`, `a1-gates` | the stepping A1 RTL from the frozen RTL and the patches in `eco/`, its lint and its gate estimate, each check with a `-fails` twin |
 | `make a1-bench`, `a1-bench-fails` | the stepping A1 testbench (a patch of the A0 bench) on the A1 RTL, and its failing twin on the A0 RTL and planted faults |
-| `make eco-lane` | change 2 of stepping A1 on the routed A0 lane (`flow/eco/lane_invalid_flag.tcl`), then the flow's final step and GDS in the variant `a1` |
+| `make eco-lane-start`, `make eco-lane` | copies the routed A0 lane into the variant `a1`, then makes change 2 of stepping A1 on that copy: the edits on spare cells (`flow/eco/lane_invalid_flag.tcl`), an access point for each pin of the rerouted nets that keeps M1 (`access_points.py`), the route around held wires (`lane_route.tcl`) with up to three corner spacing passes, the flow's final step and GDS |
+| `make eco-lane-corner`, `eco-lane-corner-fails` | the corner spacing (20 nm) of the ECO's M2 and M3 wires on the A1 lane, and its failing twin on a copy with two planted faults |
+| `make synth-lane-a1` | the A1 RTL synthesized with the lane's settings, the reference of the A1 equivalence proof |
 | `make xor-lane`, `make xor-top` | the layer-by-layer XOR of the A0 and A1 GDS (or `XOR_A0`, `XOR_A1`), which fails on any difference below V1; `xor-lane-fails` moves an M1 and a gate polygon |
 | `make gate-count-lane`, `make gate-count-top` | the gates that an ECO changed (or of `GATE_A0`, `GATE_A1`, databases or netlists), which fails over 30 or on an added, removed, moved or resized cell; `gate-count-lane-fails` |
 | `make handoff HANDOFF_LEVEL=lane HANDOFF_STEPPING=A0` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode under `build/handoff/STEPPING/LEVEL/`, failing on a missing view; `make abstract-top` writes the top's LEF and Liberty; `handoff-fails` |
