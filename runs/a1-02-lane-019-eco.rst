@@ -66,8 +66,16 @@ of run 019 (``make eco-lane-start``), before the tie cell's pad was kept::
       20 A0 landing of another net, 248 copied, 16 own point), 2 held nets routed again,
       0 own points near fixed shapes, 1 landings of released pins dropped, 0 landings off a pin
     [INFO DRT-0199]   Number of violations = 96.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: routed after 699 s
+    eco: 0 wire segments on M1, 209 V1 landings, 0 away from their access points
+    corner: 37 nets, 8 corners under 20 nm on M2 M3
 
-Its result was not in when this record was written.
+The first route thus ended with no router violation in 11.7 minutes at three
+threads, with every V1 landing on its access point. The first corner pass
+(8 nets, 6 blockages, 2 left out beside access points) was running when
+this record was written, and the final report, GDS and XOR of the lane had
+not started.
 
 Not run
 -------
