@@ -72,17 +72,26 @@ of run 019 (``make eco-lane-start``), before the tie cell's pad was kept::
     corner: 37 nets, 8 corners under 20 nm on M2 M3
 
 The first route thus ended with no router violation in 11.7 minutes at three
-threads, with every V1 landing on its access point. The first corner pass
-(8 nets, 6 blockages, 2 left out beside access points) was running when
-this record was written, and the final report, GDS and XOR of the lane had
-not started.
+threads, with every V1 landing on its access point. One corner pass (8 nets,
+6 blockages, 2 left out beside access points) mended all eight::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: routed after 431 s
+    eco: 0 wire segments on M1, 63 V1 landings, 0 away from their access points
+    corner: 37 nets, 0 corners under 20 nm on M2 M3
+    CORNER PASS
+
+The flow's final report and GDS of this A1 lane were running when this
+record was written. Because this run started before the tie cell's pad was
+kept, its XOR is expected to differ on M1 by that one pad.
 
 Not run
 -------
 
-The ECO with the tie cell's pad kept has not run on the final lane, so
-neither ``make xor-lane`` nor ``make gate-count-lane`` has a result on it,
-and no ``signoff run`` of ``signoff/wde_lane_a1.toml`` was made. That
+The ECO with the tie cell's pad kept has not run on the final lane, and
+``make xor-lane``, ``make gate-count-lane``, ``make eco-lane-corner-fails``
+(run only on a small routed block) and every ``signoff run`` of
+``signoff/wde_lane_a1.toml`` have no result on the final lane. That
 configuration now names the A1 netlist (``make synth-lane-a1``, which ran),
 the A1 layout and a ``[frozen]`` table from the A0 copy, and
 ``signoff validate`` reads it without error.

@@ -26,7 +26,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 019 |
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 019 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 019 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 with own access points: on the routed lane of run 019 before its post-route ECOs, 0 router violations and 0 corner faults, and M1 differs in one pad (0.000072 um2, the released tie cell's, which the ECO now keeps); on the final lane of run 019 the first route also ended with 0 router violations and all 209 landings on their access points, with 8 corner faults left to its repair passes; top change 1 not done | A1-02 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 with own access points: on the routed lane of run 019 before its post-route ECOs, 0 router violations and 0 corner faults, and M1 differs in one pad (0.000072 um2, the released tie cell's, which the ECO now keeps); on the final lane of run 019 the first route also ended with 0 router violations and all 209 landings on their access points, and one repair pass cleared its 8 corner faults (its GDS and XOR not yet in); top change 1 not done | A1-02 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 17.3 minutes on a clean clone | 9b93f72 |
 
 ## Closed and open
