@@ -48,12 +48,19 @@ own points only, preferred points and landings        6 shorts    not checked   
 M2 contacts, moved pins, 2 held nets routed again     0           6                 not run     10 min, 5.2 GB
 corner pass 1 (6 nets)                                0           1                 not run     4 min
 corner pass 2 (1 net)                                 0           0                 1           2 min
-tie cell pad kept                                     0           0                 see below
+tie cell pad kept                                     0           0                 0 (PASS)
 ====================================================  ==========  ================  ==========  =============
 
 Times are at two threads for the first row and four for the others. The one
-M1 difference of the repaired trial was the tie cell's pad (0.000072 um2),
-which ``keep_pads.py`` now keeps.
+M1 difference of the repaired trial was the tie cell's pad (0.000072 um2).
+With that pad drawn again by ``keep_pads.py`` on the repaired route, the
+flow's final report, GDS and the XOR against the trial's A0 GDS gave::
+
+    19/0    M1 drawing         below V1       0.000000             0  same
+    XOR PASS: no difference below V1
+
+That last step applied ``keep_pads.py`` after routing, by hand, where
+``make eco-lane`` now runs it before routing.
 
 On the final lane
 -----------------

@@ -26,7 +26,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 019 |
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 019 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 019 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 with own access points: on the routed lane of run 019 before its post-route ECOs, 0 router violations and 0 corner faults, and M1 differs in one pad (0.000072 um2, the released tie cell's, which the ECO now keeps); on the final lane of run 019 the first route also ended with 0 router violations and all 209 landings on their access points, and one repair pass cleared its 8 corner faults (its GDS and XOR not yet in); top change 1 not done | A1-02 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 with own access points: on the routed lane of run 019 before its post-route ECOs, 0 router violations and 0 corner faults, and with the released tie cell's pad kept the XOR passed (no difference below V1); on the final lane of run 019 the first route also ended with 0 router violations and all 209 landings on their access points, and one repair pass cleared its 8 corner faults (its GDS and XOR not yet in); top change 1 not done | A1-02 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 17.3 minutes on a clean clone | 9b93f72 |
 
 ## Closed and open
@@ -44,7 +44,7 @@ Closed:
 Open (`signoff/pending` lists each sign-off item with its figure):
 - The top of run 019 is not routed: two detailed routes were killed by the kernel for memory (30 GB and 25 GB) in their first iteration, while other builds ran beside them; the first reached 25,990 violations at half of that iteration. Its sign-off, flat timing, clock slew and port skew, IR drop and the setup of the parser path (-190.0 ps in run 018, a weak inverter left by a route without repair on the global route, which run 019 repairs) wait for that route.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
-- Stepping A1: change 2 now gives each pin of a rerouted net its own access point, which keeps M1 (run A1-02). On the routed lane of run 019 before its post-route ECOs it routed with no violation and no corner fault after two repair passes, and its XOR differed on M1 only by the released tie cell's pad, which the ECO now keeps but which has not been run again. The run on the final lane of run 019 had not ended when this was written, so `make xor-lane`, `make gate-count-lane` and the A1 sign-off (`signoff/wde_lane_a1.toml`, with its `[frozen]` table and the A1 netlist of `make synth-lane-a1`) have no result on it. Change 1 at the top has no ECO yet.
+- Stepping A1: change 2 now gives each pin of a rerouted net its own access point, which keeps M1 (run A1-02). On the routed lane of run 019 before its post-route ECOs it routed with no violation and no corner fault after two repair passes, and its XOR passed once the released tie cell's pad was kept (added by hand after routing there; `make eco-lane` now keeps it before routing). The run on the final lane of run 019 had not ended when this was written, so `make xor-lane`, `make gate-count-lane` and the A1 sign-off (`signoff/wde_lane_a1.toml`, with its `[frozen]` table and the A1 netlist of `make synth-lane-a1`) have no result on it. Change 1 at the top has no ECO yet.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - The cell count is 484,630 against the estimate of 224,000 (plan section 1.3).
 - The routed lane picture shows the layout mostly as its rails and fill; cells and pins are hard to read at this size.
