@@ -1,0 +1,31 @@
+==============================
+Mangalia-WDE Release Notes
+==============================
+
+1 Release 1.0
+=============
+
+Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views of ``make handoff``, built by ``make signoff`` from one commit and judged by ``signoff run --release`` on each of the four sign-off configurations. Release 1.0 has not been cut. The top of stepping A0 has no clean detailed route yet, so neither top configuration has a routed database to judge, and the release would rest on no ``make signoff`` run.
+
+2 Verdicts
+==========
+
+The following table gives the latest verdict of each configuration and the run that gave it. Section 3 lists what stays open.
+
+===============  ==========================================  =====================================
+Configuration    Latest verdict                              Run
+===============  ==========================================  =====================================
+``wde_lane``     SIGNOFF PASS, 28 checks                     lane run 019
+``wde_top``      not run (no routed top)                     last routed top: run 018, SIGNOFF FAIL
+``wde_lane_a1``  no whole run                                run A1-02 (checks run with ``--only``)
+``wde_top_a1``   not run (no routed A0 top)                  none
+===============  ==========================================  =====================================
+
+3 Open items
+============
+
+Every open sign-off item stands in ``signoff/pending`` with its figure, and the README lists the rest. The main ones are these:
+
+- The top's detailed route. Runs 020 and 021 were stopped before their routes were clean, and the top's sign-off, flat timing, clock figures and IR drop wait for a clean route.
+- Change 1 of stepping A1 has been tried on a top that was not routed, and neither A1 configuration has had a whole sign-off run.
+- ``make signoff`` has not run end to end from a clean checkout.

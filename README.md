@@ -2,30 +2,30 @@
 
 Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in ASAP7 at 900 MHz. It takes compressed weight tiles from the weight DMA on a 512-bit AXI4-Stream at its west edge and delivers 32-weight INT8 rows to the MAC array at its east edge, one row a cycle in each of eight lanes. Each lane (`wde_lane`, a hardened partition placed eight times) holds four canonical-code decoders, each with a 256x64 stream buffer and a 256x32 value table, so the engine holds 64 SRAMs. The top (`wde_top`) holds the input registers, the distributor with thermometer credit counts, the configuration parser, the status stream and the east port registers.
 
-![Routed lane (run 019), drawn from its DEF by the earlier picture target](runs/lane_routed.png)
+![Routed lane (run 022): cells by RTL group, SRAMs and pins, drawn by make picture-lane](runs/lane_routed.png)
 
 ## Targets and results
 
-Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate. `wde_lane` is signed off (SIGNOFF PASS, run 019); `wde_top` is not, and the design is not signed off.
+Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate. `wde_lane` is signed off (SIGNOFF PASS, runs 019 and 022); `wde_top` is not, and the design is not signed off.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 checks passed; top not routed in this commit (its last sign-off, run 018 on the old floorplan, was SIGNOFF FAIL) | lane 019, a9a74f4 |
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +10.0 ps at SS, hold +7.1 ps at FF (sign-off) | lane 019, a9a74f4 |
-| | | top: +2.9 ps at global route with the flow's constraints; not measured on routed wires (run 018 on the old floorplan: -190.0 ps) | top 019, a9a74f4 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top not routed in this commit (its last sign-off, run 018 on the old floorplan, was SIGNOFF FAIL) | lane 022, a5855d9 |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +9.5 ps at SS, hold +7.0 ps at FF (sign-off) | lane 022, a5855d9 |
+| | | top: +0.2 ps at global route with the flow's constraints on a trial against the lane's global-route views; not measured on routed wires (run 018 on the old floorplan: -190.0 ps) | top 022 trial, 2755a60 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`, also on the lane's final netlist, gatesim 20 of 20) | lane 019 |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
 | Cells | about 224,000 (estimate) | lane 43,522 after synthesis and 51,375 routed, top 73,630 at global route: 484,630 in the engine | lane 019, top 019 |
 | SRAMs | 64 | 64 (8 a lane) | lane 005 |
-| Lane outline and utilization | 53% with spares; die 22,150 to 22,800 um2 | 53.44% routed (own check, 53% within half a point), die 361.368 x 62.64 um, 22,636 um2 | lane 019 |
+| Lane outline and utilization | 53% with spares; die 22,150 to 22,800 um2 | 53.44% routed (own check, 53% within half a point), die 361.368 x 62.64 um, 22,636 um2 | lane 022 |
 | Top outline | about 1.3 taller than wide, plain channels of at most 12 um, die at most 273,000 um2 | 584.55 / 449.388 = 1.30, channels 10.176 um, 262,690 um2 | top 019 |
-| SLVT share | at most 32% a level | lane 2.65% routed, top 0.50% at global route | lane 019, top 019 |
-| Spares | at least 2% of cell area, 20 um rule | lane 2.24%, every sampled point within 17.7 um of each kind; top 5.32% at global route, within 17.5 um | lane 019, top 019 |
+| SLVT share | at most 32% a level | lane 2.65% routed, top 0.50% at global route | lane 022, top 019 |
+| Spares | at least 2% of cell area, 20 um rule | lane 2.24%, every sampled point within 17.7 um of each kind; top 5.32% at global route, within 17.5 um | lane 022, top 019 |
 | Scan chains | at most 500 flops | lane 17 of at most 458, top 24 of at most 418; every chain shifts through the top's pins (run 013) | lane 012, top 019 |
-| Clock slew | at most 60 ps at TT | lane 51.6 ps (sign-off); top not measured in this commit | lane 019 |
-| Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 019 |
-| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 019 |
-| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 019 |
+| Clock slew | at most 60 ps at TT | lane 51.8 ps (sign-off); top not measured in this commit | lane 022 |
+| Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 022 |
+| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 022 |
+| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 022 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 with own access points (run A1-02): 0 router violations and 0 corner faults, XOR PASS on the trial lane with the released tie cell's pad kept; top change 1: 15 gates (18 pins on 14 cells and one spare inverter), equivalent to the A1 RTL with no cell moved (run A1-03, trial on an unrouted top at global route) | A1-02, A1-03 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 17.3 minutes on a clean clone | 9b93f72 |
 
@@ -35,19 +35,19 @@ Closed:
 - The specification (`doc/interface.rst`, with stepping A1 in section 10), the design plan with its derivations (`doc/plan.rst`), the design review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
 - The reference model, the generated test inputs and the self-checking testbench, whose ten runs pass on the RTL and, from random and all-ones starts, on the lane's synthesized and final netlists.
 - The RTL of both levels at full size, frozen at commit b5a858e (plan section 15).
-- The lane, signed off (run 019): the outline at 53% (62.64 um, inside the outline goal), the repair constraints holding nets to 48 pins (the FF slew of run 018), 20 ps more hold margin on SRAM inputs in the routed hold ECO (the value table miss of run 018), leaf drivers over 60 ps at SS swapped to SLVT, and a slew ECO on the routed wires for the two nets and one clock leaf that the first sign-off run found (`make route-lane` runs all ECOs; `signoff run` SIGNOFF PASS with 28 checks).
+- The lane, signed off (run 019): the outline at 53% (62.64 um, inside the outline goal), the repair constraints holding nets to 48 pins (the FF slew of run 018), 20 ps more hold margin on SRAM inputs in the routed hold ECO (the value table miss of run 018), leaf drivers over 60 ps at SS swapped to SLVT, and a slew ECO on the routed wires for the two nets and one clock leaf that the first sign-off run found (`make route-lane` runs all ECOs; `signoff run` SIGNOFF PASS with 28 checks). Run 022 rebuilt it from the committed files on a new machine with `make final-lane` and `make abstract-lane`, with the same area, utilization and spares, and `signoff run` gave SIGNOFF PASS again with 29 checks (setup +9.5 ps, hold +7.0 ps, clock slew 51.8 ps).
 - The top's floorplan from the beat data flow (run 019): a die 1.30 times taller than wide with 10.176 um channels, the 614 stream pins over 307 um of the west edge at 0.5 um on M4 and M6, the input registers in a 16 um stripe behind them, the holders, parser and status beside it, input taps 40 ps ahead of the tree, a V6 cut pitch in the grid, spares by the reach rule, design repair after the chain order, and a global route with no overflow and +2.9 ps (`runs/input_region_018.png` and `runs/input_region_019.png` show the west column before and after).
 - Scan ports false in mode func, with `make check-scan-paths-top` and `check-scan-paths-lane` showing that the scan inputs reach only scan data pins, that each scan output ends a chain and that scan_en reaches every scan flop.
 - Stepping A1 specification, RTL patches (`eco/`, 0 and 15 gates), testbench (`make a1-bench`, 12 of 12 on the A1 RTL, failing on the A0 RTL), the GDS XOR (`make xor-lane`), the ECO gate count and the hand-off views (`make handoff`), each own check with a failing twin.
 - Own checks, each seen failing on a broken input: utilization at 53% within half a point (a twin on each side), SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), and flat timing across the hierarchy (`make flat-timing`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top of run 019 is not routed: two detailed routes were killed by the kernel for memory (30 GB and 25 GB) in their first iteration, while other builds ran beside them; the first reached 25,990 violations at half of that iteration. Its sign-off, flat timing, clock slew and port skew, IR drop and the setup of the parser path (-190.0 ps in run 018, a weak inverter left by a route without repair on the global route, which run 019 repairs) wait for that route.
+- The top is not routed in this commit. Runs 020 and 021, against the final lane views, were stopped in their detailed routes (42,982 and 4,643 violations, the markers in and at the corners of the parser fence; `runs/020-021-top-parser-density.rst`). Run 022's trial top, with the parser planned at 40%, reached global route with no overflow and +0.2 ps, and its detailed route was ended by the kernel for memory before its first iteration was done. The reads of that trial moved rst_n below the input stripe (its raw path into the ready register missed by 88 ps after the tree from mid die) and made the post-tree hold repair keep 100 ps of setup slack before it puts delay cells at the sink pins (the ready cone carried an 87 ps hold cell behind a stream port buffer); the top proper of run 022 with these changes had not reached global route at this commit (`runs/022-lane-rebuild-top-trial.rst`). The top's sign-off, flat timing, clock slew and port skew, IR drop, the parser path of run 018 and the ready cone's 100 ps of routed setup slack wait for a routed top.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
 - Stepping A1: change 2 now gives each pin of a rerouted net its own access point, which keeps M1 (run A1-02). On the routed lane of run 019 before its post-route ECOs it routed with no violation and no corner fault after two repair passes, and its XOR passed once the released tie cell's pad was kept (added by hand after routing there; `make eco-lane` now keeps it before routing). The run on the final lane of run 019 had not ended when this was written, so `make xor-lane`, `make gate-count-lane` and the A1 sign-off (`signoff/wde_lane_a1.toml`, with its `[frozen]` table and the A1 netlist of `make synth-lane-a1`) have no result on it. Change 1 at the top (`make eco-top`, run A1-03) has run only as a trial on an unrouted top at global route, where it passes the gate count, the equivalence proof and the frozen-layout check; its detailed route is untested.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - The cell count is 484,630 against the estimate of 224,000 (plan section 1.3).
-- The routed lane picture (`runs/lane_routed.png`, run 019) is still the older drawing, mostly rails and fill. `make picture-lane` draws cells by group, SRAMs and pins, so far on a placed lane (`runs/lane_placed.png`) and a placed top (`runs/top_placed.png`), as recorded in `runs/pictures.rst`.
+- The top pictures show a placed top (`runs/top_placed.png`, lane views of a CI placement) and the routed top of run 018 (`runs/top_routed.png`, the older drawing); no routed top of the current floorplan exists to draw (`runs/pictures.rst`).
 
 ## Tools
 
@@ -60,7 +60,7 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make ci` | the test command: model self-test, bench and mutants through `signoff`, the lane flow through global placement with its gates, the early sign-off of both levels, the floorplan and scan checks |
 | `make synth-lane`, `place-lane`, `cts-lane`, `grt-lane`, `route-lane`, `final-lane` | the lane from RTL to GDS, each from the previous stage's database; `route-lane` ends with the ECOs on the routed wires (threshold voltage swaps, hold buffers, slew repeaters) |
 | `make abstract-lane` | the lane's LEF and its Liberty views at SS, TT and FF, one corner a session |
-| `make synth-top`, `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top` | the same for the top, with the lane's views |
+| `make synth-top`, `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top` | the same for the top, with the lane's views; `route-top` ends with the lane's routed ECOs (`make route-eco-top` alone), each skipped where it lists nothing, not yet run on a top |
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check with its failing twin |
 | `make check-targets-lane`, `make check-targets-top`, `make scan-lane`, `make scan-top`, `make flat-timing`, `make fourstate` | the own checks (utilization at 53% within half a point, SLVT share, spares, scan paths of mode func, scan shift, flat timing, reset), each with a `-fails` twin on a broken copy |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
