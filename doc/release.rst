@@ -12,14 +12,16 @@ Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views 
 
 The following table gives the latest verdict of each configuration and the run that gave it. Section 3 lists what stays open.
 
-===============  ==========================================  =====================================
+===============  ==========================================  ======================================
 Configuration    Latest verdict                              Run
-===============  ==========================================  =====================================
-``wde_lane``     SIGNOFF PASS, 28 checks                     lane run 019
+===============  ==========================================  ======================================
+``wde_lane``     SIGNOFF PASS, 29 checks                     lane run 022 (019: PASS, 28 checks)
 ``wde_top``      not run (no routed top)                     last routed top: run 018, SIGNOFF FAIL
-``wde_lane_a1``  no whole run                                run A1-02 (checks run with ``--only``)
-``wde_top_a1``   not run (no routed A0 top)                  none
-===============  ==========================================  =====================================
+``wde_lane_a1``  no ``signoff run``                          run A1-02 (ECO, XOR and gate count)
+``wde_top_a1``   equiv and frozen PASS with ``--only``       run A1-03 (trial at global route)
+===============  ==========================================  ======================================
+
+``signoff run --release`` has not run on any configuration in this commit.
 
 3 Open items
 ============

@@ -26,7 +26,26 @@ slew ECO then listed three data pins instead of two::
     eco_slew: g_decoder[3].u_buffer_control.staging_word[29]$_DFF_P_/D 329.1 ps
     eco_slew: u_code_limits.g_layer[0].g_length[11].entry_limit[3]$_DFF_P_/CLK 70.3 ps
 
-The detailed route and both ECO routes ended with no violation. LANE_SIGNOFF
+The detailed route and both ECO routes ended with no violation, and
+``signoff run signoff/wde_lane.toml`` passed (6 jobs, 39 minutes)::
+
+    SIGNOFF PASS wde_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The following table compares the two runs.
+
+===============================  ==============  ==============
+Figure                           Run 019         Run 022
+===============================  ==============  ==============
+setup at SS (sign-off)           +10.0 ps        +9.5 ps
+hold at FF (sign-off)            +7.1 ps         +7.0 ps
+clock slew at TT                 51.6 ps         51.8 ps
+port skew at SS                  47.7 ps         47.4 ps
+IR drop (VSS)                    0.22%           0.22%
+power                            43.4 mW         43.4 mW
+cells, routed                    51,375          51,375
+utilization (own check)          53.44%          53.44%
+spares                           2.24%           2.24%
+===============================  ==============  ==============
 
 A first trial top with views from the lane's placement was stopped at its
 clock tree: a placed lane has no tree, so its view gives a clock insertion

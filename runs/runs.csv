@@ -36,4 +36,6 @@ A1-01,uncommitted,wde_lane,6_final (change 2 ECO on 018; 15 gates; XOR fails on 
 020,not landed,wde_top,5_2_route stopped (final lane views; 42982 violations after 3 iterations),0.7,,,0,42982,
 021,not landed,wde_top,5_2_route stopped (parser at 45%; 4643 violations after 11 iterations),-15.5,-45.0,,0,4643,
 A1-03,uncommitted,wde_top,5_1_grt trial (change 1 ECO on an unrouted trial top; 15 gates; equiv and frozen pass; ready register setup -0.1 ps before and -0.2 ps after at SS; hold +12.9 ps at FF),,,,0,,
-A1-02,uncommitted,wde_lane,6_final trial (change 2 ECO on 5_2_route of 019; own access points; 0 router violations; 0 corner faults; XOR PASS with the tie pad kept),,,,,0,
+A1-02,uncommitted,wde_lane,6_final trial (change 2 ECO on 5_2_route of 022; own access points; 0 router violations; 0 corner faults; XOR PASS with the tie pad kept),,,,,0,
+022,a5855d9,wde_lane,6_final (rebuilt from the committed files on a new machine; sign-off PASS),9.5,0.0,7.0,0,0,7103.6
+022 trial,2755a60,wde_top,5_1_grt (lane views from its global route; parser at 40%; stream pin nets out of the post-tree repair),0.2,0.0,,0,,

@@ -1,4 +1,4 @@
-Run A1-02: change 2 on the routed lane of run 019
+Run A1-02: change 2 on the routed lane of run 022
 =================================================
 
 Run A1-01 left two faults in the change-2 ECO. On the lane of run 018 the
@@ -35,7 +35,7 @@ on two planted faults.
 Trial before the post-route ECOs
 --------------------------------
 
-While run 019's flow was rebuilt, the ECO ran on its routed lane before the
+While the lane was rebuilt (run 022, run 019's flow), the ECO ran on its routed lane before the
 threshold voltage, hold and slew ECOs (``5_2_route.odb``, ``A1_VARIANT``
 ``a1trial``), each step as it was added. The following table gives the
 results.
@@ -66,7 +66,7 @@ On the final lane
 -----------------
 
 ``make eco-lane ECO_THREADS=3`` then started on a copy of the final A0 lane
-of run 019 (``make eco-lane-start``), before the tie cell's pad was kept::
+of run 022 (``make eco-lane-start``), before the tie cell's pad was kept::
 
     eco: 14 spares used, _76391__1 released from lane_status[3], ~reset from place9430
     access: 246 pins of 37 nets (37 A0 contact on M2, 173 A0 landing,

@@ -46,6 +46,7 @@ Open (`signoff/pending` lists each sign-off item with its figure):
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
 - Stepping A1: change 2 now gives each pin of a rerouted net its own access point, which keeps M1 (run A1-02). On the routed lane of run 019 before its post-route ECOs it routed with no violation and no corner fault after two repair passes, and its XOR passed once the released tie cell's pad was kept (added by hand after routing there; `make eco-lane` now keeps it before routing). The run on the final lane of run 019 had not ended when this was written, so `make xor-lane`, `make gate-count-lane` and the A1 sign-off (`signoff/wde_lane_a1.toml`, with its `[frozen]` table and the A1 netlist of `make synth-lane-a1`) have no result on it. Change 1 at the top (`make eco-top`, run A1-03) has run only as a trial on an unrouted top at global route, where it passes the gate count, the equivalence proof and the frozen-layout check; its detailed route is untested.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
+- Release 1.0 is not cut: `doc/release.rst` gives the latest verdict of each of the four sign-off configurations.
 - The cell count is 484,630 against the estimate of 224,000 (plan section 1.3).
 - The top pictures show a placed top (`runs/top_placed.png`, lane views of a CI placement) and the routed top of run 018 (`runs/top_routed.png`, the older drawing); no routed top of the current floorplan exists to draw (`runs/pictures.rst`).
 
