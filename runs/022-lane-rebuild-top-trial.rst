@@ -94,12 +94,33 @@ Changes that followed (for the top proper):
   (placement estimate), the guarded repair left 5 endpoints, and the ready
   register kept its slack through all three steps.
 
-TRIAL_ROUTE
+The trial's detailed route did not give a figure. At 6 threads it was
+stopped by hand when its memory (22 GB) and the lane's hold ECO route
+(20 GB) together left no free memory; at 4 threads the kernel ended it
+(signal 9, 18.8 GB peak) at the start of its first iteration, beside the
+lane's sign-off; a third start at 6 threads was stopped to free the
+machine at 10% of its first iteration, where it counted 11,933 violations.
+A count taken part way through an iteration is not comparable with the
+iteration ends of run 021.
 
 Top proper
 ----------
 
-TOP_PROPER
+The top proper was built against the final lane views with these changes.
+At the floorplan ``rst_n`` sat at x 14.03 um. After the tree, 610 pin nets
+were kept out of the repair, the shift-mode hold repair inserted 2,654
+buffers, the guarded repair left 29 endpoints, the sink pins of 18 of them
+had no setup slack to pay for a delay cell, and the last repair left them
+short::
+
+    sink_hold: pass 1, 0 delay cells, 18 endpoints left to the resizer
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack max -33.06
+    worst slack min -9.59
+    tns max -134.13
+
+Its global route was running at this commit, so its ready cone, its
+rst_n path and the 18 endpoints have not been read yet.
 
 Not done
 --------

@@ -88,17 +88,31 @@ threads, with every V1 landing on its access point. One corner pass (8 nets,
     corner: 37 nets, 0 corners under 20 nm on M2 M3
     CORNER PASS
 
-The flow's final report and GDS of this A1 lane were running when this
-record was written. Because this run started before the tie cell's pad was
-kept, its XOR is expected to differ on M1 by that one pad.
+A second run of ``make eco-lane ECO_THREADS=3`` on the same lane, with the
+tie cell's pad kept before routing, gave the same route (96, 9, 2, 0
+violations in 736 s, 209 landings on their access points) and one corner
+pass (47, 1, 0 violations in 525 s)::
+
+    pads: _76391__1/L keeps its A0 landing at 1341 27891 on eco_kept_pad_0
+    corner: 37 nets, 0 corners under 20 nm on M2 M3
+    CORNER PASS
+
+Then ``make xor-lane`` (348 s) and ``make gate-count-lane``::
+
+    19/0    M1 drawing         below V1       0.000000             0  same
+    20/0    M2 drawing         V1 and up      1.931220           941  differs
+    21/0    V1 drawing         V1 and up      0.006156            19  differs
+    XOR PASS: no difference below V1
+    gates used: 15 (14 spare, 1 other), limit 30
+    GATE COUNT PASS
 
 Not run
 -------
 
-The ECO with the tie cell's pad kept has not run on the final lane, and
-``make xor-lane``, ``make gate-count-lane``, ``make eco-lane-corner-fails``
-(run only on a small routed block) and every ``signoff run`` of
-``signoff/wde_lane_a1.toml`` have no result on the final lane. That
-configuration now names the A1 netlist (``make synth-lane-a1``, which ran),
-the A1 layout and a ``[frozen]`` table from the A0 copy, and
-``signoff validate`` reads it without error.
+No ``signoff run`` of ``signoff/wde_lane_a1.toml`` has a result on this
+lane, so its equivalence proof, timing, DRC and LVS after the ECO are not
+shown. That configuration names the A1 netlist (``make synth-lane-a1``,
+which ran), the A1 layout and a ``[frozen]`` table from the A0 copy, and
+``signoff validate`` reads it without error. ``make eco-lane-corner`` passed on the A1 lane, and ``make
+eco-lane-corner-fails`` failed on both faults planted in a copy of it, as
+it must.
