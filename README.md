@@ -27,7 +27,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 022 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 022 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), 0 router violations, 0 corner faults under 20 nm, XOR PASS (M1 and every layer below V1 unchanged); top change 1: 15 gates (18 pins on 14 cells and one spare inverter), equivalent to the A1 RTL with no cell moved (trial on an unrouted top at global route) | A1-02, A1-03 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 17.3 minutes on a clean clone | 9b93f72 |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 41.9 minutes on a clean clone, beside the lane's sign-off, an A1 ECO and two top builds (later commits change documents, records and `signoff/pending` only) | 12bc4b6 |
 
 ## Closed and open
 
