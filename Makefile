@@ -189,13 +189,15 @@ ABSTRACT_TREE   = $(if $(filter 1_% 2_% 3_%,$(ABSTRACT_STAGE)),0,1)
 
 .PHONY: abstract-lane
 
-abstract-lane: $(LANE_RESULTS)/$(ABSTRACT_STAGE).odb
-	for corner in slow fast typ; do \
-	  $(LANE) RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(LANE_RESULTS)/$(ABSTRACT_STAGE).odb \
-	    ABSTRACT_SPEF="$(ABSTRACT_SPEF)" ABSTRACT_TREE=$(ABSTRACT_TREE) ABSTRACT_SDC=constraints/wde_lane_abstract.sdc \
-	    ABSTRACT_DIR=$(LANE_VIEWS_DIR) run || exit 1; \
+# $(1) flow variant, $(2) database, $(3) parasitics, $(4) views folder
+lane_abstract = for corner in slow fast typ; do \
+	  $(LANE) FLOW_VARIANT=$(1) RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(2) ABSTRACT_SPEF="$(3)" ABSTRACT_TREE=$(ABSTRACT_TREE) \
+	    ABSTRACT_SDC=constraints/wde_lane_abstract.sdc ABSTRACT_DIR=$(4) run || exit 1; \
 	done
+
+abstract-lane: $(LANE_RESULTS)/$(ABSTRACT_STAGE).odb
+	$(call lane_abstract,base,$(LANE_RESULTS)/$(ABSTRACT_STAGE).odb,$(ABSTRACT_SPEF),$(LANE_VIEWS_DIR))
 
 # ---- Lane floorplan and scan checks ------------------------------------------
 

@@ -45,12 +45,47 @@ own-checks: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	    echo "PASS  $$check"; else echo "FAIL  $$check (log in build/own/$$check.log)"; failed=$$((failed + 1)); fi; \
 	done; echo "own checks: $$failed failed"; test $$failed -eq 0
 
-# The whole sign-off: every run even when an earlier one failed.
+# ---- Stepping A1 -------------------------------------------------------------
+
+# The A1 lane is change 2 on a copy of the final A0 lane, and the A1 top is
+# change 1 on the final A0 top, placed against the A1 lane's views.
+.PHONY: signoff-lane-a1 signoff-top-a1 abstract-lane-a1
+
+$(LANE_A1_RESULTS)/6_final.odb $(LANE_A1_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.gds
+	$(MAKE) eco-lane-start
+	$(MAKE) eco-lane
+
+abstract-lane-a1: $(LANE_A1_RESULTS)/6_final.odb
+	$(call lane_abstract,$(A1_VARIANT),$(LANE_A1_RESULTS)/6_final.odb,$(LANE_A1_RESULTS)/6_final.spef,$(LANE_A1_RESULTS))
+
+$(LANE_A1_RESULTS)/wde_lane_slow.lib: $(LANE_A1_RESULTS)/6_final.odb
+	$(MAKE) abstract-lane-a1
+
+$(LANE_A1_SYNTH_RESULTS)/1_2_yosys.v:
+	$(MAKE) synth-lane-a1
+
+$(TOP_A1_RESULTS)/6_final.odb $(TOP_A1_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(LANE_A1_RESULTS)/wde_lane_slow.lib
+	$(MAKE) synth-top-a1
+	$(MAKE) eco-top
+
+signoff-lane-a1: $(LANE_A1_RESULTS)/6_final.gds $(LANE_A1_SYNTH_RESULTS)/1_2_yosys.v
+	$(MAKE) a1-tb
+	signoff run signoff/wde_lane_a1.toml --out $(SIGNOFF_OUT)/wde_lane_a1 -j $(SIGNOFF_JOBS)
+
+signoff-top-a1: $(TOP_A1_RESULTS)/6_final.gds
+	$(MAKE) a1-tb
+	signoff run signoff/wde_top_a1.toml --out $(SIGNOFF_OUT)/wde_top_a1 -j $(SIGNOFF_JOBS)
+
+# ---- Whole sign-off ----------------------------------------------------------
+
+# Every run goes ahead even when an earlier one failed.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory signoff-top  || status=1; \
-	$(MAKE) --no-print-directory own-checks   || status=1; \
+	$(MAKE) --no-print-directory signoff-lane    || status=1; \
+	$(MAKE) --no-print-directory signoff-top     || status=1; \
+	$(MAKE) --no-print-directory signoff-lane-a1 || status=1; \
+	$(MAKE) --no-print-directory signoff-top-a1  || status=1; \
+	$(MAKE) --no-print-directory own-checks      || status=1; \
 	exit $$status
 
 # ---- Supply points -----------------------------------------------------------
