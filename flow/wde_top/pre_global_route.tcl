@@ -12,3 +12,26 @@ source $::env(TOP_FLOW)/lane_layers.tcl
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.05
+
+# Incremental routes with congestion
+# The flow's incremental routes after repair pass no -allow_congestion, and a
+# single overflowed gcell then leaves the block without routes, so that the
+# stage stops at EST-0005. Such a route is given the flag, and a block left
+# without routes is routed again in full. The detailed router clears the
+# overflow.
+if {[info commands global_route_flow] eq ""} {
+  rename global_route global_route_flow
+  proc global_route {args} {
+    if {"-end_incremental" ni $args} {
+      return [global_route_flow {*}$args]
+    }
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    global_route_flow {*}$args
+    if {![grt::have_routes]} {
+      utl::warn FLW 1020 "no routes after the incremental route, routing again in full"
+      global_route_flow {*}$::env(GLOBAL_ROUTE_ARGS)
+    }
+  }
+}
