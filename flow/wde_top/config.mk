@@ -126,11 +126,13 @@ export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 \
                                  -allow_congestion -verbose
 
-# Timing and antennas are repaired on the global route again, now that the
-# input corner no longer overflows (in run 018 its incremental route ran for
-# over 20 minutes without an end, so both were left out there).
+# Timing is repaired on the global route again, now that the input corner
+# no longer overflows (in run 018 its incremental route ran for over 20
+# minutes without an end). Antenna repair stays off: the kit has no antenna
+# rules and no diode, and on run 023's congested route the antenna step left
+# the block without global routes (EST-0005 at the next parasitic estimate).
 export SKIP_INCREMENTAL_REPAIR ?= 0
-export SKIP_ANTENNA_REPAIR     ?= 0
+export SKIP_ANTENNA_REPAIR     ?= 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/supplies.tcl
 
 # ---- Detailed route ----------------------------------------------------------

@@ -14,11 +14,10 @@ set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.05
 
 # Incremental routes with congestion
-# The flow's incremental routes after repair pass no -allow_congestion, and a
-# single overflowed gcell then leaves the block without routes, so that the
-# stage stops at EST-0005. Such a route is given the flag, and a block left
-# without routes is routed again in full. The detailed router clears the
-# overflow.
+# The flow's incremental routes after repair pass no -allow_congestion, which
+# the first route has. They get it here, so that an overflow left by the
+# repair's cells goes on to the detailed router, and a block left without
+# routes is routed again in full.
 if {[info commands global_route_flow] eq ""} {
   rename global_route global_route_flow
   proc global_route {args} {
