@@ -229,7 +229,7 @@ for net in nets:
 # pin shape, with 5 nm of M1 beyond the cut along the pin (V1.M1.EN.1), on
 # an M2 track, and clear of the M2 and V1 shapes of other nets, of cell
 # obstructions and of the points already chosen. The M2 pad keeps 40 nm
-# along its track (end of line) and 20 nm at a corner, and the cut 18 nm
+# along its track (end of line) and 20 nm in x or y at a corner, and the cut 18 nm
 # from a cut in line with it and 30 nm at a corner.
 #
 # Where every such point meets a held signal wire (an output pin under a
@@ -278,7 +278,7 @@ def conflicts(owner, x, y):
                 seen.add((other, other_rect))
                 gap_x, gap_y = gaps(rect, other_rect)
                 if layer == "M2":
-                    bad = (gap_y < 18 and gap_x < 40) or (gap_x > 0 and gap_y > 0 and math.hypot(gap_x, gap_y) < 20)
+                    bad = (gap_y < 18 and gap_x < 40) or (min(gap_x, gap_y) >= 0 and max(gap_x, gap_y) < 20)
                 elif gap_x <= 0 or gap_y <= 0:
                     bad = max(gap_x, gap_y) < 18
                 else:

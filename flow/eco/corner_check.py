@@ -4,11 +4,11 @@
 # ==============================================================================
 
 import argparse
-import math
 import os
 import sys
 from collections import defaultdict
 
+import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -95,7 +95,10 @@ def corner_faults(block, names, layers, spacing):
                 sy = 1 if by1 >= ay2 else -1
                 dx = bx1 - ax2 if sx > 0 else ax1 - bx2
                 dy = by1 - ay2 if sy > 0 else ay1 - by2
-                if dx <= 0 or dy <= 0 or dx * dx + dy * dy >= spacing * spacing:
+                # The router's checker measures the corner rule in x and y
+                # alone, not along the diagonal, so 17 by 18 nm is a fault, and
+                # so is a corner level with the other one (18 by 0 nm).
+                if dx < 0 or dy < 0 or dx + dy == 0 or max(dx, dy) >= spacing:
                     continue
                 ax, ay = (ax2 if sx > 0 else ax1), (ay2 if sy > 0 else ay1)
                 bx, by = (bx1 if sx > 0 else bx2), (by1 if sy > 0 else by2)
@@ -110,8 +113,59 @@ def corner_faults(block, names, layers, spacing):
                 if (layer, (ax1, ay1, ax2, ay2)) in pads[name] and other in checked \
                         and (layer, rect) not in pads[other]:
                     reroute, blockage = other, end_box((ax1, ay1, ax2, ay2), ax, ay)
-                faults[pair] = (name, layer, bx, by, other, ax, ay, math.hypot(dx, dy), reroute, blockage)
+                faults[pair] = (name, layer, bx, by, other, ax, ay, max(dx, dy), reroute, blockage)
     return list(faults.values())
+
+
+# The router keeps no corner spacing to held wires, so a net routed again
+# may leave a new fault beside another held line end. Every convex corner of
+# another net's M2 and M3 near the net's present wires therefore gets a
+# blockage over its line end in the repair pass.
+def line_ends(block, reroute, layers, reach):
+    region = set()
+    for name in reroute:
+        for _, rect in net_rects(block.findNet(name), ("M2", "M3", "M4", "M5", "M6")):
+            region.update(bins_of(rect, reach))
+    index = defaultdict(list)
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        for layer, rect in net_rects(net, layers):
+            for key in bins_of(rect, 0):
+                if key in region:
+                    index[key].append((net.getName(), layer, rect))
+    ends = {}
+    for entries in index.values():
+        for name, layer, rect in entries:
+            if name in reroute:
+                continue
+            x1, y1, x2, y2 = rect
+            for x, y, sx, sy in ((x1, y1, -1, -1), (x2, y1, 1, -1), (x1, y2, -1, 1), (x2, y2, 1, 1)):
+                if (x // BIN, y // BIN) in region and convex(index, name, layer, x, y, sx, sy):
+                    ends[(layer, end_box(rect, x, y))] = name
+    return ends
+
+
+# A router may move a neighbour of the nets that it was given, so every
+# net whose wires differ from the start is checked too.
+def changed_nets(block, start, listed, checked_layers):
+    start_db = odb.dbDatabase.create()
+    odb.read_db(start_db, start)
+    if start_db.getChip() is None:
+        raise SystemExit(f"corner: cannot read {start}")
+    start_block = start_db.getChip().getBlock()
+    layers = [layer.getName() for layer in block.getTech().getLayers()]
+    changed = []
+    for net in block.getNets():
+        name = net.getName()
+        if name in listed or net.isSpecial():
+            continue
+        before = start_block.findNet(name)
+        shapes = sorted(net_rects(net, layers))
+        if before is None or sorted(net_rects(before, layers)) != shapes:
+            if any(layer in checked_layers for layer, _ in shapes):
+                changed.append(name)
+    return changed
 
 
 def main():
@@ -121,6 +175,9 @@ def main():
     parser.add_argument("--faults", required=True)
     parser.add_argument("--spacing-nm", type=float, default=20.0)
     parser.add_argument("--layers", nargs="+", default=["M2", "M3"])
+    parser.add_argument("--start")
+    parser.add_argument("--ends")
+    parser.add_argument("--ends-reach-nm", type=int, default=600)
     args = parser.parse_args()
 
     tech = Tech()
@@ -139,15 +196,27 @@ def main():
                 names.append(fields[1])
     if not names:
         raise SystemExit(f"corner: no nets in {args.nets}")
+    listed = len(names)
+    if args.start:
+        names += changed_nets(block, args.start, set(names), args.layers)
 
     faults = corner_faults(block, names, args.layers, spacing)
     with open(args.faults, "w") as handle:
         for name, layer, bx, by, other, ax, ay, distance, reroute, (x1, y1, x2, y2) in faults:
             handle.write(f"{reroute} {layer} {x1} {y1} {x2} {y2}\n")
     for name, layer, bx, by, other, ax, ay, distance, reroute, blockage in faults:
-        print(f"corner: {layer} {name} at {ax} {ay} is {distance:.1f} nm from {other} at {bx} {by}")
+        print(f"corner: {layer} {name} at {ax} {ay} is {distance} nm from {other} at {bx} {by}")
+    if args.ends:
+        reroute = {fault[8] for fault in faults}
+        ends = line_ends(block, reroute, args.layers, args.ends_reach_nm) if reroute else {}
+        with open(args.ends, "w") as handle:
+            for (layer, (x1, y1, x2, y2)), name in sorted(ends.items()):
+                handle.write(f"{name} {layer} {x1} {y1} {x2} {y2} end\n")
+        print(f"corner: {len(ends)} line ends of other nets within {args.ends_reach_nm} nm "
+              f"of the {len(reroute)} nets to route again")
     verdict = "FAIL" if faults else "PASS"
-    print(f"corner: {len(names)} nets, {len(faults)} corners under {args.spacing_nm:g} nm on "
+    print(f"corner: {len(names)} nets ({listed} listed, {len(names) - listed} others changed), "
+          f"{len(faults)} corners under {args.spacing_nm:g} nm on "
           f"{' '.join(args.layers)}\nCORNER {verdict}")
     sys.exit(1 if faults else 0)
 

@@ -170,8 +170,11 @@ eco_route = timeout $(ECO_TIMEOUT) $(LANE_A1) RUN_SCRIPT=flow/eco/lane_route.tcl
   ECO_FAULTS=$(if $(5),$(abspath $(5))) ECO_STEM=$(6) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
   ECO_CORNER_BLOCK_NM=$(ECO_CORNER_BLOCK_NM) run
 
-# $(1) database, $(2) nets, $(3) faults
-corner_check = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(1) --nets $(2) --faults $(3) 2>&1 | grep -v 'memory leak'; \
+# $(1) database, $(2) nets, $(3) faults, $(4) held line ends near the nets
+# of the faults, for the next pass. Nets whose wires differ from the A0 copy
+# are checked as well as the listed ones.
+corner_check = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(1) --nets $(2) --faults $(3) \
+  --start $(LANE_A1_RESULTS)/a0_6_final.odb $(if $(4),--ends $(4)) 2>&1 | grep -v 'memory leak'; \
   test $${PIPESTATUS[0]} -eq 0
 
 eco-lane: SHELL = /bin/bash
@@ -287,10 +290,11 @@ timing-ready-top-fails:
 	rm -f $(ECO_OUT)/ready_broken.odb $(ECO_OUT)/ready_broken.v
 	echo "ready timing failed on the faulty copy, as it must"
 
-# The corner check on the A1 lane, and on a copy with two planted faults,
-# where it must fail and name both.
+# The corner check on the A1 lane, and on a copy with three planted faults,
+# where it must fail and name each.
 eco-lane-corner: SHELL = /bin/bash
 eco-lane-corner:
+	mkdir -p $(ECO_OUT)
 	$(call corner_check,$(LANE_A1_RESULTS)/6_final.odb,$(ECO_ROUTED),$(ECO_OUT)/corner_faults.txt)
 
 eco-lane-corner-fails: SHELL = /bin/bash
@@ -303,5 +307,6 @@ eco-lane-corner-fails:
 	fi
 	grep -q '^eco_corner_planted_m2 M2 ' $(ECO_OUT)/corner_broken_faults.txt || { echo "corner_check missed the M2 fault"; exit 1; }
 	grep -q '^eco_corner_planted_m3 M3 ' $(ECO_OUT)/corner_broken_faults.txt || { echo "corner_check missed the M3 fault"; exit 1; }
+	grep -Eq '^eco_corner_(planted|held)_patch M3 ' $(ECO_OUT)/corner_broken_faults.txt || { echo "corner_check missed the patch fault"; exit 1; }
 	rm -f $(ECO_OUT)/corner_broken.odb
-	echo "corner_check failed on both planted faults, as it must"
+	echo "corner_check failed on all three planted faults, as it must"

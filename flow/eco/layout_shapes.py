@@ -15,10 +15,44 @@ def via_rects(via, x, y, layers):
     return rects
 
 
+# The router's patches (RECT in DEF) are missing from dbWirePathItr. Each is
+# stored as a RECT opcode and three operands, offsets from the point before
+# it, and the decoder gives that point and the layer.
+RECT_OPCODE = 14
+OPCODE_MASK = 31
+
+
+def wire_patches(wire, layers):
+    offsets = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & OPCODE_MASK == RECT_OPCODE:
+            offsets.append([wire.getData(index + step) for step in range(4)])
+    if not offsets:
+        return []
+    rects = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    x = y = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            dx1, dy1, dx2, dy2 = offsets[len(rects)]
+            rects.append((decoder.getLayer().getName(), (x + dx1, y + dy1, x + dx2, y + dy2)))
+    if len(rects) != len(offsets):
+        raise SystemExit(f"layout: {wire.getNet().getName()} has {len(offsets)} patches, "
+                         f"{len(rects)} decoded")
+    return [(layer, rect) for layer, rect in rects if layer in layers]
+
+
 def net_rects(net, layers):
     rects = []
     wire = net.getWire()
     if wire is not None:
+        rects += wire_patches(wire, layers)
         iterator = odb.dbWirePathItr()
         path = odb.dbWirePath()
         shape = odb.dbWirePathShape()
