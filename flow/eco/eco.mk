@@ -141,8 +141,8 @@ synth-lane-a1: a1-rtl
 # edits (lane_invalid_flag.tcl) name the nets to route, access_points.py
 # gives their pins landings that keep M1, keep_pads.py keeps the A0 pad of
 # the released tie cell, and lane_route.tcl routes the nets around the held
-# wires. Corner faults against held wires are routed again,
-# at most ECO_CORNER_PASSES times.
+# wires. Corner faults against held wires are routed again, with blockages
+# over the held line ends near them, at most ECO_CORNER_PASSES times.
 LANE_A1              = $(LANE) FLOW_VARIANT=$(A1_VARIANT) NUM_CORES=$(ECO_THREADS)
 LANE_A1_REPORTS      = build/flow_lane/reports/asap7/wde_lane/$(A1_VARIANT)
 LANE_A1_LOGS         = build/flow_lane/logs/asap7/wde_lane/$(A1_VARIANT)
@@ -150,7 +150,7 @@ ECO_NETS             = $(LANE_A1_REPORTS)/eco_nets.txt
 ECO_ROUTED           = $(LANE_A1_REPORTS)/eco_nets_routed.txt
 ECO_PYTHON           = timeout $(ECO_TIMEOUT) openroad -no_splash -python -exit
 ECO_ROUTE_ITERATIONS = 10
-ECO_CORNER_PASSES    = 3
+ECO_CORNER_PASSES    = 4
 ECO_CORNER_BLOCK_NM  = 2
 
 .PHONY: eco-lane-start eco-lane eco-lane-corner eco-lane-corner-fails
@@ -190,16 +190,17 @@ eco-lane: $(LANE_A1_RESULTS)/a0_6_final.odb
 	  > $(LANE_A1_LOGS)/6_0_eco_access.log 2>&1 || { tail -n 5 $(LANE_A1_LOGS)/6_0_eco_access.log; exit 1; }
 	grep '^access:' $(LANE_A1_LOGS)/6_0_eco_access.log
 	$(ECO_PYTHON) flow/eco/keep_pads.py --input $(LANE_A1_RESULTS)/6_0_eco_access.odb \
-	  --output $(LANE_A1_RESULTS)/6_0_eco_pads.odb --pads $(LANE_A1_REPORTS)/eco_pads.txt \
+	  --output $(LANE_A1_RESULTS)/6_0_eco_pads.odb --pads $(LANE_A1_REPORTS)/eco_pads.txt --nets $(ECO_ROUTED) \
 	  > $(LANE_A1_LOGS)/6_0_eco_pads.log 2>&1 || { tail -n 5 $(LANE_A1_LOGS)/6_0_eco_pads.log; exit 1; }
 	grep '^pads:' $(LANE_A1_LOGS)/6_0_eco_pads.log
 	$(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_pads.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),1,,6_0_eco_route)
 	for pass in $$(seq 1 $(ECO_CORNER_PASSES)); do \
-	  if $(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),$(LANE_A1_REPORTS)/eco_corner_$$pass.txt); then \
+	  if $(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),$(LANE_A1_REPORTS)/eco_corner_$$pass.txt,$(LANE_A1_REPORTS)/eco_corner_ends_$$pass.txt); then \
 	    break; \
 	  fi; \
 	  awk '{ print "net", $$1 }' $(LANE_A1_REPORTS)/eco_corner_$$pass.txt | sort -u > $(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt; \
-	  $(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt,0,$(LANE_A1_REPORTS)/eco_corner_$$pass.txt,6_0_eco_corner_$$pass) || exit 1; \
+	  cat $(LANE_A1_REPORTS)/eco_corner_$$pass.txt $(LANE_A1_REPORTS)/eco_corner_ends_$$pass.txt > $(LANE_A1_REPORTS)/eco_corner_blocks_$$pass.txt; \
+	  $(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt,0,$(LANE_A1_REPORTS)/eco_corner_blocks_$$pass.txt,6_0_eco_corner_$$pass) || exit 1; \
 	done
 	$(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),$(LANE_A1_REPORTS)/eco_corner.txt)
 	cp $(LANE_A1_RESULTS)/6_0_eco_route.odb $(LANE_A1_RESULTS)/6_1_fill.odb

@@ -46,6 +46,8 @@ foreach net $touched {
 set held {}
 set path [odb::new_dbWirePath]
 set shape [odb::new_dbWirePathShape]
+set decoder [odb::dbWireDecoder]
+set patch_count 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   set special [odb::dbSWire_create $net ROUTED]
@@ -69,6 +71,35 @@ foreach net [$block getNets] {
     }
   }
   odb::delete_dbWirePathItr $iterator
+
+  # The path iterator skips the router's patches (RECT opcode 14 and three
+  # operands, offsets from the point before), which the router must see too.
+  set wire [$net getWire]
+  set patches {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend patches [lmap step {0 1 2 3} { $wire getData [expr {$index + $step}] }]
+    }
+  }
+  if {[llength $patches]} {
+    $decoder begin $wire
+    set count 0
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+        lassign [lindex $patches $count] dx1 dy1 dx2 dy2
+        set box [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+        odb::dbSBox_create $special [$decoder getLayer] {*}$box NONE
+        lappend extent {*}$box
+        incr count
+      }
+    }
+    if {$count != [llength $patches]} {
+      utl::error FLW 966 "[$net getName] has [llength $patches] patches, $count decoded"
+    }
+    incr patch_count $count
+  }
   $net clearGuides
   $net setSpecial
   lappend held $net
@@ -80,7 +111,8 @@ foreach net [$block getNets] {
   set bounds($net) [list [tcl::mathfunc::min {*}[join $xs]] [tcl::mathfunc::min {*}[join $ys]] \
     [tcl::mathfunc::max {*}[join $xs]] [tcl::mathfunc::max {*}[join $ys]]]
 }
-puts "eco: [llength $touched] nets to route, [llength $held] nets held, [expr {[clock seconds] - $start}] s"
+puts "eco: [llength $touched] nets to route, [llength $held] nets held with $patch_count patches,\
+  [expr {[clock seconds] - $start}] s"
 
 # ---- Global route ------------------------------------------------------------
 
@@ -140,8 +172,11 @@ puts "eco: [llength $held] held nets, $obstacles of them near the guides"
 # special wires. Where a repair pass follows a corner fault, a blockage a
 # little larger than the held line end keeps the new wire at least the plain
 # spacing away from it, which clears the corner rule.
-# A blockage beside the fixed access point of a net being routed would
-# leave a fault that the router cannot mend, so none is placed there.
+# The same blockage goes over every held line end near the nets of a repair
+# pass, else their new wires make new faults there. A blockage beside the
+# fixed access point of a net being routed would leave a fault that the
+# router cannot mend, so none is placed there, and none within 100 nm for a
+# line end, which is not itself a fault.
 set blockages {}
 if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
   set points {}
@@ -159,10 +194,12 @@ if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
   set handle [open $::env(ECO_FAULTS)]
   foreach line [split [read $handle] \n] {
     if {[string trim $line] eq ""} continue
-    lassign [split $line " "] net layer x1 y1 x2 y2
+    lassign [split $line " "] net layer x1 y1 x2 y2 kind
+    set reach_x [expr {$kind eq "end" ? 100 : 36}]
+    set reach_y [expr {$kind eq "end" ? 100 : 31}]
     set beside 0
     foreach {px py} $points {
-      if {$px >= $x1 - 36 && $px <= $x2 + 36 && $py >= $y1 - 31 && $py <= $y2 + 31} {
+      if {$px >= $x1 - $reach_x && $px <= $x2 + $reach_x && $py >= $y1 - $reach_y && $py <= $y2 + $reach_y} {
         set beside 1
       }
     }
@@ -259,6 +296,16 @@ foreach stray $strays {
 
 write_db $::env(ECO_OUTPUT)
 puts "eco: written $::env(ECO_OUTPUT) after [expr {[clock seconds] - $start}] s"
+# A marker against a corner blockage alone is no fault of the layout, where
+# the wire keeps the plain spacing to the held shape, so it is left to the
+# corner check that follows.
 if {[file exists $drc_report] && [file size $drc_report] > 0} {
-  utl::error FLW 965 "the router left violations, listed in $drc_report"
+  set handle [open $drc_report]
+  set markers [lrange [split [string map {"violation type:" \x01} [read $handle]] \x01] 1 end]
+  close $handle
+  set blocked [llength [lsearch -all -regexp $markers {srcs:[^\n]*obstruction:}]]
+  if {[llength $blockages] == 0 || $blocked < [llength $markers]} {
+    utl::error FLW 965 "the router left violations, listed in $drc_report"
+  }
+  puts "eco: [llength $markers] router markers against corner blockages alone"
 }
