@@ -125,18 +125,27 @@ before (``eco_invalid_flag_3``'s at 46.791 26.145 um instead of 26.037) and
 other), GATE COUNT PASS. ``make eco-lane-corner-fails`` failed on all three
 planted faults, as it must, and on the same database found the three M2
 faults of the routing check. The following table compares the routing
-items.
+and DRC items.
 
-==================================  ======  =====
-Item                                Before  After
-==================================  ======  =====
-``Corner_Spacing/M2``               1       3
-``Corner_Spacing/M3``               6       0
-``Lef58EolKeepOut/M4``              3       0
-``Lef58SpacingEndOfLine/M4``        1       0
-``Min_Area/M2``                     1       0
-``Short/M2`` and ``shorts``         0       1
-==================================  ======  =====
+======================================  ======  =====
+Item                                    Before  After
+======================================  ======  =====
+routing ``Corner_Spacing/M2``           1       3
+routing ``Corner_Spacing/M3``           6       0
+routing ``Lef58EolKeepOut/M4``          3       0
+routing ``Lef58SpacingEndOfLine/M4``    1       0
+routing ``Min_Area/M2``                 1       0
+routing ``Short/M2`` and ``shorts``     0       1
+drc ``M3.S.6``                          3       0
+drc ``M2.S.6``                          0       1
+======================================  ======  =====
+
+The DRC check (``--only drc --out build/signoff/a1_drc``, 1,210 s, on the
+GDS below) ran on 52 of the die's 259 windows and gave::
+
+    FAIL  drc          3 of 4 items passed, 1210 s
+            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+              at (206.17, 45.73) in wde_lane; stock blocks have none
 
 The M3 corner faults, the M4 end-of-line faults and the kept pad's minimum
 area are mended. The lane is not clean. Each remaining M2 fault lies at a
@@ -153,12 +162,13 @@ therefore stops with an error in its second pass on this lane.
 5 Not run
 ---------
 
-The judged database was then written to GDS by the flow, and ``make
-xor-lane`` (286 s) kept M1 and every layer below V1::
+The judged database was written to GDS by the flow's ``do-gds`` step, and
+``make xor-lane`` (286 s) kept M1 and every layer below V1::
 
     19/0    M1 drawing         below V1       0.000000             0  same
     XOR PASS: no difference below V1
 
 ``make eco-lane`` did not run to its end in one call, and no database of
-this fix has passed its own corner check. The DRC check of the sign-off
-was not run on it, nor a whole sign-off, nor ``make a1-tb``, nor timing.
+this fix has passed its own corner check. A whole sign-off, ``make
+a1-tb`` and the timing of the A1 lane were not run, and the DRC deck saw
+only a fifth of the die.

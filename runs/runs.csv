@@ -39,4 +39,4 @@ A1-03,uncommitted,wde_top,5_1_grt trial (change 1 ECO on an unrouted trial top; 
 A1-02,uncommitted,wde_lane,6_final trial (change 2 ECO on 5_2_route of 022; own access points; 0 router violations; 0 corner faults; XOR PASS with the tie pad kept),,,,,0,
 022,a5855d9,wde_lane,6_final (rebuilt from the committed files on a new machine; sign-off PASS),9.5,0.0,7.0,0,0,7103.6
 022 trial,2755a60,wde_top,5_1_grt (lane views from its global route; parser at 40%; stream pin nets out of the post-tree repair),0.2,0.0,,0,,
-A1-04,5ff6766,wde_lane,6_final (change 2 ECO reading router patches; sign-off routing 3 M2 corner faults and 1 short from the second repair pass; equiv PASS; DRC not run),,,,,,
+A1-04,5ff6766,wde_lane,6_final (change 2 ECO reading router patches; sign-off routing 3 M2 corner faults and 1 short from the second repair pass; equiv PASS; DRC 1 M2.S.6 marker on 52 of 259 windows),,,,,1,
