@@ -1,0 +1,113 @@
+Runs 023 and 024: the top's detailed route and the fences
+=========================================================
+
+Run 023 is the top proper of run 022 (final lane views of run 022, parser
+planned at 40%, rst_n below the input stripe, sink-pin hold repair after
+the tree), taken from its clock tree through global route and into the
+detailed route. Its router markers led to the placement of the fences,
+which run 024 changes.
+
+Run 023: global route
+---------------------
+
+After the tree the top had -33.1 ps of setup and -9.6 ps of hold with the
+flow's constraints. The global route stage stopped twice at the same line
+after its repair::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+    Repair antennas...
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The repair's cells left one gcell over capacity (26 of 25 tracks at x 35.9
+um, y 281.0 um, in the parser fence). The first change gave the flow's
+incremental routes ``-allow_congestion``, as its first route has, and a
+full route where no routes are left; the routes were still present after
+each incremental route, and the stage stopped again. The antenna step, the
+only step between, was then left out (``SKIP_ANTENNA_REPAIR = 1``): the kit
+has no antenna rules and no diode. The third attempt ended in 42 minutes
+(4 threads, 4.1 GB).
+
+The repair reached +6.3 ps of setup and +5.8 ps of hold. The stage's own
+report, after the last incremental route, reads:
+
+=========================  =========================================================
+Figure                     Run 023, global route
+=========================  =========================================================
+setup, worst               -46.8 ps, ``u_parser.head`` to ``u_parser.remaining[1]``
+setup, total               -5,622 ps over 300 endpoints
+hold, worst                -19.0 ps, ``u_input.head_data[407]`` to ``u_parser.command[919]``
+overflow                   1 gcell
+=========================  =========================================================
+
+Run 023: detailed route
+-----------------------
+
+The detailed route ran alone on the machine with 12 threads. Its first
+iteration took 47 minutes at up to 31 GB and ended with 69,194 markers,
+more than run 021 (51,380)::
+
+    Viol/Layer       M2     V2     M3     V3     M4     V4     M5
+    EOL            2108      0   1976      0   1265      0    443
+    Metal Spacing  1511      0   2211      0    574      0    600
+    Short          5916    610   7910    150   3275    144   1029
+    eolKeepOut    10260      0   6369      0   7945      0   2528
+
+The router reports its progress by worker batches, and each of its four
+batches gained most of its markers in its first part, the west column. The
+route was stopped at the start of its second iteration, since it could not
+end clean within the working time and its markers had a cause to find
+first.
+
+Cause: the detailed placer and the fences
+-----------------------------------------
+
+``make picture-input-region`` on the stages of run 023 shows the cause
+(``runs/input_region_023.png``, global route). After global placement
+(``3_3_place_gp``) and after the resizer (``3_4_place_resized``) the
+parser's cells fill the west two thirds of its fence evenly. After the
+detailed placer (``3_5_place_dp``) they lie at full density in a ring along
+the fence's edges around an almost empty diamond, and the holder fences
+show the same pattern in part. A comparison of the two databases gives:
+
+=========================================  =================
+Parser fence (41.9 x 47.0 um, 51.2% full)  3_4 to 3_5
+=========================================  =================
+cells moved, mean                          5.3 um
+cells moved over 5 um                      2,377 of 5,836
+largest move                               19.2 um
+cell area in the central diamond           244 to 94 um2
+=========================================  =================
+
+The moves point straight out to the nearest edge, for example
+``_55885_`` from (44.4, 291.6) to (25.5, 291.6) um. The detailed placer
+packs a fence's members against the fence's edges instead of legalizing
+each beside its place. Runs 020 and 021 had their markers at the corners of
+the same fence.
+
+Run 024
+-------
+
+Every fence is taken away once global placement has put its cells in place
+(``fence_members.tcl``), as the input stripe's fence already was, so that
+the detailed placer legalizes each cell beside its global placement and new
+cells sit beside their nets. Run 024 rebuilds the top from the global
+placement of run 023.
+
+At placement the change did what was meant (``runs/input_region_024_placed.png``
+against ``runs/input_region_023.png``). The detailed placer's summary and the
+same comparison over the parser's former fence give:
+
+=====================================  ============  ============
+3_4 to 3_5 (detailed placement)        Run 023       Run 024
+=====================================  ============  ============
+total displacement                     70,496 um     22,026 um
+HPWL growth                            9%            1%
+parser cells moved, mean               5.3 um        0.4 um
+parser cells moved over 2 um           4,039         0
+largest parser move                    19.2 um       1.8 um
+cell area in the central diamond       94 um2        246 um2
+=====================================  ============  ============
+
+The parser's cells now fill the west two thirds of the former fence evenly,
+at the global placer's density, and the holders keep their even fill.
