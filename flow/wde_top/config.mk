@@ -140,6 +140,10 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/supplies.tcl
 # The router is bounded, so that a run that does not converge ends with a
 # count of violations (run 018 routed two iterations and left 35,953).
 export DETAILED_ROUTE_END_ITERATION ?= 20
+
+# A marker report after every iteration, so that a route stopped early still
+# leaves a map of its markers (the flow's default writes one every five).
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/supplies.tcl
 
