@@ -111,3 +111,45 @@ cell area in the central diamond       94 um2        246 um2
 
 The parser's cells now fill the west two thirds of the former fence evenly,
 at the global placer's density, and the holders keep their even fill.
+
+The tree and the global route of run 024 (4 threads) then gave, with the
+flow's constraints:
+
+=====================================  ==================  ==================
+Figure                                 Run 023             Run 024
+=====================================  ==================  ==================
+after the tree, setup / hold           -33.1 / -9.6 ps     +0.1 / +6.0 ps
+global route, setup (worst, total)     -46.8 ps, -5,622    +0.5 ps, 0
+global route, hold (worst)             -19.0 ps            +10.0 ps
+global route, overflow                 1 gcell             0
+global route, wire length              1,055,858 um        914,742 um
+global route stage, time               42 min              28 min
+=====================================  ==================  ==================
+
+``make clock-report-top`` on the tree of run 024 (placement parasitics)
+reads the port registers at -35.0 to +33.6 ps around their mean at SS, the
+east port registers at -16.5 to +21.1 ps, and the input port registers 35
+ps ahead of the rest (the planned offset is 40 ps). Its largest clock slew
+is 66.4 ps at TT, on ``wire10190/A``, a wire repeater that the design repair
+put on the trunk from the clock port, above the limit of 60 ps.
+
+The detailed route of run 024 (12 threads, alone on the machine but for an
+A1 lane ECO at 3 threads) ended its first iteration in 35 minutes at up to
+29 GB::
+
+    [INFO DRT-0199]   Number of violations = 22053.
+    Viol/Layer       M2     V2     M3     V3     M4
+    EOL             799      0    298      0    106
+    Metal Spacing   450      0    579      0     58
+    Recheck        4188      0   2995      0    758
+    Short          1861    141   2013      8    127
+    eolKeepOut     5262      0   1009      0    525
+
+=====================================  ==================  ==================
+Detailed route, first iteration        Run 023             Run 024
+=====================================  ==================  ==================
+markers                                69,194              22,053
+shorts                                 19,500              4,266
+wire length                            966,949 um          815,164 um
+time (12 threads)                      47 min              35 min
+=====================================  ==================  ==================

@@ -40,3 +40,7 @@ A1-02,uncommitted,wde_lane,6_final trial (change 2 ECO on 5_2_route of 022; own 
 022,a5855d9,wde_lane,6_final (rebuilt from the committed files on a new machine; sign-off PASS),9.5,0.0,7.0,0,0,7103.6
 022 trial,2755a60,wde_top,5_1_grt (lane views from its global route; parser at 40%; stream pin nets out of the post-tree repair),0.2,0.0,,0,,
 A1-04,5ff6766,wde_lane,6_final (change 2 ECO reading router patches; sign-off routing 3 M2 corner faults and 1 short from the second repair pass; equiv PASS; DRC 1 M2.S.6 marker on 52 of 259 windows),,,,,1,
+023,5a980d0,wde_top,5_1_grt (top proper of run 022; antenna step left out; parser cells in a full ring at the fence's edges),-46.8,-5622.3,-19.0,1,,9382.8
+023,5a980d0,wde_top,5_2_route after iteration 0 (12 threads; stopped),,,,,69194,
+024,39b7ea2,wde_top,5_1_grt (fences taken away after global placement),0.5,0.0,10.0,0,,9388.6
+024,39b7ea2,wde_top,5_2_route after iteration 0 (12 threads),,,,,22053,

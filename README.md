@@ -10,12 +10,12 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top not routed in this commit (its last sign-off, run 018 on the old floorplan, was SIGNOFF FAIL) | lane 022, a5855d9 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top not routed in this commit, its detailed route (run 024) at 22,053 markers after the first iteration (its last sign-off, run 018 on the old floorplan, was SIGNOFF FAIL) | lane 022, a5855d9; top 024 |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +9.5 ps at SS, hold +7.0 ps at FF (sign-off) | lane 022, a5855d9 |
-| | | top: +0.2 ps at global route with the flow's constraints on a trial against the lane's global-route views; not measured on routed wires (run 018 on the old floorplan: -190.0 ps) | top 022 trial, 2755a60 |
+| | | top: +0.5 ps setup and +10.0 ps hold at global route with the flow's constraints; not measured on routed wires (run 018 on the old floorplan: -190.0 ps) | top 024, 39b7ea2 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`, also on the lane's final netlist, gatesim 20 of 20) | lane 019 |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
-| Cells | about 224,000 (estimate) | lane 43,522 after synthesis and 51,375 routed, top 73,630 at global route: 484,630 in the engine | lane 019, top 019 |
+| Cells | about 224,000 (estimate) | lane 43,522 after synthesis and 51,375 routed, top 74,473 at global route: 485,473 in the engine | lane 022, top 024 |
 | SRAMs | 64 | 64 (8 a lane) | lane 005 |
 | Lane outline and utilization | 53% with spares; die 22,150 to 22,800 um2 | 53.44% routed (own check, 53% within half a point), die 361.368 x 62.64 um, 22,636 um2 | lane 022 |
 | Top outline | about 1.3 taller than wide, plain channels of at most 12 um, die at most 273,000 um2 | 584.55 / 449.388 = 1.30, channels 10.176 um, 262,690 um2 | top 019 |
@@ -42,12 +42,12 @@ Closed:
 - Own checks, each seen failing on a broken input: utilization at 53% within half a point (a twin on each side), SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), and flat timing across the hierarchy (`make flat-timing`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top is not routed in this commit. Runs 020 and 021, against the final lane views, were stopped in their detailed routes (42,982 and 4,643 violations, the markers in and at the corners of the parser fence; `runs/020-021-top-parser-density.rst`). Run 022's trial top, with the parser planned at 40%, reached global route with no overflow and +0.2 ps, and its detailed route was ended by the kernel for memory before its first iteration was done. The reads of that trial moved rst_n below the input stripe (its raw path into the ready register missed by 88 ps after the tree from mid die) and made the post-tree hold repair keep 100 ps of setup slack before it puts delay cells at the sink pins (the ready cone carried an 87 ps hold cell behind a stream port buffer); the top proper of run 022 with these changes had not reached global route at this commit (`runs/022-lane-rebuild-top-trial.rst`). The top's sign-off, flat timing, clock slew and port skew, IR drop, the parser path of run 018 and the ready cone's 100 ps of routed setup slack wait for a routed top.
+- The top is not signed off, and its detailed route had not ended at this commit. Run 023 (the top proper of run 022, with rst_n below the input stripe and the sink-pin hold repair) reached global route at -46.8 ps with one overflowed gcell, and its detailed route had 69,194 markers after the first iteration. The cause was the detailed placer, which packed each fence's cells against the fence's edges: the parser's cells lay at full density in a ring around an empty diamond, where the markers of runs 020 and 021 had gathered (`runs/023-024-top-fences.rst`, `runs/input_region_023.png`). Run 024 takes the fences away after global placement, so every cell is legalized beside its place (`runs/input_region_024_placed.png`): its global route has no overflow, +0.5 ps of setup and +10.0 ps of hold with the flow's constraints and 13% less wire, and its detailed route (12 threads) had 22,053 markers after the first iteration, against 69,194. The top's sign-off, flat timing, clock slew and port skew on routed wires, IR drop and the ready cone's 100 ps of routed setup slack wait for a routed top. On the tree of run 024 the port registers lay -35.0 to +33.6 ps around their mean at SS (the plan allows 30 ps) and the clock slew reached 66.4 ps at TT on a wire repeater of the trunk from the clock port.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
 - Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). On the final lane of run 022 `make eco-lane` routed with no violation, and `make xor-lane` and `make gate-count-lane` passed, but `signoff run signoff/wde_lane_a1.toml` found corner, end-of-line and minimum-area faults at the router's patches, which the ECO's own scripts did not read. Run A1-04 reads them, checks every net changed from A0 and blocks held line ends in its repair passes: the M3 corner, M4 end-of-line and minimum-area faults are gone and equivalence passes, but 3 M2 corner faults at spare cells' pins and a short from the second repair pass remain, and `make eco-lane` stops there (`runs/a1-04-lane-eco-signoff.rst`). Its DRC, on 52 of 259 windows, has one M2 corner marker, and the timing of the A1 lane is not shown. Change 1 at the top (`make eco-top`, run A1-03) has run only as a trial on an unrouted top at global route, where it passes the gate count, the equivalence proof and the frozen-layout check; its detailed route is untested.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - Release 1.0 is not cut: `doc/release.rst` gives the latest verdict of each of the four sign-off configurations.
-- The cell count is 484,630 against the estimate of 224,000 (plan section 1.3).
+- The cell count is 485,473 against the estimate of 224,000 (plan section 1.3).
 - The top pictures show a placed top (`runs/top_placed.png`, lane views of a CI placement) and the routed top of run 018 (`runs/top_routed.png`, the older drawing); no routed top of the current floorplan exists to draw (`runs/pictures.rst`).
 
 ## Tools
