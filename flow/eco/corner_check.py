@@ -46,7 +46,15 @@ def end_box(rect, x, y):
     return (max(x1, x - 40), max(y1, y - 40), min(x2, x + 40), min(y2, y + 40))
 
 
-def corner_faults(block, names, layers, spacing):
+# The router pads a VIA12 landing with a short patch (5 nm on this lane),
+# which is as fixed as the pad, so a corner within 10 nm of one of the net's
+# pads counts as the pad's.
+def at_pad(pads, layer, x, y, reach):
+    return any(pad_layer == layer and x1 - reach <= x <= x2 + reach and y1 - reach <= y <= y2 + reach
+               for pad_layer, (x1, y1, x2, y2) in pads)
+
+
+def corner_faults(block, names, layers, spacing, reach):
     checked = set(names)
     index = defaultdict(list)
     own = []
@@ -110,8 +118,8 @@ def corner_faults(block, names, layers, spacing):
                 if pair in faults:
                     continue
                 reroute, blockage = name, end_box(rect, bx, by)
-                if (layer, (ax1, ay1, ax2, ay2)) in pads[name] and other in checked \
-                        and (layer, rect) not in pads[other]:
+                if at_pad(pads[name], layer, ax, ay, reach) and other in checked \
+                        and not at_pad(pads[other], layer, bx, by, reach):
                     reroute, blockage = other, end_box((ax1, ay1, ax2, ay2), ax, ay)
                 faults[pair] = (name, layer, bx, by, other, ax, ay, max(dx, dy), reroute, blockage)
     return list(faults.values())
@@ -200,7 +208,8 @@ def main():
     if args.start:
         names += changed_nets(block, args.start, set(names), args.layers)
 
-    faults = corner_faults(block, names, args.layers, spacing)
+    reach = round(10 * block.getDbUnitsPerMicron() / 1000)
+    faults = corner_faults(block, names, args.layers, spacing, reach)
     with open(args.faults, "w") as handle:
         for name, layer, bx, by, other, ax, ay, distance, reroute, (x1, y1, x2, y2) in faults:
             handle.write(f"{reroute} {layer} {x1} {y1} {x2} {y2}\n")

@@ -173,19 +173,29 @@ puts "eco: [llength $held] held nets, $obstacles of them near the guides"
 # little larger than the held line end keeps the new wire at least the plain
 # spacing away from it, which clears the corner rule.
 # The same blockage goes over every held line end near the nets of a repair
-# pass, else their new wires make new faults there. A blockage beside the
-# fixed access point of a net being routed would leave a fault that the
-# router cannot mend, so none is placed there, and none within 100 nm for a
-# line end, which is not itself a fault.
+# pass, else their new wires make new faults there, also beside the pins.
+# Only a blockage that would come within the plain spacing of a pad of a net
+# being routed in both x and y is left out, because the router cannot move
+# that pad and would mark it.
 set blockages {}
 if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
-  set points {}
+  set tech [[ord::get_db] getTech]
+  set up_via(M1) [$tech findVia VIA12]
+  set up_via(M2) [$tech findVia VIA23]
+  set pads {}
   foreach net $touched {
     foreach iterm [$net getITerms] {
       lassign [[$iterm getInst] getLocation] x0 y0
       foreach access [$iterm getPrefAccessPoints] {
+        set access_layer [[$access getLayer] getName]
+        if {![info exists up_via($access_layer)]} continue
         lassign [$access getPoint] x y
-        lappend points [expr {$x0 + $x}] [expr {$y0 + $y}]
+        foreach box [$up_via($access_layer) getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+          lappend pads [list [$layer getName] [expr {$x0 + $x + [$box xMin]}] [expr {$y0 + $y + [$box yMin]}] \
+            [expr {$x0 + $x + [$box xMax]}] [expr {$y0 + $y + [$box yMax]}]]
+        }
       }
     }
   }
@@ -194,25 +204,28 @@ if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
   set handle [open $::env(ECO_FAULTS)]
   foreach line [split [read $handle] \n] {
     if {[string trim $line] eq ""} continue
-    lassign [split $line " "] net layer x1 y1 x2 y2 kind
-    set reach_x [expr {$kind eq "end" ? 100 : 36}]
-    set reach_y [expr {$kind eq "end" ? 100 : 31}]
+    lassign [split $line " "] net layer_name x1 y1 x2 y2 kind
+    set layer [$tech findLayer $layer_name]
+    set spacing [$layer getSpacing]
+    set box [list [expr {$x1 - $size}] [expr {$y1 - $size}] [expr {$x2 + $size}] [expr {$y2 + $size}]]
+    lassign $box bx1 by1 bx2 by2
     set beside 0
-    foreach {px py} $points {
-      if {$px >= $x1 - $reach_x && $px <= $x2 + $reach_x && $py >= $y1 - $reach_y && $py <= $y2 + $reach_y} {
+    foreach pad $pads {
+      lassign $pad pad_layer px1 py1 px2 py2
+      if {$pad_layer eq $layer_name && max($bx1 - $px2, $px1 - $bx2) < $spacing \
+          && max($by1 - $py2, $py1 - $by2) < $spacing} {
         set beside 1
+        break
       }
     }
     if {$beside} {
       incr skipped
       continue
     }
-    set layer [[[ord::get_db] getTech] findLayer $layer]
-    lappend blockages [odb::dbObstruction_create $block $layer \
-      [expr {$x1 - $size}] [expr {$y1 - $size}] [expr {$x2 + $size}] [expr {$y2 + $size}]]
+    lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
   }
   close $handle
-  puts "eco: [llength $blockages] corner blockages of [expr {2 * $::env(ECO_CORNER_BLOCK_NM)}] nm, $skipped beside access points"
+  puts "eco: [llength $blockages] corner blockages of [expr {2 * $::env(ECO_CORNER_BLOCK_NM)}] nm, $skipped beside pads"
 }
 
 # ---- Detailed route ----------------------------------------------------------
