@@ -172,17 +172,19 @@ puts "eco: [llength $held] held nets, $obstacles of them near the guides"
 # special wires. Where a repair pass follows a corner fault, a blockage a
 # little larger than the held line end keeps the new wire at least the plain
 # spacing away from it, which clears the corner rule.
+# A blockage over a fault is left out only where it would come within the
+# plain spacing of a pad of a net being routed in both x and y, because the
+# router cannot move that pad and would mark it.
 # The same blockage goes over every held line end near the nets of a repair
-# pass, else their new wires make new faults there, also beside the pins.
-# Only a blockage that would come within the plain spacing of a pad of a net
-# being routed in both x and y is left out, because the router cannot move
-# that pad and would mark it.
+# pass, else their new wires make new faults there, but none within 100 nm of
+# their access points, where a line end is not itself a fault.
 set blockages {}
 if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
   set tech [[ord::get_db] getTech]
   set up_via(M1) [$tech findVia VIA12]
   set up_via(M2) [$tech findVia VIA23]
   set pads {}
+  set points {}
   foreach net $touched {
     foreach iterm [$net getITerms] {
       lassign [[$iterm getInst] getLocation] x0 y0
@@ -190,6 +192,7 @@ if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
         set access_layer [[$access getLayer] getName]
         if {![info exists up_via($access_layer)]} continue
         lassign [$access getPoint] x y
+        lappend points [expr {$x0 + $x}] [expr {$y0 + $y}]
         foreach box [$up_via($access_layer) getBoxes] {
           set layer [$box getTechLayer]
           if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
@@ -210,6 +213,14 @@ if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
     set box [list [expr {$x1 - $size}] [expr {$y1 - $size}] [expr {$x2 + $size}] [expr {$y2 + $size}]]
     lassign $box bx1 by1 bx2 by2
     set beside 0
+    if {$kind eq "end"} {
+      foreach {px py} $points {
+        if {$px >= $x1 - 100 && $px <= $x2 + 100 && $py >= $y1 - 100 && $py <= $y2 + 100} {
+          set beside 1
+          break
+        }
+      }
+    }
     foreach pad $pads {
       lassign $pad pad_layer px1 py1 px2 py2
       if {$pad_layer eq $layer_name && max($bx1 - $px2, $px1 - $bx2) < $spacing \
@@ -225,7 +236,7 @@ if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
     lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
   }
   close $handle
-  puts "eco: [llength $blockages] corner blockages of [expr {2 * $::env(ECO_CORNER_BLOCK_NM)}] nm, $skipped beside pads"
+  puts "eco: [llength $blockages] corner blockages of [expr {2 * $::env(ECO_CORNER_BLOCK_NM)}] nm, $skipped beside pins"
 }
 
 # ---- Detailed route ----------------------------------------------------------
