@@ -40,3 +40,4 @@ A1-02,uncommitted,wde_lane,6_final trial (change 2 ECO on 5_2_route of 022; own 
 022,a5855d9,wde_lane,6_final (rebuilt from the committed files on a new machine; sign-off PASS),9.5,0.0,7.0,0,0,7103.6
 022 trial,2755a60,wde_top,5_1_grt (lane views from its global route; parser at 40%; stream pin nets out of the post-tree repair),0.2,0.0,,0,,
 A1-04,5ff6766,wde_lane,6_final (change 2 ECO reading router patches; sign-off routing 3 M2 corner faults and 1 short from the second repair pass; equiv PASS; DRC 1 M2.S.6 marker on 52 of 259 windows),,,,,1,
+A1-05,7d5e1fe,wde_lane,6_0 first repair pass (change 2 ECO on a fresh copy of 022; corner repair routes the net away from its pads; stopped twice on an M4 short of spare_141_low; no new A1 database),,,,,,

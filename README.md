@@ -26,7 +26,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 022 |
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 022 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 022 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), 0 router violations, XOR PASS (M1 and every layer below V1 unchanged), but its sign-off routing check failed on 7 corner, 4 end-of-line and 1 minimum-area faults; with the ECO flow of run A1-04 3 M2 corner faults and 1 short remain, equivalence passes; top change 1: 15 gates (18 pins on 14 cells and one spare inverter), equivalent to the A1 RTL with no cell moved (trial on an unrouted top at global route) | A1-02, A1-04, A1-03 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), 0 router violations, XOR PASS (M1 and every layer below V1 unchanged), but its sign-off routing check failed on 7 corner, 4 end-of-line and 1 minimum-area faults; with the ECO flow of run A1-04 3 M2 corner faults and 1 short remain, equivalence passes; run A1-05 traced the M2 faults to the net chosen for repair and to blockages left out beside pads, and with its fix `make eco-lane` stopped in its first repair pass on an M4 short of the tie net `spare_141_low` (two tries), so the A1-04 figures stand; top change 1: 15 gates (18 pins on 14 cells and one spare inverter), equivalent to the A1 RTL with no cell moved (trial on an unrouted top at global route) | A1-02, A1-04, A1-05, A1-03 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 41.9 minutes on a clean clone, beside the lane's sign-off, an A1 ECO and two top builds (later commits change documents, records and `signoff/pending` only) | 12bc4b6 |
 
 ## Closed and open
@@ -44,7 +44,7 @@ Closed:
 Open (`signoff/pending` lists each sign-off item with its figure):
 - The top is not routed in this commit. Runs 020 and 021, against the final lane views, were stopped in their detailed routes (42,982 and 4,643 violations, the markers in and at the corners of the parser fence; `runs/020-021-top-parser-density.rst`). Run 022's trial top, with the parser planned at 40%, reached global route with no overflow and +0.2 ps, and its detailed route was ended by the kernel for memory before its first iteration was done. The reads of that trial moved rst_n below the input stripe (its raw path into the ready register missed by 88 ps after the tree from mid die) and made the post-tree hold repair keep 100 ps of setup slack before it puts delay cells at the sink pins (the ready cone carried an 87 ps hold cell behind a stream port buffer); the top proper of run 022 with these changes had not reached global route at this commit (`runs/022-lane-rebuild-top-trial.rst`). The top's sign-off, flat timing, clock slew and port skew, IR drop, the parser path of run 018 and the ready cone's 100 ps of routed setup slack wait for a routed top.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
-- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). On the final lane of run 022 `make eco-lane` routed with no violation, and `make xor-lane` and `make gate-count-lane` passed, but `signoff run signoff/wde_lane_a1.toml` found corner, end-of-line and minimum-area faults at the router's patches, which the ECO's own scripts did not read. Run A1-04 reads them, checks every net changed from A0 and blocks held line ends in its repair passes: the M3 corner, M4 end-of-line and minimum-area faults are gone and equivalence passes, but 3 M2 corner faults at spare cells' pins and a short from the second repair pass remain, and `make eco-lane` stops there (`runs/a1-04-lane-eco-signoff.rst`). Its DRC, on 52 of 259 windows, has one M2 corner marker, and the timing of the A1 lane is not shown. Change 1 at the top (`make eco-top`, run A1-03) has run only as a trial on an unrouted top at global route, where it passes the gate count, the equivalence proof and the frozen-layout check; its detailed route is untested.
+- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). On the final lane of run 022 `make eco-lane` routed with no violation, and `make xor-lane` and `make gate-count-lane` passed, but `signoff run signoff/wde_lane_a1.toml` found corner, end-of-line and minimum-area faults at the router's patches, which the ECO's own scripts did not read. Run A1-04 reads them, checks every net changed from A0 and blocks held line ends in its repair passes: the M3 corner, M4 end-of-line and minimum-area faults are gone and equivalence passes, but 3 M2 corner faults at spare cells' pins and a short from the second repair pass remain, and `make eco-lane` stops there (`runs/a1-04-lane-eco-signoff.rst`). Run A1-05 found that the repair chose the net whose side of each M2 fault is a fixed pad with a router patch, and that a blockage beside a pad was left out even where it was clear of the pad. The check now routes the other net, but on two tries the first repair pass shorted `spare_141_low` to a held M4 wire at `spare_141_tie`, so `make eco-lane` still stops, now in its first pass, and no new A1 lane was judged (`runs/a1-05-lane-eco-pins.rst`). Its DRC, on 52 of 259 windows, has one M2 corner marker, and the timing of the A1 lane is not shown. Change 1 at the top (`make eco-top`, run A1-03) has run only as a trial on an unrouted top at global route, where it passes the gate count, the equivalence proof and the frozen-layout check; its detailed route is untested.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - Release 1.0 is not cut: `doc/release.rst` gives the latest verdict of each of the four sign-off configurations.
 - The cell count is 484,630 against the estimate of 224,000 (plan section 1.3).
@@ -67,7 +67,7 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make a1-rtl`, `a1-lint`, `a1-gates` | the stepping A1 RTL from the frozen RTL and the patches in `eco/`, its lint and its gate estimate, each check with a `-fails` twin |
 | `make a1-bench`, `a1-bench-fails` | the stepping A1 testbench (a patch of the A0 bench) on the A1 RTL, and its failing twin on the A0 RTL and planted faults |
-| `make eco-lane-start`, `make eco-lane` | copies the routed A0 lane into the variant `a1`, then makes change 2 of stepping A1 on that copy: the edits on spare cells (`flow/eco/lane_invalid_flag.tcl`), an access point for each pin of the rerouted nets that keeps M1 (`access_points.py`), the route around held wires (`lane_route.tcl`) with up to three corner spacing passes, the flow's final step and GDS |
+| `make eco-lane-start`, `make eco-lane` | copies the routed A0 lane into the variant `a1`, then makes change 2 of stepping A1 on that copy: the edits on spare cells (`flow/eco/lane_invalid_flag.tcl`), an access point for each pin of the rerouted nets that keeps M1 (`access_points.py`), the route around held wires (`lane_route.tcl`) with up to four corner spacing passes, the flow's final step and GDS |
 | `make eco-lane-corner`, `eco-lane-corner-fails` | the corner spacing (20 nm) of the ECO's M2 and M3 wires on the A1 lane, and its failing twin on a copy with two planted faults |
 | `make synth-lane-a1` | the A1 RTL synthesized with the lane's settings, the reference of the A1 equivalence proof |
 | `make synth-top-a1` | the top synthesized from the stepping A1 RTL in the variant `a1`, the reference of the A1 top's equivalence proof |
