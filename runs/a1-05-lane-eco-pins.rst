@@ -91,7 +91,7 @@ and VIA45 stack. The M4 part of the stack lies on the M4 track of the held
 net ``_09468_``. Try 1 left the same kind of stack 100 nm higher, beside the
 same pin. The repair pass keeps the guides of the first route and places
 its blockages on M2 and M3 only. A tie net boxed in by blockages inside its
-guides would explain the short, but this has not been shown.
+guides would explain the short, and the trial below supports it.
 The router's peak of try 1, 8,405 MB, was above the 8 GB budget of the
 ECO.
 
@@ -99,6 +99,19 @@ The same pass was then run by hand with the ``lane_route.tcl`` of run A1-04
 on a copy of try 2's first route and the same blockage list. It left the
 same short at the same place after 619 s, so the change of section 3 to
 ``lane_route.tcl`` does not cause it.
+
+The pass was run by hand once more on the same first route with the 15
+blockages over the faults alone, without the 18,327 over held line ends.
+It ended in 363 s with no router marker, and ``corner_check.py`` then found
+3 M3 corner faults, all new and each 18 nm from a held line end::
+
+    corner: M3 eco_invalid_any at 201042 45101 is 18 nm from _04748_ at 201060 45101
+    corner: 38 nets (37 listed, 1 others changed), 3 corners under 20 nm on M2 M3
+
+The line-end blockages therefore keep the repair from making new faults,
+but around the tie net's pins they leave the router no legal way out. A
+repair pass that places them only along the wires that it routes again,
+and not around every pin of a tie net, is the next step.
 
 The first route of this run differs from that of run A1-04 at
 ``spare_56_mux``. The committed ``access_points.py`` now keeps the A0
@@ -121,4 +134,5 @@ and the figures of run A1-04 (sign-off routing, DRC on 52 of 259 windows,
 equivalence, XOR, gate count) still describe the A1 lane. Neither the
 sign-off nor ``make xor-lane`` nor ``make gate-count-lane`` ran in this
 run. The new assignment of ``corner_check.py`` has not yet been seen to mend
-the three faults in a routed pass, and the fix of the M4 short is open.
+the three M2 faults in a routed pass, no second repair pass ran, and the
+fix of the M4 short is open.

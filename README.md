@@ -44,7 +44,7 @@ Closed:
 Open (`signoff/pending` lists each sign-off item with its figure):
 - The top is not routed in this commit. Runs 020 and 021, against the final lane views, were stopped in their detailed routes (42,982 and 4,643 violations, the markers in and at the corners of the parser fence; `runs/020-021-top-parser-density.rst`). Run 022's trial top, with the parser planned at 40%, reached global route with no overflow and +0.2 ps, and its detailed route was ended by the kernel for memory before its first iteration was done. The reads of that trial moved rst_n below the input stripe (its raw path into the ready register missed by 88 ps after the tree from mid die) and made the post-tree hold repair keep 100 ps of setup slack before it puts delay cells at the sink pins (the ready cone carried an 87 ps hold cell behind a stream port buffer); the top proper of run 022 with these changes had not reached global route at this commit (`runs/022-lane-rebuild-top-trial.rst`). The top's sign-off, flat timing, clock slew and port skew, IR drop, the parser path of run 018 and the ready cone's 100 ps of routed setup slack wait for a routed top.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
-- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). On the final lane of run 022 `make eco-lane` routed with no violation, and `make xor-lane` and `make gate-count-lane` passed, but `signoff run signoff/wde_lane_a1.toml` found corner, end-of-line and minimum-area faults at the router's patches, which the ECO's own scripts did not read. Run A1-04 reads them, checks every net changed from A0 and blocks held line ends in its repair passes: the M3 corner, M4 end-of-line and minimum-area faults are gone and equivalence passes, but 3 M2 corner faults at spare cells' pins and a short from the second repair pass remain, and `make eco-lane` stops there (`runs/a1-04-lane-eco-signoff.rst`). Run A1-05 found that the repair chose the net whose side of each M2 fault is a fixed pad with a router patch, and that a blockage beside a pad was left out even where it was clear of the pad. The check now routes the other net, but on two tries the first repair pass shorted `spare_141_low` to a held M4 wire at `spare_141_tie`, so `make eco-lane` still stops, now in its first pass, and no new A1 lane was judged (`runs/a1-05-lane-eco-pins.rst`). Its DRC, on 52 of 259 windows, has one M2 corner marker, and the timing of the A1 lane is not shown. Change 1 at the top (`make eco-top`, run A1-03) has run only as a trial on an unrouted top at global route, where it passes the gate count, the equivalence proof and the frozen-layout check; its detailed route is untested.
+- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). On the final lane of run 022 `make eco-lane` routed with no violation, and `make xor-lane` and `make gate-count-lane` passed, but `signoff run signoff/wde_lane_a1.toml` found corner, end-of-line and minimum-area faults at the router's patches, which the ECO's own scripts did not read. Run A1-04 reads them, checks every net changed from A0 and blocks held line ends in its repair passes: the M3 corner, M4 end-of-line and minimum-area faults are gone and equivalence passes, but 3 M2 corner faults at spare cells' pins and a short from the second repair pass remain, and `make eco-lane` stops there (`runs/a1-04-lane-eco-signoff.rst`). Run A1-05 found that the repair chose the net whose side of each M2 fault is a fixed pad with a router patch, and that a blockage beside a pad was left out even where it was clear of the pad. The check now routes the other net, but on two tries the first repair pass shorted `spare_141_low` to a held M4 wire at `spare_141_tie`, so `make eco-lane` still stops, now in its first pass, and no new A1 lane was judged. The same pass with the blockages over the faults alone routed cleanly but left 3 new M3 corner faults, so the line-end blockages must be placed along the rerouted wires without boxing in a tie net's pins (`runs/a1-05-lane-eco-pins.rst`). Its DRC, on 52 of 259 windows, has one M2 corner marker, and the timing of the A1 lane is not shown. Change 1 at the top (`make eco-top`, run A1-03) has run only as a trial on an unrouted top at global route, where it passes the gate count, the equivalence proof and the frozen-layout check; its detailed route is untested.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - Release 1.0 is not cut: `doc/release.rst` gives the latest verdict of each of the four sign-off configurations.
 - The cell count is 484,630 against the estimate of 224,000 (plan section 1.3).
