@@ -153,3 +153,22 @@ shorts                                 19,500              4,266
 wire length                            966,949 um          815,164 um
 time (12 threads)                      47 min              35 min
 =====================================  ==================  ==================
+
+The second iteration (47 minutes, peak 31 GB) left 3,636 markers, 1,157 of
+them shorts, against 26,344 after the same iteration of run 021::
+
+    Viol/Layer       M2     V2     M3     V3     M4
+    EOL             144      0     62      0     18
+    Metal Spacing    30      0    222      0      9
+    Short            83      4   1062      0      5
+    eolKeepOut      714      0    166      0     76
+
+``runs/top_route_024.png`` (``make picture-top`` on the global route
+database with the router's report of this iteration) shows where they lie:
+in the holders' areas at the lanes' west edges, most in those of lanes 2 to
+4 beside the ready and input logic, and in the east strip along the lanes'
+east edges, where the row registers meet the lane pins. The route was still
+running at the end of this record's working time, so the run has no routed
+database, sign-off or flat timing yet. Not run on this top: the routed
+ECOs, the final stage, ``signoff run``, ``make flat-timing``, the IR drop
+and the A1 change 1.

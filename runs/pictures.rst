@@ -22,6 +22,9 @@ Picture                    Database                                        Comma
 ``runs/top_placed.png``    ``3_place.odb`` of the top in the variant       ``make picture-top FLOW_VARIANT=pictures``
                            ``pictures``, with the congestion report of     ``PICTURE_CONGESTION=<congestion_probe.rpt>``
                            ``make congestion-top`` on it
+``runs/top_route_024.png``  ``5_1_grt.odb`` of run 024, with the router's     ``make picture-top PICTURE_ODB=<5_1_grt.odb>``
+                           marker report after its second iteration        ``PICTURE_DRC=<5_route_drc.rpt-1.rpt>``
+                           (``5_route_drc.rpt-1.rpt``, 3,636 markers)      ``PICTURE=runs/top_route_024.png``
 =========================  ==============================================  ===============================================
 
 The top of ``runs/top_placed.png`` is not a numbered run. It was synthesized
