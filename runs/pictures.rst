@@ -13,19 +13,19 @@ that file with KLayout. A lane takes about 10 s and the placed top about
 
 The committed pictures were drawn from the databases below.
 
-=========================  ==============================================  ===============================================
-Picture                    Database                                        Command
-=========================  ==============================================  ===============================================
-``runs/lane_placed.png``   ``3_place.odb`` of a lane rebuild with          ``make picture-lane PICTURE_ODB=<copy>``
-                           ``make place-lane`` (8 threads), copied to      ``PICTURE=runs/lane_placed.png``
-                           ``build/``
-``runs/top_placed.png``    ``3_place.odb`` of the top in the variant       ``make picture-top FLOW_VARIANT=pictures``
-                           ``pictures``, with the congestion report of     ``PICTURE_CONGESTION=<congestion_probe.rpt>``
-                           ``make congestion-top`` on it
-``runs/top_route_024.png``  ``5_1_grt.odb`` of run 024, with the router's     ``make picture-top PICTURE_ODB=<5_1_grt.odb>``
-                           marker report after its second iteration        ``PICTURE_DRC=<5_route_drc.rpt-1.rpt>``
-                           (``5_route_drc.rpt-1.rpt``, 3,636 markers)      ``PICTURE=runs/top_route_024.png``
-=========================  ==============================================  ===============================================
+============================  ================================================  ===============================================
+Picture                       Database                                          Command
+============================  ================================================  ===============================================
+``runs/lane_placed.png``      ``3_place.odb`` of a lane rebuild with            ``make picture-lane PICTURE_ODB=<copy>``
+                              ``make place-lane`` (8 threads), copied to        ``PICTURE=runs/lane_placed.png``
+                              ``build/``
+``runs/top_placed.png``       ``3_place.odb`` of the top in the variant         ``make picture-top FLOW_VARIANT=pictures``
+                              ``pictures``, with the congestion report of       ``PICTURE_CONGESTION=<congestion_probe.rpt>``
+                              ``make congestion-top`` on it
+``runs/top_route_024.png``    ``5_1_grt.odb`` of run 024, with the router's     ``make picture-top PICTURE_ODB=<5_1_grt.odb>``
+                              marker report after its second iteration          ``PICTURE_DRC=<5_route_drc.rpt-1.rpt>``
+                              (``5_route_drc.rpt-1.rpt``, 3,636 markers)        ``PICTURE=runs/top_route_024.png``
+============================  ================================================  ===============================================
 
 The top of ``runs/top_placed.png`` is not a numbered run. It was synthesized
 by the CI against the lane's views from the CI's global placement of the
