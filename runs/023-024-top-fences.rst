@@ -167,8 +167,27 @@ them shorts, against 26,344 after the same iteration of run 021::
 database with the router's report of this iteration) shows where they lie:
 in the holders' areas at the lanes' west edges, most in those of lanes 2 to
 4 beside the ready and input logic, and in the east strip along the lanes'
-east edges, where the row registers meet the lane pins. The route was still
-running at the end of this record's working time, so the run has no routed
-database, sign-off or flat timing yet. Not run on this top: the routed
+east edges, where the row registers meet the lane pins. The third iteration
+(10 minutes) left 2,900 markers and the fourth (5 minutes) 128, 62 of them
+M3 shorts::
+
+    Viol/Layer       M1     M2     M3     M4
+    EOL               0      2      1      0
+    Metal Spacing     1      0     31      0
+    Short             0      1     62      0
+    eolKeepOut        0      9      1      0
+
+=========  ==========  ==========
+Iteration  Run 021     Run 024
+=========  ==========  ==========
+0          51,380      22,053
+1          26,344      3,636
+2          25,270      2,900
+3          11,376      128
+=========  ==========  ==========
+
+The route was still running, in its fifth iteration, at the end of this
+record's working time, so the run has no routed database, sign-off or flat
+timing yet. Not run on this top: the routed
 ECOs, the final stage, ``signoff run``, ``make flat-timing``, the IR drop
 and the A1 change 1.
