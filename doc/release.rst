@@ -28,6 +28,6 @@ Configuration    Latest verdict                              Run
 
 Every open sign-off item stands in ``signoff/pending`` with its figure, and the README lists the rest. The main ones are these:
 
-- The top's detailed route. Runs 020, 021 and 023 were stopped before their routes were clean. Run 024, with the fences taken away after global placement, began its detailed route with a third of the markers of run 023 and had 128 left after four iterations. The top's sign-off, flat timing, clock figures and IR drop wait for a clean route.
+- The top's detailed route. Runs 020, 021 and 023 were stopped before their routes were clean. Run 024, with the fences taken away after global placement, began its detailed route with a third of the markers of run 023 and routed clean after eight iterations; its routed ECOs, final stage and sign-off have not run. The top's sign-off, flat timing, clock figures and IR drop wait for a clean route.
 - Change 1 of stepping A1 has been tried on a top that was not routed. The first whole run of ``wde_lane_a1`` passed equivalence, timing and LVS, and failed on the bench (the A1 bench had not been built, which ``make signoff-lane-a1`` now does first), the frozen M1 item (a tool row in ``signoff/pending``, with the GDS XOR in its place) and the routing and DRC faults at the router's patches that run A1-04 addresses.
 - ``make signoff`` has not run end to end from a clean checkout.

@@ -184,10 +184,21 @@ Iteration  Run 021     Run 024
 1          26,344      3,636
 2          25,270      2,900
 3          11,376      128
+4          8,466       20
+5          7,201       9
+6          6,429       9
+7          6,072       0
 =========  ==========  ==========
 
-The route was still running, in its fifth iteration, at the end of this
-record's working time, so the run has no routed database, sign-off or flat
-timing yet. Not run on this top: the routed
+The route ended clean after its eighth iteration, 1 hour 48 minutes from
+its start, at a peak of 31.7 GB::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 813396 um.
+
+The routed ECOs of ``make route-top`` had just begun at the end of this
+record's working time, so the run has no final database, sign-off, flat
+timing or IR drop yet. Not run on this top: the routed
 ECOs, the final stage, ``signoff run``, ``make flat-timing``, the IR drop
 and the A1 change 1.

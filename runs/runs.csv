@@ -47,3 +47,4 @@ A1-04,5ff6766,wde_lane,6_final (change 2 ECO reading router patches; sign-off ro
 A1-05,7d5e1fe,wde_lane,6_0 first repair pass (change 2 ECO on a fresh copy of 022; corner repair routes the net away from its pads; stopped twice on an M4 short of spare_141_low; no new A1 database),,,,,,
 024,39b7ea2,wde_top,5_2_route after iteration 1 (12 threads; still routing),,,,,3636,
 024,39b7ea2,wde_top,5_2_route after iteration 3 (12 threads; still routing),,,,,128,
+024,39b7ea2,wde_top,5_2_route after iteration 7 (12 threads; 1 h 48 min; 31.7 GB; clean),,,,,0,

@@ -10,7 +10,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top not routed in this commit, its detailed route (run 024) at 128 markers after the fourth iteration and still running (its last sign-off, run 018 on the old floorplan, was SIGNOFF FAIL) | lane 022, a5855d9; top 024 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top: run 024's detailed route ended with no violation, its routed ECOs, final stage and sign-off not run in this commit (its last sign-off, run 018 on the old floorplan, was SIGNOFF FAIL) | lane 022, a5855d9; top 024 |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +9.5 ps at SS, hold +7.0 ps at FF (sign-off) | lane 022, a5855d9 |
 | | | top: +0.5 ps setup and +10.0 ps hold at global route with the flow's constraints; not measured on routed wires (run 018 on the old floorplan: -190.0 ps) | top 024, 39b7ea2 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`, also on the lane's final netlist, gatesim 20 of 20) | lane 019 |
@@ -42,7 +42,7 @@ Closed:
 - Own checks, each seen failing on a broken input: utilization at 53% within half a point (a twin on each side), SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), and flat timing across the hierarchy (`make flat-timing`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top is not signed off, and its detailed route had not ended at this commit. Run 023 (the top proper of run 022, with rst_n below the input stripe and the sink-pin hold repair) reached global route at -46.8 ps with one overflowed gcell, and its detailed route had 69,194 markers after the first iteration. The cause was the detailed placer, which packed each fence's cells against the fence's edges: the parser's cells lay at full density in a ring around an empty diamond, where the markers of runs 020 and 021 had gathered (`runs/023-024-top-fences.rst`, `runs/input_region_023.png`). Run 024 takes the fences away after global placement, so every cell is legalized beside its place (`runs/input_region_024_placed.png`): its global route has no overflow, +0.5 ps of setup and +10.0 ps of hold with the flow's constraints and 13% less wire, and its detailed route (12 threads) had 22,053 markers after the first iteration, against 69,194, 3,636 after the second, against 26,344 in run 021 (they lay in the holders' areas at the lanes' west edges and in the east strip, `runs/top_route_024.png`), and 128 after the fourth, when it was still running at this commit. The top's sign-off, flat timing, clock slew and port skew on routed wires, IR drop and the ready cone's 100 ps of routed setup slack wait for a routed top. On the tree of run 024 the port registers lay -35.0 to +33.6 ps around their mean at SS (the plan allows 30 ps) and the clock slew reached 66.4 ps at TT on a wire repeater of the trunk from the clock port.
+- The top is not signed off, and its detailed route had not ended at this commit. Run 023 (the top proper of run 022, with rst_n below the input stripe and the sink-pin hold repair) reached global route at -46.8 ps with one overflowed gcell, and its detailed route had 69,194 markers after the first iteration. The cause was the detailed placer, which packed each fence's cells against the fence's edges: the parser's cells lay at full density in a ring around an empty diamond, where the markers of runs 020 and 021 had gathered (`runs/023-024-top-fences.rst`, `runs/input_region_023.png`). Run 024 takes the fences away after global placement, so every cell is legalized beside its place (`runs/input_region_024_placed.png`): its global route has no overflow, +0.5 ps of setup and +10.0 ps of hold with the flow's constraints and 13% less wire, and its detailed route (12 threads) had 22,053 markers after the first iteration, against 69,194, 3,636 after the second, against 26,344 in run 021 (they lay in the holders' areas at the lanes' west edges and in the east strip, `runs/top_route_024.png`), and none after the eighth (1 hour 48 minutes, 12 threads, 31.7 GB): the top's first clean detailed route. Its routed ECOs, final stage and sign-off had not run at this commit. The top's sign-off, flat timing, clock slew and port skew on routed wires, IR drop and the ready cone's 100 ps of routed setup slack wait for a routed top. On the tree of run 024 the port registers lay -35.0 to +33.6 ps around their mean at SS (the plan allows 30 ps) and the clock slew reached 66.4 ps at TT on a wire repeater of the trunk from the clock port.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
 - Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). On the final lane of run 022 `make eco-lane` routed with no violation, and `make xor-lane` and `make gate-count-lane` passed, but `signoff run signoff/wde_lane_a1.toml` found corner, end-of-line and minimum-area faults at the router's patches, which the ECO's own scripts did not read. Run A1-04 reads them, checks every net changed from A0 and blocks held line ends in its repair passes: the M3 corner, M4 end-of-line and minimum-area faults are gone and equivalence passes, but 3 M2 corner faults at spare cells' pins and a short from the second repair pass remain, and `make eco-lane` stops there (`runs/a1-04-lane-eco-signoff.rst`). Run A1-05 found that the repair chose the net whose side of each M2 fault is a fixed pad with a router patch, and that a blockage beside a pad was left out even where it was clear of the pad. The check now routes the other net, but on two tries the first repair pass shorted `spare_141_low` to a held M4 wire at `spare_141_tie`, so `make eco-lane` still stops, now in its first pass, and no new A1 lane was judged. The same pass with the blockages over the faults alone routed cleanly but left 3 new M3 corner faults, so the line-end blockages must be placed along the rerouted wires without boxing in a tie net's pins (`runs/a1-05-lane-eco-pins.rst`). Its DRC, on 52 of 259 windows, has one M2 corner marker. The first whole `signoff run` of the A1 lane (on the ECO of run A1-02) passed equivalence, RTL, timing, LVS and 15 other checks; besides the routing and DRC faults it failed on the bench, whose A1 copy had not been built (`make signoff-lane-a1` now builds it first), and on the frozen M1 item. That check counts each new V1 cut on a spare cell's M1 pin as a change of M1 (17 items) while the M1 mask is unchanged, so it stays open as a `tool:` row in `signoff/pending`, and `make xor-lane` stands in for it. Change 1 at the top (`make eco-top`, run A1-03) has run only as a trial on an unrouted top at global route, where it passes the gate count, the equivalence proof and the frozen-layout check; its detailed route is untested.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
