@@ -27,7 +27,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 022 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 022 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), 0 router violations, XOR PASS (M1 and every layer below V1 unchanged), but its sign-off routing check failed on 7 corner, 4 end-of-line and 1 minimum-area faults; with the ECO flow of run A1-04 3 M2 corner faults and 1 short remain, equivalence passes; run A1-05 traced the M2 faults to the net chosen for repair and to blockages left out beside pads, and with its fix `make eco-lane` stopped in its first repair pass on an M4 short of the tie net `spare_141_low` (two tries), so the A1-04 figures stand; top change 1: 15 gates (18 pins on 14 cells and one spare inverter), equivalent to the A1 RTL with no cell moved (trial on an unrouted top at global route) | A1-02, A1-04, A1-05, A1-03 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 41.9 minutes on a clean clone, beside the lane's sign-off, an A1 ECO and two top builds (later commits change documents, records and `signoff/pending` only) | 12bc4b6 |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 32.0 minutes on a clean clone, beside the top's detailed route at 12 threads and an A1 ECO (later commits change documents, records and `signoff/pending` only) | f55c07a |
 
 ## Closed and open
 
