@@ -127,29 +127,34 @@ def corner_faults(block, names, layers, spacing, reach):
 
 # The router keeps no corner spacing to held wires, so a net routed again
 # may leave a new fault beside another held line end. Every convex corner of
-# another net's M2 and M3 near the net's present wires therefore gets a
-# blockage over its line end in the repair pass.
-def line_ends(block, reroute, layers, reach):
-    region = set()
-    for name in reroute:
-        for _, rect in net_rects(block.findNet(name), ("M2", "M3", "M4", "M5", "M6")):
-            region.update(bins_of(rect, reach))
+# another net's M2 and M3 near the net's faults therefore gets a blockage over
+# its line end in the repair pass. A blockage is 2 nm wider than the line end,
+# so it also closes both tracks beside it. Line ends elsewhere along the net
+# get none, because around a tie net's pins they left the router no legal way
+# out.
+def line_ends(block, faults, layers, reach):
+    centres = defaultdict(set)
+    for name, layer, bx, by, other, ax, ay, distance, reroute, blockage in faults:
+        for x, y in ((ax, ay), (bx, by)):
+            for key in bins_of((x, y, x, y), reach):
+                centres[key].add((x, y))
+    reroute = {fault[8] for fault in faults}
     index = defaultdict(list)
     for net in block.getNets():
-        if net.isSpecial():
+        if net.isSpecial() or net.getName() in reroute:
             continue
         for layer, rect in net_rects(net, layers):
             for key in bins_of(rect, 0):
-                if key in region:
+                if key in centres:
                     index[key].append((net.getName(), layer, rect))
     ends = {}
     for entries in index.values():
         for name, layer, rect in entries:
-            if name in reroute:
-                continue
             x1, y1, x2, y2 = rect
             for x, y, sx, sy in ((x1, y1, -1, -1), (x2, y1, 1, -1), (x1, y2, -1, 1), (x2, y2, 1, 1)):
-                if (x // BIN, y // BIN) in region and convex(index, name, layer, x, y, sx, sy):
+                near = centres.get((x // BIN, y // BIN), ())
+                if any(abs(x - cx) <= reach and abs(y - cy) <= reach for cx, cy in near) \
+                        and convex(index, name, layer, x, y, sx, sy):
                     ends[(layer, end_box(rect, x, y))] = name
     return ends
 
@@ -217,12 +222,12 @@ def main():
         print(f"corner: {layer} {name} at {ax} {ay} is {distance} nm from {other} at {bx} {by}")
     if args.ends:
         reroute = {fault[8] for fault in faults}
-        ends = line_ends(block, reroute, args.layers, args.ends_reach_nm) if reroute else {}
+        ends = line_ends(block, faults, args.layers, args.ends_reach_nm) if faults else {}
         with open(args.ends, "w") as handle:
             for (layer, (x1, y1, x2, y2)), name in sorted(ends.items()):
                 handle.write(f"{name} {layer} {x1} {y1} {x2} {y2} end\n")
         print(f"corner: {len(ends)} line ends of other nets within {args.ends_reach_nm} nm "
-              f"of the {len(reroute)} nets to route again")
+              f"of the faults of the {len(reroute)} nets to route again")
     verdict = "FAIL" if faults else "PASS"
     print(f"corner: {len(names)} nets ({listed} listed, {len(names) - listed} others changed), "
           f"{len(faults)} corners under {args.spacing_nm:g} nm on "

@@ -175,9 +175,9 @@ puts "eco: [llength $held] held nets, $obstacles of them near the guides"
 # A blockage over a fault is left out only where it would come within the
 # plain spacing of a pad of a net being routed in both x and y, because the
 # router cannot move that pad and would mark it.
-# The same blockage goes over every held line end near the nets of a repair
-# pass, else their new wires make new faults there, but none within 100 nm of
-# their access points, where a line end is not itself a fault.
+# The same blockage goes over every held line end near the faults of a repair
+# pass, else the new wires make new faults there, but none within 100 nm of
+# the access points, where a line end is not itself a fault.
 set blockages {}
 if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
   set tech [[ord::get_db] getTech]
