@@ -114,10 +114,12 @@ own output folder::
 
 The routing check found no rule violation, short or open among 50,835
 signal nets. The frozen check, in its new version, still counts the new V1
-cuts on the spare cells' M1 pins as changes of M1, now 16 where run A1-04
-had 17, so its item stays open under the ``tool:`` row of
-``signoff/pending``. Placement, the layers below M1, pins, pin order and
-outline passed, with ``nets_rerouted: 38`` and no cell added, removed,
+cuts on the spare cells' M1 pins as changes of M1, so its item stays open
+under the ``tool:`` row of ``signoff/pending``. It counts 16 where run A1-04
+had 17. The access step of run A1-05 gives ``spare_56_mux`` one new point
+(B2) where run A1-04 gave it two (A2 and B1), which would account for the
+difference, but the items beyond the five listed were not compared.
+Placement, the layers below M1, pins, pin order and outline passed, with ``nets_rerouted: 38`` and no cell added, removed,
 resized or moved.
 
 ``make xor-lane`` (260 s) kept M1 and every layer below V1::
@@ -125,6 +127,10 @@ resized or moved.
     19/0    M1 drawing         below V1       0.000000             0  same
     21/0    V1 drawing         V1 and up      0.005508            17  differs
     XOR PASS: no difference below V1
+
+The equivalence check (``--only equiv --out build/signoff/a1_equiv -j 3``,
+49 s) passed 6 of 6 items, with 294 of 294 outputs and 7,696 of 7,696
+registers proved equal to the A1 netlist of ``make synth-lane-a1``.
 
 ``make gate-count-lane`` gave 15 gates (14 spare, 1 other), GATE COUNT
 PASS. ``make eco-lane-corner-fails`` failed on all three planted faults on
@@ -152,6 +158,7 @@ routing ``Short/M2`` and ``shorts``   1                   0
 routing items                         4 of 7 passed       6 of 6 passed
 drc ``M2.S.6`` (52 of 259 windows)    1                   0
 frozen ``layer/M1``                   17 new VIA12        16 new VIA12
+equivalence                           PASS                PASS
 ``make xor-lane``                     PASS                PASS
 ``make gate-count-lane``              15 gates, PASS      15 gates, PASS
 ====================================  ==================  ==================
@@ -161,12 +168,12 @@ frozen ``layer/M1``                   17 new VIA12        16 new VIA12
 
 The ``make`` run used only the committed files of commit 6154c10 and the
 final A0 lane of run 022, which run 022 rebuilt from committed files. Its
-first route and first pass gave the same faults, nets and blockage counts
-as the hand-run pass on the first route of run A1-05, so the result can be
-repeated from the committed files at ``ECO_THREADS=3``. Other thread counts
+first route gave the same 15 faults as that of run A1-05, and its first
+pass the same blockage count and remaining fault as the hand-run pass on
+the first route of run A1-05, so the result can be repeated from the
+committed files at ``ECO_THREADS=3``. Other thread counts
 were not tried.
 
-The equivalence proof, the A1 bench, timing, LVS and the other checks of a
-whole ``signoff run`` were not run on this lane, so its sign-off verdict is
-not known. Run A1-04 passed equivalence on a lane made by the same edit
-script (``lane_invalid_flag.tcl``, unchanged since).
+The A1 bench, timing, LVS and the other checks of a whole ``signoff run``
+were not run on this lane, so its sign-off verdict is not known. The DRC
+deck saw a fifth of the die.

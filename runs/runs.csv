@@ -48,4 +48,4 @@ A1-05,7d5e1fe,wde_lane,6_0 first repair pass (change 2 ECO on a fresh copy of 02
 024,39b7ea2,wde_top,5_2_route after iteration 1 (12 threads; still routing),,,,,3636,
 024,39b7ea2,wde_top,5_2_route after iteration 3 (12 threads; still routing),,,,,128,
 024,39b7ea2,wde_top,5_2_route after iteration 7 (12 threads; 1 h 48 min; 31.7 GB; clean),,,,,0,
-A1-06,6154c10,wde_lane,6_final (change 2 ECO on a fresh copy of 022; line-end blockages near the faults only; 0 corner faults after two repair passes; sign-off routing PASS; DRC PASS on 52 of 259 windows; frozen M1 tool item at 16 cuts),,,,,0,
+A1-06,6154c10,wde_lane,6_final (change 2 ECO on a fresh copy of 022; line-end blockages near the faults only; 0 corner faults after two repair passes; sign-off routing and equiv PASS; DRC PASS on 52 of 259 windows; frozen M1 tool item at 16 cuts),,,,,0,

@@ -26,7 +26,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 022 |
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 022 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 022 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022 (`make eco-lane`, which ended without error): 15 gates (14 spares and the released tie cell), 0 router violations, 0 corner faults after two repair passes, XOR PASS (M1 and every layer below V1 unchanged), `signoff` routing PASS (6 of 6 items) and DRC PASS (52 of 259 windows); its frozen M1 item still fails on 16 new V1 cuts on spare cells' M1 pins, a `tool:` row in `signoff/pending`; top change 1: 15 gates (18 pins on 14 cells and one spare inverter), equivalent to the A1 RTL with no cell moved (trial on an unrouted top at global route) | A1-06, 6154c10; A1-03 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022 (`make eco-lane`, which ended without error): 15 gates (14 spares and the released tie cell), 0 router violations, 0 corner faults after two repair passes, XOR PASS (M1 and every layer below V1 unchanged), `signoff` routing PASS (6 of 6 items), DRC PASS (52 of 259 windows) and equivalence PASS; its frozen M1 item still fails on 16 new V1 cuts on spare cells' M1 pins, a `tool:` row in `signoff/pending`; top change 1: 15 gates (18 pins on 14 cells and one spare inverter), equivalent to the A1 RTL with no cell moved (trial on an unrouted top at global route) | A1-06, 6154c10; A1-03 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 32.0 minutes on a clean clone, beside the top's detailed route at 12 threads and an A1 ECO (later commits change documents, records and `signoff/pending` only) | f55c07a |
 
 ## Closed and open
@@ -44,7 +44,7 @@ Closed:
 Open (`signoff/pending` lists each sign-off item with its figure):
 - The top is not signed off, and its detailed route had not ended at this commit. Run 023 (the top proper of run 022, with rst_n below the input stripe and the sink-pin hold repair) reached global route at -46.8 ps with one overflowed gcell, and its detailed route had 69,194 markers after the first iteration. The cause was the detailed placer, which packed each fence's cells against the fence's edges: the parser's cells lay at full density in a ring around an empty diamond, where the markers of runs 020 and 021 had gathered (`runs/023-024-top-fences.rst`, `runs/input_region_023.png`). Run 024 takes the fences away after global placement, so every cell is legalized beside its place (`runs/input_region_024_placed.png`): its global route has no overflow, +0.5 ps of setup and +10.0 ps of hold with the flow's constraints and 13% less wire, and its detailed route (12 threads) had 22,053 markers after the first iteration, against 69,194, 3,636 after the second, against 26,344 in run 021 (they lay in the holders' areas at the lanes' west edges and in the east strip, `runs/top_route_024.png`), and none after the eighth (1 hour 48 minutes, 12 threads, 31.7 GB): the top's first clean detailed route. Its routed ECOs, final stage and sign-off had not run at this commit. The top's sign-off, flat timing, clock slew and port skew on routed wires, IR drop and the ready cone's 100 ps of routed setup slack wait for a routed top. On the tree of run 024 the port registers lay -35.0 to +33.6 ps around their mean at SS (the plan allows 30 ps) and the clock slew reached 66.4 ps at TT on a wire repeater of the trunk from the clock port.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
-- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over held line ends near it. Runs A1-04 and A1-05 made the check read the router's patches and route the net away from a spare cell's pad, but their repair passes stopped on shorts: each line-end blockage also closes both tracks beside its line end, and with 18,080 of them along the whole of each rerouted net the tie net `spare_141_low` found no way out of its pin. Run A1-06 blocks only the held line ends within 600 nm of a fault (1,626 in the first pass): on the final lane of run 022 the first route left 15 M3 corner faults, the first pass 1 and the second none, and `make eco-lane` ended without error in 43.6 minutes at 3 threads. On that lane `signoff run signoff/wde_lane_a1.toml` passed routing and DRC (on 52 of 259 windows), `make xor-lane` and `make gate-count-lane` passed (15 gates), and the result can be repeated from the committed files (`runs/a1-06-lane-eco-line-ends.rst`). Equivalence, the A1 bench, timing, LVS and a whole `signoff run` have not run on it; the first whole run (on the ECO of run A1-02) passed equivalence, RTL, timing, LVS and 15 other checks and failed on the bench, whose A1 copy had not been built (`make signoff-lane-a1` now builds it first). The frozen check (version 1.6d) still counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items on this lane) while the M1 mask is unchanged, so that item stays open as a `tool:` row in `signoff/pending`, and `make xor-lane` stands in for it. Change 1 at the top (`make eco-top`, run A1-03) has run only as a trial on an unrouted top at global route, where it passes the gate count, the equivalence proof and the frozen-layout check; its detailed route is untested.
+- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over held line ends near it. Runs A1-04 and A1-05 made the check read the router's patches and route the net away from a spare cell's pad, but their repair passes stopped on shorts: each line-end blockage also closes both tracks beside its line end, and with 18,080 of them along the whole of each rerouted net the tie net `spare_141_low` found no way out of its pin. Run A1-06 blocks only the held line ends within 600 nm of a fault (1,626 in the first pass): on the final lane of run 022 the first route left 15 M3 corner faults, the first pass 1 and the second none, and `make eco-lane` ended without error in 43.6 minutes at 3 threads. On that lane `signoff run signoff/wde_lane_a1.toml` passed routing, DRC (on 52 of 259 windows) and equivalence, `make xor-lane` and `make gate-count-lane` passed (15 gates), and the result can be repeated from the committed files (`runs/a1-06-lane-eco-line-ends.rst`). The A1 bench, timing, LVS and a whole `signoff run` have not run on it; the first whole run (on the ECO of run A1-02) passed equivalence, RTL, timing, LVS and 15 other checks and failed on the bench, whose A1 copy had not been built (`make signoff-lane-a1` now builds it first). The frozen check (version 1.6d) still counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items on this lane) while the M1 mask is unchanged, so that item stays open as a `tool:` row in `signoff/pending`, and `make xor-lane` stands in for it. Change 1 at the top (`make eco-top`, run A1-03) has run only as a trial on an unrouted top at global route, where it passes the gate count, the equivalence proof and the frozen-layout check; its detailed route is untested.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - Release 1.0 is not cut: `doc/release.rst` gives the latest verdict of each of the four sign-off configurations.
 - The cell count is 485,473 against the estimate of 224,000 (plan section 1.3).
