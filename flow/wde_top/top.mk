@@ -74,8 +74,12 @@ grt-top: $(TOP_RESULTS)/4_cts.odb
 
 # The routed ECOs of the lane (threshold voltage swaps, hold buffers, slew
 # repeaters) follow the detailed route, each skipped where it lists nothing.
+# The slew repeaters stay off at the top. In run 024 their new nets were
+# routed on M2 to M4 where the A0 wires ran on M7, so one BUFx4f drove up to
+# 1.4 mm of lower metal: the lanes' reset path lost 880 ps and seven pins
+# reached 900 ps of slew.
 TOP_HOLD_ECO ?= 1
-TOP_SLEW_ECO ?= 1
+TOP_SLEW_ECO ?= 0
 
 route-top: $(TOP_RESULTS)/5_1_grt.odb
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
