@@ -5,6 +5,9 @@
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT   = build/signoff
+# --record writes the run's figures to runs/signoff.csv, which the record
+# check of later runs compares with.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-lane signoff-top own-checks
 
@@ -21,10 +24,10 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.g
 # ---- Sign-off ----------------------------------------------------------------
 
 signoff-lane: $(LANE_RESULTS)/6_final.gds
-	signoff run signoff/wde_lane.toml --out $(SIGNOFF_OUT)/wde_lane -j $(SIGNOFF_JOBS)
+	signoff run signoff/wde_lane.toml --out $(SIGNOFF_OUT)/wde_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/wde_top.toml --out $(SIGNOFF_OUT)/wde_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/wde_top.toml --out $(SIGNOFF_OUT)/wde_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ---- Own checks --------------------------------------------------------------
 
@@ -70,11 +73,11 @@ $(TOP_A1_RESULTS)/6_final.odb $(TOP_A1_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_fi
 
 signoff-lane-a1: $(LANE_A1_RESULTS)/6_final.gds $(LANE_A1_SYNTH_RESULTS)/1_2_yosys.v
 	$(MAKE) a1-tb
-	signoff run signoff/wde_lane_a1.toml --out $(SIGNOFF_OUT)/wde_lane_a1 -j $(SIGNOFF_JOBS)
+	signoff run signoff/wde_lane_a1.toml --out $(SIGNOFF_OUT)/wde_lane_a1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top-a1: $(TOP_A1_RESULTS)/6_final.gds
 	$(MAKE) a1-tb
-	signoff run signoff/wde_top_a1.toml --out $(SIGNOFF_OUT)/wde_top_a1 -j $(SIGNOFF_JOBS)
+	signoff run signoff/wde_top_a1.toml --out $(SIGNOFF_OUT)/wde_top_a1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ---- Whole sign-off ----------------------------------------------------------
 

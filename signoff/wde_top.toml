@@ -68,6 +68,15 @@ from   = ["u_lane_0.lane_status[3]", "u_lane_1.lane_status[3]", "u_lane_2.lane_s
           "u_lane_4.lane_status[3]", "u_lane_5.lane_status[3]", "u_lane_6.lane_status[3]", "u_lane_7.lane_status[3]"]
 reason = "reserved lane status bit, tied low inside the lane in stepping A0, so the lane's timing view gives it no clock"
 
+# In mode func scan_en is held at 0, so the lanes' scan inputs feed only
+# scan data pins that no register selects (make check-scan-paths-top).
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane_*.scan_in"]
+modes  = ["func"]
+reason = "scan chain inputs, not captured in mode func with scan_en held at 0"
+
 # ---- Scan --------------------------------------------------------------------
 
 [[inserted]]

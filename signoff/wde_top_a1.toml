@@ -76,6 +76,15 @@ reason = "reserved bits of the beat sideband, zero by the interface specificatio
 
 # ---- Scan --------------------------------------------------------------------
 
+# In mode func scan_en is held at 0, so the lanes' scan inputs feed only
+# scan data pins that no register selects (make check-scan-paths-top).
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane_*.scan_in"]
+modes  = ["func"]
+reason = "scan chain inputs, not captured in mode func with scan_en held at 0"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -372,121 +372,17 @@ if {!$detailed} {
   exit
 }
 
-# ---- Held wires --------------------------------------------------------------
-
-# As in the lane's ECO, every other routed net is made special for the
-# router, with its wires copied as special wires, which the router takes as
-# fixed. Its own wires are detached meanwhile and attached again afterwards,
-# and its guides are dropped (DRT-0218).
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-set held {}
-set path  [odb::new_dbWirePath]
-set shape [odb::new_dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set special [odb::dbSWire_create $net ROUTED]
-  set extent {}
-  set iterator [odb::new_dbWirePathItr]
-  $iterator begin [$net getWire]
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $shape]} {
-      set box [odb::dbWirePathShape_shape_get $shape]
-      if {[$box isVia]} {
-        set point [odb::dbWirePathShape_point_get $shape]
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getVia]
-        }
-        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
-      } else {
-        odb::dbSBox_create $special [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-      lappend extent [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-  }
-  odb::delete_dbWirePathItr $iterator
-  $net clearGuides
-  $net setSpecial
-  lappend held $net
-  set fingerprint($net) [list [[$net getWire] length] [[$net getWire] count]]
-  set kept_wire($net) [$net getWire]
-  $kept_wire($net) detach
-  set xs [lmap {x1 y1 x2 y2} $extent { list $x1 $x2 }]
-  set ys [lmap {x1 y1 x2 y2} $extent { list $y1 $y2 }]
-  set bounds($net) [list [tcl::mathfunc::min {*}[join $xs]] [tcl::mathfunc::min {*}[join $ys]] \
-    [tcl::mathfunc::max {*}[join $xs]] [tcl::mathfunc::max {*}[join $ys]]]
-}
-puts "eco: [llength $to_route] nets to route, [llength $held] nets held, [expr {[clock seconds] - $start}] s"
-
 # ---- Route -------------------------------------------------------------------
 
-# The flow's layer settings, from M2 up, so that a pin is reached only
+# The flow's layer settings apply from M2 up, so that a pin is reached only
 # through V1 and M1 keeps its shapes.
-source $::env(FASTROUTE_TCL)
-source $::env(TOP_FLOW)/pre_global_route.tcl
-global_route -allow_congestion -verbose
-
-# Only held wires within 3 um of the new guides stay as obstacles.
-set bin    [expr {5 * $units}]
-set margin [expr {3 * $units}]
-array set near {}
-foreach net $touched {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
-      for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
-        set near($x,$y) 1
-      }
-    }
-  }
-}
-set obstacles 0
-foreach net $held {
-  lassign $bounds($net) x1 y1 x2 y2
-  set close 0
-  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin && !$close} {incr x} {
-    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
-      if {[info exists near($x,$y)]} {
-        set close 1
-        break
-      }
-    }
-  }
-  if {$close} {
-    incr obstacles
-  } else {
-    $net destroySWires
-  }
-}
-puts "eco: $obstacles of [llength $held] held nets near the new guides"
-
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_ready_credit_drc.rpt -verbose 1 -no_pin_access
+source [file dirname [info script]]/held_route.tcl
+held_route $block $to_route $::env(REPORTS_DIR)/eco_ready_credit_drc.rpt 0
 puts "eco: routed after [expr {[clock seconds] - $start}] s"
 
-# ---- Held wires back ---------------------------------------------------------
-
-set cleared 0
-set differ 0
-foreach net $held {
-  $net destroySWires
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  $kept_wire($net) attach $net
-  if {[list [[$net getWire] length] [[$net getWire] count]] ne $fingerprint($net)} {
-    incr differ
-  }
-}
-puts "eco: $cleared held nets had router wires, $differ held nets differ from A0"
-
 # A wire on M1 beyond the V1 landings would change the frozen first metal.
+set path  [odb::new_dbWirePath]
+set shape [odb::new_dbWirePathShape]
 set m1_segments 0
 foreach net $to_route {
   set wire [$net getWire]

@@ -91,6 +91,23 @@ route-eco-top:
 	test -f $(TOP_RESULTS)/5_route.odb
 	$(call routed_ecos,$(TREE_TOP),$(TOP_RESULTS),$(TOP_HOLD_ECO),$(TOP_SLEW_ECO))
 
+# Slew repeaters and shift hold cells after the final step, routed among
+# held wires, so that only their own nets are routed again. final-top then
+# runs once more.
+ECO_WIRE_LENGTH ?= 100
+
+.PHONY: eco-electrical-top
+
+eco-electrical-top:
+	test -f $(TOP_RESULTS)/5_route.odb
+	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/wde_top/eco_electrical.tcl \
+	  RUN_LOG_NAME_STEM=5_7_electrical_list ECO_STEP=list ECO_INPUT=5_route.odb \
+	  ECO_DATA_SLEW=$(ECO_DATA_SLEW) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
+	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/wde_top/eco_electrical.tcl \
+	  RUN_LOG_NAME_STEM=5_7_electrical ECO_STEP=apply ECO_INPUT=5_route.odb \
+	  ECO_WIRE_LENGTH=$(ECO_WIRE_LENGTH) run
+	cp $(TOP_RESULTS)/5_7_electrical.odb $(TOP_RESULTS)/5_route.odb
+
 # The lane's layout is merged from $(TREE_VIEWS)/6_final.gds where it exists.
 final-top: $(TOP_RESULTS)/5_route.odb
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -1,0 +1,124 @@
+# ==============================================================================
+# held_route.tcl
+# Detailed route of a few nets among held wires
+# ==============================================================================
+
+# Every other routed net becomes special for the router, with its wires
+# copied as special wires, which the router takes as fixed. Its own wires are
+# detached meanwhile and attached again afterwards, and its guides are dropped
+# (DRT-0218). Only held wires within 3 um of the new guides stay as
+# obstacles, so the router works on the touched nets' neighbourhood alone.
+proc held_route {block to_route report pin_access} {
+  set units [$block getDbUnitsPerMicron]
+  foreach net $to_route {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  set held {}
+  set path  [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set special [odb::dbSWire_create $net ROUTED]
+    set extent {}
+    set iterator [odb::new_dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $shape]} {
+        set box [odb::dbWirePathShape_shape_get $shape]
+        if {[$box isVia]} {
+          set point [odb::dbWirePathShape_point_get $shape]
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getVia]
+          }
+          odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $special [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+        lappend extent [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    odb::delete_dbWirePathItr $iterator
+    $net clearGuides
+    $net setSpecial
+    lappend held $net
+    set fingerprint($net) [list [[$net getWire] length] [[$net getWire] count]]
+    set kept_wire($net) [$net getWire]
+    $kept_wire($net) detach
+    set xs [lmap {x1 y1 x2 y2} $extent { list $x1 $x2 }]
+    set ys [lmap {x1 y1 x2 y2} $extent { list $y1 $y2 }]
+    set bounds($net) [list [tcl::mathfunc::min {*}[join $xs]] [tcl::mathfunc::min {*}[join $ys]] \
+      [tcl::mathfunc::max {*}[join $xs]] [tcl::mathfunc::max {*}[join $ys]]]
+  }
+  puts "held_route: [llength $to_route] nets to route, [llength $held] nets held"
+
+  # Global routes of the touched nets
+  source $::env(FASTROUTE_TCL)
+  source $::env(TOP_FLOW)/pre_global_route.tcl
+  global_route -allow_congestion -verbose
+
+  set bin    [expr {5 * $units}]
+  set margin [expr {3 * $units}]
+  array set near {}
+  foreach net $to_route {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
+        for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+          set near($x,$y) 1
+        }
+      }
+    }
+  }
+  set obstacles 0
+  foreach net $held {
+    lassign $bounds($net) x1 y1 x2 y2
+    set close 0
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin && !$close} {incr x} {
+      for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+        if {[info exists near($x,$y)]} {
+          set close 1
+          break
+        }
+      }
+    }
+    if {$close} {
+      incr obstacles
+    } else {
+      $net destroySWires
+    }
+  }
+  puts "held_route: $obstacles of [llength $held] held nets near the new guides"
+
+  if {$pin_access} {
+    detailed_route -output_drc $report -verbose 1
+  } else {
+    detailed_route -output_drc $report -verbose 1 -no_pin_access
+  }
+
+  # Held wires back
+  set cleared 0
+  set differ 0
+  foreach net $held {
+    $net destroySWires
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    $kept_wire($net) attach $net
+    if {[list [[$net getWire] length] [[$net getWire] count]] ne $fingerprint($net)} {
+      incr differ
+    }
+  }
+  puts "held_route: $cleared held nets had router wires, $differ held nets differ from the input"
+
+  foreach net $to_route {
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 1021 "[$net getName] is not routed"
+    }
+  }
+}
