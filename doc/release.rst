@@ -16,9 +16,9 @@ The following table gives the latest verdict of each configuration and the run t
 Configuration    Latest verdict                              Run
 ===============  ==========================================  ======================================
 ``wde_lane``     SIGNOFF PASS, 29 checks                     lane run 022 (019: PASS, 28 checks)
-``wde_top``      not run (no routed top)                     last routed top: run 018, SIGNOFF FAIL
-``wde_lane_a1``  SIGNOFF FAIL, 19 checks passed              first whole run, on the ECO of run A1-02
-``wde_top_a1``   equiv and frozen PASS with ``--only``       run A1-03 (trial at global route)
+``wde_top``      no verdict, DRC stopped (section 3)         run 024, routed with its hold ECO
+``wde_lane_a1``  SIGNOFF FAIL, 28 checks passed              run A1-06, failing on its record row
+``wde_top_a1``   not run                                     change 1 routed on run 024
 ===============  ==========================================  ======================================
 
 ``signoff run --release`` has not run on any configuration in this commit.
@@ -28,6 +28,6 @@ Configuration    Latest verdict                              Run
 
 Every open sign-off item stands in ``signoff/pending`` with its figure, and the README lists the rest. The main ones are these:
 
-- The top's detailed route. Runs 020, 021 and 023 were stopped before their routes were clean. Run 024, with the fences taken away after global placement, began its detailed route with a third of the markers of run 023 and routed clean after eight iterations; its routed ECOs, final stage and sign-off have not run. The top's sign-off, flat timing, clock figures and IR drop wait for a clean route.
-- Change 1 of stepping A1 has been tried on a top that was not routed. The first whole run of ``wde_lane_a1`` passed equivalence, timing and LVS, and failed on the bench (the A1 bench had not been built, which ``make signoff-lane-a1`` now does first), the frozen M1 item (a tool row in ``signoff/pending``, with the GDS XOR in its place) and the routing and DRC faults at the router's patches that run A1-04 addresses.
+- The top (run 024) is routed clean, with setup met in both modes, LVS, routing and clocks passing, but its IR drop reads 28.5% on VDD and 26.1% on VSS against 2.5%, 14 pins exceed the slew limit, the shift mode misses hold at the scan inputs by 9.6 ps, and its DRC has not been judged (``runs/024-top-routed.rst``).
+- Change 1 of stepping A1 is routed on the top of run 024 with a gate count of 15, but the XOR of A0 and A1 finds 6 small M1 polygons, and no sign-off of the A1 top has run. The whole run of ``wde_lane_a1`` passed 28 checks and failed only on its missing record row, with its frozen M1 item open as a ``tool:`` row.
 - ``make signoff`` has not run end to end from a clean checkout.

@@ -25,6 +25,8 @@ Picture                       Database                                          
 ``runs/top_route_024.png``    ``5_1_grt.odb`` of run 024, with the router's     ``make picture-top PICTURE_ODB=<5_1_grt.odb>``
                               marker report after its second iteration          ``PICTURE_DRC=<5_route_drc.rpt-1.rpt>``
                               (``5_route_drc.rpt-1.rpt``, 3,636 markers)        ``PICTURE=runs/top_route_024.png``
+``runs/top_routed.png``       ``6_final.odb`` of run 024 (the routed top with   ``make picture-top PICTURE_ODB=<6_final.odb>``
+                              its hold ECO), no markers                         ``PICTURE=runs/top_routed.png``
 ============================  ================================================  ===============================================
 
 The top of ``runs/top_placed.png`` is not a numbered run. It was synthesized
@@ -38,9 +40,7 @@ at 70.032 um), almost all horizontal. That probe has no clock tree and other
 lane views than run 019, whose global route had no overflow, so the two are
 not compared here.
 
-``runs/lane_routed.png`` (run 019) and ``runs/top_routed.png`` (run 018) are
-still the older drawings of the DEF. No routed database of either level
-existed in time to draw them again.
+``runs/lane_routed.png`` was drawn from the final database of run 022.
 
 2. Content
 ----------

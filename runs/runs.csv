@@ -49,3 +49,7 @@ A1-05,7d5e1fe,wde_lane,6_0 first repair pass (change 2 ECO on a fresh copy of 02
 024,39b7ea2,wde_top,5_2_route after iteration 3 (12 threads; still routing),,,,,128,
 024,39b7ea2,wde_top,5_2_route after iteration 7 (12 threads; 1 h 48 min; 31.7 GB; clean),,,,,0,
 A1-06,6154c10,wde_lane,6_final (change 2 ECO on a fresh copy of 022; line-end blockages near the faults only; 0 corner faults after two repair passes; sign-off routing and equiv PASS; DRC PASS on 52 of 259 windows; frozen M1 tool item at 16 cuts),,,,,0,
+024,39b7ea2,wde_top,6_final with the slew repeater ECO (flow report; 14 BUFx4f routed on M2 to M4; replaced),-864.5,-2181.6,,,0,
+024,7ffee1b,wde_top,6_final after the hold ECO (flow report; 104 BUFx2; router 368 131 142 0 markers; 1 h 20 min at 12 threads),18.8,0.0,,,0,
+024,7ffee1b,wde_top,6_final sign-off (func setup at SS; shift hold at SS; IR 28.5% VDD; 14 slew pins; DRC not judged),24.0,,-9.6,,,
+A1-07,b4c234f,wde_top,6_final of change 1 on run 024 (held-wire route of 27 nets; 0 markers; gate count 15; XOR FAIL on 6 M1 polygons; ready cone setup at SS),21.6,,5.6,,0,

@@ -12,7 +12,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top: run 024's detailed route ended with no violation, its routed ECOs, final stage and sign-off not run in this commit (its last sign-off, run 018 on the old floorplan, was SIGNOFF FAIL) | lane 022, a5855d9; top 024 |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +9.5 ps at SS, hold +7.0 ps at FF (sign-off) | lane 022, a5855d9 |
-| | | top: +0.5 ps setup and +10.0 ps hold at global route with the flow's constraints; not measured on routed wires (run 018 on the old floorplan: -190.0 ps) | top 024, 39b7ea2 |
+| | | top, routed (sign-off): setup met in both modes at every corner, +24.0 ps at SS (into the ready cone); hold +5.1 ps at FF in mode func, but mode shift misses by 9.6 ps at SS on 1 endpoint and by 5.9 ps at FF on 4 | top 024, 7ffee1b |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`, also on the lane's final netlist, gatesim 20 of 20) | lane 019 |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
 | Cells | about 224,000 (estimate) | lane 43,522 after synthesis and 51,375 routed, top 74,473 at global route: 485,473 in the engine | lane 022, top 024 |
@@ -22,11 +22,11 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | SLVT share | at most 32% a level | lane 2.65% routed, top 0.50% at global route | lane 022, top 019 |
 | Spares | at least 2% of cell area, 20 um rule | lane 2.24%, every sampled point within 17.7 um of each kind; top 5.32% at global route, within 17.5 um | lane 022, top 019 |
 | Scan chains | at most 500 flops | lane 17 of at most 458, top 24 of at most 418; every chain shifts through the top's pins (run 013) | lane 012, top 019 |
-| Clock slew | at most 60 ps at TT | lane 51.8 ps (sign-off); top 66.4 ps on the tree with placement parasitics (`make clock-report-top`), on a wire repeater of the trunk from the clock port, not measured on routed wires | lane 022, top 024 |
+| Clock slew | at most 60 ps at TT | lane 51.8 ps (sign-off); top within 60 ps at TT and port registers within 30 ps of their mean (sign-off clocks, routed) | lane 022, top 024 |
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 022 |
-| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top not analysed on a layout without shorts | lane 022 |
+| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 28.5% on VDD and 26.1% on VSS, worst at lane 7 (sign-off, routed, LVS without shorts; the flow's own analysis read 2.06%), cause not found | lane 022, top 024 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 022 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022 (`make eco-lane`, which ended without error): 15 gates (14 spares and the released tie cell), 0 router violations, 0 corner faults after two repair passes, XOR PASS (M1 and every layer below V1 unchanged), `signoff` routing PASS (6 of 6 items), DRC PASS (52 of 259 windows) and equivalence PASS; its frozen M1 item still fails on 16 new V1 cuts on spare cells' M1 pins, a `tool:` row in `signoff/pending`; top change 1: 15 gates (18 pins on 14 cells and one spare inverter), equivalent to the A1 RTL with no cell moved (trial on an unrouted top at global route) | A1-06, 6154c10; A1-03 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run` 28 checks passed, failing only on its missing record row, with the frozen M1 item open as a `tool:` row; top change 1 on the routed top of run 024: 15 gates (18 pins on 14 cells and one spare inverter), routed among held wires with no violation, XOR FAIL on 6 M1 polygons (0.001188 um2), no sign-off run | A1-06, 6154c10; 024 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 32.0 minutes on a clean clone, beside the top's detailed route at 12 threads and an A1 ECO (later commits change documents, records and `signoff/pending` only) | f55c07a |
 
 ## Closed and open
@@ -42,13 +42,13 @@ Closed:
 - Own checks, each seen failing on a broken input: utilization at 53% within half a point (a twin on each side), SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), and flat timing across the hierarchy (`make flat-timing`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top is not signed off, and its detailed route had not ended at this commit. Run 023 (the top proper of run 022, with rst_n below the input stripe and the sink-pin hold repair) reached global route at -46.8 ps with one overflowed gcell, and its detailed route had 69,194 markers after the first iteration. The cause was the detailed placer, which packed each fence's cells against the fence's edges: the parser's cells lay at full density in a ring around an empty diamond, where the markers of runs 020 and 021 had gathered (`runs/023-024-top-fences.rst`, `runs/input_region_023.png`). Run 024 takes the fences away after global placement, so every cell is legalized beside its place (`runs/input_region_024_placed.png`): its global route has no overflow, +0.5 ps of setup and +10.0 ps of hold with the flow's constraints and 13% less wire, and its detailed route (12 threads) had 22,053 markers after the first iteration, against 69,194, 3,636 after the second, against 26,344 in run 021 (they lay in the holders' areas at the lanes' west edges and in the east strip, `runs/top_route_024.png`), and none after the eighth (1 hour 48 minutes, 12 threads, 31.7 GB): the top's first clean detailed route. Its routed ECOs, final stage and sign-off had not run at this commit. The top's sign-off, flat timing, clock slew and port skew on routed wires, IR drop and the ready cone's 100 ps of routed setup slack wait for a routed top. On the tree of run 024 the port registers lay -35.0 to +33.6 ps around their mean at SS (the plan allows 30 ps) and the clock slew reached 66.4 ps at TT on a wire repeater of the trunk from the clock port.
+- The top is not signed off. Run 024 takes the fences away after global placement, so every cell is legalized beside its place (run 023's detailed placer had packed the parser into a ring at its fence's edges, `runs/023-024-top-fences.rst`). Its detailed route ended clean after eight iterations (1 hour 48 minutes, 12 threads, 31.7 GB), and the routed hold ECO placed 104 buffers and routed again to no violation. The flow's slew repeaters routed their nets on M2 to M4 where the A0 wires ran on M7, and cost the lanes' reset path 880 ps, so they are off at the top and the database after the hold ECO is the routed top (`runs/024-top-routed.rst`, `runs/top_routed.png`). Its sign-off passed setup in both modes, routing, LVS, clocks (port registers within 30 ps, clock slew within 60 ps at TT), macros and most other checks. It failed on the IR drop (28.5% on VDD and 26.1% on VSS against 2.5%, worst at lane 7, cause not found), on 14 pins over the slew limit (scan_out port buffers driving 213 to 293 um of M7, and lane_status nets), on shift hold at the scan inputs (-9.6 ps), and on 136 crossings from the scan inputs into the lanes' scan inputs in mode func that the configuration did not list (now listed as static). Its DRC was stopped after 82 of the top's 531 windows (41 minutes at 8 jobs), so DRC, levels, goals and the record row were not judged. The electrical ECO stage (`make eco-electrical-top`) ran once and was stopped in its router's second iteration, and its hold listing missed the pins that sign-off finds. The ready cone keeps +24.1 ps of routed setup at SS in A0, not the plan's 100 ps. Flat timing, the own checks and the views of the routed top were not run.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
-- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over held line ends near it. Runs A1-04 and A1-05 made the check read the router's patches and route the net away from a spare cell's pad, but their repair passes stopped on shorts: each line-end blockage also closes both tracks beside its line end, and with 18,080 of them along the whole of each rerouted net the tie net `spare_141_low` found no way out of its pin. Run A1-06 blocks only the held line ends within 600 nm of a fault (1,626 in the first pass): on the final lane of run 022 the first route left 15 M3 corner faults, the first pass 1 and the second none, and `make eco-lane` ended without error in 43.6 minutes at 3 threads. On that lane `signoff run signoff/wde_lane_a1.toml` passed routing, DRC (on 52 of 259 windows) and equivalence, `make xor-lane` and `make gate-count-lane` passed (15 gates), and the result can be repeated from the committed files (`runs/a1-06-lane-eco-line-ends.rst`). The A1 bench, timing, LVS and a whole `signoff run` have not run on it; the first whole run (on the ECO of run A1-02) passed equivalence, RTL, timing, LVS and 15 other checks and failed on the bench, whose A1 copy had not been built (`make signoff-lane-a1` now builds it first). The frozen check (version 1.6d) still counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items on this lane) while the M1 mask is unchanged, so that item stays open as a `tool:` row in `signoff/pending`, and `make xor-lane` stands in for it. Change 1 at the top (`make eco-top`, run A1-03) has run only as a trial on an unrouted top at global route, where it passes the gate count, the equivalence proof and the frozen-layout check; its detailed route is untested.
+- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`): on the final lane of run 022 it ended without error in 43.6 minutes at 3 threads, and the result can be repeated from the committed files. The whole `signoff run signoff/wde_lane_a1.toml` of that lane passed 28 checks (routing, DRC, LVS, equivalence, timing, the A1 bench, mutants and the rest); it failed only on its missing record row, and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. A second run with `--record` was under way at this commit. Change 1 at the top (`make eco-top`) ran on the routed top of run 024: its 27 nets routed among held wires to no violation in about 5 minutes, the gate count passes (15 gates), the ready cone keeps +21.6 ps of setup at SS and +5.6 ps of hold at FF, but `make xor-top` fails on 6 small M1 polygons (0.001188 um2 in all), most likely V1 enclosures at the moved pins, since the top's ECO does not give each pin an access point inside the pin as the lane's does (`runs/024-top-routed.rst`). No sign-off of the A1 top has run.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - Release 1.0 is not cut: `doc/release.rst` gives the latest verdict of each of the four sign-off configurations.
 - The cell count is 485,473 against the estimate of 224,000 (plan section 1.3).
-- The top pictures show a placed top (`runs/top_placed.png`, lane views of a CI placement) and the routed top of run 018 (`runs/top_routed.png`, the older drawing); no routed top of the current floorplan exists to draw (`runs/pictures.rst`); `runs/top_route_024.png` draws the markers of run 024's detailed route after its second iteration on its global route database.
+- The top pictures show a placed top (`runs/top_placed.png`, lane views of a CI placement), the markers of run 024's detailed route after its second iteration on its global route database (`runs/top_route_024.png`) and the routed top of run 024 (`runs/top_routed.png`); `runs/pictures.rst` names the database of each.
 
 ## Tools
 
