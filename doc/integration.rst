@@ -21,7 +21,7 @@ gaps                 4                               between the lane column and
 margins              6                               at the die edges
 ===================  ==============================  ============================================================
 
-No build of this outline is recorded yet. Every measured top figure in these notes comes from runs 013 to 018 on earlier outlines, the latest of them run 018, which placed and routed a die of 437.4 x 549.99 um with a 48-um west column and lanes 63.72 um high. Every lane figure comes from the lane's runs up to 018, at 63.72 um. New runs of both levels on the current outline are pending, so each figure names its run, and a figure that no run has produced is given as not measured yet. The design is not signed off (section 11).
+Run 024 placed, routed and judged the top of this outline with the lanes of run 022, and its figures are the latest of the top. Top figures that run 024 did not measure come from runs 013 to 018 on earlier outlines, the latest of them run 018, which placed and routed a die of 437.4 x 549.99 um with a 48-um west column and lanes 63.72 um high. The lane of 62.64 um is signed off (SIGNOFF PASS in runs 019 and 022, 29 checks in run 022, which rebuilt the lane from the committed files). Each figure names its run, and a figure that no run has produced is given as not measured. The top is not signed off (section 11).
 
 2 Pins
 ======
@@ -44,7 +44,7 @@ south  ``scan_in``, ``scan_out`` 0 to 23             48        M5, M7    x 0 to 
 
 The 614 stream pins (``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tuser``, ``s_axis_tdest``, ``s_axis_tlast`` and ``s_axis_tvalid``) face the input stripe, where each input and skid register sits beside its pin. Each layer carries one pin every 1.0 um. The pins are ordered along the edge by the height of the registers that they feed, as found by a placement without pins, and not by bit index. The DMA's wires must therefore follow the pin positions of the block's final database. ``s_axis_tready`` sits among them at mid height, beside the ready register and the credit counts. M4 pins are 0.084 x 0.024 um and M6 pins 0.128 x 0.032 um.
 
-The lane chain bands lie in lane order, lane 0 west of the lanes' own scan pins, lane 1 east of them, and so on outwards, 2 um apart. The top's chains are split between the foot of the west column and the foot of the east strip by their share of scan flops, which the floorplan counts at each build. Positions that the table gives as a rule and not as a figure are set at floorplan by ``pins.tcl`` and the pin placer, and the Makefile does not write a LEF of ``wde_top`` yet, so they are read from the final database.
+The lane chain bands lie in lane order, lane 0 west of the lanes' own scan pins, lane 1 east of them, and so on outwards, 2 um apart. The top's chains are split between the foot of the west column and the foot of the east strip by their share of scan flops, which the floorplan counts at each build. Positions that the table gives as a rule and not as a figure are set at floorplan by ``pins.tcl`` and the pin placer, and no LEF of ``wde_top`` has been written from a routed database yet (``make abstract-top``), so they are read from the final database.
 
 3 Port budgets
 ==============
@@ -79,21 +79,23 @@ The stream input and skid registers hang on clock taps of their own, balanced 40
 4.2 Latency and skew at the ports
 ---------------------------------
 
-Chip integration must clock the DMA's and the MAC array's port registers at the block's mean register arrival, since every budget of section 3 counts from it. Any difference between the two is taken from the neighbour's share of the budget, on its setup side in one direction and on its hold side in the other. The following table gives the measured figures. Those of runs 014 and 018b are on estimated parasitics, and those of run 018 on the top routed for two router iterations only.
+Chip integration must clock the DMA's and the MAC array's port registers at the block's mean register arrival, since every budget of section 3 counts from it. Any difference between the two is taken from the neighbour's share of the budget, on its setup side in one direction and on its hold side in the other. The following table gives the measured figures. The rows of run 024 are on the current outline. Those of runs 014, 018b and 018 are on earlier outlines, runs 014 and 018b on estimated parasitics and run 018 on the top routed for two router iterations only.
 
 ===========================================  ==========================================  =====  ======================================
 Figure                                       Value                                       Run    Basis
 ===========================================  ==========================================  =====  ======================================
+port registers about their mean              within 30 ps                                024    sign-off, routed
+clock slew, worst tree pin                   within 60 ps at TT                          024    sign-off, routed
+port registers about their mean, SS          -35.0 / +33.6 ps                            024    clock tree, placement parasitics
+east port registers about their mean, SS     -16.5 / +21.1 ps                            024    clock tree, placement parasitics
+input port registers, SS                     35 ps ahead of the rest, 40 ps planned      024    clock tree, placement parasitics
 insertion, ``clk`` pin to top registers, SS  977 ps (mean of the top registers)          018b   clock spine, global route
-port registers about their mean, SS          -56.5 ps worst, 4 of 3,544 over 55.6 ps     018    sign-off, routed
 top port registers about their mean          -54.0 / +34.4 ps at SS, mode func           018    flat timing, both levels
                                              -27.8 / +35.1 ps at FF, mode shift
-input port registers about the mean, SS      -30.5 / +24.8 ps                            018b   global route
-clock slew, worst tree pin                   66.3 ps at TT, against 60 ps                018    sign-off, routed
 port registers, mean arrival                 1,075 / 791 / 633 ps at SS / TT / FF        014    earlier serial trunk, placement
 ===========================================  ==========================================  =====  ======================================
 
-The plan holds the west and east port registers within 30 ps of their mean arrival, and the sign-off clock check allows 55.6 ps. The spine's insertion at TT and FF and every figure of the current outline are not measured yet. The run 014 row comes from a serial trunk that the spine has replaced, and is given only as the latest figure at three corners.
+The plan holds the west and east port registers within 30 ps of their mean arrival, and the sign-off clock check allows 55.6 ps. The sign-off of run 024 passed both clock items and printed no further figure for them. Before routing, the tree of run 024 read a clock slew of 66.4 ps at TT on placement parasitics, at a wire repeater on the trunk from the clock port. The spine's insertion at every corner and the flat timing across both levels are not measured on the current outline. The run 014 row comes from a serial trunk that the spine has replaced, and is given only as the latest figure at three corners.
 
 5 Reset
 =======
@@ -123,12 +125,12 @@ The block has 160 chains, one ``scan_in`` and one ``scan_out`` bit each, at most
 ==================  =======================  =====================  ==================================  ========
 Chains              Pins                     Count                  Longest measured                    Run
 ==================  =======================  =====================  ==================================  ========
-top's own logic     bits 0 to 23             24                     421 flops                           013
+top's own logic     bits 0 to 23             24                     418 flops                           019
 chain k of lane j   bit 24 + 17j + k         8 x 17                 458 flops                           012
 all, by clock leaf  bits 0 to 159            160                    460 flops, every chain shifts       018
 ==================  =======================  =====================  ==================================  ========
 
-The run 018 figure is from the scan shift simulation through the top's pins (``make scan-top``) on the routed top with its chains reordered by clock leaf. Chain lengths of the current outline are not measured yet.
+The run 018 figure is from the scan shift simulation through the top's pins (``make scan-top``) on the routed top of an earlier outline, with its chains reordered by clock leaf. The scan shift simulation has not run on the routed top of run 024.
 
 7 Supply grid and IR drop
 =========================
@@ -147,19 +149,19 @@ lane   M5     vertical straps           0.12        0.072         2.7         M2
 lane   M6     horizontal straps, pins   0.288       0.096         5.4         M6 to top M7, cut pitch 0.34 x 0.08 um
 =====  =====  ========================  ==========  ============  ==========  ======================================
 
-The analysis assumes package bumps as 63 pads of 16 um on a 50-um pitch, 7 columns by 9 rows centred on the die, with VDD and VSS alternating in a checkerboard (32 VDD and 31 VSS pads). The first column sits on the M9 strap pair nearest to a centred array, so that each pad covers one strap of each rail, and each pad feeds the strap of its rail at five points 3 um apart (``flow/wde_top/supply_points.tcl``). The pad points are ideal sources, so the drop in the bumps, the package and any chip grid above M9 is outside the shares below. The committed ``signoff/wde_top_supply.toml`` was generated on the die of run 018 (437.4 x 549.99 um), and ``make supply-points-top`` writes it again from the floorplan of the current outline once that is built.
+The analysis assumes package bumps as 63 pads of 16 um on a 50-um pitch, 7 columns by 9 rows centred on the die, with VDD and VSS alternating in a checkerboard (32 VDD and 31 VSS pads). The first column sits on the M9 strap pair nearest to a centred array, so that each pad covers one strap of each rail, and each pad feeds the strap of its rail at five points 3 um apart (``flow/wde_top/supply_points.tcl``). The pad points are ideal sources, so the drop in the bumps, the package and any chip grid above M9 is outside the shares below. The committed ``signoff/wde_top_supply.toml`` was generated by ``make supply-points-top`` from the floorplan of the current outline (449.388 x 584.55 um), as its header states, and holds 160 VDD and 155 VSS points. The sign-off of run 024 used it.
 
 The static IR drop limit is 3% per rail in all, split as 0.5% in the lane and 2.5% at the top, because the drops of the two levels add. The following table gives the measured drop.
 
 =====  ======  ======================  ========================================================  =====
 Level  Share   Measured (VDD, VSS)     Note                                                      Run
 =====  ======  ======================  ========================================================  =====
-lane   0.5%    0.17%, 0.22%            sign-off, routed lane                                     018
-top    2.5%    17.4%, 16.3%            sign-off on a layout with a VDD to VSS short, worst at    018
-                                       ``u_lane_7``, not analysed further
+lane   0.5%    not recorded, 0.22%     sign-off, routed lane, passed                             022
+top    2.5%    28.5%, 26.1%            sign-off, routed, LVS clean, worst at ``u_lane_7``        024
+                                       (250.7, 36.1 um), cause not found
 =====  ======  ======================  ========================================================  =====
 
-The top's drop on a layout without the short is not measured yet.
+The top's drop is more than ten times its share. The check's voltage files of run 024 give the lanes' supply nodes 0.50 to 0.57 V and the top's own cells 0.652 V on average at 0.7 V, and even the best node reads 0.675 V. A drop of 25 mV beside the feed points points at the path from M9 down to the rows rather than at the spacing of the points. The flow's own analysis of the same database, which feeds the grid over its top straps, read 2.06%.
 
 8 Power
 =======
@@ -179,11 +181,12 @@ The following table gives the block's power figures from the sign-off power chec
 ==============  ==========  ====================================================================  =====
 Level           Power       Basis                                                                 Run
 ==============  ==========  ====================================================================  =====
-``wde_lane``    43.6 mW     routed lane of 63.72 um, SRAM figures added                           018
-``wde_top``     379.4 mW    top routed for two iterations, each lane at its own run's power       018
+``wde_lane``    43.4 mW     routed lane of 62.64 um, SRAM figures added                           022
+``wde_top``     379.4 mW    earlier outline, top routed for two iterations, each lane at its      018
+                            own run's power
 ==============  ==========  ====================================================================  =====
 
-The top figure of run 018 is the latest whole-block figure. It comes from a layout with shorts (section 11), and the figure of the current outline is not measured yet.
+No power figure of run 024 was read, because its records give none, so the top figure of run 018 is the latest whole-block figure. It comes from a die of 437.4 x 549.99 um routed with 7,863 shorts and lanes of 63.72 um, and the power of the current outline is not known.
 
 9 East abutment
 ===============
