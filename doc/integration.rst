@@ -215,7 +215,7 @@ Lane   y (um)                Lane   y (um)
 3      297.264 to 359.904    7      6.000 to 68.640
 =====  ====================  =====  ====================
 
-Lane j drives ``east_row`` bits 256j+255 to 256j, ``east_valid[j]``, ``east_tag`` bits 4j+3 to 4j and ``east_scale`` bits 16j+15 to 16j, 277 pins in all. Over its 62.64 um the band has 1,305 M4 tracks and 978 M6 tracks, about 8.2 tracks a pin, and a mean pin pitch of 0.226 um. The pin placer spreads the pins within the band, so the exact pitch and order are read from the final database and are not measured yet for the current outline.
+Lane j drives ``east_row`` bits 256j+255 to 256j, ``east_valid[j]``, ``east_tag`` bits 4j+3 to 4j and ``east_scale`` bits 16j+15 to 16j, 277 pins in all. Over its 62.64 um the band has 1,305 M4 tracks and 978 M6 tracks, about 8.2 tracks a pin, and a mean pin pitch of 0.226 um. The pin placer spreads the pins within the band, so the exact pitch and order are read from the final database. They were not read from the routed top of run 024.
 
 10 Steppings A0 and A1
 ======================
@@ -232,42 +232,56 @@ Change    A1                                                                   A
           reply
 ========  ===================================================================  ============================================================
 
-Change 1 serves the next DMA revision, which the requirements give as still awaiting approval. It touches the ready path at the west edge, whose setup fails in A0 at global route (run 018b, section 11), and the A0 rule is given in the Mangalia-WDE Design Plan, section 4.3. Change 2 is requested by the customer's safety review. The A1 respin is not done, and no A1 figure exists.
+Change 1 serves the next DMA revision, which the requirements give as still awaiting approval. It touches the ready path at the west edge, whose setup is +24.1 ps at SS on the routed A0 top of run 024 against the plan's 100 ps, and the A0 rule is given in the Mangalia-WDE Design Plan, section 4.3. Change 2 is requested by the customer's safety review.
+
+The following table gives the state of both changes. Neither A1 level is signed off.
+
+========  ========  ========================================================================================
+Change    Run       Result
+========  ========  ========================================================================================
+2, lane   A1-06     15 gates (14 spares and the released tie cell) on the final lane of run 022, no router
+                    marker and no corner fault, XOR with no change below V1, equivalence of 294 of 294
+                    outputs, whole sign-off SIGNOFF FAIL with 28 checks passed, on its missing record row
+1, top    A1-07     15 gates (14 cells and one spare inverter) on the routed top of run 024, 27 nets routed
+                    among held wires with no marker, ready cone +21.6 ps setup at SS and +5.6 ps hold at FF,
+                    XOR FAIL on 6 M1 polygons (0.001188 um2 in all), no sign-off run
+========  ========  ========================================================================================
+
+The frozen M1 check of the lane's sign-off (version 1.6d) counts each of the 16 new V1 cuts on a spare cell's M1 pin as a change of M1, while the layer-by-layer XOR finds the M1 mask unchanged. The M1 polygons of the top's XOR are most likely V1 enclosures at the moved pins, because the top's ECO lets the router choose its own access points, where the lane's ECO gives each pin an access point inside the pin. Their position was not read from the XOR's output.
 
 11 Open items
 =============
 
-The design is not signed off. The lane's last sign-off run is SIGNOFF OPEN with three items, and the top's is SIGNOFF FAIL, both in run 018. The following table gives every open item of ``signoff/pending`` and the README with its figure, and the missing hand-off views.
+The design is not signed off. The lane is signed off (SIGNOFF PASS in runs 019 and 022). The sign-off of the top in run 024 was stopped in its DRC check and printed no verdict, and it failed on the IR drop, the slew, the hold of mode ``shift`` and 136 unlisted crossings. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane, and the top of run 024 was placed with the final lane views of run 022. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
 
-================================  ================================================================================  ==========
-Item                              Figure                                                                            Run
-================================  ================================================================================  ==========
-lane hold                         -5.1 ps at FF on 1 of 16,027 endpoints, at a value table SRAM input               lane 018
-lane slew                         30 pins over 320 ps at FF, worst 333 ps                                           lane 018
-lane clock slew                   60.7 ps at TT against 60 ps on one leaf                                           lane 018
-top routing                       35,953 router violations after two iterations, 25,117 of 30,517 markers at the    top 018
-                                  input corner of the west column
-top shorts                        7,863 router shorts, 492 shorted nets in LVS, VDD to VSS among them               top 018
-top DRC                           64,107 markers, 59,981 of them V6 spacing in the M6 to M7 via arrays              top 018
-top IR drop                       17.4% VDD, 16.3% VSS against 2.5%, on a layout with a supply short                top 018
-top setup                         -190.0 ps at SS on 486 of 21,191 endpoints, ``u_parser.tail`` to                  top 018
-                                  ``u_parser.command``
-top setup at the west edge        stream inputs into the ``s_axis_tready`` register and lane scan inputs of         top 018b
-                                  lanes 0 to 3 fail, worst -123.4 ps at global route from ``s_axis_tdest[1]``
-top hold                          -25.1 ps at SS on 6 endpoints, -15.5 ps at FF on 22                               top 018
-port register skew                4 of 3,544 over 55.6 ps from the mean, worst -56.5 ps                             top 018
-top clock slew                    66.3 ps at TT against 60 ps                                                       top 018
-top slew                          426 pins over 320 ps at SS, worst 947 ps on a spare flop's scan input             top 018
-top capacitance                   46.2 fF against 46.08 fF on one spare flop output                                 top 018
-lane abstract                     top placed with the lane LEF of run 017b and merged with the lane of run 018       top 018
-top levels                        the lane is SIGNOFF OPEN                                                          top 018
-flat timing                       setup -190.0 ps, into lanes 0 to 3 -95.1 ps, hold -15.5 ps at FF                  018
-spares at the top                 up to 10 points of the west column 21.6 to 22.6 um from a spare, against 20 um    top 018b
-lane ECO keeping wires            repair on the routed lane keeping unchanged wires, not achieved in four ways      lane 011
-cell count                        458,651 against the estimate of 224,000                                           018, 018b
-top aspect ratio                  1.26 measured against about 1.3, 1.30 computed for the current outline            top 017
-stepping A1                       not done                                                                          none
-top views                         no LEF or Liberty view of ``wde_top`` is written by the Makefile yet              none
-================================  ================================================================================  ==========
+==========================  ================================================================================  =================
+Item                        Figure                                                                            Run
+==========================  ================================================================================  =================
+top IR drop                 28.5% VDD, 26.1% VSS against 2.5%, worst at ``u_lane_7``, LVS clean, cause not    top 024
+                            found, 2.06% in the flow's own analysis
+top slew                    14 pins over 320 ps at SS, worst 416.6 ps: nine ``scan_out`` port buffers         top 024
+                            driving 213 to 293 um of M7, five inputs from ``lane_status`` pins of lanes 3
+                            and 4
+top hold, mode shift        -9.6 ps at SS on 1 endpoint (``scan_in[0]`` to ``spare_405_flop/SI``), -5.9 ps    top 024
+                            at FF on 4, mode func met (+5.1 ps at FF)
+top DRC                     not judged, the check stopped after 82 of 531 windows, so levels, goals and       top 024
+                            record were not judged either
+top crossings               136 crossings from the scan inputs into the lanes' scan inputs in mode func had   top 024
+                            no entry, now listed as static, not judged again
+top electrical ECO          stopped in its router's second iteration (93 markers after the first), no         top 024
+                            database, and its hold listing missed the scan input pins that sign-off finds
+ready cone setup            +24.1 ps at SS in A0 against the plan's 100 ps, +21.6 ps with change 1 of A1      top 024
+input tap advance           40 ps, less than half of the stream inputs' derate penalty, 1,212 hold buffers    top 019
+                            on the stream inputs
+flat timing                 not run on the current outline, setup -190.0 ps, into lanes 0 to 3 -95.1 ps,      018
+                            hold -15.5 ps at FF on the top of run 018
+own checks of the top       scan shift, targets and four-state not run on the routed top                      top 024
+top views                   no LEF or Liberty view written from the routed top                                top 024
+A1 lane sign-off            SIGNOFF FAIL on its missing record row alone, 28 checks passed                    A1-06
+A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-06
+A1 top                      XOR FAIL on 6 M1 polygons (0.001188 um2), no sign-off run                         A1-07
+``make signoff``            not run end to end from a clean checkout, its parts ran separately                none
+cell count                  485,473 against the estimate of 224,000                                           lane 022, top 024
+==========================  ================================================================================  =================
 
-The V6 via spacing and the slew on the reordered scan inputs have fixes in the flow (a cut pitch in ``flow/wde_top/pdn.tcl`` and a design repair after the chain order in ``flow/wde_top/post_cts.tcl``) that no recorded run has built yet.
+The cut pitch in the grid's M6 to M7 via arrays, which addresses the 59,981 V6 spacing markers of run 018, is in the top of run 024, but no DRC of the current outline has judged it. The slew repeaters of the flow are off at the top, since in run 024 they routed their nets on M2 to M4 where the A0 wires ran on M7 and cost the lanes' reset path 880 ps of setup.
