@@ -89,7 +89,7 @@ lvs            no short (run 018 had 492 shorted nets)
 macros         the lane's LEF matches its layout
 crossings      136 crossings from the scan inputs into the lanes' scan inputs in mode
                func had no entry; the configuration now lists them as static, since
-               scan_en is held at 0 in that mode
+               scan_en is held at 0 in that mode, and ``--only crossings`` then passed
 ir             28.5% on VDD and 26.1% on VSS against 2.5%, worst at ``u_lane_7``
                (250.7, 36.1 um)
 =============  ==========================================================================
@@ -100,7 +100,11 @@ average, at 0.7 V, and even the best node reads 0.675 V, although 160 VDD
 and 155 VSS feed points lie on the M9 straps. A drop of 25 mV next to the
 feed points points at the path from M9 down to the rows rather than at the
 spacing of the points. The flow's own analysis, which feeds the grid over
-its top straps, read 2.06%. The cause has not been found in this run.
+its top straps, read 2.06%. The cause has not been found in this run. The
+lane's abstract brings each rail on 11 M6 straps across its full width,
+which the top's M7 straps cross every 10.8 um, so the lanes are not joined
+at a few points only. The drop of each layer between the M9 feed points and
+the rows has not been read, and that is the next step.
 
 4 Electrical ECO, first run
 ---------------------------
