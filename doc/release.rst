@@ -29,5 +29,5 @@ Configuration    Latest verdict                              Run
 Every open sign-off item stands in ``signoff/pending`` with its figure, and the README lists the rest. The main ones are these:
 
 - The top (run 024) is routed clean, with setup met in both modes, LVS, routing and clocks passing, but its IR drop reads 28.5% on VDD and 26.1% on VSS against 2.5%, 14 pins exceed the slew limit, the shift mode misses hold at the scan inputs by 9.6 ps, and its DRC has not been judged (``runs/024-top-routed.rst``).
-- Change 1 of stepping A1 is routed on the top of run 024 with a gate count of 15, but the XOR of A0 and A1 finds 6 small M1 polygons, and no sign-off of the A1 top has run. The whole run of ``wde_lane_a1`` passed 28 checks and failed only on its missing record row, with its frozen M1 item open as a ``tool:`` row.
+- Change 1 of stepping A1 is routed on the top of run 024 with a gate count of 15, but the XOR of A0 and A1 finds 6 small M1 polygons, and no sign-off of the A1 top has run. The whole run of ``wde_lane_a1`` passed 28 checks and failed only on its missing record row, with its frozen M1 item open as a ``tool:`` row. A second run with ``--record`` wrote its record rows, but its routing check was ended by the kernel for memory, so no run of this configuration has given SIGNOFF OPEN yet.
 - ``make signoff`` has not run end to end from a clean checkout.
