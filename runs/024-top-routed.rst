@@ -141,9 +141,12 @@ report before the stage is used.
 -------------------------------------------
 
 ``make eco-top`` ran on the final database of section 2 with the A1 lanes'
-views of run A1-06 (3 and 4 threads). The held-wire route of the 27
+views of run A1-06 (run A1-07, 4 threads). The held-wire route of the 27
 touched nets took about 5 minutes and ended with no router marker after
-six iterations (42, 9, 7, 1, 1, 0). The own checks of the A1 top gave:
+six iterations (42, 9, 7, 1, 1, 0). The stage ran again (3 threads) once
+its held-wire route had moved into ``flow/eco/held_route.tcl``, which the
+electrical ECO shares, and gave the same edits, the same markers by
+iteration, no held net changed and no M1 wire segment. The own checks of the A1 top gave:
 
 ==================  ==================================================================
 Check               Result
