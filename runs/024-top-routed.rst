@@ -128,8 +128,11 @@ guides. The run on the database of section 2 (4 threads) gave::
 
 The router's first iteration took 20 minutes at 4 threads, as the new nets
 reach across the die and keep 12,691 held nets as obstacles. The run was
-stopped in the second iteration to free memory for the sign-off runs, so
-no database came of it. The listing also fell short: with the shift
+stopped in the second iteration to free memory for the sign-off runs. A
+second run at 8 threads made the same listing and edits, and its router
+stood at 93, 2, 1, 1, 1 and 1 markers after its first six iterations (13
+minutes) when this record was written. No database of either run was
+taken through the final step, so their slews and timing are not known. The listing also fell short: with the shift
 constraints read into the session, it found 50 pins under the margin, 48
 of them data pins of the input registers, but not the scan input pins that
 sign-off finds failing (``spare_405_flop/SI`` at -9.6 ps). The input
