@@ -169,9 +169,25 @@ its own inside the pin. The ready cone keeps 24 ps of
 setup in A0, not the 100 ps that the plan asks, so change 1 lands on a
 cone with 22 ps to spare.
 
-6 Not run
----------
+6 Own checks and what was not run
+---------------------------------
 
-No sign-off of the A1 top ran. The flat timing, the own checks on the
-final top (scan shift, targets, four-state) and the views of this
-database were not run. The electrical ECO has no routed result.
+``make own-checks`` ran on the final databases of this run and of lane
+run 022. The four-state reset simulation, the lane's scan shift and the
+top's scan shift through its 160 pin pairs passed, each with its failing
+twin. Flat timing could not run in mode func at either corner::
+
+    FAIL  func slow cannot run: check_setup is not clean
+    Warning: There are 160 unconstrained endpoints.
+      spare_405_flop/SI
+
+Mode func declares the scan inputs false (``set_false_path -from [get_ports
+scan_in*]``), so the first scan data pin of each of the 160 chains has no
+constrained path, and the check refuses to time a design with an
+unconstrained endpoint. The check must accept exactly those pins, with the
+scan path check as the proof, before it can judge the routed top. The
+shift sessions of flat timing and the target checks had not ended when
+this record was written.
+
+No sign-off of the A1 top ran, no views of this database were written, and
+neither electrical ECO run has a routed result that was taken further.
