@@ -27,7 +27,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 28.5% on VDD and 26.1% on VSS, worst at lane 7 (sign-off, routed, LVS without shorts; the flow's own analysis read 2.06%), cause not found | lane 022, top 024 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 022 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run` 28 checks passed, failing only on its missing record row, with the frozen M1 item open as a `tool:` row (a second run with `--record` lost its routing check to the kernel's memory limit); top change 1 on the routed top of run 024: 15 gates (18 pins on 14 cells and one spare inverter), routed among held wires with no violation, XOR FAIL on 6 M1 polygons (0.001188 um2), no sign-off run | A1-06, 6154c10; 024 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 41.4 minutes on a clean clone, beside two sign-off runs, an ECO and the own checks (32.0 minutes before, beside the top's detailed route) | b4c234f |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 35.4 minutes on a clean clone, beside an ECO, a sign-off run and the own checks (b4c234f before it: 41.4 minutes); later commits change documents, records and the record rows of `runs/signoff.csv` only | 8a1906d |
 
 ## Closed and open
 
