@@ -10,7 +10,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top: run 024's detailed route ended with no violation, its routed ECOs, final stage and sign-off not run in this commit (its last sign-off, run 018 on the old floorplan, was SIGNOFF FAIL) | lane 022, a5855d9; top 024 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top: run 024 routed clean with its hold ECO; its sign-off run passed setup, routing, LVS, clocks, macros and most other checks and failed on IR (28.5%), 14 slew pins, shift hold (-9.6 ps) and unlisted scan crossings (since listed), and its DRC was stopped after 82 of 531 windows, so it printed no verdict | lane 022, a5855d9; top 024, 7ffee1b |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +9.5 ps at SS, hold +7.0 ps at FF (sign-off) | lane 022, a5855d9 |
 | | | top, routed (sign-off): setup met in both modes at every corner, +24.0 ps at SS (into the ready cone); hold +5.1 ps at FF in mode func, but mode shift misses by 9.6 ps at SS on 1 endpoint and by 5.9 ps at FF on 4 | top 024, 7ffee1b |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`, also on the lane's final netlist, gatesim 20 of 20) | lane 019 |
