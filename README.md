@@ -61,7 +61,8 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make ci` | the test command: model self-test, bench and mutants through `signoff`, the lane flow through global placement with its gates, the early sign-off of both levels, the floorplan and scan checks |
 | `make synth-lane`, `place-lane`, `cts-lane`, `grt-lane`, `route-lane`, `final-lane` | the lane from RTL to GDS, each from the previous stage's database; `route-lane` ends with the ECOs on the routed wires (threshold voltage swaps, hold buffers, slew repeaters) |
 | `make abstract-lane` | the lane's LEF and its Liberty views at SS, TT and FF, one corner a session |
-| `make synth-top`, `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top` | the same for the top, with the lane's views; `route-top` ends with the lane's routed ECOs (`make route-eco-top` alone), each skipped where it lists nothing, not yet run on a top |
+| `make synth-top`, `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top` | the same for the top, with the lane's views; `route-top` ends with the routed threshold voltage swap and hold ECO (`make route-eco-top` alone; the slew repeaters are off at the top, `TOP_SLEW_ECO`), each skipped where it lists nothing |
+| `make eco-electrical-top` | slew repeaters on the listed nets alone and shift hold cells on the routed top, routed among held wires; `final-top` runs after it (not yet taken through) |
 | `make signoff` | both levels to GDS, `signoff run` on each, the same for both levels of stepping A1, then every own check with its failing twin |
 | `make signoff-lane-a1`, `make signoff-top-a1` | `signoff run` of one A1 configuration, after its ECO, its netlist from the A1 RTL and the A1 bench; `make abstract-lane-a1` writes the A1 lane's views for the A1 top |
 | `make check-targets-lane`, `make check-targets-top`, `make scan-lane`, `make scan-top`, `make flat-timing`, `make fourstate` | the own checks (utilization at 53% within half a point, SLVT share, spares, scan paths of mode func, scan shift, flat timing, reset), each with a `-fails` twin on a broken copy |
