@@ -185,9 +185,10 @@ Mode func declares the scan inputs false (``set_false_path -from [get_ports
 scan_in*]``), so the first scan data pin of each of the 160 chains has no
 constrained path, and the check refuses to time a design with an
 unconstrained endpoint. The check must accept exactly those pins, with the
-scan path check as the proof, before it can judge the routed top. The
-shift sessions of flat timing and the target checks had not ended when
-this record was written.
+scan path check as the proof, before it can judge the routed top. In mode
+shift flat timing met setup at both corners in every group (worst +6,082.6
+ps at SS and +6,269.1 ps at FF, from the lanes' scan outputs), but its hold
+part and the target checks had not ended when this record was written.
 
 No sign-off of the A1 top ran, no views of this database were written, and
 neither electrical ECO run has a routed result that was taken further.
