@@ -187,7 +187,7 @@ constrained path, and the check refuses to time a design with an
 unconstrained endpoint. The check must accept exactly those pins, with the
 scan path check as the proof, before it can judge the routed top. In mode
 shift flat timing met setup at both corners in every group (worst +6,082.6
-ps at SS and +6,269.1 ps at FF, from the lanes' scan outputs), but its hold
+ps at SS and +6,269.1 ps at FF, on paths from lane 1's outputs), but its hold
 part and the target checks had not ended when this record was written.
 
 No sign-off of the A1 top ran, no views of this database were written, and
