@@ -130,9 +130,19 @@ The router's first iteration took 20 minutes at 4 threads, as the new nets
 reach across the die and keep 12,691 held nets as obstacles. The run was
 stopped in the second iteration to free memory for the sign-off runs. A
 second run at 8 threads made the same listing and edits, and its router
-stood at 93, 2, 1, 1, 1 and 1 markers after its first six iterations (13
-minutes) when this record was written. No database of either run was
-taken through the final step, so their slews and timing are not known. The listing also fell short: with the shift
+went from 93 markers to 2 and then held 1 marker to its last iteration
+(36 minutes). The session then stopped on a memory fault as the held wires
+were put back::
+
+    [INFO DRT-0198] Complete detail routing.
+    double free or corruption (!prev)
+    Signal 6 received
+
+The same procedure put the held wires back without fault in change 1 of
+A1, whose touched nets were all old nets. Here the touched nets include
+those that ``repair_design`` made, and the fault has not been traced. No
+database of either run was written, so their slews and timing are not
+known. The listing also fell short: with the shift
 constraints read into the session, it found 50 pins under the margin, 48
 of them data pins of the input registers, but not the scan input pins that
 sign-off finds failing (``spare_405_flop/SI`` at -9.6 ps). The input
@@ -187,8 +197,14 @@ constrained path, and the check refuses to time a design with an
 unconstrained endpoint. The check must accept exactly those pins, with the
 scan path check as the proof, before it can judge the routed top. In mode
 shift flat timing met setup at both corners in every group (worst +6,082.6
-ps at SS and +6,269.1 ps at FF, on paths from lane 1's outputs), but its hold
-part and the target checks had not ended when this record was written.
+ps at SS and +6,269.1 ps at FF, on paths from lane 1's outputs). It missed
+hold at the scan inputs of lanes 4, 6 and 7 (-9.4 ps at SS on 1 endpoint,
+-9.3 ps at FF on 13), as sign-off does at the top's scan inputs, and it
+found the top's port registers -20.2 to +36.9 ps about their mean at SS
+(its own limit is 30 ps; sign-off's clock check passed). The target checks
+of both levels (utilization, SLVT share, spares, scan paths) passed, each
+with its failing twin, and ``flat-timing-fails`` failed on its broken input,
+as it must.
 
 No sign-off of the A1 top ran, no views of this database were written, and
 neither electrical ECO run has a routed result that was taken further.
