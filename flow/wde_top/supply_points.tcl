@@ -3,32 +3,45 @@
 # Package pads as supply points for IR analysis
 # ==============================================================================
 
-# Pads of 16 um on a 50-um pitch stand for the bumps, 7 x 9 centred on the
-# die, with the two rails alternating in a checkerboard. Each pad feeds the
-# M9 strap of its rail beneath it at five points along the strap.
+# Pads of 16 um on a 50-um pitch stand for the bumps, centred on the die and
+# covering it, with the two rails alternating in a checkerboard. Each pad
+# feeds every M9 strap of its rail that lies beneath it, at five points along
+# the strap.
 
 read_db $::env(SUPPLY_ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
-set columns 7
-set rows    9
-set pitch   50.0
-set pad     16.0
+set pitch 50.0
+set pad   16.0
 
 # ---- Straps ------------------------------------------------------------------
 
+# pdngen makes some of the M9 straps the net's pins and keeps the others as
+# special wires, so both are read.
 foreach name {VDD VSS} {
   set straps($name) {}
-  foreach swire [[$block findNet $name] getSWires] {
+  set net [$block findNet $name]
+  set boxes {}
+  foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend straps($name) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
-                                  [expr {[$box yMin] / double($units)}] \
-                                  [expr {[$box yMax] / double($units)}]]
+      if {![$box isVia]} {
+        lappend boxes $box
+      }
     }
   }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+  }
+  foreach box $boxes {
+    if {[[$box getTechLayer] getName] ne "M9"} continue
+    lappend straps($name) [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}] \
+                                [expr {[$box yMin] / double($units)}] [expr {[$box yMax] / double($units)}]]
+  }
+  set straps($name) [lsort -unique $straps($name)]
   if {![llength $straps($name)]} {
     utl::error FLW 960 "no M9 strap on $name"
   }
@@ -36,23 +49,12 @@ foreach name {VDD VSS} {
 
 # ---- Pad array ---------------------------------------------------------------
 
-# The first column sits on the strap pair nearest to a centred array, so
-# that every pad covers one strap of each rail.
-set width  [expr {[$die dx] / double($units)}]
-set height [expr {[$die dy] / double($units)}]
-set pair_x {}
-foreach strap $straps(VDD) {
-  lappend pair_x [lindex $strap 0]
-}
-set pair_x [lsort -real $pair_x]
-set wanted [expr {($width - ($columns - 1) * $pitch) / 2.0}]
-set x0 [lindex $pair_x 0]
-foreach x $pair_x {
-  if {abs($x - $wanted) < abs($x0 - $wanted)} {
-    set x0 $x
-  }
-}
-set y0 [expr {($height - ($rows - 1) * $pitch) / 2.0}]
+set width   [expr {[$die dx] / double($units)}]
+set height  [expr {[$die dy] / double($units)}]
+set columns [expr {int(($width - $pad) / $pitch) + 1}]
+set rows    [expr {int(($height - $pad) / $pitch) + 1}]
+set x0      [expr {($width - ($columns - 1) * $pitch) / 2.0}]
+set y0      [expr {($height - ($rows - 1) * $pitch) / 2.0}]
 
 set points(VDD) {}
 set points(VSS) {}
@@ -63,8 +65,9 @@ for {set i 0} {$i < $columns} {incr i} {
     set yc  [expr {$y0 + $j * $pitch}]
     set found 0
     foreach strap $straps($net) {
-      lassign $strap x ylow yhigh
-      if {abs($x - $xc) > $pad / 2.0} continue
+      lassign $strap xlow xhigh ylow yhigh
+      if {$xlow < $xc - $pad / 2.0 || $xhigh > $xc + $pad / 2.0} continue
+      set x [expr {($xlow + $xhigh) / 2.0}]
       for {set k -2} {$k <= 2} {incr k} {
         set y [expr {$yc + 3.0 * $k}]
         if {$y < $ylow || $y > $yhigh} continue

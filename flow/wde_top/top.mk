@@ -143,3 +143,15 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(MAKE) route-top
+
+# ---- Supply grid on the routed top -------------------------------------------
+
+# A change of pdn.tcl above M7 is brought onto the routed top by rebuilding
+# the grid there; final-top then runs once more.
+.PHONY: regrid-top
+
+regrid-top:
+	test -f $(TOP_RESULTS)/5_route.odb
+	$(TREE_TOP) RUN_SCRIPT=flow/wde_top/regrid.tcl RUN_LOG_NAME_STEM=5_8_regrid \
+	  REGRID_INPUT=5_route.odb run
+	cp $(TOP_RESULTS)/5_8_regrid.odb $(TOP_RESULTS)/5_route.odb
