@@ -32,12 +32,14 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 # ---- Own checks --------------------------------------------------------------
 
 # Each check and its failing twin run on the final databases, and every one
-# runs even when an earlier one failed.
+# runs even when an earlier one failed. check-ir-top reads the power table of
+# the top's sign-off run, so it follows signoff-top.
 OWN_CHECK_TARGETS = fourstate fourstate-fails scan-lane scan-lane-fails scan-top scan-top-fails \
                     flat-timing flat-timing-fails check-targets-lane check-targets-top \
                     check-utilization-lane-fails check-vt-lane-fails check-vt-top-fails \
                     check-spares-lane-fails check-spares-top-fails \
-                    check-scan-paths-lane-fails check-scan-paths-top-fails
+                    check-scan-paths-lane-fails check-scan-paths-top-fails \
+                    check-ir-top check-ir-top-fails
 OWN_CHECK_INPUTS  = SCAN_ODB=$(LANE_RESULTS)/6_final.odb SCAN_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
                     SCAN_TOP_LANE_ODB=$(LANE_RESULTS)/6_final.odb
 

@@ -478,7 +478,7 @@ lane     0.5%    3.5          23 to 26, macros 12.8       33 to 36 mA         ab
 top      2.5%    17.5         231 to 257, macros 102.4    330 to 367 mA       about 0.05 ohm
 =======  ======  ===========  ==========================  ==================  ===========================
 
-The die takes 7 x 9 = 63 pads on the 50-um pitch, about 31 for each rail. Each pad then carries about 12 mA.
+The die of 449 x 585 um takes 9 x 12 = 108 pads on the 50-um pitch, 54 for each rail. At the measured 378 mW (lanes at 43.45 mW each) each pad carries about 10 mA.
 
 14.9 Throughput and input bandwidth
 -----------------------------------

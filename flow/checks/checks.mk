@@ -60,7 +60,7 @@ endef
         check-vt-lane check-vt-lane-fails check-vt-top check-vt-top-fails \
         check-spares-lane check-spares-lane-fails check-spares-top check-spares-top-fails \
         check-scan-paths-lane check-scan-paths-lane-fails check-scan-paths-top check-scan-paths-top-fails \
-        check-targets-lane check-targets-top
+        check-targets-lane check-targets-top check-ir-top check-ir-top-fails
 
 # ---- Utilization -------------------------------------------------------------
 
@@ -134,3 +134,46 @@ check-scan-paths-top-fails:
 check-targets-lane: check-utilization-lane check-vt-lane check-spares-lane check-scan-paths-lane
 
 check-targets-top: check-utilization-top check-vt-top check-spares-top check-scan-paths-top
+
+# ---- Static drop of the top --------------------------------------------------
+
+# Sign-off's analysis puts each lane's current at the centres of its supply
+# pin shapes. This one spreads it along the lane's straps, with the top's
+# cells at the sign-off run's power and the pads of the supply table as the
+# only sources. Both rails run side by side.
+IR_TOP_WORK = $(OWN_CHECKS)/ir_top
+IR_TOP_ARGS = IR_LANE_LEF=$(LANE_RESULTS)/wde_lane.lef \
+  IR_POWER=build/signoff/wde_top/power/instances.tsv \
+  IR_LANE_REPORT=build/signoff/wde_lane/report.json \
+  IR_LIMIT=2.5 IR_SEGMENT=2.7
+IR_TIMEOUT  = 1200
+
+# $(1) work folder, $(2) supply table, $(3) net
+ir_spread = env IR_WORK=$(1) IR_SUPPLY=$(2) IR_NET=$(3) $(IR_TOP_ARGS) timeout $(IR_TIMEOUT) \
+  openroad -no_splash -threads $(CHECK_THREADS) -exit flow/checks/ir_spread.tcl > $(1)/$(3).log 2>&1
+
+ir_export = mkdir -p $(1) && test -f $(TOP_CHECK_ODB) && \
+  env CHECK_ODB=$(TOP_CHECK_ODB) IR_WORK=$(1) timeout $(CHECK_TIMEOUT) \
+  openroad -no_splash -exit flow/checks/ir_export.tcl > $(1)/export.log 2>&1
+
+check-ir-top:
+	@$(call ir_export,$(IR_TOP_WORK)) || { echo "no layout of $(TOP_CHECK_ODB)"; exit 1; }
+	@status=0; \
+	  ( $(call ir_spread,$(IR_TOP_WORK),signoff/wde_top_supply.toml,VDD) ) & vdd=$$!; \
+	  ( $(call ir_spread,$(IR_TOP_WORK),signoff/wde_top_supply.toml,VSS) ) & vss=$$!; \
+	  wait $$vdd || status=1; wait $$vss || status=1; \
+	  grep -h '^RESULT\|^ir_spread' $(IR_TOP_WORK)/VDD.log $(IR_TOP_WORK)/VSS.log; \
+	  n=$$(grep -c '^RESULT.* PASS$$' $(IR_TOP_WORK)/VDD.log $(IR_TOP_WORK)/VSS.log | awk -F: '{s+=$$2} END{print s}'); \
+	  test $$status -eq 0 -a "$$n" -eq 2
+
+# A supply table that keeps only the first pad of each rail must fail VDD.
+check-ir-top-fails:
+	@$(call ir_export,$(IR_TOP_WORK)_broken) || { echo "no layout of $(TOP_CHECK_ODB)"; exit 1; }
+	@awk '/^sources\./ { print; kept = 0; next } /^ *\["M/ { if (kept++ < 5) print; next } { print }' \
+	  signoff/wde_top_supply.toml > $(IR_TOP_WORK)_broken/one_pad.toml
+	@if $(call ir_spread,$(IR_TOP_WORK)_broken,$(IR_TOP_WORK)_broken/one_pad.toml,VDD); then \
+	  echo "ir_spread passed a supply table of one pad"; exit 1; fi; \
+	  grep -h '^RESULT' $(IR_TOP_WORK)_broken/VDD.log; \
+	  grep -q '^RESULT.*[0-9] %.* FAIL$$' $(IR_TOP_WORK)_broken/VDD.log || \
+	    { echo "ir_spread stopped on the table of one pad for another cause"; exit 1; }; \
+	  echo "ir_spread failed on a supply table of one pad, as it must"
