@@ -86,6 +86,22 @@ hold shift FF                  -5.9 ps, 4 endpoints                 -5.0 ps, 5 e
 slew over 320 ps at SS         14 pins, worst 416.6 ps              19 pins, worst 429.1 ps
 =============================  ===================================  ===================================
 
+The DRC ran the deck over 531 of the die's 2,655 windows (a fifth, the
+sample that the check draws) in 2 hours 29 minutes, and found no marker
+beyond the rules that stock blocks break (486,177 markers in 17 such rules,
+which the check does not judge)::
+
+    FAIL  drc          3 of 4 items passed, 8915 s
+            fail pending/rule/*: nothing fails under the pending row wde_top:drc:rule/*: remove the row
+            note: the deck ran on 531 of the die's 2655 windows; --seed draws others
+    SIGNOFF FAIL wde_top (not signed off): 25 passed; failed: drc; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The only failure outside the pending list was that stale DRC row, which is
+now removed, so every remaining miss of the run (IR, shift hold, slew) stands
+in ``signoff/pending``. The verdict with the row removed was not produced by
+a run. Levels and goals passed, and ``--record`` wrote the run's 15 figures to
+``runs/signoff.csv``.
+
 Both IR items name a lane's centre node, as the pin-centre model predicts.
 The M8 straps now cover 64% of the area above the top's M7 signal wires,
 against 13% before, so those wires gained coupling capacitance: 3.9 ps of
@@ -108,9 +124,39 @@ Its twin, ``make check-ir-top-fails``, keeps only the first pad of each rail
 and must fail. The sign-off item stays open as a ``tool:`` row in
 ``signoff/pending``, with this check standing in.
 
-6 Not run
+6 Flat timing
+-------------
+
+``make flat-timing`` ran on the regridded top's netlist and extraction with
+the lanes of run 022, one mode and corner a session. In mode func the check
+now accepts exactly the 160 chain heads' scan data pins that the false scan
+inputs leave unconstrained (``check_setup: 160 unconstrained chain head SI
+pins of 160 fed by the false scan inputs``), so it runs. A third failing twin
+reads constraints without the port budgets, whose unconstrained ports the
+check must refuse. The port budgets count from the register nearest the mean
+arrival of every register of both levels, which lies later than the top's
+own mean that sign-off takes. The following table gives the figures.
+
+==========  =========  =============================  ==============================================
+Mode        Corner     Setup                          Hold
+==========  =========  =============================  ==============================================
+func        SS         -34.2 ps, 70 endpoints         +15.2 ps
+func        FF         +208.6 ps                      -11.5 ps, 94 endpoints
+shift       SS         met                            -12.4 ps, 1 endpoint
+shift       FF         met                            -11.6 ps, 14 endpoints
+==========  =========  =============================  ==============================================
+
+The setup misses are the ready cone's credit counters, ``s_axis_tready`` and
+the status outputs. The func hold misses are east outputs (up to 11.5 ps) and
+lane 4's link inputs from its holder (up to 4.4 ps, where sign-off, timing the
+lane by its Liberty view, passes), and the shift misses a lane scan input and
+the same link inputs. The top's port registers lie -23.1 to +36.6 ps about
+their mean at SS and -30.9 to +27.2 ps at FF, against 30 ps. The flat check
+stays a listed miss (``flat-timing`` in ``signoff/pending``).
+
+7 Not run
 ---------
 
-No new placement or route was run. The DRC of this run's sign-off and the
-flat timing of the regridded top are given in their own sections once they
-end.
+No new placement or route was run, and no ECO was made for the slew and
+hold misses. The sign-off was not run again after the stale DRC row was
+removed.

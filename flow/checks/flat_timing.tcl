@@ -37,7 +37,7 @@ foreach sram $srams {
 }
 
 set netlists [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_LANE_NETLIST)]
-set sdc      constraints/wde_top_$mode.sdc
+set sdc      [expr {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne "" ? $::env(FLAT_SDC) : "constraints/wde_top_$mode.sdc"}]
 foreach file [concat $libraries $netlists $::env(FLAT_TOP_SPEF) $::env(FLAT_LANE_SPEF) $sdc] {
   if {![file readable $file]} {
     stop "no file $file"
@@ -181,6 +181,48 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
 set handle [open $reports/check_setup.txt]
 set setup_report [string trim [read $handle]]
 close $handle
+
+# In mode func the SDC declares the scan inputs false, so the chain heads'
+# SI pins that they feed have no constrained path. make check-scan-paths-top
+# shows that the scan inputs reach nothing else. These pins, and only they,
+# may stand in the report as unconstrained endpoints.
+set accepted {}
+if {$mode eq "func"} {
+  set heads {}
+  foreach pin [get_pins -quiet [get_fanout -from [get_ports scan_in*] -flat -endpoints_only]] {
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend heads [get_full_name $pin]
+    }
+  }
+  set section ""
+  set others {}
+  foreach line [split $setup_report "\n"] {
+    if {[regexp {^Warning: There (is|are) (\d+) unconstrained endpoints?} $line]} {
+      set section unconstrained
+      continue
+    }
+    if {[string match Warning* $line]} {
+      set section other
+    }
+    set name [string trim $line]
+    if {$section eq "unconstrained" && $name ne ""} {
+      lappend accepted $name
+    } elseif {$name ne ""} {
+      lappend others $line
+    }
+  }
+  set unexpected {}
+  foreach name $accepted {
+    if {$name ni $heads} {
+      lappend unexpected $name
+    }
+  }
+  if {[llength $unexpected]} {
+    lappend others "unconstrained endpoints that no scan input feeds as SI:" {*}[lrange $unexpected 0 9]
+  }
+  set setup_report [string trim [join $others "\n"]]
+  puts "check_setup: [llength $accepted] unconstrained chain head SI pins of [llength $heads] fed by the false scan inputs"
+}
 if {$setup_report ne ""} {
   puts [join [lrange [split $setup_report "\n"] 0 20] "\n"]
   stop "check_setup is not clean (report in $reports/check_setup.txt)"

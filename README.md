@@ -6,13 +6,13 @@ Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in 
 
 ## Targets and results
 
-Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate. `wde_lane` is signed off (SIGNOFF PASS, runs 019 and 022); `wde_top` is not, and the design is not signed off.
+Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate. `wde_lane` is signed off (SIGNOFF PASS, runs 019 and 022); `wde_top` is not, and the design is not signed off. Its figures come from run 025 at commit 0560b78 and the record rows of that run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top: run 024 routed clean with its hold ECO; its sign-off run passed setup, routing, LVS, clocks, macros and most other checks and failed on IR (28.5%), 14 slew pins, shift hold (-9.6 ps) and unlisted scan crossings (since listed), and its DRC was stopped after 82 of 531 windows, so it printed no verdict | lane 022, a5855d9; top 024, 7ffee1b |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top (run 025, the routed top of run 024 with the new supply grid): 25 checks passed, DRC (no marker beyond the stock rules on 531 of 2,655 windows), LVS, routing, setup, clocks and the rest among them, `SIGNOFF FAIL` only on a stale pending row (since removed), open on IR (a `tool:` row), shift hold (-10.0 ps) and 19 slew pins | lane 022, a5855d9; top 025, 0560b78 |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +9.5 ps at SS, hold +7.0 ps at FF (sign-off) | lane 022, a5855d9 |
-| | | top, routed (sign-off): setup met in both modes at every corner, +24.0 ps at SS (into the ready cone); hold +5.1 ps at FF in mode func, but mode shift misses by 9.6 ps at SS on 1 endpoint and by 5.9 ps at FF on 4 | top 024, 7ffee1b |
+| | | top, routed (sign-off): setup met in both modes at every corner, +20.1 ps at SS (into the ready cone); hold +4.9 ps at FF in mode func, but mode shift misses by 10.0 ps at SS on 1 endpoint and by 5.0 ps at FF on 5; flat timing of both levels misses setup by 34.2 ps in mode func at SS and hold by up to 12.4 ps (`flat-timing` row) | top 025, 0560b78 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`, also on the lane's final netlist, gatesim 20 of 20) | lane 019 |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
 | Cells | about 224,000 (estimate) | lane 43,522 after synthesis and 51,375 routed, top 74,473 at global route: 485,473 in the engine | lane 022, top 024 |
@@ -24,8 +24,8 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Scan chains | at most 500 flops | lane 17 of at most 458, top 24 of at most 418; every chain shifts through the top's pins (run 013) | lane 012, top 019 |
 | Clock slew | at most 60 ps at TT | lane 51.8 ps (sign-off); top within 60 ps at TT and port registers within 30 ps of their mean (sign-off clocks, routed) | lane 022, top 024 |
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 022 |
-| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 28.5% on VDD and 26.1% on VSS, worst at lane 7 (sign-off, routed, LVS without shorts; the flow's own analysis read 2.06%), cause not found | lane 022, top 024 |
-| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 022 |
+| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 4.47% on VDD and 4.03% on VSS at sign-off (28.5% and 26.1% in run 024), worst at lane centres, because the analysis puts each lane's current at the centres of its full-width supply straps (a `tool:` row); `make check-ir-top`, which spreads that current along the straps, reads 0.74% and 0.71% | lane 022, top 025, 0560b78 |
+| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top: DRC finds no marker beyond the rules that stock blocks break on 531 of its 2,655 windows, LVS and routing pass | lane 022, top 025 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run` 28 checks passed, failing only on its missing record row, with the frozen M1 item open as a `tool:` row (a second run with `--record` lost its routing check to the kernel's memory limit); top change 1 on the routed top of run 024: 15 gates (18 pins on 14 cells and one spare inverter), routed among held wires with no violation, XOR FAIL on 6 M1 polygons (0.001188 um2), no sign-off run | A1-06, 6154c10; 024 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 35.4 minutes on a clean clone, beside an ECO, a sign-off run and the own checks (b4c234f before it: 41.4 minutes); later commits change documents, records and the record rows of `runs/signoff.csv` only | 8a1906d |
 
@@ -39,10 +39,10 @@ Closed:
 - The top's floorplan from the beat data flow (run 019): a die 1.30 times taller than wide with 10.176 um channels, the 614 stream pins over 307 um of the west edge at 0.5 um on M4 and M6, the input registers in a 16 um stripe behind them, the holders, parser and status beside it, input taps 40 ps ahead of the tree, a V6 cut pitch in the grid, spares by the reach rule, design repair after the chain order, and a global route with no overflow and +2.9 ps (`runs/input_region_018.png` and `runs/input_region_019.png` show the west column before and after).
 - Scan ports false in mode func, with `make check-scan-paths-top` and `check-scan-paths-lane` showing that the scan inputs reach only scan data pins, that each scan output ends a chain and that scan_en reaches every scan flop.
 - Stepping A1 specification, RTL patches (`eco/`, 0 and 15 gates), testbench (`make a1-bench`, 12 of 12 on the A1 RTL, failing on the A0 RTL), the GDS XOR (`make xor-lane`), the ECO gate count and the hand-off views (`make handoff`), each own check with a failing twin.
-- Own checks, each seen failing on a broken input: utilization at 53% within half a point (a twin on each side), SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), and flat timing across the hierarchy (`make flat-timing`).
+- Own checks, each seen failing on a broken input: utilization at 53% within half a point (a twin on each side), SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), flat timing across the hierarchy (`make flat-timing`), and the top's static drop with each lane's current spread along its supply straps (`make check-ir-top`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top is not signed off. Run 024 takes the fences away after global placement, so every cell is legalized beside its place (run 023's detailed placer had packed the parser into a ring at its fence's edges, `runs/023-024-top-fences.rst`). Its detailed route ended clean after eight iterations (1 hour 48 minutes, 12 threads, 31.7 GB), and the routed hold ECO placed 104 buffers and routed again to no violation. The flow's slew repeaters routed their nets on M2 to M4 where the A0 wires ran on M7, and cost the lanes' reset path 880 ps, so they are off at the top and the database after the hold ECO is the routed top (`runs/024-top-routed.rst`, `runs/top_routed.png`). Its sign-off passed setup in both modes, routing, LVS, clocks (port registers within 30 ps, clock slew within 60 ps at TT), macros and most other checks. It failed on the IR drop (28.5% on VDD and 26.1% on VSS against 2.5%, worst at lane 7, cause not found), on 14 pins over the slew limit (scan_out port buffers driving 213 to 293 um of M7, and lane_status nets), on shift hold at the scan inputs (-9.6 ps), and on 136 crossings from the scan inputs into the lanes' scan inputs in mode func that the configuration did not list (now listed as static, after which `--only crossings` passed). Its DRC was stopped after 82 of the top's 531 windows (41 minutes at 8 jobs), so DRC, levels, goals and the record row were not judged. The electrical ECO stage (`make eco-electrical-top`) ran twice: the first run was stopped in its router's second iteration, and the second routed to 1 marker and then stopped on a memory fault (double free) as the held wires were put back, so no database came of it; its hold listing also missed the pins that sign-off finds. The ready cone keeps +24.1 ps of routed setup at SS in A0, not the plan's 100 ps. On the routed top the four-state, scan shift and target checks of both levels pass, flat timing in mode shift meets setup but misses hold at the lanes' scan inputs by up to 9.4 ps and puts the top's port registers -20.2 to +36.9 ps about their mean at SS, and flat timing cannot run in mode func: the false scan inputs leave the 160 chain heads' scan data pins unconstrained, which the check refuses (`runs/024-top-routed.rst`, section 6). The views of the routed top were not written.
+- The top is not signed off. Run 024 routed it clean without fences after global placement (`runs/023-024-top-fences.rst`), with the routed hold ECO; the flow's slew repeaters are off at the top because their reroute on M2 to M4 cost the lanes' reset path 880 ps (`runs/024-top-routed.rst`). Run 025 rebuilt its supply grid above M7 on the routed database (`make regrid-top`, M8 and M9 straps of 1.92 um on a 6-um pitch, 9 x 12 pads over the whole die; `runs/025-top-supply-grid.rst`). Its sign-off passed 25 checks, DRC (no marker beyond the stock rules, 531 of 2,655 windows, 2 hours 29 minutes at 11 jobs), LVS, routing, setup (+20.1 ps at SS), func hold (+4.9 ps at FF) and clocks among them, and failed only on a stale pending row, since removed. Open: the IR drop reads 4.47% on VDD and 4.03% on VSS because the analysis puts each lane's current at the centres of its full-width supply straps, a `tool:` row for which `make check-ir-top` stands in (0.74% and 0.71%, each lane's current along its straps); mode shift misses hold at the scan inputs by 10.0 ps at SS; 19 pins exceed the slew limit, up to 429.1 ps (scan_out port buffers driving 213 to 293 um of M7, and lane_status nets), five more than in run 024 because the denser M8 straps add coupling to the M7 nets. The electrical ECO stage (`make eco-electrical-top`) has not yet written a database. Flat timing (`make flat-timing`) now runs in mode func, with the 160 scan chain heads accepted, and misses setup by 34.2 ps at SS (ready cone and status outputs) and hold by up to 12.4 ps (east outputs, lane 4's link inputs, a lane scan input), with the port registers -23.1 to +36.6 ps about their mean at SS; the ready cone keeps +20.1 ps of routed setup at sign-off, not the plan's 100 ps. The views of the routed top were not written.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
 - Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`): on the final lane of run 022 it ended without error in 43.6 minutes at 3 threads, and the result can be repeated from the committed files. The whole `signoff run signoff/wde_lane_a1.toml` of that lane passed 28 checks (routing, DRC, LVS, equivalence, timing, the A1 bench, mutants and the rest); it failed only on its missing record row, and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. A second whole run with `--record` wrote the configuration's rows to `runs/signoff.csv` and passed 27 checks, but its routing check was ended by the kernel for memory (openroad exited with -9) while other runs shared the machine, where the first run had passed it (6 of 6), so neither run gave SIGNOFF OPEN. Change 1 at the top (`make eco-top`) ran on the routed top of run 024: its 27 nets routed among held wires to no violation in about 5 minutes, the gate count passes (15 gates), the ready cone keeps +21.6 ps of setup at SS and +5.6 ps of hold at FF, but `make xor-top` fails on 6 small M1 polygons (0.001188 um2 in all), most likely V1 enclosures at the moved pins, since the top's ECO does not give each pin an access point inside the pin as the lane's does (`runs/024-top-routed.rst`). No sign-off of the A1 top has run.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
@@ -62,9 +62,12 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make synth-lane`, `place-lane`, `cts-lane`, `grt-lane`, `route-lane`, `final-lane` | the lane from RTL to GDS, each from the previous stage's database; `route-lane` ends with the ECOs on the routed wires (threshold voltage swaps, hold buffers, slew repeaters) |
 | `make abstract-lane` | the lane's LEF and its Liberty views at SS, TT and FF, one corner a session |
 | `make synth-top`, `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top` | the same for the top, with the lane's views; `route-top` ends with the routed threshold voltage swap and hold ECO (`make route-eco-top` alone; the slew repeaters are off at the top, `TOP_SLEW_ECO`), each skipped where it lists nothing |
+| `make regrid-top` | rebuilds the supply grid of `flow/wde_top/pdn.tcl` on the routed top, stopping if any wire or via below M8 differs; `final-top` runs after it |
+| `make supply-points-top` | the pads of the IR analysis in `signoff/wde_top_supply.toml`, from the top's grid (`SUPPLY_ODB`) |
 | `make eco-electrical-top` | slew repeaters on the listed nets alone and shift hold cells on the routed top, routed among held wires; `final-top` runs after it (not yet taken through) |
 | `make signoff` | both levels to GDS, `signoff run` on each, the same for both levels of stepping A1, then every own check with its failing twin |
 | `make signoff-lane-a1`, `make signoff-top-a1` | `signoff run` of one A1 configuration, after its ECO, its netlist from the A1 RTL and the A1 bench; `make abstract-lane-a1` writes the A1 lane's views for the A1 top |
+| `make check-ir-top`, `check-ir-top-fails` | the top's static drop on both rails with each lane's current along its supply straps, the sign-off run's power table and the supply table's pads as the only sources, and its twin on a table of one pad |
 | `make check-targets-lane`, `make check-targets-top`, `make scan-lane`, `make scan-top`, `make flat-timing`, `make fourstate` | the own checks (utilization at 53% within half a point, SLVT share, spares, scan paths of mode func, scan shift, flat timing, reset), each with a `-fails` twin on a broken copy |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make a1-rtl`, `a1-lint`, `a1-gates` | the stepping A1 RTL from the frozen RTL and the patches in `eco/`, its lint and its gate estimate, each check with a `-fails` twin |
