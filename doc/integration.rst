@@ -253,30 +253,27 @@ The frozen M1 check of the lane's sign-off (version 1.6d) counts each of the 16 
 11 Open items
 =============
 
-The design is not signed off. The lane is signed off (SIGNOFF PASS in runs 019 and 022). The sign-off of the top in run 024 was stopped in its DRC check and printed no verdict, and it failed on the IR drop, the slew, the hold of mode ``shift`` and 136 unlisted crossings. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane, and the top of run 024 was placed with the final lane views of run 022. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
+The design is not signed off. The lane is signed off (SIGNOFF PASS in runs 019 and 022). The sign-off of the top in run 025, the routed top of run 024 with the supply grid of section 7, passed 25 checks, DRC, LVS, routing, setup and clocks among them, and failed only on a stale pending row, since removed. It stays open on the IR drop, the slew and the hold of mode ``shift``. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane, and the top of run 024 was placed with the final lane views of run 022. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
 
 ==========================  ================================================================================  =================
 Item                        Figure                                                                            Run
 ==========================  ================================================================================  =================
-top IR drop                 28.5% VDD, 26.1% VSS against 2.5%, worst at ``u_lane_7``, LVS clean, cause not    top 024
-                            found, 2.06% in the flow's own analysis
-top slew                    14 pins over 320 ps at SS, worst 416.6 ps: nine ``scan_out`` port buffers         top 024
-                            driving 213 to 293 um of M7, five inputs from ``lane_status`` pins of lanes 3
-                            and 4
-top hold, mode shift        -9.6 ps at SS on 1 endpoint (``scan_in[0]`` to ``spare_405_flop/SI``), -5.9 ps    top 024
-                            at FF on 4, mode func met (+5.1 ps at FF)
-top DRC                     not judged, the check stopped after 82 of 531 windows, so levels, goals and       top 024
-                            record were not judged either
-top crossings               136 crossings from the scan inputs into the lanes' scan inputs in mode func had   top 024
-                            no entry, now listed as static, not judged again
+top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with each lane's current at the    top 025
+                            centres of its supply straps (a ``tool:`` row); 0.74% and 0.71% in
+                            ``make check-ir-top``, with the current along the straps
+top slew                    19 pins over 320 ps at SS, worst 429.1 ps: ``scan_out`` port buffers driving      top 025
+                            213 to 293 um of M7, inputs from ``lane_status`` pins of lanes 3 and 4
+top hold, mode shift        -10.0 ps at SS on 1 endpoint (``scan_in[0]`` to ``spare_405_flop/SI``), -5.0 ps   top 025
+                            at FF on 5, mode func met (+4.9 ps at FF)
 top electrical ECO          stopped in its router's second iteration (93 markers after the first), no         top 024
                             database, and its hold listing missed the scan input pins that sign-off finds
-ready cone setup            +24.1 ps at SS in A0 against the plan's 100 ps, +21.6 ps with change 1 of A1      top 024
+ready cone setup            +20.1 ps at SS in A0 at sign-off against the plan's 100 ps, +21.6 ps with         top 025
+                            change 1 of A1 on the top of run 024
 input tap advance           40 ps, less than half of the stream inputs' derate penalty, 1,212 hold buffers    top 019
                             on the stream inputs
-flat timing                 not run on the current outline, setup -190.0 ps, into lanes 0 to 3 -95.1 ps,      018
-                            hold -15.5 ps at FF on the top of run 018
-own checks of the top       scan shift, targets and four-state not run on the routed top                      top 024
+flat timing                 func: setup -34.2 ps at SS (ready cone, status outputs), hold -11.5 ps at FF      top 025
+                            (east outputs, lane 4's link inputs); shift: hold -12.4 ps at SS; port
+                            registers -23.1 to +36.6 ps about their mean at SS
 top views                   no LEF or Liberty view written from the routed top                                top 024
 A1 lane sign-off            SIGNOFF FAIL on its missing record row alone, 28 checks passed                    A1-06
 A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-06
@@ -285,4 +282,4 @@ A1 top                      XOR FAIL on 6 M1 polygons (0.001188 um2), no sign-of
 cell count                  485,473 against the estimate of 224,000                                           lane 022, top 024
 ==========================  ================================================================================  =================
 
-The cut pitch in the grid's M6 to M7 via arrays, which addresses the 59,981 V6 spacing markers of run 018, is in the top of run 024, but no DRC of the current outline has judged it. The slew repeaters of the flow are off at the top, since in run 024 they routed their nets on M2 to M4 where the A0 wires ran on M7 and cost the lanes' reset path 880 ps of setup.
+The cut pitch in the grid's M6 to M7 via arrays, which addresses the 59,981 V6 spacing markers of run 018, is in the top, and the DRC of run 025 found no marker beyond the stock rules. The slew repeaters of the flow are off at the top, since in run 024 they routed their nets on M2 to M4 where the A0 wires ran on M7 and cost the lanes' reset path 880 ps of setup.

@@ -5,7 +5,7 @@ Mangalia-WDE Release Notes
 1 Release 1.0
 =============
 
-Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views of ``make handoff``, built by ``make signoff`` from one commit and judged by ``signoff run --release`` on each of the four sign-off configurations. Release 1.0 has not been cut. The top of stepping A0 has no clean detailed route yet, so neither top configuration has a routed database to judge, and the release would rest on no ``make signoff`` run.
+Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views of ``make handoff``, built by ``make signoff`` from one commit and judged by ``signoff run --release`` on each of the four sign-off configurations. Release 1.0 has not been cut. The top of stepping A0 is routed and judged (run 025) but not signed off, and the release would rest on no ``make signoff`` run.
 
 2 Verdicts
 ==========
@@ -16,7 +16,7 @@ The following table gives the latest verdict of each configuration and the run t
 Configuration    Latest verdict                              Run
 ===============  ==========================================  ======================================
 ``wde_lane``     SIGNOFF PASS, 29 checks                     lane run 022 (019: PASS, 28 checks)
-``wde_top``      no verdict, DRC stopped (section 3)         run 024, routed with its hold ECO
+``wde_top``      SIGNOFF FAIL, 25 checks passed (section 3)  run 025, run 024 with the new grid
 ``wde_lane_a1``  SIGNOFF FAIL, 28 checks passed              run A1-06, failing on its record row
 ``wde_top_a1``   not run                                     change 1 routed on run 024
 ===============  ==========================================  ======================================
@@ -28,6 +28,6 @@ Configuration    Latest verdict                              Run
 
 Every open sign-off item stands in ``signoff/pending`` with its figure, and the README lists the rest. The main ones are these:
 
-- The top (run 024) is routed clean, with setup met in both modes, LVS, routing and clocks passing, but its IR drop reads 28.5% on VDD and 26.1% on VSS against 2.5%, 14 pins exceed the slew limit, the shift mode misses hold at the scan inputs by 9.6 ps, and its DRC has not been judged (``runs/024-top-routed.rst``).
+- The top (run 025) passed 25 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, routing, setup and clocks among them, and failed only on a stale pending row, since removed. It stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row; 0.74% in ``make check-ir-top``), on 19 pins over the slew limit and on shift hold at the scan inputs (-10.0 ps) (``runs/025-top-supply-grid.rst``).
 - Change 1 of stepping A1 is routed on the top of run 024 with a gate count of 15, but the XOR of A0 and A1 finds 6 small M1 polygons, and no sign-off of the A1 top has run. The whole run of ``wde_lane_a1`` passed 28 checks and failed only on its missing record row, with its frozen M1 item open as a ``tool:`` row. A second run with ``--record`` wrote its record rows, but its routing check was ended by the kernel for memory, so no run of this configuration has given SIGNOFF OPEN yet.
 - ``make signoff`` has not run end to end from a clean checkout.

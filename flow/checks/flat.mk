@@ -18,8 +18,9 @@ FLAT_RUNS         ?= func-slow func-fast shift-slow shift-fast
 
 # One mode and one corner a session. OpenSTA's path group searches crashed
 # (signal 11) on two threads, and the sessions were only seen to pass on one.
-# $(1) mode, $(2) corner, $(3) top netlist, $(4) lanes, $(5) output folder
-flat_sta = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(5)/$(1)_$(2) \
+# $(1) mode, $(2) corner, $(3) top netlist, $(4) lanes, $(5) output folder,
+# $(6) constraints in place of the mode's own
+flat_sta = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(5)/$(1)_$(2) FLAT_SDC=$(6) \
   FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_LANES="$(4)" \
   sta -threads 1 -no_init -no_splash -exit flow/checks/flat_timing.tcl > $(5)/$(1)_$(2).log 2>&1
@@ -47,13 +48,15 @@ $(FLAT_SESSIONS): flat-session-%:
 # ---- The check on broken inputs ----------------------------------------------
 
 # Each broken input must stop the session as one that cannot run (status 1),
-# not as a slack failure: a lane path that matches no instance, and a top
-# netlist whose lane 3 has lost its clock.
+# not as a slack failure: a lane path that matches no instance, a top netlist
+# whose lane 3 has lost its clock, and constraints without the port budgets,
+# whose unconstrained ports the accepted scan chain heads must not cover.
 FLAT_BROKEN = $(FLAT_OUT)/broken
 
-# $(1) top netlist, $(2) lanes, $(3) description, $(4) causes that may be named
+# $(1) top netlist, $(2) lanes, $(3) description, $(4) causes that may be named,
+# $(5) constraints in place of the mode's own
 define flat_expect_stop
-	if $(call flat_sta,func,slow,$(1),$(2),$(FLAT_BROKEN)); then \
+	if $(call flat_sta,func,slow,$(1),$(2),$(FLAT_BROKEN),$(5)); then \
 	  echo "flat timing passed $(3)"; exit 1; \
 	else \
 	  status=$$?; grep -h '^FAIL.*cannot run' $(FLAT_BROKEN)/func_slow.log; \
@@ -72,3 +75,7 @@ flat-timing-fails:
 	@grep -q 'wde_lane u_lane_3 (\.clk()' $(FLAT_BROKEN)/top_cut_clock.v || \
 	  { echo "the clock of u_lane_3 was not found in $(FLAT_TOP_NETLIST)"; exit 1; }
 	@$(call flat_expect_stop,$(FLAT_BROKEN)/top_cut_clock.v,$(FLAT_LANES),a top netlist with a cut lane clock,u_lane_3\|check_setup)
+	@sed '/^source constraints\/wde_top_ports.tcl/d' constraints/wde_top_func.sdc > $(FLAT_BROKEN)/no_ports.sdc
+	@! cmp -s constraints/wde_top_func.sdc $(FLAT_BROKEN)/no_ports.sdc || \
+	  { echo "the port constraints were not found in constraints/wde_top_func.sdc"; exit 1; }
+	@$(call flat_expect_stop,$(FLAT_TOP_NETLIST),$(FLAT_LANES),constraints without the port budgets,check_setup,$(FLAT_BROKEN)/no_ports.sdc)
