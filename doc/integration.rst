@@ -275,7 +275,7 @@ flat timing                 func: setup -34.2 ps at SS (ready cone, status outpu
                             (east outputs, lane 4's link inputs); shift: hold -12.4 ps at SS; port
                             registers -23.1 to +36.6 ps about their mean at SS
 top views                   no LEF or Liberty view written from the routed top                                top 024
-A1 lane sign-off            SIGNOFF FAIL on its missing record row alone, 28 checks passed                    A1-06
+A1 lane sign-off            SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 tool item              A1-06
 A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-06
 A1 top                      XOR FAIL on 6 M1 polygons (0.001188 um2), no sign-off run                         A1-07
 ``make signoff``            not run end to end from a clean checkout, its parts ran separately                none

@@ -17,7 +17,7 @@ Configuration    Latest verdict                              Run
 ===============  ==========================================  ======================================
 ``wde_lane``     SIGNOFF PASS, 29 checks                     lane run 022 (019: PASS, 28 checks)
 ``wde_top``      SIGNOFF FAIL, 25 checks passed (section 3)  run 025, run 024 with the new grid
-``wde_lane_a1``  SIGNOFF FAIL, 28 checks passed              run A1-06, failing on its record row
+``wde_lane_a1``  SIGNOFF OPEN, 28 checks passed              run A1-06, judged again with --record
 ``wde_top_a1``   not run                                     change 1 routed on run 024
 ===============  ==========================================  ======================================
 
@@ -29,5 +29,5 @@ Configuration    Latest verdict                              Run
 Every open sign-off item stands in ``signoff/pending`` with its figure, and the README lists the rest. The main ones are these:
 
 - The top (run 025) passed 25 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, routing, setup and clocks among them, and failed only on a stale pending row, since removed. It stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row; 0.74% in ``make check-ir-top``), on 19 pins over the slew limit and on shift hold at the scan inputs (-10.0 ps) (``runs/025-top-supply-grid.rst``).
-- Change 1 of stepping A1 is routed on the top of run 024 with a gate count of 15, but the XOR of A0 and A1 finds 6 small M1 polygons, and no sign-off of the A1 top has run. The whole run of ``wde_lane_a1`` passed 28 checks and failed only on its missing record row, with its frozen M1 item open as a ``tool:`` row. A second run with ``--record`` wrote its record rows, but its routing check was ended by the kernel for memory, so no run of this configuration has given SIGNOFF OPEN yet.
+- Change 1 of stepping A1 is routed on the top of run 024 with a gate count of 15, but the XOR of A0 and A1 finds 6 small M1 polygons, and no sign-off of the A1 top has run. The whole run of ``wde_lane_a1`` with ``--record`` gave SIGNOFF OPEN: 28 checks passed, and its frozen M1 item stays open as a ``tool:`` row.
 - ``make signoff`` has not run end to end from a clean checkout.
