@@ -54,3 +54,6 @@ A1-06,6154c10,wde_lane,6_final (change 2 ECO on a fresh copy of 022; line-end bl
 024,7ffee1b,wde_top,6_final sign-off (func setup at SS; shift hold at SS; IR 28.5% VDD; 14 slew pins; DRC not judged),24.0,,-9.6,,,
 A1-07,b4c234f,wde_top,6_final of change 1 on run 024 (held-wire route of 27 nets; 0 markers; gate count 15; XOR FAIL on 6 M1 polygons; ready cone setup at SS),21.6,,5.6,,0,
 025,5a4f328,wde_top,6_final sign-off after regrid-top (M8 and M9 1.92 um on a 6-um pitch; 9 x 12 pads; IR 4.47% VDD and 4.03% VSS with lane current at pin centres; own spread analysis 0.74%; LVS PASS; 19 slew pins),20.1,,-10.0,,,
+025,2d90b4f,wde_top,6_final flat timing with the lanes of run 022 (func SS setup; func FF hold -11.5 ps; shift SS hold -12.4 ps; port registers -23.1 to +36.6 ps),-34.2,-749.8,-11.5,,,
+025,0560b78,wde_top,6_final sign-off DRC (531 of 2655 windows; no marker beyond the 17 stock rules; SIGNOFF FAIL only on a stale pending row),,,,,0,
+A1-06,2d90b4f,wde_lane,6_final sign-off with --record (SIGNOFF OPEN; 28 passed; frozen M1 tool item),,,,,0,
