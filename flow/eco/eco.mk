@@ -11,7 +11,7 @@ A1_VARIANT      = a1
 LANE_A1_RESULTS = build/flow_lane/results/asap7/wde_lane/$(A1_VARIANT)
 TOP_A1_RESULTS  = build/flow_top/results/asap7/wde_top/a1
 
-.PHONY: xor-lane xor-top xor-lane-fails gate-count-lane gate-count-top gate-count-lane-fails
+.PHONY: xor-lane xor-top xor-lane-fails xor-top-fails gate-count-lane gate-count-top gate-count-lane-fails
 
 # ---- GDS XOR -----------------------------------------------------------------
 
@@ -32,28 +32,35 @@ xor-top:
 	$(call gds_xor,$(XOR_TOP_A0),$(XOR_TOP_A1),$(ECO_OUT)/xor_top.txt)
 
 # Copies of A0 with one M1 polygon and one gate polygon moved, and a missing
-# file, must each fail, and the report must name the frozen layer.
-# $(1) layer, $(2) shift in um, $(3) name
+# file, must each fail, and the report must name the frozen layer and list
+# the moved polygon. The top's copy moves an M1 polygon alone.
+# $(1) A0 GDS, $(2) layer, $(3) shift in um, $(4) name
 define xor_must_fail
-	$(PYTHON_EXE) flow/eco/break_gds.py --gds $(XOR_LANE_A0) --out $(ECO_OUT)/xor_broken_$(3).gds \
-	  --layer $(1) --shift-um $(2)
-	if $(call gds_xor,$(XOR_LANE_A0),$(ECO_OUT)/xor_broken_$(3).gds,$(ECO_OUT)/xor_broken_$(3).txt) > /dev/null; then \
-	  echo "gds_xor passed a moved $(1) polygon"; exit 1; \
+	$(PYTHON_EXE) flow/eco/break_gds.py --gds $(1) --out $(ECO_OUT)/xor_broken_$(4).gds \
+	  --layer $(2) --shift-um $(3)
+	if $(call gds_xor,$(1),$(ECO_OUT)/xor_broken_$(4).gds,$(ECO_OUT)/xor_broken_$(4).txt) > /dev/null; then \
+	  echo "gds_xor passed a moved $(2) polygon"; exit 1; \
 	fi
-	grep -q "^FAIL $(1) " $(ECO_OUT)/xor_broken_$(3).txt || { echo "gds_xor did not name $(1)"; exit 1; }
-	grep "^FAIL" $(ECO_OUT)/xor_broken_$(3).txt
-	rm -f $(ECO_OUT)/xor_broken_$(3).gds
+	grep -q "^FAIL $(2) " $(ECO_OUT)/xor_broken_$(4).txt || { echo "gds_xor did not name $(2)"; exit 1; }
+	grep -q "^ *$(2) *A only " $(ECO_OUT)/xor_broken_$(4).txt || { echo "gds_xor did not list the $(2) polygon"; exit 1; }
+	grep "^FAIL" $(ECO_OUT)/xor_broken_$(4).txt
+	rm -f $(ECO_OUT)/xor_broken_$(4).gds
 endef
 
 xor-lane-fails:
 	mkdir -p $(ECO_OUT)
-	$(call xor_must_fail,19/0,0.036,m1)
-	$(call xor_must_fail,7/0,0.054,gate)
+	$(call xor_must_fail,$(XOR_LANE_A0),19/0,0.036,m1)
+	$(call xor_must_fail,$(XOR_LANE_A0),7/0,0.054,gate)
 	if $(call gds_xor,$(XOR_LANE_A0),$(ECO_OUT)/no_such.gds,$(ECO_OUT)/xor_broken_missing.txt) > /dev/null; then \
 	  echo "gds_xor passed a missing file"; exit 1; \
 	fi
 	grep "^FAIL" $(ECO_OUT)/xor_broken_missing.txt
 	echo "gds_xor failed on every faulty copy, as it must"
+
+xor-top-fails:
+	mkdir -p $(ECO_OUT)
+	$(call xor_must_fail,$(XOR_TOP_A0),19/0,0.036,top_m1)
+	echo "gds_xor failed on the top's faulty copy, as it must"
 
 # ---- Gate count --------------------------------------------------------------
 

@@ -117,6 +117,23 @@ def region(layout, top, key, store):
 
 # ---- XOR ---------------------------------------------------------------------
 
+PLACES = 20
+
+
+# A difference is flattened to be listed, which a large one would not fit.
+def shape_places(key, difference, side, dbu):
+    if difference.count() > 10 * PLACES:
+        return [f"  {key[0]:>4}/{key[1]:<4} {side}  {difference.count()} polygons, not listed"]
+    places = []
+    for polygon in difference.flatten().each():
+        box = polygon.bbox()
+        places.append(f"  {key[0]:>4}/{key[1]:<4} {side}  {box.left * dbu:10.3f} {box.bottom * dbu:10.3f} "
+                      f"{box.right * dbu:10.3f} {box.top * dbu:10.3f}")
+        if len(places) == PLACES:
+            break
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser(description="XOR of two GDS files, layer by layer")
     parser.add_argument("--a", required=True, help="reference GDS (A0)")
@@ -156,6 +173,7 @@ def main():
                 info = layout.get_info(index)
                 keys.add((info.layer, info.datatype))
 
+        places = []
         lines.append("")
         lines.append(f"{'layer':<9} {'name':<18} {'class':<10} {'XOR um2':>12} {'XOR polygons':>13}  verdict")
         for key in sorted(keys):
@@ -174,6 +192,13 @@ def main():
                     failures.append(f"{key[0]}/{key[1]} ({names.get(key, 'unnamed')}) differs by {area:.6f} um2")
             lines.append(f"{key[0]:>4}/{key[1]:<4} {names.get(key, 'unnamed'):<18} "
                          f"{'below V1' if frozen else 'V1 and up':<10} {area:>12.6f} {parts:>13}  {verdict}")
+            if frozen and parts:
+                places += shape_places(key, region_a - region_b, "A only", layout_a.dbu)
+                places += shape_places(key, region_b - region_a, "B only", layout_a.dbu)
+        if places:
+            lines.append("")
+            lines.append(f"Differences below V1, at most {PLACES} of each side of a layer (um):")
+            lines += places
         lines.append("")
         lines.append("Text labels are not compared.")
     except XorError as error:
