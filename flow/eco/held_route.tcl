@@ -3,12 +3,16 @@
 # Detailed route of a few nets among held wires
 # ==============================================================================
 
-# Every other routed net becomes special for the router, with its wires
-# copied as special wires, which the router takes as fixed. Its own wires are
-# detached meanwhile and attached again afterwards, and its guides are dropped
-# (DRT-0218). Only held wires within 3 um of the new guides stay as
-# obstacles, so the router works on the touched nets' neighbourhood alone.
-proc held_route {block to_route report pin_access} {
+source [file dirname [info script]]/eco_wires.tcl
+
+# Every other routed net becomes special for the router, with its wires and
+# the router's patches copied as special wires, which the router takes as
+# fixed. Its own wires are detached meanwhile and attached again afterwards,
+# and its guides are dropped (DRT-0218). Only held wires within 3 um of the
+# new guides stay as obstacles, so the router works on the touched nets'
+# neighbourhood alone.
+# The router stops after the given number of iterations (none, its default).
+proc held_route {block to_route report pin_access {iterations {}}} {
   set units [$block getDbUnitsPerMicron]
   foreach net $to_route {
     if {[$net getWire] ne "NULL"} {
@@ -17,6 +21,7 @@ proc held_route {block to_route report pin_access} {
   }
 
   set held {}
+  set patches 0
   set path  [odb::new_dbWirePath]
   set shape [odb::new_dbWirePathShape]
   foreach net [$block getNets] {
@@ -42,6 +47,12 @@ proc held_route {block to_route report pin_access} {
       }
     }
     odb::delete_dbWirePathItr $iterator
+    foreach patch [wire_patches [$net getWire]] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+      lappend extent $x1 $y1 $x2 $y2
+      incr patches
+    }
     $net clearGuides
     $net setSpecial
     lappend held $net
@@ -53,7 +64,7 @@ proc held_route {block to_route report pin_access} {
     set bounds($net) [list [tcl::mathfunc::min {*}[join $xs]] [tcl::mathfunc::min {*}[join $ys]] \
       [tcl::mathfunc::max {*}[join $xs]] [tcl::mathfunc::max {*}[join $ys]]]
   }
-  puts "held_route: [llength $to_route] nets to route, [llength $held] nets held"
+  puts "held_route: [llength $to_route] nets to route, [llength $held] nets held with $patches patches"
 
   # Global routes of the touched nets
   source $::env(FASTROUTE_TCL)
@@ -93,11 +104,14 @@ proc held_route {block to_route report pin_access} {
   }
   puts "held_route: $obstacles of [llength $held] held nets near the new guides"
 
-  if {$pin_access} {
-    detailed_route -output_drc $report -verbose 1
-  } else {
-    detailed_route -output_drc $report -verbose 1 -no_pin_access
+  set options [list -output_drc $report -verbose 1]
+  if {!$pin_access} {
+    lappend options -no_pin_access
   }
+  if {$iterations ne ""} {
+    lappend options -droute_end_iter $iterations
+  }
+  detailed_route {*}$options
 
   # Held wires back
   set cleared 0

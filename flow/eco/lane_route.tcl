@@ -3,6 +3,8 @@
 # Lane ECO routing around held wires
 # ==============================================================================
 
+source [file dirname [info script]]/eco_wires.tcl
+
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -46,7 +48,6 @@ foreach net $touched {
 set held {}
 set path [odb::new_dbWirePath]
 set shape [odb::new_dbWirePathShape]
-set decoder [odb::dbWireDecoder]
 set patch_count 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -72,33 +73,11 @@ foreach net [$block getNets] {
   }
   odb::delete_dbWirePathItr $iterator
 
-  # The path iterator skips the router's patches (RECT opcode 14 and three
-  # operands, offsets from the point before), which the router must see too.
-  set wire [$net getWire]
-  set patches {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    if {([$wire getOpcode $index] & 31) == 14} {
-      lappend patches [lmap step {0 1 2 3} { $wire getData [expr {$index + $step}] }]
-    }
-  }
-  if {[llength $patches]} {
-    $decoder begin $wire
-    set count 0
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
-        lassign [$decoder getPoint] x y
-      } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-        lassign [lindex $patches $count] dx1 dy1 dx2 dy2
-        set box [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-        odb::dbSBox_create $special [$decoder getLayer] {*}$box NONE
-        lappend extent {*}$box
-        incr count
-      }
-    }
-    if {$count != [llength $patches]} {
-      utl::error FLW 966 "[$net getName] has [llength $patches] patches, $count decoded"
-    }
-    incr patch_count $count
+  foreach patch [wire_patches [$net getWire]] {
+    lassign $patch layer x1 y1 x2 y2
+    odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+    lappend extent $x1 $y1 $x2 $y2
+    incr patch_count
   }
   $net clearGuides
   $net setSpecial
@@ -273,46 +252,7 @@ puts "eco: $cleared held nets had router wires, $moved held nets differ from A0"
 
 # ---- Landings ----------------------------------------------------------------
 
-# New wires on M1 beyond the V1 landings would break the frozen first metal,
-# and a landing away from its pin's access point leaves a pad that A0 lacks.
-set m1_segments 0
-set landings 0
-set strays {}
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    utl::error FLW 964 "[$net getName] is not routed"
-  }
-  set points {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x0 y0
-    foreach access [$iterm getPrefAccessPoints] {
-      lassign [$access getPoint] x y
-      lappend points [list [expr {$x0 + $x}] [expr {$y0 + $y}]]
-    }
-  }
-  set iterator [odb::new_dbWirePathItr]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $shape]} {
-      set box [odb::dbWirePathShape_shape_get $shape]
-      if {![$box isVia]} {
-        if {[[$box getTechLayer] getName] eq "M1"} {
-          incr m1_segments
-        }
-        continue
-      }
-      set via [$box getTechVia]
-      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
-      set point [odb::dbWirePathShape_point_get $shape]
-      incr landings
-      if {[lsearch -exact $points [list [$point getX] [$point getY]]] < 0} {
-        lappend strays "[$net getName] [$point getX] [$point getY]"
-      }
-    }
-  }
-  odb::delete_dbWirePathItr $iterator
-}
+lassign [check_landings $touched] m1_segments landings strays
 puts "eco: $m1_segments wire segments on M1, $landings V1 landings, [llength $strays] away from their access points"
 foreach stray $strays {
   puts "eco: landing off its access point: $stray"
