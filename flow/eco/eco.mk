@@ -232,25 +232,61 @@ synth-top-a1: a1-rtl
 	$(TOP_A1) VERILOG_FILES="$(TOP_A1_RTL)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 # The ECO reads the routed A0 top and writes the fill stage of the variant a1,
-# from which the flow's final step writes the A1 views. On a database with
-# global routes alone (ECO_DETAILED_ROUTE=0) it writes the global route stage
-# of the variant a1 instead and stops there.
+# from which the flow's final step writes the A1 views. The edits
+# (top_ready_credit.tcl) name the nets to route, access_points.py gives their
+# pins landings that keep M1, as on the lane, and top_route.tcl routes them
+# among the held wires. The nets of any router marker, held ones included,
+# get their landings and are routed again, at most ECO_TOP_PASSES times. On a
+# database with global routes alone (ECO_DETAILED_ROUTE=0) the edits write
+# the global route stage of the variant a1 instead, and the ECO stops there.
 ECO_TOP_INPUT      ?= $(TOP_RESULTS)/6_final.odb
 ECO_DETAILED_ROUTE ?= 1
-ECO_TOP_STAGE       = $(if $(filter 1,$(ECO_DETAILED_ROUTE)),6_1_fill,5_1_grt)
+ECO_TOP_STAGE       = $(if $(filter 1,$(ECO_DETAILED_ROUTE)),6_0_eco_edit,5_1_grt)
+ECO_TOP_PASSES      = 2
+TOP_A1_REPORTS      = build/flow_top/reports/asap7/wde_top/a1
+TOP_A1_LOGS         = build/flow_top/logs/asap7/wde_top/a1
+TOP_ECO_NETS        = $(TOP_A1_REPORTS)/eco_nets.txt
+TOP_ECO_MARKERS     = $(TOP_A1_REPORTS)/eco_marker_nets.txt
 
+# $(1) input, $(2) output, $(3) nets, $(4) nets with the held nets that
+# access_points.py adds, $(5) stem
+top_access = $(ECO_PYTHON) flow/eco/access_points.py --input $(1) --output $(2) --nets $(3) --nets-out $(4) \
+  --report $(TOP_A1_REPORTS)/$(5).txt --pads-out $(TOP_A1_REPORTS)/$(5)_pads.txt \
+  > $(TOP_A1_LOGS)/$(5).log 2>&1 || { tail -n 5 $(TOP_A1_LOGS)/$(5).log; exit 1; }; \
+  grep '^access:' $(TOP_A1_LOGS)/$(5).log
+
+# $(1) input, $(2) output, $(3) nets, $(4) stem
+top_route = timeout $(ECO_TIMEOUT) $(TOP_A1) RUN_SCRIPT=flow/eco/top_route.tcl RUN_LOG_NAME_STEM=$(4) \
+  ECO_INPUT=$(abspath $(1)) ECO_OUTPUT=$(abspath $(2)) ECO_NETS=$(abspath $(3)) ECO_STEM=$(4) \
+  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_MARKER_NETS=$(abspath $(TOP_ECO_MARKERS)) run > /dev/null && \
+  grep '^eco: .* \(V1 landings\|router markers\)' $(TOP_A1_LOGS)/$(4).log
+
+eco-top: SHELL = /bin/bash
 eco-top:
 	test -f $(ECO_TOP_INPUT) -a -f $(basename $(ECO_TOP_INPUT)).sdc
-	mkdir -p $(TOP_A1_RESULTS)
-	rm -f $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb
+	mkdir -p $(TOP_A1_RESULTS) $(TOP_A1_REPORTS) $(TOP_A1_LOGS)
+	rm -f $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb $(TOP_A1_RESULTS)/6_0_eco_*.odb $(TOP_A1_REPORTS)/eco_*
 	timeout $(ECO_TIMEOUT) $(TOP_A1) RUN_SCRIPT=flow/eco/top_ready_credit.tcl RUN_LOG_NAME_STEM=eco_ready_credit \
 	  ECO_INPUT=$(abspath $(ECO_TOP_INPUT)) ECO_OUTPUT=$(abspath $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb) \
-	  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) run
+	  ECO_NETS=$(abspath $(TOP_ECO_NETS)) ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) run
 	test -f $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb
-	cp $(basename $(ECO_TOP_INPUT)).sdc $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).sdc
 ifeq ($(ECO_DETAILED_ROUTE),1)
+	rm -f $(TOP_A1_RESULTS)/6_1_fill.odb
+	$(call top_access,$(TOP_A1_RESULTS)/6_0_eco_edit.odb,$(TOP_A1_RESULTS)/6_0_eco_access.odb,$(TOP_ECO_NETS),$(TOP_A1_REPORTS)/eco_nets_routed.txt,eco_access)
+	$(call top_route,$(TOP_A1_RESULTS)/6_0_eco_access.odb,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_REPORTS)/eco_nets_routed.txt,eco_route)
+	for pass in $$(seq 1 $(ECO_TOP_PASSES)); do \
+	  test -s $(TOP_ECO_MARKERS) || break; \
+	  cp $(TOP_ECO_MARKERS) $(TOP_A1_REPORTS)/eco_nets_$$pass.txt; \
+	  $(call top_access,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_RESULTS)/6_0_eco_access.odb,$(TOP_A1_REPORTS)/eco_nets_$$pass.txt,$(TOP_A1_REPORTS)/eco_nets_routed_$$pass.txt,eco_access_$$pass); \
+	  $(call top_route,$(TOP_A1_RESULTS)/6_0_eco_access.odb,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_REPORTS)/eco_nets_routed_$$pass.txt,eco_route_$$pass) || exit 1; \
+	done
+	test ! -s $(TOP_ECO_MARKERS) || { echo "the router left markers after $(ECO_TOP_PASSES) passes"; exit 1; }
+	cp $(TOP_A1_RESULTS)/6_0_eco_route.odb $(TOP_A1_RESULTS)/6_1_fill.odb
+	cp $(basename $(ECO_TOP_INPUT)).sdc $(TOP_A1_RESULTS)/6_1_fill.sdc
 	$(TOP_A1) do-6_report
 	$(TOP_A1) do-gds
+else
+	cp $(basename $(ECO_TOP_INPUT)).sdc $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).sdc
 endif
 
 # ---- Ready cone timing -------------------------------------------------------

@@ -372,39 +372,18 @@ if {!$detailed} {
   exit
 }
 
-# ---- Route -------------------------------------------------------------------
+# ---- Nets to route -----------------------------------------------------------
 
-# The flow's layer settings apply from M2 up, so that a pin is reached only
-# through V1 and M1 keeps its shapes.
-source [file dirname [info script]]/held_route.tcl
-held_route $block $to_route $::env(REPORTS_DIR)/eco_ready_credit_drc.rpt 0
-puts "eco: routed after [expr {[clock seconds] - $start}] s"
-
-# A wire on M1 beyond the V1 landings would change the frozen first metal.
-set path  [odb::new_dbWirePath]
-set shape [odb::new_dbWirePathShape]
-set m1_segments 0
+# access_points.py gives each pin of these nets a landing that keeps M1, and
+# top_route.tcl routes them among the held wires.
+set handle [open $::env(ECO_NETS) w]
 foreach net $to_route {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    utl::error FLW 1008 "[$net getName] is not routed"
-  }
-  set iterator [odb::new_dbWirePathItr]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $shape]} {
-      set box [odb::dbWirePathShape_shape_get $shape]
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M1"} {
-        incr m1_segments
-      }
-    }
-  }
-  odb::delete_dbWirePathItr $iterator
+  puts $handle "net [$net getName]"
 }
-puts "eco: $m1_segments wire segments on M1 in the routed nets"
+close $handle
 
 foreach inst [concat $spares_used $untouchable] {
   $inst setDoNotTouch 1
 }
 write_db $::env(ECO_OUTPUT)
-puts "eco: written $::env(ECO_OUTPUT) after [expr {[clock seconds] - $start}] s"
+puts "eco: [llength $to_route] nets to route, written $::env(ECO_OUTPUT) after [expr {[clock seconds] - $start}] s"
