@@ -171,8 +171,9 @@ eco-lane-start:
 $(LANE_A1_RESULTS)/a0_6_final.odb:
 	$(MAKE) eco-lane-start
 
-# $(1) input, $(2) output, $(3) nets, $(4) 1 for a new global route, $(5) faults, $(6) log stem
-eco_route = timeout $(ECO_TIMEOUT) $(LANE_A1) RUN_SCRIPT=flow/eco/lane_route.tcl RUN_LOG_NAME_STEM=$(6) \
+# $(1) input, $(2) output, $(3) nets, $(4) 1 for a new global route, $(5) faults, $(6) log stem,
+# $(7) the level's flow command, the lane's if empty
+eco_route = timeout $(ECO_TIMEOUT) $(or $(7),$(LANE_A1)) RUN_SCRIPT=flow/eco/lane_route.tcl RUN_LOG_NAME_STEM=$(6) \
   ECO_INPUT=$(abspath $(1)) ECO_OUTPUT=$(abspath $(2)) ECO_NETS=$(abspath $(3)) ECO_GLOBAL_ROUTE=$(4) \
   ECO_FAULTS=$(if $(5),$(abspath $(5))) ECO_STEM=$(6) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
   ECO_CORNER_BLOCK_NM=$(ECO_CORNER_BLOCK_NM) run
@@ -236,9 +237,11 @@ synth-top-a1: a1-rtl
 # (top_ready_credit.tcl) name the nets to route, access_points.py gives their
 # pins landings that keep M1, as on the lane, and top_route.tcl routes them
 # among the held wires. The nets of any router marker, held ones included,
-# get their landings and are routed again, at most ECO_TOP_PASSES times. On a
-# database with global routes alone (ECO_DETAILED_ROUTE=0) the edits write
-# the global route stage of the variant a1 instead, and the ECO stops there.
+# get their landings and are routed again, at most ECO_TOP_PASSES times.
+# Corner faults against held wires are then mended by the lane's repair
+# passes. On a database with global routes alone (ECO_DETAILED_ROUTE=0) the
+# edits write the global route stage of the variant a1 instead, and the ECO
+# stops there.
 ECO_TOP_INPUT      ?= $(TOP_RESULTS)/6_final.odb
 ECO_DETAILED_ROUTE ?= 1
 ECO_TOP_STAGE       = $(if $(filter 1,$(ECO_DETAILED_ROUTE)),6_0_eco_edit,5_1_grt)
@@ -247,6 +250,7 @@ TOP_A1_REPORTS      = build/flow_top/reports/asap7/wde_top/a1
 TOP_A1_LOGS         = build/flow_top/logs/asap7/wde_top/a1
 TOP_ECO_NETS        = $(TOP_A1_REPORTS)/eco_nets.txt
 TOP_ECO_MARKERS     = $(TOP_A1_REPORTS)/eco_marker_nets.txt
+TOP_ECO_ROUTED      = $(TOP_A1_REPORTS)/eco_nets_all.txt
 
 # $(1) input, $(2) output, $(3) nets, $(4) nets with the held nets that
 # access_points.py adds, $(5) stem
@@ -260,6 +264,12 @@ top_route = timeout $(ECO_TIMEOUT) $(TOP_A1) RUN_SCRIPT=flow/eco/top_route.tcl R
   ECO_INPUT=$(abspath $(1)) ECO_OUTPUT=$(abspath $(2)) ECO_NETS=$(abspath $(3)) ECO_STEM=$(4) \
   ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_MARKER_NETS=$(abspath $(TOP_ECO_MARKERS)) run > /dev/null && \
   grep '^eco: .* \(V1 landings\|router markers\)' $(TOP_A1_LOGS)/$(4).log
+
+# $(1) database, $(2) nets, $(3) faults, $(4) held line ends near the nets
+# of the faults. The held wires are not compared with A0, because the route
+# puts back each one it holds and reports any that differs.
+top_corner_check = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(1) --nets $(2) --faults $(3) \
+  $(if $(4),--ends $(4)) 2>&1 | grep -v 'memory leak'; test $${PIPESTATUS[0]} -eq 0
 
 eco-top: SHELL = /bin/bash
 eco-top:
@@ -281,6 +291,17 @@ ifeq ($(ECO_DETAILED_ROUTE),1)
 	  $(call top_route,$(TOP_A1_RESULTS)/6_0_eco_access.odb,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_REPORTS)/eco_nets_routed_$$pass.txt,eco_route_$$pass) || exit 1; \
 	done
 	test ! -s $(TOP_ECO_MARKERS) || { echo "the router left markers after $(ECO_TOP_PASSES) passes"; exit 1; }
+	cat $(TOP_A1_REPORTS)/eco_nets_routed*.txt | sort -u > $(TOP_ECO_ROUTED)
+	for pass in $$(seq 1 $(ECO_CORNER_PASSES)); do \
+	  if $(call top_corner_check,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_ECO_ROUTED),$(TOP_A1_REPORTS)/eco_corner_$$pass.txt,$(TOP_A1_REPORTS)/eco_corner_ends_$$pass.txt); then \
+	    break; \
+	  fi; \
+	  awk '{ print "net", $$1 }' $(TOP_A1_REPORTS)/eco_corner_$$pass.txt | sort -u > $(TOP_A1_REPORTS)/eco_corner_nets_$$pass.txt; \
+	  cat $(TOP_A1_REPORTS)/eco_corner_$$pass.txt $(TOP_A1_REPORTS)/eco_corner_ends_$$pass.txt > $(TOP_A1_REPORTS)/eco_corner_blocks_$$pass.txt; \
+	  $(call eco_route,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_REPORTS)/eco_corner_nets_$$pass.txt,0,$(TOP_A1_REPORTS)/eco_corner_blocks_$$pass.txt,eco_corner_$$pass,$(TOP_A1)) > /dev/null || exit 1; \
+	  grep '^eco: .*\(V1 landings\|corner blockages\|differ from A0\)' $(TOP_A1_LOGS)/eco_corner_$$pass.log; \
+	done
+	$(call top_corner_check,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_ECO_ROUTED),$(TOP_A1_REPORTS)/eco_corner.txt)
 	cp $(TOP_A1_RESULTS)/6_0_eco_route.odb $(TOP_A1_RESULTS)/6_1_fill.odb
 	cp $(basename $(ECO_TOP_INPUT)).sdc $(TOP_A1_RESULTS)/6_1_fill.sdc
 	$(TOP_A1) do-6_report

@@ -1,6 +1,6 @@
 # ==============================================================================
 # lane_route.tcl
-# Lane ECO routing around held wires
+# ECO routing around held wires, with corner blockages
 # ==============================================================================
 
 source [file dirname [info script]]/eco_wires.tcl
