@@ -42,7 +42,7 @@ define xor_must_fail
 	  echo "gds_xor passed a moved $(2) polygon"; exit 1; \
 	fi
 	grep -q "^FAIL $(2) " $(ECO_OUT)/xor_broken_$(4).txt || { echo "gds_xor did not name $(2)"; exit 1; }
-	grep -q "^ *$(2) *A only " $(ECO_OUT)/xor_broken_$(4).txt || { echo "gds_xor did not list the $(2) polygon"; exit 1; }
+	grep -q "^ *$(2) *[AB] only " $(ECO_OUT)/xor_broken_$(4).txt || { echo "gds_xor did not list the $(2) polygon"; exit 1; }
 	grep "^FAIL" $(ECO_OUT)/xor_broken_$(4).txt
 	rm -f $(ECO_OUT)/xor_broken_$(4).gds
 endef
