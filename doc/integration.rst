@@ -242,12 +242,13 @@ Change    Run       Result
 2, lane   A1-06     15 gates (14 spares and the released tie cell) on the final lane of run 022, no router
                     marker and no corner fault, XOR with no change below V1, equivalence of 294 of 294
                     outputs, whole sign-off SIGNOFF FAIL with 28 checks passed, on its missing record row
-1, top    A1-07     15 gates (14 cells and one spare inverter) on the routed top of run 024, 27 nets routed
-                    among held wires with no marker, ready cone +21.6 ps setup at SS and +5.6 ps hold at FF,
-                    XOR FAIL on 6 M1 polygons (0.001188 um2 in all), no sign-off run
+1, top    A1-08     15 gates (14 cells and one spare inverter) on the routed top of run 024 with its new
+                    grid, each pin of the 27 rerouted nets on an access point of its own, no router marker
+                    and no corner fault, XOR with no change below V1, sign-off equivalence, LVS and
+                    routing pass, frozen M1 a tool item, other sign-off checks not run
 ========  ========  ========================================================================================
 
-The frozen M1 check of the lane's sign-off (version 1.6d) counts each of the 16 new V1 cuts on a spare cell's M1 pin as a change of M1, while the layer-by-layer XOR finds the M1 mask unchanged. The M1 polygons of the top's XOR are most likely V1 enclosures at the moved pins, because the top's ECO lets the router choose its own access points, where the lane's ECO gives each pin an access point inside the pin. Their position was not read from the XOR's output.
+The frozen M1 check of the sign-off (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1, 16 in the lane and 1 at the top (the output of the spare inverter), while the layer-by-layer XOR finds the M1 mask unchanged at both levels. The 6 M1 polygons of the top's XOR in run A1-07 were V1 pads that reach past the ends of pins, five of A0 that its route dropped and one new one, because that ECO let the router land anywhere on a pin. The ready cone timing of change 1 (+21.6 ps setup at SS and +5.6 ps hold at FF) was read in run A1-07 and not again on the route of run A1-08.
 
 11 Open items
 =============
@@ -279,7 +280,8 @@ own checks of the top       scan shift, targets and four-state not run on the ro
 top views                   no LEF or Liberty view written from the routed top                                top 024
 A1 lane sign-off            SIGNOFF FAIL on its missing record row alone, 28 checks passed                    A1-06
 A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-06
-A1 top                      XOR FAIL on 6 M1 polygons (0.001188 um2), no sign-off run                         A1-07
+A1 top                      equivalence, LVS and routing pass, frozen M1 counts 1 new V1 cut (tool item),     A1-08
+                            XOR passes, the other sign-off checks not run
 ``make signoff``            not run end to end from a clean checkout, its parts ran separately                none
 cell count                  485,473 against the estimate of 224,000                                           lane 022, top 024
 ==========================  ================================================================================  =================

@@ -26,7 +26,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 022 |
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 28.5% on VDD and 26.1% on VSS, worst at lane 7 (sign-off, routed, LVS without shorts; the flow's own analysis read 2.06%), cause not found | lane 022, top 024 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top not routed in this commit | lane 022 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run` 28 checks passed, failing only on its missing record row, with the frozen M1 item open as a `tool:` row (a second run with `--record` lost its routing check to the kernel's memory limit); top change 1 on the routed top of run 024: 15 gates (18 pins on 14 cells and one spare inverter), routed among held wires with no violation, XOR FAIL on 6 M1 polygons (0.001188 um2), no sign-off run | A1-06, 6154c10; 024 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run` 28 checks passed, failing only on its missing record row, with the frozen M1 item open as a `tool:` row (a second run with `--record` lost its routing check to the kernel's memory limit); top change 1 on the routed top of run 024 with its new grid: 15 gates (18 pins on 14 cells and one spare inverter), each pin of the rerouted nets on an access point of its own, routed among held wires with no marker and no corner fault, XOR PASS (M1 and every layer below V1 unchanged); sign-off equivalence passes, the frozen M1 item counts the spare inverter's one new V1 cut (a `tool:` row), LVS passes and routing passes when run alone (checks run with `--only`) | A1-06, 6154c10; A1-08, acf25d1 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 35.4 minutes on a clean clone, beside an ECO, a sign-off run and the own checks (b4c234f before it: 41.4 minutes); later commits change documents, records and the record rows of `runs/signoff.csv` only | 8a1906d |
 
 ## Closed and open
@@ -44,7 +44,7 @@ Closed:
 Open (`signoff/pending` lists each sign-off item with its figure):
 - The top is not signed off. Run 024 takes the fences away after global placement, so every cell is legalized beside its place (run 023's detailed placer had packed the parser into a ring at its fence's edges, `runs/023-024-top-fences.rst`). Its detailed route ended clean after eight iterations (1 hour 48 minutes, 12 threads, 31.7 GB), and the routed hold ECO placed 104 buffers and routed again to no violation. The flow's slew repeaters routed their nets on M2 to M4 where the A0 wires ran on M7, and cost the lanes' reset path 880 ps, so they are off at the top and the database after the hold ECO is the routed top (`runs/024-top-routed.rst`, `runs/top_routed.png`). Its sign-off passed setup in both modes, routing, LVS, clocks (port registers within 30 ps, clock slew within 60 ps at TT), macros and most other checks. It failed on the IR drop (28.5% on VDD and 26.1% on VSS against 2.5%, worst at lane 7, cause not found), on 14 pins over the slew limit (scan_out port buffers driving 213 to 293 um of M7, and lane_status nets), on shift hold at the scan inputs (-9.6 ps), and on 136 crossings from the scan inputs into the lanes' scan inputs in mode func that the configuration did not list (now listed as static, after which `--only crossings` passed). Its DRC was stopped after 82 of the top's 531 windows (41 minutes at 8 jobs), so DRC, levels, goals and the record row were not judged. The electrical ECO stage (`make eco-electrical-top`) ran twice: the first run was stopped in its router's second iteration, and the second routed to 1 marker and then stopped on a memory fault (double free) as the held wires were put back, so no database came of it; its hold listing also missed the pins that sign-off finds. The ready cone keeps +24.1 ps of routed setup at SS in A0, not the plan's 100 ps. On the routed top the four-state, scan shift and target checks of both levels pass, flat timing in mode shift meets setup but misses hold at the lanes' scan inputs by up to 9.4 ps and puts the top's port registers -20.2 to +36.9 ps about their mean at SS, and flat timing cannot run in mode func: the false scan inputs leave the 160 chain heads' scan data pins unconstrained, which the check refuses (`runs/024-top-routed.rst`, section 6). The views of the routed top were not written.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
-- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`): on the final lane of run 022 it ended without error in 43.6 minutes at 3 threads, and the result can be repeated from the committed files. The whole `signoff run signoff/wde_lane_a1.toml` of that lane passed 28 checks (routing, DRC, LVS, equivalence, timing, the A1 bench, mutants and the rest); it failed only on its missing record row, and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. A second whole run with `--record` wrote the configuration's rows to `runs/signoff.csv` and passed 27 checks, but its routing check was ended by the kernel for memory (openroad exited with -9) while other runs shared the machine, where the first run had passed it (6 of 6), so neither run gave SIGNOFF OPEN. Change 1 at the top (`make eco-top`) ran on the routed top of run 024: its 27 nets routed among held wires to no violation in about 5 minutes, the gate count passes (15 gates), the ready cone keeps +21.6 ps of setup at SS and +5.6 ps of hold at FF, but `make xor-top` fails on 6 small M1 polygons (0.001188 um2 in all), most likely V1 enclosures at the moved pins, since the top's ECO does not give each pin an access point inside the pin as the lane's does (`runs/024-top-routed.rst`). No sign-off of the A1 top has run.
+- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`): on the final lane of run 022 it ended without error in 43.6 minutes at 3 threads, and the result can be repeated from the committed files. The whole `signoff run signoff/wde_lane_a1.toml` of that lane passed 28 checks (routing, DRC, LVS, equivalence, timing, the A1 bench, mutants and the rest); it failed only on its missing record row, and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. A second whole run with `--record` wrote the configuration's rows to `runs/signoff.csv` and passed 27 checks, but its routing check was ended by the kernel for memory (openroad exited with -9) while other runs shared the machine, where the first run had passed it (6 of 6), so neither run gave SIGNOFF OPEN. Change 1 at the top (`make eco-top`) now gives each pin of its rerouted nets an access point of its own, as the lane's ECO does (run A1-08, `runs/A1-08-top-m1.rst`). Run A1-07 had let the router land anywhere on a pin, which dropped five A0 V1 pads that reach past their pins and drew one new one, the 6 M1 polygons of its XOR. On the routed top of run 024 with its new grid, the first route kept 3 end-of-line markers between the tie net `spare_504_low` and a held net, which a pass that routed both again mended, and left 6 corner faults against held wires, which one corner pass of the lane's kind mended. `make xor-top` passes with M1 and every layer below V1 unchanged, and the gate count passes (15 gates). The corner pass and the final steps of that run ran by hand with the recipe's commands, and the ready cone timing was not read again. `signoff run signoff/wde_top_a1.toml --only frozen,equiv,routing,lvs` passed equivalence (2,251 of 2,251 outputs, 9,740 of 9,740 registers) and LVS. Its frozen check counts the one new V1 cut on the spare inverter's output pin as a change of M1, as it counts the lane's 16 (a `tool:` row in `signoff/pending`, for which `make xor-top` stands in). Its routing check was ended by the kernel for memory in that run, beside other runs, and passed 6 of 6 items when run again alone (`--only routing`). The other sign-off checks of the A1 top have not run.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - Release 1.0 is not cut: `doc/release.rst` gives the latest verdict of each of the four sign-off configurations.
 - The cell count is 485,473 against the estimate of 224,000 (plan section 1.3).
@@ -73,9 +73,9 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make eco-lane-corner`, `eco-lane-corner-fails` | the corner spacing (20 nm) of the ECO's M2 and M3 wires on the A1 lane, and its failing twin on a copy with two planted faults |
 | `make synth-lane-a1` | the A1 RTL synthesized with the lane's settings, the reference of the A1 equivalence proof |
 | `make synth-top-a1` | the top synthesized from the stepping A1 RTL in the variant `a1`, the reference of the A1 top's equivalence proof |
-| `make eco-top` | change 1 of stepping A1 on the routed A0 top (`flow/eco/top_ready_credit.tcl`, or `ECO_TOP_INPUT`), then the flow's final step and GDS in the variant `a1`; `ECO_DETAILED_ROUTE=0` for a top at global route, which stops after the global route |
+| `make eco-top` | change 1 of stepping A1 on the routed A0 top (`flow/eco/top_ready_credit.tcl`, or `ECO_TOP_INPUT`): an access point of its own for each pin of the rerouted nets (`access_points.py`), the route among held wires (`top_route.tcl`), which routes the nets of any router marker again, the lane's corner passes, then the flow's final step and GDS in the variant `a1`; `ECO_DETAILED_ROUTE=0` for a top at global route, which stops after the global route |
 | `make timing-ready-top`, `timing-ready-top-fails` | setup at SS and hold at FF of the ready register before and after the top's ECO, one corner a session, failing on negative slack or a path that cannot be timed |
-| `make xor-lane`, `make xor-top` | the layer-by-layer XOR of the A0 and A1 GDS (or `XOR_A0`, `XOR_A1`), which fails on any difference below V1; `xor-lane-fails` moves an M1 and a gate polygon |
+| `make xor-lane`, `make xor-top` | the layer-by-layer XOR of the A0 and A1 GDS (or `XOR_A0`, `XOR_A1`), which fails on any difference below V1 and lists where each lies; `xor-lane-fails` moves an M1 and a gate polygon of the lane, `xor-top-fails` an M1 polygon of the top |
 | `make gate-count-lane`, `make gate-count-top` | the gates that an ECO changed (or of `GATE_A0`, `GATE_A1`, databases or netlists), which fails over 30 or on an added, removed, moved or resized cell; `gate-count-lane-fails` |
 | `make handoff HANDOFF_LEVEL=lane HANDOFF_STEPPING=A0` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode under `build/handoff/STEPPING/LEVEL/`, failing on a missing view; `make abstract-top` writes the top's LEF and Liberty; `handoff-fails` |
 | `make picture-lane`, `make picture-top` | the layout pictures under `runs/`: cells coloured by RTL group, SRAMs, lanes, fences and pins, with DRC markers (`PICTURE_DRC=report` or `database`) or global-route overflow (`PICTURE_CONGESTION=report`) as a heat map; `PICTURE_ODB`, `PICTURE` and `PICTURE_RUN` choose the database, the file and the caption, and each has a `-fails` twin |
