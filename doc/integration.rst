@@ -248,7 +248,7 @@ Change    Run       Result
                     routing pass, frozen M1 a tool item, other sign-off checks not run
 ========  ========  ========================================================================================
 
-The frozen M1 check of the sign-off (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1, 16 in the lane and 1 at the top (the output of the spare inverter), while the layer-by-layer XOR finds the M1 mask unchanged at both levels. The 6 M1 polygons of the top's XOR in run A1-07 were V1 pads that reach past the ends of pins, five of A0 that its route dropped and one new one, because that ECO let the router land anywhere on a pin. The ready cone timing of change 1 (+21.6 ps setup at SS and +5.6 ps hold at FF) was read in run A1-07 and not again on the route of run A1-08.
+The frozen M1 check of the sign-off (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1, 16 in the lane and 1 at the top (the output of the spare inverter), while the layer-by-layer XOR finds the M1 mask unchanged at both levels. The 6 M1 polygons of the top's XOR in run A1-07 were V1 pads that reach past the ends of pins, five of A0 that its route dropped and one new one, because that ECO let the router land anywhere on a pin. On the route of run A1-08 the ready cone keeps +17.7 ps of setup at SS (+20.2 ps in A0 with the new grid) and +7.2 ps of hold at FF.
 
 11 Open items
 =============
@@ -271,7 +271,7 @@ top crossings               136 crossings from the scan inputs into the lanes' s
                             no entry, now listed as static, not judged again
 top electrical ECO          stopped in its router's second iteration (93 markers after the first), no         top 024
                             database, and its hold listing missed the scan input pins that sign-off finds
-ready cone setup            +24.1 ps at SS in A0 against the plan's 100 ps, +21.6 ps with change 1 of A1      top 024
+ready cone setup            +20.2 ps at SS in A0 against the plan's 100 ps, +17.7 ps with change 1 of A1      A1-08
 input tap advance           40 ps, less than half of the stream inputs' derate penalty, 1,212 hold buffers    top 019
                             on the stream inputs
 flat timing                 not run on the current outline, setup -190.0 ps, into lanes 0 to 3 -95.1 ps,      018

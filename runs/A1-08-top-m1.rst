@@ -168,6 +168,12 @@ Its first run stopped on its own test, which asked for a polygon that A0
 alone holds, where other M1 shapes cover the polygon's old place. The test
 now takes either side.
 
+``make timing-ready-top`` timed the ready register on the extracted A0 and
+A1 tops, one corner a session. Setup at SS is +20.2 ps in A0 and +17.7 ps
+in A1, both from ``s_axis_tdest[3]``, where run A1-07 read +24.1 and +21.6 ps
+on the top before its new grid. Hold at FF is +7.2 ps in both, and the count
+paths keep +438.7 ps (A0) and +447.7 ps (A1) of setup.
+
 ``make gate-count-top`` counted the same 15 gates as run A1-07 (14 cells
 and ``spare_504_inv``)::
 
@@ -229,6 +235,8 @@ corner faults under 20 nm           not checked                 6, then 0 (1 cor
 ``make xor-top``, M1                6 polygons, 0.001188 um2    0, XOR PASS
 V1 polygons differing               193                         137
 ``make gate-count-top``             15 gates, PASS              15 gates, PASS
+ready cone setup at SS, A1          +21.6 ps                    +17.7 ps (A0 +20.2 ps)
+ready cone hold at FF, A1           +5.6 ps                     +7.2 ps
 sign-off equiv                      not run                     PASS, 6 of 6
 sign-off frozen                     not run                     OPEN, 1 tool item (M1)
 sign-off LVS                        not run                     PASS, 7 of 7
@@ -241,8 +249,8 @@ sign-off routing                    not run                     PASS, 6 of 6, ru
 The recipe of ``make eco-top`` with its corner loop has not run end to end.
 This database comes from the ``make`` run of commit 90a55cf up to its marker
 pass, with the corner pass and the final steps run by hand.
-The ready cone timing (``make timing-ready-top``) was not read on this
-route, and the flow's final report was not compared with run A1-07. The
+The flow's final report was not compared with run A1-07, and
+``make timing-ready-top-fails`` was not run again. The
 electrical ECO, which also uses ``held_route.tcl``, was not run again after
 that file began to hold the router's patches, and neither was ``make
 eco-lane`` after the landing check moved out of ``lane_route.tcl``. The
