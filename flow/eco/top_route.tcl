@@ -74,6 +74,9 @@ if {[file exists $drc_report]} {
   }
 }
 set marker_nets [lsort -unique $marker_nets]
+if {$markers && ![llength $marker_nets]} {
+  utl::error FLW 1016 "$markers router markers name no signal net to route again, listed in $drc_report"
+}
 set handle [open $::env(ECO_MARKER_NETS) w]
 foreach name $marker_nets {
   puts $handle "net $name"
