@@ -248,7 +248,9 @@ sign-off routing                    not run                     PASS, 6 of 6, ru
 
 The recipe of ``make eco-top`` with its corner loop has not run end to end.
 This database comes from the ``make`` run of commit 90a55cf up to its marker
-pass, with the corner pass and the final steps run by hand.
+pass, with the corner pass and the final steps run by hand. The stop in
+``top_route.tcl`` where router markers name no signal net was added after
+this run and has not run on a database.
 The flow's final report was not compared with run A1-07, and
 ``make timing-ready-top-fails`` was not run again. The
 electrical ECO, which also uses ``held_route.tcl``, was not run again after
