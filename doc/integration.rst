@@ -243,12 +243,13 @@ Change    Run       Result
 2, lane   A1-06     15 gates (14 spares and the released tie cell) on the final lane of run 022, no router
                     marker and no corner fault, XOR with no change below V1, equivalence of 294 of 294
                     outputs, whole sign-off SIGNOFF FAIL with 28 checks passed, on its missing record row
-1, top    A1-07     15 gates (14 cells and one spare inverter) on the routed top of run 024, 27 nets routed
-                    among held wires with no marker, ready cone +21.6 ps setup at SS and +5.6 ps hold at FF,
-                    XOR FAIL on 6 M1 polygons (0.001188 um2 in all), no sign-off run
+1, top    A1-08     15 gates (14 cells and one spare inverter) on the routed top of run 024 with its new
+                    grid, each pin of the 27 rerouted nets on an access point of its own, no router marker
+                    and no corner fault, XOR with no change below V1, sign-off equivalence, LVS and
+                    routing pass, frozen M1 a tool item, other sign-off checks not run
 ========  ========  ========================================================================================
 
-The frozen M1 check of the lane's sign-off (version 1.6d) counts each of the 16 new V1 cuts on a spare cell's M1 pin as a change of M1, while the layer-by-layer XOR finds the M1 mask unchanged. The M1 polygons of the top's XOR are most likely V1 enclosures at the moved pins, because the top's ECO lets the router choose its own access points, where the lane's ECO gives each pin an access point inside the pin. Their position was not read from the XOR's output.
+The frozen M1 check of the sign-off (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1, 16 in the lane and 1 at the top (the output of the spare inverter), while the layer-by-layer XOR finds the M1 mask unchanged at both levels. The 6 M1 polygons of the top's XOR in run A1-07 were V1 pads that reach past the ends of pins, five of A0 that its route dropped and one new one, because that ECO let the router land anywhere on a pin. On the route of run A1-08 the ready cone keeps +17.7 ps of setup at SS (+20.2 ps in A0 with the new grid) and +7.2 ps of hold at FF.
 
 11 Open items
 =============
@@ -267,8 +268,8 @@ top hold, mode shift        -10.0 ps at SS on 1 endpoint (``scan_in[0]`` to ``sp
                             at FF on 5, mode func met (+4.9 ps at FF)
 top electrical ECO          stopped in its router's second iteration (93 markers after the first), no         top 024
                             database, and its hold listing missed the scan input pins that sign-off finds
-ready cone setup            +20.1 ps at SS in A0 at sign-off against the plan's 100 ps, +21.6 ps with         top 025
-                            change 1 of A1 on the top of run 024
+ready cone setup            +20.1 ps at SS in A0 at sign-off (run 025) against the plan's 100 ps, +17.7 ps    A1-08
+                            with change 1 of A1 (+20.2 ps in A0, make timing-ready-top)
 input tap advance           40 ps, less than half of the stream inputs' derate penalty, 1,212 hold buffers    top 019
                             on the stream inputs
 flat timing                 func: setup -34.2 ps at SS (ready cone, status outputs), hold -11.5 ps at FF      top 025
@@ -277,7 +278,8 @@ flat timing                 func: setup -34.2 ps at SS (ready cone, status outpu
 top views                   no LEF or Liberty view written from the routed top                                top 024
 A1 lane sign-off            SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 tool item              A1-06
 A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-06
-A1 top                      XOR FAIL on 6 M1 polygons (0.001188 um2), no sign-off run                         A1-07
+A1 top                      equivalence, LVS and routing pass, frozen M1 counts 1 new V1 cut (tool item),     A1-08
+                            XOR passes, the other sign-off checks not run
 ``make signoff``            not run end to end from a clean checkout, its parts ran separately                none
 cell count                  485,473 against the estimate of 224,000                                           lane 022, top 024
 ==========================  ================================================================================  =================

@@ -57,3 +57,4 @@ A1-07,b4c234f,wde_top,6_final of change 1 on run 024 (held-wire route of 27 nets
 025,2d90b4f,wde_top,6_final flat timing with the lanes of run 022 (func SS setup; func FF hold -11.5 ps; shift SS hold -12.4 ps; port registers -23.1 to +36.6 ps),-34.2,-749.8,-11.5,,,
 025,0560b78,wde_top,6_final sign-off DRC (531 of 2655 windows; no marker beyond the 17 stock rules; SIGNOFF FAIL only on a stale pending row),,,,,0,
 A1-06,2d90b4f,wde_lane,6_final sign-off with --record (SIGNOFF OPEN; 28 passed; frozen M1 tool item),,,,,0,
+A1-08,acf25d1,wde_top,6_final of change 1 on run 024 with its new grid (an access point per pin; 1 marker pass and 1 corner pass; XOR PASS; gate count 15; sign-off equiv LVS and routing PASS run with --only; frozen OPEN on its M1 tool item),,,,,0,

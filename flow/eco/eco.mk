@@ -11,7 +11,7 @@ A1_VARIANT      = a1
 LANE_A1_RESULTS = build/flow_lane/results/asap7/wde_lane/$(A1_VARIANT)
 TOP_A1_RESULTS  = build/flow_top/results/asap7/wde_top/a1
 
-.PHONY: xor-lane xor-top xor-lane-fails gate-count-lane gate-count-top gate-count-lane-fails
+.PHONY: xor-lane xor-top xor-lane-fails xor-top-fails gate-count-lane gate-count-top gate-count-lane-fails
 
 # ---- GDS XOR -----------------------------------------------------------------
 
@@ -32,28 +32,35 @@ xor-top:
 	$(call gds_xor,$(XOR_TOP_A0),$(XOR_TOP_A1),$(ECO_OUT)/xor_top.txt)
 
 # Copies of A0 with one M1 polygon and one gate polygon moved, and a missing
-# file, must each fail, and the report must name the frozen layer.
-# $(1) layer, $(2) shift in um, $(3) name
+# file, must each fail, and the report must name the frozen layer and list
+# the moved polygon. The top's copy moves an M1 polygon alone.
+# $(1) A0 GDS, $(2) layer, $(3) shift in um, $(4) name
 define xor_must_fail
-	$(PYTHON_EXE) flow/eco/break_gds.py --gds $(XOR_LANE_A0) --out $(ECO_OUT)/xor_broken_$(3).gds \
-	  --layer $(1) --shift-um $(2)
-	if $(call gds_xor,$(XOR_LANE_A0),$(ECO_OUT)/xor_broken_$(3).gds,$(ECO_OUT)/xor_broken_$(3).txt) > /dev/null; then \
-	  echo "gds_xor passed a moved $(1) polygon"; exit 1; \
+	$(PYTHON_EXE) flow/eco/break_gds.py --gds $(1) --out $(ECO_OUT)/xor_broken_$(4).gds \
+	  --layer $(2) --shift-um $(3)
+	if $(call gds_xor,$(1),$(ECO_OUT)/xor_broken_$(4).gds,$(ECO_OUT)/xor_broken_$(4).txt) > /dev/null; then \
+	  echo "gds_xor passed a moved $(2) polygon"; exit 1; \
 	fi
-	grep -q "^FAIL $(1) " $(ECO_OUT)/xor_broken_$(3).txt || { echo "gds_xor did not name $(1)"; exit 1; }
-	grep "^FAIL" $(ECO_OUT)/xor_broken_$(3).txt
-	rm -f $(ECO_OUT)/xor_broken_$(3).gds
+	grep -q "^FAIL $(2) " $(ECO_OUT)/xor_broken_$(4).txt || { echo "gds_xor did not name $(2)"; exit 1; }
+	grep -q "^ *$(2) *[AB] only " $(ECO_OUT)/xor_broken_$(4).txt || { echo "gds_xor did not list the $(2) polygon"; exit 1; }
+	grep "^FAIL" $(ECO_OUT)/xor_broken_$(4).txt
+	rm -f $(ECO_OUT)/xor_broken_$(4).gds
 endef
 
 xor-lane-fails:
 	mkdir -p $(ECO_OUT)
-	$(call xor_must_fail,19/0,0.036,m1)
-	$(call xor_must_fail,7/0,0.054,gate)
+	$(call xor_must_fail,$(XOR_LANE_A0),19/0,0.036,m1)
+	$(call xor_must_fail,$(XOR_LANE_A0),7/0,0.054,gate)
 	if $(call gds_xor,$(XOR_LANE_A0),$(ECO_OUT)/no_such.gds,$(ECO_OUT)/xor_broken_missing.txt) > /dev/null; then \
 	  echo "gds_xor passed a missing file"; exit 1; \
 	fi
 	grep "^FAIL" $(ECO_OUT)/xor_broken_missing.txt
 	echo "gds_xor failed on every faulty copy, as it must"
+
+xor-top-fails:
+	mkdir -p $(ECO_OUT)
+	$(call xor_must_fail,$(XOR_TOP_A0),19/0,0.036,top_m1)
+	echo "gds_xor failed on the top's faulty copy, as it must"
 
 # ---- Gate count --------------------------------------------------------------
 
@@ -164,8 +171,9 @@ eco-lane-start:
 $(LANE_A1_RESULTS)/a0_6_final.odb:
 	$(MAKE) eco-lane-start
 
-# $(1) input, $(2) output, $(3) nets, $(4) 1 for a new global route, $(5) faults, $(6) log stem
-eco_route = timeout $(ECO_TIMEOUT) $(LANE_A1) RUN_SCRIPT=flow/eco/lane_route.tcl RUN_LOG_NAME_STEM=$(6) \
+# $(1) input, $(2) output, $(3) nets, $(4) 1 for a new global route, $(5) faults, $(6) log stem,
+# $(7) the level's flow command, the lane's if empty
+eco_route = timeout $(ECO_TIMEOUT) $(or $(7),$(LANE_A1)) RUN_SCRIPT=flow/eco/lane_route.tcl RUN_LOG_NAME_STEM=$(6) \
   ECO_INPUT=$(abspath $(1)) ECO_OUTPUT=$(abspath $(2)) ECO_NETS=$(abspath $(3)) ECO_GLOBAL_ROUTE=$(4) \
   ECO_FAULTS=$(if $(5),$(abspath $(5))) ECO_STEM=$(6) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
   ECO_CORNER_BLOCK_NM=$(ECO_CORNER_BLOCK_NM) run
@@ -225,25 +233,81 @@ synth-top-a1: a1-rtl
 	$(TOP_A1) VERILOG_FILES="$(TOP_A1_RTL)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 # The ECO reads the routed A0 top and writes the fill stage of the variant a1,
-# from which the flow's final step writes the A1 views. On a database with
-# global routes alone (ECO_DETAILED_ROUTE=0) it writes the global route stage
-# of the variant a1 instead and stops there.
+# from which the flow's final step writes the A1 views. The edits
+# (top_ready_credit.tcl) name the nets to route, access_points.py gives their
+# pins landings that keep M1, as on the lane, and top_route.tcl routes them
+# among the held wires. The nets of any router marker, held ones included,
+# get their landings and are routed again, at most ECO_TOP_PASSES times.
+# Corner faults against held wires are then mended by the lane's repair
+# passes. On a database with global routes alone (ECO_DETAILED_ROUTE=0) the
+# edits write the global route stage of the variant a1 instead, and the ECO
+# stops there.
 ECO_TOP_INPUT      ?= $(TOP_RESULTS)/6_final.odb
 ECO_DETAILED_ROUTE ?= 1
-ECO_TOP_STAGE       = $(if $(filter 1,$(ECO_DETAILED_ROUTE)),6_1_fill,5_1_grt)
+ECO_TOP_STAGE       = $(if $(filter 1,$(ECO_DETAILED_ROUTE)),6_0_eco_edit,5_1_grt)
+ECO_TOP_PASSES      = 2
+TOP_A1_REPORTS      = build/flow_top/reports/asap7/wde_top/a1
+TOP_A1_LOGS         = build/flow_top/logs/asap7/wde_top/a1
+TOP_ECO_NETS        = $(TOP_A1_REPORTS)/eco_nets.txt
+TOP_ECO_MARKERS     = $(TOP_A1_REPORTS)/eco_marker_nets.txt
+TOP_ECO_ROUTED      = $(TOP_A1_REPORTS)/eco_nets_all.txt
 
+# $(1) input, $(2) output, $(3) nets, $(4) nets with the held nets that
+# access_points.py adds, $(5) stem
+top_access = $(ECO_PYTHON) flow/eco/access_points.py --input $(1) --output $(2) --nets $(3) --nets-out $(4) \
+  --report $(TOP_A1_REPORTS)/$(5).txt --pads-out $(TOP_A1_REPORTS)/$(5)_pads.txt \
+  > $(TOP_A1_LOGS)/$(5).log 2>&1 || { tail -n 5 $(TOP_A1_LOGS)/$(5).log; exit 1; }; \
+  grep '^access:' $(TOP_A1_LOGS)/$(5).log
+
+# $(1) input, $(2) output, $(3) nets, $(4) stem
+top_route = timeout $(ECO_TIMEOUT) $(TOP_A1) RUN_SCRIPT=flow/eco/top_route.tcl RUN_LOG_NAME_STEM=$(4) \
+  ECO_INPUT=$(abspath $(1)) ECO_OUTPUT=$(abspath $(2)) ECO_NETS=$(abspath $(3)) ECO_STEM=$(4) \
+  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_MARKER_NETS=$(abspath $(TOP_ECO_MARKERS)) run > /dev/null && \
+  grep '^eco: .* \(V1 landings\|router markers\)' $(TOP_A1_LOGS)/$(4).log
+
+# $(1) database, $(2) nets, $(3) faults, $(4) held line ends near the nets
+# of the faults. The held wires are not compared with A0, because the route
+# puts back each one it holds and reports any that differs.
+top_corner_check = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(1) --nets $(2) --faults $(3) \
+  $(if $(4),--ends $(4)) 2>&1 | grep -v 'memory leak'; test $${PIPESTATUS[0]} -eq 0
+
+eco-top: SHELL = /bin/bash
 eco-top:
 	test -f $(ECO_TOP_INPUT) -a -f $(basename $(ECO_TOP_INPUT)).sdc
-	mkdir -p $(TOP_A1_RESULTS)
-	rm -f $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb
+	mkdir -p $(TOP_A1_RESULTS) $(TOP_A1_REPORTS) $(TOP_A1_LOGS)
+	rm -f $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb $(TOP_A1_RESULTS)/6_0_eco_*.odb $(TOP_A1_REPORTS)/eco_*
 	timeout $(ECO_TIMEOUT) $(TOP_A1) RUN_SCRIPT=flow/eco/top_ready_credit.tcl RUN_LOG_NAME_STEM=eco_ready_credit \
 	  ECO_INPUT=$(abspath $(ECO_TOP_INPUT)) ECO_OUTPUT=$(abspath $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb) \
-	  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) run
+	  ECO_NETS=$(abspath $(TOP_ECO_NETS)) ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) run
 	test -f $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb
-	cp $(basename $(ECO_TOP_INPUT)).sdc $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).sdc
 ifeq ($(ECO_DETAILED_ROUTE),1)
+	rm -f $(TOP_A1_RESULTS)/6_1_fill.odb
+	$(call top_access,$(TOP_A1_RESULTS)/6_0_eco_edit.odb,$(TOP_A1_RESULTS)/6_0_eco_access.odb,$(TOP_ECO_NETS),$(TOP_A1_REPORTS)/eco_nets_routed.txt,eco_access)
+	$(call top_route,$(TOP_A1_RESULTS)/6_0_eco_access.odb,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_REPORTS)/eco_nets_routed.txt,eco_route)
+	for pass in $$(seq 1 $(ECO_TOP_PASSES)); do \
+	  test -s $(TOP_ECO_MARKERS) || break; \
+	  cp $(TOP_ECO_MARKERS) $(TOP_A1_REPORTS)/eco_nets_$$pass.txt; \
+	  $(call top_access,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_RESULTS)/6_0_eco_access.odb,$(TOP_A1_REPORTS)/eco_nets_$$pass.txt,$(TOP_A1_REPORTS)/eco_nets_routed_$$pass.txt,eco_access_$$pass); \
+	  $(call top_route,$(TOP_A1_RESULTS)/6_0_eco_access.odb,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_REPORTS)/eco_nets_routed_$$pass.txt,eco_route_$$pass) || exit 1; \
+	done
+	test ! -s $(TOP_ECO_MARKERS) || { echo "the router left markers after $(ECO_TOP_PASSES) passes"; exit 1; }
+	cat $(TOP_A1_REPORTS)/eco_nets_routed*.txt | sort -u > $(TOP_ECO_ROUTED)
+	for pass in $$(seq 1 $(ECO_CORNER_PASSES)); do \
+	  if $(call top_corner_check,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_ECO_ROUTED),$(TOP_A1_REPORTS)/eco_corner_$$pass.txt,$(TOP_A1_REPORTS)/eco_corner_ends_$$pass.txt); then \
+	    break; \
+	  fi; \
+	  awk '{ print "net", $$1 }' $(TOP_A1_REPORTS)/eco_corner_$$pass.txt | sort -u > $(TOP_A1_REPORTS)/eco_corner_nets_$$pass.txt; \
+	  cat $(TOP_A1_REPORTS)/eco_corner_$$pass.txt $(TOP_A1_REPORTS)/eco_corner_ends_$$pass.txt > $(TOP_A1_REPORTS)/eco_corner_blocks_$$pass.txt; \
+	  $(call eco_route,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_REPORTS)/eco_corner_nets_$$pass.txt,0,$(TOP_A1_REPORTS)/eco_corner_blocks_$$pass.txt,eco_corner_$$pass,$(TOP_A1)) > /dev/null || exit 1; \
+	  grep '^eco: .*\(V1 landings\|corner blockages\|differ from A0\)' $(TOP_A1_LOGS)/eco_corner_$$pass.log; \
+	done
+	$(call top_corner_check,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_ECO_ROUTED),$(TOP_A1_REPORTS)/eco_corner.txt)
+	cp $(TOP_A1_RESULTS)/6_0_eco_route.odb $(TOP_A1_RESULTS)/6_1_fill.odb
+	cp $(basename $(ECO_TOP_INPUT)).sdc $(TOP_A1_RESULTS)/6_1_fill.sdc
 	$(TOP_A1) do-6_report
 	$(TOP_A1) do-gds
+else
+	cp $(basename $(ECO_TOP_INPUT)).sdc $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).sdc
 endif
 
 # ---- Ready cone timing -------------------------------------------------------

@@ -26,7 +26,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 022 |
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 4.47% on VDD and 4.03% on VSS at sign-off (28.5% and 26.1% in run 024), worst at lane centres, because the analysis puts each lane's current at the centres of its full-width supply straps (a `tool:` row); `make check-ir-top`, which spreads that current along the straps, reads 0.74% and 0.71% | lane 022, top 025, 0560b78 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top: DRC finds no marker beyond the rules that stock blocks break on 531 of its 2,655 windows, LVS and routing pass | lane 022, top 025 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run --record` SIGNOFF OPEN, 28 checks passed, with the frozen M1 item open as a `tool:` row; top change 1 on the routed top of run 024: 15 gates (18 pins on 14 cells and one spare inverter), routed among held wires with no violation, XOR FAIL on 6 M1 polygons (0.001188 um2), no sign-off run | A1-06, 6154c10; 024 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run --record` SIGNOFF OPEN, 28 checks passed, with the frozen M1 item open as a `tool:` row; top change 1 on the routed top of run 024 with its new grid: 15 gates (18 pins on 14 cells and one spare inverter), each pin of the rerouted nets on an access point of its own, routed among held wires with no marker and no corner fault, XOR PASS (M1 and every layer below V1 unchanged); sign-off equivalence passes, the frozen M1 item counts the spare inverter's one new V1 cut (a `tool:` row), LVS passes and routing passes when run alone (checks run with `--only`) | A1-06, 6154c10; A1-08, acf25d1 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 35.4 minutes on a clean clone, beside an ECO, a sign-off run and the own checks (b4c234f before it: 41.4 minutes); later commits change documents, records and the record rows of `runs/signoff.csv` only | 8a1906d |
 
 ## Closed and open
@@ -44,7 +44,7 @@ Closed:
 Open (`signoff/pending` lists each sign-off item with its figure):
 - The top is not signed off. Run 024 routed it clean without fences after global placement (`runs/023-024-top-fences.rst`), with the routed hold ECO; the flow's slew repeaters are off at the top because their reroute on M2 to M4 cost the lanes' reset path 880 ps (`runs/024-top-routed.rst`). Run 025 rebuilt its supply grid above M7 on the routed database (`make regrid-top`, M8 and M9 straps of 1.92 um on a 6-um pitch, 9 x 12 pads over the whole die; `runs/025-top-supply-grid.rst`). Its sign-off passed 25 checks, DRC (no marker beyond the stock rules, 531 of 2,655 windows, 2 hours 29 minutes at 11 jobs), LVS, routing, setup (+20.1 ps at SS), func hold (+4.9 ps at FF) and clocks among them, and failed only on a stale pending row, since removed. Open: the IR drop reads 4.47% on VDD and 4.03% on VSS because the analysis puts each lane's current at the centres of its full-width supply straps, a `tool:` row for which `make check-ir-top` stands in (0.74% and 0.71%, each lane's current along its straps); mode shift misses hold at the scan inputs by 10.0 ps at SS; 19 pins exceed the slew limit, up to 429.1 ps (scan_out port buffers driving 213 to 293 um of M7, and lane_status nets), five more than in run 024 because the denser M8 straps add coupling to the M7 nets. The electrical ECO stage (`make eco-electrical-top`) has not yet written a database. Flat timing (`make flat-timing`) now runs in mode func, with the 160 scan chain heads accepted, and misses setup by 34.2 ps at SS (ready cone and status outputs) and hold by up to 12.4 ps (east outputs, lane 4's link inputs, a lane scan input), with the port registers -23.1 to +36.6 ps about their mean at SS; the ready cone keeps +20.1 ps of routed setup at sign-off, not the plan's 100 ps. The views of the routed top were not written.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
-- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`): on the final lane of run 022 it ended without error in 43.6 minutes at 3 threads, and the result can be repeated from the committed files. The whole `signoff run signoff/wde_lane_a1.toml --record` of that lane gave SIGNOFF OPEN: 28 checks passed (routing, DRC, LVS, equivalence, timing, the A1 bench, mutants and the rest), and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. Change 1 at the top (`make eco-top`) ran on the routed top of run 024: its 27 nets routed among held wires to no violation in about 5 minutes, the gate count passes (15 gates), the ready cone keeps +21.6 ps of setup at SS and +5.6 ps of hold at FF, but `make xor-top` fails on 6 small M1 polygons (0.001188 um2 in all), most likely V1 enclosures at the moved pins, since the top's ECO does not give each pin an access point inside the pin as the lane's does (`runs/024-top-routed.rst`). No sign-off of the A1 top has run.
+- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`): on the final lane of run 022 it ended without error in 43.6 minutes at 3 threads, and the result can be repeated from the committed files. The whole `signoff run signoff/wde_lane_a1.toml --record` of that lane gave SIGNOFF OPEN: 28 checks passed (routing, DRC, LVS, equivalence, timing, the A1 bench, mutants and the rest), and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. Change 1 at the top (`make eco-top`) now gives each pin of its rerouted nets an access point of its own, as the lane's ECO does (run A1-08, `runs/A1-08-top-m1.rst`). Run A1-07 had let the router land anywhere on a pin, which dropped five A0 V1 pads that reach past their pins and drew one new one, the 6 M1 polygons of its XOR. On the routed top of run 024 with its new grid, the first route kept 3 end-of-line markers between the tie net `spare_504_low` and a held net, which a pass that routed both again mended, and left 6 corner faults against held wires, which one corner pass of the lane's kind mended. `make xor-top` passes with M1 and every layer below V1 unchanged, and the gate count passes (15 gates). The corner pass and the final steps of that run ran by hand with the recipe's commands. The ready cone keeps +17.7 ps of setup at SS (+20.2 ps in A0 with the new grid) and +7.2 ps of hold at FF. `signoff run signoff/wde_top_a1.toml --only frozen,equiv,routing,lvs` passed equivalence (2,251 of 2,251 outputs, 9,740 of 9,740 registers) and LVS. Its frozen check counts the one new V1 cut on the spare inverter's output pin as a change of M1, as it counts the lane's 16 (a `tool:` row in `signoff/pending`, for which `make xor-top` stands in). Its routing check was ended by the kernel for memory in that run, beside other runs, and passed 6 of 6 items when run again alone (`--only routing`). The other sign-off checks of the A1 top have not run.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - Release 1.0 is not cut: `doc/release.rst` gives the latest verdict of each of the four sign-off configurations.
 - The cell count is 485,473 against the estimate of 224,000 (plan section 1.3).
@@ -76,9 +76,9 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make eco-lane-corner`, `eco-lane-corner-fails` | the corner spacing (20 nm) of the ECO's M2 and M3 wires on the A1 lane, and its failing twin on a copy with two planted faults |
 | `make synth-lane-a1` | the A1 RTL synthesized with the lane's settings, the reference of the A1 equivalence proof |
 | `make synth-top-a1` | the top synthesized from the stepping A1 RTL in the variant `a1`, the reference of the A1 top's equivalence proof |
-| `make eco-top` | change 1 of stepping A1 on the routed A0 top (`flow/eco/top_ready_credit.tcl`, or `ECO_TOP_INPUT`), then the flow's final step and GDS in the variant `a1`; `ECO_DETAILED_ROUTE=0` for a top at global route, which stops after the global route |
+| `make eco-top` | change 1 of stepping A1 on the routed A0 top (`flow/eco/top_ready_credit.tcl`, or `ECO_TOP_INPUT`): an access point of its own for each pin of the rerouted nets (`access_points.py`), the route among held wires (`top_route.tcl`), which routes the nets of any router marker again, the lane's corner passes, then the flow's final step and GDS in the variant `a1`; `ECO_DETAILED_ROUTE=0` for a top at global route, which stops after the global route |
 | `make timing-ready-top`, `timing-ready-top-fails` | setup at SS and hold at FF of the ready register before and after the top's ECO, one corner a session, failing on negative slack or a path that cannot be timed |
-| `make xor-lane`, `make xor-top` | the layer-by-layer XOR of the A0 and A1 GDS (or `XOR_A0`, `XOR_A1`), which fails on any difference below V1; `xor-lane-fails` moves an M1 and a gate polygon |
+| `make xor-lane`, `make xor-top` | the layer-by-layer XOR of the A0 and A1 GDS (or `XOR_A0`, `XOR_A1`), which fails on any difference below V1 and lists where each lies; `xor-lane-fails` moves an M1 and a gate polygon of the lane, `xor-top-fails` an M1 polygon of the top |
 | `make gate-count-lane`, `make gate-count-top` | the gates that an ECO changed (or of `GATE_A0`, `GATE_A1`, databases or netlists), which fails over 30 or on an added, removed, moved or resized cell; `gate-count-lane-fails` |
 | `make handoff HANDOFF_LEVEL=lane HANDOFF_STEPPING=A0` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode under `build/handoff/STEPPING/LEVEL/`, failing on a missing view; `make abstract-top` writes the top's LEF and Liberty; `handoff-fails` |
 | `make picture-lane`, `make picture-top` | the layout pictures under `runs/`: cells coloured by RTL group, SRAMs, lanes, fences and pins, with DRC markers (`PICTURE_DRC=report` or `database`) or global-route overflow (`PICTURE_CONGESTION=report`) as a heat map; `PICTURE_ODB`, `PICTURE` and `PICTURE_RUN` choose the database, the file and the caption, and each has a `-fails` twin |
