@@ -14,7 +14,7 @@ passed, but ``make xor-top`` failed on M1::
 The same route was repeated on a copy of the routed top after its new
 supply grid (``base/6_final.odb``, 3 threads). It made the same edits and
 the router went through the same markers by iteration (42, 9, 7, 1, 1, 0,
-6 min 42 s, 6,300 MB peak), but the session stopped before it wrote its
+6 min 42 s, 6,300 MB peak), but the OpenROAD run stopped before it wrote its
 database, because the ECO script was edited while it ran. The XOR was
 therefore read on the GDS of run A1-07 against the A0 GDS of the current
 top, where the grid differs above M7 alone. It gave the same six M1
