@@ -8,6 +8,12 @@
 # detached meanwhile and attached again afterwards, and its guides are dropped
 # (DRT-0218). Only held wires within 3 um of the new guides stay as
 # obstacles, so the router works on the touched nets' neighbourhood alone.
+#
+# With pin access, the held nets' instance pins are disconnected while the
+# router runs. The router writes an access point back to every connected
+# pin, and it has none for a pin on a special signal net: that stops on
+# DRT-0300 or corrupts the heap (the double free of run 024's electrical
+# ECO). Ports stay connected, since a port without a net stops the router.
 proc held_route {block to_route report pin_access} {
   set units [$block getDbUnitsPerMicron]
   foreach net $to_route {
@@ -94,7 +100,21 @@ proc held_route {block to_route report pin_access} {
   puts "held_route: $obstacles of [llength $held] held nets near the new guides"
 
   if {$pin_access} {
+    set detached 0
+    foreach net $held {
+      set pins($net) [$net getITerms]
+      foreach iterm $pins($net) {
+        $iterm disconnect
+        incr detached
+      }
+    }
+    puts "held_route: $detached pins of held nets disconnected for pin access"
     detailed_route -output_drc $report -verbose 1
+    foreach net $held {
+      foreach iterm $pins($net) {
+        $iterm connect $net
+      }
+    }
   } else {
     detailed_route -output_drc $report -verbose 1 -no_pin_access
   }
