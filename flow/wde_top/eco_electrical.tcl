@@ -4,71 +4,136 @@
 # ==============================================================================
 
 # Extraction drops the router's patches from the session's database, so the
-# first step (ECO_STEP list) only lists the fixes and the second (apply)
-# makes them on a fresh copy.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT) 5_route.sdc
-set block   [ord::get_db_block]
+# extraction (ECO_STEP extract) and the listing (list) run apart from the
+# edits (apply), which are made on a fresh copy.
 set start   [clock seconds]
 set listing $::env(RESULTS_DIR)/5_7_electrical.txt
+set spef    $::env(RESULTS_DIR)/5_7_electrical.spef
 
-if {$::env(ECO_STEP) eq "list"} {
-  set_propagated_clock [all_clocks]
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+source $::env(SCRIPTS_DIR)/load.tcl
+
+if {$::env(ECO_STEP) eq "extract"} {
+  load_design $::env(ECO_INPUT) 5_route.sdc
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_7_electrical.spef
   write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+  exit
+}
+
+# ---- Listing, one mode and corner a session ------------------------------------
+
+# Each session reads the mode's own constraints after the wires, so that the
+# port budgets count from the built tree's mean arrival, as sign-off counts
+# them. The constraints of the routed database (scan_en held low, the scan
+# inputs false) stay out of it.
+if {$::env(ECO_STEP) eq "list"} {
+  set mode   $::env(ECO_MODE)
+  set corner $::env(ECO_CORNER)
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
   }
+  read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc constraints/wde_top_$mode.sdc
+  set file [open $::env(RESULTS_DIR)/5_7_electrical_${mode}_$corner.txt w]
 
-  # ---- Slew misses -----------------------------------------------------------
-
-  # Any data pin over ECO_DATA_SLEW at any corner names its net.
-  set slew_nets [dict create]
-  foreach pin [get_pins -hierarchical *] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $::env(ECO_DATA_SLEW)} continue
-    if {[get_property $pin is_clock]} continue
-    set net [get_nets -of_objects $pin]
-    if {$net eq ""} continue
-    dict set slew_nets [get_full_name $net] 1
-    puts [format "eco_electrical: slew %s %.1f ps" [get_full_name $pin] $slew]
-  }
-
-  # ---- Shift hold misses -----------------------------------------------------
-
-  # Shift is timed with its own constraints, whose input delays count from
-  # the port registers' mean clock arrival on the routed tree, as sign-off
-  # counts them. A BUFx2 adds about 10 ps at the fast corner, and shift has
-  # 10 ns for the added delay.
-  read_sdc constraints/wde_top_shift.sdc
-  set_propagated_clock [all_clocks]
-  set hold_pins [dict create]
-  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-                  -slack_max $::env(ECO_HOLD_MARGIN)] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    set need [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - [get_property $path slack]) / 10.0))}]
-    set name [get_full_name $pin]
-    if {![dict exists $hold_pins $name] || [dict get $hold_pins $name] < $need} {
-      dict set hold_pins $name $need
+  # Slew over ECO_DATA_SLEW at SS, by net. The lanes' pins are left out,
+  # because their views set no slew limit: the lanes' reset pins read up to
+  # 570 ps, and repeaters on that net cost 880 ps of setup in run 024.
+  if {$corner eq "slow"} {
+    set slew_nets [dict create]
+    foreach pin [get_pins -hierarchical *] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $::env(ECO_DATA_SLEW)} continue
+      if {[get_property $pin is_clock]} continue
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq "wde_lane"} continue
+      set net [get_nets -of_objects $pin]
+      if {$net eq ""} continue
+      dict set slew_nets [get_full_name $net] 1
+      puts [format "eco_electrical: %s %s slew %s %.1f ps" $mode $corner [get_full_name $pin] $slew]
     }
-    puts [format "eco_electrical: shift hold %s %.1f ps" $name [get_property $path slack]]
+    foreach net [dict keys $slew_nets] {
+      puts $file [list slew $net]
+    }
   }
-  puts "eco_electrical: [dict size $slew_nets] slew nets, [dict size $hold_pins] shift hold pins"
 
-  set file [open $listing w]
-  foreach net [dict keys $slew_nets] {
-    puts $file [list slew $net]
+  # A BUFx2 adds about 10 ps at the fast corner and more at the others.
+  if {$mode eq "shift"} {
+    set hold_pins 0
+    set worst {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_HOLD_MARGIN)] {
+      set pin   [get_property $path endpoint]
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {[get_property $pin is_port]} {
+        puts [format "eco_electrical: %s %s hold at port %s %.1f ps, not mended" $mode $corner \
+          [get_full_name $pin] $slack]
+        continue
+      }
+      set buffers [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / 10.0))}]
+      puts $file [list hold [get_full_name $pin] $buffers [format %.1f $slack]]
+      puts [format "eco_electrical: %s %s hold %s %.1f ps" $mode $corner [get_full_name $pin] $slack]
+      incr hold_pins
+    }
+    puts "eco_electrical: $mode $corner, $hold_pins hold pins under $::env(ECO_HOLD_MARGIN) ps,\
+      worst [expr {$worst eq "" ? "none" : [format "%.1f ps" $worst]}]"
   }
-  dict for {pin buffers} $hold_pins {
-    puts $file [list hold $pin $buffers]
+
+  # The func session at SS comes last. It merges the lists and keeps a hold
+  # pin only where its setup slack in func carries 40 ps a buffer.
+  if {$mode eq "func"} {
+    set slew_nets [dict create]
+    set hold_pins [dict create]
+    foreach part [glob $::env(RESULTS_DIR)/5_7_electrical_*.txt] {
+      if {[file tail $part] eq "5_7_electrical_func_slow.txt"} continue
+      set input [open $part]
+      while {[gets $input line] >= 0} {
+        lassign $line kind name buffers
+        if {$kind eq "slew"} {
+          dict set slew_nets $name 1
+        } elseif {![dict exists $hold_pins $name] || [dict get $hold_pins $name] < $buffers} {
+          dict set hold_pins $name $buffers
+        }
+      }
+      close $input
+    }
+    close $file
+    set input [open $::env(RESULTS_DIR)/5_7_electrical_func_slow.txt]
+    while {[gets $input line] >= 0} {
+      dict set slew_nets [lindex $line 1] 1
+    }
+    close $input
+
+    set output [open $listing w]
+    foreach net [dict keys $slew_nets] {
+      puts $output [list slew $net]
+    }
+    set kept 0
+    dict for {name buffers} $hold_pins {
+      set setup [get_property [get_pins $name] slack_max]
+      if {[string is double -strict $setup] && $setup < 40.0 * $buffers} {
+        puts [format "eco_electrical: hold %s left, setup slack %.1f ps in func at SS" $name $setup]
+        continue
+      }
+      puts $output [list hold $name $buffers]
+      incr kept
+    }
+    close $output
+    puts "eco_electrical: [dict size $slew_nets] slew nets, $kept of [dict size $hold_pins] shift hold pins"
+    exit
   }
   close $file
   exit
 }
+
+# ---- Edits -------------------------------------------------------------------
+
+load_design $::env(ECO_INPUT) 5_route.sdc
+set block [ord::get_db_block]
 
 set slew_nets [dict create]
 set hold_pins [dict create]
@@ -82,8 +147,6 @@ while {[gets $file line] >= 0} {
 }
 close $file
 source [file dirname [info script]]/../eco/held_route.tcl
-
-# ---- Edits -------------------------------------------------------------------
 
 remove_fillers
 set before [dict create]

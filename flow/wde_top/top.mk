@@ -92,20 +92,39 @@ route-eco-top:
 	$(call routed_ecos,$(TREE_TOP),$(TOP_RESULTS),$(TOP_HOLD_ECO),$(TOP_SLEW_ECO))
 
 # Slew repeaters and shift hold cells after the final step, routed among
-# held wires, so that only their own nets are routed again. final-top then
-# runs once more.
+# held wires, so that only their own nets are routed again. The listing
+# times each mode at one corner a session with the mode's own constraints:
+# shift at SS, TT and FF side by side, then func at SS, which merges the
+# lists. final-top then runs once more.
 ECO_WIRE_LENGTH ?= 100
+ECO_SHIFT_CORNERS ?= slow typ fast
+
+# $(1) mode, $(2) corner
+eco_listing = $(TREE_TOP) NUM_CORES=1 RUN_SCRIPT=flow/wde_top/eco_electrical.tcl \
+  RUN_LOG_NAME_STEM=5_7_electrical_list_$(1)_$(2) ECO_STEP=list ECO_INPUT=5_route.odb \
+  ECO_MODE=$(1) ECO_CORNER=$(2) ECO_DATA_SLEW=$(ECO_DATA_SLEW) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
 
 .PHONY: eco-electrical-top
 
 eco-electrical-top:
 	test -f $(TOP_RESULTS)/5_route.odb
-	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/wde_top/eco_electrical.tcl \
-	  RUN_LOG_NAME_STEM=5_7_electrical_list ECO_STEP=list ECO_INPUT=5_route.odb \
-	  ECO_DATA_SLEW=$(ECO_DATA_SLEW) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run
+	rm -f $(TOP_RESULTS)/5_7_electrical*.txt $(TOP_RESULTS)/5_7_electrical.odb
+	$(TREE_TOP) RUN_SCRIPT=flow/wde_top/eco_electrical.tcl RUN_LOG_NAME_STEM=5_7_electrical_extract \
+	  ECO_STEP=extract ECO_INPUT=5_route.odb run
+	jobs=""; \
+	for corner in $(ECO_SHIFT_CORNERS); do \
+	  $(call eco_listing,shift,$$corner) > /dev/null & jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
+	for corner in $(ECO_SHIFT_CORNERS); do \
+	  test -f $(TOP_RESULTS)/5_7_electrical_shift_$$corner.txt || exit 1; \
+	done
+	$(call eco_listing,func,slow)
+	test -s $(TOP_RESULTS)/5_7_electrical.txt
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/wde_top/eco_electrical.tcl \
 	  RUN_LOG_NAME_STEM=5_7_electrical ECO_STEP=apply ECO_INPUT=5_route.odb \
 	  ECO_WIRE_LENGTH=$(ECO_WIRE_LENGTH) run
+	test -f $(TOP_RESULTS)/5_7_electrical.odb
 	cp $(TOP_RESULTS)/5_7_electrical.odb $(TOP_RESULTS)/5_route.odb
 
 # The lane's layout is merged from $(TREE_VIEWS)/6_final.gds where it exists.
