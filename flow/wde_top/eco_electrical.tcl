@@ -135,17 +135,21 @@ if {$::env(ECO_STEP) eq "list"} {
 load_design $::env(ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
 
+# ECO_KINDS chooses the kinds of fix taken from the listing.
 set slew_nets [dict create]
 set hold_pins [dict create]
 set file [open $listing]
 while {[gets $file line] >= 0} {
-  if {[lindex $line 0] eq "slew"} {
-    dict set slew_nets [lindex $line 1] 1
+  lassign $line kind name buffers
+  if {$kind ni $::env(ECO_KINDS)} continue
+  if {$kind eq "slew"} {
+    dict set slew_nets $name 1
   } else {
-    dict set hold_pins [lindex $line 1] [lindex $line 2]
+    dict set hold_pins $name $buffers
   }
 }
 close $file
+puts "eco_electrical: [dict size $slew_nets] slew nets and [dict size $hold_pins] hold pins taken ($::env(ECO_KINDS))"
 source [file dirname [info script]]/../eco/held_route.tcl
 
 remove_fillers

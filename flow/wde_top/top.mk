@@ -96,8 +96,9 @@ route-eco-top:
 # times each mode at one corner a session with the mode's own constraints:
 # shift at SS, TT and FF side by side, then func at SS, which merges the
 # lists. final-top then runs once more.
-ECO_WIRE_LENGTH ?= 100
+ECO_WIRE_LENGTH   ?= 100
 ECO_SHIFT_CORNERS ?= slow typ fast
+ECO_KINDS         ?= slew hold
 
 # $(1) mode, $(2) corner
 eco_listing = $(TREE_TOP) NUM_CORES=1 RUN_SCRIPT=flow/wde_top/eco_electrical.tcl \
@@ -123,7 +124,7 @@ eco-electrical-top:
 	test -s $(TOP_RESULTS)/5_7_electrical.txt
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/wde_top/eco_electrical.tcl \
 	  RUN_LOG_NAME_STEM=5_7_electrical ECO_STEP=apply ECO_INPUT=5_route.odb \
-	  ECO_WIRE_LENGTH=$(ECO_WIRE_LENGTH) run
+	  ECO_WIRE_LENGTH=$(ECO_WIRE_LENGTH) ECO_KINDS="$(ECO_KINDS)" run
 	test -f $(TOP_RESULTS)/5_7_electrical.odb
 	cp $(TOP_RESULTS)/5_7_electrical.odb $(TOP_RESULTS)/5_route.odb
 
