@@ -20,7 +20,7 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
-# ---- Listing, one mode and corner a session ------------------------------------
+# ---- Listing, one mode and corner a session ----------------------------------
 
 # Each session reads the mode's own constraints after the wires, so that the
 # port budgets count from the built tree's mean arrival, as sign-off counts
