@@ -133,9 +133,9 @@ a neighbour::
             bbox = (20.4700, 439.9740) - (20.5070, 439.9920) on Layer M2
 
 Both lie in the west column, where the input registers and their hold
-buffers are packed. The router held them through 60 iterations, as in the
-earlier runs' single marker, so a pass with a blockage at each short or
-another placement of the buffer is needed to clear them.
+buffers are packed. The router held them through 60 iterations, as the
+earlier run held its single marker, so a pass with a blockage at each short
+or another placement of the buffer is needed to clear them.
 
 5 Final step and sign-off
 -------------------------
@@ -157,8 +157,24 @@ hold, shift            -9.6 ps at SS (1 endpoint),      +8.6 at SS, +11.7 at TT,
                        -5.9 ps at FF (4 endpoints)
 slew over 320 ps, SS   14 pins, up to 416.6 ps          19 pins, up to 429.1 ps
                                                         (``output3093/Y``), not mended
-routing                no violation                     ROUTING_RESULT
+routing                no violation                     FAIL: 2 M2 shorts, 3 corner
+                                                        spacings (2 on M2, 1 on M3)
 =====================  ===============================  =================================
+
+The run printed SIGNOFF FAIL with routing and slack failed and electrical
+open, after 44 minutes for the routing check. The routing check names the
+router's two shorts and three corner spacings beside them, all within
+23 um of the west edge at y 402 to 440 um::
+
+    fail rules/Corner_Spacing/M2: 2 ... _08853_ and shift_hold_net15123 at 19.069 417.861 um,
+         _08880_ and _11239_ at 18.817 402.741 um
+    fail rules/Corner_Spacing/M3: 1 ... clknet_leaf_40_clock_west_1 and shift_hold_net15142 at 41.751 408.841 um
+    fail shorts: 2 shorts: _11172_ to fanout_121_0_38_net on M2 at 20.482 439.983 um,
+         net7272 to shift_hold_net15142 on M2 at 41.445 408.825 um
+
+The router keeps no corner spacing to held wires, as the lane's ECO found
+in run A1-06, so the top's held-wire route needs the same corner pass
+before its database can pass routing.
 
 Hold is met in both modes at every corner, so the slack check failed only
 on its pending row for shift hold, which no longer names a failing item and

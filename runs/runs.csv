@@ -53,3 +53,4 @@ A1-06,6154c10,wde_lane,6_final (change 2 ECO on a fresh copy of 022; line-end bl
 024,7ffee1b,wde_top,6_final after the hold ECO (flow report; 104 BUFx2; router 368 131 142 0 markers; 1 h 20 min at 12 threads),18.8,0.0,,,0,
 024,7ffee1b,wde_top,6_final sign-off (func setup at SS; shift hold at SS; IR 28.5% VDD; 14 slew pins; DRC not judged),24.0,,-9.6,,,
 A1-07,b4c234f,wde_top,6_final of change 1 on run 024 (held-wire route of 27 nets; 0 markers; gate count 15; XOR FAIL on 6 M1 polygons; ready cone setup at SS),21.6,,5.6,,0,
+025,e15a28c,wde_top,6_final sign-off of the shift hold ECO (72 BUFx2 on 67 pins; router 62 8 8 then 2 markers; slack electrical routing only; routing FAIL 2 shorts 3 corner spacings; 19 slew pins),20.1,,6.9,,5,

@@ -42,7 +42,7 @@ Closed:
 - Own checks, each seen failing on a broken input: utilization at 53% within half a point (a twin on each side), SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), and flat timing across the hierarchy (`make flat-timing`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top is not signed off. Run 024 takes the fences away after global placement, so every cell is legalized beside its place (run 023's detailed placer had packed the parser into a ring at its fence's edges, `runs/023-024-top-fences.rst`). Its detailed route ended clean after eight iterations (1 hour 48 minutes, 12 threads, 31.7 GB), and the routed hold ECO placed 104 buffers and routed again to no violation. The flow's slew repeaters routed their nets on M2 to M4 where the A0 wires ran on M7, and cost the lanes' reset path 880 ps, so they are off at the top and the database after the hold ECO is the routed top (`runs/024-top-routed.rst`, `runs/top_routed.png`). Its sign-off passed setup in both modes, routing, LVS, clocks (port registers within 30 ps, clock slew within 60 ps at TT), macros and most other checks. It failed on the IR drop (28.5% on VDD and 26.1% on VSS against 2.5%, worst at lane 7, cause not found), on 14 pins over the slew limit (scan_out port buffers driving 213 to 293 um of M7, and lane_status nets), on shift hold at the scan inputs (-9.6 ps), and on 136 crossings from the scan inputs into the lanes' scan inputs in mode func that the configuration did not list (now listed as static, after which `--only crossings` passed). Its DRC was stopped after 82 of the top's 531 windows (41 minutes at 8 jobs), so DRC, levels, goals and the record row were not judged. The electrical ECO stage (`make eco-electrical-top`) first wrote no database: the router's write-back of access points cannot serve pins on the held (special) nets and corrupted the heap, and its listing missed the scan inputs that sign-off fails. Run 025 disconnects those pins while the router runs and lists shift as sign-off times it (`runs/025-top-electrical-eco.rst`). Its run with the repeaters was ended by the kernel for memory, and its run with the 72 shift hold buffers alone routed to 2 M2 shorts; on that database sign-off meets hold in both modes at every corner (+6.9 ps at FF) and setup (+20.1 ps at SS), while 19 slew pins stay over 320 ps. The ready cone keeps +24.1 ps of routed setup at SS in A0, not the plan's 100 ps. On the routed top the four-state, scan shift and target checks of both levels pass, flat timing in mode shift meets setup but misses hold at the lanes' scan inputs by up to 9.4 ps and puts the top's port registers -20.2 to +36.9 ps about their mean at SS, and flat timing cannot run in mode func: the false scan inputs leave the 160 chain heads' scan data pins unconstrained, which the check refuses (`runs/024-top-routed.rst`, section 6). The views of the routed top were not written.
+- The top is not signed off. Run 024 takes the fences away after global placement, so every cell is legalized beside its place (run 023's detailed placer had packed the parser into a ring at its fence's edges, `runs/023-024-top-fences.rst`). Its detailed route ended clean after eight iterations (1 hour 48 minutes, 12 threads, 31.7 GB), and the routed hold ECO placed 104 buffers and routed again to no violation. The flow's slew repeaters routed their nets on M2 to M4 where the A0 wires ran on M7, and cost the lanes' reset path 880 ps, so they are off at the top and the database after the hold ECO is the routed top (`runs/024-top-routed.rst`, `runs/top_routed.png`). Its sign-off passed setup in both modes, routing, LVS, clocks (port registers within 30 ps, clock slew within 60 ps at TT), macros and most other checks. It failed on the IR drop (28.5% on VDD and 26.1% on VSS against 2.5%, worst at lane 7, cause not found), on 14 pins over the slew limit (scan_out port buffers driving 213 to 293 um of M7, and lane_status nets), on shift hold at the scan inputs (-9.6 ps), and on 136 crossings from the scan inputs into the lanes' scan inputs in mode func that the configuration did not list (now listed as static, after which `--only crossings` passed). Its DRC was stopped after 82 of the top's 531 windows (41 minutes at 8 jobs), so DRC, levels, goals and the record row were not judged. The electrical ECO stage (`make eco-electrical-top`) first wrote no database: the router's write-back of access points cannot serve pins on the held (special) nets and corrupted the heap, and its listing missed the scan inputs that sign-off fails. Run 025 disconnects those pins while the router runs and lists shift as sign-off times it (`runs/025-top-electrical-eco.rst`). Its run with the repeaters was ended by the kernel for memory, and its run with the 72 shift hold buffers alone routed to 2 M2 shorts; on that database sign-off meets hold in both modes at every corner (+6.9 ps at FF) and setup (+20.1 ps at SS), but routing fails on those 2 shorts and 3 corner spacings beside the hold buffers, and 19 slew pins stay over 320 ps. The ready cone keeps +24.1 ps of routed setup at SS in A0, not the plan's 100 ps. On the routed top the four-state, scan shift and target checks of both levels pass, flat timing in mode shift meets setup but misses hold at the lanes' scan inputs by up to 9.4 ps and puts the top's port registers -20.2 to +36.9 ps about their mean at SS, and flat timing cannot run in mode func: the false scan inputs leave the 160 chain heads' scan data pins unconstrained, which the check refuses (`runs/024-top-routed.rst`, section 6). The views of the routed top were not written.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
 - Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`): on the final lane of run 022 it ended without error in 43.6 minutes at 3 threads, and the result can be repeated from the committed files. The whole `signoff run signoff/wde_lane_a1.toml` of that lane passed 28 checks (routing, DRC, LVS, equivalence, timing, the A1 bench, mutants and the rest); it failed only on its missing record row, and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. A second whole run with `--record` wrote the configuration's rows to `runs/signoff.csv` and passed 27 checks, but its routing check was ended by the kernel for memory (openroad exited with -9) while other runs shared the machine, where the first run had passed it (6 of 6), so neither run gave SIGNOFF OPEN. Change 1 at the top (`make eco-top`) ran on the routed top of run 024: its 27 nets routed among held wires to no violation in about 5 minutes, the gate count passes (15 gates), the ready cone keeps +21.6 ps of setup at SS and +5.6 ps of hold at FF, but `make xor-top` fails on 6 small M1 polygons (0.001188 um2 in all), most likely V1 enclosures at the moved pins, since the top's ECO does not give each pin an access point inside the pin as the lane's does (`runs/024-top-routed.rst`). No sign-off of the A1 top has run.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
