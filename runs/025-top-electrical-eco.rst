@@ -41,9 +41,9 @@ held nets' instance pins disconnected          routed to 0 markers, no fault, ev
 The first case is the same write-back that corrupted the heap on the top.
 Two other ways were tried and dropped. A separate ``pin_access`` before the
 held nets become special loads the router's design once for the session,
-so the following ``detailed_route`` routed every net of the block again,
-and with the held wires copied to a net of their own the access points of
-the held pins left 1,211 markers.
+so the following ``detailed_route`` routed every net of the block again.
+The same with the held wires copied to a net of their own ended at 1,211
+markers for that reason.
 
 2 Fix
 -----
@@ -164,7 +164,7 @@ routing                no violation                     FAIL: 2 M2 shorts, 3 cor
 The run printed SIGNOFF FAIL with routing and slack failed and electrical
 open, after 44 minutes for the routing check. The routing check names the
 router's two shorts and three corner spacings beside them, all within
-23 um of the west edge at y 402 to 440 um::
+42 um of the west edge at y 402 to 440 um::
 
     fail rules/Corner_Spacing/M2: 2 ... _08853_ and shift_hold_net15123 at 19.069 417.861 um,
          _08880_ and _11239_ at 18.817 402.741 um
