@@ -12,8 +12,8 @@ same machine.
 1 Cause of the memory fault
 ---------------------------
 
-Both earlier runs of the stage ended after the detailed router's last
-iteration. The second printed::
+The second earlier run of the stage ended right after the detailed
+router's last iteration, with::
 
     [INFO DRT-0198] Complete detail routing.
     double free or corruption (!prev)
