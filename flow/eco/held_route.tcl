@@ -10,8 +10,14 @@ source [file dirname [info script]]/eco_wires.tcl
 # fixed. Its own wires are detached meanwhile and attached again afterwards,
 # and its guides are dropped (DRT-0218). Only held wires within 3 um of the
 # new guides stay as obstacles, so the router works on the touched nets'
-# neighbourhood alone.
-# The router stops after the given number of iterations (none, its default).
+# neighbourhood alone. The router stops after the given number of iterations
+# (none, its default).
+#
+# With pin access, the held nets' instance pins are disconnected while the
+# router runs. The router writes an access point back to every connected
+# pin, and it has none for a pin on a special signal net: that stops on
+# DRT-0300 or corrupts the heap (the double free of run 024's electrical
+# ECO). Ports stay connected, since a port without a net stops the router.
 proc held_route {block to_route report pin_access {iterations {}}} {
   set units [$block getDbUnitsPerMicron]
   foreach net $to_route {
@@ -111,7 +117,25 @@ proc held_route {block to_route report pin_access {iterations {}}} {
   if {$iterations ne ""} {
     lappend options -droute_end_iter $iterations
   }
+  if {$pin_access} {
+    set detached 0
+    foreach net $held {
+      set pins($net) [$net getITerms]
+      foreach iterm $pins($net) {
+        $iterm disconnect
+        incr detached
+      }
+    }
+    puts "held_route: $detached pins of held nets disconnected for pin access"
+  }
   detailed_route {*}$options
+  if {$pin_access} {
+    foreach net $held {
+      foreach iterm $pins($net) {
+        $iterm connect $net
+      }
+    }
+  }
 
   # Held wires back
   set cleared 0
