@@ -154,6 +154,16 @@ the same link inputs. The top's port registers lie -23.1 to +36.6 ps about
 their mean at SS and -30.9 to +27.2 ps at FF, against 30 ps. The flat check
 stays a listed miss (``flat-timing`` in ``signoff/pending``).
 
+The same check ran in mode func on the A1 hierarchy: the A1 top of run
+A1-07 (change 1 on the top of run 024, before the new grid) with the A1
+lanes of run A1-06. At SS it misses setup by 31.4 ps on 57 endpoints,
+``s_axis_tready`` and the ready cone's credit counters again, with hold met
+(+13.6 ps). At FF setup is met (+209.2 ps) and hold misses by 9.7 ps on 71
+endpoints, the same east outputs and lane 4 link inputs as in A0. Mode shift
+and the A1 top of run A1-08 were not timed flat. The first try of these two
+sessions stopped in the annotation step with a Tcl error while the check's
+script was being edited; the sessions were run again and ended.
+
 7 Not run
 ---------
 

@@ -59,3 +59,4 @@ A1-07,b4c234f,wde_top,6_final of change 1 on run 024 (held-wire route of 27 nets
 A1-06,2d90b4f,wde_lane,6_final sign-off with --record (SIGNOFF OPEN; 28 passed; frozen M1 tool item),,,,,0,
 A1-08,acf25d1,wde_top,6_final of change 1 on run 024 with its new grid (an access point per pin; 1 marker pass and 1 corner pass; XOR PASS; gate count 15; sign-off equiv LVS and routing PASS run with --only; frozen OPEN on its M1 tool item),,,,,0,
 026,e15a28c,wde_top,6_final sign-off of the shift hold ECO on run 025 (72 BUFx2 on 67 pins; router 62 8 8 then 2 markers; slack electrical routing only; routing FAIL 2 shorts 3 corner spacings; 19 slew pins),20.1,,6.9,,5,
+A1-07,a8a2fe2,wde_top,6_final flat timing of the A1 hierarchy with the A1 lanes of A1-06 (func SS setup; func FF hold -9.7 ps on 71 endpoints),-31.4,-581.4,-9.7,,,
