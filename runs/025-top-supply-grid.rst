@@ -161,8 +161,10 @@ lanes of run A1-06. At SS it misses setup by 31.4 ps on 57 endpoints,
 (+13.6 ps). At FF setup is met (+209.2 ps) and hold misses by 9.7 ps on 71
 endpoints, the same east outputs and lane 4 link inputs as in A0. Mode shift
 and the A1 top of run A1-08 were not timed flat. The first try of these two
-sessions stopped in the annotation step with a Tcl error while the check's
-script was being edited; the sessions were run again and ended.
+sessions stopped in the annotation step on a Tcl error (wrong number of
+arguments to foreach). The check's script was edited while they ran, and
+the same sessions, run again, ended normally, so the cause was not traced
+further.
 
 7 Not run
 ---------
