@@ -266,8 +266,8 @@ top slew                    19 pins over 320 ps at SS, worst 429.1 ps: ``scan_ou
                             213 to 293 um of M7, inputs from ``lane_status`` pins of lanes 3 and 4
 top hold, mode shift        -10.0 ps at SS on 1 endpoint (``scan_in[0]`` to ``spare_405_flop/SI``), -5.0 ps   top 025
                             at FF on 5, mode func met (+4.9 ps at FF)
-top electrical ECO          stopped in its router's second iteration (93 markers after the first), no         top 024
-                            database, and its hold listing missed the scan input pins that sign-off finds
+top electrical ECO          hold buffers alone meet shift hold at every corner (+6.9 ps at FF) but leave 2    top 026
+                            M2 shorts and 3 corner spacings; the run with slew repeaters ended for memory
 ready cone setup            +20.1 ps at SS in A0 at sign-off (run 025) against the plan's 100 ps, +17.7 ps    A1-08
                             with change 1 of A1 (+20.2 ps in A0, make timing-ready-top)
 input tap advance           40 ps, less than half of the stream inputs' derate penalty, 1,212 hold buffers    top 019
