@@ -42,7 +42,7 @@ Closed:
 - Own checks, each seen failing on a broken input: utilization at 53% within half a point (a twin on each side), SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), flat timing across the hierarchy (`make flat-timing`), and the top's static drop with each lane's current spread along its supply straps (`make check-ir-top`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top is not signed off. Run 024 routed it clean without fences after global placement (`runs/023-024-top-fences.rst`), with the routed hold ECO; the flow's slew repeaters are off at the top because their reroute on M2 to M4 cost the lanes' reset path 880 ps (`runs/024-top-routed.rst`). Run 025 rebuilt its supply grid above M7 on the routed database (`make regrid-top`, M8 and M9 straps of 1.92 um on a 6-um pitch, 9 x 12 pads over the whole die; `runs/025-top-supply-grid.rst`). Its sign-off passed 25 checks, DRC (no marker beyond the stock rules, 531 of 2,655 windows, 2 hours 29 minutes at 11 jobs), LVS, routing, setup (+20.1 ps at SS), func hold (+4.9 ps at FF) and clocks among them, and failed only on a stale pending row, since removed. Open: the IR drop reads 4.47% on VDD and 4.03% on VSS because the analysis puts each lane's current at the centres of its full-width supply straps, a `tool:` row for which `make check-ir-top` stands in (0.74% and 0.71%, each lane's current along its straps); mode shift misses hold at the scan inputs by 10.0 ps at SS; 19 pins exceed the slew limit, up to 429.1 ps (scan_out port buffers driving 213 to 293 um of M7, and lane_status nets), five more than in run 024 because the denser M8 straps add coupling to the M7 nets. The electrical ECO stage (`make eco-electrical-top`) now writes a database: the router's double free came from access points written back to pins of held nets, whose pins are now disconnected while it runs, and its listing times each mode at one corner a session, so it finds the pins that sign-off fails (run 026, `runs/026-top-electrical-eco.rst`). With its 72 shift hold buffers alone, hold is met in both modes at every corner (+6.9 ps at FF in shift), but the route leaves 2 M2 shorts and 3 corner spacings beside the new buffers, so that database is not the routed top; the run with the slew repeaters as well was ended by the kernel for memory in the router's second iteration. Flat timing (`make flat-timing`) now runs in mode func, with the 160 scan chain heads accepted, and misses setup by 34.2 ps at SS (ready cone and status outputs) and hold by up to 12.4 ps (east outputs, lane 4's link inputs, a lane scan input), with the port registers -23.1 to +36.6 ps about their mean at SS; the ready cone keeps +20.1 ps of routed setup at sign-off, not the plan's 100 ps. `make handoff HANDOFF_LEVEL=top` wrote the hand-off views of the routed A0 top of run 025 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes); those of the A1 top were not written.
+- The top is not signed off. Run 024 routed it clean without fences after global placement (`runs/023-024-top-fences.rst`), with the routed hold ECO; the flow's slew repeaters are off at the top because their reroute on M2 to M4 cost the lanes' reset path 880 ps (`runs/024-top-routed.rst`). Run 025 rebuilt its supply grid above M7 on the routed database (`make regrid-top`, M8 and M9 straps of 1.92 um on a 6-um pitch, 9 x 12 pads over the whole die; `runs/025-top-supply-grid.rst`). Its sign-off passed 25 checks, DRC (no marker beyond the stock rules, 531 of 2,655 windows, 2 hours 29 minutes at 11 jobs), LVS, routing, setup (+20.1 ps at SS), func hold (+4.9 ps at FF) and clocks among them, and failed only on a stale pending row, since removed. Open: the IR drop reads 4.47% on VDD and 4.03% on VSS because the analysis puts each lane's current at the centres of its full-width supply straps, a `tool:` row for which `make check-ir-top` stands in (0.74% and 0.71%, each lane's current along its straps); mode shift misses hold at the scan inputs by 10.0 ps at SS; 19 pins exceed the slew limit, up to 429.1 ps (scan_out port buffers driving 213 to 293 um of M7, and lane_status nets), five more than in run 024 because the denser M8 straps add coupling to the M7 nets. The electrical ECO stage (`make eco-electrical-top`) now writes a database: the router's double free came from access points written back to pins of held nets, whose pins are now disconnected while it runs, and its listing times each mode at one corner a session, so it finds the pins that sign-off fails (run 026, `runs/026-top-electrical-eco.rst`). With its 72 shift hold buffers alone, hold is met in both modes at every corner (+6.9 ps at FF in shift), but the route leaves 2 M2 shorts and 3 corner spacings beside the new buffers, so that database is not the routed top; the run with the slew repeaters as well was ended by the kernel for memory in the router's second iteration. Flat timing (`make flat-timing`) now runs in mode func, with the 160 scan chain heads accepted, and misses setup by 34.2 ps at SS (ready cone and status outputs) and hold by up to 12.4 ps (east outputs, lane 4's link inputs, a lane scan input), with the port registers -23.1 to +36.6 ps about their mean at SS; the ready cone keeps +20.1 ps of routed setup at sign-off, not the plan's 100 ps. `make handoff HANDOFF_LEVEL=top` wrote the hand-off views of the routed A0 top of run 025 and of the A1 top of run A1-08 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes).
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
 - Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`): on the final lane of run 022 it ended without error in 43.6 minutes at 3 threads, and the result can be repeated from the committed files. The whole `signoff run signoff/wde_lane_a1.toml --record` of that lane gave SIGNOFF OPEN: 28 checks passed (routing, DRC, LVS, equivalence, timing, the A1 bench, mutants and the rest), and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. Change 1 at the top (`make eco-top`) now gives each pin of its rerouted nets an access point of its own, as the lane's ECO does (run A1-08, `runs/a1-08-top-m1.rst`). Run A1-07 had let the router land anywhere on a pin, which dropped five A0 V1 pads that reach past their pins and drew one new one, the 6 M1 polygons of its XOR. On the routed top of run 024 with its new grid, the first route kept 3 end-of-line markers between the tie net `spare_504_low` and a held net, which a pass that routed both again mended, and left 6 corner faults against held wires, which one corner pass of the lane's kind mended. `make xor-top` passes with M1 and every layer below V1 unchanged, and the gate count passes (15 gates). The corner pass and the final steps of that run ran by hand with the recipe's commands. The ready cone keeps +17.7 ps of setup at SS (+20.2 ps in A0 with the new grid) and +7.2 ps of hold at FF. `signoff run signoff/wde_top_a1.toml --only frozen,equiv,routing,lvs` passed equivalence (2,251 of 2,251 outputs, 9,740 of 9,740 registers) and LVS. Its frozen check counts the one new V1 cut on the spare inverter's output pin as a change of M1, as it counts the lane's 16 (a `tool:` row in `signoff/pending`, for which `make xor-top` stands in). Its routing check was ended by the kernel for memory in that run, beside other runs, and passed 6 of 6 items when run again alone (`--only routing`). The other sign-off checks of the A1 top have not run. Flat timing of the A1 hierarchy in mode func (the A1 top of run A1-07 with the A1 lanes) misses setup by 31.4 ps at SS at the ready cone and hold by 9.7 ps at FF at east outputs and lane 4's link inputs (`runs/025-top-supply-grid.rst`, section 6).
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
