@@ -275,7 +275,7 @@ input tap advance           40 ps, less than half of the stream inputs' derate p
 flat timing                 func: setup -34.2 ps at SS (ready cone, status outputs), hold -11.5 ps at FF      top 025
                             (east outputs, lane 4's link inputs); shift: hold -12.4 ps at SS; port
                             registers -23.1 to +36.6 ps about their mean at SS
-top views                   A0 and A1 views written from the routed tops (make handoff), not yet signed off    top 025
+top views                   A0 and A1 views written from the routed tops (make handoff), not yet signed off   top 025
 A1 lane sign-off            SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 tool item              A1-06
 A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-06
 A1 top                      equivalence, LVS and routing pass, frozen M1 counts 1 new V1 cut (tool item),     A1-08
