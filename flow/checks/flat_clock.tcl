@@ -78,8 +78,8 @@ foreach lane $lanes {
   print_summary $lane $level_pins($lane)
 }
 
-# The flat read measures the budgets' reference over the lanes' registers
-# too, so every port budget moves by its offset from the top's own mean.
+# The budgets' reference against the mean of the top's registers, which
+# flat_timing.tcl measures with the lanes' clocks cut.
 if {$reference ne "" && [info exists arrival($reference)]} {
   lassign $arrival($reference) early late
   lassign [arrival_summary $level_pins(top)] count least top_early top_late

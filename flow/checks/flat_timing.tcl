@@ -130,11 +130,41 @@ if {[llength $loaded] || $partial > 0} {
 
 # ---- Constraints -------------------------------------------------------------
 
+# The port budgets are the top's contract with its neighbours. The top's
+# sign-off counts them from the mean clock arrival of the top's own
+# registers, since the lanes are blocks there. Read flat, the same helper
+# would count them from the mean of every register, the lanes' 64,000
+# among them, which moved every budget by 36 to 53 ps in run 025 (a lane
+# register as the reference) and is no effect of the hierarchy. While the
+# constraints are read, each lane's clock is therefore cut at its first
+# cell, so that only the top's registers are clocked, and the cuts are
+# removed before any timing.
+set lane_clock_pins {}
+foreach lane $lanes {
+  set found 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $lane/clk]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend lane_clock_pins $pin
+      incr found
+    }
+  }
+  if {!$found} {
+    stop "no cell on the clock of $lane"
+  }
+}
+set_disable_timing $lane_clock_pins
+puts "lane clocks cut at [llength $lane_clock_pins] pins while the constraints are read"
+
 # Every query of the constraints must match in the flat netlist too.
 set ::clock_tree_built 1
 sta::redirect_string_begin
 set code [catch {read_sdc $sdc} message]
 set sdc_messages [sta::redirect_string_end]
+unset_disable_timing $lane_clock_pins
+# OpenSTA keeps the clock network that it found with the cuts, which left
+# the lanes' 62,528 register clock pins unclocked, until the clocks are
+# propagated again.
+set_propagated_clock [all_clocks]
 puts -nonewline $sdc_messages
 if {$code} {
   stop "$sdc: $message"
@@ -154,12 +184,15 @@ if {[llength $sram_lib_cells] != [llength $srams]} {
   stop "the SRAM derate query matches [llength $sram_lib_cells] of [llength $srams] library cells"
 }
 
-# The budgets' reference is the register nearest the mean arrival of all
-# registers, lanes included, while the top's own sign-off sees only its own.
+# The budgets' reference is the top register nearest the mean arrival of
+# the top's registers, as in the top's sign-off.
 set reference ""
 foreach key [array names ::clock_arrival::chosen] {
   set reference [lindex [split $key ,] 1]
   puts "port budgets count from $reference"
+}
+if {$reference eq "" || [lindex [split $reference /] 0] in $lanes} {
+  stop "the port budgets count from [expr {$reference eq "" ? "no register" : $reference}], not from a top register"
 }
 
 # OpenSTA takes the clock gate's unconditional arc for constant once SE is
