@@ -81,3 +81,69 @@ proc check_landings {nets} {
   }
   return [list $m1_segments $landings $strays]
 }
+
+# Corner blockages of a repair pass (see lane_route.tcl): one over each fault
+# of the list, and over each held line end near the faults, 2 x
+# ECO_CORNER_BLOCK_NM larger than the line end. Returns the obstructions.
+proc corner_blockages {block touched faults} {
+  set units [$block getDbUnitsPerMicron]
+  set blockages {}
+  set tech [[ord::get_db] getTech]
+  set up_via(M1) [$tech findVia VIA12]
+  set up_via(M2) [$tech findVia VIA23]
+  set pads {}
+  set points {}
+  foreach net $touched {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x0 y0
+      foreach access [$iterm getPrefAccessPoints] {
+        set access_layer [[$access getLayer] getName]
+        if {![info exists up_via($access_layer)]} continue
+        lassign [$access getPoint] x y
+        lappend points [expr {$x0 + $x}] [expr {$y0 + $y}]
+        foreach box [$up_via($access_layer) getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+          lappend pads [list [$layer getName] [expr {$x0 + $x + [$box xMin]}] [expr {$y0 + $y + [$box yMin]}] \
+            [expr {$x0 + $x + [$box xMax]}] [expr {$y0 + $y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  set size [expr {$::env(ECO_CORNER_BLOCK_NM) * $units / 1000}]
+  set skipped 0
+  set handle [open $faults]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    lassign [split $line " "] net layer_name x1 y1 x2 y2 kind
+    set layer [$tech findLayer $layer_name]
+    set spacing [$layer getSpacing]
+    set box [list [expr {$x1 - $size}] [expr {$y1 - $size}] [expr {$x2 + $size}] [expr {$y2 + $size}]]
+    lassign $box bx1 by1 bx2 by2
+    set beside 0
+    if {$kind eq "end"} {
+      foreach {px py} $points {
+        if {$px >= $x1 - 100 && $px <= $x2 + 100 && $py >= $y1 - 100 && $py <= $y2 + 100} {
+          set beside 1
+          break
+        }
+      }
+    }
+    foreach pad $pads {
+      lassign $pad pad_layer px1 py1 px2 py2
+      if {$pad_layer eq $layer_name && max($bx1 - $px2, $px1 - $bx2) < $spacing \
+          && max($by1 - $py2, $py1 - $by2) < $spacing} {
+        set beside 1
+        break
+      }
+    }
+    if {$beside} {
+      incr skipped
+      continue
+    }
+    lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
+  }
+  close $handle
+  puts "eco: [llength $blockages] corner blockages of [expr {2 * $::env(ECO_CORNER_BLOCK_NM)}] nm, $skipped beside pins"
+  return $blockages
+}

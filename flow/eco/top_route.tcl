@@ -34,11 +34,22 @@ if {![llength $to_route]} {
 # ---- Route -------------------------------------------------------------------
 
 # The flow's layer settings apply from M2 up, so a pin is reached only
-# through V1. Pin access is not run, because every pin of a routed net has
-# its own access point (access_points.py) inside the pin.
+# through V1. In A1, pin access is not run, because every pin of a routed
+# net has its own access point (access_points.py) inside the pin. The A0
+# electrical ECO runs it (ECO_PIN_ACCESS=1), since its new cells have none.
+# A repair pass (ECO_FAULTS) puts the corner blockages of lane_route.tcl
+# over the faults and the held line ends near them.
+set pin_access [expr {[info exists ::env(ECO_PIN_ACCESS)] && $::env(ECO_PIN_ACCESS) eq "1"}]
+set blockages {}
+if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
+  set blockages [corner_blockages $block $to_route $::env(ECO_FAULTS)]
+}
 set drc_report $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt
 file delete -force $drc_report $::env(ECO_MARKER_NETS)
-held_route $block $to_route $drc_report 0 $::env(ECO_ROUTE_ITERATIONS)
+held_route $block $to_route $drc_report $pin_access $::env(ECO_ROUTE_ITERATIONS)
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 puts "eco: routed after [expr {[clock seconds] - $start}] s"
 
 # ---- Landings ----------------------------------------------------------------
@@ -63,7 +74,20 @@ if {[file exists $drc_report]} {
   set handle [open $drc_report]
   set text [read $handle]
   close $handle
-  set markers [regexp -all {violation type:} $text]
+  # A marker against a corner blockage alone is no fault of the layout,
+  # where the wire keeps the plain spacing to the held shape, so it is left
+  # to the corner check that follows.
+  set entries [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end]
+  set blocked 0
+  if {[llength $blockages]} {
+    set blocked [llength [lsearch -all -regexp $entries {srcs:[^\n]*obstruction:}]]
+    set entries [lsearch -all -inline -not -regexp $entries {srcs:[^\n]*obstruction:}]
+  }
+  set text [join $entries \n]
+  set markers [llength $entries]
+  if {$blocked} {
+    puts "eco: $blocked router markers against corner blockages alone"
+  }
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {

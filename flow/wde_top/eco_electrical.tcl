@@ -130,6 +130,17 @@ if {$::env(ECO_STEP) eq "list"} {
   exit
 }
 
+# ---- Fill, after the routing passes ------------------------------------------
+
+if {$::env(ECO_STEP) eq "fill"} {
+  read_db $::env(RESULTS_DIR)/5_7_electrical_route.odb
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::env(RESULTS_DIR)/5_7_electrical.odb
+  exit
+}
+
 # ---- Edits -------------------------------------------------------------------
 
 load_design $::env(ECO_INPUT) 5_route.sdc
@@ -150,8 +161,6 @@ while {[gets $file line] >= 0} {
 }
 close $file
 puts "eco_electrical: [dict size $slew_nets] slew nets and [dict size $hold_pins] hold pins taken ($::env(ECO_KINDS))"
-source [file dirname [info script]]/../eco/held_route.tcl
-
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -216,12 +225,12 @@ foreach inst $changed {
 }
 set touched [lsort -unique $touched]
 
-# ---- Route, fill -------------------------------------------------------------
-
-held_route $block $touched $::env(REPORTS_DIR)/5_7_electrical_drc.rpt 1
-puts "eco_electrical: routed after [expr {[clock seconds] - $start}] s"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_7_electrical.odb
+# The nets to route go to top_route.tcl, which routes them among held wires
+# in a session of its own, as do its marker and corner repair passes.
+set handle [open $::env(RESULTS_DIR)/5_7_electrical_nets.txt w]
+foreach net $touched {
+  puts $handle "net [$net getName]"
+}
+close $handle
+puts "eco_electrical: [llength $touched] nets to route"
+write_db $::env(RESULTS_DIR)/5_7_electrical_edit.odb

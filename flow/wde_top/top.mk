@@ -95,10 +95,31 @@ route-eco-top:
 # held wires, so that only their own nets are routed again. The listing
 # times each mode at one corner a session with the mode's own constraints:
 # shift at SS, TT and FF side by side, then func at SS, which merges the
-# lists. final-top then runs once more.
-ECO_WIRE_LENGTH   ?= 100
-ECO_SHIFT_CORNERS ?= slow typ fast
-ECO_KINDS         ?= slew hold
+# lists. The edits write the nets to route, which top_route.tcl routes with
+# pin access among held wires. The nets of any router marker, held ones
+# included, are routed again, at most ECO_ELEC_PASSES times; corner faults
+# against held wires are then mended with the corner blockages of the A1
+# ECO, at most ECO_CORNER_PASSES times, and the fill step ends the stage.
+# final-top then runs once more.
+ECO_WIRE_LENGTH     ?= 100
+ECO_SHIFT_CORNERS   ?= slow typ fast
+ECO_KINDS           ?= slew hold
+ECO_ELEC_PASSES      = 2
+ECO_ELEC_ITERATIONS ?= 20
+ECO_ELEC_TIMEOUT     = 10800
+ELEC                 = $(TOP_RESULTS)/5_7_electrical
+ELEC_LOGS            = build/flow_top/logs/asap7/wde_top/base
+
+# $(1) input, $(2) output, $(3) nets, $(4) faults or empty, $(5) stem
+elec_route = timeout $(ECO_ELEC_TIMEOUT) $(TREE_TOP) RUN_SCRIPT=flow/eco/top_route.tcl RUN_LOG_NAME_STEM=$(5) \
+  ECO_INPUT=$(abspath $(1)) ECO_OUTPUT=$(abspath $(2)) ECO_NETS=$(abspath $(3)) ECO_STEM=$(5) ECO_PIN_ACCESS=1 \
+  ECO_ROUTE_ITERATIONS=$(ECO_ELEC_ITERATIONS) ECO_MARKER_NETS=$(abspath $(ELEC)_markers.txt) \
+  ECO_FAULTS=$(if $(4),$(abspath $(4))) ECO_CORNER_BLOCK_NM=$(ECO_CORNER_BLOCK_NM) run > /dev/null && \
+  grep '^eco: .*\(router markers\|corner blockages\|routed after\)' $(ELEC_LOGS)/$(5).log
+
+# $(1) faults, $(2) held line ends near them
+elec_corner_check = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(ELEC)_route.odb --nets $(ELEC)_routed.txt \
+  --start $(ELEC)_input.odb --faults $(1) $(if $(2),--ends $(2)) 2>&1 | grep -v 'memory leak'; test $${PIPESTATUS[0]} -eq 0
 
 # $(1) mode, $(2) corner
 eco_listing = $(TREE_TOP) NUM_CORES=1 RUN_SCRIPT=flow/wde_top/eco_electrical.tcl \
@@ -122,11 +143,50 @@ eco-electrical-top:
 	done
 	$(call eco_listing,func,slow)
 	test -s $(TOP_RESULTS)/5_7_electrical.txt
+	$(MAKE) eco-electrical-route-top
+
+.PHONY: eco-electrical-route-top
+
+eco-electrical-route-top: SHELL = /bin/bash
+eco-electrical-route-top:
+	test -s $(ELEC).txt
+	rm -f $(ELEC).odb $(ELEC)_*.odb $(ELEC)_nets*.txt $(ELEC)_markers.txt $(ELEC)_routed.txt $(ELEC)_corner*.txt
+	cp $(TOP_RESULTS)/5_route.odb $(ELEC)_input.odb
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/wde_top/eco_electrical.tcl \
-	  RUN_LOG_NAME_STEM=5_7_electrical ECO_STEP=apply ECO_INPUT=5_route.odb \
+	  RUN_LOG_NAME_STEM=5_7_electrical ECO_STEP=apply ECO_INPUT=5_7_electrical_input.odb \
 	  ECO_WIRE_LENGTH=$(ECO_WIRE_LENGTH) ECO_KINDS="$(ECO_KINDS)" run
-	test -f $(TOP_RESULTS)/5_7_electrical.odb
-	cp $(TOP_RESULTS)/5_7_electrical.odb $(TOP_RESULTS)/5_route.odb
+	test -f $(ELEC)_edit.odb -a -s $(ELEC)_nets.txt
+	$(call elec_route,$(ELEC)_edit.odb,$(ELEC)_route.odb,$(ELEC)_nets.txt,,5_7_electrical_route)
+	$(MAKE) eco-electrical-repair-top
+
+# The repair passes on the first route's database, its nets and its marker
+# nets, and the fill step
+.PHONY: eco-electrical-repair-top
+
+eco-electrical-repair-top: SHELL = /bin/bash
+eco-electrical-repair-top:
+	test -f $(ELEC)_route.odb -a -f $(ELEC)_input.odb -a -s $(ELEC)_nets.txt -a -f $(ELEC)_markers.txt
+	rm -f $(ELEC).odb $(ELEC)_nets_*.txt $(ELEC)_routed.txt $(ELEC)_corner*.txt
+	for pass in $$(seq 1 $(ECO_ELEC_PASSES)); do \
+	  test -s $(ELEC)_markers.txt || break; \
+	  cp $(ELEC)_markers.txt $(ELEC)_nets_$$pass.txt; \
+	  $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_nets_$$pass.txt,,5_7_electrical_route_$$pass) || exit 1; \
+	done
+	test ! -s $(ELEC)_markers.txt || { echo "the router left markers after $(ECO_ELEC_PASSES) passes"; exit 1; }
+	cat $(ELEC)_nets*.txt | sort -u > $(ELEC)_routed.txt
+	for pass in $$(seq 1 $(ECO_CORNER_PASSES)); do \
+	  if $(call elec_corner_check,$(ELEC)_corner_$$pass.txt,$(ELEC)_corner_ends_$$pass.txt); then \
+	    break; \
+	  fi; \
+	  awk '{ print "net", $$1 }' $(ELEC)_corner_$$pass.txt | sort -u > $(ELEC)_corner_nets_$$pass.txt; \
+	  cat $(ELEC)_corner_$$pass.txt $(ELEC)_corner_ends_$$pass.txt > $(ELEC)_corner_blocks_$$pass.txt; \
+	  $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_nets_$$pass.txt,$(ELEC)_corner_blocks_$$pass.txt,5_7_electrical_corner_$$pass) || exit 1; \
+	  test ! -s $(ELEC)_markers.txt || { echo "corner pass $$pass left router markers"; exit 1; }; \
+	done
+	$(call elec_corner_check,$(ELEC)_corner.txt)
+	$(TREE_TOP) RUN_SCRIPT=flow/wde_top/eco_electrical.tcl RUN_LOG_NAME_STEM=5_7_electrical_fill ECO_STEP=fill run
+	test -f $(ELEC).odb
+	cp $(ELEC).odb $(TOP_RESULTS)/5_route.odb
 
 # The lane's layout is merged from $(TREE_VIEWS)/6_final.gds where it exists.
 final-top: $(TOP_RESULTS)/5_route.odb
