@@ -66,8 +66,10 @@ puts "eco: written $::env(ECO_OUTPUT) after [expr {[clock seconds] - $start}] s"
 # ---- Markers -----------------------------------------------------------------
 
 # The signal nets on either side of a router marker are listed for the next
-# pass, which routes them again, held nets included. Clock and supply wires
-# are never moved.
+# pass, which routes them again, held nets included. Supply wires are never
+# moved, and clock wires only where ECO_MARKER_CLOCKS is 1: the A0
+# electrical ECO may move a clock leaf net whose wire blocks a new buffer's
+# only way into a pin, while A1 keeps the clock tree frozen.
 set markers 0
 set marker_nets {}
 if {[file exists $drc_report]} {
@@ -93,7 +95,8 @@ if {[file exists $drc_report]} {
     if {$net eq "NULL"} {
       utl::error FLW 1015 "a marker names no net of the design: $name"
     }
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set clocks [expr {[info exists ::env(ECO_MARKER_CLOCKS)] && $::env(ECO_MARKER_CLOCKS) eq "1"}]
+    if {[$net isSpecial] || [$net getSigType] ni [expr {$clocks ? {SIGNAL CLOCK} : {SIGNAL}}]} continue
     lappend marker_nets $name
   }
 }

@@ -96,8 +96,9 @@ route-eco-top:
 # times each mode at one corner a session with the mode's own constraints:
 # shift at SS, TT and FF side by side, then func at SS, which merges the
 # lists. The edits write the nets to route, which top_route.tcl routes with
-# pin access among held wires. The nets of any router marker, held ones
-# included, are routed again, at most ECO_ELEC_PASSES times; corner faults
+# pin access among held wires. The nets of any router marker, held ones and
+# clock leaf nets included, are routed again, at most ECO_ELEC_PASSES
+# times; corner faults
 # against held wires are then mended with the corner blockages of the A1
 # ECO, at most ECO_CORNER_PASSES times, and the fill step ends the stage.
 # final-top then runs once more.
@@ -113,7 +114,7 @@ ELEC_LOGS            = build/flow_top/logs/asap7/wde_top/base
 # $(1) input, $(2) output, $(3) nets, $(4) faults or empty, $(5) stem
 elec_route = timeout $(ECO_ELEC_TIMEOUT) $(TREE_TOP) RUN_SCRIPT=flow/eco/top_route.tcl RUN_LOG_NAME_STEM=$(5) \
   ECO_INPUT=$(abspath $(1)) ECO_OUTPUT=$(abspath $(2)) ECO_NETS=$(abspath $(3)) ECO_STEM=$(5) ECO_PIN_ACCESS=1 \
-  ECO_ROUTE_ITERATIONS=$(ECO_ELEC_ITERATIONS) ECO_MARKER_NETS=$(abspath $(ELEC)_markers.txt) \
+  ECO_ROUTE_ITERATIONS=$(ECO_ELEC_ITERATIONS) ECO_MARKER_NETS=$(abspath $(ELEC)_markers.txt) ECO_MARKER_CLOCKS=1 \
   ECO_FAULTS=$(if $(4),$(abspath $(4))) ECO_CORNER_BLOCK_NM=$(ECO_CORNER_BLOCK_NM) run > /dev/null && \
   grep '^eco: .*\(router markers\|corner blockages\|routed after\)' $(ELEC_LOGS)/$(5).log
 
