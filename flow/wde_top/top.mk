@@ -78,12 +78,18 @@ grt-top: $(TOP_RESULTS)/4_cts.odb
 # routed on M2 to M4 where the A0 wires ran on M7, so one BUFx4f drove up to
 # 1.4 mm of lower metal: the lanes' reset path lost 880 ps and seven pins
 # reached 900 ps of slew.
+# The electrical ECO below (slew repeaters on the listed nets alone, shift
+# hold cells, among held wires) then ends the routed stage.
 TOP_HOLD_ECO ?= 1
 TOP_SLEW_ECO ?= 0
+TOP_ELECTRICAL_ECO ?= 1
 
 route-top: $(TOP_RESULTS)/5_1_grt.odb
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) route-eco-top
+ifeq ($(TOP_ELECTRICAL_ECO),1)
+	$(MAKE) eco-electrical-top
+endif
 
 .PHONY: route-eco-top
 
