@@ -132,11 +132,32 @@ if {$::env(ECO_STEP) eq "list"} {
 
 # ---- Fill, after the routing passes ------------------------------------------
 
+# The routes run the router with pin access, which writes access points
+# back only for the pins that it routed and drops those of every other pin
+# (run 027 kept none on 64,457 pins of the first 20,000 cells). The A1 ECO
+# reads them, so pin_access writes them for every pin again, as the flow's
+# global route step does.
 if {$::env(ECO_STEP) eq "fill"} {
   read_db $::env(RESULTS_DIR)/5_7_electrical_route.odb
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+  source $::env(FASTROUTE_TCL)
+  set access_args {}
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  set without 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      if {![llength [$iterm getPrefAccessPoints]]} {
+        incr without
+      }
+    }
+  }
+  puts "eco_electrical: $without connected signal pins without an access point"
   write_db $::env(RESULTS_DIR)/5_7_electrical.odb
   exit
 }

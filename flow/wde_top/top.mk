@@ -79,7 +79,11 @@ grt-top: $(TOP_RESULTS)/4_cts.odb
 # 1.4 mm of lower metal: the lanes' reset path lost 880 ps and seven pins
 # reached 900 ps of slew.
 # The electrical ECO below (slew repeaters on the listed nets alone, shift
-# hold cells, among held wires) then ends the routed stage.
+# hold cells, among held wires) then ends the routed stage, in two rounds:
+# the repeaters of one round add coupling to the neighbours of their nets
+# (in run 027, three scan_out nets between repaired ones rose from under
+# 300 ps to 334 to 372 ps), which the next round's listing finds.
+ECO_ELEC_ROUNDS ?= 2
 TOP_HOLD_ECO ?= 1
 TOP_SLEW_ECO ?= 0
 TOP_ELECTRICAL_ECO ?= 1
@@ -88,7 +92,7 @@ route-top: $(TOP_RESULTS)/5_1_grt.odb
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) route-eco-top
 ifeq ($(TOP_ELECTRICAL_ECO),1)
-	$(MAKE) eco-electrical-top
+	for round in $$(seq 1 $(ECO_ELEC_ROUNDS)); do $(MAKE) eco-electrical-top || exit 1; done
 endif
 
 .PHONY: route-eco-top
@@ -149,8 +153,9 @@ eco-electrical-top:
 	  test -f $(TOP_RESULTS)/5_7_electrical_shift_$$corner.txt || exit 1; \
 	done
 	$(call eco_listing,func,slow)
-	test -s $(TOP_RESULTS)/5_7_electrical.txt
-	$(MAKE) eco-electrical-route-top
+	test -f $(TOP_RESULTS)/5_7_electrical.txt
+	if [ -s $(TOP_RESULTS)/5_7_electrical.txt ]; then $(MAKE) eco-electrical-route-top; \
+	else echo "eco-electrical-top: nothing listed, the routed top stays as it is"; fi
 
 .PHONY: eco-electrical-route-top
 
