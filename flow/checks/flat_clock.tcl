@@ -163,7 +163,25 @@ set top_ports [get_ports {s_axis_* m_axis_status_* east_*}]
 set top_port_pins [port_registers \
   [get_ports -quiet $top_ports -filter "direction == input"] \
   [get_ports -quiet $top_ports -filter "direction == output"] ""]
-judge_ports "top ports" $top_port_pins
+# The stream input and skid registers take their clock 40 ps ahead of the
+# tree by plan (the top's sign-off lists them as a clock offset, u_input.*),
+# so they are judged against their own mean and the offset is reported; the
+# other port registers are judged against theirs.
+set offset_pins {}
+set other_pins {}
+foreach pin $top_port_pins {
+  if {[string match u_input.* $pin]} {
+    lappend offset_pins $pin
+  } else {
+    lappend other_pins $pin
+  }
+}
+judge_ports "top ports" $other_pins
+judge_ports "top input offset" $offset_pins
+lassign [arrival_summary $other_pins] count least early late
+lassign [arrival_summary $offset_pins] offset_count offset_least offset_early offset_late
+puts [format "      %-11s clock %-18s input registers minus the other port registers %+6.1f / %+6.1f ps (early / late)" \
+  $label "top input offset" [expr {$offset_early - $early}] [expr {$offset_late - $late}]]
 
 foreach lane $lanes {
   set inputs  [get_pins $lane/lnk_* -filter "direction == input"]
