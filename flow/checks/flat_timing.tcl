@@ -191,8 +191,10 @@ foreach key [array names ::clock_arrival::chosen] {
   set reference [lindex [split $key ,] 1]
   puts "port budgets count from $reference"
 }
-if {$reference eq "" || [lindex [split $reference /] 0] in $lanes} {
-  stop "the port budgets count from [expr {$reference eq "" ? "no register" : $reference}], not from a top register"
+# Constraints without port budgets choose no reference; check_setup then
+# names their unconstrained ports.
+if {$reference ne "" && [lindex [split $reference /] 0] in $lanes} {
+  stop "the port budgets count from $reference, not from a top register"
 }
 
 # OpenSTA takes the clock gate's unconditional arc for constant once SE is
