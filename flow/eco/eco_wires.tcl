@@ -111,6 +111,10 @@ proc corner_blockages {block touched faults} {
     }
   }
   set size [expr {$::env(ECO_CORNER_BLOCK_NM) * $units / 1000}]
+  # M4 to M6 keep 40 nm at convex corners (the technology LEF's
+  # CORNERSPACING CONVEXCORNER CORNERONLY 0.048 SPACING 0.04), more than
+  # their plain spacing, so a blockage there reaches that much further.
+  set wide_corner {M4 40 M5 40 M6 40}
   set skipped 0
   set handle [open $faults]
   foreach line [split [read $handle] \n] {
@@ -118,7 +122,11 @@ proc corner_blockages {block touched faults} {
     lassign [split $line " "] net layer_name x1 y1 x2 y2 kind
     set layer [$tech findLayer $layer_name]
     set spacing [$layer getSpacing]
-    set box [list [expr {$x1 - $size}] [expr {$y1 - $size}] [expr {$x2 + $size}] [expr {$y2 + $size}]]
+    set reach $size
+    if {[dict exists $wide_corner $layer_name]} {
+      set reach [expr {$size + max(0, [dict get $wide_corner $layer_name] * $units / 1000 - $spacing)}]
+    }
+    set box [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
     lassign $box bx1 by1 bx2 by2
     set beside 0
     if {$kind eq "end"} {

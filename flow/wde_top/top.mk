@@ -128,9 +128,14 @@ elec_route = timeout $(ECO_ELEC_TIMEOUT) $(TREE_TOP) RUN_SCRIPT=flow/eco/top_rou
   ECO_FAULTS=$(if $(4),$(abspath $(4))) ECO_CORNER_BLOCK_NM=$(ECO_CORNER_BLOCK_NM) run > /dev/null && \
   grep '^eco: .*\(router markers\|corner blockages\|routed after\)' $(ELEC_LOGS)/$(5).log
 
-# $(1) faults, $(2) held line ends near them
+# $(1) faults, $(2) held line ends near them, $(3) layers, $(4) corner
+# spacing in nm: 20 on M2 and M3, 40 on M4 to M6 (the technology LEF's
+# CORNERSPACING rules; run 028 left one on M4 while only M2 and M3 were read)
 elec_corner_check = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(ELEC)_route.odb --nets $(ELEC)_routed.txt \
-  --start $(ELEC)_input.odb --faults $(1) $(if $(2),--ends $(2)) 2>&1 | grep -v 'memory leak'; test $${PIPESTATUS[0]} -eq 0
+  --start $(ELEC)_input.odb --faults $(1) $(if $(2),--ends $(2)) --layers $(3) --spacing-nm $(4) 2>&1 | \
+  grep -v 'memory leak'; test $${PIPESTATUS[0]} -eq 0
+elec_corners = { $(call elec_corner_check,$(1)_low.txt,$(if $(2),$(2)_low.txt),M2 M3,20); status=$$?; \
+  $(call elec_corner_check,$(1)_high.txt,$(if $(2),$(2)_high.txt),M4 M5 M6,40) || status=1; test $$status -eq 0; }
 
 # $(1) mode, $(2) corner
 eco_listing = $(TREE_TOP) NUM_CORES=1 RUN_SCRIPT=flow/wde_top/eco_electrical.tcl \
@@ -187,15 +192,17 @@ eco-electrical-repair-top:
 	test ! -s $(ELEC)_markers.txt || { echo "the router left markers after $(ECO_ELEC_PASSES) passes"; exit 1; }
 	cat $(ELEC)_nets*.txt | sort -u > $(ELEC)_routed.txt
 	for pass in $$(seq 1 $(ECO_CORNER_PASSES)); do \
-	  if $(call elec_corner_check,$(ELEC)_corner_$$pass.txt,$(ELEC)_corner_ends_$$pass.txt); then \
+	  if $(call elec_corners,$(ELEC)_corner_$${pass},$(ELEC)_corner_ends_$${pass}); then \
 	    break; \
 	  fi; \
+	  cat $(ELEC)_corner_$${pass}_low.txt $(ELEC)_corner_$${pass}_high.txt > $(ELEC)_corner_$$pass.txt; \
+	  cat $(ELEC)_corner_ends_$${pass}_low.txt $(ELEC)_corner_ends_$${pass}_high.txt > $(ELEC)_corner_ends_$$pass.txt; \
 	  awk '{ print "net", $$1 }' $(ELEC)_corner_$$pass.txt | sort -u > $(ELEC)_corner_nets_$$pass.txt; \
 	  cat $(ELEC)_corner_$$pass.txt $(ELEC)_corner_ends_$$pass.txt > $(ELEC)_corner_blocks_$$pass.txt; \
 	  $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_nets_$$pass.txt,$(ELEC)_corner_blocks_$$pass.txt,5_7_electrical_corner_$$pass) || exit 1; \
 	  test ! -s $(ELEC)_markers.txt || { echo "corner pass $$pass left router markers"; exit 1; }; \
 	done
-	$(call elec_corner_check,$(ELEC)_corner.txt)
+	$(call elec_corners,$(ELEC)_corner)
 	$(TREE_TOP) RUN_SCRIPT=flow/wde_top/eco_electrical.tcl RUN_LOG_NAME_STEM=5_7_electrical_fill ECO_STEP=fill run
 	test -f $(ELEC).odb
 	cp $(ELEC).odb $(TOP_RESULTS)/5_route.odb
