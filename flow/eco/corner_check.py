@@ -62,9 +62,10 @@ def corner_faults(block, names, layers, spacing, reach):
         net = block.findNet(name)
         if net is None:
             raise SystemExit(f"corner: no net {name}")
+        if net.getWire() is None:
+            raise SystemExit(f"corner: {name} has no wire")
+        # A routed net may keep off the layers of one check (M4 to M6).
         rects = net_rects(net, layers)
-        if not rects:
-            raise SystemExit(f"corner: {name} has no wire on {' '.join(layers)}")
         for layer, rect in rects:
             own.append((name, layer, rect))
     wanted = set()
