@@ -60,3 +60,9 @@ A1-06,2d90b4f,wde_lane,6_final sign-off with --record (SIGNOFF OPEN; 28 passed; 
 A1-08,acf25d1,wde_top,6_final of change 1 on run 024 with its new grid (an access point per pin; 1 marker pass and 1 corner pass; XOR PASS; gate count 15; sign-off equiv LVS and routing PASS run with --only; frozen OPEN on its M1 tool item),,,,,0,
 026,e15a28c,wde_top,6_final sign-off of the shift hold ECO on run 025 (72 BUFx2 on 67 pins; router 62 8 8 then 2 markers; slack electrical routing only; routing FAIL 2 shorts 3 corner spacings; 19 slew pins),20.1,,6.9,,5,
 A1-07,a8a2fe2,wde_top,6_final flat timing of the A1 hierarchy with the A1 lanes of A1-06 (func SS setup; func FF hold -9.7 ps on 71 endpoints),-31.4,-581.4,-9.7,,,
+027,145f7b2,wde_top,6_final of the electrical ECO with both kinds on run 025 (72 repeaters on 28 nets; 72 hold buffers on 67 pins; first route 141 9 8 then 2 markers; 1 marker pass with a clock leaf net; 1 corner pass; sign-off stopped after 13 min: hold met; 3 slew pins pushed over by neighbours' repeaters),,,,,,
+028,fe930fc,wde_top,6_final of the second round on run 027 (12 repeaters on 4 nets; 1 hold buffer; first route 0 markers; access points written again),,,,,,
+028,260a529,wde_top,6_final sign-off with --record (setup +20.0 ps SS; hold +6.5 ps FF both modes; slew worst 300.0 ps; IR tool row 4.47%; routing FAIL 1 M4 corner spacing; DRC no marker beyond the stock rules on 531 windows; SIGNOFF FAIL 27 passed),20.0,,6.5,,0,
+028,812e161,wde_top,6_final flat timing with the lanes of run 022 (port budgets from the top's registers; func SS setup; shift FF hold -13.4 ps at lane 7 scan inputs; lane 4 link inputs -4.0 ps; port registers +30.7 ps at SS),9.5,,-13.4,,,
+A1-09,812e161,wde_top,6_final of change 1 on run 028 by make eco-top end to end (1 marker pass; 1 corner pass; XOR PASS; gate count 15; ready cone +17.7 ps SS +8.3 ps FF; sign-off equiv PASS and frozen OPEN on its M1 tool item with --only),,,,,,
+029,8e67c43,wde_top,6_final of the repair steps with the M4 to M6 corner check on run 028's route (1 fault on M4; 1 corner pass; corner check PASS on M2 to M6; not judged by sign-off),,,,,,
