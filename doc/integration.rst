@@ -254,34 +254,34 @@ The frozen M1 check of the sign-off (version 1.6d) counts each new V1 cut on a s
 11 Open items
 =============
 
-The design is not signed off. The lane is signed off (SIGNOFF PASS in runs 019 and 022). The sign-off of the top in run 025, the routed top of run 024 with the supply grid of section 7, passed 25 checks, DRC, LVS, routing, setup and clocks among them, and failed only on a stale pending row, since removed. It stays open on the IR drop, the slew and the hold of mode ``shift``. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane, and the top of run 024 was placed with the final lane views of run 022. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
+The design is not signed off. The lane is signed off (SIGNOFF PASS in runs 019 and 022). The top of run 028, the routed top of run 024 with the supply grid of section 7 and two rounds of the electrical ECO (runs 027 and 028), passed 27 checks at sign-off, DRC, LVS, setup and hold in both modes at every corner, slew and clocks among them, failed on one corner spacing on M4 in routing, which run 029 mends, and stays open on the IR drop. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane, and runs 027 and 028 closed the top's slew and shift hold. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
 
 ==========================  ================================================================================  =================
 Item                        Figure                                                                            Run
 ==========================  ================================================================================  =================
-top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with each lane's current at the    top 025
-                            centres of its supply straps (a ``tool:`` row); 0.74% and 0.71% in
+top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with each lane's current at the    top 028
+                            centres of its supply straps (a ``tool:`` row); 0.76% and 0.72% in
                             ``make check-ir-top``, with the current along the straps
-top slew                    19 pins over 320 ps at SS, worst 429.1 ps: ``scan_out`` port buffers driving      top 025
-                            213 to 293 um of M7, inputs from ``lane_status`` pins of lanes 3 and 4
-top hold, mode shift        -10.0 ps at SS on 1 endpoint (``scan_in[0]`` to ``spare_405_flop/SI``), -5.0 ps   top 025
-                            at FF on 5, mode func met (+4.9 ps at FF)
-top electrical ECO          hold buffers alone meet shift hold at every corner (+6.9 ps at FF) but leave 2    top 026
-                            M2 shorts and 3 corner spacings; the run with slew repeaters ended for memory
-ready cone setup            +20.1 ps at SS in A0 at sign-off (run 025) against the plan's 100 ps, +17.7 ps    A1-08
-                            with change 1 of A1 (+20.2 ps in A0, make timing-ready-top)
-input tap advance           40 ps, less than half of the stream inputs' derate penalty, 1,212 hold buffers    top 019
-                            on the stream inputs
-flat timing                 func: setup -34.2 ps at SS (ready cone, status outputs), hold -11.5 ps at FF      top 025
-                            (east outputs, lane 4's link inputs); shift: hold -12.4 ps at SS; port
-                            registers -23.1 to +36.6 ps about their mean at SS
-top views                   A0 and A1 views written from the routed tops (make handoff), not yet signed off   top 025
+top routing                 1 corner spacing on M4 (a repeater net of run 027 beside a held net) in run 028;  top 028, 029
+                            run 029 routed it again, and the stage's corner check passes on M2 to M6; not
+                            judged by sign-off
+ready cone setup            +20.0 ps at SS in A0 at sign-off (run 028) against the plan's 100 ps: each        top 028
+                            lane's credit decode carries a hold cell that FF hold needs; +17.7 ps with
+                            change 1 of A1 (run A1-09)
+input tap advance           40 ps planned; flat timing reads the input registers 16 to 25 ps ahead of the     top 028
+                            other port registers; 1,212 hold buffers on the stream inputs (run 019)
+flat timing                 setup met in both modes (+9.5 ps at SS); hold met on the top's paths, missed at   top 028
+                            lane inputs: lane 4's link inputs -4.0 ps at FF, lane 7's scan inputs -13.4 ps
+                            at FF and -10.3 ps at SS (mode shift); 18 east registers of lane 2 +30.7 ps late
+                            at SS against 30 ps
+top views                   A0 views of run 028 and A1 views of run A1-09 (make handoff), not of run 029,     top 028, A1-09
+                            not signed off
 A1 lane sign-off            SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 tool item              A1-06
 A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-06
-A1 top                      equivalence, LVS and routing pass, frozen M1 counts 1 new V1 cut (tool item),     A1-08
-                            XOR passes, the other sign-off checks not run
+A1 top                      equivalence passes (A1-09; LVS and routing in A1-08), frozen M1 counts 1 new V1   A1-09
+                            cut (tool item), XOR passes, the other sign-off checks not run
 ``make signoff``            not run end to end from a clean checkout, its parts ran separately                none
 cell count                  485,473 against the estimate of 224,000                                           lane 022, top 024
 ==========================  ================================================================================  =================
 
-The cut pitch in the grid's M6 to M7 via arrays, which addresses the 59,981 V6 spacing markers of run 018, is in the top, and the DRC of run 025 found no marker beyond the stock rules. The slew repeaters of the flow are off at the top, since in run 024 they routed their nets on M2 to M4 where the A0 wires ran on M7 and cost the lanes' reset path 880 ps of setup.
+The cut pitch in the grid's M6 to M7 via arrays, which addresses the 59,981 V6 spacing markers of run 018, is in the top, and the DRC of runs 025 and 028 found no marker beyond the stock rules. The slew repeaters of the flow are off at the top, since in run 024 they routed their nets on M2 to M4 where the A0 wires ran on M7 and cost the lanes' reset path 880 ps of setup.

@@ -6,13 +6,13 @@ Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in 
 
 ## Targets and results
 
-Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate. `wde_lane` is signed off (SIGNOFF PASS, runs 019 and 022); `wde_top` is not, and the design is not signed off. Its figures come from run 025 at commit 0560b78 and the record rows of that run.
+Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate. `wde_lane` is signed off (SIGNOFF PASS, runs 019 and 022); `wde_top` is not, and the design is not signed off. Its figures come from the whole sign-off of run 028 at commit 260a529 and the record rows of that run, unless a row names another run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top (run 025, the routed top of run 024 with the new supply grid): 25 checks passed, DRC (no marker beyond the stock rules on 531 of 2,655 windows), LVS, routing, setup, clocks and the rest among them, `SIGNOFF FAIL` only on a stale pending row (since removed), open on IR (a `tool:` row), shift hold (-10.0 ps) and 19 slew pins | lane 022, a5855d9; top 025, 0560b78 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top (run 028, the routed top of run 025 after two rounds of the electrical ECO): `SIGNOFF FAIL`, 27 checks passed (DRC with no marker beyond the stock rules on 531 of 2,655 windows, LVS, setup and hold in both modes at every corner, slew, clocks, power and the rest), failed on one corner spacing on M4 in routing (a repeater net of run 027 beside a held net), open on IR (a `tool:` row); run 029 routed that net again, and the stage's corner check then passed on M2 to M6; sign-off has not judged run 029 | lane 022, a5855d9; top 028, 260a529 |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +9.5 ps at SS, hold +7.0 ps at FF (sign-off) | lane 022, a5855d9 |
-| | | top, routed (sign-off): setup met in both modes at every corner, +20.1 ps at SS (into the ready cone); hold +4.9 ps at FF in mode func, but mode shift misses by 10.0 ps at SS on 1 endpoint and by 5.0 ps at FF on 5; flat timing of both levels misses setup by 34.2 ps in mode func at SS and hold by up to 12.4 ps (`flat-timing` row) | top 025, 0560b78 |
+| | | top, routed (sign-off): setup met in both modes at every corner, +20.0 ps at SS (into the ready cone); hold met in both modes at every corner, +6.5 ps at FF; flat timing of both levels meets setup (+9.5 ps at SS) and misses hold only at lane inputs, by 4.0 ps at FF on lane 4's link inputs and by 13.4 ps at FF and 10.3 ps at SS on lane 7 scan inputs (`flat-timing` row) | top 028, 260a529 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`, also on the lane's final netlist, gatesim 20 of 20) | lane 019 |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
 | Cells | about 224,000 (estimate) | lane 43,522 after synthesis and 51,375 routed, top 74,473 at global route: 485,473 in the engine | lane 022, top 024 |
@@ -22,11 +22,11 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | SLVT share | at most 32% a level | lane 2.65% routed, top 0.50% at global route | lane 022, top 019 |
 | Spares | at least 2% of cell area, 20 um rule | lane 2.24%, every sampled point within 17.7 um of each kind; top 5.32% at global route, within 17.5 um | lane 022, top 019 |
 | Scan chains | at most 500 flops | lane 17 of at most 458, top 24 of at most 418; every chain shifts through the top's pins (run 013) | lane 012, top 019 |
-| Clock slew | at most 60 ps at TT | lane 51.8 ps (sign-off); top within 60 ps at TT and port registers within 30 ps of their mean (sign-off clocks, routed) | lane 022, top 024 |
+| Clock slew | at most 60 ps at TT | lane 51.8 ps (sign-off); top within 60 ps at TT and port registers within the sign-off's window of their mean (sign-off clocks); flat timing puts 18 east registers of lane 2 30.7 ps late at SS against the plan's 30 ps | lane 022, top 028 |
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 022 |
-| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 4.47% on VDD and 4.03% on VSS at sign-off (28.5% and 26.1% in run 024), worst at lane centres, because the analysis puts each lane's current at the centres of its full-width supply straps (a `tool:` row); `make check-ir-top`, which spreads that current along the straps, reads 0.74% and 0.71% | lane 022, top 025, 0560b78 |
-| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top: DRC finds no marker beyond the rules that stock blocks break on 531 of its 2,655 windows, LVS and routing pass | lane 022, top 025 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run --record` SIGNOFF OPEN, 28 checks passed, with the frozen M1 item open as a `tool:` row; top change 1 on the routed top of run 024 with its new grid: 15 gates (18 pins on 14 cells and one spare inverter), each pin of the rerouted nets on an access point of its own, routed among held wires with no marker and no corner fault, XOR PASS (M1 and every layer below V1 unchanged); sign-off equivalence passes, the frozen M1 item counts the spare inverter's one new V1 cut (a `tool:` row), LVS passes and routing passes when run alone (checks run with `--only`) | A1-06, 6154c10; A1-08, acf25d1 |
+| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 4.47% on VDD and 4.03% on VSS at sign-off (28.5% and 26.1% in run 024), worst at lane centres, because the analysis puts each lane's current at the centres of its full-width supply straps (a `tool:` row); `make check-ir-top`, which spreads that current along the straps, reads 0.76% and 0.72% | lane 022, top 028, 260a529 |
+| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top: DRC finds no marker beyond the rules that stock blocks break on 531 of its 2,655 windows and LVS passes (run 028); routing fails on one M4 corner spacing in run 028, and the stage's corner check then passed on M2 to M6; sign-off has not judged run 029 | lane 022, top 028 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run --record` SIGNOFF OPEN, 28 checks passed, with the frozen M1 item open as a `tool:` row; top change 1 on the routed top of run 028, by `make eco-top` as one command: 15 gates (18 pins on 14 cells and one spare inverter), each pin of the rerouted nets on an access point of its own, routed among held wires with no marker and no corner fault, XOR PASS (M1 and every layer below V1 unchanged), ready cone +17.7 ps setup at SS and +8.3 ps hold at FF; sign-off equivalence passes and the frozen M1 item counts the spare inverter's one new V1 cut (a `tool:` row), checks run with `--only`; LVS and routing passed on run A1-08 | A1-06, 6154c10; A1-09, 812e161 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 29.3 minutes on a clean clone of a8a2fe2, beside nothing else heavy (3b24b7e before it: 26.7 minutes, beside the top's DRC and two ECO runs); later commits change documents and records only | a8a2fe2 |
 
 ## Closed and open
@@ -39,12 +39,13 @@ Closed:
 - The top's floorplan from the beat data flow (run 019): a die 1.30 times taller than wide with 10.176 um channels, the 614 stream pins over 307 um of the west edge at 0.5 um on M4 and M6, the input registers in a 16 um stripe behind them, the holders, parser and status beside it, input taps 40 ps ahead of the tree, a V6 cut pitch in the grid, spares by the reach rule, design repair after the chain order, and a global route with no overflow and +2.9 ps (`runs/input_region_018.png` and `runs/input_region_019.png` show the west column before and after).
 - Scan ports false in mode func, with `make check-scan-paths-top` and `check-scan-paths-lane` showing that the scan inputs reach only scan data pins, that each scan output ends a chain and that scan_en reaches every scan flop.
 - Stepping A1 specification, RTL patches (`eco/`, 0 and 15 gates), testbench (`make a1-bench`, 12 of 12 on the A1 RTL, failing on the A0 RTL), the GDS XOR (`make xor-lane`), the ECO gate count and the hand-off views (`make handoff`), each own check with a failing twin.
+- The top's slew and hold at sign-off (run 028): the electrical ECO on the routed wires in two rounds, every pin under the slew limit (worst 300.0 ps at SS) and hold met in both modes at every corner (+6.5 ps at FF), with DRC, LVS, setup and clocks passing on the same database (`runs/027-029-top-electrical-eco.rst`).
 - Own checks, each seen failing on a broken input: utilization at 53% within half a point (a twin on each side), SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), flat timing across the hierarchy (`make flat-timing`), and the top's static drop with each lane's current spread along its supply straps (`make check-ir-top`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top is not signed off. Run 024 routed it clean without fences after global placement (`runs/023-024-top-fences.rst`), with the routed hold ECO; the flow's slew repeaters are off at the top because their reroute on M2 to M4 cost the lanes' reset path 880 ps (`runs/024-top-routed.rst`). Run 025 rebuilt its supply grid above M7 on the routed database (`make regrid-top`, M8 and M9 straps of 1.92 um on a 6-um pitch, 9 x 12 pads over the whole die; `runs/025-top-supply-grid.rst`). Its sign-off passed 25 checks, DRC (no marker beyond the stock rules, 531 of 2,655 windows, 2 hours 29 minutes at 11 jobs), LVS, routing, setup (+20.1 ps at SS), func hold (+4.9 ps at FF) and clocks among them, and failed only on a stale pending row, since removed. Open: the IR drop reads 4.47% on VDD and 4.03% on VSS because the analysis puts each lane's current at the centres of its full-width supply straps, a `tool:` row for which `make check-ir-top` stands in (0.74% and 0.71%, each lane's current along its straps); mode shift misses hold at the scan inputs by 10.0 ps at SS; 19 pins exceed the slew limit, up to 429.1 ps (scan_out port buffers driving 213 to 293 um of M7, and lane_status nets), five more than in run 024 because the denser M8 straps add coupling to the M7 nets. The electrical ECO stage (`make eco-electrical-top`) now writes a database: the router's double free came from access points written back to pins of held nets, whose pins are now disconnected while it runs, and its listing times each mode at one corner a session, so it finds the pins that sign-off fails (run 026, `runs/026-top-electrical-eco.rst`). With its 72 shift hold buffers alone, hold is met in both modes at every corner (+6.9 ps at FF in shift), but the route leaves 2 M2 shorts and 3 corner spacings beside the new buffers, so that database is not the routed top; the run with the slew repeaters as well was ended by the kernel for memory in the router's second iteration. Flat timing (`make flat-timing`) now runs in mode func, with the 160 scan chain heads accepted, and misses setup by 34.2 ps at SS (ready cone and status outputs) and hold by up to 12.4 ps (east outputs, lane 4's link inputs, a lane scan input), with the port registers -23.1 to +36.6 ps about their mean at SS; the ready cone keeps +20.1 ps of routed setup at sign-off, not the plan's 100 ps. `make handoff HANDOFF_LEVEL=top` wrote the hand-off views of the routed A0 top of run 025 and of the A1 top of run A1-08 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes).
+- The top is not signed off. Run 024 routed it clean without fences after global placement (`runs/023-024-top-fences.rst`), and run 025 rebuilt its supply grid above M7 on the routed database (`make regrid-top`, M8 and M9 straps of 1.92 um on a 6-um pitch, 9 x 12 pads over the whole die; `runs/025-top-supply-grid.rst`). Runs 027 and 028 (`runs/027-029-top-electrical-eco.rst`) closed its slew and shift hold misses with the electrical ECO on the routed wires (`make eco-electrical-top`): the edits, the route among held wires with pin access, marker passes that may route a clock leaf net again, corner passes with the A1 ECO's blockages, and a fill step that writes every pin's access points again, each in a session of its own. Run 027 put 72 repeaters on 28 nets and 72 hold buffers on 67 pins; its sign-off (stopped after 13 minutes) met hold everywhere but found three scan_out nets between repaired ones pushed over the slew limit by the new wires' coupling (334 to 372 ps), so `route-top` now runs two rounds, and run 028's second round put 12 repeaters on those nets and one more hold buffer. Run 028's whole sign-off passed 27 checks, DRC (no marker beyond the stock rules on 531 windows, 1 hour 52 minutes), LVS, setup (+20.0 ps at SS), hold in both modes at every corner (+6.5 ps at FF), slew (worst 300.0 ps), clocks and power among them, and failed on one corner spacing on M4 between a repeater net of run 027 and a held net: the stage's corner check read only M2 and M3. It now reads M4 to M6 as well, and run 029 routed that net again with the stage's repair steps, after which the stage's corner check passed on M2 to M6; sign-off's routing check has not run on it; run 029 has had no whole sign-off. Open: the IR drop reads 4.47% on VDD and 4.03% on VSS because the analysis puts each lane's current at the centres of its full-width supply straps, a `tool:` row for which `make check-ir-top` stands in (0.76% and 0.72%, each lane's current along its straps). Flat timing (`make flat-timing`) now counts the port budgets from the top's own registers, as the top's sign-off does, and judges the stream input registers, which are clocked early by plan, as a group of their own: setup is met in both modes (+9.5 ps at SS), the top's own paths meet hold as at sign-off, and hold misses only at lane inputs, by 4.0 ps at FF on lane 4's link inputs and by 13.4 ps at FF on lane 7's scan inputs, whose capture clock runs 458 ps inside the lane through a clock gate and delay cells, so that a 5% derate there is about 23 ps, likely missing from the check arcs of the lane's views (not traced further); 18 east registers of lane 2 sit 30.7 ps late at SS against the plan's 30 ps (run 028). The ready cone keeps +20.0 ps of routed setup at SS, not the plan's 100 ps, because each lane's credit decode carries a hold cell that FF hold needs (+7.2 ps of hold left in run 025); that takes fewer logic levels in the cone, an RTL change not made. `make handoff HANDOFF_LEVEL=top` wrote the hand-off views of the routed A0 top of run 028 and of the A1 top of run A1-09 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes); those of run 029 have not been written.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
-- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`): on the final lane of run 022 it ended without error in 43.6 minutes at 3 threads, and the result can be repeated from the committed files. The whole `signoff run signoff/wde_lane_a1.toml --record` of that lane gave SIGNOFF OPEN: 28 checks passed (routing, DRC, LVS, equivalence, timing, the A1 bench, mutants and the rest), and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. Change 1 at the top (`make eco-top`) now gives each pin of its rerouted nets an access point of its own, as the lane's ECO does (run A1-08, `runs/a1-08-top-m1.rst`). Run A1-07 had let the router land anywhere on a pin, which dropped five A0 V1 pads that reach past their pins and drew one new one, the 6 M1 polygons of its XOR. On the routed top of run 024 with its new grid, the first route kept 3 end-of-line markers between the tie net `spare_504_low` and a held net, which a pass that routed both again mended, and left 6 corner faults against held wires, which one corner pass of the lane's kind mended. `make xor-top` passes with M1 and every layer below V1 unchanged, and the gate count passes (15 gates). The corner pass and the final steps of that run ran by hand with the recipe's commands. The ready cone keeps +17.7 ps of setup at SS (+20.2 ps in A0 with the new grid) and +7.2 ps of hold at FF. `signoff run signoff/wde_top_a1.toml --only frozen,equiv,routing,lvs` passed equivalence (2,251 of 2,251 outputs, 9,740 of 9,740 registers) and LVS. Its frozen check counts the one new V1 cut on the spare inverter's output pin as a change of M1, as it counts the lane's 16 (a `tool:` row in `signoff/pending`, for which `make xor-top` stands in). Its routing check was ended by the kernel for memory in that run, beside other runs, and passed 6 of 6 items when run again alone (`--only routing`). The other sign-off checks of the A1 top have not run. Flat timing of the A1 hierarchy in mode func (the A1 top of run A1-07 with the A1 lanes) misses setup by 31.4 ps at SS at the ready cone and hold by 9.7 ps at FF at east outputs and lane 4's link inputs (`runs/025-top-supply-grid.rst`, section 6).
+- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`). The whole `signoff run signoff/wde_lane_a1.toml --record` of that lane gave SIGNOFF OPEN: 28 checks passed, and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. Change 1 at the top ran as one command, `make eco-top`, on the routed top of run 028 (run A1-09, `runs/a1-09-top-on-028.rst`, 47 minutes at 4 threads): an access point of its own for each pin of its rerouted nets, a marker pass for the tie net `spare_504_low`, one corner pass for six faults against held wires, the final report and GDS; `make xor-top` passes with M1 and every layer below V1 unchanged, the gate count passes (15 gates), and the ready cone keeps +17.7 ps of setup at SS (+20.1 ps in A0) and +8.3 ps of hold at FF. Its first try, on run 027, stopped because the electrical ECO had dropped the access points of every pin it did not route; that stage now writes them again. `signoff run signoff/wde_top_a1.toml --only frozen,equiv` passed equivalence, and the frozen check still counts the one new V1 cut on the spare inverter's output pin as a change of M1 (a `tool:` row, for which `make xor-top` stands in). Routing and LVS passed on run A1-08; the other sign-off checks of the A1 top have not run. Flat timing of the A1 hierarchy was last run on run A1-07, before the port budgets counted from the top's own registers.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - Release 1.0 is not cut: `doc/release.rst` gives the latest verdict of each of the four sign-off configurations.
 - The cell count is 485,473 against the estimate of 224,000 (plan section 1.3).
@@ -61,10 +62,10 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make ci` | the test command: model self-test, bench and mutants through `signoff`, the lane flow through global placement with its gates, the early sign-off of both levels, the floorplan and scan checks |
 | `make synth-lane`, `place-lane`, `cts-lane`, `grt-lane`, `route-lane`, `final-lane` | the lane from RTL to GDS, each from the previous stage's database; `route-lane` ends with the ECOs on the routed wires (threshold voltage swaps, hold buffers, slew repeaters) |
 | `make abstract-lane` | the lane's LEF and its Liberty views at SS, TT and FF, one corner a session |
-| `make synth-top`, `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top` | the same for the top, with the lane's views; `route-top` ends with the routed threshold voltage swap and hold ECO (`make route-eco-top` alone; the slew repeaters are off at the top, `TOP_SLEW_ECO`), each skipped where it lists nothing |
+| `make synth-top`, `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top` | the same for the top, with the lane's views; `route-top` ends with the routed threshold voltage swap and hold ECO (`make route-eco-top` alone; the flow's slew repeaters are off at the top, `TOP_SLEW_ECO`), each skipped where it lists nothing, then with two rounds of the electrical ECO (`ECO_ELEC_ROUNDS`) |
 | `make regrid-top` | rebuilds the supply grid of `flow/wde_top/pdn.tcl` on the routed top, stopping if any wire or via below M8 differs; `final-top` runs after it |
 | `make supply-points-top` | the pads of the IR analysis in `signoff/wde_top_supply.toml`, from the top's grid (`SUPPLY_ODB`) |
-| `make eco-electrical-top` | slew repeaters on the listed nets alone and shift hold cells on the routed top, routed among held wires; the listing times each mode at one corner a session as sign-off does, `ECO_KINDS` takes `slew`, `hold` or both (run 026 routed the hold cells alone); `final-top` runs after it |
+| `make eco-electrical-top` | slew repeaters on the listed nets alone and shift hold cells on the routed top: the listing times each mode at one corner a session as sign-off does (`ECO_KINDS` takes `slew`, `hold` or both), the edits write the nets to route, `top_route.tcl` routes them among held wires with pin access, routes the nets of any router marker again (clock leaf nets included) and mends corner faults with the A1 ECO's blockages, and the fill step writes every pin's access points again; it leaves the top as it is where nothing is listed, and `make eco-electrical-repair-top` resumes after the first route; `final-top` runs after it |
 | `make signoff` | both levels to GDS, `signoff run` on each, the same for both levels of stepping A1, then every own check with its failing twin |
 | `make signoff-lane-a1`, `make signoff-top-a1` | `signoff run` of one A1 configuration, after its ECO, its netlist from the A1 RTL and the A1 bench; `make abstract-lane-a1` writes the A1 lane's views for the A1 top |
 | `make check-ir-top`, `check-ir-top-fails` | the top's static drop on both rails with each lane's current along its supply straps, the sign-off run's power table and the supply table's pads as the only sources, and its twin on a table of one pad |
