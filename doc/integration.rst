@@ -263,8 +263,8 @@ top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with 
                             centres of its supply straps (a ``tool:`` row); 0.76% and 0.72% in
                             ``make check-ir-top``, with the current along the straps
 top routing                 1 corner spacing on M4 (a repeater net of run 027 beside a held net) in run 028;  top 028, 029
-                            run 029 routed it again, and the stage's corner check passes on M2 to M6; not
-                            judged by sign-off
+                            run 029 routed it again, and sign-off's routing check passes on it run alone; no
+                            whole sign-off of run 029
 ready cone setup            +20.0 ps at SS in A0 at sign-off (run 028) against the plan's 100 ps: each        top 028
                             lane's credit decode carries a hold cell that FF hold needs; +17.7 ps with
                             change 1 of A1 (run A1-09)

@@ -28,6 +28,6 @@ Configuration    Latest verdict                              Run
 
 Every open sign-off item stands in ``signoff/pending`` with its figure, and the README lists the rest. The main ones are these:
 
-- The top (run 028) passed 27 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, setup, hold in both modes at every corner, slew and clocks among them. It failed on one corner spacing on M4 in routing, which run 029 routed again (the stage's corner check then passed on M2 to M6), and stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row; 0.76% in ``make check-ir-top``) (``runs/027-029-top-electrical-eco.rst``). Run 029 has had no whole sign-off.
+- The top (run 028) passed 27 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, setup, hold in both modes at every corner, slew and clocks among them. It failed on one corner spacing on M4 in routing, which run 029 routed again (sign-off's routing check, run alone, then passed), and stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row; 0.76% in ``make check-ir-top``) (``runs/027-029-top-electrical-eco.rst``). Run 029 has had no whole sign-off.
 - no whole run, 2 checks run alone            run A1-09, frozen M1 a tool item_ITEM
 - ``make signoff`` has not run end to end from a clean checkout.

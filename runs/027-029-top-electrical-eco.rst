@@ -244,7 +244,14 @@ check again         \-       0 faults on M2 and M3, 0 on M4 to M6
 ==================  =======  ==================================================
 
 The fill step wrote the access points again and ``make final-top`` wrote
-the final database. Sign-off has not judged run 029's final database: its routing check had not run at this record's commit, and the database is not the one of the hand-off views (run 028).
+the final database. ``signoff run signoff/wde_top.toml --only routing -j 8`` (signoff 1.6d) then judged run 029's final database::
+
+    PASS  routing      6 of 6 items passed, 1226 s
+    SIGNOFF PARTIAL wde_top (not signed off): 1 passed; not run: ...
+
+The other checks have not run on run 029, whose database differs from run
+028's by the wires of ``net4521`` alone; the hand-off views are those of
+run 028.
 
 
 7 Flat timing's port budget reference

@@ -10,7 +10,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top (run 028, the routed top of run 025 after two rounds of the electrical ECO): `SIGNOFF FAIL`, 27 checks passed (DRC with no marker beyond the stock rules on 531 of 2,655 windows, LVS, setup and hold in both modes at every corner, slew, clocks, power and the rest), failed on one corner spacing on M4 in routing (a repeater net of run 027 beside a held net), open on IR (a `tool:` row); run 029 routed that net again, and the stage's corner check then passed on M2 to M6; sign-off has not judged run 029 | lane 022, a5855d9; top 028, 260a529 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top (run 028, the routed top of run 025 after two rounds of the electrical ECO): `SIGNOFF FAIL`, 27 checks passed (DRC with no marker beyond the stock rules on 531 of 2,655 windows, LVS, setup and hold in both modes at every corner, slew, clocks, power and the rest), failed on one corner spacing on M4 in routing (a repeater net of run 027 beside a held net), open on IR (a `tool:` row); run 029 routed that net again, and sign-off's routing check passes on it (6 of 6 items, `--only routing`); run 029 has had no whole sign-off | lane 022, a5855d9; top 028, 260a529 |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +9.5 ps at SS, hold +7.0 ps at FF (sign-off) | lane 022, a5855d9 |
 | | | top, routed (sign-off): setup met in both modes at every corner, +20.0 ps at SS (into the ready cone); hold met in both modes at every corner, +6.5 ps at FF; flat timing of both levels meets setup (+9.5 ps at SS) and misses hold only at lane inputs, by 4.0 ps at FF on lane 4's link inputs and by 13.4 ps at FF and 10.3 ps at SS on lane 7 scan inputs (`flat-timing` row) | top 028, 260a529 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`, also on the lane's final netlist, gatesim 20 of 20) | lane 019 |
@@ -25,7 +25,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Clock slew | at most 60 ps at TT | lane 51.8 ps (sign-off); top within 60 ps at TT and port registers within the sign-off's window of their mean (sign-off clocks); flat timing puts 18 east registers of lane 2 30.7 ps late at SS against the plan's 30 ps | lane 022, top 028 |
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 022 |
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 4.47% on VDD and 4.03% on VSS at sign-off (28.5% and 26.1% in run 024), worst at lane centres, because the analysis puts each lane's current at the centres of its full-width supply straps (a `tool:` row); `make check-ir-top`, which spreads that current along the straps, reads 0.76% and 0.72% | lane 022, top 028, 260a529 |
-| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top: DRC finds no marker beyond the rules that stock blocks break on 531 of its 2,655 windows and LVS passes (run 028); routing fails on one M4 corner spacing in run 028, and the stage's corner check then passed on M2 to M6; sign-off has not judged run 029 | lane 022, top 028 |
+| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top: DRC finds no marker beyond the rules that stock blocks break on 531 of its 2,655 windows and LVS passes (run 028); routing fails on one M4 corner spacing in run 028 and passes in run 029 (`--only routing`) | lane 022, top 028 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run --record` SIGNOFF OPEN, 28 checks passed, with the frozen M1 item open as a `tool:` row; top change 1 on the routed top of run 028, by `make eco-top` as one command: 15 gates (18 pins on 14 cells and one spare inverter), each pin of the rerouted nets on an access point of its own, routed among held wires with no marker and no corner fault, XOR PASS (M1 and every layer below V1 unchanged), ready cone +17.7 ps setup at SS and +8.3 ps hold at FF; sign-off equivalence passes and the frozen M1 item counts the spare inverter's one new V1 cut (a `tool:` row), checks run with `--only`; LVS and routing passed on run A1-08 | A1-06, 6154c10; A1-09, 812e161 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 33.0 minutes on a clean clone of 8e67c43, beside the top's ECO and final runs (260a529 before it: 33.3 minutes, beside the top's sign-off); later commits change documents and records only | 8e67c43 |
 
@@ -43,7 +43,7 @@ Closed:
 - Own checks, each seen failing on a broken input: utilization at 53% within half a point (a twin on each side), SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), flat timing across the hierarchy (`make flat-timing`), and the top's static drop with each lane's current spread along its supply straps (`make check-ir-top`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top is not signed off. Run 024 routed it clean without fences after global placement (`runs/023-024-top-fences.rst`), and run 025 rebuilt its supply grid above M7 on the routed database (`make regrid-top`, M8 and M9 straps of 1.92 um on a 6-um pitch, 9 x 12 pads over the whole die; `runs/025-top-supply-grid.rst`). Runs 027 and 028 (`runs/027-029-top-electrical-eco.rst`) closed its slew and shift hold misses with the electrical ECO on the routed wires (`make eco-electrical-top`): the edits, the route among held wires with pin access, marker passes that may route a clock leaf net again, corner passes with the A1 ECO's blockages, and a fill step that writes every pin's access points again, each in a session of its own. Run 027 put 72 repeaters on 28 nets and 72 hold buffers on 67 pins; its sign-off (stopped after 13 minutes) met hold everywhere but found three scan_out nets between repaired ones pushed over the slew limit by the new wires' coupling (334 to 372 ps), so `route-top` now runs two rounds, and run 028's second round put 12 repeaters on those nets and one more hold buffer. Run 028's whole sign-off passed 27 checks, DRC (no marker beyond the stock rules on 531 windows, 1 hour 52 minutes), LVS, setup (+20.0 ps at SS), hold in both modes at every corner (+6.5 ps at FF), slew (worst 300.0 ps), clocks and power among them, and failed on one corner spacing on M4 between a repeater net of run 027 and a held net: the stage's corner check read only M2 and M3. It now reads M4 to M6 as well, and run 029 routed that net again with the stage's repair steps, after which the stage's corner check passed on M2 to M6; sign-off's routing check has not run on it; run 029 has had no whole sign-off. Open: the IR drop reads 4.47% on VDD and 4.03% on VSS because the analysis puts each lane's current at the centres of its full-width supply straps, a `tool:` row for which `make check-ir-top` stands in (0.76% and 0.72%, each lane's current along its straps). Flat timing (`make flat-timing`) now counts the port budgets from the top's own registers, as the top's sign-off does, and judges the stream input registers, which are clocked early by plan, as a group of their own: setup is met in both modes (+9.5 ps at SS), the top's own paths meet hold as at sign-off, and hold misses only at lane inputs, by 4.0 ps at FF on lane 4's link inputs and by 13.4 ps at FF on lane 7's scan inputs, whose capture clock runs 458 ps inside the lane through a clock gate and delay cells, so that a 5% derate there is about 23 ps, likely missing from the check arcs of the lane's views (not traced further); 18 east registers of lane 2 sit 30.7 ps late at SS against the plan's 30 ps (run 028). The ready cone keeps +20.0 ps of routed setup at SS, not the plan's 100 ps, because each lane's credit decode carries a hold cell that FF hold needs (+7.2 ps of hold left in run 025); that takes fewer logic levels in the cone, an RTL change not made. `make handoff HANDOFF_LEVEL=top` wrote the hand-off views of the routed A0 top of run 028 and of the A1 top of run A1-09 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes); those of run 029 have not been written.
+- The top is not signed off. Run 024 routed it clean without fences after global placement (`runs/023-024-top-fences.rst`), and run 025 rebuilt its supply grid above M7 on the routed database (`make regrid-top`, M8 and M9 straps of 1.92 um on a 6-um pitch, 9 x 12 pads over the whole die; `runs/025-top-supply-grid.rst`). Runs 027 and 028 (`runs/027-029-top-electrical-eco.rst`) closed its slew and shift hold misses with the electrical ECO on the routed wires (`make eco-electrical-top`): the edits, the route among held wires with pin access, marker passes that may route a clock leaf net again, corner passes with the A1 ECO's blockages, and a fill step that writes every pin's access points again, each in a session of its own. Run 027 put 72 repeaters on 28 nets and 72 hold buffers on 67 pins; its sign-off (stopped after 13 minutes) met hold everywhere but found three scan_out nets between repaired ones pushed over the slew limit by the new wires' coupling (334 to 372 ps), so `route-top` now runs two rounds, and run 028's second round put 12 repeaters on those nets and one more hold buffer. Run 028's whole sign-off passed 27 checks, DRC (no marker beyond the stock rules on 531 windows, 1 hour 52 minutes), LVS, setup (+20.0 ps at SS), hold in both modes at every corner (+6.5 ps at FF), slew (worst 300.0 ps), clocks and power among them, and failed on one corner spacing on M4 between a repeater net of run 027 and a held net: the stage's corner check read only M2 and M3. It now reads M4 to M6 as well, and run 029 routed that net again with the stage's repair steps, after which the stage's corner check passed on M2 to M6 and sign-off's routing check, run alone, passed 6 of 6 items; run 029 has had no whole sign-off. Open: the IR drop reads 4.47% on VDD and 4.03% on VSS because the analysis puts each lane's current at the centres of its full-width supply straps, a `tool:` row for which `make check-ir-top` stands in (0.76% and 0.72%, each lane's current along its straps). Flat timing (`make flat-timing`) now counts the port budgets from the top's own registers, as the top's sign-off does, and judges the stream input registers, which are clocked early by plan, as a group of their own: setup is met in both modes (+9.5 ps at SS), the top's own paths meet hold as at sign-off, and hold misses only at lane inputs, by 4.0 ps at FF on lane 4's link inputs and by 13.4 ps at FF on lane 7's scan inputs, whose capture clock runs 458 ps inside the lane through a clock gate and delay cells, so that a 5% derate there is about 23 ps, likely missing from the check arcs of the lane's views (not traced further); 18 east registers of lane 2 sit 30.7 ps late at SS against the plan's 30 ps (run 028). The ready cone keeps +20.0 ps of routed setup at SS, not the plan's 100 ps, because each lane's credit decode carries a hold cell that FF hold needs (+7.2 ps of hold left in run 025); that takes fewer logic levels in the cone, an RTL change not made. `make handoff HANDOFF_LEVEL=top` wrote the hand-off views of the routed A0 top of run 028 and of the A1 top of run A1-09 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes); those of run 029 have not been written.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
 - Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`). The whole `signoff run signoff/wde_lane_a1.toml --record` of that lane gave SIGNOFF OPEN: 28 checks passed, and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. Change 1 at the top ran as one command, `make eco-top`, on the routed top of run 028 (run A1-09, `runs/a1-09-top-on-028.rst`, 47 minutes at 4 threads): an access point of its own for each pin of its rerouted nets, a marker pass for the tie net `spare_504_low`, one corner pass for six faults against held wires, the final report and GDS; `make xor-top` passes with M1 and every layer below V1 unchanged, the gate count passes (15 gates), and the ready cone keeps +17.7 ps of setup at SS (+20.1 ps in A0) and +8.3 ps of hold at FF. Its first try, on run 027, stopped because the electrical ECO had dropped the access points of every pin it did not route; that stage now writes them again. `signoff run signoff/wde_top_a1.toml --only frozen,equiv` passed equivalence, and the frozen check still counts the one new V1 cut on the spare inverter's output pin as a change of M1 (a `tool:` row, for which `make xor-top` stands in). Routing and LVS passed on run A1-08; the other sign-off checks of the A1 top have not run. Flat timing of the A1 hierarchy was last run on run A1-07, before the port budgets counted from the top's own registers.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
