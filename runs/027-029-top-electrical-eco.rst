@@ -257,9 +257,9 @@ run 028.
 7 Flat timing's port budget reference
 -------------------------------------
 
-The sign-off helper counts port budgets from the mean clock arrival of a
+The sign-off's SDC procedure at_mean_arrival counts port budgets from the mean clock arrival of a
 layout's registers, and the top's sign-off sees only the top's own, since
-the lanes are blocks there. Read flat, the same helper took the mean of
+the lanes are blocks there. Read flat, the same procedure took the mean of
 every register, the lanes' 62,528 among them, and a lane register as the
 reference: 53 ps later than the top's mean at SS and 36 ps at FF in run
 025. That moved every port budget, which is no effect of the hierarchy.

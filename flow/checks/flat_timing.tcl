@@ -132,7 +132,7 @@ if {[llength $loaded] || $partial > 0} {
 
 # The port budgets are the top's contract with its neighbours. The top's
 # sign-off counts them from the mean clock arrival of the top's own
-# registers, since the lanes are blocks there. Read flat, the same helper
+# registers, since the lanes are blocks there. Read flat, the same procedure
 # would count them from the mean of every register, the lanes' 64,000
 # among them, which moved every budget by 36 to 53 ps in run 025 (a lane
 # register as the reference) and is no effect of the hierarchy. While the
