@@ -27,7 +27,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 4.47% on VDD and 4.03% on VSS at sign-off (28.5% and 26.1% in run 024), worst at lane centres, because the analysis puts each lane's current at the centres of its full-width supply straps (a `tool:` row); `make check-ir-top`, which spreads that current along the straps, reads 0.76% and 0.72% | lane 022, top 028, 260a529 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top: DRC finds no marker beyond the rules that stock blocks break on 531 of its 2,655 windows and LVS passes (run 028); routing fails on one M4 corner spacing in run 028 and passes in run 029 (`--only routing`) | lane 022, top 028 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run --record` SIGNOFF OPEN, 28 checks passed, with the frozen M1 item open as a `tool:` row; top change 1 on the routed top of run 028, by `make eco-top` as one command: 15 gates (18 pins on 14 cells and one spare inverter), each pin of the rerouted nets on an access point of its own, routed among held wires with no marker and no corner fault, XOR PASS (M1 and every layer below V1 unchanged), ready cone +17.7 ps setup at SS and +8.3 ps hold at FF; sign-off equivalence passes and the frozen M1 item counts the spare inverter's one new V1 cut (a `tool:` row), checks run with `--only`; LVS and routing passed on run A1-08 | A1-06, 6154c10; A1-09, 812e161 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 33.0 minutes on a clean clone of 8e67c43, beside the top's ECO and final runs (260a529 before it: 33.3 minutes, beside the top's sign-off); later commits change documents and records only | 8e67c43 |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 33.0 minutes on a clean clone of 8e67c43, beside the top's ECO and final runs (260a529 before it: 33.3 minutes, beside the top's sign-off); later commits change documents, records and one comment of the flat timing script | 8e67c43 |
 
 ## Closed and open
 
