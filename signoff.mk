@@ -18,8 +18,15 @@ SIGNOFF_FLAGS ?=
 $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	$(MAKE) final-lane
 
+# The top's final step is followed by the hold round at the lane inputs that
+# flat timing lists (flat-hold-top in flow/wde_top/top.mk).
+TOP_FLAT_HOLD_ECO ?= 1
+
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.gds
 	$(MAKE) final-top
+ifeq ($(TOP_FLAT_HOLD_ECO),1)
+	$(MAKE) flat-hold-top
+endif
 
 # ---- Sign-off ----------------------------------------------------------------
 

@@ -15,12 +15,15 @@ FLAT_LANE_SPEF    ?= build/flow_lane/results/asap7/wde_lane/base/6_final.spef
 FLAT_LANES        ?= u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5 u_lane_6 u_lane_7
 FLAT_OUT          ?= build/flat/timing
 FLAT_RUNS         ?= func-slow func-fast shift-slow shift-fast
+# Lane input pins with less hold slack than this are listed for the top's
+# electrical ECO (lane_input_hold.txt in each session's reports)
+FLAT_HOLD_MARGIN  ?= 10
 
 # One mode and one corner a session. OpenSTA's path group searches crashed
 # (signal 11) on two threads, and the sessions were only seen to pass on one.
 # $(1) mode, $(2) corner, $(3) top netlist, $(4) lanes, $(5) output folder,
 # $(6) constraints in place of the mode's own
-flat_sta = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(5)/$(1)_$(2) FLAT_SDC=$(6) \
+flat_sta = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(5)/$(1)_$(2) FLAT_SDC=$(6) FLAT_HOLD_MARGIN=$(FLAT_HOLD_MARGIN) \
   FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_LANES="$(4)" \
   sta -threads 1 -no_init -no_splash -exit flow/checks/flat_timing.tcl > $(5)/$(1)_$(2).log 2>&1

@@ -138,6 +138,9 @@ proc judge_ports {name pins} {
     set off  [expr {max(abs($early - $early_mean), abs($late - $late_mean))}]
     if {$off > $::port_window} {
       lappend outliers [list $off $pin $early $late]
+      if {$late - $late_mean > $::port_window} {
+        lappend ::late_outliers $pin
+      }
     }
   }
   set verdict [expr {[llength $outliers] ? "FAIL" : "PASS"}]
@@ -176,7 +179,51 @@ foreach pin $top_port_pins {
     lappend other_pins $pin
   }
 }
+set late_outliers {}
 judge_ports "top ports" $other_pins
+
+# Port registers of the top clocked too late: the nearest delay cell of the
+# tree's balance (clock_delay*) above each, within six cells, is listed for
+# a swap from the L to the SL threshold voltage, which keeps its footprint
+# and pins, so that the routed top needs no new wires (make flat-hold-top).
+# Run 028: 18 east registers of lane 2 0.7 ps over the window at SS, behind
+# two BUFx2 delay cells of about 28 ps.
+proc clock_delay_above {pin} {
+  for {set level 0} {$level < 6} {incr level} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match clock_delay* [get_full_name $cell]]} {
+      return $cell
+    }
+    set pin [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $pin] != 1} {
+      return ""
+    }
+  }
+  return ""
+}
+set swaps [dict create]
+foreach name $late_outliers {
+  set cell [clock_delay_above [get_pins $name]]
+  if {$cell eq ""} {
+    puts "      $label clock top ports: no delay cell of the tree above $name"
+    continue
+  }
+  set master [get_property $cell ref_name]
+  if {[regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL faster]} {
+    dict set swaps [get_full_name $cell] $faster
+  }
+}
+set handle [open $reports/clock_swaps.txt w]
+dict for {cell master} $swaps {
+  puts $handle [list swap $cell $master]
+}
+close $handle
+puts [format "      %-11s clock %-18s %d delay cells listed for a faster threshold voltage" \
+  $label "top ports" [dict size $swaps]]
 judge_ports "top input offset" $offset_pins
 lassign [arrival_summary $other_pins] count least early late
 lassign [arrival_summary $offset_pins] offset_count offset_least offset_early offset_late

@@ -350,6 +350,68 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# ---- Lane input hold for the top's electrical ECO ---------------------------
+
+# The lane's timing views are written without derates (its abstract
+# constraints), so their hold check arcs carry no derate of the lane's own
+# clock path, about 270 ps from the lane's clock pin to a register at FF.
+# The top's sign-off, which reads the views, then reads hold at a lane input
+# some 5% of that path better than the flat netlists do (run 028: lane 4's
+# link inputs and lane 7's scan inputs missed here and met at the top).
+# Each lane input pin on a path into the lane with hold slack under
+# FLAT_HOLD_MARGIN is written in the form of the top's ECO listing, with one
+# BUFx2 (about 10 ps at FF) for each 10 ps short of the margin, so that
+# make eco-electrical-top ECO_FLAT_HOLD=... puts them on the top's side of
+# the pin. A path whose lane pin cannot be found stops the session.
+set hold_margin $::env(FLAT_HOLD_MARGIN)
+set lane_hold [dict create]
+foreach lane $lanes {
+  foreach path [find_timing_paths -path_group [list $lane.in] -path_delay min \
+                  -group_path_count 1000000 -endpoint_path_count 8 -slack_max $hold_margin] {
+    set slack  [get_property $path slack]
+    set before ""
+    set port   ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[string first "$lane/" [get_full_name $pin]] != 0} {
+        set before $pin
+        continue
+      }
+      # The lane's net of a port bears the port's name; failing that, the
+      # top's net into the lane must meet exactly one of its input pins.
+      set inner [get_nets -quiet -of_objects $pin]
+      set found [expr {$inner eq "" ? "" : [get_pins -quiet [get_full_name $inner]]}]
+      if {$found eq "" && $before ne ""} {
+        set found {}
+        foreach candidate [get_pins -quiet -of_objects [get_nets -quiet -of_objects $before]] {
+          if {[string first "$lane/" [get_full_name $candidate]] == 0} {
+            lappend found $candidate
+          }
+        }
+      }
+      if {[llength $found] == 1 && [get_property $found is_hierarchical] &&
+          [get_property $found direction] eq "input"} {
+        set port [get_full_name $found]
+      }
+      break
+    }
+    if {$port eq ""} {
+      stop "no input pin of $lane found on the hold path to [get_full_name [get_property $path endpoint]]"
+    }
+    if {![dict exists $lane_hold $port] || $slack < [dict get $lane_hold $port]} {
+      dict set lane_hold $port $slack
+    }
+  }
+}
+set handle [open $reports/lane_input_hold.txt w]
+dict for {port slack} $lane_hold {
+  set buffers [expr {int(ceil(($hold_margin - $slack) / 10.0))}]
+  puts $handle [list hold $port $buffers [format %.1f $slack]]
+}
+close $handle
+puts [format "flat timing %s: %d lane input pins under %.1f ps of hold slack, listed for the top's ECO" \
+  $label [dict size $lane_hold] $hold_margin]
+
 # ---- Worst paths -------------------------------------------------------------
 
 # The worst path of each group in full, and the ten worst endpoints of each

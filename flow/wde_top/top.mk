@@ -111,8 +111,10 @@ route-eco-top:
 # times; corner faults
 # against held wires are then mended with the corner blockages of the A1
 # ECO, at most ECO_CORNER_PASSES times, and the fill step ends the stage.
-# final-top then runs once more.
+# final-top then runs once more. ECO_FLAT_HOLD names listings of lane input
+# pins from flat timing (flat-hold-top below), which join the shift hold pins.
 ECO_WIRE_LENGTH     ?= 100
+ECO_FLAT_HOLD       ?=
 ECO_SHIFT_CORNERS   ?= slow typ fast
 ECO_KINDS           ?= slew hold
 ECO_ELEC_PASSES      = 2
@@ -157,6 +159,9 @@ eco-electrical-top:
 	for corner in $(ECO_SHIFT_CORNERS); do \
 	  test -f $(TOP_RESULTS)/5_7_electrical_shift_$$corner.txt || exit 1; \
 	done
+ifneq ($(ECO_FLAT_HOLD),)
+	cat $(ECO_FLAT_HOLD) > $(TOP_RESULTS)/5_7_electrical_flat.txt
+endif
 	$(call eco_listing,func,slow)
 	test -f $(TOP_RESULTS)/5_7_electrical.txt
 	if [ -s $(TOP_RESULTS)/5_7_electrical.txt ]; then $(MAKE) eco-electrical-route-top; \
@@ -211,6 +216,51 @@ eco-electrical-repair-top:
 final-top: $(TOP_RESULTS)/5_route.odb
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TREE_TOP) do-gds
+
+# Hold at the lane inputs as the flat netlists read it. The lane's views
+# carry no derate of the lane's own clock path into their hold arcs, so the
+# top's own listing, which reads them, misses up to some 15 ps there (run
+# 028: lane 7's scan inputs -13.4 ps at FF in flat timing). Flat timing of
+# the final top lists each lane input pin under its hold margin
+# (flow/checks/flat_timing.tcl), the electrical ECO puts hold cells on the
+# top's side of those pins, and final-top runs once more. A session that
+# cannot run stops it; one that misses slack (status 2) does not.
+FLAT_HOLD_SESSIONS = func-fast shift-fast func-slow shift-slow
+FLAT_HOLD_OUT     ?= build/flat/hold
+FLAT_HOLD_LISTS    = $(foreach run,$(FLAT_HOLD_SESSIONS),$(FLAT_HOLD_OUT)/$(subst -,_,$(run))/lane_input_hold.txt)
+FLAT_SWAP_LISTS    = $(foreach run,$(FLAT_HOLD_SESSIONS),$(FLAT_HOLD_OUT)/$(subst -,_,$(run))/clock_swaps.txt)
+
+.PHONY: flat-hold-top
+
+flat-hold-top: SHELL = /bin/bash
+flat-hold-top:
+	test -f $(TOP_RESULTS)/6_final.v -a -f $(TOP_RESULTS)/6_final.spef
+	rm -f $(FLAT_HOLD_LISTS) $(FLAT_SWAP_LISTS)
+	$(MAKE) -f flow/checks/flat.mk -j 2 -k FLAT_OUT=$(FLAT_HOLD_OUT) \
+	  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  $(addprefix flat-session-,$(FLAT_HOLD_SESSIONS)) || true
+	for run in $(subst -,_,$(FLAT_HOLD_SESSIONS)); do \
+	  if grep -q '^FAIL.*cannot run' $(FLAT_HOLD_OUT)/$$run.log; then grep '^FAIL.*cannot run' $(FLAT_HOLD_OUT)/$$run.log; exit 1; fi; \
+	  grep -h '^flat timing.*listed' $(FLAT_HOLD_OUT)/$$run.log || exit 1; \
+	done
+	for list in $(FLAT_HOLD_LISTS) $(FLAT_SWAP_LISTS); do test -f $$list || exit 1; done
+	if ! cat $(FLAT_HOLD_LISTS) $(FLAT_SWAP_LISTS) | grep -q .; then \
+	  echo "flat-hold-top: no lane input pin under the margin and no swap, the top stays as it is"; exit 0; \
+	fi; \
+	if cat $(FLAT_SWAP_LISTS) | grep -q .; then \
+	  $(MAKE) clock-swaps-top SWAP_LISTS="$(FLAT_SWAP_LISTS)" || exit 1; \
+	fi; \
+	$(MAKE) eco-electrical-top ECO_FLAT_HOLD="$(FLAT_HOLD_LISTS)" && $(MAKE) final-top
+
+# Delay cells of the tree swapped to a faster threshold voltage on the
+# routed top (lists from flat timing, as above)
+.PHONY: clock-swaps-top
+
+clock-swaps-top:
+	test -f $(TOP_RESULTS)/5_route.odb
+	$(TREE_TOP) RUN_SCRIPT=flow/wde_top/clock_swaps.tcl RUN_LOG_NAME_STEM=5_7_clock_swaps \
+	  SWAP_INPUT=5_route.odb SWAP_LISTS="$(abspath $(SWAP_LISTS))" run
+	cp $(TOP_RESULTS)/5_7_clock_swaps.odb $(TOP_RESULTS)/5_route.odb
 
 # Clock arrival at the lane pins and the port registers, one corner a session
 CLOCK_ODB ?= 4_cts.odb
