@@ -267,9 +267,18 @@ top_route = timeout $(ECO_TIMEOUT) $(TOP_A1) RUN_SCRIPT=flow/eco/top_route.tcl R
 
 # $(1) database, $(2) nets, $(3) faults, $(4) held line ends near the nets
 # of the faults. The held wires are not compared with A0, because the route
-# puts back each one it holds and reports any that differs.
-top_corner_check = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(1) --nets $(2) --faults $(3) \
-  $(if $(4),--ends $(4)) 2>&1 | grep -v 'memory leak'; test $${PIPESTATUS[0]} -eq 0
+# puts back each one it holds and reports any that differs. Corners are read
+# at 20 nm on M2 and M3 and at 40 nm on M4 to M6 (the technology LEF's
+# CORNERSPACING rules), as the top's electrical ECO reads them since the one
+# M4 fault of run 028; the faults and line ends of both go to one file each.
+# $(5) layers, $(6) spacing in nm, $(7) suffix of the files of one check
+top_corner_one = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(1) --nets $(2) --faults $(basename $(3))_$(7).txt \
+  $(if $(4),--ends $(basename $(4))_$(7).txt) --layers $(5) --spacing-nm $(6) 2>&1 | grep -v 'memory leak'; \
+  test $${PIPESTATUS[0]} -eq 0
+top_corner_check = { $(call top_corner_one,$(1),$(2),$(3),$(4),M2 M3,20,low); status=$$?; \
+  $(call top_corner_one,$(1),$(2),$(3),$(4),M4 M5 M6,40,high) || status=1; \
+  cat $(basename $(3))_low.txt $(basename $(3))_high.txt > $(3); \
+  $(if $(4),cat $(basename $(4))_low.txt $(basename $(4))_high.txt > $(4);) test $$status -eq 0; }
 
 eco-top: SHELL = /bin/bash
 eco-top:
