@@ -66,3 +66,4 @@ A1-07,a8a2fe2,wde_top,6_final flat timing of the A1 hierarchy with the A1 lanes 
 028,812e161,wde_top,6_final flat timing with the lanes of run 022 (port budgets from the top's registers; func SS setup; shift FF hold -13.4 ps at lane 7 scan inputs; lane 4 link inputs -4.0 ps; port registers +30.7 ps at SS),9.5,,-13.4,,,
 A1-09,812e161,wde_top,6_final of change 1 on run 028 by make eco-top end to end (1 marker pass; 1 corner pass; XOR PASS; gate count 15; ready cone +17.7 ps SS +8.3 ps FF; sign-off equiv PASS and frozen OPEN on its M1 tool item with --only),,,,,,
 029,8e67c43,wde_top,6_final of the repair steps with the M4 to M6 corner check on run 028's route (1 fault on M4; 1 corner pass; corner check PASS on M2 to M6; sign-off routing PASS run alone with --only),,,,,0,
+029,2053f6f,wde_top,6_final sign-off with --record (SIGNOFF OPEN 28 passed; open only ir on its tool row 4.47%/4.03%; setup +20.8 ps SS; hold +6.5 ps FF both modes; slew worst 300.0 ps; routing PASS; DRC no marker beyond the stock rules on 531 windows; LVS PASS),20.8,,6.5,,0,

@@ -40,7 +40,7 @@ wde_top,exceptions,4
 wde_top,hold_slack_ns,0.006547
 wde_top,period_ns,1.111
 wde_top,power_mw,377.693
-wde_top,setup_slack_ns,0.019963
+wde_top,setup_slack_ns,0.020751
 wde_top,synth_cells,44616
 wde_top,timed_endpoints,46742
-wde_top,wire_length_um,813429
+wde_top,wire_length_um,813431
