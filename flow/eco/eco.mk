@@ -302,7 +302,7 @@ ifeq ($(ECO_DETAILED_ROUTE),1)
 	test ! -s $(TOP_ECO_MARKERS) || { echo "the router left markers after $(ECO_TOP_PASSES) passes"; exit 1; }
 	cat $(TOP_A1_REPORTS)/eco_nets_routed*.txt | sort -u > $(TOP_ECO_ROUTED)
 	for pass in $$(seq 1 $(ECO_CORNER_PASSES)); do \
-	  if $(call top_corner_check,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_ECO_ROUTED),$(TOP_A1_REPORTS)/eco_corner_$$pass.txt,$(TOP_A1_REPORTS)/eco_corner_ends_$$pass.txt); then \
+	  if $(call top_corner_check,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_ECO_ROUTED),$(TOP_A1_REPORTS)/eco_corner_$${pass}.txt,$(TOP_A1_REPORTS)/eco_corner_ends_$${pass}.txt); then \
 	    break; \
 	  fi; \
 	  awk '{ print "net", $$1 }' $(TOP_A1_REPORTS)/eco_corner_$$pass.txt | sort -u > $(TOP_A1_REPORTS)/eco_corner_nets_$$pass.txt; \
