@@ -67,3 +67,9 @@ A1-07,a8a2fe2,wde_top,6_final flat timing of the A1 hierarchy with the A1 lanes 
 A1-09,812e161,wde_top,6_final of change 1 on run 028 by make eco-top end to end (1 marker pass; 1 corner pass; XOR PASS; gate count 15; ready cone +17.7 ps SS +8.3 ps FF; sign-off equiv PASS and frozen OPEN on its M1 tool item with --only),,,,,,
 029,8e67c43,wde_top,6_final of the repair steps with the M4 to M6 corner check on run 028's route (1 fault on M4; 1 corner pass; corner check PASS on M2 to M6; sign-off routing PASS run alone with --only),,,,,0,
 029,2053f6f,wde_top,6_final sign-off with --record (SIGNOFF OPEN 28 passed; open only ir on its tool row 4.47%/4.03%; setup +20.8 ps SS; hold +6.5 ps FF both modes; slew worst 300.0 ps; routing PASS; DRC no marker beyond the stock rules on 531 windows; LVS PASS),20.8,,6.5,,0,
+029,985b486,wde_top,6_final flat timing with the lanes of run 022 and the lane input listing (func SS setup; shift FF hold -14.1 ps at lane 7 scan inputs; lane 4 link inputs -4.0 ps; port registers +30.7 ps at SS; 66 lane input pins and 2 delay cells listed),9.5,,-14.1,,,
+A1-10,2053f6f,wde_top,6_final of change 1 on run 029 by make eco-top (1 marker pass; 1 corner pass on M2 and M3; XOR PASS; gate count 15; ready cone +17.2 ps SS +7.6 ps FF),,,,,,
+030,985b486,wde_top,6_final of the flat hold round on run 029 (2 delay cells to SL; 76 BUFx2 on 66 lane input pins; 142 nets routed; 0 router markers; 1 corner pass for 2 M3 faults; corner check PASS on M2 to M6),,,,,0,
+030,bf372e0,wde_top,6_final sign-off with --record (SIGNOFF OPEN 28 passed; open only ir on its tool row 4.47%/4.03%; setup +20.0 ps SS; hold +6.5 ps FF both modes; slew worst 300.0 ps; routing PASS; DRC no marker beyond the stock rules on 531 windows; LVS PASS),20.0,,6.5,,0,
+030,bf372e0,wde_top,6_final flat timing with the lanes of run 022 (PASS in both modes at SS and FF; func SS setup +9.5 ps; hold +6.5 ps FF; lane inputs +8.1 ps; port registers -23.2/+29.9 ps at SS),9.5,,6.5,,,
+A1-11,88a64c3,wde_top,6_final of change 1 on run 030 by make eco-top (1 marker pass; 1 corner pass; corner check on M2 to M6; XOR PASS; gate count 15; ready cone +17.4 ps SS +7.7 ps FF),,,,,,

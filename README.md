@@ -6,13 +6,13 @@ Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in 
 
 ## Targets and results
 
-Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate. `wde_lane` is signed off (SIGNOFF PASS, runs 019 and 022); `wde_top` is not, and the design is not signed off. Its figures come from the whole sign-off of run 028 at commit 260a529 and the record rows of that run, unless a row names another run.
+Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate. `wde_lane` is signed off (SIGNOFF PASS, runs 019 and 022). `wde_top` gives SIGNOFF OPEN (run 030): every check passes but the IR drop, whose item is a `tool:` row in `signoff/pending`, so the top and the design are not signed off. The top's figures come from the whole sign-off of run 030 at commit bf372e0 and the record rows of that run, unless a row names another run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top (run 028, the routed top of run 025 after two rounds of the electrical ECO): `SIGNOFF FAIL`, 27 checks passed (DRC with no marker beyond the stock rules on 531 of 2,655 windows, LVS, setup and hold in both modes at every corner, slew, clocks, power and the rest), failed on one corner spacing on M4 in routing (a repeater net of run 027 beside a held net), open on IR (a `tool:` row); run 029 routed that net again, and sign-off's routing check passes on it (6 of 6 items, `--only routing`); run 029 has had no whole sign-off | lane 022, a5855d9; top 028, 260a529 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 checks passed, on a lane rebuilt from the committed files on a new machine (run 019 before it: 28); top (run 030: the routed top of run 025 after the electrical ECO's rounds, the corner repair of run 029 and the flat hold round): `SIGNOFF OPEN`, 28 checks passed (DRC with no marker beyond the stock rules on 531 of 2,655 windows, LVS, routing, setup and hold in both modes at every corner, slew, clocks, power and the rest), open only on IR (a `tool:` row); run 029 before it: SIGNOFF OPEN, 28 passed, the same IR item | lane 022, a5855d9; top 030, bf372e0 (029, 2053f6f) |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane, routed: setup +9.5 ps at SS, hold +7.0 ps at FF (sign-off) | lane 022, a5855d9 |
-| | | top, routed (sign-off): setup met in both modes at every corner, +20.0 ps at SS (into the ready cone); hold met in both modes at every corner, +6.5 ps at FF; flat timing of both levels meets setup (+9.5 ps at SS) and misses hold only at lane inputs, by 4.0 ps at FF on lane 4's link inputs and by 13.4 ps at FF and 10.3 ps at SS on lane 7 scan inputs (`flat-timing` row) | top 028, 260a529 |
+| | | top, routed (sign-off): setup met in both modes at every corner, +20.0 ps at SS (into the ready cone); hold met in both modes at every corner, +6.5 ps at FF; flat timing of both levels (`make flat-timing`) passes in both modes at SS and FF: setup +9.5 ps at SS, hold +6.5 ps at FF, lane inputs +8.1 ps at FF | top 030, bf372e0 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.0 (`bench_weights_per_cycle`, also on the lane's final netlist, gatesim 20 of 20) | lane 019 |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
 | Cells | about 224,000 (estimate) | lane 43,522 after synthesis and 51,375 routed, top 74,473 at global route: 485,473 in the engine | lane 022, top 024 |
@@ -22,11 +22,11 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | SLVT share | at most 32% a level | lane 2.65% routed, top 0.50% at global route | lane 022, top 019 |
 | Spares | at least 2% of cell area, 20 um rule | lane 2.24%, every sampled point within 17.7 um of each kind; top 5.32% at global route, within 17.5 um | lane 022, top 019 |
 | Scan chains | at most 500 flops | lane 17 of at most 458, top 24 of at most 418; every chain shifts through the top's pins (run 013) | lane 012, top 019 |
-| Clock slew | at most 60 ps at TT | lane 51.8 ps (sign-off); top within 60 ps at TT and port registers within the sign-off's window of their mean (sign-off clocks); flat timing puts 18 east registers of lane 2 30.7 ps late at SS against the plan's 30 ps | lane 022, top 028 |
+| Clock slew | at most 60 ps at TT | lane 51.8 ps (sign-off); top 51.5 ps at TT and port registers within the sign-off's window of their mean (sign-off clocks); flat timing puts the top's port registers -23.2 to +29.9 ps about their mean at SS, inside the plan's 30 ps (run 029: 18 east registers of lane 2 at +30.7 ps) | lane 022, top 030 |
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 022 |
-| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 4.47% on VDD and 4.03% on VSS at sign-off (28.5% and 26.1% in run 024), worst at lane centres, because the analysis puts each lane's current at the centres of its full-width supply straps (a `tool:` row); `make check-ir-top`, which spreads that current along the straps, reads 0.76% and 0.72% | lane 022, top 028, 260a529 |
-| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top: DRC finds no marker beyond the rules that stock blocks break on 531 of its 2,655 windows and LVS passes (run 028); routing fails on one M4 corner spacing in run 028 and passes in run 029 (`--only routing`) | lane 022, top 028 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run --record` SIGNOFF OPEN, 28 checks passed, with the frozen M1 item open as a `tool:` row; top change 1 on the routed top of run 028, by `make eco-top` as one command: 15 gates (18 pins on 14 cells and one spare inverter), each pin of the rerouted nets on an access point of its own, routed among held wires with no marker and no corner fault, XOR PASS (M1 and every layer below V1 unchanged), ready cone +17.7 ps setup at SS and +8.3 ps hold at FF; sign-off equivalence passes and the frozen M1 item counts the spare inverter's one new V1 cut (a `tool:` row), checks run with `--only`; LVS and routing passed on run A1-08 | A1-06, 6154c10; A1-09, 812e161 |
+| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 4.47% on VDD and 4.03% on VSS at sign-off (28.5% and 26.1% in run 024), worst at lane centres, because the analysis puts each lane's current at the centres of its full-width supply straps (a `tool:` row); `make check-ir-top`, which spreads that current along the straps, reads 0.76% and 0.72% (run 028); run 030's sign-off reads 4.47% and 4.03% again | lane 022, top 030, bf372e0 |
+| DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top: DRC finds no marker beyond the rules that stock blocks break on 531 of its 2,655 windows, LVS and routing pass (runs 029 and 030; run 028 failed routing on one M4 corner spacing) | lane 022, top 030 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run --record` SIGNOFF OPEN, 28 checks passed, with the frozen M1 item open as a `tool:` row; top change 1 on the routed top of run 030, by `make eco-top` as one command (run A1-11): 15 gates (18 pins on 14 cells and one spare inverter), each pin of the rerouted nets on an access point of its own, routed among held wires with no marker and no corner fault on M2 to M6, XOR PASS (M1 and every layer below V1 unchanged), ready cone +17.4 ps setup at SS and +7.7 ps hold at FF; the whole sign-off of the A1 top is under the open items | A1-06, 6154c10; A1-11, 88a64c3 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 33.0 minutes on a clean clone of 8e67c43, beside the top's ECO and final runs (260a529 before it: 33.3 minutes, beside the top's sign-off); later commits change documents, records and one comment of the flat timing script | 8e67c43 |
 
 ## Closed and open
@@ -39,13 +39,14 @@ Closed:
 - The top's floorplan from the beat data flow (run 019): a die 1.30 times taller than wide with 10.176 um channels, the 614 stream pins over 307 um of the west edge at 0.5 um on M4 and M6, the input registers in a 16 um stripe behind them, the holders, parser and status beside it, input taps 40 ps ahead of the tree, a V6 cut pitch in the grid, spares by the reach rule, design repair after the chain order, and a global route with no overflow and +2.9 ps (`runs/input_region_018.png` and `runs/input_region_019.png` show the west column before and after).
 - Scan ports false in mode func, with `make check-scan-paths-top` and `check-scan-paths-lane` showing that the scan inputs reach only scan data pins, that each scan output ends a chain and that scan_en reaches every scan flop.
 - Stepping A1 specification, RTL patches (`eco/`, 0 and 15 gates), testbench (`make a1-bench`, 12 of 12 on the A1 RTL, failing on the A0 RTL), the GDS XOR (`make xor-lane`), the ECO gate count and the hand-off views (`make handoff`), each own check with a failing twin.
-- The top's slew and hold at sign-off (run 028): the electrical ECO on the routed wires in two rounds, every pin under the slew limit (worst 300.0 ps at SS) and hold met in both modes at every corner (+6.5 ps at FF), with DRC, LVS, setup and clocks passing on the same database (`runs/027-029-top-electrical-eco.rst`).
+- The top's slew and hold at sign-off (runs 028 to 030): the electrical ECO on the routed wires in two rounds, every pin under the slew limit (worst 300.0 ps at SS) and hold met in both modes at every corner (+6.5 ps at FF); its corner check reads M4 to M6 since run 028's one M4 fault, which run 029 routed again (`runs/027-029-top-electrical-eco.rst`). The whole sign-off of run 029 and of run 030 gave SIGNOFF OPEN with 28 checks passed, DRC, LVS, routing, setup, hold, slew, clocks and power among them, and only the IR `tool:` row open.
+- Flat timing across the hierarchy (run 030, `runs/029-030-top-flat-hold.rst`): the lane's views carry no derate of the lane's own clock path into their hold arcs, so the top's listing missed lane inputs that flat timing failed (run 029: lane 7's scan inputs -14.1 ps, lane 4's link inputs -4.0 ps at FF). Flat timing now lists the lane input pins under a 10 ps hold margin, and the tree's delay cells above port registers clocked over the plan's 30 ps for a swap to SLVT, and `make flat-hold-top` (run by the top's final step) applies the swaps, runs the electrical ECO with those pins and the final step again: run 030 put 76 hold buffers on 66 lane input pins and swapped two delay cells, and `make flat-timing` passes in both modes at SS and FF (hold +6.5 ps at FF, lane inputs +8.1 ps, port registers -23.2 to +29.9 ps at SS).
 - Own checks, each seen failing on a broken input: utilization at 53% within half a point (a twin on each side), SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of the lane and of the top through its 160 pin pairs (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`), flat timing across the hierarchy (`make flat-timing`), and the top's static drop with each lane's current spread along its supply straps (`make check-ir-top`).
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top is not signed off. Run 024 routed it clean without fences after global placement (`runs/023-024-top-fences.rst`), and run 025 rebuilt its supply grid above M7 on the routed database (`make regrid-top`, M8 and M9 straps of 1.92 um on a 6-um pitch, 9 x 12 pads over the whole die; `runs/025-top-supply-grid.rst`). Runs 027 and 028 (`runs/027-029-top-electrical-eco.rst`) closed its slew and shift hold misses with the electrical ECO on the routed wires (`make eco-electrical-top`): the edits, the route among held wires with pin access, marker passes that may route a clock leaf net again, corner passes with the A1 ECO's blockages, and a fill step that writes every pin's access points again, each in a session of its own. Run 027 put 72 repeaters on 28 nets and 72 hold buffers on 67 pins; its sign-off (stopped after 13 minutes) met hold everywhere but found three scan_out nets between repaired ones pushed over the slew limit by the new wires' coupling (334 to 372 ps), so `route-top` now runs two rounds, and run 028's second round put 12 repeaters on those nets and one more hold buffer. Run 028's whole sign-off passed 27 checks, DRC (no marker beyond the stock rules on 531 windows, 1 hour 52 minutes), LVS, setup (+20.0 ps at SS), hold in both modes at every corner (+6.5 ps at FF), slew (worst 300.0 ps), clocks and power among them, and failed on one corner spacing on M4 between a repeater net of run 027 and a held net: the stage's corner check read only M2 and M3. It now reads M4 to M6 as well, and run 029 routed that net again with the stage's repair steps, after which the stage's corner check passed on M2 to M6 and sign-off's routing check, run alone, passed 6 of 6 items; run 029 has had no whole sign-off. Open: the IR drop reads 4.47% on VDD and 4.03% on VSS because the analysis puts each lane's current at the centres of its full-width supply straps, a `tool:` row for which `make check-ir-top` stands in (0.76% and 0.72%, each lane's current along its straps). Flat timing (`make flat-timing`) now counts the port budgets from the top's own registers, as the top's sign-off does, and judges the stream input registers, which are clocked early by plan, as a group of their own: setup is met in both modes (+9.5 ps at SS), the top's own paths meet hold as at sign-off, and hold misses only at lane inputs, by 4.0 ps at FF on lane 4's link inputs and by 13.4 ps at FF on lane 7's scan inputs, whose capture clock runs 458 ps inside the lane through a clock gate and delay cells, so that a 5% derate there is about 23 ps, likely missing from the check arcs of the lane's views (not traced further); 18 east registers of lane 2 sit 30.7 ps late at SS against the plan's 30 ps (run 028). The ready cone keeps +20.0 ps of routed setup at SS, not the plan's 100 ps, because each lane's credit decode carries a hold cell that FF hold needs (+7.2 ps of hold left in run 025); that takes fewer logic levels in the cone, an RTL change not made. `make handoff HANDOFF_LEVEL=top` wrote the hand-off views of the routed A0 top of run 028 and of the A1 top of run A1-09 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes); those of run 029 have not been written.
+- The top is not signed off: its whole sign-off (runs 029 and 030) gives SIGNOFF OPEN, open only on the IR drop, which reads 4.47% on VDD and 4.03% on VSS because the analysis puts each lane's current at the centres of its full-width supply straps, a `tool:` row (tried again in runs 029 and 030, the same figures) for which `make check-ir-top` stands in (0.76% and 0.72%, each lane's current along its straps, run 028). The path there: run 024 routed the top clean without fences after global placement (`runs/023-024-top-fences.rst`), run 025 rebuilt its supply grid above M7 on the routed database (`make regrid-top`; `runs/025-top-supply-grid.rst`), runs 027 to 029 closed slew, shift hold and routing with the electrical ECO on the routed wires (`runs/027-029-top-electrical-eco.rst`), and run 030 the hold at lane inputs that flat timing reads (`runs/029-030-top-flat-hold.rst`). The ready cone keeps +20.0 ps of routed setup at SS, not the plan's 100 ps, because each lane's credit decode carries a hold cell that FF hold needs (+7.2 ps of hold left in run 025); that takes fewer logic levels in the cone, an RTL change not made. The swaps of run 030 left the top's port registers 0.1 ps inside the plan's 30 ps at SS, and which registers set that edge was not read; 5 to 6 lane input pins stay under the 10 ps hold margin at FF (worst +8.1 ps).
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
-- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`). The whole `signoff run signoff/wde_lane_a1.toml --record` of that lane gave SIGNOFF OPEN: 28 checks passed, and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. Change 1 at the top ran as one command, `make eco-top`, on the routed top of run 028 (run A1-09, `runs/a1-09-top-on-028.rst`, 47 minutes at 4 threads): an access point of its own for each pin of its rerouted nets, a marker pass for the tie net `spare_504_low`, one corner pass for six faults against held wires, the final report and GDS; `make xor-top` passes with M1 and every layer below V1 unchanged, the gate count passes (15 gates), and the ready cone keeps +17.7 ps of setup at SS (+20.1 ps in A0) and +8.3 ps of hold at FF. Its first try, on run 027, stopped because the electrical ECO had dropped the access points of every pin it did not route; that stage now writes them again. `signoff run signoff/wde_top_a1.toml --only frozen,equiv` passed equivalence, and the frozen check still counts the one new V1 cut on the spare inverter's output pin as a change of M1 (a `tool:` row, for which `make xor-top` stands in). Routing and LVS passed on run A1-08; the other sign-off checks of the A1 top have not run. Flat timing of the A1 hierarchy was last run on run A1-07, before the port budgets counted from the top's own registers.
+- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`). The whole `signoff run signoff/wde_lane_a1.toml --record` of that lane gave SIGNOFF OPEN: 28 checks passed, and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. Change 1 at the top runs as one command, `make eco-top`: on run 030 (run A1-11, 46 minutes at 4 threads) an access point of its own for each pin of its rerouted nets, a marker pass, one corner pass for five faults on M2 and M3 (its corner check now reads M4 to M6 as well), the final report and GDS; `make xor-top` passes with M1 and every layer below V1 unchanged, the gate count passes (15 gates), and the ready cone keeps +17.4 ps of setup at SS (+20.1 ps in A0) and +7.7 ps of hold at FF (`runs/029-030-top-flat-hold.rst`, section 6; run A1-10 on run 029 gave the same gates and XOR). The A1 top's sign-off on A1-09 passed equivalence, and its frozen check counts the one new V1 cut on the spare inverter's output pin as a change of M1 (a `tool:` row, for which `make xor-top` stands in); the whole sign-off of A1-11 is given below when it has run. Flat timing of the A1 hierarchy was last run on run A1-07, before the port budgets counted from the top's own registers.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - Release 1.0 is not cut: `doc/release.rst` gives the latest verdict of each of the four sign-off configurations.
 - The cell count is 485,473 against the estimate of 224,000 (plan section 1.3).
@@ -66,6 +67,7 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make regrid-top` | rebuilds the supply grid of `flow/wde_top/pdn.tcl` on the routed top, stopping if any wire or via below M8 differs; `final-top` runs after it |
 | `make supply-points-top` | the pads of the IR analysis in `signoff/wde_top_supply.toml`, from the top's grid (`SUPPLY_ODB`) |
 | `make eco-electrical-top` | slew repeaters on the listed nets alone and shift hold cells on the routed top: the listing times each mode at one corner a session as sign-off does (`ECO_KINDS` takes `slew`, `hold` or both), the edits write the nets to route, `top_route.tcl` routes them among held wires with pin access, routes the nets of any router marker again (clock leaf nets included) and mends corner faults with the A1 ECO's blockages, and the fill step writes every pin's access points again; it leaves the top as it is where nothing is listed, and `make eco-electrical-repair-top` resumes after the first route; `final-top` runs after it |
+| `make flat-hold-top` | flat timing of the final top (four sessions), then the swaps of the tree's delay cells that it lists (`make clock-swaps-top`), the electrical ECO with the lane input pins that it lists under the 10 ps hold margin (`ECO_FLAT_HOLD`), and `final-top`; the top's final step in `make signoff` ends with it (`TOP_FLAT_HOLD_ECO`) |
 | `make signoff` | both levels to GDS, `signoff run` on each, the same for both levels of stepping A1, then every own check with its failing twin |
 | `make signoff-lane-a1`, `make signoff-top-a1` | `signoff run` of one A1 configuration, after its ECO, its netlist from the A1 RTL and the A1 bench; `make abstract-lane-a1` writes the A1 lane's views for the A1 top |
 | `make check-ir-top`, `check-ir-top-fails` | the top's static drop on both rails with each lane's current along its supply straps, the sign-off run's power table and the supply table's pads as the only sources, and its twin on a table of one pad |
