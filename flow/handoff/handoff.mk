@@ -54,15 +54,21 @@ abstract-top:
 # ---- Gathering ---------------------------------------------------------------
 
 # The layout, netlist and parasitics must exist. LEF and Liberty are written
-# where they are missing. ASAP7 has one set of extraction rules, so the SPEF
+# where they are missing, or where the final database or SPEF differs from
+# the one they were written from (a sha256 stamp beside them: run 030 first
+# got the views of run 028, written by hand-off beside the same files). ASAP7 has one set of extraction rules, so the SPEF
 # of every corner is the flow's one extraction.
 handoff:
 	@missing=0; for view in $(HANDOFF_FLOW_VIEWS); do \
 	  test -s $(HANDOFF_RESULTS)/$$view || { echo "missing view $(HANDOFF_RESULTS)/$$view"; missing=1; }; \
 	done; test $$missing -eq 0
-	if ! test -s $(HANDOFF_RESULTS)/$(handoff_design)_typ.lib -a -s $(HANDOFF_RESULTS)/$(handoff_design).lef; then \
+	cd $(HANDOFF_RESULTS) && sha256sum 6_final.odb 6_final.spef > $(handoff_design)_views.new
+	if ! test -s $(HANDOFF_RESULTS)/$(handoff_design)_typ.lib -a -s $(HANDOFF_RESULTS)/$(handoff_design).lef || \
+	   ! cmp -s $(HANDOFF_RESULTS)/$(handoff_design)_views.new $(HANDOFF_RESULTS)/$(handoff_design)_views.sha256; then \
+	  rm -f $(HANDOFF_RESULTS)/$(handoff_design)_views.sha256; \
 	  $(if $(filter lane,$(HANDOFF_LEVEL)),$(call lane_views,$(HANDOFF_RESULTS)), \
-	    $(MAKE) abstract-top TOP_VIEWS_RESULTS=$(HANDOFF_RESULTS) ABSTRACT_LANE_VIEWS=$(handoff_lane)); \
+	    $(MAKE) abstract-top TOP_VIEWS_RESULTS=$(HANDOFF_RESULTS) ABSTRACT_LANE_VIEWS=$(handoff_lane)) || exit 1; \
+	  mv $(HANDOFF_RESULTS)/$(handoff_design)_views.new $(HANDOFF_RESULTS)/$(handoff_design)_views.sha256; \
 	fi
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	for mode in $(HANDOFF_MODES); do \
