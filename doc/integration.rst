@@ -254,32 +254,32 @@ The frozen M1 check of the sign-off (version 1.6d) counts each new V1 cut on a s
 11 Open items
 =============
 
-The design is not signed off. The lane is signed off (SIGNOFF PASS in runs 019 and 022). The top of run 028, the routed top of run 024 with the supply grid of section 7 and two rounds of the electrical ECO (runs 027 and 028), passed 27 checks at sign-off, DRC, LVS, setup and hold in both modes at every corner, slew and clocks among them, failed on one corner spacing on M4 in routing, which run 029 mends, and stays open on the IR drop. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane, and runs 027 and 028 closed the top's slew and shift hold. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
+The design is not signed off. The lane is signed off (SIGNOFF PASS in runs 019 and 022). The top of run 030, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029) and the flat hold round (run 030), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on run 030. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
 
 ==========================  ================================================================================  =================
 Item                        Figure                                                                            Run
 ==========================  ================================================================================  =================
-top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with each lane's current at the    top 028
-                            centres of its supply straps (a ``tool:`` row); 0.76% and 0.72% in
-                            ``make check-ir-top``, with the current along the straps
-top routing                 1 corner spacing on M4 (a repeater net of run 027 beside a held net) in run 028;  top 028, 029
-                            run 029 routed it again, and sign-off's routing check passes on it run alone; no
-                            whole sign-off of run 029
-ready cone setup            +20.0 ps at SS in A0 at sign-off (run 028) against the plan's 100 ps: each        top 028
-                            lane's credit decode carries a hold cell that FF hold needs; +17.7 ps with
-                            change 1 of A1 (run A1-09)
-input tap advance           40 ps planned; flat timing reads the input registers 16 to 25 ps ahead of the     top 028
-                            other port registers; 1,212 hold buffers on the stream inputs (run 019)
-flat timing                 setup met in both modes (+9.5 ps at SS); hold met on the top's paths, missed at   top 028
-                            lane inputs: lane 4's link inputs -4.0 ps at FF, lane 7's scan inputs -13.4 ps
-                            at FF and -10.3 ps at SS (mode shift); 18 east registers of lane 2 +30.7 ps late
-                            at SS against 30 ps
-top views                   A0 views of run 028 and A1 views of run A1-09 (make handoff), not of run 029,     top 028, A1-09
-                            not signed off
+top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with each lane's current at the    top 030
+                            centres of its supply straps (a ``tool:`` row, the same in runs 028 to 030);
+                            0.76% and 0.72% in ``make check-ir-top``, with the current along the straps (run
+                            028)
+ready cone setup            +20.0 ps at SS in A0 at sign-off against the plan's 100 ps: each lane's credit    top 030, A1-11
+                            decode carries a hold cell that FF hold needs; +17.4 ps with change 1 of A1 (run
+                            A1-11)
+input tap advance           40 ps planned; flat timing reads the input registers 15.9 to 25.0 ps ahead of     top 030
+                            the other port registers; 1,212 hold buffers on the stream inputs (run 019)
+port registers              -23.2 to +29.9 ps about their mean at SS in flat timing, 0.1 ps inside the        top 030
+                            plan's 30 ps after two delay cells of the tree went to SLVT (+30.7 ps in run
+                            029); the registers at that edge not read
+top views                   A0 views of run 030 and A1 views of run A1-11 (make handoff), not signed off      top 030, A1-11
 A1 lane sign-off            SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 tool item              A1-06
 A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-06
-A1 top                      equivalence passes (A1-09; LVS and routing in A1-08), frozen M1 counts 1 new V1   A1-09
-                            cut (tool item), XOR passes, the other sign-off checks not run
+A1 top slew                 373.4 ps at SS on ``_74009_/A1`` (limit 320): change 2 drives                     A1-11
+                            ``u_lane_3/lane_status[3]`` from a spare BUFx2 inside the lane, where A0 has a
+                            tie cell, and the top's wire of that net was not measured; a repeater from the
+                            top's spares on it is not in change 1
+A1 top frozen M1            1 new V1 cut (the spare inverter's output) counted as an M1 change by the check,  A1-11
+                            a tool item, XOR passes
 ``make signoff``            not run end to end from a clean checkout, its parts ran separately                none
 cell count                  485,473 against the estimate of 224,000                                           lane 022, top 024
 ==========================  ================================================================================  =================
