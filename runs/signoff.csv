@@ -44,3 +44,18 @@ wde_top,setup_slack_ns,0.01995
 wde_top,synth_cells,44616
 wde_top,timed_endpoints,46742
 wde_top,wire_length_um,813454
+wde_top_a1,bench_steady_from_ns,1263.2
+wde_top_a1,bench_steady_to_ns,3103
+wde_top_a1,bench_weights_per_cycle,128
+wde_top_a1,cell_area_um2,9057.07
+wde_top_a1,core_area_um2,260461
+wde_top_a1,die_area_um2,262690
+wde_top_a1,excepted_endpoints,320
+wde_top_a1,exceptions,4
+wde_top_a1,hold_slack_ns,0.006452
+wde_top_a1,period_ns,1.111
+wde_top_a1,power_mw,377.639
+wde_top_a1,setup_slack_ns,0.017401
+wde_top_a1,synth_cells,42433
+wde_top_a1,timed_endpoints,46742
+wde_top_a1,wire_length_um,813479
