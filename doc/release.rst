@@ -29,5 +29,5 @@ Configuration    Latest verdict                              Run
 Every open sign-off item stands in ``signoff/pending`` with its figure, and the README lists the rest. The main ones are these:
 
 - The top (run 030) passed 28 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, routing, setup, hold in both modes at every corner, slew and clocks among them, and stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row; 0.76% in ``make check-ir-top``) (``runs/029-030-top-flat-hold.rst``).
-- The A1 top (run A1-11) fails sign-off's slew check on one pin, ``_74009_/A1`` at 373.4 ps at SS: change 2 drives ``u_lane_3/lane_status[3]`` from a spare BUFx2, where A0 has a tie cell; its frozen M1 item is a ``tool:`` row, and its IR item fails at the A0 top's figures, with no pending row of its own (SIGNOFF FAIL, 26 passed, DRC passing). The A1 lane gives SIGNOFF OPEN on its frozen M1 ``tool:`` row (run A1-06).
+- The A1 top (run A1-11) fails sign-off's slew check on one pin, ``_74009_/A1`` at 373.4 ps at SS: change 2 drives ``u_lane_3/lane_status[3]`` from a spare BUFx2, where A0 has a tie cell; its frozen M1 item is a ``tool:`` row, and its IR item fails at the A0 top's figures, with no pending row of its own in that run, since added (SIGNOFF FAIL, 26 passed, DRC passing). The A1 lane gives SIGNOFF OPEN on its frozen M1 ``tool:`` row (run A1-06).
 - ``make signoff`` has not run end to end from a clean checkout.

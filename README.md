@@ -46,7 +46,7 @@ Closed:
 Open (`signoff/pending` lists each sign-off item with its figure):
 - The top is not signed off: its whole sign-off (runs 029 and 030) gives SIGNOFF OPEN, open only on the IR drop, which reads 4.47% on VDD and 4.03% on VSS because the analysis puts each lane's current at the centres of its full-width supply straps, a `tool:` row (tried again in runs 029 and 030, the same figures) for which `make check-ir-top` stands in (0.76% and 0.72%, each lane's current along its straps, run 028). The path there: run 024 routed the top clean without fences after global placement (`runs/023-024-top-fences.rst`), run 025 rebuilt its supply grid above M7 on the routed database (`make regrid-top`; `runs/025-top-supply-grid.rst`), runs 027 to 029 closed slew, shift hold and routing with the electrical ECO on the routed wires (`runs/027-029-top-electrical-eco.rst`), and run 030 the hold at lane inputs that flat timing reads (`runs/029-030-top-flat-hold.rst`). The ready cone keeps +20.0 ps of routed setup at SS, not the plan's 100 ps, because each lane's credit decode carries a hold cell that FF hold needs (+7.2 ps of hold left in run 025); that takes fewer logic levels in the cone, an RTL change not made. The swaps of run 030 left the top's port registers 0.1 ps inside the plan's 30 ps at SS, and which registers set that edge was not read; 5 to 6 lane input pins stay under the 10 ps hold margin at FF (worst +8.1 ps). `make handoff HANDOFF_LEVEL=top` wrote the hand-off views of the routed A0 top of run 030 and of the A1 top of run A1-11 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes); it now writes a level's LEF and Liberty again whenever the final database or SPEF differs from the one they came from, since its first run on run 030 copied the views of run 028.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
-- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`). The whole `signoff run signoff/wde_lane_a1.toml --record` of that lane gave SIGNOFF OPEN: 28 checks passed, and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. Change 1 at the top runs as one command, `make eco-top`: on run 030 (run A1-11, 46 minutes at 4 threads) an access point of its own for each pin of its rerouted nets, a marker pass, one corner pass for five faults on M2 and M3 (its corner check now reads M4 to M6 as well), the final report and GDS; `make xor-top` passes with M1 and every layer below V1 unchanged, the gate count passes (15 gates), and the ready cone keeps +17.4 ps of setup at SS (+20.1 ps in A0) and +7.7 ps of hold at FF (`runs/029-030-top-flat-hold.rst`, section 6; run A1-10 on run 029 gave the same gates and XOR). The A1 top's sign-off on A1-09 passed equivalence, and its frozen check counts the one new V1 cut on the spare inverter's output pin as a change of M1 (a `tool:` row, for which `make xor-top` stands in); the whole `signoff run signoff/wde_top_a1.toml --record` of A1-11 (started at commit 88a64c3) passed equivalence, the bench, slack in both modes at every corner, LVS, routing, clocks and power, failed electrical on one pin, `_74009_/A1` at 373.4 ps of slew at SS (limit 320): change 2 drives `u_lane_3/lane_status[3]` from a spare BUFx2 inside the lane, where A0 has a tie cell, and a repeater from the top's spares on that net is not in change 1; its frozen M1 item is the `tool:` row; DRC found no marker beyond the stock rules on 531 windows; it failed IR at the A0 top's figures (4.47% and 4.03%, the lane-current `tool:` cause, which has a pending row for `wde_top` but none for `wde_top_a1`), and the levels item is open on the A1 lane's OPEN: SIGNOFF FAIL, 26 passed. Flat timing of the A1 hierarchy was last run on run A1-07, before the port budgets counted from the top's own registers.
+- Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`). The whole `signoff run signoff/wde_lane_a1.toml --record` of that lane gave SIGNOFF OPEN: 28 checks passed, and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. Change 1 at the top runs as one command, `make eco-top`: on run 030 (run A1-11, 46 minutes at 4 threads) an access point of its own for each pin of its rerouted nets, a marker pass, one corner pass for five faults on M2 and M3 (its corner check now reads M4 to M6 as well), the final report and GDS; `make xor-top` passes with M1 and every layer below V1 unchanged, the gate count passes (15 gates), and the ready cone keeps +17.4 ps of setup at SS (+20.1 ps in A0) and +7.7 ps of hold at FF (`runs/029-030-top-flat-hold.rst`, section 6; run A1-10 on run 029 gave the same gates and XOR). The A1 top's sign-off on A1-09 passed equivalence, and its frozen check counts the one new V1 cut on the spare inverter's output pin as a change of M1 (a `tool:` row, for which `make xor-top` stands in); the whole `signoff run signoff/wde_top_a1.toml --record` of A1-11 (started at commit 88a64c3) passed equivalence, the bench, slack in both modes at every corner, LVS, routing, clocks and power, failed electrical on one pin, `_74009_/A1` at 373.4 ps of slew at SS (limit 320): change 2 drives `u_lane_3/lane_status[3]` from a spare BUFx2 inside the lane, where A0 has a tie cell, and a repeater from the top's spares on that net is not in change 1; its frozen M1 item is the `tool:` row; DRC found no marker beyond the stock rules on 531 windows; it failed IR at the A0 top's figures (4.47% and 4.03%, the lane-current `tool:` cause, which had a pending row for `wde_top` alone then and now has one for `wde_top_a1` too), and the levels item is open on the A1 lane's OPEN: SIGNOFF FAIL, 26 passed. Flat timing of the A1 hierarchy was last run on run A1-07, before the port budgets counted from the top's own registers.
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately.
 - Release 1.0 is not cut: `doc/release.rst` gives the latest verdict of each of the four sign-off configurations.
 - The cell count is 485,473 against the estimate of 224,000 (plan section 1.3).
