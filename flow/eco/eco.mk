@@ -246,6 +246,9 @@ ECO_TOP_INPUT      ?= $(TOP_RESULTS)/6_final.odb
 ECO_DETAILED_ROUTE ?= 1
 ECO_TOP_STAGE       = $(if $(filter 1,$(ECO_DETAILED_ROUTE)),6_0_eco_edit,5_1_grt)
 ECO_TOP_PASSES      = 2
+# A lane's status bit 3 net whose farthest top load lies further than this
+# from the lane's pin gets a spare repeater (top_ready_credit.tcl).
+ECO_STATUS_REPEAT_UM ?= 180
 TOP_A1_REPORTS      = build/flow_top/reports/asap7/wde_top/a1
 TOP_A1_LOGS         = build/flow_top/logs/asap7/wde_top/a1
 TOP_ECO_NETS        = $(TOP_A1_REPORTS)/eco_nets.txt
@@ -287,7 +290,8 @@ eco-top:
 	rm -f $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb $(TOP_A1_RESULTS)/6_0_eco_*.odb $(TOP_A1_REPORTS)/eco_*
 	timeout $(ECO_TIMEOUT) $(TOP_A1) RUN_SCRIPT=flow/eco/top_ready_credit.tcl RUN_LOG_NAME_STEM=eco_ready_credit \
 	  ECO_INPUT=$(abspath $(ECO_TOP_INPUT)) ECO_OUTPUT=$(abspath $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb) \
-	  ECO_NETS=$(abspath $(TOP_ECO_NETS)) ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) run
+	  ECO_NETS=$(abspath $(TOP_ECO_NETS)) ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) \
+	  ECO_STATUS_REPEAT_UM=$(ECO_STATUS_REPEAT_UM) run
 	test -f $(TOP_A1_RESULTS)/$(ECO_TOP_STAGE).odb
 ifeq ($(ECO_DETAILED_ROUTE),1)
 	rm -f $(TOP_A1_RESULTS)/6_1_fill.odb

@@ -339,6 +339,109 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
   }
 }
+# ---- Status bit 3 repeaters --------------------------------------------------
+
+# Change 2 drives each lane's status bit 3 (the sticky invalid-code flag)
+# from a spare BUFx2 inside the lane, where A0 has a tie cell, and the top's
+# wire from the lane's west pin to the status reply logic was routed in A0
+# without a repeater where it did not run past one. The whole sign-off of
+# run A1-11 read 373.4 ps of slew at SS on lane 3's load (216 um from the pin,
+# limit 320 ps) and 238.3 ps on lane 4's (148 um). Taken as a fixed part
+# and one that grows with the square of the length, those two give about
+# 300 ps at 180 um, so a net whose farthest load lies further than
+# ECO_STATUS_REPEAT_UM from the lane's pin gets the free spare buffer
+# nearest to the middle of that span, which drives all the net's top loads.
+set status_limit [expr {round($::env(ECO_STATUS_REPEAT_UM) * $units)}]
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_buf$} [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+  lappend buffers $inst
+}
+set repeaters 0
+set repeated_loads 0
+set lane_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend lane_insts [list [$inst getName] $inst]
+  }
+}
+foreach entry [lsort -dictionary -index 0 $lane_insts] {
+  set lane_inst [lindex $entry 1]
+  set lane_pin [$lane_inst findITerm {lane_status[3]}]
+  if {$lane_pin eq "NULL" || [$lane_pin getNet] eq "NULL"} {
+    utl::error FLW 1010 "[$lane_inst getName] has no net on lane_status\[3\]"
+  }
+  set net [$lane_pin getNet]
+  set box [$lane_pin getBBox]
+  set pin_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set loads {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $lane_pin || ![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    set length [distance [centre [$iterm getInst]] $pin_point]
+    if {$far eq "" || $length > $far_length} {
+      set far $iterm
+      set far_length $length
+    }
+  }
+  if {[llength [$net getBTerms]] || ![llength $loads]} {
+    utl::error FLW 1011 "[$net getName] from [$lane_inst getName] has no top load or reaches a port"
+  }
+  set span [format %.1f [expr {double($far_length) / $units}]]
+  if {$far_length <= $status_limit} {
+    puts "eco: [$lane_inst getName] lane_status\[3\] on [$net getName], farthest load $span um, no repeater"
+    continue
+  }
+  lassign $pin_point px py
+  lassign [centre [$far getInst]] fx fy
+  set middle [list [expr {($px + $fx) / 2}] [expr {($py + $fy) / 2}]]
+  set best {}
+  foreach inst $buffers {
+    set length [distance [centre $inst] $middle]
+    if {$best eq "" || $length < $best_length} {
+      set best $inst
+      set best_length $length
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1012 "no spare buffer left for [$net getName]"
+  }
+  set buffers [lsearch -all -inline -not -exact $buffers $best]
+  $best setDoNotTouch 0
+  set target [odb::dbNet_create $block eco_status_[$lane_inst getName]_bit3]
+  foreach {pin pin_net} [list A $net Y $target] {
+    set iterm [$best findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend touched [$iterm getNet]
+      $iterm disconnect
+    }
+    $iterm connect $pin_net
+  }
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend untouchable $inst
+    }
+    $iterm disconnect
+    $iterm connect $target
+    lappend used $inst
+    incr repeated_loads
+  }
+  lappend touched $net $target
+  lappend used $best
+  lappend spares_used $best
+  incr repeaters
+  lassign [centre $best] bx by
+  puts [format "eco: %-24s %-20s repeats %s (farthest load %s um) at %.1f %.1f, %.1f um from the middle, %d loads" \
+    [$best getName] [[$best getMaster] getName] [$net getName] $span \
+    [expr {double($bx) / $units}] [expr {double($by) / $units}] [expr {double($best_length) / $units}] [llength $loads]]
+}
+puts "eco: $repeaters status bit 3 repeaters"
+
 set used [lsort -unique $used]
 set touched [lsort -unique $touched]
 
@@ -347,8 +450,8 @@ set to_route [lmap net $touched {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   set net
 }]
-puts "eco: $moved_pins pins moved on [expr {[llength $used] - [llength $spares_used]}] cells,\
-  [llength $spares_used] spare inverters, [llength $touched] nets touched"
+puts "eco: $moved_pins count pins and $repeated_loads status loads moved on [expr {[llength $used] - [llength $spares_used]}] cells,\
+  [expr {[llength $spares_used] - $repeaters}] spare inverters, $repeaters spare repeaters, [llength $touched] nets touched"
 
 # ---- Global route only -------------------------------------------------------
 
