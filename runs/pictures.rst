@@ -27,6 +27,9 @@ Picture                       Database                                          
                               (``5_route_drc.rpt-1.rpt``, 3,636 markers)        ``PICTURE=runs/top_route_024.png``
 ``runs/top_routed.png``       ``6_final.odb`` of run 024 (the routed top with   ``make picture-top PICTURE_ODB=<6_final.odb>``
                               its hold ECO), no markers                         ``PICTURE=runs/top_routed.png``
+``runs/top_routed_030.png``   ``6_final.odb`` of run 030 (the top of the        ``make picture-top PICTURE_ODB=<6_final.odb>``
+                              sign-off, after the electrical ECO and the flat   ``PICTURE=runs/top_routed_030.png``
+                              hold round), no markers                           ``PICTURE_RUN="run 030, routed"``
 ============================  ================================================  ===============================================
 
 The top of ``runs/top_placed.png`` is not a numbered run. It was synthesized
