@@ -421,10 +421,63 @@ def add_point(iterm, mpin, x, y, via, source):
     iterm.setAccessPoint(mpin, point)
 
 
+# A hardened lane's pin has no M1 shape and no stored access point, since the
+# router finds a block's points in its own pin access, which the ECO's route
+# does not run. A rerouted net with a lane pin (change 1's repeater on a
+# lane's status bit 3) gets one point at the middle of the pin's lowest
+# shape, reached along that layer from outside the lane and from above. It
+# is added to the lane's own pin access index, which the other lanes of its
+# orientation share, so that the lane's held nets keep theirs.
+def block_point(iterm):
+    inst = iterm.getInst()
+    outline = inst.getBBox()
+    best = None
+    for mpin in iterm.getMTerm().getMPins():
+        for box in mpin.getGeometry():
+            layer = box.getTechLayer()
+            if layer is None or layer.getType() != "ROUTING":
+                continue
+            if best is None or layer.getRoutingLevel() < best[1].getRoutingLevel():
+                best = (mpin, layer, place_rect(inst, box))
+    if best is None:
+        raise SystemExit(f"access: pin {iterm.getName()} of {inst.getName()} has no routing shape")
+    mpin, layer, (x1, y1, x2, y2) = best
+    sides = [side for side, edge in (("WEST", x1 <= outline.xMin()), ("EAST", x2 >= outline.xMax()),
+                                     ("SOUTH", y1 <= outline.yMin()), ("NORTH", y2 >= outline.yMax())) if edge]
+    if not sides:
+        raise SystemExit(f"access: pin {iterm.getName()} of {inst.getName()} lies off the block's edge")
+    x, y = (x1 + x2) // 2, (y1 + y2) // 2
+    x0, y0 = inst.getLocation()
+    point = odb.dbAccessPoint_create(block, mpin, inst.getPinAccessIdx())
+    point.setPoint(odb.Point(x - x0, y - y0))
+    point.setLayer(layer)
+    for side in sides:
+        point.setAccess(True, side)
+    above = layout_tech.findRoutingLayer(layer.getRoutingLevel() + 1)
+    up = [via for via in layout_tech.getVias() if above is not None
+          and via.getBottomLayer().getName() == layer.getName() and via.getTopLayer().getName() == above.getName()]
+    if up:
+        point.setAccess(True, "UP")
+        point.addTechVia(1, up[0])
+    point.setLowType(template.getLowType())
+    point.setHighType(template.getHighType())
+    iterm.setAccessPoint(mpin, point)
+    return x, y, layer.getName(), sides
+
+
 counts = defaultdict(int)
 lines = []
 for inst in candidates.values():
     if not any(iterm.getName() in routed for iterm in signal_iterms(inst)):
+        continue
+    if inst.getMaster().isBlock():
+        for iterm in signal_iterms(inst):
+            if iterm.getName() not in routed:
+                continue
+            x, y, layer_name, sides = block_point(iterm)
+            counts["block pin"] += 1
+            lines.append(f"{iterm.getName():64} {iterm.getNet().getName():40} {x:8d} {y:8d} "
+                         f"block pin on {layer_name}, from {' '.join(sides).lower()} and above")
         continue
     preferred = {iterm.getName(): iterm.getPrefAccessPoints() for iterm in signal_iterms(inst)}
     inst.setPinAccessIdx(next_index)
