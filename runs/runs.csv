@@ -74,3 +74,6 @@ A1-10,2053f6f,wde_top,6_final of change 1 on run 029 by make eco-top (1 marker p
 030,bf372e0,wde_top,6_final flat timing with the lanes of run 022 (PASS in both modes at SS and FF; func SS setup +9.5 ps; hold +6.5 ps FF; lane inputs +8.1 ps; port registers -23.2/+29.9 ps at SS),9.5,,6.5,,,
 A1-11,88a64c3,wde_top,6_final of change 1 on run 030 by make eco-top (1 marker pass; 1 corner pass; corner check on M2 to M6; XOR PASS; gate count 15; ready cone +17.4 ps SS +7.7 ps FF),,,,,,
 A1-11,88a64c3,wde_top,6_final sign-off with --record (SIGNOFF FAIL 26 passed; failed electrical 1 slew pin _74009_/A1 373.4 ps SS and ir 4.47%/4.03% without a pending row; open frozen M1 tool row and levels; DRC and LVS and routing PASS),,,,,0,
+022,8f4af25,wde_lane,6_final sign-off with --release (SIGNOFF PASS 29 passed; 30 min at -j 6),9.5,,7.0,,0,
+A1-06,b04d6a4,wde_lane,6_final sign-off with --release (SIGNOFF FAIL 29 passed; failed only frozen M1 whose tool row a release does not accept),,,,,0,
+A1-12,b04d6a4,wde_top,6_final of change 1 with the status bit 3 repeater on run 030 by make eco-top (spare_149_buf on lane_status[51]; 1 marker pass; 1 corner pass for 5 M2/M3 faults; corner check on M2 to M6; XOR PASS; gate count 17; ready cone +17.4 ps SS +7.7 ps FF; 47 min),,,,,0,
