@@ -221,7 +221,7 @@ Lane j drives ``east_row`` bits 256j+255 to 256j, ``east_valid[j]``, ``east_tag`
 10 Steppings A0 and A1
 ======================
 
-Stepping A0 is the design described in these notes. Stepping A1 is its metal-only respin, and it has the same pins, the same outline and the same placements. Its cell placements and masters, front-end layers, local interconnect and M1 are frozen, only spare cells are used, and a layer-by-layer XOR of the A0 and A1 GDS must show no change below V1. Each change is at most 30 gates. The Mangalia-WDE Interface and Register Specification has no section on stepping A1 yet and gives bit 3 of ``lane_status`` as reserved, so the following table gives for A1 only what the requirements state.
+Stepping A0 is the design described in these notes. Stepping A1 is its metal-only respin, and it has the same pins, the same outline and the same placements. Its cell placements and masters, front-end layers, local interconnect and M1 are frozen, only spare cells are used, and a layer-by-layer XOR of the A0 and A1 GDS must show no change below V1. Each change is at most 30 gates. The Mangalia-WDE Interface and Register Specification, section 10, gives both changes in full: the credit rule (section 10.1), the DMA that answers ready a cycle later (section 10.2), and the flag, what sets and clears it and how a status reply reads it (section 10.3). The following table sums them up.
 
 ========  ===================================================================  ============================================================
 Change    A1                                                                   A0
@@ -233,7 +233,7 @@ Change    A1                                                                   A
           reply
 ========  ===================================================================  ============================================================
 
-Change 1 serves the next DMA revision, which the requirements give as still awaiting approval. It touches the ready path at the west edge, whose setup is +24.1 ps at SS on the routed A0 top of run 024 against the plan's 100 ps, and the A0 rule is given in the Mangalia-WDE Design Plan, section 4.3. Change 2 is requested by the customer's safety review.
+Change 1 serves the next DMA revision, which the requirements give as still awaiting approval. It touches the ready path at the west edge, whose setup is +20.0 ps at SS at the sign-off of the routed A0 top of run 030 against the plan's 100 ps, and the A0 rule is given in the Mangalia-WDE Design Plan, section 4.3. Change 2 is requested by the customer's safety review.
 
 The following table gives the state of both changes. Neither A1 level is signed off.
 
@@ -242,14 +242,16 @@ Change    Run       Result
 ========  ========  ========================================================================================
 2, lane   A1-06     15 gates (14 spares and the released tie cell) on the final lane of run 022, no router
                     marker and no corner fault, XOR with no change below V1, equivalence of 294 of 294
-                    outputs, whole sign-off SIGNOFF FAIL with 28 checks passed, on its missing record row
-1, top    A1-08     15 gates (14 cells and one spare inverter) on the routed top of run 024 with its new
-                    grid, each pin of the 27 rerouted nets on an access point of its own, no router marker
-                    and no corner fault, XOR with no change below V1, sign-off equivalence, LVS and
-                    routing pass, frozen M1 a tool item, other sign-off checks not run
+                    outputs; whole sign-off SIGNOFF OPEN with 28 checks passed, open on the frozen M1
+                    tool item alone; a release run (``--release``, commit b04d6a4) gives SIGNOFF FAIL with
+                    29 checks passed, failing that item alone, since a release accepts no open item
+1, top    A1-12     17 gates on the routed top of run 030 (18 pins of the ready cone on 14 cells, one spare
+                    inverter, and a spare BUFx2 that repeats lane 3's status bit 3, whose load lies 216 um
+                    from the lane's pin), each pin of the 30 rerouted nets on an access point of its own,
+                    no router marker and no corner fault on M2 to M6, XOR with no change below V1
 ========  ========  ========================================================================================
 
-The frozen M1 check of the sign-off (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1, 16 in the lane and 1 at the top (the output of the spare inverter), while the layer-by-layer XOR finds the M1 mask unchanged at both levels. The 6 M1 polygons of the top's XOR in run A1-07 were V1 pads that reach past the ends of pins, five of A0 that its route dropped and one new one, because that ECO let the router land anywhere on a pin. On the route of run A1-08 the ready cone keeps +17.7 ps of setup at SS (+20.2 ps in A0 with the new grid) and +7.2 ps of hold at FF.
+The frozen M1 check of the sign-off (version 1.6d) counts each new or removed V1 cut on a cell's M1 pin as a change of M1, 16 in the lane and 3 at the top (the output of the spare inverter, and the new and the former landing of the repeated status load ``_74009_/A1``), while the layer-by-layer XOR finds the M1 mask unchanged at both levels. Change 2 drives each lane's ``lane_status[3]`` from a spare BUFx2 inside the lane where A0 has a tie cell, so the top's wire of that bit, routed in A0 for a constant, now carries an edge: in run A1-11, without the repeater, lane 3's load read 373.4 ps of slew at SS against the limit of 320 ps. On the route of run A1-12 the ready cone keeps +17.4 ps of setup at SS (+20.1 ps in A0) and +7.7 ps of hold at FF.
 
 11 Open items
 =============
