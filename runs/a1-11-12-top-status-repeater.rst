@@ -114,3 +114,33 @@ ready cone hold, FF      A0 +6.7, A1 +7.7 ps             A0 +6.7, A1 +7.7 ps
 
 The gate count lists the repeater as a spare and ``_74009_`` as a cell whose
 pin moved (``A1: lane_status[51] -> eco_status_u_lane_3_bit3``).
+
+5 Flat timing of the A1 hierarchy
+---------------------------------
+
+``make flat-timing`` with the A1 top of run A1-12 and the A1 lane of run
+A1-06 (their ``6_final.v`` and ``6_final.spef``, ``FLAT_OUT=build/flat/timing_a1``,
+commit 9a4f168's files, 38 minutes, two sessions at a time, 8.0 GB each).
+It passes in all four sessions:
+
+===================================  ============================  ============================
+Figure                               A0 (runs 022 and 030)         A1 (runs A1-06 and A1-12)
+===================================  ============================  ============================
+setup, func SS (all / top)           +9.5 / +19.9 ps               +9.5 / +17.4 ps
+hold, func FF (all / top)            +6.5 / +6.5 ps                +5.8 / +6.5 ps
+hold at lane inputs, FF              +8.1 ps (lane 4)              +8.1 ps (lane 4)
+hold, shift SS / FF (all)            +8.8 / +6.5 ps               +8.8 / +5.8 ps
+port registers, SS                   -23.2 / +29.9 ps              -23.2 / +29.9 ps
+input registers ahead, SS / FF       15.9 / 25.0 ps                15.9 / 25.0 ps
+lane input pins under 10 ps hold     5 at FF                       5 at FF
+make flat-timing                     PASS (4 of 4 sessions)        PASS (4 of 4 sessions)
+===================================  ============================  ============================
+
+The A1 figure of all holds at FF, +5.8 ps, lies inside each A1 lane
+(``u_lane_N.inside``), as in the A1 lane's own sign-off (+5.8 ps at FF,
+run A1-06); the A0 lane reads +7.0 ps there. The top's setup falls by 2.5 ps, the ready cone's
+change. The clock tree is the same, so the port registers' spread is too:
+its late edge is set by 50 east registers of lane 2 (``g_east[2]``, 918.0 ps
+against a mean of 888.1 ps) and its early edge near ``g_east[3]``'s
+``east_row[201]`` (742.6 ps against 765.4 ps), as read from
+``clock_arrival.txt`` of run 030's session at SS.

@@ -55,7 +55,7 @@ wde_top_a1,exceptions,4
 wde_top_a1,hold_slack_ns,0.006452
 wde_top_a1,period_ns,1.111
 wde_top_a1,power_mw,377.639
-wde_top_a1,setup_slack_ns,0.017401
+wde_top_a1,setup_slack_ns,0.017402
 wde_top_a1,synth_cells,42433
 wde_top_a1,timed_endpoints,46742
-wde_top_a1,wire_length_um,813479
+wde_top_a1,wire_length_um,813484
