@@ -256,7 +256,7 @@ The frozen M1 check of the sign-off (version 1.6d) counts each new or removed V1
 11 Open items
 =============
 
-The design is not signed off. The lane is signed off (SIGNOFF PASS in runs 019 and 022). The top of run 030, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029) and the flat hold round (run 030), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on run 030. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
+The design is not signed off. The lane is signed off (SIGNOFF PASS in runs 019 and 022). The top of run 030, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029) and the flat hold round (run 030), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on run 030, and on the A1 hierarchy of runs A1-06 and A1-12. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
 
 ==========================  ================================================================================  =================
 Item                        Figure                                                                            Run
@@ -265,24 +265,26 @@ top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with 
                             centres of its supply straps (a ``tool:`` row, the same in runs 028 to 030);
                             0.76% and 0.72% in ``make check-ir-top``, with the current along the straps (run
                             028)
-ready cone setup            +20.0 ps at SS in A0 at sign-off against the plan's 100 ps: each lane's credit    top 030, A1-11
+ready cone setup            +20.0 ps at SS in A0 at sign-off against the plan's 100 ps: each lane's credit    top 030, A1-12
                             decode carries a hold cell that FF hold needs; +17.4 ps with change 1 of A1 (run
-                            A1-11)
+                            A1-12)
 input tap advance           40 ps planned; flat timing reads the input registers 15.9 to 25.0 ps ahead of     top 030
                             the other port registers; 1,212 hold buffers on the stream inputs (run 019)
 port registers              -23.2 to +29.9 ps about their mean at SS in flat timing, 0.1 ps inside the        top 030
                             plan's 30 ps after two delay cells of the tree went to SLVT (+30.7 ps in run
-                            029); the registers at that edge not read
-top views                   A0 views of run 030 and A1 views of run A1-11 (make handoff), not signed off      top 030, A1-11
+                            029); the late edge is 50 east registers of lane 2 at 918.0 ps
+top views                   A0 views of run 030 and A1 views of run A1-12 (make handoff), not signed off      top 030, A1-12
 A1 lane sign-off            SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 tool item              A1-06
 A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-06
-A1 top slew                 373.4 ps at SS on ``_74009_/A1`` (limit 320): change 2 drives                     A1-11
-                            ``u_lane_3/lane_status[3]`` from a spare BUFx2 inside the lane, where A0 has a
-                            tie cell, and the top's wire of that net was not measured; a repeater from the
-                            top's spares on it is not in change 1
-A1 top frozen M1            1 new V1 cut (the spare inverter's output) counted as an M1 change by the check,  A1-11
-                            a tool item, XOR passes
-``make signoff``            not run end to end from a clean checkout, its parts ran separately                none
+A1 top sign-off             SIGNOFF OPEN, 27 checks passed (run A1-12): electrical, DRC, LVS, routing and     A1-12
+                            slack pass; open on the IR ``tool:`` row (4.47%, 4.03%), the frozen M1 ``tool:``
+                            row and levels (the A1 lane's OPEN); A1-11 failed slew at lane 3's status bit 3
+                            (373.4 ps at SS), 147.9 ps with a spare repeater
+A1 top frozen M1            3 V1 cuts on cell pins (the spare inverter's output, the new and the former       A1-12
+                            landing of ``_74009_/A1``) counted as M1 changes by the check, a tool item, XOR
+                            passes
+``make signoff``            not run end to end from a clean checkout, its parts ran separately; release 1.0   none
+                            not cut
 cell count                  485,473 against the estimate of 224,000                                           lane 022, top 024
 ==========================  ================================================================================  =================
 

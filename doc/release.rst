@@ -5,29 +5,32 @@ Mangalia-WDE Release Notes
 1 Release 1.0
 =============
 
-Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views of ``make handoff``, built by ``make signoff`` from one commit and judged by ``signoff run --release`` on each of the four sign-off configurations. Release 1.0 has not been cut. The top of stepping A0 is routed and judged (run 030, SIGNOFF OPEN on the IR ``tool:`` row alone) but not signed off, and the release would rest on no ``make signoff`` run.
+Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views of ``make handoff``, built by ``make signoff`` from one commit and judged by ``signoff run --release`` on each of the four sign-off configurations. Release 1.0 has not been cut. The design is not signed off: the lane of stepping A0 is (SIGNOFF PASS, under ``--release`` too), the top of stepping A0 is routed and judged (run 030, SIGNOFF OPEN on the IR ``tool:`` row alone), and no ``make signoff`` run from a clean checkout stands under a release. The best routed databases are those of lane run 022, top run 030, A1 lane run A1-06 and A1 top run A1-12, and ``make handoff`` has written the views of each (``build/handoff/``).
 
 2 Verdicts
 ==========
 
-The following table gives the latest verdict of each configuration and the run that gave it. Section 3 lists what stays open.
+The following table gives the latest verdict of each configuration, the run that gave it, and the verdict of ``signoff run --release`` where one was run. A release accepts no open item, so a ``tool:`` row that stands in ``signoff/pending`` fails it. Section 3 lists what stays open.
 
-===============  ==========================================  ======================================
-Configuration    Latest verdict                              Run
-===============  ==========================================  ======================================
-``wde_lane``     SIGNOFF PASS, 29 checks                     lane run 022 (019: PASS, 28 checks)
-``wde_top``      SIGNOFF OPEN, 28 checks passed (section 3)  run 030 (029: the same verdict)
-``wde_lane_a1``  SIGNOFF OPEN, 28 checks passed              run A1-06, judged again with --record
-``wde_top_a1``   SIGNOFF FAIL, 26 checks passed (section 3)  run A1-11
-===============  ==========================================  ======================================
-
-``signoff run --release`` has not run on any configuration in this commit.
+===============  ==========================================  ======================================  ==============================================
+Configuration    Latest verdict                              Run                                     ``--release``
+===============  ==========================================  ======================================  ==============================================
+``wde_lane``     SIGNOFF PASS, 29 checks                     lane run 022 (019: PASS, 28 checks)     SIGNOFF PASS, 29 checks (commit 8f4af25)
+``wde_top``      SIGNOFF OPEN, 28 checks passed (section 3)  run 030 (029: the same verdict)         stopped in its DRC, no verdict: IR had
+                                                                                                     failed, the 22 other checks that ended
+                                                                                                     passed (commit 9a4f168)
+``wde_lane_a1``  SIGNOFF OPEN, 28 checks passed              run A1-06, judged again with --record   SIGNOFF FAIL, 29 checks passed, failing only
+                                                                                                     the frozen M1 ``tool:`` item (commit b04d6a4)
+``wde_top_a1``   SIGNOFF OPEN, 27 checks passed              run A1-12 (A1-11: SIGNOFF FAIL, 26      not run
+                                                             checks passed)
+===============  ==========================================  ======================================  ==============================================
 
 3 Open items
 ============
 
 Every open sign-off item stands in ``signoff/pending`` with its figure, and the README lists the rest. The main ones are these:
 
-- The top (run 030) passed 28 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, routing, setup, hold in both modes at every corner, slew and clocks among them, and stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row; 0.76% in ``make check-ir-top``) (``runs/029-030-top-flat-hold.rst``).
-- The A1 top (run A1-11) fails sign-off's slew check on one pin, ``_74009_/A1`` at 373.4 ps at SS: change 2 drives ``u_lane_3/lane_status[3]`` from a spare BUFx2, where A0 has a tie cell; its frozen M1 item is a ``tool:`` row, and its IR item fails at the A0 top's figures, with no pending row of its own in that run, since added (SIGNOFF FAIL, 26 passed, DRC passing). The A1 lane gives SIGNOFF OPEN on its frozen M1 ``tool:`` row (run A1-06).
+- The top (run 030) passed 28 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, routing, setup, hold in both modes at every corner, slew and clocks among them, and stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row, the same when run again with ``--only ir``; 0.76% in ``make check-ir-top``) (``runs/029-030-top-flat-hold.rst``).
+- The A1 top (run A1-12) gives SIGNOFF OPEN, 27 checks passed: every check passes or stands open on a pending row, the IR ``tool:`` row at the A0 top's figures, the frozen M1 ``tool:`` row (3 V1 cuts on cell pins) and levels, which follows the A1 lane's OPEN. Run A1-11 had failed slew on lane 3's status bit 3 (373.4 ps at SS), which a spare repeater in change 1 brought to 147.9 ps (``runs/a1-11-12-top-status-repeater.rst``).
+- The A1 lane gives SIGNOFF OPEN on its frozen M1 ``tool:`` row (run A1-06; the check run again on it with ``--only frozen`` counts the same 16 cuts).
 - ``make signoff`` has not run end to end from a clean checkout.

@@ -43,15 +43,15 @@ with no repeater. The lanes' nets of bit 3, read with OpenSTA on the sign-off
 database and its SS parasitics (``read_sdc constraints/wde_top_func.sdc``,
 ``get_property slew_max``):
 
-=========  ===============================  =========================  ===========================
-Lane       Farthest top load from the pin   Slew at the lane's pin, SS  Slew at the farthest load, SS
-=========  ===============================  =========================  ===========================
-0          99.2 um (repair buffer wire9707)  127.4 ps                  170.9 ps
-3          216.4 um (``_74009_/A1``)         177.5 ps                  373.4 ps
-4          148.5 um (``_58348_/A1``)         153.1 ps                  238.3 ps
-5          71.3 um                           not read                  119.9 ps
-6          61.9 um                           not read                  88.0 ps
-=========  ===============================  =========================  ===========================
+=====  =================================  ============================  =============================
+Lane   Farthest top load from the pin     Slew at the lane's pin, SS    Slew at the farthest load, SS
+=====  =================================  ============================  =============================
+0      99.2 um (repair buffer wire9707)   127.4 ps                      170.9 ps
+3      216.4 um (``_74009_/A1``)          177.5 ps                      373.4 ps
+4      148.5 um (``_58348_/A1``)          153.1 ps                      238.3 ps
+5      71.3 um                            not read                      119.9 ps
+6      61.9 um                            not read                      88.0 ps
+=====  =================================  ============================  =============================
 
 Lanes 1 and 2 reach repair buffers of A0 within 112 um; lane 7's load lies
 124.7 um away. Only lane 3 is over the limit at any corner, and its load
@@ -129,7 +129,7 @@ Figure                               A0 (runs 022 and 030)         A1 (runs A1-0
 setup, func SS (all / top)           +9.5 / +19.9 ps               +9.5 / +17.4 ps
 hold, func FF (all / top)            +6.5 / +6.5 ps                +5.8 / +6.5 ps
 hold at lane inputs, FF              +8.1 ps (lane 4)              +8.1 ps (lane 4)
-hold, shift SS / FF (all)            +8.8 / +6.5 ps               +8.8 / +5.8 ps
+hold, shift SS / FF (all)            +8.8 / +6.5 ps                +8.8 / +5.8 ps
 port registers, SS                   -23.2 / +29.9 ps              -23.2 / +29.9 ps
 input registers ahead, SS / FF       15.9 / 25.0 ps                15.9 / 25.0 ps
 lane input pins under 10 ps hold     5 at FF                       5 at FF
@@ -144,3 +144,46 @@ its late edge is set by 50 east registers of lane 2 (``g_east[2]``, 918.0 ps
 against a mean of 888.1 ps) and its early edge near ``g_east[3]``'s
 ``east_row[201]`` (742.6 ps against 765.4 ps), as read from
 ``clock_arrival.txt`` of run 030's session at SS.
+
+6 Sign-off of A1-12
+-------------------
+
+Three whole runs of ``signoff run signoff/wde_top_a1.toml --record``
+(signoff 1.6d, through ``make signoff-top-a1``) were started on A1-12:
+
+- The first (commit b04d6a4, ``-j 8``) was ended by the kernel's memory
+  killer after 16 minutes, beside two flat timing sessions of 8 GB each:
+  the sign-off's own process held 16.9 GB and its timing sessions 2.3 GB
+  each. Its electrical check had passed (13 of 13 items).
+- The second (commit 9a4f168, ``-j 8``, 2 h 1 min, DRC 7,276 s) gave
+  SIGNOFF FAIL, 27 passed, failed: levels, open: frozen, ir. Every check
+  passed but these three: frozen and ir stood open on their ``tool:`` rows,
+  and levels read ``build/signoff/wde_lane_a1_release/report.json``, the A1
+  lane's ``--release`` run, whose FAIL is that of its frozen ``tool:`` item
+  under the release bar: the check found that run under ``build/signoff``,
+  beside the configuration's own folder ``wde_lane_a1``. The release and
+  probe runs were moved to ``build/release`` and ``build/signoff_extra``.
+- The third (commit 755d945, ``-j 14``): 1 h 17 min, DRC 4,573 s, peak 21.2 GB: SIGNOFF OPEN, 27 passed, open: frozen, ir, levels, with every other check passing (electrical, DRC with no marker beyond the stock rules on 531 windows, LVS, routing, equivalence, the bench, setup +17.4 ps at SS and hold +6.5 ps at FF in both modes). Levels now reads build/signoff/wde_lane_a1/report.json, which says OPEN.
+
+The repeated net, read as in section 2 on the third run's database and SS
+parasitics: 141.9 ps at lane 3's pin (177.5 ps in A1-11), 188.7 ps at the
+repeater's input, 147.9 ps at ``_74009_/A1`` (373.4 ps in A1-11), and +185.8 ps
+of setup on the path from the lane through the repeater into
+``u_status.reply_word[19]``.
+
+7 Before and after
+------------------
+
+=====================================  ============================  ============================
+Figure                                 A1-11                         A1-12
+=====================================  ============================  ============================
+sign-off verdict                       SIGNOFF FAIL, 26 passed       SIGNOFF OPEN, 27 passed
+electrical                             FAIL, 1 pin (373.4 ps SS)     PASS (lane 3's load 147.9 ps,
+                                                                     lane 4's 238.3 ps)
+frozen M1 (``tool:`` row)              1 cut                         3 cuts
+IR (``tool:`` row)                     4.47% / 4.03%                 4.47% / 4.03%
+setup, SS / hold, FF (sign-off)        +17.4 / +6.5 ps               +17.4 / +6.5 ps
+gate count, change 1                   15                            17
+XOR                                    PASS                          PASS
+flat timing of the A1 hierarchy        not run (last on A1-07)       PASS, 4 of 4 sessions
+=====================================  ============================  ============================

@@ -77,3 +77,8 @@ A1-11,88a64c3,wde_top,6_final sign-off with --record (SIGNOFF FAIL 26 passed; fa
 022,8f4af25,wde_lane,6_final sign-off with --release (SIGNOFF PASS 29 passed; 30 min at -j 6),9.5,,7.0,,0,
 A1-06,b04d6a4,wde_lane,6_final sign-off with --release (SIGNOFF FAIL 29 passed; failed only frozen M1 whose tool row a release does not accept),,,,,0,
 A1-12,b04d6a4,wde_top,6_final of change 1 with the status bit 3 repeater on run 030 by make eco-top (spare_149_buf on lane_status[51]; 1 marker pass; 1 corner pass for 5 M2/M3 faults; corner check on M2 to M6; XOR PASS; gate count 17; ready cone +17.4 ps SS +7.7 ps FF; 47 min),,,,,0,
+A1-12,9a4f168,wde_top,6_final flat timing with the A1 lanes of run A1-06 (PASS in both modes at SS and FF; func SS setup +9.5 ps; hold +5.8 ps FF inside the A1 lane; lane inputs +8.1 ps FF; port registers -23.2/+29.9 ps at SS),9.5,,5.8,,,
+030,8f4af25,wde_top,6_final sign-off --only ir again (tool row; 4.47%/4.03% as before),,,,,,
+A1-06,8f4af25,wde_lane,6_final sign-off --only frozen again (tool row; the same 16 V1 cuts),,,,,,
+A1-12,9a4f168,wde_top,6_final sign-off with --record (SIGNOFF FAIL 27 passed; failed only levels which read the A1 lane's --release report; open frozen M1 and ir on their tool rows; electrical PASS; DRC and LVS and routing PASS),17.4,,6.5,,0,
+A1-12,755d945,wde_top,6_final sign-off with --record again with the release runs moved out of build/signoff (SIGNOFF OPEN 27 passed; open frozen M1 and ir on their tool rows and levels on the A1 lane's OPEN; electrical PASS with lane 3's status load at 147.9 ps SS; DRC and LVS and routing PASS; 1 h 17 min at -j 14),17.4,,6.5,,0,
