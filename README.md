@@ -27,7 +27,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 4.47% on VDD and 4.03% on VSS at sign-off (28.5% and 26.1% in run 024), worst at lane centres, because the analysis puts each lane's current at the centres of its full-width supply straps (a `tool:` row); `make check-ir-top`, which spreads that current along the straps, reads 0.76% and 0.72% (run 028); run 030's sign-off reads 4.47% and 4.03% again | lane 022, top 030, bf372e0 |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top: DRC finds no marker beyond the rules that stock blocks break on 531 of its 2,655 windows, LVS and routing pass (runs 029 and 030; run 028 failed routing on one M4 corner spacing) | lane 022, top 030 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run --record` SIGNOFF OPEN, 28 checks passed, with the frozen M1 item open as a `tool:` row (`--release`: SIGNOFF FAIL, 29 passed, on that item alone); top change 1 on the routed top of run 030, by `make eco-top` as one command (run A1-12): 17 gates (18 pins on 14 cells, one spare inverter, and a spare BUFx2 that repeats lane 3's status bit 3), each pin of the 30 rerouted nets on an access point of its own, routed among held wires with no marker and no corner fault on M2 to M6, XOR PASS (M1 and every layer below V1 unchanged), ready cone +17.4 ps setup at SS and +7.7 ps hold at FF; flat timing of the A1 hierarchy passes in both modes at SS and FF; whole sign-off SIGNOFF OPEN, 27 checks passed | A1-06, 6154c10; A1-12, 755d945 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 30.3 minutes on a clean clone of 9a4f168, beside the A1 top's sign-off (85981b2 before it: 32.9 minutes); later commits change documents, records and `signoff/pending` | 9a4f168 |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 28.3 minutes on a clean clone of 5d07d9c (9a4f168 before it: 30.3 minutes, beside the A1 top's sign-off); the commit after it changes only this row | 5d07d9c |
 
 ## Closed and open
 
