@@ -168,39 +168,92 @@ load_design $::env(ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
 
 # ECO_KINDS chooses the kinds of fix taken from the listing.
+# The ready cone's listing (cone_hold.tcl) adds two kinds: resizer hold
+# cells to take out (unbuffer) and delay cells at pins (cone).
 set slew_nets [dict create]
 set hold_pins [dict create]
+set cone_pins [dict create]
+set unbuffer {}
 set file [open $listing]
 while {[gets $file line] >= 0} {
   lassign $line kind name buffers
   if {$kind ni $::env(ECO_KINDS)} continue
-  if {$kind eq "slew"} {
-    dict set slew_nets $name 1
-  } else {
-    dict set hold_pins $name $buffers
+  switch -- $kind {
+    slew     { dict set slew_nets $name 1 }
+    hold     { dict set hold_pins $name $buffers }
+    cone     { dict set cone_pins $name $buffers }
+    unbuffer { lappend unbuffer $name }
+    default  { utl::error FLW 1102 "unknown kind $kind in $listing" }
   }
 }
 close $file
-puts "eco_electrical: [dict size $slew_nets] slew nets and [dict size $hold_pins] hold pins taken ($::env(ECO_KINDS))"
+puts "eco_electrical: [dict size $slew_nets] slew nets, [dict size $hold_pins] hold pins,\
+  [llength $unbuffer] cells out and [dict size $cone_pins] cone pins taken ($::env(ECO_KINDS))"
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# A buffer comes out by moving its loads onto its input net, whose wires
+# are then routed again.
 set hold_nets {}
-dict for {name buffers} $hold_pins {
-  set pin [get_pins $name]
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
-                     [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-  lappend hold_nets [$iterm getNet]
-  for {set k 0} {$k < $buffers} {incr k} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location $location \
-      -buffer_name shift_hold -net_name shift_hold_net
+set input_nets {}
+foreach name $unbuffer {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1103 "no instance $name to take out"
+  }
+  set input_net  NULL
+  set output_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]]} {
+    utl::error FLW 1104 "$name is no buffer between two internal nets"
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  lappend input_nets [$input_net getName]
+}
+
+# A chain of two such cells leaves only the first one's input net.
+foreach net_name [lsort -unique $input_nets] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    lappend hold_nets $net
   }
 }
+
+# Delay cells in front of pins, named after their kind
+proc pin_delays {pins name} {
+  set block [ord::get_db_block]
+  set nets {}
+  dict for {pin_name buffers} $pins {
+    set pin [get_pins $pin_name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                       [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    lappend nets [$iterm getNet]
+    for {set k 0} {$k < $buffers} {incr k} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location $location \
+        -buffer_name $name -net_name ${name}_net
+    }
+  }
+  return $nets
+}
+lappend hold_nets {*}[pin_delays $hold_pins shift_hold]
+lappend hold_nets {*}[pin_delays $cone_pins cone_hold]
 
 # Repair reaches only the listed nets and their cells: every other net and
 # cell is held by dont_touch. Placement parasitics serve the new wires, so

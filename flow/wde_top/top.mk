@@ -94,6 +94,9 @@ route-top: $(TOP_RESULTS)/5_1_grt.odb
 ifeq ($(TOP_ELECTRICAL_ECO),1)
 	for round in $$(seq 1 $(ECO_ELEC_ROUNDS)); do $(MAKE) eco-electrical-top || exit 1; done
 endif
+ifeq ($(TOP_CONE_ECO),1)
+	$(MAKE) eco-cone-top
+endif
 
 .PHONY: route-eco-top
 
@@ -111,6 +114,12 @@ route-eco-top:
 # times; corner faults
 # against held wires are then mended with the corner blockages of the A1
 # ECO, at most ECO_CORNER_PASSES times, and the fill step ends the stage.
+# A corner pass can leave router markers where the blockages crowd a dense
+# spot (run 031: 11 markers on 8 nets in the input region), and their nets
+# are then routed once more without blockages before the next corner check.
+# Each pass keeps the blockages of the passes before it, since a long net
+# can otherwise move its fault between the same few spots (run 031: a
+# repeater net of the ready cone at three places in four passes).
 # final-top then runs once more. ECO_FLAT_HOLD names listings of lane input
 # pins from flat timing (flat-hold-top below), which join the shift hold pins.
 ECO_WIRE_LENGTH     ?= 100
@@ -203,14 +212,48 @@ eco-electrical-repair-top:
 	  cat $(ELEC)_corner_$${pass}_low.txt $(ELEC)_corner_$${pass}_high.txt > $(ELEC)_corner_$$pass.txt; \
 	  cat $(ELEC)_corner_ends_$${pass}_low.txt $(ELEC)_corner_ends_$${pass}_high.txt > $(ELEC)_corner_ends_$$pass.txt; \
 	  awk '{ print "net", $$1 }' $(ELEC)_corner_$$pass.txt | sort -u > $(ELEC)_corner_nets_$$pass.txt; \
-	  cat $(ELEC)_corner_$$pass.txt $(ELEC)_corner_ends_$$pass.txt > $(ELEC)_corner_blocks_$$pass.txt; \
+	  for done_pass in $$(seq 1 $$pass); do \
+	    cat $(ELEC)_corner_$$done_pass.txt $(ELEC)_corner_ends_$$done_pass.txt; \
+	  done > $(ELEC)_corner_blocks_$$pass.txt; \
 	  $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_nets_$$pass.txt,$(ELEC)_corner_blocks_$$pass.txt,5_7_electrical_corner_$$pass) || exit 1; \
-	  test ! -s $(ELEC)_markers.txt || { echo "corner pass $$pass left router markers"; exit 1; }; \
+	  if [ -s $(ELEC)_markers.txt ]; then \
+	    cp $(ELEC)_markers.txt $(ELEC)_corner_markers_$$pass.txt; \
+	    $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_markers_$$pass.txt,,5_7_electrical_corner_$${pass}_markers) || exit 1; \
+	    test ! -s $(ELEC)_markers.txt || { echo "corner pass $$pass left router markers after a marker pass"; exit 1; }; \
+	    cat $(ELEC)_routed.txt $(ELEC)_corner_markers_$$pass.txt | sort -u > $(ELEC)_routed_all.txt; \
+	    mv $(ELEC)_routed_all.txt $(ELEC)_routed.txt; \
+	  fi; \
 	done
 	$(call elec_corners,$(ELEC)_corner)
 	$(TREE_TOP) RUN_SCRIPT=flow/wde_top/eco_electrical.tcl RUN_LOG_NAME_STEM=5_7_electrical_fill ECO_STEP=fill run
 	test -f $(ELEC).odb
 	cp $(ELEC).odb $(TOP_RESULTS)/5_route.odb
+
+# The resizer's hold cells on the ready cone's decode nets taken out, and
+# the delay put on the short paths' own pins (flow/wde_top/cone_hold.tcl),
+# routed as the electrical ECO routes; final-top runs after it. The margin
+# is the electrical ECO's, because the listing estimates the min paths
+# without the removed cells from the extracted wires of the top with them.
+CONE_SETUP_TARGET ?= 100
+CONE_HOLD_MARGIN  ?= $(ECO_HOLD_MARGIN)
+TOP_CONE_ECO      ?= 1
+
+.PHONY: eco-cone-top
+
+eco-cone-top:
+	test -f $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/5_9_cone*.txt $(ELEC)*.txt $(ELEC).odb
+	$(TREE_TOP) RUN_SCRIPT=flow/wde_top/eco_electrical.tcl RUN_LOG_NAME_STEM=5_9_cone_extract \
+	  ECO_STEP=extract ECO_INPUT=5_route.odb run
+	for corner in slow fast; do \
+	  $(TREE_TOP) NUM_CORES=1 RUN_SCRIPT=flow/wde_top/cone_hold.tcl RUN_LOG_NAME_STEM=5_9_cone_$$corner \
+	    CONE_CORNER=$$corner ECO_INPUT=5_route.odb CONE_SETUP_TARGET=$(CONE_SETUP_TARGET) \
+	    CONE_HOLD_MARGIN=$(CONE_HOLD_MARGIN) run || exit 1; \
+	done
+	test -f $(TOP_RESULTS)/5_9_cone.txt
+	if grep -q '^unbuffer' $(TOP_RESULTS)/5_9_cone.txt; then \
+	  cp $(TOP_RESULTS)/5_9_cone.txt $(ELEC).txt && $(MAKE) eco-electrical-route-top ECO_KINDS="unbuffer cone"; \
+	else echo "eco-cone-top: no resizer hold cell on the ready cone under $(CONE_SETUP_TARGET) ps"; fi
 
 # The lane's layout is merged from $(TREE_VIEWS)/6_final.gds where it exists.
 final-top: $(TOP_RESULTS)/5_route.odb
