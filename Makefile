@@ -170,8 +170,13 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
 	$(MAKE) grt-lane
 
+# The routed ECOs write 5_route.odb in steps, so a stage that stops midway
+# moves it aside, and the next run starts the stage again (a lane whose hold
+# ECO was ended for memory went on to its final step without it).
+set_aside = { for file in $(1); do test ! -f $$file || mv -f $$file $$file.incomplete; done; exit 1; }
+
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
-	$(MAKE) route-lane
+	$(MAKE) route-lane || $(call set_aside,$@)
 
 # ---- Top ---------------------------------------------------------------------
 

@@ -16,16 +16,16 @@ SIGNOFF_FLAGS ?=
 # The lane is routed and its views written before the top is synthesized
 # against them.
 $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
-	$(MAKE) final-lane
+	$(MAKE) final-lane || $(call set_aside,$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds)
 
 # The top's final step is followed by the hold round at the lane inputs that
 # flat timing lists (flat-hold-top in flow/wde_top/top.mk).
 TOP_FLAT_HOLD_ECO ?= 1
 
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.gds
-	$(MAKE) final-top
+	$(MAKE) final-top || $(call set_aside,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds)
 ifeq ($(TOP_FLAT_HOLD_ECO),1)
-	$(MAKE) flat-hold-top
+	$(MAKE) flat-hold-top || $(call set_aside,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds)
 endif
 
 # ---- Sign-off ----------------------------------------------------------------
@@ -65,7 +65,7 @@ own-checks: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 
 $(LANE_A1_RESULTS)/6_final.odb $(LANE_A1_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.gds
 	$(MAKE) eco-lane-start
-	$(MAKE) eco-lane
+	$(MAKE) eco-lane || $(call set_aside,$(LANE_A1_RESULTS)/6_final.odb $(LANE_A1_RESULTS)/6_final.gds)
 
 abstract-lane-a1: $(LANE_A1_RESULTS)/6_final.odb
 	$(call lane_abstract,$(A1_VARIANT),$(LANE_A1_RESULTS)/6_final.odb,$(LANE_A1_RESULTS)/6_final.spef,$(LANE_A1_RESULTS))
@@ -78,7 +78,7 @@ $(LANE_A1_SYNTH_RESULTS)/1_2_yosys.v:
 
 $(TOP_A1_RESULTS)/6_final.odb $(TOP_A1_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(LANE_A1_RESULTS)/wde_lane_slow.lib
 	$(MAKE) synth-top-a1
-	$(MAKE) eco-top
+	$(MAKE) eco-top || $(call set_aside,$(TOP_A1_RESULTS)/6_final.odb $(TOP_A1_RESULTS)/6_final.gds)
 
 signoff-lane-a1: $(LANE_A1_RESULTS)/6_final.gds $(LANE_A1_SYNTH_RESULTS)/1_2_yosys.v
 	$(MAKE) a1-tb
@@ -90,7 +90,8 @@ signoff-top-a1: $(TOP_A1_RESULTS)/6_final.gds
 
 # ---- Whole sign-off ----------------------------------------------------------
 
-# Every run goes ahead even when an earlier one failed.
+# Every run goes ahead even when an earlier one failed. The hand-off views
+# of both levels and steppings come last.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane    || status=1; \
@@ -98,6 +99,25 @@ signoff:
 	$(MAKE) --no-print-directory signoff-lane-a1 || status=1; \
 	$(MAKE) --no-print-directory signoff-top-a1  || status=1; \
 	$(MAKE) --no-print-directory own-checks      || status=1; \
+	for level in lane top; do \
+	  for stepping in A0 A1; do \
+	    $(MAKE) --no-print-directory handoff HANDOFF_LEVEL=$$level HANDOFF_STEPPING=$$stepping || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# The release bars on the four configurations, after make signoff. The
+# reports lie outside build/signoff, whose runs the levels check reads.
+RELEASE_OUT = build/release
+RELEASE_CONFIGURATIONS = wde_lane wde_top wde_lane_a1 wde_top_a1
+
+.PHONY: release
+
+release:
+	@status=0; \
+	for name in $(RELEASE_CONFIGURATIONS); do \
+	  signoff run signoff/$$name.toml --release --out $(RELEASE_OUT)/$$name -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
 	exit $$status
 
 # ---- Supply points -----------------------------------------------------------

@@ -334,7 +334,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(MAKE) grt-top
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(MAKE) route-top
+	$(MAKE) route-top || $(call set_aside,$@)
 
 # ---- Supply grid on the routed top -------------------------------------------
 

@@ -68,8 +68,10 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make regrid-top` | rebuilds the supply grid of `flow/wde_top/pdn.tcl` on the routed top, stopping if any wire or via below M8 differs; `final-top` runs after it |
 | `make supply-points-top` | the pads of the IR analysis in `signoff/wde_top_supply.toml`, from the top's grid (`SUPPLY_ODB`) |
 | `make eco-electrical-top` | slew repeaters on the listed nets alone and shift hold cells on the routed top: the listing times each mode at one corner a session as sign-off does (`ECO_KINDS` takes `slew`, `hold` or both), the edits write the nets to route, `top_route.tcl` routes them among held wires with pin access, routes the nets of any router marker again (clock leaf nets included) and mends corner faults with the A1 ECO's blockages, and the fill step writes every pin's access points again; it leaves the top as it is where nothing is listed, and `make eco-electrical-repair-top` resumes after the first route; `final-top` runs after it |
+| `make eco-cone-top` | the resizer's hold cells on the ready cone's decode nets taken out and the delay that hold still needs put on the short paths' own pins (`flow/wde_top/cone_hold.tcl`: paths from `s_axis_tvalid` and `s_axis_tdest` under `CONE_SETUP_TARGET`, 100 ps, at SS; min paths under `CONE_HOLD_MARGIN`, 10 ps, at FF), routed as the electrical ECO routes; `route-top` ends with it (`TOP_CONE_ECO`) |
 | `make flat-hold-top` | flat timing of the final top (four sessions), then the swaps of the tree's delay cells that it lists (`make clock-swaps-top`), the electrical ECO with the lane input pins that it lists under the 10 ps hold margin (`ECO_FLAT_HOLD`), and `final-top`; the top's final step in `make signoff` ends with it (`TOP_FLAT_HOLD_ECO`) |
-| `make signoff` | both levels to GDS, `signoff run` on each, the same for both levels of stepping A1, then every own check with its failing twin |
+| `make signoff` | both levels to GDS, `signoff run` on each, the same for both levels of stepping A1, every own check with its failing twin, then the hand-off views of both levels and steppings |
+| `make release` | `signoff run --release` on the four configurations after `make signoff`, with reports under `build/release/` |
 | `make signoff-lane-a1`, `make signoff-top-a1` | `signoff run` of one A1 configuration, after its ECO, its netlist from the A1 RTL and the A1 bench; `make abstract-lane-a1` writes the A1 lane's views for the A1 top |
 | `make check-ir-top`, `check-ir-top-fails` | the top's static drop on both rails with each lane's current along its supply straps, the sign-off run's power table and the supply table's pads as the only sources, and its twin on a table of one pad |
 | `make check-targets-lane`, `make check-targets-top`, `make scan-lane`, `make scan-top`, `make flat-timing`, `make fourstate` | the own checks (utilization at 53% within half a point, SLVT share, spares, scan paths of mode func, scan shift, flat timing, reset), each with a `-fails` twin on a broken copy |
