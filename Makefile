@@ -170,13 +170,21 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
 	$(MAKE) grt-lane
 
-# The routed ECOs write 5_route.odb in steps, so a stage that stops midway
+# The routed ECOs write 5_route.odb in steps, so a stage that fails midway
 # moves it aside, and the next run starts the stage again (a lane whose hold
-# ECO was ended for memory went on to its final step without it).
+# ECO was ended for memory went on to its final step without it). A stage
+# that the machine's stop ends, make with it, leaves its NAME.busy file,
+# which makes the next run start the stage again too.
 set_aside = { for file in $(1); do test ! -f $$file || mv -f $$file $$file.incomplete; done; exit 1; }
+busy      = $(if $(wildcard $(1).busy),FORCE)
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+.PHONY: FORCE
+FORCE:
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb $(call busy,$(LANE_RESULTS)/5_route.odb)
+	touch $@.busy
 	$(MAKE) route-lane || $(call set_aside,$@)
+	rm -f $@.busy
 
 # ---- Top ---------------------------------------------------------------------
 

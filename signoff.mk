@@ -15,18 +15,22 @@ SIGNOFF_FLAGS ?=
 
 # The lane is routed and its views written before the top is synthesized
 # against them.
-$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb $(call busy,$(LANE_RESULTS)/6_final)
+	touch $(LANE_RESULTS)/6_final.busy
 	$(MAKE) final-lane || $(call set_aside,$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds)
+	rm -f $(LANE_RESULTS)/6_final.busy
 
 # The top's final step is followed by the hold round at the lane inputs that
 # flat timing lists (flat-hold-top in flow/wde_top/top.mk).
 TOP_FLAT_HOLD_ECO ?= 1
 
-$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.gds $(call busy,$(TOP_RESULTS)/6_final)
+	touch $(TOP_RESULTS)/6_final.busy
 	$(MAKE) final-top || $(call set_aside,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds)
 ifeq ($(TOP_FLAT_HOLD_ECO),1)
 	$(MAKE) flat-hold-top || $(call set_aside,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds)
 endif
+	rm -f $(TOP_RESULTS)/6_final.busy
 
 # ---- Sign-off ----------------------------------------------------------------
 
@@ -63,9 +67,11 @@ own-checks: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 # change 1 on the final A0 top, placed against the A1 lane's views.
 .PHONY: signoff-lane-a1 signoff-top-a1 abstract-lane-a1
 
-$(LANE_A1_RESULTS)/6_final.odb $(LANE_A1_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.gds
+$(LANE_A1_RESULTS)/6_final.odb $(LANE_A1_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.gds $(call busy,$(LANE_A1_RESULTS)/6_final)
+	mkdir -p $(LANE_A1_RESULTS) && touch $(LANE_A1_RESULTS)/6_final.busy
 	$(MAKE) eco-lane-start
 	$(MAKE) eco-lane || $(call set_aside,$(LANE_A1_RESULTS)/6_final.odb $(LANE_A1_RESULTS)/6_final.gds)
+	rm -f $(LANE_A1_RESULTS)/6_final.busy
 
 abstract-lane-a1: $(LANE_A1_RESULTS)/6_final.odb
 	$(call lane_abstract,$(A1_VARIANT),$(LANE_A1_RESULTS)/6_final.odb,$(LANE_A1_RESULTS)/6_final.spef,$(LANE_A1_RESULTS))
@@ -76,9 +82,12 @@ $(LANE_A1_RESULTS)/wde_lane_slow.lib: $(LANE_A1_RESULTS)/6_final.odb
 $(LANE_A1_SYNTH_RESULTS)/1_2_yosys.v:
 	$(MAKE) synth-lane-a1
 
-$(TOP_A1_RESULTS)/6_final.odb $(TOP_A1_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(LANE_A1_RESULTS)/wde_lane_slow.lib
+$(TOP_A1_RESULTS)/6_final.odb $(TOP_A1_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(LANE_A1_RESULTS)/wde_lane_slow.lib \
+                                                       $(call busy,$(TOP_A1_RESULTS)/6_final)
+	mkdir -p $(TOP_A1_RESULTS) && touch $(TOP_A1_RESULTS)/6_final.busy
 	$(MAKE) synth-top-a1
 	$(MAKE) eco-top || $(call set_aside,$(TOP_A1_RESULTS)/6_final.odb $(TOP_A1_RESULTS)/6_final.gds)
+	rm -f $(TOP_A1_RESULTS)/6_final.busy
 
 signoff-lane-a1: $(LANE_A1_RESULTS)/6_final.gds $(LANE_A1_SYNTH_RESULTS)/1_2_yosys.v
 	$(MAKE) a1-tb

@@ -233,7 +233,7 @@ Change    A1                                                                   A
           reply
 ========  ===================================================================  ============================================================
 
-Change 1 serves the next DMA revision, which the requirements give as still awaiting approval. It touches the ready path at the west edge, whose setup is +20.0 ps at SS at the sign-off of the routed A0 top of run 030 against the plan's 100 ps, and the A0 rule is given in the Mangalia-WDE Design Plan, section 4.3. Change 2 is requested by the customer's safety review.
+Change 1 serves the next DMA revision, which the requirements give as still awaiting approval. It touches the ready path at the west edge, whose setup is +59.6 ps at SS at the sign-off of the routed A0 top of run 031 against the plan's 100 ps (+20.0 ps in run 030, before the cone's hold delay moved to its short paths), and the A0 rule is given in the Mangalia-WDE Design Plan, section 4.3. Change 2 is requested by the customer's safety review.
 
 The following table gives the state of both changes. Neither A1 level is signed off.
 
@@ -245,29 +245,30 @@ Change    Run       Result
                     outputs; whole sign-off SIGNOFF OPEN with 28 checks passed, open on the frozen M1
                     tool item alone; a release run (``--release``, commit b04d6a4) gives SIGNOFF FAIL with
                     29 checks passed, failing that item alone, since a release accepts no open item
-1, top    A1-12     17 gates on the routed top of run 030 (18 pins of the ready cone on 14 cells, one spare
+1, top    A1-13     17 gates on the routed top of run 031 (18 pins of the ready cone on 14 cells, one spare
                     inverter, and a spare BUFx2 that repeats lane 3's status bit 3, whose load lies 216 um
                     from the lane's pin), each pin of the 30 rerouted nets on an access point of its own,
-                    no router marker and no corner fault on M2 to M6, XOR with no change below V1
+                    no router marker and no corner fault on M2 to M6, XOR with no change below V1; the
+                    same moves as run A1-12 on run 030, whose whole sign-off gave SIGNOFF OPEN
 ========  ========  ========================================================================================
 
-The frozen M1 check of the sign-off (version 1.6d) counts each new or removed V1 cut on a cell's M1 pin as a change of M1, 16 in the lane and 3 at the top (the output of the spare inverter, and the new and the former landing of the repeated status load ``_74009_/A1``), while the layer-by-layer XOR finds the M1 mask unchanged at both levels. Change 2 drives each lane's ``lane_status[3]`` from a spare BUFx2 inside the lane where A0 has a tie cell, so the top's wire of that bit, routed in A0 for a constant, now carries an edge: in run A1-11, without the repeater, lane 3's load read 373.4 ps of slew at SS against the limit of 320 ps. On the route of run A1-12 the ready cone keeps +17.4 ps of setup at SS (+20.1 ps in A0) and +7.7 ps of hold at FF.
+The frozen M1 check of the sign-off (version 1.6d) counts each new or removed V1 cut on a cell's M1 pin as a change of M1, 16 in the lane and 3 at the top (the output of the spare inverter, and the new and the former landing of the repeated status load ``_74009_/A1``), while the layer-by-layer XOR finds the M1 mask unchanged at both levels. Change 2 drives each lane's ``lane_status[3]`` from a spare BUFx2 inside the lane where A0 has a tie cell, so the top's wire of that bit, routed in A0 for a constant, now carries an edge: in run A1-11, without the repeater, lane 3's load read 373.4 ps of slew at SS against the limit of 320 ps. On the route of run A1-13 the ready register keeps +64.8 ps of setup at SS (+65.4 ps in A0) and +11.6 ps of hold at FF (run A1-12: +17.4 ps and +7.7 ps).
 
 11 Open items
 =============
 
-The design is not signed off. The lane is signed off (SIGNOFF PASS in runs 019 and 022). The top of run 030, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029) and the flat hold round (run 030), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on run 030, and on the A1 hierarchy of runs A1-06 and A1-12. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
+The design is not signed off. The lane is signed off (SIGNOFF PASS in runs 019 and 022). The top of run 031, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029), the flat hold round (run 030) and the ready cone's hold delay on its short paths (run 031), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on runs 030 and 031, and on the A1 hierarchy of runs A1-06 and A1-12. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs, and run 031 took the ready cone from +20.0 to +59.6 ps of setup. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
 
 ==========================  ================================================================================  =================
 Item                        Figure                                                                            Run
 ==========================  ================================================================================  =================
-top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with each lane's current at the    top 030
-                            centres of its supply straps (a ``tool:`` row, the same in runs 028 to 030);
+top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with each lane's current at the    top 031
+                            centres of its supply straps (a ``tool:`` row, the same in runs 028 to 031);
                             0.76% and 0.72% in ``make check-ir-top``, with the current along the straps (run
                             028)
-ready cone setup            +20.0 ps at SS in A0 at sign-off against the plan's 100 ps: each lane's credit    top 030, A1-12
-                            decode carries a hold cell that FF hold needs; +17.4 ps with change 1 of A1 (run
-                            A1-12)
+ready cone setup            +59.6 ps at SS in A0 at sign-off against the plan's 100 ps (+20.0 ps in run       top 031, A1-13
+                            030); the ready register's nine gates from ``s_axis_tdest`` hold it at +65.4 ps
+                            (an RTL change, not made); +64.8 ps with change 1 of A1 (run A1-13)
 input tap advance           40 ps planned; flat timing reads the input registers 15.9 to 25.0 ps ahead of     top 030
                             the other port registers; 1,212 hold buffers on the stream inputs (run 019)
 port registers              -23.2 to +29.9 ps about their mean at SS in flat timing, 0.1 ps inside the        top 030
@@ -276,15 +277,17 @@ port registers              -23.2 to +29.9 ps about their mean at SS in flat tim
 top views                   A0 views of run 030 and A1 views of run A1-12 (make handoff), not signed off      top 030, A1-12
 A1 lane sign-off            SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 tool item              A1-06
 A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-06
-A1 top sign-off             SIGNOFF OPEN, 27 checks passed (run A1-12): electrical, DRC, LVS, routing and     A1-12
-                            slack pass; open on the IR ``tool:`` row (4.47%, 4.03%), the frozen M1 ``tool:``
-                            row and levels (the A1 lane's OPEN); A1-11 failed slew at lane 3's status bit 3
-                            (373.4 ps at SS), 147.9 ps with a spare repeater
+A1 top sign-off             SIGNOFF OPEN, 27 checks passed (run A1-12, change 1 on run 030): electrical,      A1-12
+                            DRC, LVS, routing and slack pass; open on the IR ``tool:`` row (4.47%, 4.03%),
+                            the frozen M1 ``tool:`` row and levels (the A1 lane's OPEN); A1-11 failed slew at
+                            lane 3's status bit 3 (373.4 ps at SS), 147.9 ps with a spare repeater; not run
+                            on run A1-13, change 1 on run 031
 A1 top frozen M1            3 V1 cuts on cell pins (the spare inverter's output, the new and the former       A1-12
                             landing of ``_74009_/A1``) counted as M1 changes by the check, a tool item, XOR
                             passes
-``make signoff``            not run end to end from a clean checkout, its parts ran separately; release 1.0   none
-                            not cut
+``make signoff``            not run end to end from a clean checkout, its parts ran separately; a run on a    none
+                            clean clone lost the lane's hold ECO to the kernel's memory killer and started
+                            again from the lane's detailed route; release 1.0 not cut
 cell count                  485,473 against the estimate of 224,000                                           lane 022, top 024
 ==========================  ================================================================================  =================
 

@@ -5,7 +5,7 @@ Mangalia-WDE Release Notes
 1 Release 1.0
 =============
 
-Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views of ``make handoff``, built by ``make signoff`` from one commit and judged by ``signoff run --release`` on each of the four sign-off configurations. Release 1.0 has not been cut. The design is not signed off: the lane of stepping A0 is (SIGNOFF PASS, under ``--release`` too), the top of stepping A0 is routed and judged (run 030, SIGNOFF OPEN on the IR ``tool:`` row alone), and no ``make signoff`` run from a clean checkout stands under a release. The best routed databases are those of lane run 022, top run 030, A1 lane run A1-06 and A1 top run A1-12, and ``make handoff`` has written the views of each (``build/handoff/``).
+Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views of ``make handoff``, built by ``make signoff`` from one commit and judged by ``signoff run --release`` on each of the four sign-off configurations. Release 1.0 has not been cut. The design is not signed off: the lane of stepping A0 is (SIGNOFF PASS, under ``--release`` too), the top of stepping A0 is routed and judged (run 031, SIGNOFF OPEN on the IR ``tool:`` row alone), and no ``make signoff`` run from a clean checkout stands under a release. The best routed databases are those of lane run 022, top run 031, A1 lane run A1-06 and A1 top run A1-13 (change 1 on run 031; its whole sign-off was not run, that of run A1-12 on run 030 gave SIGNOFF OPEN). ``make handoff`` has written the views of runs 022, 030, A1-06 and A1-12 (``build/handoff/``). ``make signoff`` now ends with the views of both levels and steppings, and ``make release`` runs ``signoff run --release`` on the four configurations into ``build/release``.
 
 2 Verdicts
 ==========
@@ -16,7 +16,7 @@ The following table gives the latest verdict of each configuration, the run that
 Configuration    Latest verdict                              Run                                     ``--release``
 ===============  ==========================================  ======================================  ==============================================
 ``wde_lane``     SIGNOFF PASS, 29 checks                     lane run 022 (019: PASS, 28 checks)     SIGNOFF PASS, 29 checks (commit 8f4af25)
-``wde_top``      SIGNOFF OPEN, 28 checks passed (section 3)  run 030 (029: the same verdict)         stopped in its DRC, no verdict: IR had
+``wde_top``      SIGNOFF OPEN, 28 checks passed (section 3)  run 031 (029, 030: the same verdict)    stopped in its DRC, no verdict: IR had
                                                                                                      failed, the 22 other checks that ended
                                                                                                      passed (commit 9a4f168)
 ``wde_lane_a1``  SIGNOFF OPEN, 28 checks passed              run A1-06, judged again with --record   SIGNOFF FAIL, 29 checks passed, failing only
@@ -30,7 +30,7 @@ Configuration    Latest verdict                              Run                
 
 Every open sign-off item stands in ``signoff/pending`` with its figure, and the README lists the rest. The main ones are these:
 
-- The top (run 030) passed 28 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, routing, setup, hold in both modes at every corner, slew and clocks among them, and stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row, the same when run again with ``--only ir``; 0.76% in ``make check-ir-top``) (``runs/029-030-top-flat-hold.rst``).
+- The top (run 031) passed 28 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, routing, setup (+30.1 ps at SS), hold in both modes at every corner, slew and clocks among them, and stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row, the same in runs 028 to 031; 0.76% in ``make check-ir-top``) (``runs/031-top-ready-cone-hold.rst``). Its ready cone keeps +59.6 ps of setup at SS against the plan's 100 ps (+20.0 ps in run 030).
 - The A1 top (run A1-12) gives SIGNOFF OPEN, 27 checks passed: every check passes or stands open on a pending row, the IR ``tool:`` row at the A0 top's figures, the frozen M1 ``tool:`` row (3 V1 cuts on cell pins) and levels, which follows the A1 lane's OPEN. Run A1-11 had failed slew on lane 3's status bit 3 (373.4 ps at SS), which a spare repeater in change 1 brought to 147.9 ps (``runs/a1-11-12-top-status-repeater.rst``).
 - The A1 lane gives SIGNOFF OPEN on its frozen M1 ``tool:`` row (run A1-06; the check run again on it with ``--only frozen`` counts the same 16 cuts).
-- ``make signoff`` has not run end to end from a clean checkout.
+- ``make signoff`` has not run end to end from a clean checkout. A run on a clean clone lost the lane's hold ECO to the kernel's memory killer beside the top's sign-off, make then took the half-made routed lane as done, and the run was ended and started again from the lane's detailed route; the routed and final rules now set a failed stage's database aside and mark a running stage, so that make starts it again.

@@ -82,3 +82,8 @@ A1-12,9a4f168,wde_top,6_final flat timing with the A1 lanes of run A1-06 (PASS i
 A1-06,8f4af25,wde_lane,6_final sign-off --only frozen again (tool row; the same 16 V1 cuts),,,,,,
 A1-12,9a4f168,wde_top,6_final sign-off with --record (SIGNOFF FAIL 27 passed; failed only levels which read the A1 lane's --release report; open frozen M1 and ir on their tool rows; electrical PASS; DRC and LVS and routing PASS),17.4,,6.5,,0,
 A1-12,755d945,wde_top,6_final sign-off with --record again with the release runs moved out of build/signoff (SIGNOFF OPEN 27 passed; open frozen M1 and ir on their tool rows and levels on the A1 lane's OPEN; electrical PASS with lane 3's status load at 147.9 ps SS; DRC and LVS and routing PASS; 1 h 17 min at -j 14),17.4,,6.5,,0,
+031,4b0a6eb,wde_top,6_final of make eco-cone-top on run 030 (17 resizer hold cells out and 66 BUFx2 on 40 pins of the ready cone; 87 nets; first route 7 markers then 0 after 1 marker pass; corner passes 9 4 2 1 1 then 0 with the blockages of earlier passes kept; ready cone setup +59.6 ps SS and hold +8.0 ps FF by OpenSTA on the flow's extraction),,,,,0,
+031,4b0a6eb,wde_top,6_final flat timing with the lanes of run 022 (the four sessions of make flat-hold-top; its ECO round not run; func SS setup +9.5 ps in the lanes and +30.1 ps at the top; hold +6.5 ps FF; lane inputs +8.1 ps FF; port registers -23.2/+29.9 ps at SS),9.5,,6.5,,,
+A1-13,4b0a6eb,wde_top,6_final of change 1 on run 031 by make eco-top (the 18 pin moves and the status repeater of A1-12; 1 marker pass; 1 corner pass for 7 M2/M3 faults; XOR PASS; gate count 17; ready register +64.8 ps SS +11.6 ps FF; 55 min at 4 threads),,,,,0,
+A1-06,8d8b60f,wde_lane,6_final sign-off --only frozen again (tool row; the same 16 V1 cuts at signoff 1.6d),,,,,,
+031,4b0a6eb,wde_top,6_final sign-off with --record (SIGNOFF OPEN 28 passed; open only ir on its tool row 4.47%/4.03%; setup +30.1 ps SS parser to status; ready cone +59.6 ps SS; hold +6.5 ps FF both modes; DRC no marker beyond the stock rules on 531 windows; routing and LVS PASS; 2 h 2 min at -j 8),30.1,,6.5,,0,

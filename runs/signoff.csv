@@ -32,18 +32,18 @@ wde_lane_a1,wire_length_um,419742
 wde_top,bench_steady_from_ns,1259.9
 wde_top,bench_steady_to_ns,3099.7
 wde_top,bench_weights_per_cycle,128
-wde_top,cell_area_um2,9057.07
+wde_top,cell_area_um2,9060.26
 wde_top,core_area_um2,260461
 wde_top,die_area_um2,262690
 wde_top,excepted_endpoints,320
 wde_top,exceptions,4
 wde_top,hold_slack_ns,0.006452
 wde_top,period_ns,1.111
-wde_top,power_mw,377.696
-wde_top,setup_slack_ns,0.01995
+wde_top,power_mw,377.699
+wde_top,setup_slack_ns,0.030072
 wde_top,synth_cells,44616
 wde_top,timed_endpoints,46742
-wde_top,wire_length_um,813454
+wde_top,wire_length_um,813458
 wde_top_a1,bench_steady_from_ns,1263.2
 wde_top_a1,bench_steady_to_ns,3103
 wde_top_a1,bench_weights_per_cycle,128

@@ -333,8 +333,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(MAKE) grt-top
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call busy,$(TOP_RESULTS)/5_route.odb)
+	touch $@.busy
 	$(MAKE) route-top || $(call set_aside,$@)
+	rm -f $@.busy
 
 # ---- Supply grid on the routed top -------------------------------------------
 
