@@ -286,8 +286,8 @@ A1 top frozen M1            3 V1 cuts on cell pins (the spare inverter's output,
                             landing of ``_74009_/A1``) counted as M1 changes by the check, a tool item, XOR
                             passes
 ``make signoff``            not run end to end from a clean checkout, its parts ran separately; a run on a    none
-                            clean clone lost the lane's hold ECO to the kernel's memory killer and started
-                            again from the lane's detailed route; release 1.0 not cut
+                            clean clone lost the lane's hold ECO to the kernel's memory killer, started again
+                            from the lane's detailed route and was stopped; release 1.0 not cut
 cell count                  485,473 against the estimate of 224,000                                           lane 022, top 024
 ==========================  ================================================================================  =================
 
