@@ -53,7 +53,7 @@ Open (`signoff/pending` lists each sign-off item with its figure):
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately. A full rebuild of both levels and both steppings takes longer than a working session of this machine. A run on a clean clone (`make signoff NUM_CORES=6 SIGNOFF_JOBS=6`, started at f1fe6b3 and brought to 8d8b60f before the top's first step, the lane's files being the same) built the lane to its detailed route with the same router marker counts as run 022, and then lost the lane's hold ECO to the kernel's memory killer beside the top's sign-off (19 GB, 21 GB and the A1 ECO at once). make then took the half-made `5_route.odb` as done and started the lane's final step without the hold ECO, so the run was ended; the routed and final rules now set their database aside when their recipe fails (`NAME.incomplete`), and leave a `NAME.busy` file while they run, so that a stage that a stop of the machine ends is started again too. The clean clone's run started again from the lane's detailed route (commit 8d8b60f) and was stopped four minutes in, because the lane's routed stage (its route and ECOs, about 2 h 45 min at 6 threads) could not end before the machine's stop, and CI and flat timing needed the memory. The stages of `make signoff` take about three working sessions of this machine in all, and the top's routed stage alone about six hours, so each routed stage has to start early in a session with the machine to itself.
 - Release 1.0 is not cut, since no `make signoff` run stands under it and the tops are not signed off: `doc/release.rst` gives the latest verdict of each of the four sign-off configurations and the `--release` runs made so far (`wde_lane` SIGNOFF PASS, `wde_lane_a1` SIGNOFF FAIL on its frozen `tool:` item alone; `wde_top` stopped in its DRC with no verdict, after its IR item had failed as a release fails a `tool:` row).
 - The cell count is 485,473 against the estimate of 224,000 (plan section 1.3).
-- The top pictures show a placed top (`runs/top_placed.png`, lane views of a CI placement), the markers of run 024's detailed route after its second iteration on its global route database (`runs/top_route_024.png`) the routed top of run 024 (`runs/top_routed.png`) and the routed top of run 030 that was signed off (`runs/top_routed_030.png`); `runs/pictures.rst` names the database of each.
+- The top pictures show a placed top (`runs/top_placed.png`, lane views of a CI placement), the markers of run 024's detailed route after its second iteration on its global route database (`runs/top_route_024.png`) the routed top of run 024 (`runs/top_routed.png`) and the routed top of run 030, judged at sign-off as SIGNOFF OPEN (`runs/top_routed_030.png`; run 031 differs from it by 66 small cells and was not drawn); `runs/pictures.rst` names the database of each.
 
 ## Tools
 
