@@ -274,7 +274,7 @@ input tap advance           40 ps planned; flat timing reads the input registers
 port registers              -23.2 to +29.9 ps about their mean at SS in flat timing, 0.1 ps inside the        top 030
                             plan's 30 ps after two delay cells of the tree went to SLVT (+30.7 ps in run
                             029); the late edge is 50 east registers of lane 2 at 918.0 ps
-top views                   A0 views of run 030 and A1 views of run A1-12 (make handoff), not signed off      top 030, A1-12
+top views                   A0 views of run 031 and A1 views of run A1-13 (make handoff), not signed off      top 031, A1-13
 A1 lane sign-off            SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 tool item              A1-06
 A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-06
 A1 top sign-off             SIGNOFF OPEN, 27 checks passed (run A1-12, change 1 on run 030): electrical,      A1-12

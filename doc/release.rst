@@ -5,7 +5,7 @@ Mangalia-WDE Release Notes
 1 Release 1.0
 =============
 
-Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views of ``make handoff``, built by ``make signoff`` from one commit and judged by ``signoff run --release`` on each of the four sign-off configurations. Release 1.0 has not been cut. The design is not signed off: the lane of stepping A0 is (SIGNOFF PASS, under ``--release`` too), the top of stepping A0 is routed and judged (run 031, SIGNOFF OPEN on the IR ``tool:`` row alone), and no ``make signoff`` run from a clean checkout stands under a release. The best routed databases are those of lane run 022, top run 031, A1 lane run A1-06 and A1 top run A1-13 (change 1 on run 031; its whole sign-off was not run, that of run A1-12 on run 030 gave SIGNOFF OPEN). ``make handoff`` has written the views of runs 022, 030, A1-06 and A1-12 (``build/handoff/``). ``make signoff`` now ends with the views of both levels and steppings, and ``make release`` runs ``signoff run --release`` on the four configurations into ``build/release``.
+Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views of ``make handoff``, built by ``make signoff`` from one commit and judged by ``signoff run --release`` on each of the four sign-off configurations. Release 1.0 has not been cut. The design is not signed off: the lane of stepping A0 is (SIGNOFF PASS, under ``--release`` too), the top of stepping A0 is routed and judged (run 031, SIGNOFF OPEN on the IR ``tool:`` row alone), and no ``make signoff`` run from a clean checkout stands under a release. The best routed databases are those of lane run 022, top run 031, A1 lane run A1-06 and A1 top run A1-13 (change 1 on run 031; its whole sign-off was not run, that of run A1-12 on run 030 gave SIGNOFF OPEN). ``make handoff`` has written the views of runs 022, 031, A1-06 and A1-13 (``build/handoff/``). ``make signoff`` now ends with the views of both levels and steppings, and ``make release`` runs ``signoff run --release`` on the four configurations into ``build/release``.
 
 2 Verdicts
 ==========

@@ -201,3 +201,13 @@ Ready register              Run 030 (A0)     Run A1-12 (A1)   Run 031 (A0)     R
 setup at SS                 +20.1 ps         +17.4 ps         +65.4 ps         +64.8 ps
 hold at FF                  +6.7 ps          +7.7 ps          +10.2 ps         +11.6 ps
 ==========================  ===============  ===============  ===============  ===============
+
+``make flat-timing`` of the A1 hierarchy (A1-13 with the A1 lane of run
+A1-06, ``build/flat/timing_a1``) passes in all four sessions: setup at SS
++9.5 ps in the lanes and +30.0 ps at the top, hold at FF +5.8 ps inside
+the A1 lane (as in its own sign-off) and +6.5 ps at the top, lane inputs
++8.1 ps, port registers -23.2 / +29.9 ps about their mean at SS. A first
+attempt was ended unfinished together with the release clone's run, which
+had been started from the same process group. ``make handoff`` wrote the
+views of runs 031 and A1-13, with LEF and Liberty written again from the
+new databases. The whole sign-off of A1-13 was not run.

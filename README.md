@@ -26,7 +26,7 @@ Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`,
 | Coverage | 90% of lines and branches | 100% and 100% (`signoff` coverage) | lane 022 |
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; top 4.47% on VDD and 4.03% on VSS at sign-off (28.5% and 26.1% in run 024), worst at lane centres, because the analysis puts each lane's current at the centres of its full-width supply straps (a `tool:` row); `make check-ir-top`, which spreads that current along the straps, reads 0.76% and 0.72% (run 028); the sign-offs of runs 030 and 031 read 4.47% and 4.03% again | lane 022, top 031, 4b0a6eb |
 | DRC and LVS | clean | lane clean (`signoff` drc, lvs, routing); top: DRC finds no marker beyond the rules that stock blocks break on 531 of its 2,655 windows, LVS and routing pass (runs 029 to 031; run 028 failed routing on one M4 corner spacing) | lane 022, top 031 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run --record` SIGNOFF OPEN, 28 checks passed, with the frozen M1 item open as a `tool:` row (`--release`: SIGNOFF FAIL, 29 passed, on that item alone); top change 1 on the routed top of run 031, by `make eco-top` as one command (run A1-13, the pin moves of run A1-12 on run 030): 17 gates (18 pins on 14 cells, one spare inverter, and a spare BUFx2 that repeats lane 3's status bit 3), each pin of the 30 rerouted nets on an access point of its own, routed among held wires with no marker and no corner fault on M2 to M6, XOR PASS (M1 and every layer below V1 unchanged), ready register +64.8 ps setup at SS and +11.6 ps hold at FF (A1-12: +17.4 and +7.7 ps); flat timing of the A1 hierarchy passes in both modes at SS and FF on A1-12, and was running on A1-13 when this README was written; the whole sign-off of A1-13 was not run, that of A1-12 gave SIGNOFF OPEN, 27 checks passed | A1-06, 6154c10; A1-13, 4b0a6eb (A1-12, 755d945) |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | lane change 2 on the final lane of run 022: 15 gates (14 spares and the released tie cell), XOR PASS (M1 and every layer below V1 unchanged), whole `signoff run --record` SIGNOFF OPEN, 28 checks passed, with the frozen M1 item open as a `tool:` row (`--release`: SIGNOFF FAIL, 29 passed, on that item alone); top change 1 on the routed top of run 031, by `make eco-top` as one command (run A1-13, the pin moves of run A1-12 on run 030): 17 gates (18 pins on 14 cells, one spare inverter, and a spare BUFx2 that repeats lane 3's status bit 3), each pin of the 30 rerouted nets on an access point of its own, routed among held wires with no marker and no corner fault on M2 to M6, XOR PASS (M1 and every layer below V1 unchanged), ready register +64.8 ps setup at SS and +11.6 ps hold at FF (A1-12: +17.4 and +7.7 ps); flat timing of the A1 hierarchy (A1-13 with the A1 lane of A1-06) passes in both modes at SS and FF (setup +9.5 ps in the lanes and +30.0 ps at the top at SS, hold +5.8 ps at FF inside the A1 lane, lane inputs +8.1 ps), as on A1-12; the whole sign-off of A1-13 was not run, that of A1-12 gave SIGNOFF OPEN, 27 checks passed | A1-06, 6154c10; A1-13, 4b0a6eb (A1-12, 755d945) |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 28.6 minutes on a clean clone of aaddbc4, beside two flat timing sessions (8d8b60f before it: 26.4 minutes); the commits after it change only the records and documents | aaddbc4 |
 
 ## Closed and open
@@ -47,7 +47,7 @@ Closed:
 
 Open (`signoff/pending` lists each sign-off item with its figure):
 - The top is not signed off: its whole sign-off (run 031, and runs 029 and 030 before it) gives SIGNOFF OPEN with 28 checks passed, open only on the IR drop, which reads 4.47% on VDD and 4.03% on VSS because the analysis puts each lane's current at the centres of its full-width supply straps, a `tool:` row (tried again in each of these runs, the same figures at signoff 1.6d) for which `make check-ir-top` stands in (0.76% and 0.72%, each lane's current along its straps, run 028). The path there: run 024 routed the top clean without fences after global placement (`runs/023-024-top-fences.rst`), run 025 rebuilt its supply grid above M7 on the routed database (`make regrid-top`; `runs/025-top-supply-grid.rst`), runs 027 to 029 closed slew, shift hold and routing with the electrical ECO on the routed wires (`runs/027-029-top-electrical-eco.rst`), run 030 the hold at lane inputs that flat timing reads (`runs/029-030-top-flat-hold.rst`), and run 031 moved the ready cone's hold delay to its short paths (`runs/031-top-ready-cone-hold.rst`).
-- The ready cone keeps +59.6 ps of routed setup at SS (run 031), not the plan's 100 ps. The ready register's own logic holds it at +65.4 ps: its worst path from `s_axis_tdest[3]` runs through nine gates, because synthesis put the destination decode first and not, as planned, at the last gates; that takes an RTL change, not made. The credit counts of lane 7 need up to 34 ps of hold delay at FF on pins that their long paths share (+59.6 ps). Flat timing of run 031 lists the same 5 to 6 lane input pins under the 10 ps hold margin at FF as run 030 (worst +8.1 ps); the flat hold round was not run again on it. The top's port registers stay 0.1 ps inside the plan's 30 ps at SS, the late edge set by 50 east registers of lane 2 (918.0 ps against a mean of 888.1 ps). `make handoff HANDOFF_LEVEL=top` wrote the hand-off views of the routed A0 top of run 030 and of the A1 top of run A1-12 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes); those of runs 031 and A1-13 were not written.
+- The ready cone keeps +59.6 ps of routed setup at SS (run 031), not the plan's 100 ps. The ready register's own logic holds it at +65.4 ps: its worst path from `s_axis_tdest[3]` runs through nine gates, because synthesis put the destination decode first and not, as planned, at the last gates; that takes an RTL change, not made. The credit counts of lane 7 need up to 34 ps of hold delay at FF on pins that their long paths share (+59.6 ps). Flat timing of run 031 lists the same 5 to 6 lane input pins under the 10 ps hold margin at FF as run 030 (worst +8.1 ps); the flat hold round was not run again on it. The top's port registers stay 0.1 ps inside the plan's 30 ps at SS, the late edge set by 50 east registers of lane 2 (918.0 ps against a mean of 888.1 ps). `make handoff HANDOFF_LEVEL=top` wrote the hand-off views of the routed A0 top of run 031 and of the A1 top of run A1-13 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, the LEF and Liberty written again from the new databases), as it had for runs 030 and A1-12.
 - The input taps' 40 ps advance covers less than half of the stream inputs' derate penalty on a tree of about 960 ps, because the skid and head registers' enables from the holders' busy flags kept only 65 to 100 ps of setup; 1,212 hold buffers stay on the stream inputs.
 - Stepping A1: change 2 gives each pin of a rerouted net its own access point and keeps the released tie cell's pad, which keeps M1 (run A1-02). The router keeps no corner spacing to held wires, so `make eco-lane` checks the corners of every changed net and routes the nets of each fault again, with blockages over the fault and over the held line ends within 600 nm of it (run A1-06, `runs/a1-06-lane-eco-line-ends.rst`). The whole `signoff run signoff/wde_lane_a1.toml --record` of that lane gave SIGNOFF OPEN: 28 checks passed, and its frozen M1 item stays open: the check (version 1.6d) counts each new V1 cut on a spare cell's M1 pin as a change of M1 (16 items) while the M1 mask is unchanged, a `tool:` row in `signoff/pending`, for which `make xor-lane` stands in. Change 1 at the top runs as one command, `make eco-top`. The whole sign-off of run A1-11 (commit 88a64c3) failed electrical on one pin, `_74009_/A1` at 373.4 ps of slew at SS (limit 320): change 2 drives lane 3's `lane_status[3]` from a spare BUFx2 inside the lane, where A0 has a tie cell, and the top's wire of that bit runs 216 um from the lane's pin to its load without a repeater. The ECO now gives each lane's status bit 3 net whose farthest load lies more than 180 um from the pin the nearest free spare buffer to the middle of that span (lane 3 alone on run 030), and `access_points.py` gives the lane's pin of such a net a point of its own in the lane's pin access index, since a first run aborted in the router on the lane's empty index. Run A1-12 (`runs/a1-11-12-top-status-repeater.rst`, 47 minutes at 4 threads): 17 gates, one marker pass and one corner pass, `make xor-top` passes, the ready cone keeps +17.4 ps of setup at SS (+20.1 ps in A0) and +7.7 ps of hold at FF, and `make flat-timing` on the A1 top and lane passes in both modes at SS and FF (hold +5.8 ps at FF inside the A1 lane, lane inputs +8.1 ps). The whole `signoff run signoff/wde_top_a1.toml --record` of A1-12 (commit 755d945) gives SIGNOFF OPEN, 27 checks passed: electrical, DRC (no marker beyond the stock rules on 531 windows), LVS, routing, equivalence, the bench and slack in both modes at every corner pass (setup +17.4 ps at SS, hold +6.5 ps at FF), and it stays open on the IR `tool:` row (4.47% and 4.03%), the frozen M1 `tool:` row and levels, which follows the A1 lane's OPEN; an earlier whole run of A1-12 failed levels alone, having read the A1 lane's `--release` report, since moved out of `build/signoff`. The frozen check counts three V1 cuts on cell pins as M1 changes (the spare inverter's output and the new and former landing of `_74009_/A1`), a `tool:` row for which `make xor-top` stands in. Run A1-13 made change 1 on run 031 with the same 18 pin moves and repeater (55 minutes at 4 threads): 17 gates, one marker pass and one corner pass, XOR PASS, the ready register +64.8 ps at SS and +11.6 ps at FF; its whole sign-off was not run, for want of memory beside the release clone's lane route (`runs/031-top-ready-cone-hold.rst`, section 7).
 - `make signoff` has not run end to end from a clean checkout; its parts ran separately. A full rebuild of both levels and both steppings takes longer than a working session of this machine. A run on a clean clone (`make signoff NUM_CORES=6 SIGNOFF_JOBS=6`, started at f1fe6b3 and brought to 8d8b60f before the top's first step, the lane's files being the same) built the lane to its detailed route with the same router marker counts as run 022, and then lost the lane's hold ECO to the kernel's memory killer beside the top's sign-off (19 GB, 21 GB and the A1 ECO at once). make then took the half-made `5_route.odb` as done and started the lane's final step without the hold ECO, so the run was ended; the routed and final rules now set their database aside when their recipe fails (`NAME.incomplete`), and leave a `NAME.busy` file while they run, so that a stage that a stop of the machine ends is started again too. The clean clone's run started again from the lane's detailed route (commit 8d8b60f) and was stopped four minutes in, because the lane's routed stage (its route and ECOs, about 2 h 45 min at 6 threads) could not end before the machine's stop, and CI and flat timing needed the memory. The stages of `make signoff` take about three working sessions of this machine in all, and the top's routed stage alone about six hours, so each routed stage has to start early in a session with the machine to itself.
