@@ -1,8 +1,3 @@
-# ==============================================================================
-# a1_change1_ready.patch
-# Stepping A1 change 1, ready keeps a lane credit
-# ==============================================================================
-
 --- a/rtl/wde_credit_counter.sv
 +++ b/rtl/wde_credit_counter.sv
 @@ -11,7 +11,8 @@
@@ -33,12 +28,12 @@
    logic [DESTINATIONS-1:0] one_or_more;
    logic [DESTINATIONS-1:0] two_or_more;
 +  logic [DESTINATIONS-1:0] three_or_more;
+   logic [DESTINATIONS-1:0] keeps_if_take;
+   logic [DESTINATIONS-1:0] keeps_if_none;
    logic [DESTINATIONS-1:0] keeps_credit;
-   logic                    skid_free_next;
-   logic                    ready_next;
-@@ -60,12 +61,13 @@
+@@ -62,12 +63,13 @@
      wde_credit_counter #(
-       .DEPTH (4)
+       .DEPTH (wde_pkg::LINK_SLOTS)
      ) u_count (
 -      .clk         (clk),
 -      .reset_n     (reset_top_n),
@@ -56,7 +51,7 @@
      );
    end
  
-@@ -73,24 +75,26 @@
+@@ -75,28 +77,32 @@
    wde_credit_counter #(
      .DEPTH (2)
    ) u_parser_count (
@@ -78,19 +73,28 @@
    assign lane_credit_available = one_or_more[7:0];
  
    // Threshold select
--  // Keep the thermometer flops and this select as they are for the metal-only
--  // change of stepping A1, which moves both inputs of each lane's select one
--  // bit up its count.
-+  // Stepping A1 keeps one credit of every lane in reserve by moving both
-+  // inputs of each lane's select one bit up its count. The parser keeps a
-+  // threshold of one credit.
+   // Each count is judged after this cycle's take and return. The take
+-  // selects last, because it follows the late stream inputs. Keep the
+-  // thermometer flops and these selects as they are for the metal-only change
+-  // of stepping A1, which moves each data input of a lane's selects one bit up
+-  // its count.
++  // selects last, because it follows the late stream inputs. Stepping A1
++  // keeps one credit of every lane in reserve by moving each data input of a
++  // lane's selects one bit up its count. The parser keeps a threshold of one
++  // credit.
    always_comb begin
 -    for (int d = 0; d < DESTINATIONS; d++) begin
--      keeps_credit[d] = take[d] ? two_or_more[d] : one_or_more[d];
+-      keeps_if_take[d] = returned[d] ? one_or_more[d] : two_or_more[d];
+-      keeps_if_none[d] = returned[d] | one_or_more[d];
+-      keeps_credit[d]  = take[d] ? keeps_if_take[d] : keeps_if_none[d];
 +    for (int j = 0; j < 8; j++) begin
-+      keeps_credit[j] = take[j] ? three_or_more[j] : two_or_more[j];
++      keeps_if_take[j] = returned[j] ? two_or_more[j] : three_or_more[j];
++      keeps_if_none[j] = returned[j] ? one_or_more[j] : two_or_more[j];
++      keeps_credit[j]  = take[j] ? keeps_if_take[j] : keeps_if_none[j];
      end
-+    keeps_credit[PARSER] = take[PARSER] ? two_or_more[PARSER] : one_or_more[PARSER];
++    keeps_if_take[PARSER] = returned[PARSER] ? one_or_more[PARSER] : two_or_more[PARSER];
++    keeps_if_none[PARSER] = returned[PARSER] | one_or_more[PARSER];
++    keeps_credit[PARSER]  = take[PARSER] ? keeps_if_take[PARSER] : keeps_if_none[PARSER];
    end
  
    // Ready register

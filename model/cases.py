@@ -1172,13 +1172,15 @@ def case_a1_credit(seed=1101):
                                 job_end=True), tight=True)
         program.barrier()
 
-    # Writes take the last slots. In the first round three writes follow four
-    # header beats: the first waits in the pending write register behind the
-    # zero runs and the other two fill the input FIFO. In the second round a
-    # header beat between the first write and the other two keeps the second
-    # waiting in the pending write register, so that the third stays in the
-    # FIFO's last slot while the next tile's header beats arrive. Those rows
-    # read the rewritten entries, whose values come ahead of the probe.
+    # Writes take the last slots. In the first round three writes follow the
+    # header beats that leave two slots free: the first write waits in the
+    # pending write register behind the zero runs and the other two fill the
+    # input FIFO. In the second round a header beat between the first write and
+    # the other two keeps the second waiting in the pending write register, so
+    # that the third stays in the FIFO's last slot while the next tile's header
+    # beats arrive. Those rows read the rewritten entries, whose values come
+    # ahead of the probe.
+    headers = held - 1
     for lane in range(LANES):
         for split in (False, True):
             layer_index = lane % 2
@@ -1189,10 +1191,10 @@ def case_a1_credit(seed=1101):
                 symbols += [symbol for symbol in row.symbols if symbol not in symbols]
             commands = rewrite_commands(program, lane, layer_index, symbols[:3])
             if split:
-                writes = [(2, commands[:1]), (3, commands[1:])]
+                writes = [(headers - 2, commands[:1]), (headers - 1, commands[1:])]
             else:
-                writes = [(3, commands)]
-            credit_probe(program, lane, 4, writes, expected=4)
+                writes = [(headers - 1, commands)]
+            credit_probe(program, lane, headers, writes, expected=headers)
             program.tile(lane, Tile(rows, tag=lane, layer=layer_index, scale=random.getrandbits(16),
                                     job_end=True, policy="early"), tight=True)
             program.barrier()

@@ -11,7 +11,7 @@ DECODERS = 4
 LANES = 8
 STREAM_BUFFER_BEATS = 32
 HEADER_BUFFER_BEATS = 2
-LANE_CREDITS = 4
+LANE_CREDITS = 5
 STEPPINGS = ("A0", "A1")
 
 # Lane credits that a stream beat must leave, by stepping

@@ -32,15 +32,13 @@ module wde_buffer_control
   logic [STREAM_POINTER-1:0] write_pointer;
   logic [STREAM_POINTER-1:0] read_pointer;
   logic [STREAM_POINTER-1:0] distance;
-  logic                      behind;
   logic                      available;
   logic                      space;
 
-  // After a job end the read pointer can lead the write pointer, and the
-  // staged words up to it are dropped.
+  // The write pointer never trails the read pointer. Words that a job end
+  // jumps over before they arrive are counted in the skip count instead.
   assign distance  = write_pointer - read_pointer;
-  assign behind    = distance[STREAM_POINTER-1];
-  assign available = !behind && (distance != '0);
+  assign available = distance != '0;
   assign space     = (distance[STREAM_POINTER-1 -: 2] == 2'b00);
 
   // ==========================================================================
@@ -97,16 +95,25 @@ module wde_buffer_control
 
   logic                      next_beat;
   logic [STREAM_POINTER-4:0] target_beat;
+  logic [STREAM_POINTER-1:0] target;
+  logic [STREAM_POINTER-1:0] target_lead;
+  logic                      beyond;
 
   // The pointer moves to the first beat boundary at least 16 bits ahead
   assign next_beat   = ({read_pointer[2:0], 6'd0} + 9'd16) > ahead_bits;
   assign target_beat = read_pointer[STREAM_POINTER-1:3] + (STREAM_POINTER-3)'(next_beat);
+  assign target      = {target_beat, 3'd0};
+
+  // The target lies at most two beats from the read pointer, so this
+  // difference cannot wrap.
+  assign target_lead = target - write_pointer;
+  assign beyond      = !target_lead[STREAM_POINTER-1] && (target_lead != '0);
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
       read_pointer <= '0;
     end else if (jump) begin
-      read_pointer <= {target_beat, 3'd0};
+      read_pointer <= target;
     end else if (read_issue) begin
       read_pointer <= read_pointer + 1'b1;
     end
@@ -120,11 +127,23 @@ module wde_buffer_control
   logic [STREAM_WORD_BITS-1:0] staging_word;
   logic                        ram_write;
   logic                        discard;
+  logic [STREAM_SKIP_BITS-1:0] skip;
+  logic [STREAM_SKIP_BITS-1:0] skip_next;
+  logic                        skipping;
 
   // Reads go first and writes fill the gaps
-  assign ram_write   = staging_valid && !behind && space && !read_issue;
-  assign discard     = staging_valid && behind;
+  assign ram_write   = staging_valid && !skipping && space && !read_issue && !jump;
+  assign discard     = staging_valid && skipping && !jump;
   assign stage_ready = !staging_valid || ram_write || discard;
+
+  always_comb begin
+    skip_next = skip;
+    if (jump && beyond) begin
+      skip_next = skip + STREAM_SKIP_BITS'(target_lead);
+    end else if (discard) begin
+      skip_next = skip - 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
@@ -136,8 +155,18 @@ module wde_buffer_control
     end
 
     if (reset || flush) begin
+      skip     <= '0;
+      skipping <= 1'b0;
+    end else begin
+      skip     <= skip_next;
+      skipping <= skip_next != '0;
+    end
+
+    if (reset || flush) begin
       write_pointer <= '0;
-    end else if (ram_write || discard) begin
+    end else if (jump && beyond) begin
+      write_pointer <= target;
+    end else if (ram_write) begin
       write_pointer <= write_pointer + 1'b1;
     end
   end
@@ -169,6 +198,6 @@ module wde_buffer_control
     .read_data  (read_data)
   );
 
-  assign empty = !staging_valid && (behind || distance == '0) && !read_pending && !refill_valid;
+  assign empty = !staging_valid && !available && !read_pending && !refill_valid;
 
 endmodule

@@ -54,7 +54,7 @@ module wde_lane
   logic                        pending_apply;
   logic [DECODERS-1:0]         stage_ready;
   logic [DECODERS-1:0]         stage_load;
-  logic [STREAM_WORD_BITS-1:0] stage_word;
+  logic [STREAM_WORD_BITS-1:0] stage_word [DECODERS];
   logic                        header_free;
   logic                        header_load;
   logic [BEAT_BITS-1:0]        header_data;
@@ -266,7 +266,7 @@ module wde_lane
       .jump         (jump),
       .stage_ready  (stage_ready[d]),
       .stage_load   (stage_load[d]),
-      .stage_word   (stage_word),
+      .stage_word   (stage_word[d]),
       .valid_bits   (valid_bits[d]),
       .refill_valid (refill_valid[d]),
       .refill_word  (refill_word[d]),

@@ -1,6 +1,6 @@
 // ============================================================================
 // wde_link_fifo.sv
-// Link input FIFO of four beat slots, drained by kind
+// Link input FIFO of five beat slots, drained by kind
 // ============================================================================
 
 module wde_link_fifo
@@ -25,7 +25,7 @@ module wde_link_fifo
   // Value beats to the write staging
   input  logic [DECODERS-1:0]         stage_ready,
   output logic [DECODERS-1:0]         stage_load,
-  output logic [STREAM_WORD_BITS-1:0] stage_word,
+  output logic [STREAM_WORD_BITS-1:0] stage_word [DECODERS],
 
   // Header beats to the header buffer
   input  logic                        header_free,
@@ -46,7 +46,8 @@ module wde_link_fifo
   output logic                        empty
 );
 
-  localparam int SLOTS = 4;
+  localparam int SLOTS      = LINK_SLOTS;
+  localparam int SLOT_BITS  = index_bits(SLOTS);
 
   // ==========================================================================
   // Input register
@@ -91,12 +92,12 @@ module wde_link_fifo
   logic                  in_beat;
   logic                  in_write;
   logic                  receiving;
-  logic [1:0]            receive_slot;
+  logic [SLOT_BITS-1:0]  receive_slot;
   logic [1:0]            receive_flit;
   logic                  start;
   logic                  follow;
   logic [SLOTS-1:0]      free_slot;
-  logic [1:0]            free_index;
+  logic [SLOT_BITS-1:0]  free_index;
   logic [SLOTS-1:0]      allocate;
 
   assign in_beat  = in_valid && (in_kind == KIND_VALUE || in_kind == KIND_HEADER);
@@ -111,7 +112,7 @@ module wde_link_fifo
     for (int j = SLOTS - 1; j >= 0; j--) begin
       if (!occupied[j]) begin
         free_slot  = SLOTS'(1) << j;
-        free_index = 2'(j);
+        free_index = SLOT_BITS'(j);
       end
     end
   end
@@ -143,7 +144,7 @@ module wde_link_fifo
       flit_write[j]    = '0;
       flit_write[j][0] = allocate[j];
       for (int f = 1; f < BEAT_FLITS; f++) begin
-        flit_write[j][f] = follow && receive_slot == 2'(j) && receive_flit == 2'(f);
+        flit_write[j][f] = follow && receive_slot == SLOT_BITS'(j) && receive_flit == 2'(f);
       end
     end
   end
@@ -268,22 +269,16 @@ module wde_link_fifo
     assign header_pick[j] = active && header_oldest[j] && complete[j] && !blocked[j] && header_free;
   end
 
-  // Value words, oldest first, in order within each sub-stream
+  // Value words, in order within each sub-stream
+  // Only the oldest value beat of a sub-stream is a candidate, so each
+  // sub-stream drains one word a cycle into its own staging register and the
+  // four drain side by side.
   for (genvar j = 0; j < SLOTS; j++) begin : g_value
     assign value_candidate[j] = active && value_oldest[j] && known_stream[j] && !blocked[j]
                               && (flits[j] > 3'(drained[j][2:1])) && stage_ready[stream[j][SELECT_BITS-1:0]];
   end
 
-  always_comb begin
-    value_pick = value_candidate;
-    for (int j = 0; j < SLOTS; j++) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if (i != j && older[i][j] && value_candidate[i]) begin
-          value_pick[j] = 1'b0;
-        end
-      end
-    end
-  end
+  assign value_pick = value_candidate;
 
   for (genvar j = 0; j < SLOTS; j++) begin : g_done
     assign value_done[j] = value_pick[j] && drained[j] == 3'd7;
@@ -320,7 +315,7 @@ module wde_link_fifo
 
       if (allocate[j]) begin
         flits[j] <= in_write ? 3'd4 : 3'd1;
-      end else if (follow && receive_slot == 2'(j)) begin
+      end else if (follow && receive_slot == SLOT_BITS'(j)) begin
         flits[j] <= flits[j] + 3'd1;
       end
 
@@ -355,7 +350,7 @@ module wde_link_fifo
 
   always_comb begin
     stage_load           = '0;
-    stage_word           = '0;
+    stage_word           = '{default: '0};
     header_data          = '0;
     header_mask          = '0;
     header_sideband      = '0;
@@ -363,11 +358,12 @@ module wde_link_fifo
     header_after_pending = 1'b0;
     write_command        = '0;
     for (int j = 0; j < SLOTS; j++) begin
-      if (value_pick[j]) begin
-        stage_load[stream[j][SELECT_BITS-1:0]] = 1'b1;
+      for (int d = 0; d < DECODERS; d++) begin
+        if (value_pick[j] && stream[j][SELECT_BITS-1:0] == SELECT_BITS'(d)) begin
+          stage_load[d] = 1'b1;
+          stage_word[d] = stage_word[d] | data[j][STREAM_WORD_BITS*drained[j] +: STREAM_WORD_BITS];
+        end
       end
-      stage_word = stage_word | ({STREAM_WORD_BITS{value_pick[j]}}
-                 & data[j][STREAM_WORD_BITS*drained[j] +: STREAM_WORD_BITS]);
       header_data     = header_data | ({BEAT_BITS{header_pick[j]}} & data[j]);
       header_mask     = header_mask | ({HEADER_WORDS{header_pick[j]}} & mask[j]);
       header_sideband = header_sideband | ({SIDEBAND_BITS{header_pick[j]}} & sideband[j]);
@@ -411,5 +407,22 @@ module wde_link_fifo
 
   assign older_header = |(is_header & ~after_pending);
   assign empty        = !(|occupied) && !in_valid && !receiving;
+
+  // ==========================================================================
+  // Overrun check
+  // ==========================================================================
+
+  // The flag feeds only the assertion, so synthesis removes it with it. It
+  // keeps the check quiet from a random start until a reset has acted.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && start) begin
+      assert (|free_slot)
+        else $error("a beat or write reached the link FIFO with every slot occupied");
+    end
+  end
 
 endmodule

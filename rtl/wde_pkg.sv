@@ -45,10 +45,16 @@ package wde_pkg;
   // Stream buffer word pointers, two bits wider than the macro address
   localparam int STREAM_POINTER = 10;
 
+  // Stream words that job ends have passed before they arrived
+  localparam int STREAM_SKIP_BITS = 16;
+
   // Sequencer
   localparam int RANK_BITS   = 5;
   localparam int STEP_BITS   = 3;
   localparam int SELECT_BITS = index_bits(DECODERS);
+
+  // Lane input FIFO slots, one credit each
+  localparam int LINK_SLOTS = 5;
 
   // Link flit kinds
   localparam logic [1:0] KIND_VALUE  = 2'd0;

@@ -37,6 +37,8 @@ module wde_ready (
   logic [DESTINATIONS-1:0] returned;
   logic [DESTINATIONS-1:0] one_or_more;
   logic [DESTINATIONS-1:0] two_or_more;
+  logic [DESTINATIONS-1:0] keeps_if_take;
+  logic [DESTINATIONS-1:0] keeps_if_none;
   logic [DESTINATIONS-1:0] keeps_credit;
   logic                    skid_free_next;
   logic                    ready_next;
@@ -58,7 +60,7 @@ module wde_ready (
   // Lane credit counts
   for (genvar j = 0; j < 8; j++) begin : g_lane_credit
     wde_credit_counter #(
-      .DEPTH (4)
+      .DEPTH (wde_pkg::LINK_SLOTS)
     ) u_count (
       .clk         (clk),
       .reset_n     (reset_top_n),
@@ -84,12 +86,16 @@ module wde_ready (
   assign lane_credit_available = one_or_more[7:0];
 
   // Threshold select
-  // Keep the thermometer flops and this select as they are for the metal-only
-  // change of stepping A1, which moves both inputs of each lane's select one
-  // bit up its count.
+  // Each count is judged after this cycle's take and return. The take
+  // selects last, because it follows the late stream inputs. Keep the
+  // thermometer flops and these selects as they are for the metal-only change
+  // of stepping A1, which moves each data input of a lane's selects one bit up
+  // its count.
   always_comb begin
     for (int d = 0; d < DESTINATIONS; d++) begin
-      keeps_credit[d] = take[d] ? two_or_more[d] : one_or_more[d];
+      keeps_if_take[d] = returned[d] ? one_or_more[d] : two_or_more[d];
+      keeps_if_none[d] = returned[d] | one_or_more[d];
+      keeps_credit[d]  = take[d] ? keeps_if_take[d] : keeps_if_none[d];
     end
   end
 

@@ -87,6 +87,7 @@ ECO_ELEC_ROUNDS ?= 2
 TOP_HOLD_ECO ?= 1
 TOP_SLEW_ECO ?= 0
 TOP_ELECTRICAL_ECO ?= 1
+TOP_CONE_ECO ?= 1
 
 route-top: $(TOP_RESULTS)/5_1_grt.odb
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -236,7 +237,6 @@ eco-electrical-repair-top:
 # without the removed cells from the extracted wires of the top with them.
 CONE_SETUP_TARGET ?= 100
 CONE_HOLD_MARGIN  ?= $(ECO_HOLD_MARGIN)
-TOP_CONE_ECO      ?= 1
 
 .PHONY: eco-cone-top
 
