@@ -61,7 +61,9 @@
       "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+99",
       "+test=random +seed=8",
       "+test=random +seed=9",
-      "+test=limits +seed=10"
+      "+test=limits +seed=10",
+      "+test=late_padding",
+      "+test=sustained"
     ]
   },
   "spec": "doc/interface.rst",

@@ -52,7 +52,6 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
       "+test=workload",
       "+test=order +seed=3",
       "+test=a1_config +seed=4",
@@ -63,7 +62,8 @@
       "+test=a1_random +seed=9",
       "+test=a1_limits +seed=10",
       "+test=a1_credit +seed=11",
-      "+test=a1_flag +seed=12"
+      "+test=a1_flag +seed=12",
+      "+test=late_padding"
     ]
   },
   "spec": "doc/interface.rst",

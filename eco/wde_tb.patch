@@ -10,10 +10,10 @@
    localparam int KIND_COVER = 6;
 +  localparam int KIND_PROBE = 7;
 +  localparam int KIND_DMA = 8;
+   localparam int KIND_REACTIVE = 9;
  
    localparam int RESET_MID = 1;
-   localparam int RESET_ACCESS_DURING = 2;
-@@ -34,6 +36,15 @@
+@@ -35,6 +37,15 @@
    localparam int BEAT_TIGHT = 1;
    localparam int COVER_CHECK = 1;
    localparam int CASE_BASE = 20;
@@ -27,9 +27,9 @@
 +  localparam int PROBE_STALL = 48;
 +  localparam int PROBE_WRITES = 8;
  
-   // ===========================================================================
-   // Device under test
-@@ -254,6 +265,9 @@
+   localparam int REACTIVE_MEASURE = 1;
+   localparam int REACTIVE_SPACING = 4;
+@@ -264,6 +275,9 @@
    int mismatch_replies = 0;
    logic [16:0] header_counts = '0;
    int packet_then_lane = 0;
@@ -39,7 +39,7 @@
    bit last_accept_packet_end = 1'b0;
    bit measured = 1'b0;
    bit measure_passed = 1'b0;
-@@ -268,10 +282,30 @@
+@@ -278,10 +292,30 @@
    int cover_flag [32];
    int cover_mismatch [32];
    int cover_packet [32];
@@ -67,10 +67,10 @@
 +  // invalid-code flags seen set in this epoch
 +  bit flag_seen [LANES];
 +
-   // ===========================================================================
-   // Reporting
-   // ===========================================================================
-@@ -303,6 +337,9 @@
+   // reactive DMA
+   bit reactive_late = 1'b0;
+   int reactive_phases = 0;
+@@ -329,6 +363,9 @@
  
    function automatic string cover_name(int number);
      if (number < CASE_BASE) return $sformatf("finding%0d", number);
@@ -80,7 +80,7 @@
      return $sformatf("case%0d", number - CASE_BASE);
    endfunction
  
-@@ -322,6 +359,10 @@
+@@ -348,6 +385,10 @@
  
    task automatic monitor();
  
@@ -91,7 +91,7 @@
      // reset rules
      if (checking && (in_reset || reset_window(cycle))) begin
        if (s_axis_tready) fail("s_axis_tready high in reset window");
-@@ -472,6 +513,7 @@
+@@ -498,6 +539,7 @@
                       m_axis_status_tdata, status_value(status_pointer), status_mask(status_pointer)));
      if (m_axis_status_tlast != (reply_word == REPLY_WORDS - 1))
        fail($sformatf("status word %0d with tlast %0b", reply_word, m_axis_status_tlast));
@@ -99,7 +99,7 @@
      status_pointer++;
      progress_cycle = cycle;
      reply_word++;
-@@ -481,6 +523,18 @@
+@@ -507,6 +549,18 @@
      end
    endtask
  
@@ -118,7 +118,7 @@
    // cover evidence from a reply that matched
    task automatic note_reply(int first);
      bit all_flags;
-@@ -495,6 +549,8 @@
+@@ -521,6 +575,8 @@
          value = status_value(first + word)[16*half +: 16];
          if (!mask[3]) all_flags = 1'b0;
          if (mask[1:0] == 2'b11 && value[1:0] == 2'b11) mismatch = 1'b1;
@@ -127,7 +127,7 @@
        end
      end
      if (all_flags) flag_replies++;
-@@ -551,6 +607,11 @@
+@@ -577,6 +633,11 @@
        repeat (idle) step();
      end
  
@@ -139,7 +139,7 @@
      // same-lane bursts
      if (dest < LANES && dest == last_accept_dest && last_accept_cycle == cycle - 1) begin
        run_length++;
-@@ -567,6 +628,7 @@
+@@ -593,6 +654,7 @@
      waited = 0;
      while (!s_axis_tready) begin
        if (run_length >= 3) run_stalled = 1'b1;
@@ -147,7 +147,7 @@
        if (hold_armed) hold_input_stalls++;
        step();
        waited++;
-@@ -584,6 +646,7 @@
+@@ -610,6 +672,7 @@
      last_accept_packet_end = dest == 8 && s_axis_tlast;
      if (dest < LANES && run_length >= 2) burst_short++;
      if (dest < LANES && run_length == 4 && run_stalled) burst_long++;
@@ -155,7 +155,7 @@
      last_accept_cycle = cycle;
      last_accept_dest = dest;
      step();
-@@ -591,6 +654,55 @@
+@@ -617,6 +680,55 @@
      presented_last_cycle = 1'b0;
    endtask
  
@@ -211,7 +211,7 @@
    task automatic idle(int cycles);
      s_axis_tvalid = 1'b0;
      repeat (cycles) step();
-@@ -608,6 +720,8 @@
+@@ -634,6 +746,8 @@
      flags = entry_field(entry, 1);
      mid = (flags & RESET_MID) != 0;
  
@@ -220,7 +220,7 @@
      // the ending epoch must be complete unless the reset cuts it
      ended_epoch = checking ? epoch : -1;
      ended_status = status_pointer;
-@@ -662,6 +776,7 @@
+@@ -688,6 +802,7 @@
      status_was_stalled = 1'b0;
      hold_request = 0;
      hold_armed = 1'b0;
@@ -228,7 +228,7 @@
      epoch++;
    endtask
  
-@@ -685,6 +800,7 @@
+@@ -711,6 +826,7 @@
  
    task automatic do_barrier(int entry);
      int waited;
@@ -236,7 +236,7 @@
      s_axis_tvalid = 1'b0;
      progress_cycle = cycle;
      while (!barrier_met(barriers)) begin
-@@ -737,6 +853,11 @@
+@@ -763,6 +879,11 @@
        cover_flag[number] = flag_replies;
        cover_mismatch[number] = mismatch_replies;
        cover_packet[number] = packet_then_lane;
@@ -248,7 +248,7 @@
        if (number == 12) header_counts = '0;
        for (int lane = 0; lane < lane_total; lane++) cover_delivered[number][lane] = delivered[lane];
        return;
-@@ -750,6 +871,11 @@
+@@ -776,6 +897,11 @@
          hit &= measure_passed;
        end
        16, CASE_BASE + 5: hit &= mismatch_replies > cover_mismatch[number];
@@ -260,7 +260,7 @@
        17, CASE_BASE + 3: hit &= held_replies > cover_held[number];
        11: hit &= packet_then_lane > cover_packet[number];
        12: hit &= header_counts[16:1] == 16'hFFFF;
-@@ -825,6 +951,7 @@
+@@ -1016,6 +1142,7 @@
  
    initial begin
      int seed;
@@ -268,7 +268,7 @@
      for (int index = 0; index < 16; index++) parameters[index] = '0;
      for (int lane = 0; lane < lane_total; lane++) begin
        lane_row_count[lane] = 0;
-@@ -838,10 +965,23 @@
+@@ -1029,10 +1156,23 @@
        cover_begun[number] = 1'b0;
        cover_hit[number] = 1'b0;
      end
@@ -289,19 +289,19 @@
 +      dma_late_forced = 1'b1;
 +      dma_late = 1'b1;
 +    end
+     reactive_late = $test$plusargs("dma=late");
      random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
      if (random_state == 0) random_state = 1;
-     folder = {"tests/cases/", test_name};
-@@ -885,6 +1025,8 @@
+@@ -1077,6 +1217,8 @@
          KIND_HOLD: hold_request = entry_field(entry, 2);
          KIND_RANDOM: do_random(entry);
          KIND_COVER: do_cover(entry);
 +        KIND_PROBE: do_probe(entry);
 +        KIND_DMA: dma_late = dma_late_forced || entry_field(entry, 2) == DMA_LATE_READY;
-         default: fail($sformatf("entry %0d: unknown kind", entry));
-       endcase
-     end
-@@ -896,6 +1038,7 @@
+         KIND_REACTIVE: begin
+           do_reactive(entry);
+           entry = phase_last;
+@@ -1092,6 +1234,7 @@
    end
  
    task automatic do_final();

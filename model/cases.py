@@ -9,10 +9,10 @@ import sys
 
 from . import packets
 from .codes import Code, decode_window, limited_lengths
-from .decoder import DECODERS, LANES, held_header_beats
+from .decoder import DECODERS, LANES, Engine, held_header_beats
 from .encoder import Row, Tile, Window, INVALID
 from .hexfiles import write_case
-from .program import Program, DMA_LATE_READY, BEAT_TIGHT
+from .program import Program, DMA_LATE_READY, BEAT_TIGHT, REACTIVE_MEASURE
 from .stream import BEAT_BITS, BEAT_WORDS, Beat, Control, FULL_KEEP
 
 ALL_LANES = 0xFF
@@ -1326,6 +1326,120 @@ def case_a1_flag(seed=1202):
     return program
 
 
+# -----------------------------------------------------------------------------
+# late_padding: padding beats of many jobs behind all their header beats
+# -----------------------------------------------------------------------------
+
+def padding_jobs(program, lane, jobs):
+    """Jobs of one zero row each. No window reaches a sub-stream's padding beat of
+    such a job, so the beats of every sub-stream follow the last header beat."""
+    for job in range(jobs):
+        program.tile(lane, Tile([Row(run=1)], tag=job % 16, layer=0, scale=job, job_end=True))
+    program.ceiling(lane)
+
+
+def case_late_padding(seed=1313):
+    program = Program("late_padding", seed)
+    random = program.random
+    program.reset(8)
+    layers = standard_layers(random)
+
+    # 65 jobs in lane 0, then 300 in lane 1
+    for lane, jobs in ((0, 65), (1, 300)):
+        setup(program, layers, lanes=1 << lane)
+        padding_jobs(program, lane, jobs)
+        quiet_status(program)
+    program.situation["late_padding"] = {0: 65, 1: 300}
+    program.cycle_limit = 30000
+    program.build(policy="late")
+    return program
+
+
+# -----------------------------------------------------------------------------
+# sustained: every lane at the row rule, fed by a DMA that follows the rows
+# -----------------------------------------------------------------------------
+
+SUSTAINED_ROWS = 1600
+SUSTAINED_PHASES = 2
+
+# A lane's header beat waits for the rows of the header beat this many places
+# before it, so the lane runs at most three header beats ahead.
+SUSTAINED_DEPTH = 3
+
+
+def sustained_layers(random):
+    """Four layers whose codes average about 6.3 bits."""
+    return {
+        0: make_layer(random, 64, skew=1.0, max_length=12),
+        1: make_layer(random, 96, skew=1.5, max_length=14),
+        2: make_layer(random, 160, skew=2.0),
+        3: make_layer(random, 200, skew=3.0),
+    }
+
+
+def sustained_tiles(random, layers, rows, tag_base):
+    """One job of tiles of 16 to 64 rows with 8 nonzeros each."""
+    tiles = []
+    left = rows
+    while left:
+        count = random.randint(16, 64)
+        if left - count < 16:
+            count = left if left <= 64 else left - 16
+        layer = random.randrange(len(layers))
+        tiles.append(Tile([random_row(random, layers[layer], 8) for _ in range(count)],
+                          tag=(tag_base + len(tiles)) % 16, layer=layer,
+                          scale=random.getrandbits(16)))
+        left -= count
+    assert all(16 <= len(tile.rows) <= 64 for tile in tiles)
+    tiles[-1].job_end = True
+    return tiles
+
+
+def reactive_phase(program, tiles):
+    """Lane beats that the bench sends from one queue for each lane. Each header
+    beat carries the count of its lane's rows, from the phase start, up to and
+    including the rows that the beat holds. A padding beat at a job end that no
+    row reads goes with the next phase, ahead of the beats that follow it in its
+    sub-stream, or ahead of the ceiling behind the last phase."""
+    program.control("reactive", SUSTAINED_DEPTH, REACTIVE_MEASURE, note="reactive phase")
+    for lane in range(LANES):
+        segment = program.segments[lane]
+        base = len(segment.rows)
+        first = len(segment.header_beats)
+        for tile in tiles[lane]:
+            program.tile(lane, tile)
+        through = 0
+        for header in segment.header_beats[first:]:
+            if header.end_row is not None:
+                through = header.end_row - base
+            header.beat.argument = through
+
+
+def case_sustained(seed=1414):
+    program = Program("sustained", seed)
+    random = program.random
+    program.reset(8)
+    layers = sustained_layers(random)
+    setup(program, layers)
+    program.barrier()
+    for phase in range(SUSTAINED_PHASES):
+        tiles = [sustained_tiles(random, layers, SUSTAINED_ROWS, lane + phase)
+                 for lane in range(LANES)]
+        reactive_phase(program, tiles)
+        if phase == SUSTAINED_PHASES - 1:
+            for lane in range(LANES):
+                program.ceiling(lane)
+        program.barrier()
+    quiet_status(program)
+    lengths = [length for segment in program.all_segments for codes in segment.codes
+               for _, _, length in codes]
+    assert 6.0 <= sum(lengths) / len(lengths) <= 6.6, "sustained: codes average %.2f bits" % (
+        sum(lengths) / len(lengths))
+    program.cycle_limit = 20000
+    program.build(policy="late")
+    return program
+
+
 def stepped(builder, stepping="A1"):
     """A case of stepping A0 with the results of another stepping."""
     def build():
@@ -1347,7 +1461,12 @@ CASES = {
     "limits": case_limits,
     "a1_credit": case_a1_credit,
     "a1_flag": case_a1_flag,
+    "late_padding": case_late_padding,
+    "sustained": case_sustained,
 }
+
+# Cases that both testbenches read, so their results must not depend on the stepping
+SHARED_CASES = ("smoke", "workload", "order", "reset", "reset_random", "late_padding", "sustained")
 
 # Cases whose results differ in stepping A1, all in the invalid-code flag
 for name in ("config", "jobs", "random", "limits"):
@@ -1369,6 +1488,8 @@ def main(arguments=None):
         engine = program.run_model()
         check_round_trip(program, engine)
         check_situations(program)
+        if name in SHARED_CASES:
+            check_steppings(program, engine)
         write_case(os.path.join(options.out, name), program, engine)
         print("%-12s %6d entries %6d rows %3d replies" % (
             name, len(program.entries), len(engine.rows), len(engine.replies)))
@@ -1451,6 +1572,15 @@ def check_situations(program):
                 found = True
         assert found, "lane %d: stop, start and value beat not back to back" % lane
 
+    for lane, jobs in program.situation.get("late_padding", {}).items():
+        headers = positions(entries, lambda entry: entry.dest == lane and entry.user & 8)
+        values = positions(entries, lambda entry: entry.dest == lane and not entry.user & 8)
+        assert len(headers) == jobs and len(values) == DECODERS * jobs, \
+            "late_padding: lane %d beat counts" % lane
+        assert values[0] > headers[-1], "late_padding: lane %d padding ahead of a header" % lane
+        streams = [entries[index].user & 7 for index in values]
+        assert streams == sorted(streams), "late_padding: lane %d sub-streams interleaved" % lane
+
     if "finding11" in covers:
         found_packet = found_credit = False
         for index in range(1, len(entries) - 1):
@@ -1465,6 +1595,13 @@ def check_situations(program):
                        for item in before) and after.user & 8:
                     found_credit = True
         assert found_packet and found_credit, "finding11: packet and beats not adjacent"
+
+
+def check_steppings(program, engine):
+    """The model gives the same rows and replies with its A1 option."""
+    other = Engine("A1").run(program.entries)
+    assert other.rows == engine.rows, "%s: rows differ in stepping A1" % program.name
+    assert other.replies == engine.replies, "%s: replies differ in stepping A1" % program.name
 
 
 def check_round_trip(program, engine):

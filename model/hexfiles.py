@@ -32,8 +32,9 @@ def write_case(folder, program, engine):
         handle.write("// kind flags argument tdest tlast tuser tkeep tdata\n")
         for entry in entries:
             if entry.kind == "beat":
-                handle.write("00 %02x 0000 %x %x %08x %016x %0128x\n" % (
-                    entry.flags, entry.dest, entry.last, entry.user, entry.keep, entry.data))
+                handle.write("00 %02x %04x %x %x %08x %016x %0128x\n" % (
+                    entry.flags, entry.argument, entry.dest, entry.last, entry.user, entry.keep,
+                    entry.data))
             else:
                 handle.write("%02x %02x %04x 0 0 00000000 %016x %0128x\n" % (
                     CONTROL_CODES[entry.kind], entry.flags, entry.argument, 0, 0))

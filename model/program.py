@@ -12,13 +12,14 @@ from .stream import Beat, Control, FULL_KEEP, header_user, words_to_data, word_k
 
 # control kinds as the testbench numbers them
 CONTROL_CODES = {"gap": 1, "barrier": 2, "reset": 3, "hold": 4, "random": 5, "cover": 6,
-                 "probe": 7, "dma": 8}
+                 "probe": 7, "dma": 8, "reactive": 9}
 
 RESET_MID = 1
 RESET_ACCESS_DURING = 2
 RESET_ACCESS_AFTER = 4
 BEAT_TIGHT = 1
 COVER_CHECK = 1
+REACTIVE_MEASURE = 1
 
 FINDINGS = 19
 CASE_BASE = 20
@@ -227,6 +228,11 @@ class Program:
         """Value beats of later tiles of the lane stay behind this point."""
         self.steps.append(("floor", lane))
 
+    def ceiling(self, lane):
+        """Value beats that no row reads come ahead of this point, where it is the first
+        such point behind the last header beat of their lane's activation."""
+        self.steps.append(("ceiling", lane))
+
     def stray(self, lane, substream, tight=False):
         """A value beat with an unused sub-stream number, which the lane discards."""
         assert substream >= DECODERS
@@ -270,8 +276,8 @@ class Program:
                     position = len(skeleton)
                     skeleton.append(("header", segment, index, tight))
                     spans.setdefault(id(segment), [position, position])[1] = position
-            elif step[0] == "floor" and step[1] == lane:
-                skeleton.append(("floor",))
+            elif step[0] in ("floor", "ceiling") and step[1] == lane:
+                skeleton.append((step[0],))
             elif step[1] == lane and step[0] == "discard":
                 for beat in step[2]:
                     if step[3]:
@@ -289,8 +295,8 @@ class Program:
                                    self.activates(skeleton[low - 1][1], lane)):
                 low -= 1
             high = last + 1
-            while high < len(skeleton) and not (skeleton[high][0] == "shared" and
-                                                self.ends(skeleton[high][1], lane)):
+            while high < len(skeleton) and skeleton[high][0] != "ceiling" and \
+                    not (skeleton[high][0] == "shared" and self.ends(skeleton[high][1], lane)):
                 high += 1
             bounds[id(segment)] = (low, high)
 

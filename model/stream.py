@@ -139,7 +139,7 @@ def keep_to_words(keep):
 class Beat:
     """One s_axis beat."""
 
-    __slots__ = ("dest", "user", "keep", "last", "data", "note", "flags")
+    __slots__ = ("dest", "user", "keep", "last", "data", "note", "flags", "argument")
 
     def __init__(self, dest, user, keep, last, data, note=""):
         self.dest = dest
@@ -149,6 +149,7 @@ class Beat:
         self.data = data
         self.note = note
         self.flags = 0
+        self.argument = 0
 
     kind = "beat"
 

@@ -31,6 +31,7 @@ wde_lane_a1,timed_endpoints,32686
 wde_lane_a1,wire_length_um,419742
 wde_top,bench_steady_from_ns,1259.9
 wde_top,bench_steady_to_ns,3099.7
+wde_top,bench_sustained_weights_per_cycle,127.892
 wde_top,bench_weights_per_cycle,128
 wde_top,cell_area_um2,9060.26
 wde_top,core_area_um2,260461

@@ -27,6 +27,7 @@ module wde_tb;
   localparam int KIND_HOLD = 4;
   localparam int KIND_RANDOM = 5;
   localparam int KIND_COVER = 6;
+  localparam int KIND_REACTIVE = 9;
 
   localparam int RESET_MID = 1;
   localparam int RESET_ACCESS_DURING = 2;
@@ -34,6 +35,15 @@ module wde_tb;
   localparam int BEAT_TIGHT = 1;
   localparam int COVER_CHECK = 1;
   localparam int CASE_BASE = 20;
+
+  localparam int REACTIVE_MEASURE = 1;
+  localparam int REACTIVE_SPACING = 4;
+
+  // The window of a measured reactive phase opens once every lane has
+  // delivered this many rows of the phase, because the lanes fill their first
+  // header beats through one port and lose cycles while they do.
+  localparam int SUSTAINED_SKIP = 96;
+  localparam real SUSTAINED_FLOOR = 127.0;
 
   // ===========================================================================
   // Device under test
@@ -271,6 +281,22 @@ module wde_tb;
   int cover_delivered [32][LANES];
   bit cover_begun [32];
   bit cover_hit [32];
+
+  // reactive DMA
+  bit reactive_late = 1'b0;
+  int reactive_phases = 0;
+  int sustained_phases = 0;
+  real sustained_lowest = 0.0;
+  int lane_queue [LANES][$];
+  int lane_gate [LANES][$];
+  int lane_through [LANES][$];
+  int queue_head [LANES];
+  int last_sent [LANES];
+  int sent_through [LANES];
+  int phase_base [LANES];
+  int phase_noted [LANES];
+  int phase_row_cycle [LANES][MAX_LANE_ROWS];
+  int phase_last = 0;
 
   // ===========================================================================
   // Reporting
@@ -766,6 +792,171 @@ module wde_tb;
   endtask
 
   // ===========================================================================
+  // Reactive DMA
+  // ===========================================================================
+
+  // A header beat waits until its lane has delivered every row of the header
+  // beat that lies depth places before it in the lane, and the value beats
+  // queued ahead of it wait with it.
+  task automatic do_reactive(int entry);
+    int depth;
+    int pending;
+    int presented;
+    bit ready_seen;
+    depth = entry_field(entry, 2);
+
+    // lane queues in file order
+    for (int lane = 0; lane < lane_total; lane++) begin
+      lane_queue[lane].delete();
+      lane_gate[lane].delete();
+      lane_through[lane].delete();
+      queue_head[lane] = 0;
+      last_sent[lane] = cycle - REACTIVE_SPACING;
+      sent_through[lane] = 0;
+      phase_base[lane] = delivered[lane];
+      phase_noted[lane] = 0;
+    end
+    phase_last = entry;
+    pending = 0;
+    while (phase_last + 1 < entry_count && entry_field(phase_last + 1, 0) == KIND_BEAT &&
+           entry_field(phase_last + 1, 3) < LANES) begin
+      int lane;
+      phase_last++;
+      lane = entry_field(phase_last, 3);
+      lane_gate[lane].push_back(lane_through[lane].size());
+      if (is_header(phase_last)) lane_through[lane].push_back(entry_field(phase_last, 2));
+      lane_queue[lane].push_back(phase_last);
+      pending++;
+    end
+    for (int lane = 0; lane < lane_total; lane++)
+      for (int index = 0; index < lane_gate[lane].size(); index++)
+        lane_gate[lane][index] = lane_gate[lane][index] >= depth ?
+                                 lane_through[lane][lane_gate[lane][index] - depth] : 0;
+
+    // beats
+    s_axis_tvalid = 1'b0;
+    presented = -1;
+    ready_seen = s_axis_tready;
+    progress_cycle = cycle;
+    while (pending > 0) begin
+      if (presented < 0 && (ready_seen || !reactive_late)) begin
+        presented = next_lane();
+        if (presented >= 0) drive_entry(lane_queue[presented][queue_head[presented]]);
+      end
+      ready_seen = s_axis_tready;
+      if (presented >= 0 && s_axis_tready) begin
+        int sent;
+        sent = lane_queue[presented][queue_head[presented]];
+        if (is_header(sent)) sent_through[presented] = entry_field(sent, 2);
+        last_sent[presented] = cycle;
+        queue_head[presented]++;
+        pending--;
+        presented = -1;
+        progress_cycle = cycle;
+        reactive_step();
+        s_axis_tvalid = 1'b0;
+      end else begin
+        reactive_step();
+      end
+    end
+
+    // rows of the phase
+    while (!phase_delivered()) reactive_step();
+    reactive_phases++;
+    if ((entry_field(entry, 1) & REACTIVE_MEASURE) != 0) measure_phase();
+  endtask
+
+  function automatic bit is_header(int entry);
+    return entry_memory[ENTRY_TOKENS*entry + 5][3];
+  endfunction
+
+  function automatic int phase_rows(int lane);
+    return lane_through[lane].size() > 0 ? lane_through[lane][lane_through[lane].size() - 1] : 0;
+  endfunction
+
+  function automatic bit phase_delivered();
+    for (int lane = 0; lane < lane_total; lane++)
+      if (delivered[lane] - phase_base[lane] < phase_rows(lane)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The lane with the fewest rows sent but not yet delivered goes first, and
+  // among equals the lowest lane.
+  function automatic int next_lane();
+    int chosen;
+    int least;
+    chosen = -1;
+    least = 0;
+    for (int lane = 0; lane < lane_total; lane++) begin
+      int work;
+      if (queue_head[lane] >= lane_queue[lane].size()) continue;
+      if (cycle - last_sent[lane] < REACTIVE_SPACING) continue;
+      if (delivered[lane] - phase_base[lane] < lane_gate[lane][queue_head[lane]]) continue;
+      work = sent_through[lane] - (delivered[lane] - phase_base[lane]);
+      if (chosen < 0 || work < least) begin
+        chosen = lane;
+        least = work;
+      end
+    end
+    return chosen;
+  endfunction
+
+  task automatic reactive_step();
+    step();
+    for (int lane = 0; lane < lane_total; lane++) begin
+      while (phase_noted[lane] < delivered[lane] - phase_base[lane]) begin
+        if (phase_noted[lane] < MAX_LANE_ROWS) phase_row_cycle[lane][phase_noted[lane]] = cycle;
+        phase_noted[lane]++;
+      end
+    end
+    if (cycle - progress_cycle > STALL_LIMIT) begin
+      for (int lane = 0; lane < lane_total; lane++)
+        $display("      lane %0d: %0d of %0d beats sent, %0d of %0d rows", lane, queue_head[lane],
+                 lane_queue[lane].size(), delivered[lane] - phase_base[lane], phase_rows(lane));
+      fail($sformatf("reactive phase %0d: no beat taken and no row delivered for %0d cycles",
+                     reactive_phases + 1, STALL_LIMIT));
+      abort = 1'b1;
+      step();
+    end
+  endtask
+
+  task automatic measure_phase();
+    int start;
+    int stop;
+    int rows;
+    real figure;
+    start = 0;
+    stop = 1 << 30;
+    for (int lane = 0; lane < lane_total; lane++) begin
+      int total;
+      total = phase_rows(lane);
+      if (total <= SUSTAINED_SKIP || total > MAX_LANE_ROWS) begin
+        fail($sformatf("lane %0d: %0d rows in reactive phase %0d", lane, total, reactive_phases));
+        return;
+      end
+      if (phase_row_cycle[lane][SUSTAINED_SKIP] > start) start = phase_row_cycle[lane][SUSTAINED_SKIP];
+      if (phase_row_cycle[lane][total - 1] < stop) stop = phase_row_cycle[lane][total - 1];
+    end
+    if ((stop - start) % 2 != 0) stop--;
+    if (stop <= start) begin
+      fail($sformatf("reactive phase %0d: no cycle in which every lane delivers", reactive_phases));
+      return;
+    end
+    rows = 0;
+    for (int lane = 0; lane < lane_total; lane++)
+      for (int row = 0; row < phase_rows(lane); row++)
+        if (phase_row_cycle[lane][row] >= start && phase_row_cycle[lane][row] < stop) rows++;
+    figure = 32.0 * rows / (stop - start);
+    $display("reactive phase %0d: cycles %0d to %0d, %0d rows, %0.3f weights a cycle",
+             reactive_phases, start, stop, rows, figure);
+    if (sustained_phases == 0 || figure < sustained_lowest) sustained_lowest = figure;
+    sustained_phases++;
+    if (figure < SUSTAINED_FLOOR)
+      fail($sformatf("reactive phase %0d: %0.3f weights a cycle, below %0.1f", reactive_phases,
+                     figure, SUSTAINED_FLOOR));
+  endtask
+
+  // ===========================================================================
   // Throughput over the steady window
   // ===========================================================================
 
@@ -842,6 +1033,7 @@ module wde_tb;
     // plusargs and files
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    reactive_late = $test$plusargs("dma=late");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (random_state == 0) random_state = 1;
     folder = {"tests/cases/", test_name};
@@ -885,6 +1077,10 @@ module wde_tb;
         KIND_HOLD: hold_request = entry_field(entry, 2);
         KIND_RANDOM: do_random(entry);
         KIND_COVER: do_cover(entry);
+        KIND_REACTIVE: begin
+          do_reactive(entry);
+          entry = phase_last;
+        end
         default: fail($sformatf("entry %0d: unknown kind", entry));
       endcase
     end
@@ -906,6 +1102,10 @@ module wde_tb;
     if (status_pointer < status_count)
       fail($sformatf("%0d of %0d status words delivered", status_pointer, status_count));
     if (measure_rows > 0 && !measured) measure();
+    if (sustained_phases > 0 && reactive_late)
+      $display("FIGURE sustained_late_weights_per_cycle %0.3f", sustained_lowest);
+    else if (sustained_phases > 0)
+      $display("FIGURE sustained_weights_per_cycle %0.3f", sustained_lowest);
   endtask
 
 endmodule

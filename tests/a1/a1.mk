@@ -9,10 +9,10 @@ A1_TB_DIR     = build/a1_tb
 A1_BENCH_DIR  = build/a1_bench
 A1_FAULTS_DIR = build/a1_faults
 
-# The runs of designs/wde_top_a1.json. Cases whose results do not change in
-# A1 keep their A0 folders.
-A1_RUNS = '+test=smoke' \
-          '+test=workload' \
+# The runs of designs/wde_top_a1.json, then those that its limit of twelve
+# runs leaves out. Cases whose results do not change in A1 keep their A0
+# folders.
+A1_RUNS = '+test=workload' \
           '+test=order +seed=3' \
           '+test=a1_config +seed=4' \
           '+test=a1_jobs +seed=5' \
@@ -22,7 +22,11 @@ A1_RUNS = '+test=smoke' \
           '+test=a1_random +seed=9' \
           '+test=a1_limits +seed=10' \
           '+test=a1_credit +seed=11' \
-          '+test=a1_flag +seed=12'
+          '+test=a1_flag +seed=12' \
+          '+test=late_padding'
+A1_MORE_RUNS = '+test=smoke' \
+               '+test=sustained' \
+               '+test=sustained +dma=late'
 
 .PHONY: a1-tb a1-bench a1-bench-fails
 
@@ -66,7 +70,7 @@ endef
 
 a1-bench: a1-rtl a1-tb
 	$(call a1_build,build/a1/rtl,$(A1_BENCH_DIR))
-	$(call a1_run,$(A1_BENCH_DIR),$(A1_RUNS))
+	$(call a1_run,$(A1_BENCH_DIR),$(A1_RUNS) $(A1_MORE_RUNS))
 
 # ---- Failing twins -----------------------------------------------------------
 
