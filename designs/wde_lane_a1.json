@@ -53,7 +53,6 @@
     "seconds": 40,
     "instance": "dut.u_lane_0",
     "plusargs": [
-      "+test=smoke",
       "+test=workload",
       "+test=order +seed=3",
       "+test=a1_config +seed=4",
@@ -61,10 +60,11 @@
       "+test=reset +seed=6",
       "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+99",
       "+test=a1_random +seed=8 +dma=late",
-      "+test=a1_random +seed=9",
       "+test=a1_limits +seed=10",
       "+test=a1_credit +seed=11",
-      "+test=a1_flag +seed=12"
+      "+test=a1_flag +seed=12",
+      "+test=late_padding",
+      "+test=sustained +dma=late"
     ]
   },
   "spec": "doc/interface.rst",

@@ -60,10 +60,10 @@
       "+test=reset +seed=6",
       "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+99",
       "+test=random +seed=8",
-      "+test=random +seed=9",
       "+test=limits +seed=10",
       "+test=late_padding",
-      "+test=sustained"
+      "+test=sustained",
+      "+test=sustained +dma=late"
     ]
   },
   "spec": "doc/interface.rst",

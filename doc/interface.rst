@@ -95,7 +95,7 @@ The fields of ``s_axis_tuser`` on a lane beat are given in the following table. 
 =======  ==================  ===========================================
 Bits     Field               Meaning
 =======  ==================  ===========================================
-2:0      ``substream``       value sub-stream number, 0 to ``DECODERS`` - 1
+2:0      ``substream``       value sub-stream number, 0 to ``DECODERS`` - 1, ignored on header beats
 3        ``header``          1 for a header beat, 0 for a value beat
 7:4      ``tag``             tile tag, copied to ``east_tag``
 9:8      ``layer``           layer of the tile's codes and values
@@ -131,7 +131,7 @@ A decoder reads the 16-bit window W at its bit pointer, the first bit of the win
 
 A sub-stream is one continuous bit stream across the rows and tiles of a job. Within a value beat the stream runs from 64-bit word 0 (``s_axis_tdata`` bits 63 to 0) to word 7, and within each 64-bit word from bit 63 down to bit 0. Beat b of a sub-stream holds stream bits 512b to 512b+511.
 
-A job ends with its tile whose ``job_end`` bit is set. After the job's last code the encoder pads every sub-stream with zero bits, at least 16 bits and up to a beat boundary, and the next job's first code starts at that boundary. A sub-stream whose last code ends within 16 bits of a beat boundary therefore gets a further padding beat, and a sub-stream that carries no code in a job gets one full padding beat. After the job's last row each decoder moves its bit pointer to the first beat boundary that lies at least 16 bits beyond the pointer, including when the pointer already lies on a boundary, and discards the beats that it passes.
+A job ends with its tile whose ``job_end`` bit is set. After the job's last code the encoder pads every sub-stream with zero bits, at least 16 bits and up to a beat boundary, and the next job's first code starts at that boundary. A sub-stream whose last code ends within 16 bits of a beat boundary therefore gets a further padding beat, and a sub-stream that carries no code in a job gets one full padding beat. After the job's last row each decoder moves its bit pointer to the first beat boundary that lies at least 16 bits beyond the pointer, including when the pointer already lies on a boundary, and discards the beats that it passes. A beat that the pointer passes before the beat reaches the lane is discarded when it arrives, and each decoder counts up to 65,535 such words.
 
 3.5 Order rules for the DMA
 ---------------------------
@@ -142,13 +142,16 @@ The beats of one lane must keep the following rules. They bound the lane's buffe
 2. Beat n of a sub-stream comes after the header beat of every row that reads a code bit from beat n-32 of that sub-stream. Where beat n-32 holds padding of a job, beat n also comes after the header beat of that job's last row. A stream buffer holds 32 beats.
 3. The header beats of a tile are in order. Configuration writes for an active lane come between tiles, after a tile's last header beat, in the order in which they are to take effect (section 6.3).
 4. The code limits, offsets and value table words that a tile uses are written before the tile's first header beat.
+5. At most 8,191 beats of a sub-stream that its decoder's pointer has passed at job ends are still to come.
 
-A lane holds four beats or writes in its input FIFO and two header beats in its header buffer, and each stream buffer holds 32 beats.
+A lane holds five beats or writes in its input FIFO and two header beats in its header buffer, and each stream buffer holds 32 beats.
 
 3.6 Throughput
 --------------
 
-A row with k nonzero weights takes max(1, ceil(k / ``DECODERS``)) cycles in its lane, and each row of a zero run takes one cycle, while the lane's buffers hold the data that the row needs. Rows follow each other without a gap across tiles of a job. For full rate the DMA sends no two beats to one lane within four cycles, and another order costs rate only. With exactly 8 nonzero weights in every row, each lane delivers a row every two cycles, and the engine delivers 128 weights a cycle.
+A row with k nonzero weights takes max(1, ceil(k / ``DECODERS``)) cycles in its lane, and each row of a zero run takes one cycle, while the lane's buffers hold the data that the row needs. Rows follow each other without a gap across tiles of a job. After a job end or a lane command that starts the lane, the first row that needs a decoder may start up to 6 cycles late while the decoder moves its pointer and refills. Configuration writes between two rows delay the later row by up to three cycles a write. A lane's link brings one beat every four cycles, so header beats with less than four cycles of work each leave gaps between rows, and a single one may delay the first row of the next header beat by one cycle.
+
+For full rate the DMA sends no two beats to one lane less than four cycles apart (beats in cycles n and n+4 are allowed), sends each value beat at most three header beats before the header beat of the first row whose decode window reaches into it, and keeps each lane at most three header beats ahead of the rows that it has delivered. This holds in both steppings, for tiles of any length and for the DMA of section 10.2. Another order costs rate only. With exactly 8 nonzero weights in every row, each lane delivers a row every two cycles, and the engine delivers 128 weights a cycle.
 
 4 Row output
 ============
@@ -187,9 +190,9 @@ Bits     Field
 5.2 Credits
 -----------
 
-A lane's input FIFO has four slots, one for each beat or write. After reset the top holds four credits for each lane. The top takes a credit for each beat that it accepts for the lane and for each write that the parser sends to it, and the lane pulses ``lnk_credit`` for one cycle for each slot that it frees. A credit returned in a cycle counts from the next cycle. The rule by which the counts hold back ``s_axis_tready`` is given for both steppings in section 10.1.
+A lane's input FIFO has five slots, one for each beat or write. After reset the top holds five credits for each lane. The top takes a credit for each beat that it accepts for the lane and for each write that the parser sends to it, and the lane pulses ``lnk_credit`` for one cycle for each slot that it frees. A credit returned in a cycle counts from the next cycle, and in its own cycle where a beat for the lane is transferred (section 10.1). The rule by which the counts hold back ``s_axis_tready`` is given for both steppings in section 10.1.
 
-Within the lane, each kind drains from the FIFO on its own: value beats into their stream buffer's write staging, header beats into the header buffer, and writes into the pending write register. A kind whose store is full holds only its own slot.
+Within the lane, each kind drains from the FIFO on its own: value beats into their stream buffer's write staging, header beats into the header buffer, and writes into the pending write register. The value beats of the four sub-streams drain side by side. A kind or sub-stream whose store is full holds only its own slot.
 
 6 Configuration
 ===============
@@ -197,7 +200,7 @@ Within the lane, each kind drains from the FIFO on its own: value beats into the
 6.1 Packets
 -----------
 
-A configuration packet is one or more beats with ``s_axis_tdest`` equal to 8, the last with ``s_axis_tlast`` high. A beat holds up to eight commands of two words, command c in words 2c and 2c+1. A command is present when ``s_axis_tkeep`` marks both of its words. Commands are executed in stream order, and a packet boundary has no other effect. The parser holds two beats in its queue.
+A configuration packet is one or more beats with ``s_axis_tdest`` equal to 8, the last with ``s_axis_tlast`` high. A beat holds up to eight commands of two words, command c in words 2c and 2c+1. A command is present when ``s_axis_tkeep`` marks all eight bytes of its two words, and is otherwise neither executed nor counted. Commands are executed in stream order, and a packet boundary has no other effect. The parser holds two beats in its queue.
 
 6.2 Commands
 ------------
@@ -269,7 +272,7 @@ Bits     Field           Meaning
 
 With ``rst_n`` low in cycles a to r-1 and high from cycle r, ``s_axis_tready`` is low in cycles a+1 to r+2, so no port accepts a transfer while the logic behind it is in reset, and it is high in cycle r+3. ``m_axis_status_tvalid`` and every ``east_valid`` bit are low in cycles a+2 to r+2, because they follow the top's reset register. A row on the east port in cycle a+1 is a complete row from before the reset, and a reply that is still being sent is cut off. Only ``s_axis_tready`` takes the ``rst_n`` pin into its register directly, so the pin's net stays short.
 
-A reset clears every beat, flit, write, row and reply in flight, the credit counts (to four for each lane and two for the parser), the buffer pointers, the lane configuration (disabled, sub-stream count 0), the lane status and the parser's counters. It keeps the code limits and offsets, the value tables and the data parts of the row and port registers, so configuration must be written again only where it is to change.
+A reset clears every beat, flit, write, row and reply in flight, the credit counts (to five for each lane and two for the parser), the buffer pointers, the lane configuration (disabled, sub-stream count 0), the lane status and the parser's counters. It keeps the code limits and offsets, the value tables and the data parts of the row and port registers, so configuration must be written again only where it is to change.
 
 9 Where requests meet
 =====================
@@ -302,7 +305,7 @@ Stepping A1 is the metal-only respin of stepping A0. It makes two changes. The s
 
 The stream input keeps the AXI4-Stream handshake of section 2.1 in both steppings. A beat is transferred only in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high, and the engine takes nothing from the port in a cycle with ``s_axis_tready`` low.
 
-Let c(d, n) be the credit count of destination d in cycle n, with d from 0 to 7 for the lanes and 8 for the parser. Let k(d, n) be 1 when a beat for d is transferred in cycle n or the parser sends a write to lane d in cycle n, and let r(d, n) be 1 when lane d pulses ``lnk_credit`` in cycle n or the parser frees a queue entry in cycle n. Then c(d, n+1) = c(d, n) - k(d, n) + r(d, n), with c = 4 for a lane and 2 for the parser after reset (sections 5.2 and 8).
+Let c(d, n) be the credit count of destination d in cycle n, with d from 0 to 7 for the lanes and 8 for the parser. Let k(d, n) be 1 when a beat for d is transferred in cycle n or the parser sends a write to lane d in cycle n, and let r(d, n) be 1 when lane d pulses ``lnk_credit`` in cycle n or the parser frees a queue entry in cycle n. Then c(d, n+1) = c(d, n) - k(d, n) + r(d, n), with c = 5 for a lane and 2 for the parser after reset (sections 5.2 and 8).
 
 ``s_axis_tready`` is high in cycle n+1 exactly when every condition in the following table holds in cycle n. Only the lane threshold differs between the steppings.
 
@@ -312,33 +315,33 @@ Condition in cycle n                               A0              A1
 ``rst_n`` high, neither reset register in reset    required        required
 no configuration write staged in the parser        required        required
 skid register free in cycle n+1                    required        required
-c(d, n) - k(d, n) for each lane d                  1 or more       2 or more
-c(8, n) - k(8, n) for the parser                   1 or more       1 or more
+min(c(d, n), c(d, n+1)) for each lane d            1 or more       2 or more
+min(c(8, n), c(8, n+1)) for the parser             1 or more       1 or more
 =================================================  ==============  ==============
 
-A credit returned in cycle n does not enter the rule before cycle n+1. A parser write to lane d goes out only in a cycle with ``s_axis_tready`` low and c(d, n) of 1 or more, in both steppings, so no cycle takes two credits from one destination. In A1 stream beats therefore never take a lane's last credit, and only a configuration write can fill the last slot of a lane's input FIFO. The reset timing of section 8 is unchanged, because every count returns to its reset value.
+A credit returned in cycle n thus enters the rule in cycle n only together with a take from the same destination, and otherwise from cycle n+1. A parser write to lane d goes out only in a cycle with ``s_axis_tready`` low and c(d, n) of 1 or more, in both steppings, so no cycle takes two credits from one destination. In A1 stream beats therefore never take a lane's last credit, and only a configuration write can fill the last slot of a lane's input FIFO. The reset timing of section 8 is unchanged, because every count returns to its reset value.
 
 10.2 A DMA that answers ready a cycle later
 -------------------------------------------
 
 A DMA that samples ``s_axis_tready`` in a register sees the fall of ``s_axis_tready`` in cycle n+1 only in cycle n+2, so it may present one more beat, with ``s_axis_tvalid`` high, in cycle n+1. That beat is not transferred in cycle n+1. The DMA must keep it on the port, with ``s_axis_tvalid`` high and ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tuser``, ``s_axis_tdest`` and ``s_axis_tlast`` unchanged, until a cycle with ``s_axis_tready`` high, in which it is transferred like any other beat. The engine neither takes nor drops the beat while ``s_axis_tready`` is low. It cannot take it, because the input and skid registers are sure to have room only in a cycle with ``s_axis_tready`` high, and a staged configuration write may take a lane's credit in any cycle with ``s_axis_tready`` low. A DMA that withdraws or replaces such a beat loses it, in A0 and A1 alike.
 
-The following table follows lane 0 through a burst from such a DMA in A1. Every other lane holds four credits, and lane 0 returns one credit in cycle m.
+The following table follows lane 0 through a burst from such a DMA in A1. Every other lane holds five credits, and lane 0 returns one credit in cycle m.
 
 =========  ==========  ===================  ===============================  ===========  ==========
 Cycle      c(0, n)     ``s_axis_tready``    DMA at the port                  Transfer     k(0, n)
 =========  ==========  ===================  ===============================  ===========  ==========
-n          3           1                    beat A for lane 0                A            1
-n+1        2           1                    beat B for lane 0                B            1
-n+2        1           0                    beat C for lane 0, sent late     none         0
-n+3        1           0                    beat C held                      none         0
-m          1           0                    beat C held, credit returned     none         0
-m+1        2           0                    beat C held                      none         0
-m+2        2           1                    beat C held                      C            1
-m+3        1           0                    next beat or idle                none         0
+n          4           1                    beat A for lane 0                A            1
+n+1        3           1                    beat B for lane 0                B            1
+n+2        2           1                    beat C for lane 0                C            1
+n+3        1           0                    beat D for lane 0, sent late     none         0
+n+4        1           0                    beat D held                      none         0
+m          1           0                    beat D held, credit returned     none         0
+m+1        2           1                    beat D held                      D            1
+m+2        1           0                    next beat or idle                none         0
 =========  ==========  ===================  ===============================  ===========  ==========
 
-The following table gives the credit argument for any order of beats and writes. A lane's entries are the beats and writes that have taken one of its credits and whose FIFO slot is not yet freed, in the input, skid and holder registers, on the link or in the input FIFO. They number 4 - c(d, n), so the FIFO can overrun only through a credit taken at c(d, n) = 0.
+The following table gives the credit argument for any order of beats and writes. A lane's entries are the beats and writes that have taken one of its credits and whose FIFO slot is not yet freed, in the input, skid and holder registers, on the link or in the input FIFO. They number 5 - c(d, n), so the FIFO can overrun only through a credit taken at c(d, n) = 0.
 
 ===================================================================  ==========  ==========
 Quantity                                                             A0          A1
@@ -347,13 +350,13 @@ c(d, n) in a cycle with ``s_axis_tready`` high                       1 or more  
 c(d, n+1) after a beat for lane d in that cycle                      0 or more   1 or more
 c(d, n) needed by a parser write to lane d                           1 or more   1 or more
 lowest count that stream beats alone can reach                       0           1
-lane entries held by stream beats, at most                           4           3
+lane entries held by stream beats, at most                           5           4
 beats transferred in a cycle with ``s_axis_tready`` low              none        none
 ===================================================================  ==========  ==========
 
-The first row holds because the ready register was set from c(d, n-1) - k(d, n-1), and c(d, n) is at least that value. No credit is therefore taken at zero, and no lane's input FIFO overruns. Every beat that the DMA presents is either transferred against a credit or held on the port, so no beat is lost. Change 1 adds no wait inside the engine. It withholds beats as a DMA may do at any time by holding ``s_axis_tvalid`` low, every lane frees its slots without further beats as in A0, and ``s_axis_tready`` rises again once every lane holds two credits.
+The first row holds because the ready register was set from the smaller of c(d, n-1) and c(d, n-1) - k(d, n-1) + r(d, n-1), and the latter is c(d, n). No credit is therefore taken at zero, and no lane's input FIFO overruns. Every beat that the DMA presents is either transferred against a credit or held on the port, so no beat is lost. Change 1 adds no wait inside the engine. It withholds beats as a DMA may do at any time by holding ``s_axis_tvalid`` low, every lane frees its slots without further beats as in A0, and ``s_axis_tready`` rises again once every lane holds two credits.
 
-While a lane frees no slot, for example in a long zero run with its header buffer full, the input stalls in A1 once three beats for that lane are held in the engine, where A0 holds four. A burst to one lane therefore stalls the input one beat sooner in A1.
+While a lane frees no slot, for example in a long zero run with its header buffer full, the input stalls in A1 once four beats for that lane are held in the engine, where A0 holds five. A burst to one lane therefore stalls the input one beat sooner in A1.
 
 10.3 Invalid-code flag
 ----------------------

@@ -99,8 +99,8 @@ The following table lists the lane's units. Its figures are estimates. Area coun
 ======================================  =====================================================  =======  =======  ===========
 Unit                                    Content                                                Flops    Cells    Area (um2)
 ======================================  =====================================================  =======  =======  ===========
-Link input FIFO                         16 flits (four beats) with kind, mask and sideband     2,600    3,600    1,048
-Buffer control                          write staging, pointers, refill prefetch               900      1,500    388
+Link input FIFO                         20 flits (five beats) with kind, mask and sideband     3,250    5,000    1,360
+Buffer control                          write staging, pointers, skip count, refill prefetch   970      1,800    437
 Decoders (4)                            window, loop, index, byte select, clock gate           1,000    10,000   1,265
 Code limits                             4 layers x 16 lengths x (17-bit limit, 8-bit offset)   1,600    2,400    663
 Header buffer and bitmap parser         32 header words, prefix count, sequencer               1,100    2,300    521
@@ -108,10 +108,14 @@ Configuration                           pending write register, lane configurati
 Scatter network                         32 byte multiplexers from four values                  0        1,200    120
 Row registers                           assembly and output rows, tag, scale, clock gated      560      900      238
 Status                                  lane flags, reserved flag bit                          20       100      15
-Total                                                                                          7,880    22,200   4,304
+Total                                                                                          8,600    23,900   4,665
 ======================================  =====================================================  =======  =======  ===========
 
-The link input FIFO drains by kind on arrival. Value beats go to the write staging of their stream buffer, header beats to the header buffer and writes to the pending write register, and a kind whose store is full holds only its own slot.
+The link input FIFO drains by kind on arrival. Value beats go to the write staging of their stream buffer, header beats to the header buffer and writes to the pending write register, and a kind whose store is full holds only its own slot. Each sub-stream drains its oldest value beat into its own staging register, one word a cycle, so the four sub-streams drain side by side.
+
+The FIFO has five slots. A value beat holds its credit for 12 cycles from its transfer at the pins to its credit pulse: the input register, the holder's first flit, the link and lane input registers, eight words of drain and the credit register. With one beat every four cycles a lane therefore needs three credits for a burst of value beats, which its four sub-streams send together when they cross their beat boundaries. A DMA that keeps the lane three header beats ahead leaves the third header beat in a slot until a half of the header buffer frees, and stepping A1 keeps one credit in reserve. Four slots held the input of every lane behind one lane's burst in A1 (100 to 106 weights a cycle with tiles of 16 to 64 rows), and five slots with the side-by-side drain and the ready rule of section 4.3 give 128.
+
+After a job end a decoder's read pointer can jump past words that have not reached the lane. The write pointer then moves to the same beat boundary, and a 16-bit skip count holds the passed words, which the write staging drops as they arrive. The count bounds how far a sub-stream's padding beats may lag at 8,191 beats, order rule 5 of the Mangalia-WDE Interface and Register Specification, section 3.5.
 
 A configuration write waits in the pending write register while later beats still reach their buffers. It takes effect between rows, as the Mangalia-WDE Interface and Register Specification, section 6.3, states. A limit write commits at the end of cycle t+1 at the earliest and a table write reaches the macros in cycle t+2 at the earliest, after the last table read of the row before it.
 
@@ -121,7 +125,7 @@ A configuration write waits in the pending write register while later beats stil
 4.1 Input and skid registers
 ----------------------------
 
-Every input beat is registered at the west edge. A skid register behind the input register takes the beat that arrives while the input register waits, either for a busy lane holder or for the parser to send an earlier configuration write. Full rate needs the DMA to rotate its beats over the lanes, so that no lane receives a second beat within four cycles. Another order costs rate, never data.
+Every input beat is registered at the west edge. A skid register behind the input register takes the beat that arrives while the input register waits, either for a busy lane holder or for the parser to send an earlier configuration write. Full rate needs the DMA to rotate its beats over the lanes, so that no lane receives two beats less than four cycles apart, in the order that the Mangalia-WDE Interface and Register Specification, section 3.6, gives. Another order costs rate, never data.
 
 4.2 Lane holders and links
 --------------------------
@@ -131,9 +135,9 @@ Each lane has a holder of one beat in the west column beside it. The holder send
 4.3 Credits and the ready term
 ------------------------------
 
-The distributor keeps nine credit counts, one for each lane (four after reset) and one for the parser (two after reset). Each count is a thermometer code in flops placed beside the ``s_axis_tready`` register at the middle of the west edge. A count falls for each beat or write sent to its destination and rises for each credit returned, counting from the next cycle.
+The distributor keeps nine credit counts, one for each lane (five after reset) and one for the parser (two after reset). Each count is a thermometer code in flops placed beside the ``s_axis_tready`` register at the middle of the west edge. A count falls for each beat or write sent to its destination and rises for each credit returned, counting from the next cycle.
 
-The ``s_axis_tready`` register is set when the skid register will be free and every destination keeps at least one credit after this cycle's transfer. For each destination the term takes the "two or more" bit of its count when this cycle's beat goes there, and the "one or more" bit otherwise. The late inputs ``s_axis_tvalid`` and ``s_axis_tdest`` enter only at the last gates of the cone, as selects.
+The ``s_axis_tready`` register is set when the skid register will be free and every destination keeps at least one credit after this cycle's transfer. For each destination the term takes the "one or more" bit of its count when no beat goes there in this cycle. When the beat goes there, it takes the "one or more" bit if the destination returns a credit in the same cycle and the "two or more" bit otherwise, so that a lane at its threshold takes a beat in each cycle that frees a slot. The credit pulses come from lane registers early in the cycle and select first. The late inputs ``s_axis_tvalid`` and ``s_axis_tdest`` enter only at the last gates of the cone, as selects.
 
 4.4 Configuration parser and status
 -----------------------------------
@@ -154,7 +158,7 @@ The following table lists the top's own units. Its figures are estimates, and th
 Unit                         Content                                              Flops    Cells    Area (um2)
 ===========================  ===================================================  =======  =======  ===========
 Input and skid registers     two beats of 614 bits                                1,228    1,900    515
-Credit counts, ready term    eight counts of 4 bits, one of 2 bits                34       150      24
+Credit counts, ready term    eight counts of 5 bits, one of 2 bits                42       180      33
 Lane holders (8)             one beat of 556 bits each                            4,448    6,200    1,796
 Link registers (8)           one flit of 163 bits each                            1,304    1,950    540
 Configuration parser         queue of two beats of 520 bits, decode, counters     1,104    1,850    477
@@ -288,7 +292,7 @@ The kit has no MUX2 cell, and an ``AO22x1`` with a spare inverter of its own sta
 
 Stepping A1 makes two changes, each within 30 gates, on metal and vias alone. The ECO is a Tcl stage on the routed A0 database, and the RTL change is a patch in ``eco/`` for the equivalence proof.
 
-Change 1 makes the distributor withhold ``s_axis_tready`` while any lane has fewer than two credits, instead of one. In the RTL each lane's select moves both inputs one bit up its thermometer count, from "two or more" to "three or more" and from "one or more" to "two or more". The parser is no lane, and its term keeps its threshold of one credit.
+Change 1 makes the distributor withhold ``s_axis_tready`` while any lane has fewer than two credits, instead of one. In the RTL each lane's selects move every count input one bit up its thermometer count, from "two or more" to "three or more" and from "one or more" to "two or more". The parser is no lane, and its term keeps its threshold of one credit.
 
 The synthesized top keeps no select of two inputs per lane. Synthesis merges the terms of different lanes into one gate (lanes 0 and 4 share an ``AO21``), reads either phase of a count bit, and lets the parser's write issue read bit 0 in gates that the cone shares with the counts and the holders. The ECO therefore works on the cone's private gates, those that drive only the ready register or other private gates. Every input of a private gate that reads bit 0 or 1 of a lane moves to bit 1 or 2 of that lane in the same phase, and where that phase of the new bit has no net, a spare inverter makes it. The shared write-issue gates keep bit 0. A write goes out only while one is staged, and a staged write holds the ready register low by itself, so their inputs do not reach it. On the synthesized top, and on a trial top placed and at global route (run A1-03), this moves 18 pins on 14 cells and takes one spare inverter, 15 gates in all. The moved inputs are early signals, and the late part of the cone keeps its wires.
 

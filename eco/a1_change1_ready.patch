@@ -1,3 +1,8 @@
+# ==============================================================================
+# a1_change1_ready.patch
+# Stepping A1 change 1, ready keeps a lane credit
+# ==============================================================================
+
 --- a/rtl/wde_credit_counter.sv
 +++ b/rtl/wde_credit_counter.sv
 @@ -11,7 +11,8 @@
@@ -29,9 +34,9 @@
    logic [DESTINATIONS-1:0] two_or_more;
 +  logic [DESTINATIONS-1:0] three_or_more;
    logic [DESTINATIONS-1:0] keeps_if_take;
-   logic [DESTINATIONS-1:0] keeps_if_none;
    logic [DESTINATIONS-1:0] keeps_credit;
-@@ -62,12 +63,13 @@
+   logic                    skid_free_next;
+@@ -61,12 +62,13 @@
      wde_credit_counter #(
        .DEPTH (wde_pkg::LINK_SLOTS)
      ) u_count (
@@ -51,7 +56,7 @@
      );
    end
  
-@@ -75,28 +77,32 @@
+@@ -74,12 +76,13 @@
    wde_credit_counter #(
      .DEPTH (2)
    ) u_parser_count (
@@ -71,30 +76,26 @@
    );
  
    assign lane_credit_available = one_or_more[7:0];
- 
-   // Threshold select
-   // Each count is judged after this cycle's take and return. The take
--  // selects last, because it follows the late stream inputs. Keep the
--  // thermometer flops and these selects as they are for the metal-only change
--  // of stepping A1, which moves each data input of a lane's selects one bit up
--  // its count.
-+  // selects last, because it follows the late stream inputs. Stepping A1
-+  // keeps one credit of every lane in reserve by moving each data input of a
-+  // lane's selects one bit up its count. The parser keeps a threshold of one
-+  // credit.
+@@ -88,14 +91,16 @@
+   // A credit returned in the cycle of a beat for the same destination counts
+   // at once, so that a lane at its threshold takes a beat in each cycle that
+   // returns one. The take selects last, because it follows the late stream
+-  // inputs. Keep the thermometer flops and these selects as they are for the
+-  // metal-only change of stepping A1, which moves each count input of a
+-  // lane's selects one bit up its count.
++  // inputs. Stepping A1 keeps one credit of every lane in reserve by moving
++  // each count input of a lane's selects one bit up its count. The parser
++  // keeps a threshold of one credit.
    always_comb begin
 -    for (int d = 0; d < DESTINATIONS; d++) begin
 -      keeps_if_take[d] = returned[d] ? one_or_more[d] : two_or_more[d];
--      keeps_if_none[d] = returned[d] | one_or_more[d];
--      keeps_credit[d]  = take[d] ? keeps_if_take[d] : keeps_if_none[d];
+-      keeps_credit[d]  = take[d] ? keeps_if_take[d] : one_or_more[d];
 +    for (int j = 0; j < 8; j++) begin
 +      keeps_if_take[j] = returned[j] ? two_or_more[j] : three_or_more[j];
-+      keeps_if_none[j] = returned[j] ? one_or_more[j] : two_or_more[j];
-+      keeps_credit[j]  = take[j] ? keeps_if_take[j] : keeps_if_none[j];
++      keeps_credit[j]  = take[j] ? keeps_if_take[j] : two_or_more[j];
      end
 +    keeps_if_take[PARSER] = returned[PARSER] ? one_or_more[PARSER] : two_or_more[PARSER];
-+    keeps_if_none[PARSER] = returned[PARSER] | one_or_more[PARSER];
-+    keeps_credit[PARSER]  = take[PARSER] ? keeps_if_take[PARSER] : keeps_if_none[PARSER];
++    keeps_credit[PARSER]  = take[PARSER] ? keeps_if_take[PARSER] : one_or_more[PARSER];
    end
  
    // Ready register

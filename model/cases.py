@@ -1346,11 +1346,15 @@ def case_late_padding(seed=1313):
     program.reset(8)
     layers = standard_layers(random)
 
-    # 65 jobs in lane 0, then 300 in lane 1
+    # 65 jobs in lane 0, then 300 in lane 1. A lane drops a passed word a
+    # cycle in each sub-stream, so its last padding beats stay in the lane for
+    # about 50 cycles after the input goes quiet, and the reply waits longer.
     for lane, jobs in ((0, 65), (1, 300)):
         setup(program, layers, lanes=1 << lane)
         padding_jobs(program, lane, jobs)
-        quiet_status(program)
+        program.barrier(quiet=128)
+        program.status()
+        program.barrier()
     program.situation["late_padding"] = {0: 65, 1: 300}
     program.cycle_limit = 30000
     program.build(policy="late")

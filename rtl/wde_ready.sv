@@ -38,7 +38,6 @@ module wde_ready (
   logic [DESTINATIONS-1:0] one_or_more;
   logic [DESTINATIONS-1:0] two_or_more;
   logic [DESTINATIONS-1:0] keeps_if_take;
-  logic [DESTINATIONS-1:0] keeps_if_none;
   logic [DESTINATIONS-1:0] keeps_credit;
   logic                    skid_free_next;
   logic                    ready_next;
@@ -86,16 +85,16 @@ module wde_ready (
   assign lane_credit_available = one_or_more[7:0];
 
   // Threshold select
-  // Each count is judged after this cycle's take and return. The take
-  // selects last, because it follows the late stream inputs. Keep the
-  // thermometer flops and these selects as they are for the metal-only change
-  // of stepping A1, which moves each data input of a lane's selects one bit up
-  // its count.
+  // A credit returned in the cycle of a beat for the same destination counts
+  // at once, so that a lane at its threshold takes a beat in each cycle that
+  // returns one. The take selects last, because it follows the late stream
+  // inputs. Keep the thermometer flops and these selects as they are for the
+  // metal-only change of stepping A1, which moves each count input of a
+  // lane's selects one bit up its count.
   always_comb begin
     for (int d = 0; d < DESTINATIONS; d++) begin
       keeps_if_take[d] = returned[d] ? one_or_more[d] : two_or_more[d];
-      keeps_if_none[d] = returned[d] | one_or_more[d];
-      keeps_credit[d]  = take[d] ? keeps_if_take[d] : keeps_if_none[d];
+      keeps_credit[d]  = take[d] ? keeps_if_take[d] : one_or_more[d];
     end
   end
 

@@ -43,7 +43,7 @@ module wde_tb;
   // delivered this many rows of the phase, because the lanes fill their first
   // header beats through one port and lose cycles while they do.
   localparam int SUSTAINED_SKIP = 96;
-  localparam real SUSTAINED_FLOOR = 127.0;
+  localparam real SUSTAINED_FLOOR = 127.9;
 
   // ===========================================================================
   // Device under test
