@@ -165,3 +165,78 @@ The Murphi models of the ordering rules (``model/murphi``, run by ``make model``
      - A stop command, a start command and the next job's first value beat reach an active lane back to back. The stop waits in the pending write register, the value beat passes into its buffer, the stop then empties the buffers, and the started lane waits for a beat that never comes.
      - Fixed in the specification. Beats that reach an active lane after a lane command wait in the input FIFO until that command has taken effect (section 6.3).
      - ``wde_lane_pipeline`` model, and ``test=jobs`` (every lane stopped behind an open job, started, and given the next job's first value beat at once)
+
+4 Findings on the changes after the freeze
+==========================================
+
+Two failing tests changed the RTL after the freeze (Mangalia-WDE Design Plan, section 15), and the changed plan was reviewed again in the same way, from the requirements, the plan and the specification alone. The following table lists both faults and the review's findings. Findings 3 to 12 are the review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - **Lane stops on late padding beats.** Lane 0 gets 65 one-row jobs, then the 260 padding beats of their sub-streams. The stream buffer took a beat as behind its decoder's pointer from the top bit of a 10-bit pointer difference, so at a lead of 65 beats the staged word was neither written nor dropped, and the input stalled for good.
+     - high
+     - The write pointer never trails the read pointer. A job end that passes words not yet written moves it with the read pointer and counts the passed words in a 16-bit skip count, which the write staging drops (design plan, section 3.3; order rule 5).
+     - ``test=late_padding`` (65 jobs in lane 0, 300 in lane 1), fails on the RTL of the freeze
+   * - 2
+     - **Stepping A1 below full rate.** Eight lanes, rows of 8 nonzeros in tiles of 16 to 64 rows, the DMA three header beats ahead with value beats just in time and four-cycle spacing: A1 delivered 92.7 to 106 weights a cycle, because a lane held only three beats between the pins and its FIFO and drained one word a cycle from one slot at a time.
+     - high
+     - Five FIFO slots and credits, each sub-stream drained side by side, and a ready rule that counts a credit returned with a take (design plan, sections 3.3 and 4.3).
+     - ``test=sustained`` on-time and with ``+dma=late`` in both steppings (128.000), A1 fails it on the RTL of the freeze
+   * - 3
+     - **Lane chains over 500 flops.** The plan's unit table (8,600 flops) with 100 spare flops gives 512 flops a chain on 17 chains.
+     - high
+     - None needed on the measured netlist: 8,290 flops after synthesis and 170 spare sets give 498 a chain at most (design plan, section 14.10).
+     - the lane's chain check after placement (``make check-targets-lane``)
+   * - 4
+     - **Skip count full at the limit of order rule 5.** With 8,191 padding beats still to come and one more already in the input FIFO, a job end needs 65,536 words.
+     - medium
+     - Rule 5 allows 8,186 padding beats still to be sent, and section 3.4 counts words in the FIFO and the write staging too, so the count holds the rule's beats and the FIFO's five.
+     - not run at the limit, ``test=late_padding`` covers 300 jobs
+   * - 5
+     - **Stop with padding still owed.** A lane stopped while its sub-streams owe padding beats, then started, takes owed beats sent after the start as the new job's data.
+     - medium
+     - A stop and a reset clear the skip counts, and padding beats that a stopped lane owes must come before the command that starts it (section 3.4).
+     - none
+   * - 6
+     - **A1 burst behind a waiting header beat.** With a header beat waiting for the header buffer, four value beats four cycles apart hold the input of every lane for 8 of 18 cycles.
+     - medium
+     - None. The full-rate order of section 3.6 sends value beats just before the header beat that needs them and was measured at full rate. Other orders cost rate only.
+     - ``test=sustained`` in A1 (128.000)
+   * - 7
+     - **Full-rate claim too wide.** Codes over 12 bits or tiles under 7 rows need more than one beat a cycle at the port, and the order gave no lower bound on the DMA's lead.
+     - medium
+     - Section 3.6 states codes of at most 12 bits on average, tiles of 16 rows or more and a DMA that sends each header beat once its gate opens.
+     - ``test=sustained`` (codes of about 6.3 bits, tiles of 16 to 64 rows)
+   * - 8
+     - **Ready rule stated two ways.** The worked table of section 10.2 raised ready one cycle after a credit returned with no take, which the rule of section 10.1 does not allow.
+     - medium
+     - The table follows the rule of section 10.1, and the design plan, section 4.3, states the same rule.
+     - ``test=a1_credit`` (probes at one and two credits, late-ready DMA)
+   * - 9
+     - **A1 change 1 on the new cone.** Synthesis may share a lane's ready term with the next-state logic of its count, where moving private gates alone would let a stream beat take the reserve credit.
+     - medium
+     - To be counted on the new top, with the equivalence proof of the A1 top and ``make gate-count-top``.
+     - open
+   * - 10
+     - **Late-ready DMA and change 1.** A DMA that holds its beat never uses the reserve credit, and one that counts a beat as taken on the previous cycle's ready loses it.
+     - medium
+     - None. Section 10.2 states the handshake that the engine supports, in which the DMA holds its beat.
+     - ``+dma=late`` runs
+   * - 11
+     - **Lane outline above its goal.** The lane of 370.008 x 64.26 um (23,777 um2) lies above the outline goal of 22,150 to 22,800 um2, and the top leaves 66 um2 of its goal.
+     - medium
+     - The outline goal was set from the area at the freeze, and the lane keeps 53% (design plan, section 6.1). The goal stands open in ``signoff/pending``.
+     - lane run 032
+   * - 12
+     - **Smaller gaps.** The plan kept the freeze outline in sections 6, 14.3 and 15, did not say whether a staged word at a jump counts as passed, and does not time the credit pulses that now enter the ready cone.
+     - low
+     - Sections 6, 14.3, 14.10 and 15 give the new outline and flops, and section 3.4 of the specification counts a staged word as passed. The credit pulses are timed with the new top.
+     - open for the timing

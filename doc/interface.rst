@@ -131,7 +131,7 @@ A decoder reads the 16-bit window W at its bit pointer, the first bit of the win
 
 A sub-stream is one continuous bit stream across the rows and tiles of a job. Within a value beat the stream runs from 64-bit word 0 (``s_axis_tdata`` bits 63 to 0) to word 7, and within each 64-bit word from bit 63 down to bit 0. Beat b of a sub-stream holds stream bits 512b to 512b+511.
 
-A job ends with its tile whose ``job_end`` bit is set. After the job's last code the encoder pads every sub-stream with zero bits, at least 16 bits and up to a beat boundary, and the next job's first code starts at that boundary. A sub-stream whose last code ends within 16 bits of a beat boundary therefore gets a further padding beat, and a sub-stream that carries no code in a job gets one full padding beat. After the job's last row each decoder moves its bit pointer to the first beat boundary that lies at least 16 bits beyond the pointer, including when the pointer already lies on a boundary, and discards the beats that it passes. A beat that the pointer passes before the beat reaches the lane is discarded when it arrives, and each decoder counts up to 65,535 such words.
+A job ends with its tile whose ``job_end`` bit is set. After the job's last code the encoder pads every sub-stream with zero bits, at least 16 bits and up to a beat boundary, and the next job's first code starts at that boundary. A sub-stream whose last code ends within 16 bits of a beat boundary therefore gets a further padding beat, and a sub-stream that carries no code in a job gets one full padding beat. After the job's last row each decoder moves its bit pointer to the first beat boundary that lies at least 16 bits beyond the pointer, including when the pointer already lies on a boundary, and discards the beats that it passes. A word that the pointer passes before the word has been written into the stream buffer, whether it is still to come, in the input FIFO or in the write staging, is discarded when it gets there. Each decoder counts up to 65,535 such words, which covers the beats that order rule 5 allows and the five that the input FIFO holds. A stop and a reset clear the counts, so padding beats that a stopped lane still owes must come before the lane command that starts it again.
 
 3.5 Order rules for the DMA
 ---------------------------
@@ -142,7 +142,7 @@ The beats of one lane must keep the following rules. They bound the lane's buffe
 2. Beat n of a sub-stream comes after the header beat of every row that reads a code bit from beat n-32 of that sub-stream. Where beat n-32 holds padding of a job, beat n also comes after the header beat of that job's last row. A stream buffer holds 32 beats.
 3. The header beats of a tile are in order. Configuration writes for an active lane come between tiles, after a tile's last header beat, in the order in which they are to take effect (section 6.3).
 4. The code limits, offsets and value table words that a tile uses are written before the tile's first header beat.
-5. At most 8,191 beats of a sub-stream that its decoder's pointer has passed at job ends are still to come.
+5. At any time, at most 8,186 padding beats of a sub-stream whose job's last header beat has been sent are still to be sent.
 
 A lane holds five beats or writes in its input FIFO and two header beats in its header buffer, and each stream buffer holds 32 beats.
 
@@ -151,7 +151,7 @@ A lane holds five beats or writes in its input FIFO and two header beats in its 
 
 A row with k nonzero weights takes max(1, ceil(k / ``DECODERS``)) cycles in its lane, and each row of a zero run takes one cycle, while the lane's buffers hold the data that the row needs. Rows follow each other without a gap across tiles of a job. After a job end or a lane command that starts the lane, the first row that needs a decoder may start up to 6 cycles late while the decoder moves its pointer and refills. Configuration writes between two rows delay the later row by up to three cycles a write. A lane's link brings one beat every four cycles, so header beats with less than four cycles of work each leave gaps between rows, and a single one may delay the first row of the next header beat by one cycle.
 
-For full rate the DMA sends no two beats to one lane less than four cycles apart (beats in cycles n and n+4 are allowed), sends each value beat at most three header beats before the header beat of the first row whose decode window reaches into it, and keeps each lane at most three header beats ahead of the rows that it has delivered. This holds in both steppings, for tiles of any length and for the DMA of section 10.2. Another order costs rate only. With exactly 8 nonzero weights in every row, each lane delivers a row every two cycles, and the engine delivers 128 weights a cycle.
+For full rate the DMA sends no two beats to one lane less than four cycles apart (beats in cycles n and n+4 are allowed), sends each value beat at most three header beats before the header beat of the first row whose decode window reaches into it, and keeps each lane three header beats ahead of the rows that it has delivered, sending a header beat once the rows of the header beat three places before it have left the east port. With exactly 8 nonzero weights in every row, codes of at most 12 bits on average and tiles of 16 rows or more, each lane then delivers a row every two cycles, and the engine delivers 128 weights a cycle, in both steppings and with the DMA of section 10.2. The port carries one beat a cycle, so longer codes or shorter tiles cost rate, as does another order.
 
 4 Row output
 ============
@@ -272,7 +272,7 @@ Bits     Field           Meaning
 
 With ``rst_n`` low in cycles a to r-1 and high from cycle r, ``s_axis_tready`` is low in cycles a+1 to r+2, so no port accepts a transfer while the logic behind it is in reset, and it is high in cycle r+3. ``m_axis_status_tvalid`` and every ``east_valid`` bit are low in cycles a+2 to r+2, because they follow the top's reset register. A row on the east port in cycle a+1 is a complete row from before the reset, and a reply that is still being sent is cut off. Only ``s_axis_tready`` takes the ``rst_n`` pin into its register directly, so the pin's net stays short.
 
-A reset clears every beat, flit, write, row and reply in flight, the credit counts (to five for each lane and two for the parser), the buffer pointers, the lane configuration (disabled, sub-stream count 0), the lane status and the parser's counters. It keeps the code limits and offsets, the value tables and the data parts of the row and port registers, so configuration must be written again only where it is to change.
+A reset clears every beat, flit, write, row and reply in flight, the credit counts (to five for each lane and two for the parser), the buffer pointers and skip counts, the lane configuration (disabled, sub-stream count 0), the lane status and the parser's counters. It keeps the code limits and offsets, the value tables and the data parts of the row and port registers, so configuration must be written again only where it is to change.
 
 9 Where requests meet
 =====================
@@ -337,8 +337,9 @@ n+2        2           1                    beat C for lane 0                C  
 n+3        1           0                    beat D for lane 0, sent late     none         0
 n+4        1           0                    beat D held                      none         0
 m          1           0                    beat D held, credit returned     none         0
-m+1        2           1                    beat D held                      D            1
-m+2        1           0                    next beat or idle                none         0
+m+1        2           0                    beat D held                      none         0
+m+2        2           1                    beat D held                      D            1
+m+3        1           0                    next beat or idle                none         0
 =========  ==========  ===================  ===============================  ===========  ==========
 
 The following table gives the credit argument for any order of beats and writes. A lane's entries are the beats and writes that have taken one of its credits and whose FIFO slot is not yet freed, in the input, skid and holder registers, on the link or in the input FIFO. They number 5 - c(d, n), so the FIFO can overrun only through a credit taken at c(d, n) = 0.

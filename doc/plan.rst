@@ -115,7 +115,7 @@ The link input FIFO drains by kind on arrival. Value beats go to the write stagi
 
 The FIFO has five slots. A value beat holds its credit for 12 cycles from its transfer at the pins to its credit pulse: the input register, the holder's first flit, the link and lane input registers, eight words of drain and the credit register. With one beat every four cycles a lane therefore needs three credits for a burst of value beats, which its four sub-streams send together when they cross their beat boundaries. A DMA that keeps the lane three header beats ahead leaves the third header beat in a slot until a half of the header buffer frees, and stepping A1 keeps one credit in reserve. Four slots held the input of every lane behind one lane's burst in A1 (100 to 106 weights a cycle with tiles of 16 to 64 rows), and five slots with the side-by-side drain and the ready rule of section 4.3 give 128.
 
-After a job end a decoder's read pointer can jump past words that have not reached the lane. The write pointer then moves to the same beat boundary, and a 16-bit skip count holds the passed words, which the write staging drops as they arrive. The count bounds how far a sub-stream's padding beats may lag at 8,191 beats, order rule 5 of the Mangalia-WDE Interface and Register Specification, section 3.5.
+After a job end a decoder's read pointer can jump past words that have not been written into the stream buffer, including a word in the write staging. The write pointer then moves to the same beat boundary, and a 16-bit skip count holds the passed words, which the write staging drops as they arrive. Its 65,535 words cover the 8,186 padding beats still to be sent that order rule 5 of the Mangalia-WDE Interface and Register Specification, section 3.5, allows, and the five beats of the input FIFO. A stop or a reset clears the counts.
 
 A configuration write waits in the pending write register while later beats still reach their buffers. It takes effect between rows, as the Mangalia-WDE Interface and Register Specification, section 6.3, states. A limit write commits at the end of cycle t+1 at the earliest and a table write reaches the macros in cycle t+2 at the earliest, after the last table read of the row before it.
 
@@ -137,7 +137,7 @@ Each lane has a holder of one beat in the west column beside it. The holder send
 
 The distributor keeps nine credit counts, one for each lane (five after reset) and one for the parser (two after reset). Each count is a thermometer code in flops placed beside the ``s_axis_tready`` register at the middle of the west edge. A count falls for each beat or write sent to its destination and rises for each credit returned, counting from the next cycle.
 
-The ``s_axis_tready`` register is set when the skid register will be free and every destination keeps at least one credit after this cycle's transfer. For each destination the term takes the "one or more" bit of its count when no beat goes there in this cycle. When the beat goes there, it takes the "one or more" bit if the destination returns a credit in the same cycle and the "two or more" bit otherwise, so that a lane at its threshold takes a beat in each cycle that frees a slot. The credit pulses come from lane registers early in the cycle and select first. The late inputs ``s_axis_tvalid`` and ``s_axis_tdest`` enter only at the last gates of the cone, as selects.
+The ``s_axis_tready`` register is set when the skid register will be free and every destination keeps at least one credit, both in this cycle and after its transfer. For each destination the term takes the "one or more" bit of its count when no beat goes there in this cycle. When the beat goes there, it takes the "one or more" bit if the destination returns a credit in the same cycle and the "two or more" bit otherwise, so that a lane whose count sits at one credit keeps taking a beat in each cycle in which it returns one. The credit pulses come from lane registers early in the cycle and select first. The late inputs ``s_axis_tvalid`` and ``s_axis_tdest`` enter only at the last gates of the cone, as selects.
 
 4.4 Configuration parser and status
 -----------------------------------
@@ -187,7 +187,7 @@ A stream buffer holds 32 beats of its sub-stream. A value table word holds one s
 6.1 Lane
 --------
 
-The lane is a strip of 361.368 x 62.64 um. The first synthesis and placement set it at 61.56 um high from the measured cell area (section 14.12), and the routed lane then filled 54.2% of its core against the 53% target (run 012). Eight rows more (63.72 um, run 017) gave 51.97% on the routed area of run 018, so the outline was set four rows lower, between the two, at RTL freeze (run 019). It holds 11,289 um2 of cells and macros at 52.9% of its core of 359.208 x 59.40 um, and the die of 22,636 um2 lies inside the outline goal of 22,150 to 22,800 um2. Its eight macros sit in one row, 42 um tall, flush with the lane's south core edge, which leaves a 17.4-um band of standard cells along the north edge. The following table gives the order of the regions from west to east.
+The lane is a strip of 370.008 x 64.26 um, with a core of 367.848 x 61.02 um (226 rows). At RTL freeze it was 361.368 x 62.64 um, set between a routed lane at 54.2% (run 012) and one at 51.97% (run 018), and it held 11,289 um2 of cells and macros at 52.9% (run 019), a die of 22,636 um2 inside the outline goal of 22,150 to 22,800 um2. The changes after the freeze (section 15) add 488 um2 of cells after synthesis, so the lane grew by 160 sites and 6 rows to hold about 11,940 um2 at 53.2%. Its die of 23,777 um2 lies above that outline goal, which was set from the area at the freeze. Its eight macros sit in one row, 42 um tall, flush with the lane's south core edge, which leaves a 17.4-um band of standard cells along the north edge. The following table gives the order of the regions from west to east.
 
 =====  ==========================================  ===================================================
 Order  Region                                      Content
@@ -205,7 +205,7 @@ The two macros of a pair abut, and each pair's two pin edges face the logic regi
 6.2 Top
 -------
 
-The top stacks the eight lanes north to south in one column. Each lane takes beats at its west edge from its holder beside it and sends rows from its east edge to its own east port registers, so no bus crosses another lane. The die is 449.388 x 584.55 um (1.30 times taller than wide, 262,690 um2 against the outline goal of at most 273,000 um2), with the column widths of section 14.3.
+The top stacks the eight lanes north to south in one column. Each lane takes beats at its west edge from its holder beside it and sends rows from its east edge to its own east port registers, so no bus crosses another lane. The die is 458.028 x 595.89 um (1.30 times taller than wide, 272,934 um2 against the outline goal of at most 273,000 um2), with the column widths of section 14.3.
 
 The west column is laid out from the data flow of the beats. The 614 stream input pins are spread over 307 um of the west edge at a pitch of 0.5 um, alternating M4 and M6, so that each layer carries a pin every micrometre and the router can escape between them. The input and skid registers and the ready term sit in a stripe 16 um wide right behind the pins, as tall as the pin span, so that each register faces its pin. The beat bus leaves the stripe eastwards into the holder side of the column, where each lane's holder sits beside its lane and the parser sits across the middle, where the bus leaves the stripe. Run 018 had the 615 pins on 123 um of edge (0.2 um a pin) in front of a 48 x 28 um input fence at 75%, where 82% of the router's markers lay.
 
@@ -216,7 +216,7 @@ Region            Size (um)           Content
 ================  ==================  ==================================================================
 Input stripe      16 x 309            input and skid registers and the ready term, behind the stream pins
 Holder side       38 wide             lane holders beside their lanes, parser across the middle, status south of the stripe
-Lane column       361.368 wide        eight lanes, 62.64 high each, with plain channels of 10.176 um between them
+Lane column       370.008 wide        eight lanes, 64.26 high each, with plain channels of 9.948 um between them
 East strip        8 wide              east port registers of each lane, beside that lane
 Gaps              2.16 and 4          between the stripe and the holder side, and between the columns
 Margins           6                   at the die edges, with the port buffers in the west margin and the clock, reset and scan buffers in the south margin
@@ -294,7 +294,7 @@ Stepping A1 makes two changes, each within 30 gates, on metal and vias alone. Th
 
 Change 1 makes the distributor withhold ``s_axis_tready`` while any lane has fewer than two credits, instead of one. In the RTL each lane's selects move every count input one bit up its thermometer count, from "two or more" to "three or more" and from "one or more" to "two or more". The parser is no lane, and its term keeps its threshold of one credit.
 
-The synthesized top keeps no select of two inputs per lane. Synthesis merges the terms of different lanes into one gate (lanes 0 and 4 share an ``AO21``), reads either phase of a count bit, and lets the parser's write issue read bit 0 in gates that the cone shares with the counts and the holders. The ECO therefore works on the cone's private gates, those that drive only the ready register or other private gates. Every input of a private gate that reads bit 0 or 1 of a lane moves to bit 1 or 2 of that lane in the same phase, and where that phase of the new bit has no net, a spare inverter makes it. The shared write-issue gates keep bit 0. A write goes out only while one is staged, and a staged write holds the ready register low by itself, so their inputs do not reach it. On the synthesized top, and on a trial top placed and at global route (run A1-03), this moves 18 pins on 14 cells and takes one spare inverter, 15 gates in all. The moved inputs are early signals, and the late part of the cone keeps its wires.
+The synthesized top keeps no select of two inputs per lane. Synthesis merges the terms of different lanes into one gate (lanes 0 and 4 share an ``AO21``), reads either phase of a count bit, and lets the parser's write issue read bit 0 in gates that the cone shares with the counts and the holders. The ECO therefore works on the cone's private gates, those that drive only the ready register or other private gates. Every input of a private gate that reads bit 0 or 1 of a lane moves to bit 1 or 2 of that lane in the same phase, and where that phase of the new bit has no net, a spare inverter makes it. The shared write-issue gates keep bit 0. A write goes out only while one is staged, and a staged write holds the ready register low by itself, so their inputs do not reach it. On the synthesized top of the freeze, and on a trial top placed and at global route (run A1-03), this moved 18 pins on 14 cells and took one spare inverter, 15 gates in all. The cone of the changed RTL also takes each lane's credit pulse, and its ECO is to be counted again on the new top, where synthesis may share a lane's term with the next-state logic of its count. The moved inputs are early signals, and the late part of the cone keeps its wires.
 
 Change 2 adds a sticky invalid-code flag in each lane (interface specification, section 10.3). A spare ``SDFHx1`` on a clock leaf and in a scan chain holds the flag, and a spare inverter on its ``QN`` gives the flag to the feedback and to the port. The flag is set from the OR over the four decoders of the registered "takes a symbol" and "no match" (``take_late`` and ``no_match_late``). Their flops offer only the complements, so a single NOR2 forms each product. The flag is cleared by the lane's registered reset through the AO22 spare, which takes ``~reset`` from the nearest net of the reset tree. The reserved ``lane_status`` bit is released from its tie cell and driven by a spare buffer beside its pin, 180 um west of the flag, with spare buffers repeating the flag at least every 60 um on the way. Change 2 needs no gate at the top, because the top's status reply already carries that bit. The following table counts the spare cells of change 2 in one lane, as run A1-01 placed them. The gate count of the ECO adds the released tie cell, 15 in all.
 
@@ -389,13 +389,13 @@ The following table derives the die from the lane outline. The aspect ratio of t
 ==========  =================================================  ==========
 Direction   Derivation                                         Size (um)
 ==========  =================================================  ==========
-width       6 + 60 + 4 + 361.368 + 4 + 8 + 6, on the site      449.388
-channel     (1.3 x 449.388 - 12 - 8 x 62.64) / 7, on 48 nm    10.176
-height      6 + 8 x 62.64 + 7 x 10.176 + 6, on the row grid    584.55
-ratio       584.55 / 449.388                                   1.30
+width       6 + 60 + 4 + 370.008 + 4 + 8 + 6, on the site      458.028
+channel     (1.3 x 458.028 - 12 - 8 x 64.26) / 7, on 48 nm    9.948
+height      6 + 8 x 64.26 + 7 x 9.948 + 6, on the row grid    595.89
+ratio       595.89 / 458.028                                   1.30
 ==========  =================================================  ==========
 
-The channels are inside the limit of 12 um. The west column holds about 5,600 um2 of placed cells (input 1,021, holders 3,470, parser 862, status 144 um2 in run 018) on 35,070 um2. The input stripe plans 16% for its registers after synthesis. At 10 um wide (26%) it could not legalize its registers once about 2,000 hold cells of the stream inputs had been inserted among them (run 019). A lane holder lies at most about 290 um from the far end of the input stripe.
+The channels are inside the limit of 12 um, and the die leaves 66 um2 of the top's outline goal. The west column holds about 5,600 um2 of placed cells (input 1,021, holders 3,470, parser 862, status 144 um2 in run 018) on 35,070 um2. The input stripe plans 16% for its registers after synthesis. At 10 um wide (26%) it could not legalize its registers once about 2,000 hold cells of the stream inputs had been inserted among them (run 019). A lane holder lies at most about 290 um from the far end of the input stripe.
 
 14.4 Routing layers
 -------------------
@@ -507,11 +507,11 @@ The following table derives the chain counts from the flops of sections 3.3 and 
 =======  ========  ============  ==============  ========  ==============
 Level    Flops     Spare flops   Flops / 500     Chains    Flops a chain
 =======  ========  ============  ==============  ========  ==============
-lane     7,880     100           16.0            17        470
+lane     8,290     170           16.9            17        498
 top      10,563    96            21.3            24        444
 =======  ========  ============  ==============  ========  ==============
 
-Seventeen lane chains hold 8,500 flops, 520 more than the estimate. Twenty chains at the top would hold 10,000 flops, which the estimate exceeds, mainly because of the parser's queue of two beats (Mangalia-WDE Interface and Register Specification, section 6.1). The top therefore has 24 chains, which leave room for the spare flops and for growth in repair, and its ``scan_in`` and ``scan_out`` ports are 160 bits wide.
+The lane's flops are those of the synthesis after the changes of section 15 (8,290, against 7,648 at the freeze) and its 170 spare sets. Seventeen lane chains hold 8,500 flops, 40 more than the lane has. Twenty chains at the top would hold 10,000 flops, which the estimate exceeds, mainly because of the parser's queue of two beats (Mangalia-WDE Interface and Register Specification, section 6.1). The top therefore has 24 chains, which leave room for the spare flops and for growth in repair, and its ``scan_in`` and ``scan_out`` ports are 160 bits wide.
 
 14.11 Spare area
 ----------------
@@ -561,4 +561,6 @@ The lane outline keeps a core that holds the measured cells, with about 8% for t
 
 The RTL of both levels is frozen at commit ``b5a858e``, after the first pass from placement to a routed layout and a whole sign-off run of the lane. That pass called for one change only, in a simulation check that synthesis removes, so the netlists of both levels are those of the RTL before it. Any later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and is recorded in ``runs/``. The stepping A1 changes are made as an ECO on the frozen design (section 12).
 
-The outlines at the freeze were those of section 14.12. At that outline the routed lane reached 54.2% utilization against its 53% target, and its grid missed the IR drop share of section 14.8 (3.76%). The lane was then made eight rows taller, and its macro grid's halo above the SRAMs was cut from 1.0 to 0.3 um, so that the rails of the first rows above them get vias to M5 (run 017b: 51.84%, and 0.17% and 0.22% of drop). The RTL did not change.
+The outlines at the freeze were those of section 14.12. At that outline the routed lane reached 54.2% utilization against its 53% target, and its grid missed the IR drop share of section 14.8 (3.76%). The lane was then made eight rows taller, and its macro grid's halo above the SRAMs was cut from 1.0 to 0.3 um, so that the rails of the first rows above them get vias to M5 (run 017b: 51.84%, and 0.17% and 0.22% of drop). The RTL did not change then.
+
+Two failing tests changed the RTL after the freeze, at commits ``7696015`` and ``e7dee69``. A lane stopped for good once its decoders had passed more than 64 padding beats still to come, because the stream buffer judged a late beat from the top bit of a 10-bit pointer difference (section 3.3, skip count). Stepping A1 delivered 100 to 108 weights a cycle in the full-rate order, because four slots less the reserve credit could not hold a lane's burst of value beats (section 3.3, five slots). Both levels and both steppings are therefore laid out again from the changed RTL, with the outlines of section 6.

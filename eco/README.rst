@@ -42,14 +42,14 @@ Target                Action
 ==========  ===============  ======  ========  ========  ========  =====
 Change      Module           Copies  Generic   LVT       Spares    Flops
 ==========  ===============  ======  ========  ========  ========  =====
-1           ``wde_ready``    1       0         17        -30       0
+1           ``wde_ready``    1       0         3         34        0
 2           ``wde_decoder``  4       1         1         2         0
 2           ``wde_status``   1       3         3         3         1
 2           ``wde_lane``     1       3         1         3         0
 2           lane total               10        8         14        1
 ==========  ===============  ======  ========  ========  ========  =====
 
-Each figure of a module is for one copy, and the total of change 2 counts the four decoders of a lane and includes its flop. Change 2 thus needs 7 to 13 gates and one flop in each lane, against the 10 spare gates and one spare flop of the Design Plan, section 12.1. Change 1 keeps the same gates in the generic mapping, where each lane's select only takes other count bits. ABC maps the changed select functions into different cells of the ready cone, so the LVT and spare figures of change 1 (+17 and -30) measure a resynthesis of the cone rather than the ECO, which rewires the select inputs.
+Each figure of a module is for one copy, and the total of change 2 counts the four decoders of a lane and includes its flop. Change 2 thus needs 7 to 13 gates and one flop in each lane, against the 10 spare gates and one spare flop of the Design Plan, section 12.1. Change 1 keeps the same gates in the generic mapping, where each lane's selects only take other count bits. ABC maps the changed select functions into different cells of the ready cone, so the LVT and spare figures of change 1 measure a resynthesis of the cone rather than the ECO, which rewires the select inputs (+17 and -30 on the RTL with four slots, +3 and +34 with five). The check therefore fails on change 1 in the spares mapping, at 34 cells. It is left failing as a listed miss, because it judges the resynthesis and not the ECO, whose gates ``make gate-count-top`` counts on the routed A1 top.
 
 4 Nets and registers
 ====================
@@ -60,7 +60,7 @@ The following table lists what the patches touch, with the names of the A0 netli
 Level         A0 netlist name                                                Role in A1
 ============  =============================================================  ==================================================
 top           ``u_ready.g_lane_credit[j].u_count.count[k]$_SDFFE_PN1P_``     credit thermometer of lane j, bit k set for k+1 or
-                                                                             more credits, k from 0 to 3
+                                                                             more credits, k from 0 to 4
 top           ``u_ready.s_axis_tready$_DFF_P_``                              ready register, its cone takes count bits 1 and 2
                                                                              of each lane instead of bits 0 and 1
 top           ``u_ready.u_parser_count.count[k]$_SDFFE_PN1P_``               parser count, unchanged
@@ -72,7 +72,7 @@ lane          ``lane_status[3]``                                             out
 lane          ``u_status.invalid_flag``                                      the flag register of the A1 RTL, a spare flop
 ============  =============================================================  ==================================================
 
-Count bit 0 of each lane also drives the parser's write issue (``lane_credit_available``), and the counts' own next-state logic reads bits 0 to 3, so only the inputs of the ready cone move. The parser count keeps its threshold of one credit. In change 2 the flag is set one cycle after the decode loop from the registered copies, so that the ECO adds no load to the loop nets ``no_match`` and ``take_symbol``. The A1 RTL holds the flag high-active with a synchronous clear. A spare ``SDFHx1`` that holds the flag inverted gives the flag on ``QN``, so an equivalence proof must match that register with inversion.
+Count bit 0 of each lane also drives the parser's write issue (``lane_credit_available``), and the counts' own next-state logic reads bits 0 to 4, so only the inputs of the ready cone move. A lane's term in the cone reads bit 0 when no beat goes to the lane, and bit 0 or bit 1 by the lane's credit pulse when one does, so in A1 every one of these inputs moves one bit up. The parser count keeps its threshold of one credit. In change 2 the flag is set one cycle after the decode loop from the registered copies, so that the ECO adds no load to the loop nets ``no_match`` and ``take_symbol``. The A1 RTL holds the flag high-active with a synchronous clear. A spare ``SDFHx1`` that holds the flag inverted gives the flag on ``QN``, so an equivalence proof must match that register with inversion.
 
 5 Runs
 ======

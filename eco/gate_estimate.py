@@ -27,7 +27,7 @@ LANE_PARTS = ["wde_link_fifo", "wde_buffer_control", "wde_code_limits", "wde_dec
 
 # change, module, instances in the level, sources, black boxes, method, new nets
 CHANGES = [
-    ("change1", "wde_ready", 1, ["wde_credit_counter", "wde_ready"], [], "difference", []),
+    ("change1", "wde_ready", 1, ["wde_pkg", "wde_credit_counter", "wde_ready"], [], "difference", []),
     ("change2", "wde_decoder", 4, ["wde_pkg", "wde_decoder"], ["wde_clock_gate", "wde_table_ram"], "new cone",
      [("port", "invalid_code", None)]),
     ("change2", "wde_status", 1, ["wde_status"], [], "new cone",
