@@ -492,6 +492,77 @@ def case_limits(seed=909):
 
 
 # -----------------------------------------------------------------------------
+# Short last header beats in every slot of the link FIFO
+# -----------------------------------------------------------------------------
+
+SLOT_ROUNDS = 3
+SLOT_HOLD_RUN = 8
+
+
+def slot_words(round_index, lane, slot):
+    """Header words of the tile that lands in a slot. Every slot meets a last
+    header beat of nine words, the count at which word 9 is the first unmarked
+    one, and slot 4 meets every count from 1 to 16 over the lanes."""
+    if round_index == 0:
+        return 9 if slot == 4 else 1 + (lane + 2 * slot) % 8
+    if round_index == 1:
+        return 1 + 2 * lane if slot == 4 else 9
+    return 2 + 2 * lane if slot == 4 else 10 + (lane + slot) % 7
+
+
+def one_beat_tile(random, layer_index, layer, words, tag, job_end=False):
+    """A tile of exactly this many header words: zero-run tokens and bitmap
+    rows of one to four nonzeros in random order."""
+    bitmaps = random.randrange(words % 2, words + 1, 2)
+    rows = [Row(run=random.randint(1, 3)) for _ in range((words - bitmaps) // 2)]
+    rows += [random_row(random, layer, random.randint(1, DECODERS)) for _ in range(bitmaps)]
+    random.shuffle(rows)
+    return Tile(rows, tag=tag, layer=layer_index, scale=random.getrandbits(16), job_end=job_end,
+                policy="early")
+
+
+def slot_fill(program, layer_index, layer):
+    """A lane at a time, a header beat of zero runs holds the header buffer
+    with the next one, and five one-beat tiles follow into slots 0 to 4.
+
+    The fifth beat takes the lane's last credit, so in A0 the input stalls
+    until the first header beat has loaded its last token, 56 cycles after its
+    first, and the next lane starts only then. In A1 the fifth beat waits for
+    that slot instead. A gap of no cycles between two lanes keeps each lane's
+    beats together. The value beats of the section come ahead of it and the
+    padding beats behind it.
+    """
+    random = program.random
+    fills = []
+    for lane in range(LANES):
+        program.floor(lane)
+    for round_index in range(SLOT_ROUNDS):
+        for lane in range(LANES):
+            program.gap(0)
+            segment = program.segments[lane]
+            first = len(segment.header_beats)
+            tag = 7 * round_index
+            hold = Tile([Row(run=SLOT_HOLD_RUN) for _ in range(BEAT_WORDS // 2)], tag=tag % 16,
+                        layer=layer_index, scale=random.getrandbits(16))
+            program.tile(lane, hold, tight=True)
+            counts = [random.randint(1, 16)]
+            counts += [slot_words(round_index, lane, slot) for slot in range(5)]
+            for index, words in enumerate(counts):
+                job_end = round_index == SLOT_ROUNDS - 1 and index == len(counts) - 1
+                tile = one_beat_tile(random, layer_index, layer, words, (tag + 1 + index) % 16,
+                                     job_end)
+                program.tile(lane, tile, tight=True)
+            beats = [header.beat for header in segment.header_beats[first:]]
+            assert len(beats) == 7
+            fills.append((lane, beats, counts[1:]))
+    program.gap(0)
+    for lane in range(LANES):
+        program.floor(lane)
+        program.ceiling(lane)
+    program.situation["slots"] = fills
+
+
+# -----------------------------------------------------------------------------
 # order: header word counts, DMA orders, bursts, the window rule
 # -----------------------------------------------------------------------------
 
@@ -600,6 +671,10 @@ def case_order(seed=303):
                                  runs=0.1):
             tile.policy = random.choice(["early", "late", None])
             program.tile(lane, tile)
+    quiet_status(program)
+
+    # short last header beats in every link FIFO slot of every lane
+    slot_fill(program, 0, layers[0])
     quiet_status(program)
     program.gap_percent = 10
     program.cycle_limit = 40000
@@ -1577,6 +1652,15 @@ def check_situations(program):
                   before.dest == packets.CONFIG_DEST and before.data & 0xFFFFFFFF == stop):
                 found = True
         assert found, "lane %d: stop, start and value beat not back to back" % lane
+
+    for lane, beats, counts in program.situation.get("slots", []):
+        index = [position for position, entry in enumerate(entries) if entry is beats[0]][0]
+        run = entries[index:index + len(beats)]
+        assert all(entry is beat for entry, beat in zip(run, beats)), \
+            "slots: lane %d header beats not back to back" % lane
+        words = [bin(beat.keep).count("1") // 4 for beat in beats[2:]]
+        assert words == counts and all(beat.last for beat in beats[1:]), \
+            "slots: lane %d word counts %s" % (lane, words)
 
     for lane, jobs in program.situation.get("late_padding", {}).items():
         headers = positions(entries, lambda entry: entry.dest == lane and entry.user & 8)
