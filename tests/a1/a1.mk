@@ -79,11 +79,11 @@ a1-bench: a1-rtl a1-tb
 # tests/a1/faults. Each entry is bench folder, run and a line the failure
 # must print.
 A1_EXPECTED_FAILS = \
-  'a0|+test=a1_credit +seed=11|lane 0 probe: beat 6 taken' \
+  'a0|+test=a1_credit +seed=11|lane 0 probe: beat 7 taken' \
   'a0|+test=a1_flag +seed=12|status word 0: got 01210111, expected 01290119' \
   'a0|+test=a1_jobs +seed=5|status word 0: got 034104e1, expected 034104e9' \
   'a0|+test=a1_limits +seed=10|status word 0: got 03150305, expected 031d030d' \
-  'lane_threshold|+test=a1_credit +seed=11|lane 5 probe: beat 6 taken' \
+  'lane_threshold|+test=a1_credit +seed=11|lane 5 probe: beat 7 taken' \
   'flag_on_step|+test=a1_flag +seed=12|status word' \
   'flag_stop_clears|+test=a1_flag +seed=12|invalid-code flag cleared without a reset' \
   'flag_decoder_missing|+test=a1_flag +seed=12|status word'
