@@ -16,7 +16,7 @@ Patch                                Change    Files                            
                                                ``wde_status.sv``                     four, sticky flag in ``lane_status`` bit 3
 ===================================  ========  ====================================  ==========================================
 
-A patch must apply with no fuzz and no offset, so that it matches the frozen files line for line. ``designs/wde_lane_a1.json`` and ``designs/wde_top_a1.json`` name the patched copy and are otherwise those of A0. Their testbench entry is still the A0 testbench, which fails on A1 in its ``jobs`` and ``limits`` runs, because it compares bit 3 of each lane status as zero.
+A patch must apply with no fuzz and no offset, so that it matches the frozen files line for line. ``designs/wde_lane_a1.json`` and ``designs/wde_top_a1.json`` name the patched copy and the stepping A1 testbench, ``tb/wde_tb.sv`` with ``eco/wde_tb.patch`` applied, and are otherwise those of A0. The A1 testbench and its runs are given in the Mangalia-WDE Top-Level Testbench, section 6.
 
 2 Make targets
 ==============
@@ -77,4 +77,4 @@ Count bit 0 of each lane also drives the parser's write issue (``lane_credit_ava
 5 Runs
 ======
 
-``make a1-rtl``, ``a1-lint``, ``a1-gates`` and their twins were run and gave the results above. As a smoke test the A0 testbench was built with Verilator on the A1 RTL and run with eight of its plusargs sets. The ``smoke``, ``workload``, ``order``, ``config``, ``reset`` and ``random`` runs pass, and the workload gives 128.000 weights a cycle. The ``jobs`` and ``limits`` runs fail on status words alone, where bit 3 or bit 19 is set (``034104e9`` against ``034104e1`` expected). The A1 testbench and sign-off on A1 were not run.
+``make a1-rtl``, ``a1-lint``, ``a1-gates`` and their twins were run and gave the results above. ``make a1-bench`` passes all fifteen A1 runs on the patched RTL, and ``make a1-bench-fails`` sees the A1 bench fail on the A0 RTL and on each planted fault.
