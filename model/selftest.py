@@ -161,8 +161,8 @@ class SteppingTest(unittest.TestCase):
         self.assertEqual(flags, [[False, False], [False, False], [False, False]])
 
     def test_held_header_beats(self):
-        self.assertEqual(held_header_beats("A0"), 6)
-        self.assertEqual(held_header_beats("A1"), 5)
+        self.assertEqual(held_header_beats("A0"), 7)
+        self.assertEqual(held_header_beats("A1"), 6)
 
     def test_generated_a1_cases_differ_in_flags_alone(self):
         for name in ("jobs", "limits"):

@@ -350,13 +350,15 @@ module wde_link_fifo
 
   always_comb begin
     stage_load           = '0;
-    stage_word           = '{default: '0};
     header_data          = '0;
     header_mask          = '0;
     header_sideband      = '0;
     header_last          = 1'b0;
     header_after_pending = 1'b0;
     write_command        = '0;
+    for (int d = 0; d < DECODERS; d++) begin
+      stage_word[d] = '0;
+    end
     for (int j = 0; j < SLOTS; j++) begin
       for (int d = 0; d < DECODERS; d++) begin
         if (value_pick[j] && stream[j][SELECT_BITS-1:0] == SELECT_BITS'(d)) begin
