@@ -12,16 +12,16 @@ The following table gives the outline as ``flow/outline.mk`` and ``flow/wde_top/
 ===================  ==============================  ============================================================
 Item                 Size or position (um)           Content
 ===================  ==============================  ============================================================
-die                  449.388 x 584.55                1.30 times taller than wide, 262,690 um2
+die                  458.028 x 595.89                1.30 times taller than wide, 272,934 um2
 west column          60 wide, x 6 to 66              input stripe of 16 um at the pins, holders, parser, status
-lane column          361.368 wide, x 70.032          eight lanes of 62.64 um on a pitch of 72.816 um
-channels             10.176 high                     plain channels between the lanes
-east strip           8 wide, x 435.4 to 443.3        east port registers beside their lanes
+lane column          370.008 wide, x 70.032          eight lanes of 64.26 um on a pitch of 74.208 um
+channels             9.948 high                      plain channels between the lanes
+east strip           8 wide, x 444.0 to 452.0        east port registers beside their lanes
 gaps                 4                               between the lane column and each side column
 margins              6                               at the die edges
 ===================  ==============================  ============================================================
 
-Run 024 placed, routed and judged the top of this outline with the lanes of run 022, and its figures are the latest of the top. Top figures that run 024 did not measure come from runs 013 to 018 on earlier outlines, the latest of them run 018, which placed and routed a die of 437.4 x 549.99 um with a 48-um west column and lanes 63.72 um high. The lane of 62.64 um is signed off (SIGNOFF PASS in runs 019 and 022, 29 checks in run 022, which rebuilt the lane from the committed files). Each figure names its run, and a figure that no run has produced is given as not measured. The top is not signed off (section 11).
+This outline holds the lane of the RTL after its changes of commits ``7696015`` to ``776f485`` (five input slots a lane, Mangalia-WDE Design Plan, section 15), which run 032 lays out. Every measured figure in these notes that names a run before 032 was taken on the RTL of the freeze and the outline before it, with a die of 449.388 x 584.55 um, lanes of 361.368 x 62.64 um and channels of 10.176 um, and stands until the new runs replace it. Run 024 placed, routed and judged the top of that outline with the lanes of run 022. Top figures that run 024 did not measure come from runs 013 to 018 on earlier outlines, the latest of them run 018, which placed and routed a die of 437.4 x 549.99 um with a 48-um west column and lanes 63.72 um high. The lane of 62.64 um is signed off (SIGNOFF PASS in runs 019 and 022, 29 checks in run 022, which rebuilt the lane from the committed files). Each figure names its run, and a figure that no run has produced is given as not measured. The top is not signed off (section 11).
 
 2 Pins
 ======
@@ -113,7 +113,7 @@ Port                                          Behaviour
 ``m_axis_status_*``                           a reply that is being sent is cut off and never gets its last word
 ============================================  ===================================================================
 
-A reset clears every beat, flit, write, row and reply in flight, the credit counts (four for each lane, two for the parser), the buffer pointers, the lane configuration (disabled, sub-stream count 0), the lane status and the parser's counters. It keeps the code limits, offsets and value tables, which hold no defined value after power-up until configuration packets write them. After every reset each lane must be enabled again by a lane command before its tiles are sent.
+A reset clears every beat, flit, write, row and reply in flight, the credit counts (five for each lane, two for the parser), the buffer pointers and skip counts, the lane configuration (disabled, sub-stream count 0), the lane status and the parser's counters. It keeps the code limits, offsets and value tables, which hold no defined value after power-up until configuration packets write them. After every reset each lane must be enabled again by a lane command before its tiles are sent.
 
 6 Scan
 ======
@@ -227,7 +227,7 @@ Stepping A0 is the design described in these notes. Stepping A1 is its metal-onl
 Change    A1                                                                   A0
 ========  ===================================================================  ============================================================
 1         ``s_axis_tready`` withheld while any lane has fewer than two         ``s_axis_tready`` set only while every destination keeps at
-          credits, for the DMA revision that answers ready a cycle later       least one credit after the cycle's transfer
+          credits, for the DMA revision that answers ready a cycle later       least one credit, now and after the cycle's transfer
 2         sticky per-lane invalid-code flag, set when a window matches no      bit 3 of ``lane_status`` is reserved and reads zero
           code length, read as bit 3 of the lane status word in a status
           reply
