@@ -527,10 +527,10 @@ def slot_fill(program, layer_index, layer):
 
     The fifth beat takes the lane's last credit, so in A0 the input stalls
     until the first header beat has loaded its last token, 56 cycles after its
-    first, and the next lane starts only then. In A1 the fifth beat waits for
-    that slot instead. A gap of no cycles between two lanes keeps each lane's
-    beats together. The value beats of the section come ahead of it and the
-    padding beats behind it.
+    first, and the next lane starts only then. In A1 the fifth beat waits
+    until a slot is freed. A gap of no cycles between two lanes keeps each
+    lane's beats together. The value beats of the section come ahead of it and
+    the padding beats behind it.
     """
     random = program.random
     fills = []
