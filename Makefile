@@ -27,9 +27,13 @@ LANE_RESULTS = build/flow_lane/results/asap7/wde_lane/base
 .PHONY: synth-lane floorplan-lane gpl-lane place-lane cts-lane grt-lane route-lane final-lane \
         report-lane report-cts-lane tree-report-lane route-probe-lane
 
+# Synthesis runs its flow steps one at a time (-j1): the flow builds
+# 1_2_yosys.v and 1_2_yosys.sdc by one rule with two targets, which make
+# under -j runs twice at once, and both runs write mem.json (CI's top
+# synthesis read it half written once). The same holds for every synth below.
 synth-lane:
 	$(LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
-	$(LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(LANE) -j1 DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 floorplan-lane: $(LANE_RESULTS)/1_synth.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
@@ -250,7 +254,7 @@ CI_LANE_GPL     = $(CI_LANE_RESULTS)/3_3_place_gp.odb
 .PHONY: ci-lane-gpl ci-check-lane ci-check-lane-fails ci-gate-fails early-lane
 
 ci-lane-gpl:
-	$(CI_LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(CI_LANE) -j1 DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	$(CI_LANE) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 	$(CI_LANE) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(CI_LANE) RUN_SCRIPT=flow/checks/gpl_gate.tcl RUN_LOG_NAME_STEM=gpl_gate_func \

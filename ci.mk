@@ -78,4 +78,4 @@ ci-lane-views: $(CI_LANE_GPL)
 
 ci-top-synth: ci-lane-views
 	$(CI_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
-	$(CI_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(CI_TOP) -j1 DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth

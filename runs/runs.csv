@@ -88,3 +88,5 @@ A1-13,4b0a6eb,wde_top,6_final of change 1 on run 031 by make eco-top (the 18 pin
 A1-06,8d8b60f,wde_lane,6_final sign-off --only frozen again (tool row; the same 16 V1 cuts at signoff 1.6d),,,,,,
 031,4b0a6eb,wde_top,6_final sign-off with --record (SIGNOFF OPEN 28 passed; open only ir on its tool row 4.47%/4.03%; setup +30.1 ps SS parser to status; ready cone +59.6 ps SS; hold +6.5 ps FF both modes; DRC no marker beyond the stock rules on 531 windows; routing and LVS PASS; 2 h 2 min at -j 8),30.1,,6.5,,0,
 A1-13,cfee0db,wde_top,6_final flat timing with the A1 lanes of run A1-06 (PASS in both modes at SS and FF; func SS setup +9.5 ps in the lanes and +30.0 ps at the top; hold +5.8 ps FF inside the A1 lane; lane inputs +8.1 ps FF; port registers -23.2/+29.9 ps at SS),9.5,,5.8,,,
+032,776f485,wde_lane,1_synth (RTL changed after the freeze: five FIFO slots and skip counts; 46398 cells and 10292.1 um2 with SRAMs; 8290 flops),,,,,,10292.1
+032,776f485,wde_lane,5_1_grt (area with the SRAMs; new outline 370.008 x 64.26; 170 spare sets 2.61% at placement; 3039 hold buffers after the tree; 17 chains of at most 498 flops; 8 threads),-0.02,,,0,,11942.0

@@ -137,7 +137,7 @@ LANE_A1_SYNTH_RESULTS = build/flow_lane/results/asap7/wde_lane/a1_synth
 
 synth-lane-a1: a1-rtl
 	$(LANE_A1_SYNTH) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
-	$(LANE_A1_SYNTH) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(LANE_A1_SYNTH) -j1 DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	grep -q invalid_flag $(LANE_A1_SYNTH_RESULTS)/1_2_yosys.v
 
 # ---- Lane change 2 -----------------------------------------------------------
@@ -230,7 +230,7 @@ TOP_A1_RTL    = $(filter %_pkg.sv,$(LANE_A1_FILES)) $(filter-out $(LANE_A1_FILES
 
 synth-top-a1: a1-rtl
 	$(TOP_A1) VERILOG_FILES="$(TOP_A1_RTL)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
-	$(TOP_A1) VERILOG_FILES="$(TOP_A1_RTL)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(TOP_A1) -j1 VERILOG_FILES="$(TOP_A1_RTL)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 # The ECO reads the routed A0 top and writes the fill stage of the variant a1,
 # from which the flow's final step writes the A1 views. The edits

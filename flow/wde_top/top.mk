@@ -14,7 +14,7 @@ TOP_RESULTS = build/flow_top/results/asap7/wde_top/$(or $(FLOW_VARIANT),base)
 # The lane enters as its abstract and timing views.
 synth-top: $(LANE_RESULTS)/wde_lane_slow.lib
 	$(TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
-	$(TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(TOP) -j1 DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 $(LANE_RESULTS)/wde_lane_slow.lib:
 	$(MAKE) abstract-lane
