@@ -38,6 +38,17 @@ set master [[lindex $lanes 0 1] getMaster]
 set height [$master getHeight]
 set pitch  [on_grid [expr {$height + round($channel * $units)}] $grid]
 set x      [on_grid [expr {[$die xMin] + round(($margin + $west_column + $column_gap) * $units)}] $grid]
+
+# The lanes' east edge, where the row pins lie, is kept near the middle of a
+# global-route cell (0.57 um, from the die origin). On a cell edge the pins'
+# cell lies wholly inside the lane and has no horizontal capacity: with
+# lanes 370.008 um wide at x 70.032 the edge fell on x 440.04, and the top's
+# global route left 2,135 overflows on the row nets (run 033).
+set tile  [expr {round(0.57 * $units)}]
+set width [$master getWidth]
+while {abs(double(($x + $width) % $tile) / $tile - 0.5) > 0.25} {
+  set x [expr {$x - $grid}]
+}
 set y      [on_grid [expr {[$die yMin] + round($margin * $units)}] $grid]
 
 # ---- Placement ---------------------------------------------------------------
