@@ -10,7 +10,7 @@ Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views 
 2 Verdicts
 ==========
 
-The following table gives the latest verdict of each configuration, the run that gave it, and the verdict of ``signoff run --release`` where one was run. A release accepts no open item, so a ``tool:`` row that stands in ``signoff/pending`` fails it. Section 3 lists what stays open.
+The following table gives the latest verdict of each configuration, the run that gave it, and the verdict of ``signoff run --release`` where one was run. Every verdict in it was given on the RTL of the freeze (commit ``04c88ae``), before the changes of the Mangalia-WDE Design Plan, section 15, and no configuration has been judged on the current RTL. A release accepts no open item, so a ``tool:`` row that stands in ``signoff/pending`` fails it. Section 3 lists what stays open.
 
 ===============  ==========================================  ======================================  ==============================================
 Configuration    Latest verdict                              Run                                     ``--release``

@@ -50,3 +50,16 @@ scan outputs at the functional period (45% budget), and sign-off times them
 in mode shift at 10 ns. The worst functional path after the tree ran from the
 sequencer's remaining count into a decoder's bit buffer at -45.2 ps (run
 022: -44.3 ps). The global route's repair closed both.
+
+Detailed route and routed ECOs
+------------------------------
+
+The detailed route ended with no violation after 1 h 44 min at 8 threads
+(22.7 GB at its peak). The threshold voltage swaps and the hold ECO on the
+extracted wires then gave::
+
+    vt swap before: worst slack max -40.7, hold -3.9
+    vt swap after:  worst slack max +17.4 (982 swaps)
+    eco_hold: 330 pins to fix, 0 left for lack of setup slack
+
+against run 022's -38.9 to +10.1 ps with 1,071 swaps and 471 pins.

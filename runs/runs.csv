@@ -90,3 +90,5 @@ A1-06,8d8b60f,wde_lane,6_final sign-off --only frozen again (tool row; the same 
 A1-13,cfee0db,wde_top,6_final flat timing with the A1 lanes of run A1-06 (PASS in both modes at SS and FF; func SS setup +9.5 ps in the lanes and +30.0 ps at the top; hold +5.8 ps FF inside the A1 lane; lane inputs +8.1 ps FF; port registers -23.2/+29.9 ps at SS),9.5,,5.8,,,
 032,776f485,wde_lane,1_synth (RTL changed after the freeze: five FIFO slots and skip counts; 46398 cells and 10292.1 um2 with SRAMs; 8290 flops),,,,,,10292.1
 032,776f485,wde_lane,5_1_grt (area with the SRAMs; new outline 370.008 x 64.26; 170 spare sets 2.61% at placement; 3039 hold buffers after the tree; 17 chains of at most 498 flops; 8 threads),-0.02,,,0,,11942.0
+033,20933db,wde_top,5_1_grt trial 1 (lane views from 032's global route; new outline 458.028 x 595.89; lanes' east edge on a global-route cell boundary at x 440.04),0.65,,,2135,,
+033,0b6d20e,wde_top,5_1_grt trial 2 (lane column at x 69.888 with its east edge 0.43 um into its cell; 75024 cells; 4 threads),0.11,,,0,,9449.0
