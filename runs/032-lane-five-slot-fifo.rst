@@ -62,4 +62,49 @@ extracted wires then gave::
     vt swap after:  worst slack max +17.4 (982 swaps)
     eco_hold: 330 pins to fix, 0 left for lack of setup slack
 
-against run 022's -38.9 to +10.1 ps with 1,071 swaps and 471 pins.
+against run 022's -38.9 to +10.1 ps with 1,071 swaps and 471 pins. The hold
+ECO put 464 buffers on those pins and routed 308 nets again with no
+violation. The slew ECO then listed the clock pins of decoder 0's staging
+register, whose clock gate drives its 64 flops, at 122 to 125 ps at SS, and a
+spare flop's clock pin at 71.6 ps, against the 60 ps that the tree is built
+to at SS::
+
+    eco_slew: g_decoder[0].u_buffer_control.staging_word[34]$_DFF_P_/CLK 124.5 ps
+    eco_slew: spare_98_flop/CLK 71.6 ps
+    apply_slew: 0 repeaters, 2 stronger leaf drivers
+
+and their nets were routed again with no violation. The routed stage took
+3 h 7 min at 8 threads, 22.8 GB at its peak, and the final step 8 minutes.
+
+Final lane
+----------
+
+``make check-utilization-lane check-vt-lane check-spares-lane`` on the
+final lane::
+
+    RESULT wde_lane  utilization                 53.36 %   52.5 to 53.5 %     PASS
+    RESULT wde_lane  cells                         54178   none               REPORT
+    RESULT wde_lane  SLVT share                   2.35 %   at most 32.0 %     PASS
+    RESULT wde_lane  spare share of cell area     2.20 %   at least 2.00 %    PASS
+    RESULT wde_lane  reach to spare NAND2       16.32 um   at most 20.0 um    PASS
+
+The following table compares the lane with run 022, the lane of the freeze.
+
+===============================  =================  =================
+Figure                           Run 022            Run 032
+===============================  =================  =================
+outline (um)                     361.368 x 62.64    370.008 x 64.26
+cells after synthesis            43,522             46,398
+flops after synthesis            7,648              8,290
+cells, routed                    51,375             54,178
+utilization (own check)          53.44%             53.36%
+SLVT share                       2.65%              2.35%
+spares                           2.24%              2.20%
+longest scan chain               458 flops          498 flops
+setup after the swaps (flow)     +10.1 ps           +17.4 ps
+hold ECO                         637 buffers        464 buffers
+===============================  =================  =================
+
+The lane's views (``make abstract-lane``) were being written when this record
+was made. The lane's sign-off, the scan path and shift checks on
+the final lane, the top proper and stepping A1's change 2 were not run.

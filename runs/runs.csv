@@ -92,3 +92,5 @@ A1-13,cfee0db,wde_top,6_final flat timing with the A1 lanes of run A1-06 (PASS i
 032,776f485,wde_lane,5_1_grt (area with the SRAMs; new outline 370.008 x 64.26; 170 spare sets 2.61% at placement; 3039 hold buffers after the tree; 17 chains of at most 498 flops; 8 threads),-0.02,,,0,,11942.0
 033,20933db,wde_top,5_1_grt trial 1 (lane views from 032's global route; new outline 458.028 x 595.89; lanes' east edge on a global-route cell boundary at x 440.04),0.65,,,2135,,
 033,0b6d20e,wde_top,5_1_grt trial 2 (lane column at x 69.888 with its east edge 0.43 um into its cell; 75024 cells; 4 threads),0.11,,,0,,9449.0
+032,0b6d20e,wde_lane,5_route (detailed route 0 violations in 1 h 44 min at 8 threads; vt swaps 982 to +17.4 ps; hold ECO 464 buffers on 330 pins; slew ECO 2 stronger leaf drivers for decoder 0's staging clock at 124.5 ps SS and a spare flop; routed stage 3 h 7 min and 22.8 GB),17.4,,,,0,
+032,0b6d20e,wde_lane,6_final (own checks: utilization 53.36% PASS; 54178 cells; SLVT 2.35%; spares 2.20% with reach 16.3 um PASS; sign-off not run),,,,,,7763.7

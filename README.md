@@ -8,7 +8,7 @@ Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in 
 
 Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate.
 
-The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again, and **no level of the current RTL is signed off**: the lane of the changed RTL (run 032) is routed with no violation and in its routed ECOs, and a trial top (run 033) on lane views from the lane's global route reached its global route with no overflow and +0.11 ps, after its lane column was moved off a boundary of the global router's cells. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
+The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again, and **no level of the current RTL is signed off**: the lane of the changed RTL (run 032) is routed and through its final step, with no router violation and its own utilization, SLVT and spare checks passing, but not yet signed off, and a trial top (run 033) on lane views from the lane's global route reached its global route with no overflow and +0.11 ps, after its lane column was moved off a boundary of the global router's cells. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -16,12 +16,12 @@ The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults 
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane at global route (estimated parasitics): -0.02 ps; freeze: lane +9.5 ps setup SS, +7.0 ps hold FF; top +30.1 ps setup SS (ready cone +59.6 ps), +6.5 ps hold FF | lane 032, 776f485; freeze 022, 031 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.000 in the workload run and in the sustained runs (tiles of 16 to 64 rows, the full-rate order of specification section 3.6, on-time and late-ready DMA) in A0 and A1 on the RTL; the RTL of the freeze gave 127.892 in A0 and 92.725 in A1 in the sustained run | bench, 444972c |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
-| Cells | about 224,000 (estimate) | lane 46,398 after synthesis (freeze 43,522); freeze: lane 51,375 routed, top 74,473 at global route | lane 032; freeze 022, 024 |
+| Cells | about 224,000 (estimate) | lane 46,398 after synthesis and 54,178 routed (freeze 43,522 and 51,375); top 75,024 at a trial global route (freeze 74,473) | lane 032, top 033 trial 2; freeze 022, 024 |
 | SRAMs | 64 | 64 (8 a lane) | lane 005 |
-| Lane outline and utilization | 53% with spares; die 22,150 to 22,800 um2 | 370.008 x 64.26 um, 23,777 um2, above the outline goal, which was set from the area of the freeze; 53.2% of the core at global route (freeze: 361.368 x 62.64 um, 53.44% routed) | lane 032 |
+| Lane outline and utilization | 53% with spares; die 22,150 to 22,800 um2 | 370.008 x 64.26 um, 23,777 um2, above the outline goal, which was set from the area of the freeze; 53.36% routed (own check, 53% within half a point; freeze: 361.368 x 62.64 um, 53.44%) | lane 032 |
 | Top outline | about 1.3 taller than wide, plain channels of at most 12 um, die at most 273,000 um2 | 595.89 / 458.028 = 1.30, channels 9.948 um, 272,934 um2; trial global route with no overflow (freeze: 449.388 x 584.55 um) | top 033 trial 2, 0b6d20e |
-| SLVT share | at most 32% a level | freeze: lane 2.65% routed, top 0.50% at global route | freeze 022, 019 |
-| Spares | at least 2% of cell area, 20 um rule | lane 2.61% at placement (170 sets); freeze: lane 2.24%, top 5.32% | lane 032; freeze 022, 019 |
+| SLVT share | at most 32% a level | lane 2.35% routed; freeze: lane 2.65%, top 0.50% at global route | lane 032; freeze 022, 019 |
+| Spares | at least 2% of cell area, 20 um rule | lane 2.20% routed (170 sets), every sampled point within 16.3 um of each kind; freeze: lane 2.24%, top 5.32% | lane 032; freeze 022, 019 |
 | Scan chains | at most 500 flops | lane 17 chains of at most 498 flops (8,290 flops and 170 spare flops); freeze: lane at most 458, top 24 of at most 418 | lane 032; freeze 012, 019 |
 | Clock slew | at most 60 ps at TT | freeze: lane 51.8 ps, top 51.5 ps (sign-off) | freeze 022, 031 |
 | Coverage | 90% of lines and branches | freeze: 100% and 100% | freeze 022 |
