@@ -105,6 +105,6 @@ setup after the swaps (flow)     +10.1 ps           +17.4 ps
 hold ECO                         637 buffers        464 buffers
 ===============================  =================  =================
 
-The lane's views (``make abstract-lane``) were being written when this record
-was made. The lane's sign-off, the scan path and shift checks on
+``make abstract-lane`` then wrote the lane's LEF and its Liberty views at SS,
+TT and FF from the final lane (3 minutes). The lane's sign-off, the scan path and shift checks on
 the final lane, the top proper and stepping A1's change 2 were not run.
