@@ -89,9 +89,41 @@ if [ -s $(2)/5_6_slew.txt ]; then \
 fi
 endef
 
+# Clock nets with a register clock pin still over ECO_CLOCK_SLEW after the
+# slew ECO (flow/scripts/eco_clock_list.tcl) are routed again among the held
+# wires (flow/eco/lane_route.tcl), and corner faults of their new wires
+# against held ones get the A1 ECO's repair passes. $(1) the level's flow
+# command, $(2) its results folder.
+clock_nets = $(2)/5_7_clock_nets.txt
+clock_corner = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(2)/5_7_clock.odb --nets $(clock_nets) \
+  --start $(2)/5_7_clock_input.odb --faults $(3)_$(4).txt --ends $(3)_ends_$(4).txt --layers $(5) --spacing-nm $(6) \
+  2>&1 | grep -v 'memory leak'; test $${PIPESTATUS[0]} -eq 0
+define clock_route
+$(1) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_clock_list.tcl RUN_LOG_NAME_STEM=5_7_eco_clock \
+  ECO_INPUT=5_route.odb ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) run || exit 1; \
+if [ -s $(clock_nets) ]; then \
+  cp $(2)/5_route.odb $(2)/5_7_clock_input.odb; \
+  $(call eco_route,$(2)/5_7_clock_input.odb,$(2)/5_7_clock.odb,$(clock_nets),1,,5_7_clock_route,$(1)) || exit 1; \
+  for pass in $$(seq 1 $(ECO_CORNER_PASSES)) last; do \
+    status=0; \
+    $(call clock_corner,$(1),$(2),$(2)/5_7_clock_corner,$$pass,M2 M3,20) || status=1; \
+    $(call clock_corner,$(1),$(2),$(2)/5_7_clock_corner_high,$$pass,M4 M5 M6,40) || status=1; \
+    [ $$status -eq 0 ] && break; \
+    [ $$pass = last ] && { echo "clock route: corner faults after $(ECO_CORNER_PASSES) passes"; exit 1; }; \
+    cat $(2)/5_7_clock_corner_$$pass.txt $(2)/5_7_clock_corner_high_$$pass.txt > $(2)/5_7_clock_faults_$$pass.txt; \
+    awk '{ print "net", $$1 }' $(2)/5_7_clock_faults_$$pass.txt | sort -u > $(2)/5_7_clock_fault_nets_$$pass.txt; \
+    cat $(2)/5_7_clock_faults_$$pass.txt $(2)/5_7_clock_corner_ends_$$pass.txt $(2)/5_7_clock_corner_high_ends_$$pass.txt \
+      > $(2)/5_7_clock_blocks_$$pass.txt; \
+    $(call eco_route,$(2)/5_7_clock.odb,$(2)/5_7_clock.odb,$(2)/5_7_clock_fault_nets_$$pass.txt,0,$(2)/5_7_clock_blocks_$$pass.txt,5_7_clock_corner_$$pass,$(1)) || exit 1; \
+  done; \
+  cp $(2)/5_7_clock.odb $(2)/5_route.odb; \
+fi
+endef
+
 # The routed ECOs of a level: $(1) its flow command, $(2) its results
-# folder, $(3) 1 for the hold ECO, $(4) 1 for the slew ECO. An empty
-# listing skips its apply step, which would route the whole level again.
+# folder, $(3) 1 for the hold ECO, $(4) 1 for the slew ECO, which the clock
+# route follows. An empty listing skips its apply step, which would route
+# the whole level again.
 define routed_ecos
 	$(1) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap \
 	  ECO_INPUT=5_route.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DATA_SLEW=$(ECO_DATA_SLEW) \
@@ -108,6 +140,7 @@ define routed_ecos
 	  fi; \
 	fi
 	if [ "$(4)" = 1 ]; then $(call slew_eco,$(1),$(2)); fi
+	if [ "$(4)" = 1 ]; then $(call clock_route,$(1),$(2)); fi
 endef
 
 # Repeaters on data nets and stronger clock leaf drivers where the routed
@@ -116,6 +149,7 @@ endef
 # TT), routed again in the same way as the hold buffers.
 LANE_SLEW_ECO ?= 1
 
+route-lane: SHELL = /bin/bash
 route-lane: $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 ifeq ($(LANE_ECO),1)
@@ -125,10 +159,14 @@ ifeq ($(LANE_ECO),1)
 endif
 	$(call routed_ecos,$(LANE),$(LANE_RESULTS),$(LANE_HOLD_ECO),$(LANE_SLEW_ECO))
 
-.PHONY: slew-eco-lane
+.PHONY: slew-eco-lane clock-route-lane
 
 slew-eco-lane:
 	$(call slew_eco,$(LANE),$(LANE_RESULTS))
+
+clock-route-lane: SHELL = /bin/bash
+clock-route-lane:
+	$(call clock_route,$(LANE),$(LANE_RESULTS))
 
 final-lane: $(LANE_RESULTS)/5_route.odb
 	$(LANE) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -149,7 +149,11 @@ synth-lane-a1: a1-rtl
 # gives their pins landings that keep M1, keep_pads.py keeps the A0 pad of
 # the released tie cell, and lane_route.tcl routes the nets around the held
 # wires. Corner faults against held wires are routed again, with blockages
-# over the held line ends near them, at most ECO_CORNER_PASSES times.
+# over the held line ends near them, at most ECO_CORNER_PASSES times. Where
+# a pass leaves router markers beside its blockages (run A1-14: three shorts
+# of 1,559 blockages in a dense spot), the markers' signal nets get their
+# landings and are routed once more without blockages before the next
+# corner check.
 LANE_A1              = $(LANE) FLOW_VARIANT=$(A1_VARIANT) NUM_CORES=$(ECO_THREADS)
 LANE_A1_REPORTS      = build/flow_lane/reports/asap7/wde_lane/$(A1_VARIANT)
 LANE_A1_LOGS         = build/flow_lane/logs/asap7/wde_lane/$(A1_VARIANT)
@@ -172,11 +176,12 @@ $(LANE_A1_RESULTS)/a0_6_final.odb:
 	$(MAKE) eco-lane-start
 
 # $(1) input, $(2) output, $(3) nets, $(4) 1 for a new global route, $(5) faults, $(6) log stem,
-# $(7) the level's flow command, the lane's if empty
+# $(7) the level's flow command, the lane's if empty, $(8) a file for the nets of router markers
+# that a pass with faults leaves beside its blockages, else such markers stop it
 eco_route = timeout $(ECO_TIMEOUT) $(or $(7),$(LANE_A1)) RUN_SCRIPT=flow/eco/lane_route.tcl RUN_LOG_NAME_STEM=$(6) \
   ECO_INPUT=$(abspath $(1)) ECO_OUTPUT=$(abspath $(2)) ECO_NETS=$(abspath $(3)) ECO_GLOBAL_ROUTE=$(4) \
   ECO_FAULTS=$(if $(5),$(abspath $(5))) ECO_STEM=$(6) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-  ECO_CORNER_BLOCK_NM=$(ECO_CORNER_BLOCK_NM) run
+  ECO_CORNER_BLOCK_NM=$(ECO_CORNER_BLOCK_NM) ECO_MARKER_NETS=$(if $(8),$(abspath $(8))) run
 
 # $(1) database, $(2) nets, $(3) faults, $(4) held line ends near the nets
 # of the faults, for the next pass. Nets whose wires differ from the A0 copy
@@ -208,7 +213,18 @@ eco-lane: $(LANE_A1_RESULTS)/a0_6_final.odb
 	  fi; \
 	  awk '{ print "net", $$1 }' $(LANE_A1_REPORTS)/eco_corner_$$pass.txt | sort -u > $(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt; \
 	  cat $(LANE_A1_REPORTS)/eco_corner_$$pass.txt $(LANE_A1_REPORTS)/eco_corner_ends_$$pass.txt > $(LANE_A1_REPORTS)/eco_corner_blocks_$$pass.txt; \
-	  $(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt,0,$(LANE_A1_REPORTS)/eco_corner_blocks_$$pass.txt,6_0_eco_corner_$$pass) || exit 1; \
+	  $(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt,0,$(LANE_A1_REPORTS)/eco_corner_blocks_$$pass.txt,6_0_eco_corner_$$pass,,$(LANE_A1_REPORTS)/eco_corner_markers_$$pass.txt) || exit 1; \
+	  if [ -s $(LANE_A1_REPORTS)/eco_corner_markers_$$pass.txt ]; then \
+	    $(ECO_PYTHON) flow/eco/access_points.py --input $(LANE_A1_RESULTS)/6_0_eco_route.odb \
+	      --output $(LANE_A1_RESULTS)/6_0_eco_marker_access.odb --nets $(LANE_A1_REPORTS)/eco_corner_markers_$$pass.txt \
+	      --nets-out $(LANE_A1_REPORTS)/eco_corner_markers_routed_$$pass.txt --report $(LANE_A1_REPORTS)/eco_marker_access_$$pass.txt \
+	      --pads-out $(LANE_A1_REPORTS)/eco_marker_pads_$$pass.txt > $(LANE_A1_LOGS)/6_0_eco_marker_access_$$pass.log 2>&1 || \
+	      { tail -n 5 $(LANE_A1_LOGS)/6_0_eco_marker_access_$$pass.log; exit 1; }; \
+	    grep '^access:' $(LANE_A1_LOGS)/6_0_eco_marker_access_$$pass.log; \
+	    $(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_marker_access.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_REPORTS)/eco_corner_markers_routed_$$pass.txt,0,,6_0_eco_corner_$${pass}_markers) || exit 1; \
+	    cat $(ECO_ROUTED) $(LANE_A1_REPORTS)/eco_corner_markers_routed_$$pass.txt | sort -u > $(ECO_ROUTED).all; \
+	    mv $(ECO_ROUTED).all $(ECO_ROUTED); \
+	  fi; \
 	done
 	$(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),$(LANE_A1_REPORTS)/eco_corner.txt)
 	cp $(LANE_A1_RESULTS)/6_0_eco_route.odb $(LANE_A1_RESULTS)/6_1_fill.odb

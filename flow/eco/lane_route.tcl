@@ -168,6 +168,9 @@ if {[info exists ::env(ECO_FAULTS)] && $::env(ECO_FAULTS) ne ""} {
 # (access_points.py), which keeps M1 as it was.
 set drc_report $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt
 file delete -force $drc_report
+if {[info exists ::env(ECO_MARKER_NETS)] && $::env(ECO_MARKER_NETS) ne ""} {
+  file delete -force $::env(ECO_MARKER_NETS)
+}
 detailed_route -output_drc $drc_report -verbose 1 -no_pin_access \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 puts "eco: routed after [expr {[clock seconds] - $start}] s"
@@ -212,8 +215,32 @@ if {[file exists $drc_report] && [file size $drc_report] > 0} {
   set markers [lrange [split [string map {"violation type:" \x01} [read $handle]] \x01] 1 end]
   close $handle
   set blocked [llength [lsearch -all -regexp $markers {srcs:[^\n]*obstruction:}]]
-  if {[llength $blockages] == 0 || $blocked < [llength $markers]} {
+  set faults [lsearch -all -inline -not -regexp $markers {srcs:[^\n]*obstruction:}]
+  if {[llength $blockages] && [llength $faults] && [info exists ::env(ECO_MARKER_NETS)] && $::env(ECO_MARKER_NETS) ne ""} {
+    # A corner pass whose blockages crowd a dense spot can leave markers
+    # between its wires and held ones. Their signal nets are listed, and the
+    # make rule routes them once more without blockages.
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [join $faults \n]] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 966 "a marker names no net of the design: $name"
+      }
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      lappend names $name
+    }
+    set names [lsort -unique $names]
+    if {![llength $names]} {
+      utl::error FLW 967 "[llength $faults] router markers name no signal net to route again, listed in $drc_report"
+    }
+    set handle [open $::env(ECO_MARKER_NETS) w]
+    foreach name $names {
+      puts $handle "net $name"
+    }
+    close $handle
+    puts "eco: [llength $faults] router markers beside the corner blockages, [llength $names] signal nets in them"
+  } elseif {[llength $blockages] == 0 || $blocked < [llength $markers]} {
     utl::error FLW 965 "the router left violations, listed in $drc_report"
   }
-  puts "eco: [llength $markers] router markers against corner blockages alone"
+  puts "eco: $blocked router markers against corner blockages alone"
 }

@@ -38,8 +38,9 @@ foreach inst [$block getInsts] {
 if {[llength $ready_flop] != 1} {
   utl::error FLW 1001 "[llength $ready_flop] ready registers, not one"
 }
+# Each lane's count has LINK_SLOTS (5) thermometer bits.
 set lanes 8
-set depth 4
+set depth 5
 for {set lane 0} {$lane < $lanes} {incr lane} {
   for {set bit 0} {$bit < $depth} {incr bit} {
     if {![info exists count_flop($lane,$bit)] || [llength $count_flop($lane,$bit)] != 1} {
@@ -185,6 +186,8 @@ proc walk {lane bit} {
           utl::error FLW 1003 "[$inst getName] reads count bit $bit of lane $lane and also feeds other logic"
         }
         incr shared_reads
+        puts [format "eco: shared cone cell %-12s %-22s reads count bit 0 of lane %d, drives %s" [$inst getName] \
+          [[$inst getMaster] getName] $lane [join [lmap net [outputs $inst] { $net getName }] " "]]
       }
     }
   }
@@ -195,7 +198,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   for {set bit 0} {$bit < $depth} {incr bit} {
     lassign [walk $lane $bit] stable($lane,$bit) reads($lane,$bit)
   }
-  foreach bit {2 3} {
+  foreach bit {2 3 4} {
     if {[llength $reads($lane,$bit)]} {
       utl::error FLW 1004 "the ready cone of lane $lane already reads count bit $bit"
     }

@@ -101,6 +101,7 @@ endif
 
 .PHONY: route-eco-top
 
+route-eco-top: SHELL = /bin/bash
 route-eco-top:
 	test -f $(TOP_RESULTS)/5_route.odb
 	$(call routed_ecos,$(TREE_TOP),$(TOP_RESULTS),$(TOP_HOLD_ECO),$(TOP_SLEW_ECO))
