@@ -106,5 +106,67 @@ hold ECO                         637 buffers        464 buffers
 ===============================  =================  =================
 
 ``make abstract-lane`` then wrote the lane's LEF and its Liberty views at SS,
-TT and FF from the final lane (3 minutes). The lane's sign-off, the scan path and shift checks on
-the final lane, the top proper and stepping A1's change 2 were not run.
+TT and FF from the final lane (3 minutes).
+
+First sign-off and the clock leaf route
+---------------------------------------
+
+``signoff run signoff/wde_lane.toml --record`` (3 jobs beside the top's
+tree, 40 minutes) on that final lane failed two checks::
+
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 74.496 ps (at most 60), spare_98_flop/CLK; 1 of 8460 pins over
+    FAIL  goals        1 of 2 items passed
+            fail die_area_um2/max: 23777 (at most 22800)
+
+The slew ECO had given the leaf ``clknet_leaf_76_clk_regs`` a stronger driver
+(BUFx12 in SLVT), whose output slew was 14.7 ps, and the leaf's five other
+pins read 15 to 23 ps. The detailed router had taken the branch to
+``spare_98_flop`` 38 um north and back: 109 um of wire (M2 11.8, M3 55.1, M4
+19.4, M5 23.0 um) for a net 25 um across, so the wire, not the driver, made
+the slew. The routed ECOs now end with a clock route (``make
+clock-route-lane`` alone): ``flow/scripts/eco_clock_list.tcl`` lists register
+clock pins still over 60 ps on the extracted wires at any corner, and
+``flow/eco/lane_route.tcl`` routes their nets again among the held wires::
+
+    eco_clock: spare_98_flop/CLK 78.6 ps on clknet_leaf_76_clk_regs
+    eco_clock: 1 clock pins over 60 ps on 1 nets to route again
+    eco: 0 held nets had router wires, 0 held nets differ from A0
+    corner: 1 nets (1 listed, 0 others changed), 0 corners under 20 nm on M2 M3
+    corner: 1 nets (1 listed, 0 others changed), 0 corners under 40 nm on M4 M5 M6
+
+The new leaf has 39 um of wire (23.4 um on M6), the route took 3 minutes at
+2 threads, and the router left no marker. ``make final-lane`` (8 minutes)
+and ``make abstract-lane`` (3 minutes) then ran again.
+
+Sign-off
+--------
+
+``signoff run signoff/wde_lane.toml --record`` (commit ``0399dc1``, 3 jobs
+beside the top's detailed route, 60 minutes) on the final lane::
+
+    SIGNOFF OPEN wde_lane (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The goal is open in ``signoff/pending``: the outline goal of 22,150 to
+22,800 um2 was set from the lane at the freeze, and the lane that holds the
+changed RTL at 53% needs 23,777 um2. The sign-off's figures:
+
+==============================  =================  =================
+Figure                          Run 022 (freeze)   Run 032
+==============================  =================  =================
+setup, func SS                  +9.5 ps            +17.7 ps
+hold, func FF                   +7.0 ps            +9.0 ps
+clock slew (TT)                 51.8 ps            54.8 ps
+clock skew                                         99.6 ps
+static IR drop                  0.22%              0.22%
+power (TT)                      43.4 mW            44.0 mW
+cells after synthesis           43,522             46,390
+wire length                                        484,518 um
+DRC, LVS, equivalence           pass               pass
+mutants, coverage               pass               pass (100%, 100%)
+==============================  =================  =================
+
+``make check-targets-lane`` (utilization 53.36%, SLVT 2.35%, spares 2.20%
+with every kind within 16.3 um, 17 scan chains, 8,573 flops on the scan
+enable) and ``make scan-lane`` (``SCAN PASS: 17 chains shifted``) pass on
+the final lane. Stepping A1's change 2 is in record A1-14.

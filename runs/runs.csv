@@ -94,3 +94,5 @@ A1-13,cfee0db,wde_top,6_final flat timing with the A1 lanes of run A1-06 (PASS i
 033,0b6d20e,wde_top,5_1_grt trial 2 (lane column at x 69.888 with its east edge 0.43 um into its cell; 75024 cells; 4 threads),0.11,,,0,,9449.0
 032,0b6d20e,wde_lane,5_route (detailed route 0 violations in 1 h 44 min at 8 threads; vt swaps 982 to +17.4 ps; hold ECO 464 buffers on 330 pins; slew ECO 2 stronger leaf drivers for decoder 0's staging clock at 124.5 ps SS and a spare flop; routed stage 3 h 7 min and 22.8 GB),17.4,,,,0,
 032,0b6d20e,wde_lane,6_final (own checks: utilization 53.36% PASS; 54178 cells; SLVT 2.35%; spares 2.20% with reach 16.3 um PASS; sign-off not run),,,,,,7763.7
+032,0b6d20e,wde_lane,6_final sign-off with --record (SIGNOFF FAIL: clock slew 74.5 ps at TT on spare_98_flop/CLK whose leaf the router took 38 um north and back; die area goal 23777 against 22800),17.7,,9.0,,0,
+032,0399dc1,wde_lane,6_final after the clock route of the leaf (39 um; make clock-route-lane) and sign-off with --record (SIGNOFF OPEN 27 passed; open only the die area goal on its pending row; clock slew 54.8 ps TT; IR 0.22%; 60 min at -j 3),17.7,,9.0,,0,7674.0

@@ -1,19 +1,21 @@
 name,figure,value
 wde_lane,bench_steady_from_ns,1259.9
 wde_lane,bench_steady_to_ns,3099.7
+wde_lane,bench_sustained_late_weights_per_cycle,128
+wde_lane,bench_sustained_weights_per_cycle,128
 wde_lane,bench_weights_per_cycle,128
-wde_lane,cell_area_um2,7103.62
-wde_lane,core_area_um2,21337
-wde_lane,die_area_um2,22636.1
+wde_lane,cell_area_um2,7673.96
+wde_lane,core_area_um2,22446.1
+wde_lane,die_area_um2,23776.7
 wde_lane,excepted_endpoints,0
 wde_lane,exceptions,2
-wde_lane,hold_slack_ns,0.007146
+wde_lane,hold_slack_ns,0.008991
 wde_lane,period_ns,1.111
-wde_lane,power_mw,43.446
-wde_lane,setup_slack_ns,0.010046
-wde_lane,synth_cells,43522
-wde_lane,timed_endpoints,32682
-wde_lane,wire_length_um,419199
+wde_lane,power_mw,44.0117
+wde_lane,setup_slack_ns,0.017717
+wde_lane,synth_cells,46390
+wde_lane,timed_endpoints,35274
+wde_lane,wire_length_um,484518
 wde_lane_a1,bench_steady_from_ns,1263.2
 wde_lane_a1,bench_steady_to_ns,3103
 wde_lane_a1,bench_weights_per_cycle,128
