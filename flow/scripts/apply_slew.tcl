@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/eco_detailed_route.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -126,7 +127,7 @@ global_route -end_incremental
 # ---- Route, fill -------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_slew_drc.rpt -verbose 1
+eco_detailed_route [ord::get_db_block] $::env(REPORTS_DIR)/5_6_slew_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
