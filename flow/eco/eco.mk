@@ -153,7 +153,9 @@ synth-lane-a1: a1-rtl
 # a pass leaves router markers beside its blockages (run A1-14: three shorts
 # of 1,559 blockages in a dense spot), the markers' signal nets get their
 # landings and are routed once more without blockages before the next
-# corner check.
+# corner check. Each pass keeps the blockages of the passes before it, as
+# the top's electrical ECO does: without them the faults of run A1-14 moved
+# between passes (12, then 4, then 8).
 LANE_A1              = $(LANE) FLOW_VARIANT=$(A1_VARIANT) NUM_CORES=$(ECO_THREADS)
 LANE_A1_REPORTS      = build/flow_lane/reports/asap7/wde_lane/$(A1_VARIANT)
 LANE_A1_LOGS         = build/flow_lane/logs/asap7/wde_lane/$(A1_VARIANT)
@@ -212,7 +214,9 @@ eco-lane: $(LANE_A1_RESULTS)/a0_6_final.odb
 	    break; \
 	  fi; \
 	  awk '{ print "net", $$1 }' $(LANE_A1_REPORTS)/eco_corner_$$pass.txt | sort -u > $(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt; \
-	  cat $(LANE_A1_REPORTS)/eco_corner_$$pass.txt $(LANE_A1_REPORTS)/eco_corner_ends_$$pass.txt > $(LANE_A1_REPORTS)/eco_corner_blocks_$$pass.txt; \
+	  for done_pass in $$(seq 1 $$pass); do \
+	    cat $(LANE_A1_REPORTS)/eco_corner_$$done_pass.txt $(LANE_A1_REPORTS)/eco_corner_ends_$$done_pass.txt; \
+	  done > $(LANE_A1_REPORTS)/eco_corner_blocks_$$pass.txt; \
 	  $(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt,0,$(LANE_A1_REPORTS)/eco_corner_blocks_$$pass.txt,6_0_eco_corner_$$pass,,$(LANE_A1_REPORTS)/eco_corner_markers_$$pass.txt) || exit 1; \
 	  if [ -s $(LANE_A1_REPORTS)/eco_corner_markers_$$pass.txt ]; then \
 	    $(ECO_PYTHON) flow/eco/access_points.py --input $(LANE_A1_RESULTS)/6_0_eco_route.odb \
