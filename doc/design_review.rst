@@ -223,8 +223,8 @@ Two failing tests changed the RTL after the freeze (Mangalia-WDE Design Plan, se
    * - 9
      - **A1 change 1 on the new cone.** Synthesis may share a lane's ready term with the next-state logic of its count, where moving private gates alone would let a stream beat take the reserve credit.
      - medium
-     - To be counted on the new top, with the equivalence proof of the A1 top and ``make gate-count-top``.
-     - open
+     - The ECO (``flow/eco/top_ready_credit.tcl``) moves only the pins of cone cells that drive nothing but the ready register or other such cells. On the top of run 033 at its global route (``ECO_DETAILED_ROUTE=0``, record A1-15) it moved 16 count pins on 16 cells, bit 0 to bit 1 and bit 1 to bit 2 of each lane, with no spare cell. The eight shared cells that keep count bit 0 (an OR3 or OR4 a lane) drive the load enables of the lane's holder as well as the cone: they form the parser's write issue to the lane (``send``), which the A1 RTL also keeps at one credit.
+     - open: the equivalence proof of the routed A1 top and ``make gate-count-top``
    * - 10
      - **Late-ready DMA and change 1.** A DMA that holds its beat never uses the reserve credit, and one that counts a beat as taken on the previous cycle's ready loses it.
      - medium

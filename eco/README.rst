@@ -49,7 +49,7 @@ Change      Module           Copies  Generic   LVT       Spares    Flops
 2           lane total               10        8         14        1
 ==========  ===============  ======  ========  ========  ========  =====
 
-Each figure of a module is for one copy, and the total of change 2 counts the four decoders of a lane and includes its flop. Change 2 thus needs 7 to 13 gates and one flop in each lane, against the 10 spare gates and one spare flop of the Design Plan, section 12.1. Change 1 keeps the same gates in the generic mapping, where each lane's selects only take other count bits. ABC maps the changed select functions into different cells of the ready cone, so the LVT and spare figures of change 1 measure a resynthesis of the cone rather than the ECO, which rewires the select inputs (+17 and -30 on the RTL with four slots, +3 and +34 with five). The check therefore fails on change 1 in the spares mapping, at 34 cells. It is left failing as a listed miss, because it judges the resynthesis and not the ECO, whose gates ``make gate-count-top`` counts on the routed A1 top.
+Each figure of a module is for one copy, and the total of change 2 counts the four decoders of a lane and includes its flop. Change 2 thus needs 7 to 13 gates and one flop in each lane, against the 10 spare gates and one spare flop of the Design Plan, section 12.1. Change 1 keeps the same gates in the generic mapping, where each lane's selects only take other count bits. ABC maps the changed select functions into different cells of the ready cone, so the LVT and spare figures of change 1 measure a resynthesis of the cone rather than the ECO, which rewires the select inputs (+17 and -30 on the RTL with four slots, +3 and +34 with five). The check therefore fails on change 1 in the spares mapping, at 34 cells. It is left failing as a listed miss, because it judges the resynthesis and not the ECO, whose gates ``make gate-count-top`` counts on the routed A1 top. On the top of run 033 at its global route (``make eco-top ECO_DETAILED_ROUTE=0``, record A1-15) the ECO moved 16 count pins on 16 cells, one from bit 0 to bit 1 and one from bit 1 to bit 2 of each lane, and took no spare cell; ``make gate-count-top`` has not run on a routed A1 top of the current RTL.
 
 4 Nets and registers
 ====================

@@ -1,5 +1,5 @@
 Run 032: the lane of the changed RTL, five input slots and skip counts
-=====================================================================
+======================================================================
 
 The RTL changed after its freeze for two faults that tests found (design
 plan, section 15): a lane stopped for good once its decoders had passed more
@@ -170,3 +170,4 @@ mutants, coverage               pass               pass (100%, 100%)
 with every kind within 16.3 um, 17 scan chains, 8,573 flops on the scan
 enable) and ``make scan-lane`` (``SCAN PASS: 17 chains shifted``) pass on
 the final lane. Stepping A1's change 2 is in record A1-14.
+

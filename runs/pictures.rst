@@ -19,6 +19,8 @@ Picture                       Database                                          
 ``runs/lane_placed.png``      ``3_place.odb`` of a lane rebuild with            ``make picture-lane PICTURE_ODB=<copy>``
                               ``make place-lane`` (8 threads), copied to        ``PICTURE=runs/lane_placed.png``
                               ``build/``
+``runs/lane_routed_032.png``  ``6_final.odb`` of lane run 032 (the changed      ``make picture-lane``
+                              RTL, after its clock route), no markers           ``PICTURE=runs/lane_routed_032.png``
 ``runs/top_placed.png``       ``3_place.odb`` of the top in the variant         ``make picture-top FLOW_VARIANT=pictures``
                               ``pictures``, with the congestion report of       ``PICTURE_CONGESTION=<congestion_probe.rpt>``
                               ``make congestion-top`` on it

@@ -2,33 +2,33 @@
 
 Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in ASAP7 at 900 MHz. It takes compressed weight tiles from the weight DMA on a 512-bit AXI4-Stream at its west edge and delivers 32-weight INT8 rows to the MAC array at its east edge, one row a cycle in each of eight lanes. Each lane (`wde_lane`, a hardened partition placed eight times) holds four canonical-code decoders, each with a 256x64 stream buffer and a 256x32 value table, so the engine holds 64 SRAMs. The top (`wde_top`) holds the input registers, the distributor with thermometer credit counts, the configuration parser, the status stream and the east port registers.
 
-![Routed lane of the RTL of the freeze (run 022): cells by RTL group, SRAMs and pins, drawn by make picture-lane](runs/lane_routed.png)
+![Final lane of the changed RTL (run 032): cells by RTL group, SRAMs and pins, drawn by make picture-lane](runs/lane_routed_032.png)
 
 ## Targets and results
 
 Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate.
 
-The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again, and **no level of the current RTL is signed off**: the lane of the changed RTL (run 032) is routed and through its final step, with no router violation and its own utilization, SLVT and spare checks passing, but not yet signed off, and a trial top (run 033) on lane views from the lane's global route reached its global route with no overflow and +0.11 ps, after its lane column was moved off a boundary of the global router's cells. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
+The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **No level of the current RTL is signed off yet.** The lane of the changed RTL (run 032) gives SIGNOFF OPEN with 27 checks passed, open only on its outline goal, which was set from the area at the freeze and stands in `signoff/pending`. The top on the final lane views (run 034) is in its routed stage, and the A1 lane ECO on the new lane (record A1-14) and the A1 top's change 1 at a trial global route (record A1-15) have run; the sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | current RTL: not run at any level yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane at global route (estimated parasitics): -0.02 ps; freeze: lane +9.5 ps setup SS, +7.0 ps hold FF; top +30.1 ps setup SS (ready cone +59.6 ps), +6.5 ps hold FF | lane 032, 776f485; freeze 022, 031 |
+| Sign-off | SIGNOFF PASS at every level | current RTL: lane SIGNOFF OPEN, 27 checks passed, open only on its outline goal (`signoff/pending`); top, A1 lane and A1 top not judged yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | lane 032 (0399dc1); freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane at sign-off +17.7 ps setup SS, +9.0 ps hold FF; top at global route +2.45 ps (flow's estimate); freeze: top +30.1 ps setup SS (ready cone +59.6 ps), +6.5 ps hold FF | lane 032 (0399dc1), top 034; freeze 031 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.000 in the workload run and in the sustained runs (tiles of 16 to 64 rows, the full-rate order of specification section 3.6, on-time and late-ready DMA) in A0 and A1 on the RTL; the RTL of the freeze gave 127.892 in A0 and 92.725 in A1 in the sustained run | bench, 444972c |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
-| Cells | about 224,000 (estimate) | lane 46,398 after synthesis and 54,178 routed (freeze 43,522 and 51,375); top 75,024 at a trial global route (freeze 74,473) | lane 032, top 033 trial 2; freeze 022, 024 |
+| Cells | about 224,000 (estimate) | lane 46,390 after synthesis and 54,178 routed; top 76,809 standard cells at global route on the final lane views (flow metrics), so about 510,000 with eight lanes (freeze: lane 43,522 and 51,375, about 486,000 in all) | lane 032, top 034; freeze 022, 024 |
 | SRAMs | 64 | 64 (8 a lane) | lane 005 |
-| Lane outline and utilization | 53% with spares; die 22,150 to 22,800 um2 | 370.008 x 64.26 um, 23,777 um2, above the outline goal, which was set from the area of the freeze; 53.36% routed (own check, 53% within half a point; freeze: 361.368 x 62.64 um, 53.44%) | lane 032 |
+| Lane outline and utilization | 53% with spares; die 22,150 to 22,800 um2 | 370.008 x 64.26 um, 23,777 um2, above the outline goal, which was set from the area of the freeze (open in `signoff/pending`); 53.36% routed (own check, 53% within half a point; sign-off 53.36%) | lane 032 |
 | Top outline | about 1.3 taller than wide, plain channels of at most 12 um, die at most 273,000 um2 | 595.89 / 458.028 = 1.30, channels 9.948 um, 272,934 um2; trial global route with no overflow (freeze: 449.388 x 584.55 um) | top 033 trial 2, 0b6d20e |
 | SLVT share | at most 32% a level | lane 2.35% routed; freeze: lane 2.65%, top 0.50% at global route | lane 032; freeze 022, 019 |
 | Spares | at least 2% of cell area, 20 um rule | lane 2.20% routed (170 sets), every sampled point within 16.3 um of each kind; freeze: lane 2.24%, top 5.32% | lane 032; freeze 022, 019 |
-| Scan chains | at most 500 flops | lane 17 chains of at most 498 flops (8,290 flops and 170 spare flops); freeze: lane at most 458, top 24 of at most 418 | lane 032; freeze 012, 019 |
-| Clock slew | at most 60 ps at TT | freeze: lane 51.8 ps, top 51.5 ps (sign-off) | freeze 022, 031 |
-| Coverage | 90% of lines and branches | freeze: 100% and 100% | freeze 022 |
-| Static IR drop | 3% in all (0.5% lane, 2.5% top) | freeze: lane 0.22%; top 4.47% on VDD and 4.03% on VSS at sign-off (a `tool:` row), 0.76% and 0.72% by `make check-ir-top` | freeze 022, 031, 028 |
-| DRC and LVS | clean | freeze: lane clean; top no marker beyond the stock rules, LVS and routing pass | freeze 022, 031 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | current RTL: the ECOs not run yet; `make a1-gates` fails on change 1 at 34 cells in its spares mapping (a listed miss, section 3 of `eco/README.rst`); freeze: change 2 15 gates, change 1 17 gates, XOR PASS on both levels | freeze A1-06, A1-13 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 28.4 minutes on a clean clone of 0b6d20e (31.6 minutes on 20933db); the commits after it change only the records and documents | 0b6d20e |
+| Scan chains | at most 500 flops | lane 17 chains of at most 498 flops (8,290 flops and 170 spare flops), all 17 shifted by `make scan-lane`; freeze: lane at most 458, top 24 of at most 418 | lane 032; freeze 012, 019 |
+| Clock slew | at most 60 ps at TT | lane 54.8 ps (sign-off, after the clock route of one leaf that had read 74.5 ps); freeze: top 51.5 ps (sign-off) | lane 032; freeze 031 |
+| Coverage | 90% of lines and branches | 100% and 100% (lane sign-off) | lane 032 |
+| Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; freeze: top 4.47% on VDD and 4.03% on VSS at sign-off (a `tool:` row), 0.76% and 0.72% by `make check-ir-top` | lane 032; freeze 031, 028 |
+| DRC and LVS | clean | lane clean (DRC, LVS, equivalence); freeze: top no marker beyond the stock rules, LVS and routing pass | lane 032; freeze 031 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | current RTL: change 2 on the lane takes 15 spare cells, one of them a flop, and its corner passes have not converged; change 1 at the top's trial global route moves 16 count pins on 16 cells with no spare; `make a1-gates` fails on change 1 at 34 cells in its spares mapping (a listed miss, section 3 of `eco/README.rst`); freeze: change 2 15 gates, change 1 17 gates, XOR PASS on both levels | A1-14, A1-15; freeze A1-06, A1-13 |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 31.0 minutes on a clean clone of 2b2ed6b, beside the top's route; the commits after it change flow scripts that CI does not run, the records and the documents | 2b2ed6b |
 
 ## Closed and open
 
@@ -36,20 +36,22 @@ Closed:
 - The specification (`doc/interface.rst`, with stepping A1 in section 10), the design plan with its derivations (`doc/plan.rst`), the design review table (`doc/design_review.rst`, with the review of the changes after the freeze in section 4) and the integration notes (`doc/integration.rst`).
 - The reference model, the generated test inputs and the self-checking testbench: 13 A0 runs and 15 A1 runs (`make a1-bench`) pass on the RTL, among them `late_padding` (65 and 300 one-row jobs with every padding beat behind the header beats) and `sustained` (the full-rate order, tiles of 16 to 64 rows, on-time and late-ready DMA, 128.000 weights a cycle in both steppings), both failing on the RTL of the freeze. The sign-off's mutation check kills every mutant but three listed survivors (`tb/README.rst`, section 5).
 - The mends of the two faults in the RTL (commits 7696015 to 776f485), each at its cause: the stream buffer's write pointer never trails its read pointer and a skip count drops passed words however they arrive, up to the 8,186 padding beats still to be sent of order rule 5; five FIFO slots drained by sub-stream and the credit rule of specification section 10.1 give A1 the full rate. The link FIFO asserts that no beat or write finds every slot taken.
-- `make route-top` runs `make eco-cone-top` again: `TOP_CONE_ECO` was set after the rule that tests it, so make read it empty and dropped the step.
+- `make route-top` runs `make eco-cone-top` again: `TOP_CONE_ECO` was set after the rule that tests it, so make read it empty and dropped the step. Make's database shows the step in the recipe; no top's route has reached it yet (run 034 stopped before it).
+- The lane of the current RTL (run 032, `runs/032-lane-five-slot-fifo.rst`): routed with no router violation, its own checks passing (utilization 53.36%, SLVT 2.35%, spares 2.20% within 16.3 um of each kind, 17 scan chains of at most 498 flops, all shifted by `make scan-lane`), and SIGNOFF OPEN with 27 checks passed, open only on the outline goal. Its one clock slew miss (74.5 ps at TT on a spare flop whose leaf the router had taken 38 um north and back) is mended by the clock route that now ends the routed ECOs.
 
 Closed on the RTL of the freeze, to be repeated on the current RTL (`runs/` holds each record):
-- The lane signed off (runs 019 and 022), the top's floorplan from the beat data flow (run 019), its supply grid (run 025), the electrical ECO on the routed wires (runs 027 to 029), flat timing across the hierarchy (run 030), the ready cone's hold delay on its short paths (run 031), and stepping A1's two ECOs with their XOR, gate count and hand-off views (runs A1-06 to A1-13). Their scripts are the ones the current flow runs.
-- Own checks, each seen failing on a broken input: utilization at 53% within half a point, SLVT share, spares and scan paths (`make check-targets-lane`, `check-targets-top`), the scan shift simulation of both levels (`make scan-lane`, `make scan-top`), the four-state reset simulation (`make fourstate`, which also passes on the current RTL), flat timing (`make flat-timing`), and the top's static drop with each lane's current along its straps (`make check-ir-top`).
+- The top's floorplan from the beat data flow (run 019), its supply grid (run 025), the electrical ECO on the routed wires (runs 027 to 029), flat timing across the hierarchy (run 030), the ready cone's hold delay on its short paths (run 031), and stepping A1's two ECOs with their XOR, gate count and hand-off views (runs A1-06 to A1-13). Their scripts are the ones the current flow runs.
+- Own checks of the top, each seen failing on a broken input: utilization, SLVT share, spares and scan paths (`make check-targets-top`), the scan shift simulation (`make scan-top`), flat timing (`make flat-timing`), and the top's static drop with each lane's current along its straps (`make check-ir-top`). The lane's (`make check-targets-lane`, `make scan-lane`) and the four-state reset simulation (`make fourstate`) pass on the current RTL.
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- Every level of the current RTL: the lane's route, final step and sign-off (run 032), the top from the lane's final views through `route-top`, `final-top` and sign-off (run 033), and both A1 ECOs (`make eco-lane`, `make eco-top`) with their sign-offs. The A1 change 1 ECO (`flow/eco/top_ready_credit.tcl`) was written for the top of the freeze, where it moved 18 pins on 14 cells; on the new top the cone also takes each lane's credit pulse, and its gate count is to be measured again.
-- The lane's outline goal (22,150 to 22,800 um2) was set from the area of the freeze; the lane of the current RTL needs 23,777 um2 for 53%, and the item will stand open in `signoff/pending` at its sign-off. The top leaves 66 um2 of its 273,000 um2.
+- The top of the current RTL (run 034, `runs/034-top-final-lane-views.rst`): tree and global route on the final lane views (no overflow, +2.45 ps), detailed route with one marker left after 20 iterations, threshold voltage swaps (+15.3 ps setup, -20.0 ps hold in the flow's view). Its hold ECO stopped on a pin without an access point (DRT-1231); the route now retries with that pin's net unrouted, and the ECO was running again, its route started, when work stopped. Still to run: the hold ECO's route, the electrical ECO, `eco-cone-top`, `final-top`, `flat-hold-top`, the own checks and the sign-off, whose DRC must also judge the router's last marker.
+- Stepping A1 on the current RTL (`runs/a1-14-15-lane-change2-top-change1-trial.rst`): the lane's change 2 ECO takes the same 15 spares, but its corner passes have not converged (12, 4, then 8 faults on M2 and M3); each pass now keeps the earlier passes' blockages, which no run has tried yet. The top's change 1 at a trial global route moves 16 count pins on 16 cells and takes no spare; its route, equivalence proof, `make gate-count-top`, XOR and both A1 sign-offs are to run on the routed tops.
+- The lane's outline goal (22,150 to 22,800 um2) was set from the area of the freeze; the lane of the current RTL needs 23,777 um2 for 53%, and the item stands open in `signoff/pending` for both steppings. The top leaves 66 um2 of its 273,000 um2.
 - `make a1-gates` fails on change 1 at 34 cells in its spares mapping, where it measures a resynthesis of the ready cone and not the ECO (`eco/README.rst`, section 3).
-- On the RTL of the freeze the top stayed SIGNOFF OPEN on its IR `tool:` row (4.47% and 4.03%, with `make check-ir-top` standing in at 0.76% and 0.72%), the ready cone kept +59.6 ps against the plan's 100 ps (its register's nine gates from `s_axis_tdest[3]`), the input taps covered less than half of the stream inputs' derate penalty (1,212 hold buffers), and the A1 lane and top stayed open on their frozen M1 `tool:` rows, for which `make xor-lane` and `make xor-top` stand in.
+- On the RTL of the freeze the top stayed SIGNOFF OPEN on its IR `tool:` row (4.47% and 4.03%, with `make check-ir-top` standing in at 0.76% and 0.72%), the ready cone kept +59.6 ps against the plan's 100 ps (its register's nine gates from `s_axis_tdest[3]`), the input taps covered less than half of the stream inputs' derate penalty (1,212 hold buffers), and the A1 lane and top stayed open on their frozen M1 `tool:` rows, for which `make xor-lane` and `make xor-top` stand in. These `tool:` rows stay in `signoff/pending` and are to be tried again at the sign-offs of the current RTL.
 - `make signoff` has not run end to end from a clean checkout, and release 1.0 is not cut (`doc/release.rst`).
-- The cell count (about 486,000 at the freeze) is about twice the estimate of 224,000 (plan section 1.3).
-- The pictures show the lane of run 022 and tops of runs 024 and 030, all of the freeze (`runs/pictures.rst`).
+- The cell count (about 510,000 on the current RTL) is about twice the estimate of 224,000 (plan section 1.3).
+- The pictures of the top show runs 024 and 030, both of the freeze; the lane's shows run 032 (`runs/pictures.rst`).
 
 ## Tools
 
@@ -60,7 +62,7 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, bench and mutants through `signoff`, the lane flow through global placement with its gates, the early sign-off of both levels, the floorplan and scan checks |
-| `make synth-lane`, `place-lane`, `cts-lane`, `grt-lane`, `route-lane`, `final-lane` | the lane from RTL to GDS, each from the previous stage's database; `route-lane` ends with the ECOs on the routed wires (threshold voltage swaps, hold buffers, slew repeaters) |
+| `make synth-lane`, `place-lane`, `cts-lane`, `grt-lane`, `route-lane`, `final-lane` | the lane from RTL to GDS, each from the previous stage's database; `route-lane` ends with the ECOs on the routed wires (threshold voltage swaps, hold buffers, slew repeaters, then the clock route: clock nets with a register clock pin still over 60 ps are routed again among held wires; `make clock-route-lane` runs it alone) |
 | `make abstract-lane` | the lane's LEF and its Liberty views at SS, TT and FF, one corner a session |
 | `make synth-top`, `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top` | the same for the top, with the lane's views; `route-top` ends with the routed threshold voltage swap and hold ECO (`make route-eco-top` alone; the flow's slew repeaters are off at the top, `TOP_SLEW_ECO`), each skipped where it lists nothing, then with two rounds of the electrical ECO (`ECO_ELEC_ROUNDS`) |
 | `make regrid-top` | rebuilds the supply grid of `flow/wde_top/pdn.tcl` on the routed top, stopping if any wire or via below M8 differs; `final-top` runs after it |
@@ -76,7 +78,7 @@ The project needs these installed tools: `signoff` (the sign-off command, whose 
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make a1-rtl`, `a1-lint`, `a1-gates` | the stepping A1 RTL from the frozen RTL and the patches in `eco/`, its lint and its gate estimate, each check with a `-fails` twin |
 | `make a1-bench`, `a1-bench-fails` | the stepping A1 testbench (a patch of the A0 bench) on the A1 RTL, and its failing twin on the A0 RTL and planted faults |
-| `make eco-lane-start`, `make eco-lane` | copies the routed A0 lane into the variant `a1`, then makes change 2 of stepping A1 on that copy: the edits on spare cells (`flow/eco/lane_invalid_flag.tcl`), an access point for each pin of the rerouted nets that keeps M1 (`access_points.py`), the route around held wires (`lane_route.tcl`) with up to four corner spacing passes, the flow's final step and GDS |
+| `make eco-lane-start`, `make eco-lane` | copies the routed A0 lane into the variant `a1`, then makes change 2 of stepping A1 on that copy: the edits on spare cells (`flow/eco/lane_invalid_flag.tcl`), an access point for each pin of the rerouted nets that keeps M1 (`access_points.py`), the route around held wires (`lane_route.tcl`) with up to four corner spacing passes, each followed where it leaves router markers by a route of the markers' nets without blockages, the flow's final step and GDS |
 | `make eco-lane-corner`, `eco-lane-corner-fails` | the corner spacing (20 nm) of the ECO's M2 and M3 wires on the A1 lane, and its failing twin on a copy with two planted faults |
 | `make synth-lane-a1` | the A1 RTL synthesized with the lane's settings, the reference of the A1 equivalence proof |
 | `make synth-top-a1` | the top synthesized from the stepping A1 RTL in the variant `a1`, the reference of the A1 top's equivalence proof |
