@@ -54,7 +54,9 @@ Iteration  Markers      Time      Peak memory
 
 The route ended after its 20th iteration with one marker, a metal spacing
 fault on M3 between ``VSS`` and ``fanout_129_0_7`` at (57.024, 333.689) um,
-2 h 25 min after the start of ``make route-top``.
+2 h 25 min after the start of ``make route-top``. ``runs/top_routed_034.png``
+shows the routed top with that marker, at the lane 3 holder of the west
+column.
 
 3 Routed ECOs
 -------------

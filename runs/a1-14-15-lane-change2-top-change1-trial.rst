@@ -39,9 +39,13 @@ Attempt    Start                  Threads      Result
                                                again in 342 s with no marker; 4 faults; pass 2
                                                (507 blockages) 968 s, 1 marker, its net routed
                                                again in 216 s; 8 faults; pass 3 (998 blockages)
+                                               and its marker pass gave 4 faults, pass 4 (507
+                                               blockages, as pass 2) and its marker pass 8; the
+                                               final check then stopped ``make eco-lane`` after
+                                               1 h 51 min
 =========  =====================  ===========  ==================================================
 
-The faults moved between the passes, 12, then 4, then 8, because each pass
+The faults moved between the passes, 12, then 4, 8, 4 and 8, because each pass
 put blockages only over its own faults and the held line ends near them.
 Commit ``ef9720c`` makes each pass keep the blockages of the passes before
 it, as the top's electrical ECO does since run 031; attempt 4 ran with the

@@ -21,6 +21,9 @@ Picture                       Database                                          
                               ``build/``
 ``runs/lane_routed_032.png``  ``6_final.odb`` of lane run 032 (the changed      ``make picture-lane``
                               RTL, after its clock route), no markers           ``PICTURE=runs/lane_routed_032.png``
+``runs/top_routed_034.png``   ``5_route.odb`` of run 034 after its threshold    ``make picture-top PICTURE_ODB=<copy>``
+                              swaps (a copy), with the detailed route's last    ``PICTURE_DRC=<5_route_drc.rpt>``
+                              marker report (one marker)                        ``PICTURE=runs/top_routed_034.png``
 ``runs/top_placed.png``       ``3_place.odb`` of the top in the variant         ``make picture-top FLOW_VARIANT=pictures``
                               ``pictures``, with the congestion report of       ``PICTURE_CONGESTION=<congestion_probe.rpt>``
                               ``make congestion-top`` on it
