@@ -36,8 +36,8 @@ The first ``make route-top`` ran at 10 threads beside the lane's sign-off
 (3 jobs, up to 10.5 GB) and the A1 lane ECO (2 threads, up to 8 GB). Thirty
 minutes in, at half of the router's first iteration, the kernel's memory
 killer ended the router at 27.4 GB (``Out of memory: Killed process ...
-openroad.bin``). The A1 lane ECO was stopped, the side runs were given the
-higher kill score, and ``make route-top`` started again at 12 threads.
+openroad.bin``). The A1 lane ECO was stopped and ``make route-top`` started again at 12
+threads, with side runs of at most about 10 GB beside it.
 
 The router's markers by iteration (12 threads):
 
@@ -76,4 +76,19 @@ route-top`` ended there (rc 2). ``flow/scripts/eco_detailed_route.tcl``
 guides, and routes again in the same session, at most three times, in the
 hold and slew ECOs. ``make route-eco-top``, two rounds of ``make
 eco-electrical-top`` and ``make eco-cone-top`` were then started again from
-the swapped database at 12 threads.
+the swapped database at 12 threads (commit ``0c4b7c6``)::
+
+    [ERROR DRT-1231] Pin u_parser.command\[494\]$_DFFE_PP_/SE does not have access point
+    eco route: u_parser.command\[494\]$_DFFE_PP_/SE had no access point, wires of fanout_124_0_30 destroyed, route 1 again
+    ...   Completing 50% with 258 violations.   elapsed time = 00:24:04, memory = 31912.40 (MB).
+    [ERROR DRT-1231] Pin u_distributor.g_holder\[1\].u_holder.data\[232\]$_DFFE_PP_/SE does not have access point
+    eco route: u_distributor.g_holder\[1\].u_holder.data\[232\]$_DFFE_PP_/SE had no access point, wires of fanout_131_0_7 destroyed, route 2 again
+
+The retry works, but the second fault came 24 minutes into the first
+iteration, and each retry starts the route from its pin access again. Both
+pins are scan enable pins of flops, on nets of the scan enable's fanout
+tree, which the ECO did not touch. The third attempt was stopped at the end
+of the session, so the routed top still stands at its swapped database
+(``5_route.odb`` after the threshold swaps, 5_5 not written). The next run
+should look at the two pins and the hold buffers placed beside them before
+routing again, rather than retry one pin at a time.

@@ -98,6 +98,6 @@ A1-13,cfee0db,wde_top,6_final flat timing with the A1 lanes of run A1-06 (PASS i
 032,0399dc1,wde_lane,6_final after the clock route of the leaf (39 um; make clock-route-lane) and sign-off with --record (SIGNOFF OPEN 27 passed; open only the die area goal on its pending row; clock slew 54.8 ps TT; IR 0.22%; 60 min at -j 3),17.7,,9.0,,0,7674.0
 034,0b6d20e,wde_top,4_cts and 5_1_grt on the final lane views of run 032 (3159 hold buffers at the tree; overflow 0; 76809 standard cells; 8 threads),2.45,0.0,,0,,
 034,0399dc1,wde_top,5_route (first attempt ended by the kernel's memory killer at 27.4 GB beside side runs; again at 12 threads: 21921 markers after iteration 0 and 1 after iteration 20; 2 h 25 min; peak 31.2 GB),,,,,1,
-034,0399dc1,wde_top,5_4 vt swap (+15.3 ps setup and -20.0 ps hold in the flow's view; 12 swaps) then hold ECO of 160 pins stopped by DRT-1231 on u_parser.command[494]/SE; retried with 0c4b7c6 and cut by the stop in its route,15.3,0.0,-20.0,,,
+034,0399dc1,wde_top,5_4 vt swap (+15.3 ps setup and -20.0 ps hold in the flow's view; 12 swaps) then hold ECO of 160 pins stopped by DRT-1231 on u_parser.command[494]/SE; retried with 0c4b7c6: a second DRT-1231 on u_distributor.g_holder[1].u_holder.data[232]/SE 24 min into iteration 0; third attempt stopped with the session,15.3,0.0,-20.0,,,
 A1-14,0399dc1,wde_lane,change 2 ECO on the final lane of run 032 (15 spares; first route clean; corner faults 12 then 4 8 4 8 over four passes with marker passes after each; make eco-lane stopped at its final corner check),,,,,,
 A1-15,0399dc1,wde_top,change 1 ECO at the global route of run 034 before its detailed route (ECO_DETAILED_ROUTE=0; 16 count pins on 16 cells; no spare; 8 shared cells keep bit 0),,,,,,

@@ -44,7 +44,7 @@ Closed on the RTL of the freeze, to be repeated on the current RTL (`runs/` hold
 - Own checks of the top, each seen failing on a broken input: utilization, SLVT share, spares and scan paths (`make check-targets-top`), the scan shift simulation (`make scan-top`), flat timing (`make flat-timing`), and the top's static drop with each lane's current along its straps (`make check-ir-top`). The lane's (`make check-targets-lane`, `make scan-lane`) and the four-state reset simulation (`make fourstate`) pass on the current RTL.
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top of the current RTL (run 034, `runs/034-top-final-lane-views.rst`): tree and global route on the final lane views (no overflow, +2.45 ps), detailed route with one marker left after 20 iterations, threshold voltage swaps (+15.3 ps setup, -20.0 ps hold in the flow's view). Its hold ECO stopped on a pin without an access point (DRT-1231); the route now retries with that pin's net unrouted, and the ECO was running again, its route started, when work stopped. Still to run: the hold ECO's route, the electrical ECO, `eco-cone-top`, `final-top`, `flat-hold-top`, the own checks and the sign-off, whose DRC must also judge the router's last marker.
+- The top of the current RTL (run 034, `runs/034-top-final-lane-views.rst`): tree and global route on the final lane views (no overflow, +2.45 ps), detailed route with one marker left after 20 iterations, threshold voltage swaps (+15.3 ps setup, -20.0 ps hold in the flow's view). Its hold ECO stopped on a pin without an access point (DRT-1231); the route now retries with that pin's net unrouted, which passed that pin, but a second scan enable pin stopped the route 24 minutes into its first iteration, and the third attempt was stopped with the session, so the top stands at its swapped database. Still to run: the hold ECO's route, the electrical ECO, `eco-cone-top`, `final-top`, `flat-hold-top`, the own checks and the sign-off, whose DRC must also judge the router's last marker.
 - Stepping A1 on the current RTL (`runs/a1-14-15-lane-change2-top-change1-trial.rst`): the lane's change 2 ECO takes the same 15 spares, but its corner passes have not converged (12, 4, then 8 faults on M2 and M3); each pass now keeps the earlier passes' blockages, which no run has tried yet. The top's change 1 at a trial global route moves 16 count pins on 16 cells and takes no spare; its route, equivalence proof, `make gate-count-top`, XOR and both A1 sign-offs are to run on the routed tops.
 - The lane's outline goal (22,150 to 22,800 um2) was set from the area of the freeze; the lane of the current RTL needs 23,777 um2 for 53%, and the item stands open in `signoff/pending` for both steppings. The top leaves 66 um2 of its 273,000 um2.
 - `make a1-gates` fails on change 1 at 34 cells in its spares mapping, where it measures a resynthesis of the ready cone and not the ECO (`eco/README.rst`, section 3).
