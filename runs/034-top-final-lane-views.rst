@@ -89,6 +89,13 @@ iteration, and each retry starts the route from its pin access again. Both
 pins are scan enable pins of flops, on nets of the scan enable's fanout
 tree, which the ECO did not touch. The third attempt was stopped at the end
 of the session, so the routed top still stands at its swapped database
-(``5_route.odb`` after the threshold swaps, 5_5 not written). The next run
-should look at the two pins and the hold buffers placed beside them before
-routing again, rather than retry one pin at a time.
+(``5_route.odb`` after the threshold swaps, 5_5 not written). 
+The hold ECO's edits were made again in a session of their own on that
+database (178 buffers on the 160 listed pins, wires of 160 nets destroyed),
+and the cells within 3 um of each failing flop listed: no hold buffer lies
+there, so the new cells do not block those pins. The router loses the
+access points of untouched pins when it routes the whole top again, one at
+a time and late in an iteration. The top's electrical ECO routes only its
+own nets among held wires (``top_route.tcl``) and does not meet this; the
+next run should route the hold ECO's nets the same way instead of retrying
+one pin at a time.
