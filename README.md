@@ -28,7 +28,7 @@ The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults 
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; freeze: top 4.47% on VDD and 4.03% on VSS at sign-off (a `tool:` row), 0.76% and 0.72% by `make check-ir-top` | lane 032; freeze 031, 028 |
 | DRC and LVS | clean | lane clean (DRC, LVS, equivalence); freeze: top no marker beyond the stock rules, LVS and routing pass | lane 032; freeze 031 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | current RTL: change 2 on the lane takes 15 spare cells, one of them a flop, and its corner passes have not converged; change 1 at the top's trial global route moves 16 count pins on 16 cells with no spare; `make a1-gates` fails on change 1 at 34 cells in its spares mapping (a listed miss, section 3 of `eco/README.rst`); freeze: change 2 15 gates, change 1 17 gates, XOR PASS on both levels | A1-14, A1-15; freeze A1-06, A1-13 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 31.0 minutes on a clean clone of 2b2ed6b, beside the top's route; the commits after it change flow scripts that CI does not run, the records and the documents | 2b2ed6b |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 27.9 minutes on a clean clone of e9840ef (31.0 minutes on 2b2ed6b, beside the top's route); the commits after it change only the records and the documents | e9840ef |
 
 ## Closed and open
 
