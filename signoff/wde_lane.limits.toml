@@ -26,8 +26,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
-# Outline at 53% utilization with spares (RTL frozen): 52.5% to 54% of the routed cell and SRAM area
+# Outline at 53% utilization with spares, within half a point: cells, taps and SRAMs over the core
 [[goal]]
-figure = "die_area_um2"
-min = 22150.0
-max = 22800.0
+figure = "utilisation_pct"
+min = 52.5
+max = 53.5

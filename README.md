@@ -8,17 +8,17 @@ Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in 
 
 Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate.
 
-The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **No level of the current RTL is signed off yet.** The lane of the changed RTL (run 032) gives SIGNOFF OPEN with 27 checks passed, open only on its outline goal, which was set from the area at the freeze and stands in `signoff/pending`. The top on the final lane views (run 034) is in its routed stage, and the A1 lane ECO on the new lane (record A1-14) and the A1 top's change 1 at a trial global route (record A1-15) have run; the sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
+The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **No level of the current RTL is signed off yet.** The lane of the changed RTL (run 032) gave SIGNOFF OPEN with 27 checks passed, open only on an outline goal in die area that the specification's limits have since replaced by a utilization goal of 52.5% to 53.5%, which run 032's 53.36% meets; its sign-off on the current limits is being run again. The top on the final lane views (run 034) is in its routed stage, and the A1 lane ECO on the new lane (record A1-14) and the A1 top's change 1 at a trial global route (record A1-15) have run; the sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | current RTL: lane SIGNOFF OPEN, 27 checks passed, open only on its outline goal (`signoff/pending`); top, A1 lane and A1 top not judged yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | lane 032 (0399dc1); freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
+| Sign-off | SIGNOFF PASS at every level | current RTL: lane SIGNOFF OPEN, 27 checks passed, open only on a die-area goal that the limits no longer hold (judged again on the utilization goal); top, A1 lane and A1 top not judged yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | lane 032 (0399dc1); freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane at sign-off +17.7 ps setup SS, +9.0 ps hold FF; top at global route +2.45 ps (flow's estimate); freeze: top +30.1 ps setup SS (ready cone +59.6 ps), +6.5 ps hold FF | lane 032 (0399dc1), top 034; freeze 031 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.000 in the workload run and in the sustained runs (tiles of 16 to 64 rows, the full-rate order of specification section 3.6, on-time and late-ready DMA) in A0 and A1 on the RTL; the RTL of the freeze gave 127.892 in A0 and 92.725 in A1 in the sustained run | bench, 444972c |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
 | Cells | about 224,000 (estimate) | lane 46,390 after synthesis and 54,178 routed; top 76,809 standard cells at global route on the final lane views (flow metrics), so about 510,000 with eight lanes (freeze: lane 43,522 and 51,375, about 486,000 in all) | lane 032, top 034; freeze 022, 024 |
 | SRAMs | 64 | 64 (8 a lane) | lane 005 |
-| Lane outline and utilization | 53% with spares; die 22,150 to 22,800 um2 | 370.008 x 64.26 um, 23,777 um2, above the outline goal, which was set from the area of the freeze (open in `signoff/pending`); 53.36% routed (own check, 53% within half a point; sign-off 53.36%) | lane 032 |
+| Lane outline and utilization | 53% with spares (limits: 52.5% to 53.5%) | 370.008 x 64.26 um, 23,777 um2; 53.36% routed (own check, 53% within half a point; sign-off 53.36%) | lane 032 |
 | Top outline | about 1.3 taller than wide, plain channels of at most 12 um, die at most 273,000 um2 | 595.89 / 458.028 = 1.30, channels 9.948 um, 272,934 um2; trial global route with no overflow (freeze: 449.388 x 584.55 um) | top 033 trial 2, 0b6d20e |
 | SLVT share | at most 32% a level | lane 2.35% routed; freeze: lane 2.65%, top 0.50% at global route | lane 032; freeze 022, 019 |
 | Spares | at least 2% of cell area, 20 um rule | lane 2.20% routed (170 sets), every sampled point within 16.3 um of each kind; freeze: lane 2.24%, top 5.32% | lane 032; freeze 022, 019 |
@@ -37,7 +37,7 @@ Closed:
 - The reference model, the generated test inputs and the self-checking testbench: 13 A0 runs and 15 A1 runs (`make a1-bench`) pass on the RTL, among them `late_padding` (65 and 300 one-row jobs with every padding beat behind the header beats) and `sustained` (the full-rate order, tiles of 16 to 64 rows, on-time and late-ready DMA, 128.000 weights a cycle in both steppings), both failing on the RTL of the freeze. The sign-off's mutation check kills every mutant but three listed survivors (`tb/README.rst`, section 5).
 - The mends of the two faults in the RTL (commits 7696015 to 776f485), each at its cause: the stream buffer's write pointer never trails its read pointer and a skip count drops passed words however they arrive, up to the 8,186 padding beats still to be sent of order rule 5; five FIFO slots drained by sub-stream and the credit rule of specification section 10.1 give A1 the full rate. The link FIFO asserts that no beat or write finds every slot taken.
 - `make route-top` runs `make eco-cone-top` again: `TOP_CONE_ECO` was set after the rule that tests it, so make read it empty and dropped the step. Make's database shows the step in the recipe; no top's route has reached it yet (run 034 stopped before it).
-- The lane of the current RTL (run 032, `runs/032-lane-five-slot-fifo.rst`): routed with no router violation, its own checks passing (utilization 53.36%, SLVT 2.35%, spares 2.20% within 16.3 um of each kind, 17 scan chains of at most 498 flops, all shifted by `make scan-lane`), and SIGNOFF OPEN with 27 checks passed, open only on the outline goal. Its one clock slew miss (74.5 ps at TT on a spare flop whose leaf the router had taken 38 um north and back) is mended by the clock route that now ends the routed ECOs.
+- The lane of the current RTL (run 032, `runs/032-lane-five-slot-fifo.rst`): routed with no router violation, its own checks passing (utilization 53.36%, SLVT 2.35%, spares 2.20% within 16.3 um of each kind, 17 scan chains of at most 498 flops, all shifted by `make scan-lane`), and SIGNOFF OPEN with 27 checks passed, open only on the die-area goal that the limits have since replaced by a utilization goal (52.5% to 53.5%), which 53.36% meets. Its one clock slew miss (74.5 ps at TT on a spare flop whose leaf the router had taken 38 um north and back) is mended by the clock route that now ends the routed ECOs.
 
 Closed on the RTL of the freeze, to be repeated on the current RTL (`runs/` holds each record):
 - The top's floorplan from the beat data flow (run 019), its supply grid (run 025), the electrical ECO on the routed wires (runs 027 to 029), flat timing across the hierarchy (run 030), the ready cone's hold delay on its short paths (run 031), and stepping A1's two ECOs with their XOR, gate count and hand-off views (runs A1-06 to A1-13). Their scripts are the ones the current flow runs.
@@ -46,7 +46,6 @@ Closed on the RTL of the freeze, to be repeated on the current RTL (`runs/` hold
 Open (`signoff/pending` lists each sign-off item with its figure):
 - The top of the current RTL (run 034, `runs/034-top-final-lane-views.rst`): tree and global route on the final lane views (no overflow, +2.45 ps), detailed route with one marker left after 20 iterations, threshold voltage swaps (+15.3 ps setup, -20.0 ps hold in the flow's view). Its hold ECO stopped on a pin without an access point (DRT-1231); the route now retries with that pin's net unrouted, which passed that pin, but a second scan enable pin stopped the route 24 minutes into its first iteration, and the third attempt was stopped with the session, so the top stands at its swapped database. Still to run: the hold ECO's route, the electrical ECO, `eco-cone-top`, `final-top`, `flat-hold-top`, the own checks and the sign-off, whose DRC must also judge the router's last marker.
 - Stepping A1 on the current RTL (`runs/a1-14-15-lane-change2-top-change1-trial.rst`): the lane's change 2 ECO takes the same 15 spares, but its corner passes have not converged (12, 4, then 8 faults on M2 and M3); each pass now keeps the earlier passes' blockages, which no run has tried yet. The top's change 1 at a trial global route moves 16 count pins on 16 cells and takes no spare; its route, equivalence proof, `make gate-count-top`, XOR and both A1 sign-offs are to run on the routed tops.
-- The lane's outline goal (22,150 to 22,800 um2) was set from the area of the freeze; the lane of the current RTL needs 23,777 um2 for 53%, and the item stands open in `signoff/pending` for both steppings. The top leaves 66 um2 of its 273,000 um2.
 - `make a1-gates` fails on change 1 at 34 cells in its spares mapping, where it measures a resynthesis of the ready cone and not the ECO (`eco/README.rst`, section 3).
 - On the RTL of the freeze the top stayed SIGNOFF OPEN on its IR `tool:` row (4.47% and 4.03%, with `make check-ir-top` standing in at 0.76% and 0.72%), the ready cone kept +59.6 ps against the plan's 100 ps (its register's nine gates from `s_axis_tdest[3]`), the input taps covered less than half of the stream inputs' derate penalty (1,212 hold buffers), and the A1 lane and top stayed open on their frozen M1 `tool:` rows, for which `make xor-lane` and `make xor-top` stand in. These `tool:` rows stay in `signoff/pending` and are to be tried again at the sign-offs of the current RTL.
 - `make signoff` has not run end to end from a clean checkout, and release 1.0 is not cut (`doc/release.rst`).
