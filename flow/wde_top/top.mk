@@ -89,11 +89,24 @@ TOP_SLEW_ECO ?= 0
 TOP_ELECTRICAL_ECO ?= 1
 TOP_CONE_ECO ?= 1
 
+# The hold cells of the routed top (eco_hold.tcl: both scan states, every
+# corner) are listed after the threshold voltage swaps and join the first
+# electrical round, which routes them among held wires. The lane's way, a
+# detailed route of the whole block for them, stopped twice at the top with
+# DRT-1231 on scan enable pins that no new cell was near (run 034).
+TOP_HOLD_LISTING = $(TOP_RESULTS)/5_5_hold_listing.txt
+
+route-top: SHELL = /bin/bash
 route-top: $(TOP_RESULTS)/5_1_grt.odb
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) route-eco-top
 ifeq ($(TOP_ELECTRICAL_ECO),1)
-	for round in $$(seq 1 $(ECO_ELEC_ROUNDS)); do $(MAKE) eco-electrical-top || exit 1; done
+	for round in $$(seq 1 $(ECO_ELEC_ROUNDS)); do \
+	  hold=""; if [ $$round = 1 ] && [ -s $(TOP_HOLD_LISTING) ]; then hold=$(TOP_HOLD_LISTING); fi; \
+	  $(MAKE) eco-electrical-top ECO_FLAT_HOLD="$$hold" || exit 1; \
+	done
+else
+	test ! -s $(TOP_HOLD_LISTING) || { echo "route-top: the hold listing needs TOP_ELECTRICAL_ECO=1"; exit 1; }
 endif
 ifeq ($(TOP_CONE_ECO),1)
 	$(MAKE) eco-cone-top
@@ -104,7 +117,24 @@ endif
 route-eco-top: SHELL = /bin/bash
 route-eco-top:
 	test -f $(TOP_RESULTS)/5_route.odb
-	$(call routed_ecos,$(TREE_TOP),$(TOP_RESULTS),$(TOP_HOLD_ECO),$(TOP_SLEW_ECO))
+	rm -f $(TOP_HOLD_LISTING)
+	$(call routed_ecos,$(TREE_TOP),$(TOP_RESULTS),0,$(TOP_SLEW_ECO))
+	$(MAKE) hold-listing-top
+
+# The listing alone, on the routed top as it stands
+.PHONY: hold-listing-top
+
+hold-listing-top: SHELL = /bin/bash
+hold-listing-top:
+	test -f $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_HOLD_LISTING) $(TOP_RESULTS)/5_5_hold.txt
+	if [ "$(TOP_HOLD_ECO)" = 1 ]; then \
+	  $(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
+	    ECO_INPUT=5_route.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) run || exit 1; \
+	  test -f $(TOP_RESULTS)/5_5_hold.txt || exit 1; \
+	  awk '{ print "hold", $$0 }' $(TOP_RESULTS)/5_5_hold.txt > $(TOP_HOLD_LISTING); \
+	  echo "hold-listing-top: $$(wc -l < $(TOP_HOLD_LISTING)) pins for the first electrical round"; \
+	fi
 
 # Slew repeaters and shift hold cells after the final step, routed among
 # held wires, so that only their own nets are routed again. The listing
