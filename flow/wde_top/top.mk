@@ -159,7 +159,11 @@ ECO_FLAT_HOLD       ?=
 ECO_SHIFT_CORNERS   ?= slow typ fast
 ECO_KINDS           ?= slew hold
 ECO_ELEC_PASSES      = 2
-ECO_ELEC_ITERATIONS ?= 20
+# The router's first four iterations work on the guides' tiles. From the
+# fifth its stubborn tiles grew to 35 GB on the top of run 035 and took
+# 12 minutes to move 33 markers to 29; the marker passes route those nets
+# again instead, with the held nets that the markers name.
+ECO_ELEC_ITERATIONS ?= 4
 ECO_ELEC_TIMEOUT     = 10800
 ELEC                 = $(TOP_RESULTS)/5_7_electrical
 ELEC_LOGS            = build/flow_top/logs/asap7/wde_top/base
