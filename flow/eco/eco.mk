@@ -259,7 +259,8 @@ synth-top-a1: a1-rtl
 # among the held wires. The nets of any router marker, held ones included,
 # get their landings and are routed again, at most ECO_TOP_PASSES times.
 # Corner faults against held wires are then mended by the lane's repair
-# passes. On a database with global routes alone (ECO_DETAILED_ROUTE=0) the
+# passes, each of which keeps the blockages of the passes before it. On a
+# database with global routes alone (ECO_DETAILED_ROUTE=0) the
 # edits write the global route stage of the variant a1 instead, and the ECO
 # stops there.
 ECO_TOP_INPUT      ?= $(TOP_RESULTS)/6_final.odb
@@ -330,7 +331,9 @@ ifeq ($(ECO_DETAILED_ROUTE),1)
 	    break; \
 	  fi; \
 	  awk '{ print "net", $$1 }' $(TOP_A1_REPORTS)/eco_corner_$$pass.txt | sort -u > $(TOP_A1_REPORTS)/eco_corner_nets_$$pass.txt; \
-	  cat $(TOP_A1_REPORTS)/eco_corner_$$pass.txt $(TOP_A1_REPORTS)/eco_corner_ends_$$pass.txt > $(TOP_A1_REPORTS)/eco_corner_blocks_$$pass.txt; \
+	  for done_pass in $$(seq 1 $$pass); do \
+	    cat $(TOP_A1_REPORTS)/eco_corner_$$done_pass.txt $(TOP_A1_REPORTS)/eco_corner_ends_$$done_pass.txt; \
+	  done > $(TOP_A1_REPORTS)/eco_corner_blocks_$$pass.txt; \
 	  $(call eco_route,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_RESULTS)/6_0_eco_route.odb,$(TOP_A1_REPORTS)/eco_corner_nets_$$pass.txt,0,$(TOP_A1_REPORTS)/eco_corner_blocks_$$pass.txt,eco_corner_$$pass,$(TOP_A1)) > /dev/null || exit 1; \
 	  grep '^eco: .*\(V1 landings\|corner blockages\|differ from A0\)' $(TOP_A1_LOGS)/eco_corner_$$pass.log; \
 	done
