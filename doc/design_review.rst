@@ -231,10 +231,10 @@ Two failing tests changed the RTL after the freeze (Mangalia-WDE Design Plan, se
      - None. Section 10.2 states the handshake that the engine supports, in which the DMA holds its beat.
      - ``+dma=late`` runs
    * - 11
-     - **Lane outline above its goal.** The lane of 370.008 x 64.26 um (23,777 um2) lies above the outline goal of 22,150 to 22,800 um2, and the top leaves 66 um2 of its goal.
+     - **Lane outline above its goal.** The lane of 370.008 x 64.26 um (23,777 um2) lay above the outline goal of 22,150 to 22,800 um2, and the top leaves 66 um2 of its goal.
      - medium
-     - The outline goal was set from the area at the freeze, and the lane keeps 53% (design plan, section 6.1). The goal stands open in ``signoff/pending``.
-     - lane run 032
+     - The outline goal had been set from the area at the freeze. The specification's limits now state the lane's outline as a utilization of 52.5% to 53.5% (design plan, section 6.1), and the lane keeps 53.36%.
+     - lane run 032; lane sign-off on the current limits
    * - 12
      - **Smaller gaps.** The plan kept the freeze outline in sections 6, 14.3 and 15, did not say whether a staged word at a jump counts as passed, and does not time the credit pulses that now enter the ready cone.
      - low
