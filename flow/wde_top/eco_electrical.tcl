@@ -282,7 +282,45 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# They also stay out from under the M7 supply straps. There the grid's via
+# stacks from the M2 rails close M3 at every rail, and among held wires the
+# router found no way to the pins of such cells: in run 035 every router
+# marker that three routes left lay at a new hold cell or repeater under a
+# strap (shorts with the stacks on M3, with a lane on M6 and with a strap
+# on M7). Hard placement blockages over the straps keep the legaliser off
+# them, and go again before the database is written.
+set strap_blocks {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      lappend strap_blocks [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+puts "eco_electrical: [llength $strap_blocks] placement blockages over the M7 straps"
 detailed_placement
+foreach blockage $strap_blocks {
+  set box [$blockage getBBox]
+  lappend strap_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+set under 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach strap $strap_boxes {
+    lassign $strap x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      puts "eco_electrical: [$inst getName] lies under an M7 strap"
+      incr under
+      break
+    }
+  }
+}
+if {$under} {
+  utl::error FLW 1105 "$under new or resized cells lie under the M7 straps"
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

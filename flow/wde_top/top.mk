@@ -158,7 +158,7 @@ ECO_WIRE_LENGTH     ?= 100
 ECO_FLAT_HOLD       ?=
 ECO_SHIFT_CORNERS   ?= slow typ fast
 ECO_KINDS           ?= slew hold
-ECO_ELEC_PASSES      = 2
+ECO_ELEC_PASSES      = 3
 # The router's first four iterations work on the guides' tiles. From the
 # fifth its stubborn tiles grew to 35 GB on the top of run 035 and took
 # 12 minutes to move 33 markers to 29; the marker passes route those nets
