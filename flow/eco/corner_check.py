@@ -133,13 +133,12 @@ def corner_faults(block, names, layers, spacing, reach):
 # so it also closes both tracks beside it. Line ends elsewhere along the net
 # get none, because around a tie net's pins they left the router no legal way
 # out.
-def line_ends(block, faults, layers, reach):
+def line_ends(block, faults, layers, reach, reroute):
     centres = defaultdict(set)
     for name, layer, bx, by, other, ax, ay, distance, reroute, blockage in faults:
         for x, y in ((ax, ay), (bx, by)):
             for key in bins_of((x, y, x, y), reach):
                 centres[key].add((x, y))
-    reroute = {fault[8] for fault in faults}
     index = defaultdict(list)
     for net in block.getNets():
         if net.isSpecial() or net.getName() in reroute:
@@ -158,6 +157,13 @@ def line_ends(block, faults, layers, reach):
                         and convex(index, name, layer, x, y, sx, sy):
                     ends[(layer, end_box(rect, x, y))] = name
     return ends
+
+
+# A plain signal net that the router may route again: clock and supply
+# wires, and special nets, stay as they are.
+def movable(block, name):
+    net = block.findNet(name)
+    return net is not None and not net.isSpecial() and net.getSigType() == "SIGNAL" and net.getWire() is not None
 
 
 # A router may move a neighbour of the nets that it was given, so every
@@ -216,14 +222,32 @@ def main():
 
     reach = round(10 * block.getDbUnitsPerMicron() / 1000)
     faults = corner_faults(block, names, args.layers, spacing, reach)
+    # The router keeps the corner rule between the nets that it routes, but
+    # not against held wires, and a blockage cannot mend a fault that the
+    # routed net has no other way past: run A1-14's lane kept the same four
+    # faults through three repair passes, each of them a marker against its
+    # blockage, beside a pad or a held line end on both neighbouring tracks.
+    # Where the held net is a plain signal net, both nets are therefore
+    # routed again in the repair pass, with no blockage between them
+    # ('route'). A fault against a clock, supply or special net keeps the
+    # blockage over that net's line end.
     with open(args.faults, "w") as handle:
         for name, layer, bx, by, other, ax, ay, distance, reroute, (x1, y1, x2, y2) in faults:
-            handle.write(f"{reroute} {layer} {x1} {y1} {x2} {y2}\n")
+            partner = other if reroute == name else name
+            if movable(block, partner):
+                handle.write(f"{reroute} {layer} {x1} {y1} {x2} {y2} route\n")
+                handle.write(f"{partner} {layer} {x1} {y1} {x2} {y2} route\n")
+            else:
+                handle.write(f"{reroute} {layer} {x1} {y1} {x2} {y2}\n")
     for name, layer, bx, by, other, ax, ay, distance, reroute, blockage in faults:
-        print(f"corner: {layer} {name} at {ax} {ay} is {distance} nm from {other} at {bx} {by}")
+        partner = other if reroute == name else name
+        how = f"both routed again" if movable(block, partner) else f"{reroute} routed again beside a blockage"
+        print(f"corner: {layer} {name} at {ax} {ay} is {distance} nm from {other} at {bx} {by}, {how}")
     if args.ends:
         reroute = {fault[8] for fault in faults}
-        ends = line_ends(block, faults, args.layers, args.ends_reach_nm) if faults else {}
+        reroute |= {fault[4] if fault[8] == fault[0] else fault[0] for fault in faults
+                    if movable(block, fault[4] if fault[8] == fault[0] else fault[0])}
+        ends = line_ends(block, faults, args.layers, args.ends_reach_nm, reroute) if faults else {}
         with open(args.ends, "w") as handle:
             for (layer, (x1, y1, x2, y2)), name in sorted(ends.items()):
                 handle.write(f"{name} {layer} {x1} {y1} {x2} {y2} end\n")

@@ -209,6 +209,17 @@ eco-lane: $(LANE_A1_RESULTS)/a0_6_final.odb
 	  > $(LANE_A1_LOGS)/6_0_eco_pads.log 2>&1 || { tail -n 5 $(LANE_A1_LOGS)/6_0_eco_pads.log; exit 1; }
 	grep '^pads:' $(LANE_A1_LOGS)/6_0_eco_pads.log
 	$(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_pads.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),1,,6_0_eco_route)
+	$(MAKE) eco-lane-repair
+
+# The corner repair passes on the first route, and the final steps. The nets
+# of each pass get their landings from access_points.py, since a pass may
+# route a held net again with the ECO's net (corner_check.py).
+.PHONY: eco-lane-repair
+
+eco-lane-repair: SHELL = /bin/bash
+eco-lane-repair:
+	test -f $(LANE_A1_RESULTS)/6_0_eco_route.odb -a -s $(ECO_ROUTED)
+	rm -f $(LANE_A1_RESULTS)/6_1_fill.odb $(LANE_A1_REPORTS)/eco_corner*
 	for pass in $$(seq 1 $(ECO_CORNER_PASSES)); do \
 	  if $(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),$(LANE_A1_REPORTS)/eco_corner_$$pass.txt,$(LANE_A1_REPORTS)/eco_corner_ends_$$pass.txt); then \
 	    break; \
@@ -217,7 +228,15 @@ eco-lane: $(LANE_A1_RESULTS)/a0_6_final.odb
 	  for done_pass in $$(seq 1 $$pass); do \
 	    cat $(LANE_A1_REPORTS)/eco_corner_$$done_pass.txt $(LANE_A1_REPORTS)/eco_corner_ends_$$done_pass.txt; \
 	  done > $(LANE_A1_REPORTS)/eco_corner_blocks_$$pass.txt; \
-	  $(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt,0,$(LANE_A1_REPORTS)/eco_corner_blocks_$$pass.txt,6_0_eco_corner_$$pass,,$(LANE_A1_REPORTS)/eco_corner_markers_$$pass.txt) || exit 1; \
+	  $(ECO_PYTHON) flow/eco/access_points.py --input $(LANE_A1_RESULTS)/6_0_eco_route.odb \
+	    --output $(LANE_A1_RESULTS)/6_0_eco_corner_access.odb --nets $(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt \
+	    --nets-out $(LANE_A1_REPORTS)/eco_corner_nets_routed_$$pass.txt --report $(LANE_A1_REPORTS)/eco_corner_access_$$pass.txt \
+	    --pads-out $(LANE_A1_REPORTS)/eco_corner_pads_$$pass.txt > $(LANE_A1_LOGS)/6_0_eco_corner_access_$$pass.log 2>&1 || \
+	    { tail -n 5 $(LANE_A1_LOGS)/6_0_eco_corner_access_$$pass.log; exit 1; }; \
+	  grep '^access:' $(LANE_A1_LOGS)/6_0_eco_corner_access_$$pass.log; \
+	  $(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_corner_access.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_REPORTS)/eco_corner_nets_routed_$$pass.txt,0,$(LANE_A1_REPORTS)/eco_corner_blocks_$$pass.txt,6_0_eco_corner_$$pass,,$(LANE_A1_REPORTS)/eco_corner_markers_$$pass.txt) || exit 1; \
+	  cat $(ECO_ROUTED) $(LANE_A1_REPORTS)/eco_corner_nets_routed_$$pass.txt | sort -u > $(ECO_ROUTED).all; \
+	  mv $(ECO_ROUTED).all $(ECO_ROUTED); \
 	  if [ -s $(LANE_A1_REPORTS)/eco_corner_markers_$$pass.txt ]; then \
 	    $(ECO_PYTHON) flow/eco/access_points.py --input $(LANE_A1_RESULTS)/6_0_eco_route.odb \
 	      --output $(LANE_A1_RESULTS)/6_0_eco_marker_access.odb --nets $(LANE_A1_REPORTS)/eco_corner_markers_$$pass.txt \

@@ -120,6 +120,9 @@ proc corner_blockages {block touched faults} {
   foreach line [split [read $handle] \n] {
     if {[string trim $line] eq ""} continue
     lassign [split $line " "] net layer_name x1 y1 x2 y2 kind
+    # Both nets of such a fault are routed again, and the router keeps
+    # the corner rule between them (corner_check.py).
+    if {$kind eq "route"} continue
     set layer [$tech findLayer $layer_name]
     set spacing [$layer getSpacing]
     set reach $size
