@@ -197,6 +197,7 @@ def main():
     parser.add_argument("--layers", nargs="+", default=["M2", "M3"])
     parser.add_argument("--start")
     parser.add_argument("--ends")
+    parser.add_argument("--previous")
     parser.add_argument("--ends-reach-nm", type=int, default=600)
     args = parser.parse_args()
 
@@ -227,26 +228,42 @@ def main():
     # routed net has no other way past: run A1-14's lane kept the same four
     # faults through three repair passes, each of them a marker against its
     # blockage, beside a pad or a held line end on both neighbouring tracks.
-    # Where the held net is a plain signal net, both nets are therefore
-    # routed again in the repair pass, with no blockage between them
-    # ('route'). A fault against a clock, supply or special net keeps the
-    # blockage over that net's line end.
+    # A fault that the previous pass listed at the same place therefore gets
+    # both its nets routed again, with no blockage between them ('route'),
+    # where the held net is a plain signal net. Every other fault, and one
+    # against a clock, supply or special net, gets the blockage over the
+    # other net's line end: pairing every fault spread the faults along the
+    # held nets routed again (4, 9, then 18 in three passes).
+    previous = set()
+    if args.previous:
+        with open(args.previous) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) >= 6:
+                    previous.add(tuple(fields[:6]))
+
+    def paired(reroute, layer, box, partner):
+        return (reroute, layer, *map(str, box)) in previous and movable(block, partner)
+
     with open(args.faults, "w") as handle:
         for name, layer, bx, by, other, ax, ay, distance, reroute, (x1, y1, x2, y2) in faults:
             partner = other if reroute == name else name
-            if movable(block, partner):
+            if paired(reroute, layer, (x1, y1, x2, y2), partner):
                 handle.write(f"{reroute} {layer} {x1} {y1} {x2} {y2} route\n")
                 handle.write(f"{partner} {layer} {x1} {y1} {x2} {y2} route\n")
             else:
                 handle.write(f"{reroute} {layer} {x1} {y1} {x2} {y2}\n")
-    for name, layer, bx, by, other, ax, ay, distance, reroute, blockage in faults:
-        partner = other if reroute == name else name
-        how = f"both routed again" if movable(block, partner) else f"{reroute} routed again beside a blockage"
+    reroute = set()
+    for name, layer, bx, by, other, ax, ay, distance, fault_net, blockage in faults:
+        partner = other if fault_net == name else name
+        reroute.add(fault_net)
+        if paired(fault_net, layer, blockage, partner):
+            reroute.add(partner)
+            how = "again, both routed again"
+        else:
+            how = f"{fault_net} routed again beside a blockage"
         print(f"corner: {layer} {name} at {ax} {ay} is {distance} nm from {other} at {bx} {by}, {how}")
     if args.ends:
-        reroute = {fault[8] for fault in faults}
-        reroute |= {fault[4] if fault[8] == fault[0] else fault[0] for fault in faults
-                    if movable(block, fault[4] if fault[8] == fault[0] else fault[0])}
         ends = line_ends(block, faults, args.layers, args.ends_reach_nm, reroute) if faults else {}
         with open(args.ends, "w") as handle:
             for (layer, (x1, y1, x2, y2)), name in sorted(ends.items()):

@@ -163,7 +163,9 @@ ECO_NETS             = $(LANE_A1_REPORTS)/eco_nets.txt
 ECO_ROUTED           = $(LANE_A1_REPORTS)/eco_nets_routed.txt
 ECO_PYTHON           = timeout $(ECO_TIMEOUT) openroad -no_splash -python -exit
 ECO_ROUTE_ITERATIONS = 10
-ECO_CORNER_PASSES    = 4
+ECO_CORNER_PASSES    = 6
+# A resumed eco-lane-repair may name the faults of the pass before it.
+ECO_CORNER_PREVIOUS ?=
 ECO_CORNER_BLOCK_NM  = 2
 
 .PHONY: eco-lane-start eco-lane eco-lane-corner eco-lane-corner-fails
@@ -186,10 +188,11 @@ eco_route = timeout $(ECO_TIMEOUT) $(or $(7),$(LANE_A1)) RUN_SCRIPT=flow/eco/lan
   ECO_CORNER_BLOCK_NM=$(ECO_CORNER_BLOCK_NM) ECO_MARKER_NETS=$(if $(8),$(abspath $(8))) run
 
 # $(1) database, $(2) nets, $(3) faults, $(4) held line ends near the nets
-# of the faults, for the next pass. Nets whose wires differ from the A0 copy
+# of the faults, for the next pass, $(5) the option that names the previous
+# pass's faults, whose repeats route both nets again. Nets whose wires differ from the A0 copy
 # are checked as well as the listed ones.
 corner_check = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(1) --nets $(2) --faults $(3) \
-  --start $(LANE_A1_RESULTS)/a0_6_final.odb $(if $(4),--ends $(4)) 2>&1 | grep -v 'memory leak'; \
+  --start $(LANE_A1_RESULTS)/a0_6_final.odb $(if $(4),--ends $(4)) $(5) 2>&1 | grep -v 'memory leak'; \
   test $${PIPESTATUS[0]} -eq 0
 
 eco-lane: SHELL = /bin/bash
@@ -213,15 +216,17 @@ eco-lane: $(LANE_A1_RESULTS)/a0_6_final.odb
 
 # The corner repair passes on the first route, and the final steps. The nets
 # of each pass get their landings from access_points.py, since a pass may
-# route a held net again with the ECO's net (corner_check.py).
+# route a held net again with the ECO's net, where a fault repeats the
+# previous pass's (corner_check.py).
 .PHONY: eco-lane-repair
 
 eco-lane-repair: SHELL = /bin/bash
 eco-lane-repair:
 	test -f $(LANE_A1_RESULTS)/6_0_eco_route.odb -a -s $(ECO_ROUTED)
 	rm -f $(LANE_A1_RESULTS)/6_1_fill.odb $(LANE_A1_REPORTS)/eco_corner*
+	previous="$(ECO_CORNER_PREVIOUS)"; \
 	for pass in $$(seq 1 $(ECO_CORNER_PASSES)); do \
-	  if $(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),$(LANE_A1_REPORTS)/eco_corner_$$pass.txt,$(LANE_A1_REPORTS)/eco_corner_ends_$$pass.txt); then \
+	  if $(call corner_check,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(ECO_ROUTED),$(LANE_A1_REPORTS)/eco_corner_$$pass.txt,$(LANE_A1_REPORTS)/eco_corner_ends_$$pass.txt,$${previous:+--previous $$previous}); then \
 	    break; \
 	  fi; \
 	  awk '{ print "net", $$1 }' $(LANE_A1_REPORTS)/eco_corner_$$pass.txt | sort -u > $(LANE_A1_REPORTS)/eco_corner_nets_$$pass.txt; \
@@ -235,6 +240,7 @@ eco-lane-repair:
 	    { tail -n 5 $(LANE_A1_LOGS)/6_0_eco_corner_access_$$pass.log; exit 1; }; \
 	  grep '^access:' $(LANE_A1_LOGS)/6_0_eco_corner_access_$$pass.log; \
 	  $(call eco_route,$(LANE_A1_RESULTS)/6_0_eco_corner_access.odb,$(LANE_A1_RESULTS)/6_0_eco_route.odb,$(LANE_A1_REPORTS)/eco_corner_nets_routed_$$pass.txt,0,$(LANE_A1_REPORTS)/eco_corner_blocks_$$pass.txt,6_0_eco_corner_$$pass,,$(LANE_A1_REPORTS)/eco_corner_markers_$$pass.txt) || exit 1; \
+	  previous=$(LANE_A1_REPORTS)/eco_corner_$$pass.txt; \
 	  cat $(ECO_ROUTED) $(LANE_A1_REPORTS)/eco_corner_nets_routed_$$pass.txt | sort -u > $(ECO_ROUTED).all; \
 	  mv $(ECO_ROUTED).all $(ECO_ROUTED); \
 	  if [ -s $(LANE_A1_REPORTS)/eco_corner_markers_$$pass.txt ]; then \
