@@ -21,7 +21,7 @@ gaps                 4                               between the lane column and
 margins              6                               at the die edges
 ===================  ==============================  ============================================================
 
-This outline holds the lane of the RTL after its changes of commits ``7696015`` to ``776f485`` (five input slots a lane, Mangalia-WDE Design Plan, section 15), which run 032 lays out. Every measured figure in these notes that names a run before 032 was taken on the RTL of the freeze and the outline before it, with a die of 449.388 x 584.55 um, lanes of 361.368 x 62.64 um and channels of 10.176 um, and stands until the new runs replace it. Run 024 placed, routed and judged the top of that outline with the lanes of run 022. Top figures that run 024 did not measure come from runs 013 to 018 on earlier outlines, the latest of them run 018, which placed and routed a die of 437.4 x 549.99 um with a 48-um west column and lanes 63.72 um high. The lane of 62.64 um was signed off on the RTL of the freeze (SIGNOFF PASS in runs 019 and 022). The lane of 64.26 um that holds the current RTL gives SIGNOFF OPEN in run 032, 27 checks passed and only its outline goal open (section 11). Each figure names its run, and a figure that no run has produced is given as not measured. The top is not signed off (section 11).
+This outline holds the lane of the RTL after its changes of commits ``7696015`` to ``776f485`` (five input slots a lane, Mangalia-WDE Design Plan, section 15), which run 032 lays out. Every measured figure in these notes that names a run before 032 was taken on the RTL of the freeze and the outline before it, with a die of 449.388 x 584.55 um, lanes of 361.368 x 62.64 um and channels of 10.176 um, and stands until the new runs replace it. Run 024 placed, routed and judged the top of that outline with the lanes of run 022. Top figures that run 024 did not measure come from runs 013 to 018 on earlier outlines, the latest of them run 018, which placed and routed a die of 437.4 x 549.99 um with a 48-um west column and lanes 63.72 um high. The lane of 62.64 um was signed off on the RTL of the freeze (SIGNOFF PASS in runs 019 and 022). The lane of 64.26 um that holds the current RTL gives SIGNOFF PASS in run 032, 28 checks passed on the current limits, whose outline goal is a utilization of 52.5% to 53.5% (section 11). Each figure names its run, and a figure that no run has produced is given as not measured. The top is not signed off (section 11).
 
 2 Pins
 ======
@@ -257,13 +257,13 @@ The frozen M1 check of the sign-off (version 1.6d) counts each new or removed V1
 11 Open items
 =============
 
-The design is not signed off. On the current RTL the lane gives SIGNOFF OPEN (run 032, 27 checks passed, open only on its outline goal, which was set from the lane at the freeze: 23,777 um2 against at most 22,800), the top of run 034 is in its routed stage, and stepping A1's ECOs have run only in part (records A1-14 and A1-15); the rest of this section gives the figures of the RTL of the freeze. On that RTL the lane was signed off (SIGNOFF PASS in runs 019 and 022), and the top of run 031, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029), the flat hold round (run 030) and the ready cone's hold delay on its short paths (run 031), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on runs 030 and 031, and on the A1 hierarchy of runs A1-06 and A1-12. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs, and run 031 took the ready cone from +20.0 to +59.6 ps of setup. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
+The design is not signed off. On the current RTL the lane gives SIGNOFF PASS (run 032, 28 checks passed), the top stands at its routed stage after the threshold voltage swaps of run 034, since the hold and electrical ECO among held wires of run 035 left router markers at via stacks under the M7 supply straps, and stepping A1's lane ECO converged (record A1-16) while the A1 top has run only at a trial global route (record A1-15); the rest of this section gives the figures of the RTL of the freeze. On that RTL the lane was signed off (SIGNOFF PASS in runs 019 and 022), and the top of run 031, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029), the flat hold round (run 030) and the ready cone's hold delay on its short paths (run 031), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on runs 030 and 031, and on the A1 hierarchy of runs A1-06 and A1-12. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs, and run 031 took the ready cone from +20.0 to +59.6 ps of setup. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
 
 ==========================  ================================================================================  =================
 Item                        Figure                                                                            Run
 ==========================  ================================================================================  =================
-lane outline goal           23,777 um2 against 22,150 to 22,800 um2 for the lane of the current RTL at 53%    lane 032
-                            (a limit set from the lane at the freeze)
+top routed ECOs             the hold and electrical ECO among held wires left 8 router markers on 5 nets,     top 035
+                            each at a via stack under an M7 supply strap
 top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with each lane's current at the    top 031
                             centres of its supply straps (a ``tool:`` row, the same in runs 028 to 031);
                             0.76% and 0.72% in ``make check-ir-top``, with the current along the straps (run

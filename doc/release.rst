@@ -10,13 +10,13 @@ Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views 
 2 Verdicts
 ==========
 
-The following table gives the latest verdict of each configuration, the run that gave it, and the verdict of ``signoff run --release`` where one was run. The lane's verdict was given on the current RTL (lane run 032, commit ``0399dc1``). Every other verdict in it was given on the RTL of the freeze (commit ``04c88ae``), before the changes of the Mangalia-WDE Design Plan, section 15, and those configurations have not been judged on the current RTL. A release accepts no open item, so a ``tool:`` row that stands in ``signoff/pending`` fails it. Section 3 lists what stays open.
+The following table gives the latest verdict of each configuration, the run that gave it, and the verdict of ``signoff run --release`` where one was run. The lane's verdict was given on the current RTL (lane run 032, commit ``0399dc1``, judged on the current limits). Every other verdict in it was given on the RTL of the freeze (commit ``04c88ae``), before the changes of the Mangalia-WDE Design Plan, section 15, and those configurations have not been judged on the current RTL. A release accepts no open item, so a ``tool:`` row that stands in ``signoff/pending`` fails it. Section 3 lists what stays open.
 
 ===============  ==========================================  ======================================  ==============================================
 Configuration    Latest verdict                              Run                                     ``--release``
 ===============  ==========================================  ======================================  ==============================================
-``wde_lane``     SIGNOFF OPEN, 27 checks passed, open only   lane run 032 (freeze: runs 022 and      freeze: SIGNOFF PASS, 29 checks (commit
-                 on the outline goal (section 3)             019, SIGNOFF PASS)                      8f4af25); current RTL: not run
+``wde_lane``     SIGNOFF PASS, 28 checks passed              lane run 032 (freeze: runs 022 and      freeze: SIGNOFF PASS, 29 checks (commit
+                                                             019, SIGNOFF PASS)                      8f4af25); current RTL: not run
 ``wde_top``      SIGNOFF OPEN, 28 checks passed (section 3)  run 031 (029, 030: the same verdict)    stopped in its DRC, no verdict: IR had
                                                                                                      failed, the 22 other checks that ended
                                                                                                      passed (commit 9a4f168)
@@ -31,7 +31,7 @@ Configuration    Latest verdict                              Run                
 
 Every open sign-off item stands in ``signoff/pending`` with its figure, and the README lists the rest. The main ones are these:
 
-- The lane of the current RTL (run 032) passes 27 checks and stays open on its outline goal of 22,150 to 22,800 um2, which was set from the lane at the freeze; the lane that holds the changed RTL at 53% is 370.008 x 64.26 um (23,777 um2). The top of the current RTL (run 034) and both A1 configurations have not been judged.
+- The lane of the current RTL (run 032) gives SIGNOFF PASS with 28 checks on the current limits, whose outline goal is a utilization of 52.5% to 53.5% (53.36%). The top of the current RTL (runs 034 and 035) has not been judged: its hold and electrical ECO among held wires left router markers at via stacks under the M7 supply straps (``runs/035-top-hold-electrical.rst``).
 
 - The top (run 031) passed 28 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, routing, setup (+30.1 ps at SS), hold in both modes at every corner, slew and clocks among them, and stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row, the same in runs 028 to 031; 0.76% in ``make check-ir-top``) (``runs/031-top-ready-cone-hold.rst``). Its ready cone keeps +59.6 ps of setup at SS against the plan's 100 ps (+20.0 ps in run 030).
 - The A1 top (run A1-12) gives SIGNOFF OPEN, 27 checks passed: every check passes or stands open on a pending row, the IR ``tool:`` row at the A0 top's figures, the frozen M1 ``tool:`` row (3 V1 cuts on cell pins) and levels, which follows the A1 lane's OPEN. Run A1-11 had failed slew on lane 3's status bit 3 (373.4 ps at SS), which a spare repeater in change 1 brought to 147.9 ps (``runs/a1-11-12-top-status-repeater.rst``).

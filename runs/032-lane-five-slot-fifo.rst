@@ -147,9 +147,19 @@ beside the top's detailed route, 60 minutes) on the final lane::
 
     SIGNOFF OPEN wde_lane (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The goal is open in ``signoff/pending``: the outline goal of 22,150 to
-22,800 um2 was set from the lane at the freeze, and the lane that holds the
-changed RTL at 53% needs 23,777 um2. The sign-off's figures:
+The open goal was the outline goal of 22,150 to 22,800 um2 of die area,
+which had been set from the lane at the freeze, while the lane that holds
+the changed RTL at 53% needs 23,777 um2. The specification's limits now
+state that goal as a utilization of 52.5% to 53.5% (commit ``4f5d6e8``).
+The same final lane, judged again on those limits
+(``signoff run signoff/wde_lane.toml --record``, 3 jobs beside the top's
+electrical ECO, 65 minutes; a first attempt was stopped 52 minutes in by a
+memory guard that kept the top's router alive)::
+
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS wde_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the first judgement. The sign-off's figures:
 
 ==============================  =================  =================
 Figure                          Run 022 (freeze)   Run 032

@@ -101,3 +101,4 @@ A1-13,cfee0db,wde_top,6_final flat timing with the A1 lanes of run A1-06 (PASS i
 034,0399dc1,wde_top,5_4 vt swap (+15.3 ps setup and -20.0 ps hold in the flow's view; 12 swaps) then hold ECO of 160 pins stopped by DRT-1231 on u_parser.command[494]/SE; retried with 0c4b7c6: a second DRT-1231 on u_distributor.g_holder[1].u_holder.data[232]/SE 24 min into iteration 0; third attempt stopped with the session,15.3,0.0,-20.0,,,
 A1-14,0399dc1,wde_lane,change 2 ECO on the final lane of run 032 (15 spares; first route clean; corner faults 12 then 4 8 4 8 over four passes with marker passes after each; make eco-lane stopped at its final corner check),,,,,,
 A1-15,0399dc1,wde_top,change 1 ECO at the global route of run 034 before its detailed route (ECO_DETAILED_ROUTE=0; 16 count pins on 16 cells; no spare; 8 shared cells keep bit 0),,,,,,
+032,0399dc1,wde_lane,signoff run judged again on the limits of 4f5d6e8 (utilization goal 52.5% to 53.5%): SIGNOFF PASS 28 passed (utilisation 53.36%),17.7,0.0,9.0,0,0,

@@ -8,11 +8,11 @@ Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in 
 
 Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate.
 
-The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **No level of the current RTL is signed off yet.** The lane of the changed RTL (run 032) gave SIGNOFF OPEN with 27 checks passed, open only on an outline goal in die area that the specification's limits have since replaced by a utilization goal of 52.5% to 53.5%, which run 032's 53.36% meets; its sign-off on the current limits is being run again. The top on the final lane views (run 034) is in its routed stage, and the A1 lane ECO on the new lane (record A1-14) and the A1 top's change 1 at a trial global route (record A1-15) have run; the sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
+The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **The lane of the current RTL is signed off: SIGNOFF PASS, 28 checks passed (run 032, judged on the current limits, whose outline goal is a utilization of 52.5% to 53.5%).** The top and both A1 configurations of the current RTL are not signed off. The top on the final lane views (run 034) is in its routed stage, and the A1 lane ECO on the new lane (record A1-14) and the A1 top's change 1 at a trial global route (record A1-15) have run; the sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | current RTL: lane SIGNOFF OPEN, 27 checks passed, open only on a die-area goal that the limits no longer hold (judged again on the utilization goal); top, A1 lane and A1 top not judged yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | lane 032 (0399dc1); freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
+| Sign-off | SIGNOFF PASS at every level | current RTL: lane SIGNOFF PASS, 28 checks passed; top, A1 lane and A1 top not judged yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | lane 032 (0399dc1); freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane at sign-off +17.7 ps setup SS, +9.0 ps hold FF; top at global route +2.45 ps (flow's estimate); freeze: top +30.1 ps setup SS (ready cone +59.6 ps), +6.5 ps hold FF | lane 032 (0399dc1), top 034; freeze 031 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.000 in the workload run and in the sustained runs (tiles of 16 to 64 rows, the full-rate order of specification section 3.6, on-time and late-ready DMA) in A0 and A1 on the RTL; the RTL of the freeze gave 127.892 in A0 and 92.725 in A1 in the sustained run | bench, 444972c |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
