@@ -102,3 +102,4 @@ A1-13,cfee0db,wde_top,6_final flat timing with the A1 lanes of run A1-06 (PASS i
 A1-14,0399dc1,wde_lane,change 2 ECO on the final lane of run 032 (15 spares; first route clean; corner faults 12 then 4 8 4 8 over four passes with marker passes after each; make eco-lane stopped at its final corner check),,,,,,
 A1-15,0399dc1,wde_top,change 1 ECO at the global route of run 034 before its detailed route (ECO_DETAILED_ROUTE=0; 16 count pins on 16 cells; no spare; 8 shared cells keep bit 0),,,,,,
 032,0399dc1,wde_lane,signoff run judged again on the limits of 4f5d6e8 (utilization goal 52.5% to 53.5%): SIGNOFF PASS 28 passed (utilisation 53.36%),17.7,0.0,9.0,0,0,
+A1-16,dc2818b,wde_lane,change 2 ECO on lane 032 with pairing of repeated corner faults (corner checks 12 4 4 then resumed 4 9 4 0; CORNER PASS) and sign-off: SIGNOFF FAIL 27 passed (output setup -8.4 ps on lane_status[3]; frozen M1 tool row open),-8.4,,9.0,,0,

@@ -16,21 +16,22 @@ wde_lane,setup_slack_ns,0.017717
 wde_lane,synth_cells,46390
 wde_lane,timed_endpoints,35274
 wde_lane,wire_length_um,484518
-wde_lane_a1,bench_steady_from_ns,1263.2
-wde_lane_a1,bench_steady_to_ns,3103
+wde_lane_a1,bench_steady_from_ns,1259.9
+wde_lane_a1,bench_steady_to_ns,3099.7
+wde_lane_a1,bench_sustained_late_weights_per_cycle,128
 wde_lane_a1,bench_weights_per_cycle,128
-wde_lane_a1,cell_area_um2,7103.62
-wde_lane_a1,core_area_um2,21337
-wde_lane_a1,die_area_um2,22636.1
+wde_lane_a1,cell_area_um2,7673.96
+wde_lane_a1,core_area_um2,22446.1
+wde_lane_a1,die_area_um2,23776.7
 wde_lane_a1,excepted_endpoints,0
 wde_lane_a1,exceptions,2
-wde_lane_a1,hold_slack_ns,0.00579
+wde_lane_a1,hold_slack_ns,0.008991
 wde_lane_a1,period_ns,1.111
-wde_lane_a1,power_mw,43.4398
-wde_lane_a1,setup_slack_ns,0.009512
-wde_lane_a1,synth_cells,43840
-wde_lane_a1,timed_endpoints,32686
-wde_lane_a1,wire_length_um,419742
+wde_lane_a1,power_mw,44.0109
+wde_lane_a1,setup_slack_ns,-0.008383
+wde_lane_a1,synth_cells,47295
+wde_lane_a1,timed_endpoints,35278
+wde_lane_a1,wire_length_um,485140
 wde_top,bench_steady_from_ns,1259.9
 wde_top,bench_steady_to_ns,3099.7
 wde_top,bench_sustained_weights_per_cycle,127.892
