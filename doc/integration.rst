@@ -277,8 +277,10 @@ port registers              -23.2 to +29.9 ps about their mean at SS in flat tim
                             plan's 30 ps after two delay cells of the tree went to SLVT (+30.7 ps in run
                             029); the late edge is 50 east registers of lane 2 at 918.0 ps
 top views                   A0 views of run 031 and A1 views of run A1-13 (make handoff), not signed off      top 031, A1-13
-A1 lane sign-off            SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 tool item              A1-06
-A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-06
+A1 lane sign-off            SIGNOFF FAIL, 27 checks passed: output setup -8.4 ps at SS on the flag's path to   A1-16
+                            ``lane_status[3]``, and the frozen M1 tool item open (freeze: SIGNOFF OPEN on
+                            the tool item alone, A1-06)
+A1 lane frozen M1           15 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-16
 A1 top sign-off             SIGNOFF OPEN, 27 checks passed (run A1-12, change 1 on run 030): electrical,      A1-12
                             DRC, LVS, routing and slack pass; open on the IR ``tool:`` row (4.47%, 4.03%),
                             the frozen M1 ``tool:`` row and levels (the A1 lane's OPEN); A1-11 failed slew at
