@@ -71,7 +71,18 @@ wires runs pin access only on the nets that it routes, and the access
 points it picks beside a via stack cannot be left without touching the
 stack. The remedy is not built yet.
 
-3 State
+3 The hold cells by a detailed route of the whole top
+----------------------------------------------------
+
+As a comparison, ``apply_hold.tcl`` (the lane's way, 178 BUFx2 on the 160
+listed pins) with its access retry was run on the same swapped database at
+8 threads, beside the A1 lane's sign-off and CI. The first iteration
+stopped with DRT-1231 on ``u_parser.command[494]/SE`` as in run 034; the
+retry destroyed the wires of ``fanout_124_0_30`` and started the route
+again, and the kernel ended the router 30 minutes later (``Killed``, status
+137), its peak at 30.8 GB. It was started again alone at 12 threads.
+
+4 State
 -------
 
 The top stands at run 034's swapped database. No electrical round, no cone

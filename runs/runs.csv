@@ -103,3 +103,5 @@ A1-14,0399dc1,wde_lane,change 2 ECO on the final lane of run 032 (15 spares; fir
 A1-15,0399dc1,wde_top,change 1 ECO at the global route of run 034 before its detailed route (ECO_DETAILED_ROUTE=0; 16 count pins on 16 cells; no spare; 8 shared cells keep bit 0),,,,,,
 032,0399dc1,wde_lane,signoff run judged again on the limits of 4f5d6e8 (utilization goal 52.5% to 53.5%): SIGNOFF PASS 28 passed (utilisation 53.36%),17.7,0.0,9.0,0,0,
 A1-16,dc2818b,wde_lane,change 2 ECO on lane 032 with pairing of repeated corner faults (corner checks 12 4 4 then resumed 4 9 4 0; CORNER PASS) and sign-off: SIGNOFF FAIL 27 passed (output setup -8.4 ps on lane_status[3]; frozen M1 tool row open),-8.4,,9.0,,0,
+035,078d80b,wde_top,electrical ECO with the 160 listed hold pins among held wires at 8 threads (187 hold pins; 26 slew nets; 532 nets): attempt 1 stopped in its fifth router iteration at 35 GB with 29 markers; attempt 2 left 33 then 20 then 12 markers,,,,,12,
+035,faba5a7,wde_top,electrical ECO attempt 3 with new cells kept off the M7 straps: 25 then 14 then 12 then 8 markers on 5 nets at via stacks under the straps; the flow stopped,,,,,8,
