@@ -13,7 +13,7 @@ The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | current RTL: lane SIGNOFF PASS, 28 checks passed; A1 lane SIGNOFF FAIL, 27 passed (output setup -8.4 ps at `lane_status[3]`, frozen M1 `tool:` row open); top and A1 top not judged yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | lane 032 (0399dc1, judged on the limits of 4f5d6e8), A1-16 (dc2818b); freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane at sign-off +17.7 ps setup SS, +9.0 ps hold FF; top at global route +2.45 ps (flow's estimate); freeze: top +30.1 ps setup SS (ready cone +59.6 ps), +6.5 ps hold FF | lane 032 (0399dc1), top 034; freeze 031 |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane at sign-off +17.7 ps setup SS, +9.0 ps hold FF; A1 lane -8.4 ps on its one output path to `lane_status[3]`, +9.0 ps hold; top at global route +2.45 ps (flow's estimate); freeze: top +30.1 ps setup SS (ready cone +59.6 ps), +6.5 ps hold FF | lane 032 (0399dc1), A1-16 (dc2818b), top 034; freeze 031 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.000 in the workload run and in the sustained runs (tiles of 16 to 64 rows, the full-rate order of specification section 3.6, on-time and late-ready DMA) in A0 and A1 on the RTL; the RTL of the freeze gave 127.892 in A0 and 92.725 in A1 in the sustained run | bench, 444972c |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
 | Cells | about 224,000 (estimate) | lane 46,390 after synthesis and 54,178 routed; top 76,809 standard cells at global route on the final lane views (flow metrics), so about 510,000 with eight lanes (freeze: lane 43,522 and 51,375, about 486,000 in all) | lane 032, top 034; freeze 022, 024 |
