@@ -80,7 +80,16 @@ listed pins) with its access retry was run on the same swapped database at
 stopped with DRT-1231 on ``u_parser.command[494]/SE`` as in run 034; the
 retry destroyed the wires of ``fanout_124_0_30`` and started the route
 again, and the kernel ended the router 30 minutes later (``Killed``, status
-137), its peak at 30.8 GB. It was started again alone at 12 threads.
+137), its peak at 30.8 GB. It was started again alone at 12 threads and stopped after 3 minutes,
+to give the machine to the trial below; it has not run to its end.
+
+A trial marker pass routed again, with attempt 3's database as input, every
+signal net that has a wire within 1.5 um of one of attempt 3's 8 markers.
+There were 476 nets, and the pass ran at 12 threads and 4 iterations, 20
+minutes. It left 16 markers on 9 nets (12 shorts with the supply nets, one
+with lane 3), ``net4569`` among them, and 1,729 of its 3,052 V1 landings off
+their access points. Routing the markers' neighbourhoods again is therefore
+not the remedy. The trial's scripts are not part of the flow.
 
 4 State
 -------
