@@ -187,7 +187,7 @@ A stream buffer holds 32 beats of its sub-stream. A value table word holds one s
 6.1 Lane
 --------
 
-The lane is a strip of 370.008 x 64.26 um, with a core of 367.848 x 61.02 um (226 rows). At RTL freeze it was 361.368 x 62.64 um, set between a routed lane at 54.2% (run 012) and one at 51.97% (run 018), and it held 11,289 um2 of cells and macros at 52.9% (run 019), a die of 22,636 um2 inside the outline goal of 22,150 to 22,800 um2. The changes after the freeze (section 15) add 488 um2 of cells after synthesis, so the lane grew by 160 sites and 6 rows to hold about 11,940 um2 at 53.2%. Its die is 23,777 um2. The specification's limits first set the lane's outline as a die of 22,150 to 22,800 um2, taken from the area at the freeze; they now set it as a utilization of 52.5% to 53.5% of the core, which the routed lane meets at 53.36% (run 032). Its eight macros sit in one row, 42 um tall, flush with the lane's south core edge, which leaves a 17.4-um band of standard cells along the north edge. The following table gives the order of the regions from west to east.
+The lane is a strip of 370.008 x 64.26 um, with a core of 367.848 x 61.02 um (226 rows). At RTL freeze it was 361.368 x 62.64 um, set between a routed lane at 54.2% (run 012) and one at 51.97% (run 018), and it held 11,289 um2 of cells and macros at 52.9% (run 019), a die of 22,636 um2. The changes after the freeze (section 15) add 488 um2 of cells after synthesis, so the lane grew by 160 sites and 6 rows to hold about 11,940 um2 at 53.2%. Its die is 23,777 um2, and its cells, taps and SRAMs fill 53.36% of its core (run 032), within the outline goal of 52.5% to 53.5%. Its eight macros sit in one row, 42 um tall, flush with the lane's south core edge, which leaves a 17.4-um band of standard cells along the north edge. The following table gives the order of the regions from west to east.
 
 =====  ==========================================  ===================================================
 Order  Region                                      Content

@@ -10,9 +10,7 @@
 # 022, 53.4%) by 160 sites and 6 rows: a core of 367.848 x 61.02 um (226 rows)
 # holds about 11,940 um2 at 53.2%. The top, which keeps its west column and
 # its ratio of 1.3, then stays inside its 273,000 um2 (272,934 um2 with 9.948
-# um channels). The die of 23,777 um2 lies above the lane's outline goal of
-# 22,150 to 22,800 um2, which was set from the area of the RTL before this
-# change.
+# um channels). The die is 23,777 um2.
 
 LANE_WIDTH  = 370.008
 LANE_HEIGHT = 64.26

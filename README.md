@@ -37,7 +37,7 @@ Closed:
 - The reference model, the generated test inputs and the self-checking testbench: 13 A0 runs and 15 A1 runs (`make a1-bench`) pass on the RTL, among them `late_padding` (65 and 300 one-row jobs with every padding beat behind the header beats) and `sustained` (the full-rate order, tiles of 16 to 64 rows, on-time and late-ready DMA, 128.000 weights a cycle in both steppings), both failing on the RTL of the freeze. The sign-off's mutation check kills every mutant but three listed survivors (`tb/README.rst`, section 5).
 - The mends of the two faults in the RTL (commits 7696015 to 776f485), each at its cause: the stream buffer's write pointer never trails its read pointer and a skip count drops passed words however they arrive, up to the 8,186 padding beats still to be sent of order rule 5; five FIFO slots drained by sub-stream and the credit rule of specification section 10.1 give A1 the full rate. The link FIFO asserts that no beat or write finds every slot taken.
 - `make route-top` runs `make eco-cone-top` again: `TOP_CONE_ECO` was set after the rule that tests it, so make read it empty and dropped the step. Make's database shows the step in the recipe; no top's route has reached it yet (runs 034 and 035 stopped before it).
-- The lane of the current RTL (run 032, `runs/032-lane-five-slot-fifo.rst`): routed with no router violation, its own checks passing (utilization 53.36%, SLVT 2.35%, spares 2.20% within 16.3 um of each kind, 17 scan chains of at most 498 flops, all shifted by `make scan-lane`), and SIGNOFF PASS with 28 checks on the current limits, whose outline goal is a utilization of 52.5% to 53.5% (53.36%; the first judgement, on a die-area goal set from the freeze, was SIGNOFF OPEN on that goal alone). Its one clock slew miss (74.5 ps at TT on a spare flop whose leaf the router had taken 38 um north and back) is mended by the clock route that now ends the routed ECOs.
+- The lane of the current RTL (run 032, `runs/032-lane-five-slot-fifo.rst`): routed with no router violation, its own checks passing (utilization 53.36%, SLVT 2.35%, spares 2.20% within 16.3 um of each kind, 17 scan chains of at most 498 flops, all shifted by `make scan-lane`), and SIGNOFF PASS with 28 checks on the current limits, whose outline goal is a utilization of 52.5% to 53.5% (53.36%). Its one clock slew miss (74.5 ps at TT on a spare flop whose leaf the router had taken 38 um north and back) is mended by the clock route that now ends the routed ECOs.
 
 Closed on the RTL of the freeze, to be repeated on the current RTL (`runs/` holds each record):
 - The top's floorplan from the beat data flow (run 019), its supply grid (run 025), the electrical ECO on the routed wires (runs 027 to 029), flat timing across the hierarchy (run 030), the ready cone's hold delay on its short paths (run 031), and stepping A1's two ECOs with their XOR, gate count and hand-off views (runs A1-06 to A1-13). Their scripts are the ones the current flow runs.
