@@ -213,7 +213,7 @@ Two failing tests changed the RTL after the freeze (Mangalia-WDE Design Plan, se
    * - 7
      - **Full-rate claim too wide.** Codes over 12 bits or tiles under 7 rows need more than one beat a cycle at the port, and the order gave no lower bound on the DMA's lead.
      - medium
-     - Section 3.6 states codes of at most 12 bits on average, tiles of 16 rows or more and a DMA that sends each header beat once its gate opens.
+     - Section 3.6 states codes of at most 6.3 bits on average, tiles of a multiple of 16 rows and a DMA that sends each header beat once its gate opens.
      - ``test=sustained`` (codes of about 6.3 bits, tiles of 16 to 64 rows)
    * - 8
      - **Ready rule stated two ways.** The worked table of section 10.2 raised ready one cycle after a credit returned with no take, which the rule of section 10.1 does not allow.

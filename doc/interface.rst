@@ -149,9 +149,9 @@ A lane holds five beats or writes in its input FIFO and two header beats in its 
 3.6 Throughput
 --------------
 
-A row with k nonzero weights takes max(1, ceil(k / ``DECODERS``)) cycles in its lane, and each row of a zero run takes one cycle, while the lane's buffers hold the data that the row needs. Rows follow each other without a gap across tiles of a job. After a job end or a lane command that starts the lane, the first row that needs a decoder may start up to 6 cycles late while the decoder moves its pointer and refills. Configuration writes between two rows delay the later row by up to three cycles a write. A lane's link brings one beat every four cycles, so header beats with less than four cycles of work each leave gaps between rows, and a single one may delay the first row of the next header beat by one cycle.
+A row with k nonzero weights takes max(1, ceil(k / ``DECODERS``)) cycles in its lane, and each row of a zero run takes one cycle, while the lane's buffers hold the data that the row needs. Rows follow each other without a gap across tiles of a job. After a job end the next row starts one cycle late, and after a job end or a lane command that starts the lane the first row that needs a decoder may start up to 6 cycles late while the decoder moves its pointer and refills. Configuration writes between two rows delay the later row by up to three cycles a write. A lane's link brings one beat every four cycles, so header beats with less than four cycles of work each leave gaps between rows, and a single one may delay the first row of the next header beat by one cycle.
 
-For full rate the DMA sends no two beats to one lane less than four cycles apart (beats in cycles n and n+4 are allowed), sends each value beat at most three header beats before the header beat of the first row whose decode window reaches into it, and keeps each lane three header beats ahead of the rows that it has delivered, sending a header beat once the rows of the header beat three places before it have left the east port. With exactly 8 nonzero weights in every row, codes of at most 12 bits on average and tiles of 16 rows or more, each lane then delivers a row every two cycles, and the engine delivers 128 weights a cycle, in both steppings and with the DMA of section 10.2. The port carries one beat a cycle, so longer codes or shorter tiles cost rate, as does another order.
+For full rate the DMA sends no two beats to one lane less than four cycles apart (beats in cycles n and n+4 are allowed), sends each value beat at most three header beats before the header beat of the first row whose decode window reaches into it, and keeps each lane three header beats ahead of the rows that it has delivered, sending a header beat once the rows of the header beat three places before it have left the east port. With exactly 8 nonzero weights in every row, codes of at most 6.3 bits on average and tiles of a multiple of 16 rows, each lane then delivers a row every two cycles, and the engine delivers 128 weights a cycle, in both steppings and with the DMA of section 10.2. Longer codes, a last header beat with little work and another order cost rate.
 
 4 Row output
 ============
