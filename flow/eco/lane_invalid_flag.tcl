@@ -277,14 +277,17 @@ connect $flop D $next
 # Port buffer beside the pin, in place of the tie cell. The flag crosses
 # most of the lane to its west pin, so spare buffers repeat it at least
 # every 60 um: the INVx1 alone over 177 um gave 591 ps of slew at SS,
-# against the limit of 320.
+# against the limit of 320. The first repeater stands beside the flag's
+# inverter, which then drives only the mux and that buffer: driving the
+# first 60-um stretch as well, the INVx1 took 120.6 ps at SS (15.4 fF,
+# 199 ps of slew), and the path to the port missed by 8.4 ps.
 set port_gate [take_spare buf $port_point]
 lassign [centre [list $flag_gate]] fx fy
 lassign $port_point px py
 set stages [expr {int(ceil(double(abs($fx - $px) + abs($fy - $py)) / (60 * $units)))}]
 set driven $flag
 set repeaters {}
-for {set k 1} {$k < $stages} {incr k} {
+for {set k 0} {$k < $stages} {incr k} {
   set point [list [expr {$fx + ($px - $fx) * $k / $stages}] [expr {$fy + ($py - $fy) * $k / $stages}]]
   set repeater [take_spare buf $point]
   set net [new_net flag_$k]
