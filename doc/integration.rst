@@ -257,7 +257,7 @@ The frozen M1 check of the sign-off (version 1.6d) counts each new or removed V1
 11 Open items
 =============
 
-The design is not signed off. On the current RTL the lane gives SIGNOFF PASS (run 032, 28 checks passed), the top stands at its routed stage after the threshold voltage swaps of run 034, since the hold and electrical ECO among held wires of run 035 left router markers at via stacks under the M7 supply straps, and stepping A1's lane ECO converged (record A1-16) while the A1 top has run only at a trial global route (record A1-15); the rest of this section gives the figures of the RTL of the freeze. On that RTL the lane was signed off (SIGNOFF PASS in runs 019 and 022), and the top of run 031, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029), the flat hold round (run 030) and the ready cone's hold delay on its short paths (run 031), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on runs 030 and 031, and on the A1 hierarchy of runs A1-06 and A1-12. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs, and run 031 took the ready cone from +20.0 to +59.6 ps of setup. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
+The design is not signed off. On the current RTL the lane gives SIGNOFF PASS (run 032, 28 checks passed), the top stands at its routed stage after the threshold voltage swaps of run 034, since the hold and electrical ECO among held wires of run 035 left router markers at via stacks under the M7 supply straps, and stepping A1's lane gives SIGNOFF OPEN on its frozen M1 ``tool:`` row alone (record A1-17) while the A1 top has run only at a trial global route (record A1-15); the rest of this section gives the figures of the RTL of the freeze. On that RTL the lane was signed off (SIGNOFF PASS in runs 019 and 022), and the top of run 031, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029), the flat hold round (run 030) and the ready cone's hold delay on its short paths (run 031), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on runs 030 and 031, and on the A1 hierarchy of runs A1-06 and A1-12. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs, and run 031 took the ready cone from +20.0 to +59.6 ps of setup. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
 
 ==========================  ================================================================================  =================
 Item                        Figure                                                                            Run
@@ -277,10 +277,9 @@ port registers              -23.2 to +29.9 ps about their mean at SS in flat tim
                             plan's 30 ps after two delay cells of the tree went to SLVT (+30.7 ps in run
                             029); the late edge is 50 east registers of lane 2 at 918.0 ps
 top views                   A0 views of run 031 and A1 views of run A1-13 (make handoff), not signed off      top 031, A1-13
-A1 lane sign-off            SIGNOFF FAIL, 27 checks passed: output setup -8.4 ps at SS on the flag's path to   A1-16
-                            ``lane_status[3]``, and the frozen M1 tool item open (freeze: SIGNOFF OPEN on
-                            the tool item alone, A1-06)
-A1 lane frozen M1           15 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-16
+A1 lane sign-off            SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 tool item; output       A1-17
+                            setup +12.9 ps at SS on the flag's path to ``lane_status[3]``
+A1 lane frozen M1           19 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-17
 A1 top sign-off             SIGNOFF OPEN, 27 checks passed (run A1-12, change 1 on run 030): electrical,      A1-12
                             DRC, LVS, routing and slack pass; open on the IR ``tool:`` row (4.47%, 4.03%),
                             the frozen M1 ``tool:`` row and levels (the A1 lane's OPEN); A1-11 failed slew at

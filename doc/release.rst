@@ -10,7 +10,7 @@ Release 1.0 is the engine of steppings A0 and A1 at both levels, with the views 
 2 Verdicts
 ==========
 
-The following table gives the latest verdict of each configuration, the run that gave it, and the verdict of ``signoff run --release`` where one was run. The lane's and the A1 lane's verdicts were given on the current RTL (lane run 032, commit ``0399dc1``, judged on the current limits; run A1-16, commit ``dc2818b``). Every other verdict in it was given on the RTL of the freeze (commit ``04c88ae``), before the changes of the Mangalia-WDE Design Plan, section 15, and those configurations have not been judged on the current RTL. A release accepts no open item, so a ``tool:`` row that stands in ``signoff/pending`` fails it. Section 3 lists what stays open.
+The following table gives the latest verdict of each configuration, the run that gave it, and the verdict of ``signoff run --release`` where one was run. The lane's and the A1 lane's verdicts were given on the current RTL (lane run 032, commit ``0399dc1``, judged on the current limits; run A1-17, commit ``6ce35dc``). Every other verdict in it was given on the RTL of the freeze (commit ``04c88ae``), before the changes of the Mangalia-WDE Design Plan, section 15, and those configurations have not been judged on the current RTL. A release accepts no open item, so a ``tool:`` row that stands in ``signoff/pending`` fails it. Section 3 lists what stays open.
 
 ===============  ==========================================  ======================================  ==============================================
 Configuration    Latest verdict                              Run                                     ``--release``
@@ -20,7 +20,7 @@ Configuration    Latest verdict                              Run                
 ``wde_top``      SIGNOFF OPEN, 28 checks passed (section 3)  run 031 (029, 030: the same verdict)    stopped in its DRC, no verdict: IR had
                                                                                                      failed, the 22 other checks that ended
                                                                                                      passed (commit 9a4f168)
-``wde_lane_a1``  SIGNOFF FAIL, 27 checks passed (current     run A1-16 (freeze: A1-06, SIGNOFF       freeze: SIGNOFF FAIL, 29 checks passed, failing
+``wde_lane_a1``  SIGNOFF OPEN, 28 checks passed (current     run A1-17 (freeze: A1-06, SIGNOFF       freeze: SIGNOFF FAIL, 29 checks passed, failing
                  RTL; section 3)                             OPEN, 28 checks)                        only the frozen M1 ``tool:`` item (commit
                                                                                                      b04d6a4); current RTL: not run
 ``wde_top_a1``   SIGNOFF OPEN, 27 checks passed              run A1-12 (A1-11: SIGNOFF FAIL, 26      not run
@@ -36,5 +36,5 @@ Every open sign-off item stands in ``signoff/pending`` with its figure, and the 
 
 - The top (run 031) passed 28 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, routing, setup (+30.1 ps at SS), hold in both modes at every corner, slew and clocks among them, and stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row, the same in runs 028 to 031; 0.76% in ``make check-ir-top``) (``runs/031-top-ready-cone-hold.rst``). Its ready cone keeps +59.6 ps of setup at SS against the plan's 100 ps (+20.0 ps in run 030).
 - The A1 top (run A1-12) gives SIGNOFF OPEN, 27 checks passed: every check passes or stands open on a pending row, the IR ``tool:`` row at the A0 top's figures, the frozen M1 ``tool:`` row (3 V1 cuts on cell pins) and levels, which follows the A1 lane's OPEN. Run A1-11 had failed slew on lane 3's status bit 3 (373.4 ps at SS), which a spare repeater in change 1 brought to 147.9 ps (``runs/a1-11-12-top-status-repeater.rst``).
-- The A1 lane of the current RTL (run A1-16) gives SIGNOFF FAIL: the flag's repeated path to ``lane_status[3]`` misses output setup at SS by 8.4 ps, and the frozen M1 ``tool:`` row stays open (15 new V1 cuts; the XOR passes). On the RTL of the freeze it gave SIGNOFF OPEN on that row alone (run A1-06).
+- The A1 lane of the current RTL (run A1-17) gives SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 ``tool:`` row (19 new V1 cuts; the XOR passes); the flag's repeated path to ``lane_status[3]`` keeps +12.9 ps of output setup at SS. On the RTL of the freeze it gave SIGNOFF OPEN on that row alone (run A1-06).
 - ``make signoff`` has not run end to end from a clean checkout. A run on a clean clone lost the lane's hold ECO to the kernel's memory killer beside the top's sign-off, make then took the half-made routed lane as done, and the run was ended, started again from the lane's detailed route and stopped, since that stage could not end before the machine's stop. The routed and final rules now set a failed stage's database aside and mark a running stage, so that make starts it again.

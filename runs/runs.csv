@@ -106,3 +106,4 @@ A1-16,dc2818b,wde_lane,change 2 ECO on lane 032 with pairing of repeated corner 
 035,078d80b,wde_top,electrical ECO with the 160 listed hold pins among held wires at 8 threads (187 hold pins; 26 slew nets; 532 nets): attempt 1 stopped in its fifth router iteration at 35 GB with 29 markers; attempt 2 left 33 then 20 then 12 markers,,,,,12,
 035,faba5a7,wde_top,electrical ECO attempt 3 with new cells kept off the M7 straps: 25 then 14 then 12 then 8 markers on 5 nets at via stacks under the straps; the flow stopped,,,,,8,
 035,faba5a7,wde_top,trial marker pass on attempt 3's database routing the 476 signal nets within 1.5 um of its 8 markers (12 threads; 4 iterations; 20 min): 16 markers on 9 nets; 1729 of 3052 V1 landings off their access points,,,,,16,
+A1-17,6ce35dc,wde_lane,change 2 ECO on lane 032 with the first repeater beside the flag inverter (16 spares; corner checks 12 4 5 2 0; CORNER PASS) and sign-off: SIGNOFF OPEN 28 passed (output setup +12.9 ps on lane_status[3]; frozen M1 tool row open with 19 V1 cuts),12.9,,9.0,,0,

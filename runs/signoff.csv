@@ -27,11 +27,11 @@ wde_lane_a1,excepted_endpoints,0
 wde_lane_a1,exceptions,2
 wde_lane_a1,hold_slack_ns,0.008991
 wde_lane_a1,period_ns,1.111
-wde_lane_a1,power_mw,44.0109
-wde_lane_a1,setup_slack_ns,-0.008383
+wde_lane_a1,power_mw,44.0108
+wde_lane_a1,setup_slack_ns,0.012922
 wde_lane_a1,synth_cells,47295
 wde_lane_a1,timed_endpoints,35278
-wde_lane_a1,wire_length_um,485140
+wde_lane_a1,wire_length_um,485139
 wde_top,bench_steady_from_ns,1259.9
 wde_top,bench_steady_to_ns,3099.7
 wde_top,bench_sustained_weights_per_cycle,127.892

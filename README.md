@@ -8,12 +8,12 @@ Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in 
 
 Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate.
 
-The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **The lane of the current RTL is signed off: SIGNOFF PASS, 28 checks passed (run 032, judged on the current limits, whose outline goal is a utilization of 52.5% to 53.5%).** The top and both A1 configurations of the current RTL are not signed off. The top on the final lane views (runs 034 and 035) stands at its routed stage after the threshold voltage swaps, since its hold and electrical ECO among held wires left router markers; the A1 lane (record A1-16) gives SIGNOFF FAIL on one output path 8.4 ps short; the A1 top's change 1 has run only at a trial global route (record A1-15). The sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
+The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **The lane of the current RTL is signed off: SIGNOFF PASS, 28 checks passed (run 032, judged on the current limits, whose outline goal is a utilization of 52.5% to 53.5%).** The top and both A1 configurations of the current RTL are not signed off. The top on the final lane views (runs 034 and 035) stands at its routed stage after the threshold voltage swaps, since its hold and electrical ECO among held wires left router markers; the A1 lane (record A1-17) gives SIGNOFF OPEN on its frozen M1 `tool:` row alone; the A1 top's change 1 has run only at a trial global route (record A1-15). The sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | current RTL: lane SIGNOFF PASS, 28 checks passed; A1 lane SIGNOFF FAIL, 27 passed (output setup -8.4 ps at `lane_status[3]`, frozen M1 `tool:` row open); top and A1 top not judged yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | lane 032 (0399dc1, judged on the limits of 4f5d6e8), A1-16 (dc2818b); freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane at sign-off +17.7 ps setup SS, +9.0 ps hold FF; A1 lane -8.4 ps on its one output path to `lane_status[3]`, +9.0 ps hold; top at global route +2.45 ps (flow's estimate); freeze: top +30.1 ps setup SS (ready cone +59.6 ps), +6.5 ps hold FF | lane 032 (0399dc1), A1-16 (dc2818b), top 034; freeze 031 |
+| Sign-off | SIGNOFF PASS at every level | current RTL: lane SIGNOFF PASS, 28 checks passed; A1 lane SIGNOFF OPEN, 28 passed (frozen M1 `tool:` row open); top and A1 top not judged yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | lane 032 (0399dc1, judged on the limits of 4f5d6e8), A1-17 (6ce35dc); freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane at sign-off +17.7 ps setup SS, +9.0 ps hold FF; A1 lane +12.9 ps on its one output path to `lane_status[3]` and +17.7 ps inside, +9.0 ps hold; top at global route +2.45 ps (flow's estimate); freeze: top +30.1 ps setup SS (ready cone +59.6 ps), +6.5 ps hold FF | lane 032 (0399dc1), A1-17 (6ce35dc), top 034; freeze 031 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.000 in the workload run and in the sustained runs (tiles of 16 to 64 rows, the full-rate order of specification section 3.6, on-time and late-ready DMA) in A0 and A1 on the RTL; the RTL of the freeze gave 127.892 in A0 and 92.725 in A1 in the sustained run | bench, 444972c |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
 | Cells | about 224,000 (estimate) | lane 46,390 after synthesis and 54,178 routed; top 76,809 standard cells at global route on the final lane views (flow metrics), so about 510,000 with eight lanes (freeze: lane 43,522 and 51,375, about 486,000 in all) | lane 032, top 034; freeze 022, 024 |
@@ -27,7 +27,7 @@ The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults 
 | Coverage | 90% of lines and branches | 100% and 100% (lane sign-off) | lane 032 |
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; freeze: top 4.47% on VDD and 4.03% on VSS at sign-off (a `tool:` row), 0.76% and 0.72% by `make check-ir-top` | lane 032; freeze 031, 028 |
 | DRC and LVS | clean | lane clean (DRC, LVS, equivalence); freeze: top no marker beyond the stock rules, LVS and routing pass | lane 032; freeze 031 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | current RTL: change 2 on the lane takes 15 spare cells, one of them a flop (`make gate-count-lane`: 16 gates), XOR PASS with no difference below V1, corner check PASS; change 1 at the top's trial global route moves 16 count pins on 16 cells with no spare; `make a1-gates` fails on change 1 at 34 cells in its spares mapping (a listed miss, section 3 of `eco/README.rst`); freeze: change 2 15 gates, change 1 17 gates, XOR PASS on both levels | A1-16 (dc2818b), A1-15; freeze A1-06, A1-13 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | current RTL: change 2 on the lane takes 16 spare cells, one of them a flop (`make gate-count-lane`: 17 gates), XOR PASS with no difference below V1, corner check PASS; change 1 at the top's trial global route moves 16 count pins on 16 cells with no spare; `make a1-gates` fails on change 1 at 34 cells in its spares mapping (a listed miss, section 3 of `eco/README.rst`); freeze: change 2 15 gates, change 1 17 gates, XOR PASS on both levels | A1-17 (6ce35dc), A1-15; freeze A1-06, A1-13 |
 | CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 31.7 minutes on a clean clone of cfed190, beside the top's hold route and the A1 lane's sign-off (27.9 minutes on e9840ef); the commits after it change only the records, the documents and the reason text of `signoff/pending` | cfed190 |
 
 ## Closed and open
@@ -45,7 +45,7 @@ Closed on the RTL of the freeze, to be repeated on the current RTL (`runs/` hold
 
 Open (`signoff/pending` lists each sign-off item with its figure):
 - The top of the current RTL (runs 034 and 035, `runs/034-top-final-lane-views.rst`, `runs/035-top-hold-electrical.rst`): tree and global route on the final lane views (no overflow, +2.45 ps), detailed route with one marker left after 20 iterations, threshold voltage swaps (+15.3 ps setup, -20.0 ps hold in the flow's view). The hold ECO's detailed route of the whole top stopped on DRT-1231 at scan enable pins, so `route-top` now lists the hold cells (160 pins) and routes them among held wires in the first electrical round. Three such routes (187 hold pins, 26 slew nets, 532 nets) left 33, 12 and 8 router markers after their marker passes, the last 8 on five nets, each at a via stack of the M2-to-M7 grid under an M7 strap; keeping new cells off the straps took 12 to 8, and the cause of the rest is not found. The top stands at its swapped database. Still to run: the electrical rounds, `eco-cone-top`, `final-top`, `flat-hold-top`, the own checks and the sign-off, whose DRC must also judge the router's last marker.
-- Stepping A1 on the current RTL: the lane's change 2 ECO (record A1-16, `runs/a1-16-lane-change2-corner-pairs.rst`) takes the same 15 spares and passes its corner check once a fault that repeats the pass before it has both nets routed again; its sign-off fails on one path, the repeated flag to `lane_status[3]`, at -8.4 ps of output setup at SS (the spare INVx1 that drives the first 48 um of the repeated wire takes 120.6 ps), and stays open on the frozen M1 `tool:` row (15 new V1 cuts). A first repeater beside the flag gate is the next change to the edits; it has not run. The top's change 1 at a trial global route (record A1-15) moves 16 count pins on 16 cells and takes no spare; its route, equivalence proof, `make gate-count-top`, XOR and sign-off wait for the routed A0 top.
+- Stepping A1 on the current RTL: the lane's change 2 ECO (record A1-17, `runs/a1-17-lane-first-repeater.rst`) takes 16 spares, the first repeater of the flag's wire to `lane_status[3]` beside the flag's inverter, and passes its corner check once a fault that repeats the pass before it has both nets routed again; its sign-off gives SIGNOFF OPEN with 28 checks passed (that output path at +12.9 ps at SS), open only on the frozen M1 `tool:` row (19 new V1 cuts), where `make xor-lane` passes. The top's change 1 at a trial global route (record A1-15) moves 16 count pins on 16 cells and takes no spare; its route, equivalence proof, `make gate-count-top`, XOR and sign-off wait for the routed A0 top.
 - `make a1-gates` fails on change 1 at 34 cells in its spares mapping, where it measures a resynthesis of the ready cone and not the ECO (`eco/README.rst`, section 3).
 - On the RTL of the freeze the top stayed SIGNOFF OPEN on its IR `tool:` row (4.47% and 4.03%, with `make check-ir-top` standing in at 0.76% and 0.72%), the ready cone kept +59.6 ps against the plan's 100 ps (its register's nine gates from `s_axis_tdest[3]`), the input taps covered less than half of the stream inputs' derate penalty (1,212 hold buffers), and the A1 lane and top stayed open on their frozen M1 `tool:` rows, for which `make xor-lane` and `make xor-top` stand in. These `tool:` rows stay in `signoff/pending`; the A1 lane's was tried again on the current RTL (A1-16) and stands, and the top's IR row waits for the top's sign-off.
 - `make signoff` has not run end to end from a clean checkout, and release 1.0 is not cut (`doc/release.rst`).
