@@ -191,8 +191,10 @@ puts "eco_electrical: [dict size $slew_nets] slew nets, [dict size $hold_pins] h
   [llength $unbuffer] cells out and [dict size $cone_pins] cone pins taken ($::env(ECO_KINDS))"
 remove_fillers
 set before [dict create]
+set before_place [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # A buffer comes out by moving its loads onto its input net, whose wires
@@ -234,14 +236,81 @@ foreach net_name [lsort -unique $input_nets] {
   }
 }
 
+# The M7 supply straps. Under them the grid's via stacks from the M2 rails
+# close M3 at every rail of the strap's supply, and among held wires the
+# router found no way to or past the pins of new cells there: in run 035
+# every router marker that three routes left lay at a new hold cell or
+# repeater under or beside a strap (shorts with the stacks on M3, with a
+# lane on M6 and with a strap on M7). New cells keep ECO_STRAP_MARGIN um
+# clear of them.
+set ::strap_margin [expr {round($::env(ECO_STRAP_MARGIN) * [$block getDbUnitsPerMicron])}]
+set ::strap_boxes {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      lappend ::strap_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+# Where a delay cell for a pin goes: at the pin, or, for a pin under or
+# beside a strap, at the driver of a net that has no other load, so that
+# the delay cell's output net can take the way that the routed net took to
+# the pin, whose wires are destroyed with it. In run 035 a hold cell for a
+# flop's D pin under a VDD strap went to the row above, across a VDD rail
+# whose stack closes M3, where the net's routed wire had reached the pin
+# from the row below; three routes left a spacing fault at the stack.
+# Otherwise the cell goes to the pin's row just outside the strap's margin
+# on its nearer side. A driver under or beside a strap is moved likewise.
+proc delay_location {iterm} {
+  set net [$iterm getNet]
+  if {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]] && [strap_place $iterm] ne ""} {
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && [$other isOutputSignal]} {
+        set iterm $other
+      }
+    }
+  }
+  set place [strap_place $iterm]
+  if {$place ne ""} {
+    return $place
+  }
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# Beside the strap whose margin holds the pin, or empty
+proc strap_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  foreach strap $::strap_boxes {
+    lassign $strap x1 y1 x2 y2
+    set west [expr {$x1 - $::strap_margin}]
+    set east [expr {$x2 + $::strap_margin}]
+    if {$x > $west && $x < $east && $y >= $y1 && $y <= $y2} {
+      # the cell's origin, so that a BUFx2 (270 nm wide) ends at the margin
+      if {$x - $west < $east - $x} {
+        return [list [expr {$west - 270}] $y]
+      }
+      return [list $east $y]
+    }
+  }
+  return {}
+}
+
 # Delay cells in front of pins, named after their kind
 proc pin_delays {pins name} {
   set block [ord::get_db_block]
   set nets {}
+  set moved 0
   dict for {pin_name buffers} $pins {
     set pin [get_pins $pin_name]
     set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] found x y
+    lassign [$iterm getAvgXY] found px py
+    lassign [delay_location $iterm] x y
+    if {$x != $px || $y != $py} {
+      incr moved
+    }
     set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
                        [expr {double($y) / [$block getDbUnitsPerMicron]}]]
     lappend nets [$iterm getNet]
@@ -250,6 +319,7 @@ proc pin_delays {pins name} {
         -buffer_name $name -net_name ${name}_net
     }
   }
+  puts "eco_electrical: [dict size $pins] $name pins, $moved of them under or beside a strap"
   return $nets
 }
 lappend hold_nets {*}[pin_delays $hold_pins shift_hold]
@@ -283,59 +353,117 @@ foreach inst [$block getInsts] {
   }
 }
 
-# They also stay out from under the M7 supply straps. There the grid's via
-# stacks from the M2 rails close M3 at every rail, and among held wires the
-# router found no way to the pins of such cells: in run 035 every router
-# marker that three routes left lay at a new hold cell or repeater under a
-# strap (shorts with the stacks on M3, with a lane on M6 and with a strap
-# on M7). Hard placement blockages over the straps keep the legaliser off
-# them, and go again before the database is written.
-set strap_blocks {}
-foreach supply {VDD VSS} {
-  foreach swire [[$block findNet $supply] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
-      lappend strap_blocks [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+# Legalisation first keeps every changed cell off the straps themselves,
+# so that a cell resized in place can stay where it is, and then moves new
+# cells out of the straps' margins too, with the resized cells held. Hard
+# placement blockages do both and go again before the database is written.
+proc strap_blockages {margin} {
+  set block [ord::get_db_block]
+  set blockages {}
+  foreach strap $::strap_boxes {
+    lassign $strap x1 y1 x2 y2
+    lappend blockages [odb::dbBlockage_create $block [expr {$x1 - $margin}] $y1 [expr {$x2 + $margin}] $y2]
+  }
+  return $blockages
+}
+set blockages [strap_blockages 0]
+detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+set held_resized {}
+foreach inst $changed {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held_resized $inst
   }
 }
-puts "eco_electrical: [llength $strap_blocks] placement blockages over the M7 straps"
+set blockages [strap_blockages $::strap_margin]
+puts "eco_electrical: [llength $blockages] placement blockages over the M7 straps,\
+  $::env(ECO_STRAP_MARGIN) um wider for [expr {[llength $changed] - [llength $held_resized]}] new cells"
 detailed_placement
-foreach blockage $strap_blocks {
-  set box [$blockage getBBox]
-  lappend strap_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
+}
+foreach inst $held_resized {
+  $inst setPlacementStatus PLACED
 }
 set under 0
 foreach inst $changed {
   set box [$inst getBBox]
-  foreach strap $strap_boxes {
+  set margin [expr {[dict exists $before [$inst getName]] ? 0 : $::strap_margin}]
+  foreach strap $::strap_boxes {
     lassign $strap x1 y1 x2 y2
-    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-      puts "eco_electrical: [$inst getName] lies under an M7 strap"
+    if {[$box xMax] > $x1 - $margin && [$box xMin] < $x2 + $margin && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      puts "eco_electrical: [$inst getName] lies within [expr {double($margin) / [$block getDbUnitsPerMicron]}] um of an M7 strap"
       incr under
       break
     }
   }
 }
 if {$under} {
-  utl::error FLW 1105 "$under new or resized cells lie under the M7 straps"
+  utl::error FLW 1105 "$under new or resized cells lie under the M7 straps or new ones within their margin"
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "eco_electrical: [llength $changed] new or resized cells"
 
+# A cell resized in place keeps the wires of a pin whose shapes in the
+# new master cover those of the old one, since the old landing still lies
+# on the pin. In run 035 the resize of output3087 (BUFx2 to BUFx3, the A
+# pin unchanged) sent its input net, which crosses lane 3 on M7 from a
+# driver under a strap, to be routed again, and three routes left it
+# shorted with the strap and the lane.
+proc pin_covered {old_master new_master pin_name} {
+  set old_boxes {}
+  foreach pin [[$old_master findMTerm $pin_name] getMPins] {
+    foreach box [$pin getGeometry] {
+      lappend old_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set new_boxes {}
+  foreach pin [[$new_master findMTerm $pin_name] getMPins] {
+    foreach box [$pin getGeometry] {
+      lappend new_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach old $old_boxes {
+    lassign $old layer x1 y1 x2 y2
+    set inside 0
+    foreach new $new_boxes {
+      lassign $new new_layer nx1 ny1 nx2 ny2
+      if {$new_layer eq $layer && $nx1 <= $x1 && $ny1 <= $y1 && $nx2 >= $x2 && $ny2 >= $y2} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return [llength $old_boxes]
+}
+set db [ord::get_db]
 set touched $hold_nets
+set kept_pins 0
 foreach inst $changed {
+  set name [$inst getName]
+  set in_place [expr {[dict exists $before $name] && \
+    [dict get $before_place $name] eq [list {*}[$inst getLocation] [$inst getOrient]]}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend touched $net
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$in_place && [pin_covered [$db findMaster [dict get $before $name]] [$inst getMaster] \
+          [[$iterm getMTerm] getName]]} {
+      incr kept_pins
+      continue
     }
+    lappend touched $net
   }
 }
 set touched [lsort -unique $touched]
+puts "eco_electrical: $kept_pins pins of cells resized in place keep their wires"
 
 # The nets to route go to top_route.tcl, which routes them among held wires
 # in a session of its own, as do its marker and corner repair passes.

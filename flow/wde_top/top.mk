@@ -155,6 +155,9 @@ hold-listing-top:
 # final-top then runs once more. ECO_FLAT_HOLD names listings of lane input
 # pins from flat timing (flat-hold-top below), which join the shift hold pins.
 ECO_WIRE_LENGTH     ?= 100
+# New and resized cells keep this many um clear of the M7 straps
+# (eco_electrical.tcl).
+ECO_STRAP_MARGIN    ?= 1.0
 ECO_FLAT_HOLD       ?=
 ECO_SHIFT_CORNERS   ?= slow typ fast
 ECO_KINDS           ?= slew hold
@@ -221,7 +224,7 @@ eco-electrical-route-top:
 	cp $(TOP_RESULTS)/5_route.odb $(ELEC)_input.odb
 	$(TREE_TOP) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=flow/wde_top/eco_electrical.tcl \
 	  RUN_LOG_NAME_STEM=5_7_electrical ECO_STEP=apply ECO_INPUT=5_7_electrical_input.odb \
-	  ECO_WIRE_LENGTH=$(ECO_WIRE_LENGTH) ECO_KINDS="$(ECO_KINDS)" run
+	  ECO_WIRE_LENGTH=$(ECO_WIRE_LENGTH) ECO_STRAP_MARGIN=$(ECO_STRAP_MARGIN) ECO_KINDS="$(ECO_KINDS)" run
 	test -f $(ELEC)_edit.odb -a -s $(ELEC)_nets.txt
 	$(call elec_route,$(ELEC)_edit.odb,$(ELEC)_route.odb,$(ELEC)_nets.txt,,5_7_electrical_route)
 	$(MAKE) eco-electrical-repair-top
