@@ -252,7 +252,7 @@ Change    Run       Result
                     same moves as run A1-12 on run 030, whose whole sign-off gave SIGNOFF OPEN
 ========  ========  ========================================================================================
 
-The frozen M1 check of the sign-off (version 1.6d) counts each new or removed V1 cut on a cell's M1 pin as a change of M1, 16 in the lane and 3 at the top (the output of the spare inverter, and the new and the former landing of the repeated status load ``_74009_/A1``), while the layer-by-layer XOR finds the M1 mask unchanged at both levels. Change 2 drives each lane's ``lane_status[3]`` from a spare BUFx2 inside the lane where A0 has a tie cell, so the top's wire of that bit, routed in A0 for a constant, now carries an edge: in run A1-11, without the repeater, lane 3's load read 373.4 ps of slew at SS against the limit of 320 ps. On the route of run A1-13 the ready register keeps +64.8 ps of setup at SS (+65.4 ps in A0) and +11.6 ps of hold at FF (run A1-12: +17.4 ps and +7.7 ps).
+The frozen M1 check of the sign-off (version 1.6d) counts each new or removed V1 cut on a cell's M1 pin as a change of M1, 19 in the lane of the current RTL (run A1-17) and 3 at the top of the freeze (run A1-12: the output of the spare inverter, and the new and the former landing of the repeated status load ``_74009_/A1``), while the layer-by-layer XOR finds the M1 mask unchanged at both levels. Change 2 drives each lane's ``lane_status[3]`` from a spare BUFx2 inside the lane where A0 has a tie cell, so the top's wire of that bit, routed in A0 for a constant, now carries an edge: in run A1-11, without the repeater, lane 3's load read 373.4 ps of slew at SS against the limit of 320 ps. On the route of run A1-13 the ready register keeps +64.8 ps of setup at SS (+65.4 ps in A0) and +11.6 ps of hold at FF (run A1-12: +17.4 ps and +7.7 ps).
 
 11 Open items
 =============
