@@ -160,3 +160,61 @@ proc held_route {block to_route report pin_access {iterations {}}} {
     }
   }
 }
+
+# The held nets among names, those not listed in the file own (lines
+# "net <name>"), that have a pin under an M7 supply strap or within margin
+# um of its sides
+proc strap_held_nets {block names own_file margin_um} {
+  set own {}
+  set handle [open $own_file]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^net (\S+)$} $line -> name]} {
+      utl::error FLW 1017 "unread line in $own_file: $line"
+    }
+    dict set own $name 1
+  }
+  close $handle
+  if {![dict size $own]} {
+    utl::error FLW 1018 "no nets in $own_file"
+  }
+  set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+  set straps {}
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+        lappend straps [list [expr {[$box xMin] - $margin}] [$box yMin] \
+                             [expr {[$box xMax] + $margin}] [$box yMax]]
+      }
+    }
+  }
+  if {![llength $straps]} {
+    utl::error FLW 1019 "no M7 supply straps found"
+  }
+  set kept {}
+  foreach name $names {
+    if {[dict exists $own $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 1030 "no net $name"
+    }
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      set under 0
+      foreach strap $straps {
+        lassign $strap x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y >= $y1 && $y <= $y2} {
+          set under 1
+          break
+        }
+      }
+      if {$under} {
+        lappend kept $name
+        break
+      }
+    }
+  }
+  return $kept
+}

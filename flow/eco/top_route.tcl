@@ -101,6 +101,26 @@ if {[file exists $drc_report]} {
   }
 }
 set marker_nets [lsort -unique $marker_nets]
+
+# Where ECO_OWN_NETS lists the nets that the ECO has routed (the top's
+# corner passes and their marker passes), a held net outside them with a
+# pin under or beside an M7 supply strap keeps its wires, and the ECO net on
+# the marker's other side is routed round them. Under the straps the grid's
+# via stacks close M3 at every rail. In run 036 corner pass 1 left a short
+# between an ECO net and held net _07282_, whose driver sits under a strap
+# pair; the marker pass that routed _07282_ again left it four shorts with
+# the VDD stacks on M3, which three more passes kept. The first route's
+# marker passes route such nets again: in run 036 they named 16 of them
+# and left no marker.
+if {[info exists ::env(ECO_OWN_NETS)] && $::env(ECO_OWN_NETS) ne ""} {
+  set kept [strap_held_nets $block $marker_nets $::env(ECO_OWN_NETS) $::env(ECO_STRAP_MARGIN)]
+  foreach name $kept {
+    puts "eco: held net $name has a pin under or beside a strap and keeps its wires"
+  }
+  foreach name $kept {
+    set marker_nets [lsearch -all -inline -exact -not $marker_nets $name]
+  }
+}
 if {$markers && ![llength $marker_nets]} {
   utl::error FLW 1016 "$markers router markers name no signal net to route again, listed in $drc_report"
 }

@@ -171,12 +171,16 @@ ECO_ELEC_TIMEOUT     = 10800
 ELEC                 = $(TOP_RESULTS)/5_7_electrical
 ELEC_LOGS            = build/flow_top/logs/asap7/wde_top/base
 
-# $(1) input, $(2) output, $(3) nets, $(4) faults or empty, $(5) stem
+# $(1) input, $(2) output, $(3) nets, $(4) faults or empty, $(5) stem,
+# $(6) empty, or the nets that the ECO has routed, whereupon a held net
+# outside them with a pin under or beside a strap keeps its wires when a
+# marker names it (flow/eco/top_route.tcl)
 elec_route = timeout $(ECO_ELEC_TIMEOUT) $(TREE_TOP) RUN_SCRIPT=flow/eco/top_route.tcl RUN_LOG_NAME_STEM=$(5) \
   ECO_INPUT=$(abspath $(1)) ECO_OUTPUT=$(abspath $(2)) ECO_NETS=$(abspath $(3)) ECO_STEM=$(5) ECO_PIN_ACCESS=1 \
   ECO_ROUTE_ITERATIONS=$(ECO_ELEC_ITERATIONS) ECO_MARKER_NETS=$(abspath $(ELEC)_markers.txt) ECO_MARKER_CLOCKS=1 \
-  ECO_FAULTS=$(if $(4),$(abspath $(4))) ECO_CORNER_BLOCK_NM=$(ECO_CORNER_BLOCK_NM) run > /dev/null && \
-  grep '^eco: .*\(router markers\|corner blockages\|routed after\)' $(ELEC_LOGS)/$(5).log
+  ECO_FAULTS=$(if $(4),$(abspath $(4))) ECO_CORNER_BLOCK_NM=$(ECO_CORNER_BLOCK_NM) \
+  ECO_OWN_NETS=$(if $(6),$(abspath $(6))) ECO_STRAP_MARGIN=$(ECO_STRAP_MARGIN) run > /dev/null && \
+  grep '^eco: .*\(router markers\|corner blockages\|routed after\|keeps its wires\)' $(ELEC_LOGS)/$(5).log
 
 # $(1) faults, $(2) held line ends near them, $(3) layers, $(4) corner
 # spacing in nm: 20 on M2 and M3, 40 on M4 to M6 (the technology LEF's
@@ -254,10 +258,10 @@ eco-electrical-repair-top:
 	  for done_pass in $$(seq 1 $$pass); do \
 	    cat $(ELEC)_corner_$$done_pass.txt $(ELEC)_corner_ends_$$done_pass.txt; \
 	  done > $(ELEC)_corner_blocks_$$pass.txt; \
-	  $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_nets_$$pass.txt,$(ELEC)_corner_blocks_$$pass.txt,5_7_electrical_corner_$$pass) || exit 1; \
+	  $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_nets_$$pass.txt,$(ELEC)_corner_blocks_$$pass.txt,5_7_electrical_corner_$$pass,$(ELEC)_routed.txt) || exit 1; \
 	  if [ -s $(ELEC)_markers.txt ]; then \
 	    cp $(ELEC)_markers.txt $(ELEC)_corner_markers_$$pass.txt; \
-	    $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_markers_$$pass.txt,,5_7_electrical_corner_$${pass}_markers) || exit 1; \
+	    $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_markers_$$pass.txt,,5_7_electrical_corner_$${pass}_markers,$(ELEC)_routed.txt) || exit 1; \
 	    test ! -s $(ELEC)_markers.txt || { echo "corner pass $$pass left router markers after a marker pass"; exit 1; }; \
 	    cat $(ELEC)_routed.txt $(ELEC)_corner_markers_$$pass.txt | sort -u > $(ELEC)_routed_all.txt; \
 	    mv $(ELEC)_routed_all.txt $(ELEC)_routed.txt; \
