@@ -162,6 +162,10 @@ ECO_FLAT_HOLD       ?=
 ECO_SHIFT_CORNERS   ?= slow typ fast
 ECO_KINDS           ?= slew hold
 ECO_ELEC_PASSES      = 3
+# The first corner pass of eco-electrical-repair-top: a later one resumes a
+# stopped repair on its database and files, the earlier passes' blockages
+# and routed nets included.
+ECO_ELEC_CORNER_FIRST ?= 1
 # The router's first four iterations work on the guides' tiles. From the
 # fifth its stubborn tiles grew to 35 GB on the top of run 035 and took
 # 12 minutes to move 33 markers to 29; the marker passes route those nets
@@ -184,12 +188,17 @@ elec_route = timeout $(ECO_ELEC_TIMEOUT) $(TREE_TOP) RUN_SCRIPT=flow/eco/top_rou
 
 # $(1) faults, $(2) held line ends near them, $(3) layers, $(4) corner
 # spacing in nm: 20 on M2 and M3, 40 on M4 to M6 (the technology LEF's
-# CORNERSPACING rules; run 028 left one on M4 while only M2 and M3 were read)
+# CORNERSPACING rules; run 028 left one on M4 while only M2 and M3 were read),
+# $(5) empty or the option that names the previous pass's faults, whose
+# repeats route both nets again (corner_check.py), as on the A1 lane
 elec_corner_check = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(ELEC)_route.odb --nets $(ELEC)_routed.txt \
-  --start $(ELEC)_input.odb --faults $(1) $(if $(2),--ends $(2)) --layers $(3) --spacing-nm $(4) 2>&1 | \
-  grep -v 'memory leak'; test $${PIPESTATUS[0]} -eq 0
-elec_corners = { $(call elec_corner_check,$(1)_low.txt,$(if $(2),$(2)_low.txt),M2 M3,20); status=$$?; \
-  $(call elec_corner_check,$(1)_high.txt,$(if $(2),$(2)_high.txt),M4 M5 M6,40) || status=1; test $$status -eq 0; }
+  --start $(ELEC)_input.odb --faults $(1) $(if $(2),--ends $(2)) $(5) --layers $(3) \
+  --spacing-nm $(4) 2>&1 | grep -v 'memory leak'; test $${PIPESTATUS[0]} -eq 0
+# $(1) faults, $(2) line ends, each without _low or _high, $(3) 1 where the
+# shell variable previous names the previous pass's faults (empty in pass 1)
+elec_corners = { $(call elec_corner_check,$(1)_low.txt,$(if $(2),$(2)_low.txt),M2 M3,20,$(if $(3),$${previous:+--previous $${previous}_low.txt})); status=$$?; \
+  $(call elec_corner_check,$(1)_high.txt,$(if $(2),$(2)_high.txt),M4 M5 M6,40,$(if $(3),$${previous:+--previous $${previous}_high.txt})) || status=1; \
+  test $$status -eq 0; }
 
 # $(1) mode, $(2) corner
 eco_listing = $(TREE_TOP) NUM_CORES=1 RUN_SCRIPT=flow/wde_top/eco_electrical.tcl \
@@ -240,16 +249,19 @@ eco-electrical-route-top:
 eco-electrical-repair-top: SHELL = /bin/bash
 eco-electrical-repair-top:
 	test -f $(ELEC)_route.odb -a -f $(ELEC)_input.odb -a -s $(ELEC)_nets.txt -a -f $(ELEC)_markers.txt
-	rm -f $(ELEC).odb $(ELEC)_nets_*.txt $(ELEC)_routed.txt $(ELEC)_corner*.txt
+	rm -f $(ELEC).odb
+	test $(ECO_ELEC_CORNER_FIRST) -gt 1 || rm -f $(ELEC)_nets_*.txt $(ELEC)_routed.txt $(ELEC)_corner*.txt
 	for pass in $$(seq 1 $(ECO_ELEC_PASSES)); do \
 	  test -s $(ELEC)_markers.txt || break; \
 	  cp $(ELEC)_markers.txt $(ELEC)_nets_$$pass.txt; \
 	  $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_nets_$$pass.txt,,5_7_electrical_route_$$pass) || exit 1; \
 	done
 	test ! -s $(ELEC)_markers.txt || { echo "the router left markers after $(ECO_ELEC_PASSES) passes"; exit 1; }
-	cat $(ELEC)_nets*.txt | sort -u > $(ELEC)_routed.txt
-	for pass in $$(seq 1 $(ECO_CORNER_PASSES)); do \
-	  if $(call elec_corners,$(ELEC)_corner_$${pass},$(ELEC)_corner_ends_$${pass}); then \
+	cat $(ELEC)_nets*.txt $$(ls $(ELEC)_routed.txt 2> /dev/null) | sort -u > $(ELEC)_routed_all.txt
+	mv $(ELEC)_routed_all.txt $(ELEC)_routed.txt
+	for pass in $$(seq $(ECO_ELEC_CORNER_FIRST) $(ECO_CORNER_PASSES)); do \
+	  previous=""; if [ $$pass -gt 1 ]; then previous=$(ELEC)_corner_$$((pass - 1)); fi; \
+	  if $(call elec_corners,$(ELEC)_corner_$${pass},$(ELEC)_corner_ends_$${pass},1); then \
 	    break; \
 	  fi; \
 	  cat $(ELEC)_corner_$${pass}_low.txt $(ELEC)_corner_$${pass}_high.txt > $(ELEC)_corner_$$pass.txt; \
@@ -259,6 +271,8 @@ eco-electrical-repair-top:
 	    cat $(ELEC)_corner_$$done_pass.txt $(ELEC)_corner_ends_$$done_pass.txt; \
 	  done > $(ELEC)_corner_blocks_$$pass.txt; \
 	  $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_nets_$$pass.txt,$(ELEC)_corner_blocks_$$pass.txt,5_7_electrical_corner_$$pass,$(ELEC)_routed.txt) || exit 1; \
+	  cat $(ELEC)_routed.txt $(ELEC)_corner_nets_$$pass.txt | sort -u > $(ELEC)_routed_all.txt; \
+	  mv $(ELEC)_routed_all.txt $(ELEC)_routed.txt; \
 	  if [ -s $(ELEC)_markers.txt ]; then \
 	    cp $(ELEC)_markers.txt $(ELEC)_corner_markers_$$pass.txt; \
 	    $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_markers_$$pass.txt,,5_7_electrical_corner_$${pass}_markers,$(ELEC)_routed.txt) || exit 1; \
