@@ -148,7 +148,8 @@ hold-listing-top:
 # ECO, at most ECO_CORNER_PASSES times, and the fill step ends the stage.
 # A corner pass can leave router markers where the blockages crowd a dense
 # spot (run 031: 11 markers on 8 nets in the input region), and their nets
-# are then routed once more without blockages before the next corner check.
+# are then routed again without blockages, at most ECO_ELEC_PASSES times,
+# before the next corner check (run 037: one short left after the first).
 # Each pass keeps the blockages of the passes before it, since a long net
 # can otherwise move its fault between the same few spots (run 031: a
 # repeater net of the ready cone at three places in four passes).
@@ -164,7 +165,8 @@ ECO_KINDS           ?= slew hold
 ECO_ELEC_PASSES      = 3
 # The first corner pass of eco-electrical-repair-top: a later one resumes a
 # stopped repair on its database and files, the earlier passes' blockages
-# and routed nets included.
+# and routed nets included, and starts with the marker passes where the
+# stopped pass left router markers.
 ECO_ELEC_CORNER_FIRST ?= 1
 # The router's first four iterations work on the guides' tiles. From the
 # fifth its stubborn tiles grew to 35 GB on the top of run 035 and took
@@ -250,36 +252,41 @@ eco-electrical-repair-top: SHELL = /bin/bash
 eco-electrical-repair-top:
 	test -f $(ELEC)_route.odb -a -f $(ELEC)_input.odb -a -s $(ELEC)_nets.txt -a -f $(ELEC)_markers.txt
 	rm -f $(ELEC).odb
-	test $(ECO_ELEC_CORNER_FIRST) -gt 1 || rm -f $(ELEC)_nets_*.txt $(ELEC)_routed.txt $(ELEC)_corner*.txt
-	for pass in $$(seq 1 $(ECO_ELEC_PASSES)); do \
-	  test -s $(ELEC)_markers.txt || break; \
-	  cp $(ELEC)_markers.txt $(ELEC)_nets_$$pass.txt; \
-	  $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_nets_$$pass.txt,,5_7_electrical_route_$$pass) || exit 1; \
-	done
-	test ! -s $(ELEC)_markers.txt || { echo "the router left markers after $(ECO_ELEC_PASSES) passes"; exit 1; }
-	cat $(ELEC)_nets*.txt $$(ls $(ELEC)_routed.txt 2> /dev/null) | sort -u > $(ELEC)_routed_all.txt
-	mv $(ELEC)_routed_all.txt $(ELEC)_routed.txt
+	if [ $(ECO_ELEC_CORNER_FIRST) -eq 1 ]; then \
+	  rm -f $(ELEC)_nets_*.txt $(ELEC)_routed.txt $(ELEC)_corner*.txt; \
+	  for pass in $$(seq 1 $(ECO_ELEC_PASSES)); do \
+	    test -s $(ELEC)_markers.txt || break; \
+	    cp $(ELEC)_markers.txt $(ELEC)_nets_$$pass.txt; \
+	    $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_nets_$$pass.txt,,5_7_electrical_route_$$pass) || exit 1; \
+	  done; \
+	  test ! -s $(ELEC)_markers.txt || { echo "the router left markers after $(ECO_ELEC_PASSES) passes"; exit 1; }; \
+	  cat $(ELEC)_nets*.txt | sort -u > $(ELEC)_routed.txt; \
+	fi
+	test -s $(ELEC)_routed.txt
 	for pass in $$(seq $(ECO_ELEC_CORNER_FIRST) $(ECO_CORNER_PASSES)); do \
 	  previous=""; if [ $$pass -gt 1 ]; then previous=$(ELEC)_corner_$$((pass - 1)); fi; \
-	  if $(call elec_corners,$(ELEC)_corner_$${pass},$(ELEC)_corner_ends_$${pass},1); then \
-	    break; \
-	  fi; \
-	  cat $(ELEC)_corner_$${pass}_low.txt $(ELEC)_corner_$${pass}_high.txt > $(ELEC)_corner_$$pass.txt; \
-	  cat $(ELEC)_corner_ends_$${pass}_low.txt $(ELEC)_corner_ends_$${pass}_high.txt > $(ELEC)_corner_ends_$$pass.txt; \
-	  awk '{ print "net", $$1 }' $(ELEC)_corner_$$pass.txt | sort -u > $(ELEC)_corner_nets_$$pass.txt; \
-	  for done_pass in $$(seq 1 $$pass); do \
-	    cat $(ELEC)_corner_$$done_pass.txt $(ELEC)_corner_ends_$$done_pass.txt; \
-	  done > $(ELEC)_corner_blocks_$$pass.txt; \
-	  $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_nets_$$pass.txt,$(ELEC)_corner_blocks_$$pass.txt,5_7_electrical_corner_$$pass,$(ELEC)_routed.txt) || exit 1; \
-	  cat $(ELEC)_routed.txt $(ELEC)_corner_nets_$$pass.txt | sort -u > $(ELEC)_routed_all.txt; \
-	  mv $(ELEC)_routed_all.txt $(ELEC)_routed.txt; \
-	  if [ -s $(ELEC)_markers.txt ]; then \
-	    cp $(ELEC)_markers.txt $(ELEC)_corner_markers_$$pass.txt; \
-	    $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_markers_$$pass.txt,,5_7_electrical_corner_$${pass}_markers,$(ELEC)_routed.txt) || exit 1; \
-	    test ! -s $(ELEC)_markers.txt || { echo "corner pass $$pass left router markers after a marker pass"; exit 1; }; \
-	    cat $(ELEC)_routed.txt $(ELEC)_corner_markers_$$pass.txt | sort -u > $(ELEC)_routed_all.txt; \
+	  if [ $$pass -gt $(ECO_ELEC_CORNER_FIRST) ] || [ ! -s $(ELEC)_markers.txt ]; then \
+	    if $(call elec_corners,$(ELEC)_corner_$${pass},$(ELEC)_corner_ends_$${pass},1); then \
+	      break; \
+	    fi; \
+	    cat $(ELEC)_corner_$${pass}_low.txt $(ELEC)_corner_$${pass}_high.txt > $(ELEC)_corner_$$pass.txt; \
+	    cat $(ELEC)_corner_ends_$${pass}_low.txt $(ELEC)_corner_ends_$${pass}_high.txt > $(ELEC)_corner_ends_$$pass.txt; \
+	    awk '{ print "net", $$1 }' $(ELEC)_corner_$$pass.txt | sort -u > $(ELEC)_corner_nets_$$pass.txt; \
+	    for done_pass in $$(seq 1 $$pass); do \
+	      cat $(ELEC)_corner_$$done_pass.txt $(ELEC)_corner_ends_$$done_pass.txt; \
+	    done > $(ELEC)_corner_blocks_$$pass.txt; \
+	    $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_nets_$$pass.txt,$(ELEC)_corner_blocks_$$pass.txt,5_7_electrical_corner_$$pass,$(ELEC)_routed.txt) || exit 1; \
+	    cat $(ELEC)_routed.txt $(ELEC)_corner_nets_$$pass.txt | sort -u > $(ELEC)_routed_all.txt; \
 	    mv $(ELEC)_routed_all.txt $(ELEC)_routed.txt; \
 	  fi; \
+	  for marker_pass in $$(seq 1 $(ECO_ELEC_PASSES)); do \
+	    test -s $(ELEC)_markers.txt || break; \
+	    cp $(ELEC)_markers.txt $(ELEC)_corner_markers_$${pass}_$$marker_pass.txt; \
+	    $(call elec_route,$(ELEC)_route.odb,$(ELEC)_route.odb,$(ELEC)_corner_markers_$${pass}_$$marker_pass.txt,,5_7_electrical_corner_$${pass}_markers_$$marker_pass,$(ELEC)_routed.txt) || exit 1; \
+	    cat $(ELEC)_routed.txt $(ELEC)_corner_markers_$${pass}_$$marker_pass.txt | sort -u > $(ELEC)_routed_all.txt; \
+	    mv $(ELEC)_routed_all.txt $(ELEC)_routed.txt; \
+	  done; \
+	  test ! -s $(ELEC)_markers.txt || { echo "corner pass $$pass left router markers after $(ECO_ELEC_PASSES) marker passes"; exit 1; }; \
 	done
 	$(call elec_corners,$(ELEC)_corner)
 	$(TREE_TOP) RUN_SCRIPT=flow/wde_top/eco_electrical.tcl RUN_LOG_NAME_STEM=5_7_electrical_fill ECO_STEP=fill run
