@@ -196,6 +196,13 @@ elec_route = timeout $(ECO_ELEC_TIMEOUT) $(TREE_TOP) RUN_SCRIPT=flow/eco/top_rou
 elec_corner_check = $(ECO_PYTHON) flow/eco/corner_check.py --odb $(ELEC)_route.odb --nets $(ELEC)_routed.txt \
   --start $(ELEC)_input.odb --faults $(1) $(if $(2),--ends $(2)) $(5) --layers $(3) \
   --spacing-nm $(4) 2>&1 | grep -v 'memory leak'; test $${PIPESTATUS[0]} -eq 0
+# Line-end patches for the M2 and M3 corner faults between staggered line
+# ends on neighbouring tracks (flow/eco/corner_patch.py), before a corner
+# pass routes what is left; $(1) the pass
+elec_patch = $(ECO_PYTHON) flow/eco/corner_patch.py --odb $(ELEC)_route.odb --out $(ELEC)_route.odb \
+  --nets $(ELEC)_routed.txt --start $(ELEC)_input.odb --report $(ELEC)_corner_patch_$(1).txt 2>&1 | \
+  grep '^patch: [0-9]'; test $${PIPESTATUS[0]} -eq 0
+
 # $(1) faults, $(2) line ends, each without _low or _high, $(3) 1 where the
 # shell variable previous names the previous pass's faults (empty in pass 1)
 elec_corners = { $(call elec_corner_check,$(1)_low.txt,$(if $(2),$(2)_low.txt),M2 M3,20,$(if $(3),$${previous:+--previous $${previous}_low.txt})); status=$$?; \
@@ -266,6 +273,10 @@ eco-electrical-repair-top:
 	for pass in $$(seq $(ECO_ELEC_CORNER_FIRST) $(ECO_CORNER_PASSES)); do \
 	  previous=""; if [ $$pass -gt 1 ]; then previous=$(ELEC)_corner_$$((pass - 1)); fi; \
 	  if [ $$pass -gt $(ECO_ELEC_CORNER_FIRST) ] || [ ! -s $(ELEC)_markers.txt ]; then \
+	    if $(call elec_corners,$(ELEC)_corner_$${pass},$(ELEC)_corner_ends_$${pass},1); then \
+	      break; \
+	    fi; \
+	    $(call elec_patch,$$pass) || exit 1; \
 	    if $(call elec_corners,$(ELEC)_corner_$${pass},$(ELEC)_corner_ends_$${pass},1); then \
 	      break; \
 	    fi; \
