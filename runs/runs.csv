@@ -108,3 +108,6 @@ A1-16,dc2818b,wde_lane,change 2 ECO on lane 032 with pairing of repeated corner 
 035,faba5a7,wde_top,trial marker pass on attempt 3's database routing the 476 signal nets within 1.5 um of its 8 markers (12 threads; 4 iterations; 20 min): 16 markers on 9 nets; 1729 of 3052 V1 landings off their access points,,,,,16,
 A1-17,6ce35dc,wde_lane,change 2 ECO on lane 032 with the first repeater beside the flag inverter (16 spares; corner checks 12 4 5 2 0; CORNER PASS) and sign-off: SIGNOFF OPEN 28 passed (output setup +12.9 ps on lane_status[3]; frozen M1 tool row open with 19 V1 cuts),12.9,,9.0,,0,
 036,c9bd324,wde_top,electrical ECO among held wires with new cells 1 um off the M7 straps and resized pins keeping their wires (18): attempt 2 (row rule) left 3 markers after its passes; attempt 3 (driver rule) 27 then 2 then 0 markers; corner check 53 faults; corner pass 1 left 4 markers on the held net _07282_ under a strap; three marker passes kept them; the flow stopped,,,,,4,
+037,db470c5,wde_top,electrical ECO round 1 with held nets under straps keeping their wires in corner passes: first route 27 then 2 then 0 markers; corner checks 53 then 27 then 17 faults on M2 and M3; stopped in corner pass 3,,,,,0,
+037,1fc1257,wde_top,corner repair resumed with repeated faults routing both nets and up to three marker passes a corner pass: checks 17 then 17 (all new places) then 12 faults; corner pass 5 left 2 markers naming only held nets under straps (FLW-1016); stopped,,,,,2,
+037,ede373f,wde_top,corner_patch.py alone on the database after corner pass 3: 18 staggered line-end faults on M2 and M3 patched and 0 left; corner_check CORNER PASS on M2 and M3 (not yet in a flow run),,,,,,
