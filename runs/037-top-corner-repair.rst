@@ -96,12 +96,28 @@ faults on M2 and M3 and patched all 18 (3 min 41 s); ``corner_check.py``
 on the patched copy then gave CORNER PASS on M2 and M3 (569 nets). Neither
 the router's checker nor the sign-off's DRC has judged a patched database.
 
-4 State
+4 Attempt 4
+-----------
+
+Steps a to d (``eco-electrical-repair-top ECO_ELEC_CORNER_FIRST=3``,
+07:42 to 08:08, on attempt 2's database after pass 3 and its marker file):
+the marker pass left 0 router markers; check 4 found 17 faults on M2 and
+M3 (none on M4 to M6); ``corner_patch.py`` patched all 17 and left none;
+the check after it gave CORNER PASS on M2 and M3 (577 nets) and on M4 to
+M6 (575 nets), and so did the final check. The fill step placed the fill
+cells, ran pin access (its log reports 3,952 connected signal pins without
+an access point, a figure not compared with earlier runs) and wrote the
+round's database to ``5_route.odb``. The first electrical round of the
+current RTL's top has thus ended with no router marker and no corner fault
+under the corner check; the router's checker and the sign-off's DRC have
+not yet judged it.
+
+5 State
 -------
 
-At the end of this record the flow runs attempt 4 (steps a to d, resumed
-at pass 3 on attempt 2's database, from 07:45). No electrical round has
-ended, the top stands at run 034's swapped database (``5_route.odb``), and
-``eco-cone-top``, ``final-top``, ``flat-hold-top``, the own checks and the
-sign-off have not run on the current RTL's top. Logs of attempts 1 to 3
-were read from ``build/flow_top/logs`` and the make logs of each step.
+When this record was written, the second electrical round
+(``eco-electrical-top``) had started (08:08), to be followed by
+``eco-cone-top``, ``final-top``, ``flat-hold-top`` and ``signoff-top``.
+None of them has a result here, and the own checks have not run on the
+current RTL's top. Logs of attempts 1 to 4 were read from
+``build/flow_top/logs`` and the make logs of each step.
