@@ -112,12 +112,25 @@ current RTL's top has thus ended with no router marker and no corner fault
 under the corner check; the router's checker and the sign-off's DRC have
 not yet judged it.
 
-5 State
+5 Second round
+--------------
+
+``eco-electrical-top`` (08:08 to 08:48) listed, on round 1's database, 5
+slew nets (output buffers ``output3089``, ``output3094`` and
+``output3095`` at 310.9 to 326.2 ps and wire repeaters ``wire16745`` and
+``wire16760`` at 343.2 and 360.0 ps, func and shift at SS) and 9 shift hold
+pins, 8 of them under or beside a strap. The edits made 26 new or resized
+cells (3 pins of cells resized in place kept their wires) and 37 nets to
+route. The route (12 minutes) left no router marker; the corner check
+found 1 fault on M2 and M3, which ``corner_patch.py`` patched, and the
+check then passed on M2 to M6. The fill step wrote ``5_route.odb``
+(3,952 connected signal pins without an access point, as in round 1).
+
+6 State
 -------
 
-When this record was written, the second electrical round
-(``eco-electrical-top``) had started (08:08), to be followed by
-``eco-cone-top``, ``final-top``, ``flat-hold-top`` and ``signoff-top``.
+When this record was last written, ``eco-cone-top`` had started (08:48),
+to be followed by ``final-top``, ``flat-hold-top`` and ``signoff-top``.
 None of them has a result here, and the own checks have not run on the
-current RTL's top. Logs of attempts 1 to 4 were read from
+current RTL's top. Logs of attempts 1 to 4 and of round 2 were read from
 ``build/flow_top/logs`` and the make logs of each step.

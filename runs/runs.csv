@@ -112,3 +112,4 @@ A1-17,6ce35dc,wde_lane,change 2 ECO on lane 032 with the first repeater beside t
 037,1fc1257,wde_top,corner repair resumed with repeated faults routing both nets and up to three marker passes a corner pass: checks 17 then 17 (all new places) then 12 faults; corner pass 5 left 2 markers naming only held nets under straps (FLW-1016); stopped,,,,,2,
 037,ede373f,wde_top,corner_patch.py alone on the database after corner pass 3: 18 staggered line-end faults on M2 and M3 patched and 0 left; corner_check CORNER PASS on M2 and M3 (not yet in a flow run),,,,,,
 037,ede373f,wde_top,electrical ECO round 1 corner repair resumed at pass 3 with line-end patches: marker pass 0; check 4 17 faults on M2 and M3; 17 patched; CORNER PASS on M2 M3 and M4 to M6; fill and pin access; round 1 ended,,,,,0,
+037,ede373f,wde_top,electrical ECO round 2: 5 slew nets and 9 shift hold pins; 26 new or resized cells; 37 nets routed with 0 markers; 1 corner fault patched; CORNER PASS; round 2 ended,,,,,0,

@@ -8,7 +8,7 @@ Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in 
 
 Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate.
 
-The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **The lane of the current RTL is signed off: SIGNOFF PASS, 28 checks passed (run 032, judged on the current limits, whose outline goal is a utilization of 52.5% to 53.5%).** The top and both A1 configurations of the current RTL are not signed off. The top on the final lane views (runs 034 to 037) has ended the first of its electrical rounds among held wires, with the corner check passing after line-end patches, and the second round, the cone ECO, the final step and its sign-off are still to run; the A1 lane (record A1-17) gives SIGNOFF OPEN on its frozen M1 `tool:` row alone; the A1 top's change 1 has run only at a trial global route (record A1-15). The sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
+The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **The lane of the current RTL is signed off: SIGNOFF PASS, 28 checks passed (run 032, judged on the current limits, whose outline goal is a utilization of 52.5% to 53.5%).** The top and both A1 configurations of the current RTL are not signed off. The top on the final lane views (runs 034 to 037) has ended both of its electrical rounds among held wires, with the corner check passing after line-end patches, and the cone ECO, the final step and its sign-off are still to run; the A1 lane (record A1-17) gives SIGNOFF OPEN on its frozen M1 `tool:` row alone; the A1 top's change 1 has run only at a trial global route (record A1-15). The sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -44,7 +44,7 @@ Closed on the RTL of the freeze, to be repeated on the current RTL (`runs/` hold
 - Own checks of the top, each seen failing on a broken input: utilization, SLVT share, spares and scan paths (`make check-targets-top`), the scan shift simulation (`make scan-top`), flat timing (`make flat-timing`), and the top's static drop with each lane's current along its straps (`make check-ir-top`). The lane's (`make check-targets-lane`, `make scan-lane`) and the four-state reset simulation (`make fourstate`) pass on the current RTL.
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top of the current RTL (runs 034 to 037, `runs/034-top-final-lane-views.rst`, `runs/035-top-hold-electrical.rst`, `runs/036-top-electrical-strap-margin.rst`, `runs/037-top-corner-repair.rst`): tree and global route on the final lane views (no overflow, +2.45 ps), detailed route with one marker left after 20 iterations, threshold voltage swaps (+15.3 ps setup, -20.0 ps hold in the flow's view). `route-top` lists the hold cells (160 pins) and routes them among held wires in the first electrical round (187 hold pins, 26 slew nets), whose route and two marker passes leave no router marker (runs 036 and 037). In run 037 a held net with a pin under an M7 strap kept its wires in the corner passes, so no pass left a short at the via stacks, but the corner faults fell only from 53 to 12 in four passes and moved between line ends, and pass 5 stopped on two markers that named only such held nets. Every fault was two line ends on neighbouring M2 or M3 tracks staggered by 0 to 3 nm; `flow/eco/corner_patch.py` extends one end to overlap the other: resumed at pass 3 with it, the repair patched the 17 faults of check 4 and the corner check passed on M2 to M6, so the first electrical round ended with no router marker. Still to run: the second electrical round (started), `eco-cone-top`, `final-top`, `flat-hold-top`, the own checks and the sign-off, whose DRC must also judge the router's last marker of the detailed route and the patches.
+- The top of the current RTL (runs 034 to 037, `runs/034-top-final-lane-views.rst`, `runs/035-top-hold-electrical.rst`, `runs/036-top-electrical-strap-margin.rst`, `runs/037-top-corner-repair.rst`): tree and global route on the final lane views (no overflow, +2.45 ps), detailed route with one marker left after 20 iterations, threshold voltage swaps (+15.3 ps setup, -20.0 ps hold in the flow's view). `route-top` lists the hold cells (160 pins) and routes them among held wires in the first electrical round (187 hold pins, 26 slew nets), whose route and two marker passes leave no router marker (runs 036 and 037). In run 037 a held net with a pin under an M7 strap kept its wires in the corner passes, so no pass left a short at the via stacks, but the corner faults fell only from 53 to 12 in four passes and moved between line ends, and pass 5 stopped on two markers that named only such held nets. Every fault was two line ends on neighbouring M2 or M3 tracks staggered by 0 to 3 nm; `flow/eco/corner_patch.py` extends one end to overlap the other: resumed at pass 3 with it, the repair patched the 17 faults of check 4 and the corner check passed on M2 to M6, so the first electrical round ended with no router marker; the second round (5 slew nets, 9 hold pins, 37 nets) routed with no marker and one patched corner fault. Still to run: `eco-cone-top` (started), `final-top`, `flat-hold-top`, the own checks and the sign-off, whose DRC must also judge the router's last marker of the detailed route and the patches.
 - Stepping A1 on the current RTL: the lane's change 2 ECO (record A1-17, `runs/a1-17-lane-first-repeater.rst`) takes 16 spares, the first repeater of the flag's wire to `lane_status[3]` beside the flag's inverter, and passes its corner check once a fault that repeats the pass before it has both nets routed again; its sign-off gives SIGNOFF OPEN with 28 checks passed (that output path at +12.9 ps at SS), open only on the frozen M1 `tool:` row (19 new V1 cuts), where `make xor-lane` passes. The top's change 1 at a trial global route (record A1-15) moves 16 count pins on 16 cells and takes no spare; its route, equivalence proof, `make gate-count-top`, XOR and sign-off wait for the routed A0 top.
 - `make a1-gates` fails on change 1 at 34 cells in its spares mapping, where it measures a resynthesis of the ready cone and not the ECO (`eco/README.rst`, section 3).
 - On the RTL of the freeze the top stayed SIGNOFF OPEN on its IR `tool:` row (4.47% and 4.03%, with `make check-ir-top` standing in at 0.76% and 0.72%), the ready cone kept +59.6 ps against the plan's 100 ps (its register's nine gates from `s_axis_tdest[3]`), the input taps covered less than half of the stream inputs' derate penalty (1,212 hold buffers), and the A1 lane and top stayed open on their frozen M1 `tool:` rows, for which `make xor-lane` and `make xor-top` stand in. These `tool:` rows stay in `signoff/pending`; the A1 lane's was tried again on the current RTL (A1-17, 19 V1 cuts) and stands, and the top's IR row waits for the top's sign-off.
