@@ -32,7 +32,7 @@ Configuration    Latest verdict                              Run                
 
 Every open sign-off item stands in ``signoff/pending`` with its figure, and the README lists the rest. The main ones are these:
 
-- The lane of the current RTL (run 032) gives SIGNOFF PASS with 28 checks on the current limits, whose outline goal is a utilization of 52.5% to 53.5% (53.36%). The top of the current RTL (runs 034 to 037) has not been judged: its first hold and electrical round among held wires ended with no router marker and with the corner check passing, after its corner passes had moved the faults between staggered line ends (53 down to 12) and line-end patches ended the 17 left; the second round, the cone ECO, the final step and the sign-off are still to run (``runs/037-top-corner-repair.rst``).
+- The lane of the current RTL (run 032) gives SIGNOFF PASS with 28 checks on the current limits, whose outline goal is a utilization of 52.5% to 53.5% (53.36%). The top of the current RTL (runs 034 to 037) has not been judged: its first hold and electrical round among held wires ended with no router marker and with the corner check passing, after its corner passes had moved the faults between staggered line ends (53 down to 12) and line-end patches ended the 17 left; the second round ended likewise (one patched fault); the cone ECO, the final step and the sign-off are still to run (``runs/037-top-corner-repair.rst``).
 
 - The top (run 031) passed 28 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, routing, setup (+30.1 ps at SS), hold in both modes at every corner, slew and clocks among them, and stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row, the same in runs 028 to 031; 0.76% in ``make check-ir-top``) (``runs/031-top-ready-cone-hold.rst``). Its ready cone keeps +59.6 ps of setup at SS against the plan's 100 ps (+20.0 ps in run 030).
 - The A1 top (run A1-12) gives SIGNOFF OPEN, 27 checks passed: every check passes or stands open on a pending row, the IR ``tool:`` row at the A0 top's figures, the frozen M1 ``tool:`` row (3 V1 cuts on cell pins) and levels, which follows the A1 lane's OPEN. Run A1-11 had failed slew on lane 3's status bit 3 (373.4 ps at SS), which a spare repeater in change 1 brought to 147.9 ps (``runs/a1-11-12-top-status-repeater.rst``).
