@@ -21,11 +21,12 @@ $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route
 	rm -f $(LANE_RESULTS)/6_final.busy
 
 # The top's final step is followed by the hold round at the lane inputs that
-# flat timing lists (flat-hold-top in flow/wde_top/top.mk).
+# flat timing lists (flow/wde_top/top.mk). The rule names only the final
+# lane, so on an empty build it makes the top's results folder itself.
 TOP_FLAT_HOLD_ECO ?= 1
 
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.gds $(call busy,$(TOP_RESULTS)/6_final)
-	touch $(TOP_RESULTS)/6_final.busy
+	mkdir -p $(TOP_RESULTS) && touch $(TOP_RESULTS)/6_final.busy
 	$(MAKE) final-top || $(call set_aside,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds)
 ifeq ($(TOP_FLAT_HOLD_ECO),1)
 	$(MAKE) flat-hold-top || $(call set_aside,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds)

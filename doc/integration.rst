@@ -257,14 +257,14 @@ The frozen M1 check of the sign-off (version 1.6d) counts each new or removed V1
 11 Open items
 =============
 
-The design is not signed off. On the current RTL the lane gives SIGNOFF PASS (run 032, 28 checks passed), the top has ended both hold and electrical rounds among held wires on the swapped database of run 034, its corner check passing after line-end patches (run 037), and its cone ECO, final step and sign-off are still to run, and stepping A1's lane gives SIGNOFF OPEN on its frozen M1 ``tool:`` row alone (record A1-17) while the A1 top has run only at a trial global route (record A1-15); the rest of this section gives the figures of the RTL of the freeze. On that RTL the lane was signed off (SIGNOFF PASS in runs 019 and 022), and the top of run 031, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029), the flat hold round (run 030) and the ready cone's hold delay on its short paths (run 031), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on runs 030 and 031, and on the A1 hierarchy of runs A1-06 and A1-12. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs, and run 031 took the ready cone from +20.0 to +59.6 ps of setup. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
+The design is not signed off. On the current RTL the lane gives SIGNOFF PASS (run 032, 28 checks passed; run 038, 29 checks passed with the same figures, laid out from a clean checkout), the top of runs 034 to 037 was lost with the machine that held it after its electrical rounds and cone ECO had routed, and run 038 lays it out again from its synthesis, with its final step and sign-off still to run, and stepping A1's lane gives SIGNOFF OPEN on its frozen M1 ``tool:`` row alone (record A1-17) while the A1 top has run only at a trial global route (record A1-15); the rest of this section gives the figures of the RTL of the freeze. On that RTL the lane was signed off (SIGNOFF PASS in runs 019 and 022), and the top of run 031, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029), the flat hold round (run 030) and the ready cone's hold delay on its short paths (run 031), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on runs 030 and 031, and on the A1 hierarchy of runs A1-06 and A1-12. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs, and run 031 took the ready cone from +20.0 to +59.6 ps of setup. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
 
 ==========================  ================================================================================  =================
 Item                        Figure                                                                            Run
 ==========================  ================================================================================  =================
-top routed ECOs             both hold and electrical rounds among held wires ended with no router marker and  top 037
-                            CORNER PASS, after line-end patches for 17 and 1 staggered line ends on M2 and
-                            M3; the cone ECO, the final step and sign-off are still to run
+top layout                  run 037 ended both electrical rounds and the cone ECO's route with no router      top 037, 038
+                            marker and CORNER PASS after line-end patches, and was lost with its machine
+                            before ``final-top``; run 038 lays the top out again from its synthesis
 top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with each lane's current at the    top 031
                             centres of its supply straps (a ``tool:`` row, the same in runs 028 to 031);
                             0.76% and 0.72% in ``make check-ir-top``, with the current along the straps (run

@@ -129,8 +129,18 @@ check then passed on M2 to M6. The fill step wrote ``5_route.odb``
 6 State
 -------
 
-When this record was last written, ``eco-cone-top`` had started (08:48),
-to be followed by ``final-top``, ``flat-hold-top`` and ``signoff-top``.
-None of them has a result here, and the own checks have not run on the
-current RTL's top. Logs of attempts 1 to 4 and of round 2 were read from
-``build/flow_top/logs`` and the make logs of each step.
+``eco-cone-top`` started at 08:48 on round 2's database. Its logs, read
+while it ran, gave: 15 of the resizer's hold cells on the ready cone's decode
+nets taken out, delay put on 30 cone pins with 40 new cells, 62 nets routed
+among held wires with 5 router markers on 8 nets, which one marker pass
+cleared; the corner check then found 13 faults on M2 and M3, all of them
+staggered line ends, which ``corner_patch.py`` patched, and the corner check
+passed on M2 to M6. The step's fill and its exit status were not read.
+
+The machine was then replaced, and its build folder, with every database and
+log of runs 034 to 037, was lost before ``final-top`` ran. None of
+``final-top``, ``flat-hold-top``, the own checks or ``signoff-top`` has a
+result on this top. Logs of attempts 1 to 4, of round 2 and of the cone step
+were read from ``build/flow_top/logs`` and the make logs of each step before
+the loss. The top is laid out again from the committed files by ``make
+signoff`` (run 038).

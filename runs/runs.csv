@@ -113,3 +113,8 @@ A1-17,6ce35dc,wde_lane,change 2 ECO on lane 032 with the first repeater beside t
 037,ede373f,wde_top,corner_patch.py alone on the database after corner pass 3: 18 staggered line-end faults on M2 and M3 patched and 0 left; corner_check CORNER PASS on M2 and M3 (not yet in a flow run),,,,,,
 037,ede373f,wde_top,electrical ECO round 1 corner repair resumed at pass 3 with line-end patches: marker pass 0; check 4 17 faults on M2 and M3; 17 patched; CORNER PASS on M2 M3 and M4 to M6; fill and pin access; round 1 ended,,,,,0,
 037,ede373f,wde_top,electrical ECO round 2: 5 slew nets and 9 shift hold pins; 26 new or resized cells; 37 nets routed with 0 markers; 1 corner fault patched; CORNER PASS; round 2 ended,,,,,0,
+037,ede373f,wde_top,eco-cone-top on round 2: 15 hold cells out; 30 cone pins; 40 new cells; 62 nets routed with 5 markers on 8 nets then 0 after one marker pass; 13 corner faults patched; CORNER PASS M2 to M6; fill and exit status not read; the build folder was lost with the machine before final-top,,,,,0,
+038,be502c5,wde_lane,5_1_grt from a clean checkout (synthesis 10292.1 um2 and 8290 flops; 170 spare sets 2.61%; 83 min at 8 threads; the same as run 032),-0.02,,,0,,11942.0
+038,be502c5,wde_lane,5_route and 6_final by make signoff (detailed route 0 violations in 1 h 26 min; 982 vt swaps to +17.4 ps; hold ECO 464 buffers on 330 pins; 2 slew nets; clock route of spare_98_flop's leaf at 78.6 ps),17.4,,,,0,11977.0
+038,be502c5,wde_lane,signoff run by make signoff (8 jobs; 26 min): SIGNOFF PASS 29 passed; record check 19 items equal to run 032,17.7,0.0,9.0,0,0,
+038,be502c5,wde_top,make signoff stopped at the top's final rule: touch of 6_final.busy in a results folder not yet made on an empty build; the rule now makes the folder,,,,,,

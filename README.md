@@ -8,11 +8,11 @@ Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in 
 
 Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate.
 
-The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **The lane of the current RTL is signed off: SIGNOFF PASS, 28 checks passed (run 032, judged on the current limits, whose outline goal is a utilization of 52.5% to 53.5%).** The top and both A1 configurations of the current RTL are not signed off. The top on the final lane views (runs 034 to 037) has ended both of its electrical rounds among held wires, with the corner check passing after line-end patches, and the cone ECO, the final step and its sign-off are still to run; the A1 lane (record A1-17) gives SIGNOFF OPEN on its frozen M1 `tool:` row alone; the A1 top's change 1 has run only at a trial global route (record A1-15). The sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
+The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **The lane of the current RTL is signed off: SIGNOFF PASS, 28 checks passed (run 032, judged on the current limits, whose outline goal is a utilization of 52.5% to 53.5%), and SIGNOFF PASS again, 29 checks passed with the same figures, when `make signoff` laid it out from a clean checkout of be502c5 with an empty build folder (run 038).** The top and both A1 configurations of the current RTL are not signed off. The top of runs 034 to 037 had ended both of its electrical rounds and its cone ECO's route when the machine that held its databases was replaced, and none of its databases remains; run 038 lays the top out again from its synthesis on the final lane views, and its layout and sign-off have not ended; the A1 lane (record A1-17) gives SIGNOFF OPEN on its frozen M1 `tool:` row alone; the A1 top's change 1 has run only at a trial global route (record A1-15). The sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | current RTL: lane SIGNOFF PASS, 28 checks passed; A1 lane SIGNOFF OPEN, 28 passed (frozen M1 `tool:` row open); top and A1 top not judged yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | lane 032 (0399dc1, judged on the limits of 4f5d6e8), A1-17 (6ce35dc); freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
+| Sign-off | SIGNOFF PASS at every level | current RTL: lane SIGNOFF PASS, 28 checks passed, and 29 passed when laid out again from a clean checkout (run 038, the same figures); A1 lane SIGNOFF OPEN, 28 passed (frozen M1 `tool:` row open); top and A1 top not judged yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | lane 032 (0399dc1, judged on the limits of 4f5d6e8), lane 038 (be502c5), A1-17 (6ce35dc); freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
 | Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane at sign-off +17.7 ps setup SS, +9.0 ps hold FF; A1 lane +12.9 ps on its one output path to `lane_status[3]` and +17.7 ps inside, +9.0 ps hold; top at global route +2.45 ps (flow's estimate); freeze: top +30.1 ps setup SS (ready cone +59.6 ps), +6.5 ps hold FF | lane 032 (0399dc1), A1-17 (6ce35dc), top 034; freeze 031 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.000 in the workload run and in the sustained runs (tiles of 16 to 64 rows, the full-rate order of specification section 3.6, on-time and late-ready DMA) in A0 and A1 on the RTL; the RTL of the freeze gave 127.892 in A0 and 92.725 in A1 in the sustained run | bench, 444972c |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
@@ -28,7 +28,7 @@ The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults 
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; freeze: top 4.47% on VDD and 4.03% on VSS at sign-off (a `tool:` row), 0.76% and 0.72% by `make check-ir-top` | lane 032; freeze 031, 028 |
 | DRC and LVS | clean | lane clean (DRC, LVS, equivalence); freeze: top no marker beyond the stock rules, LVS and routing pass | lane 032; freeze 031 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | current RTL: change 2 on the lane takes 16 spare cells, one of them a flop (`make gate-count-lane`: 17 gates), XOR PASS with no difference below V1, corner check PASS; change 1 at the top's trial global route moves 16 count pins on 16 cells with no spare; `make a1-gates` fails on change 1 at 34 cells in its spares mapping (a listed miss, section 3 of `eco/README.rst`); freeze: change 2 15 gates, change 1 17 gates, XOR PASS on both levels | A1-17 (6ce35dc), A1-15; freeze A1-06, A1-13 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 27.9 minutes on a clean clone of ede373f, beside the top's electrical ECO at 8 threads; the commits after it change only the records and the documents | ede373f |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 35.3 minutes on a clean clone of be502c5 on the replaced machine, beside the lane's flow at 8 threads | be502c5 |
 
 ## Closed and open
 
@@ -36,7 +36,7 @@ Closed:
 - The specification (`doc/interface.rst`, with stepping A1 in section 10), the design plan with its derivations (`doc/plan.rst`), the design review table (`doc/design_review.rst`, with the review of the changes after the freeze in section 4) and the integration notes (`doc/integration.rst`).
 - The reference model, the generated test inputs and the self-checking testbench: 13 A0 runs and 15 A1 runs (`make a1-bench`) pass on the RTL, among them `late_padding` (65 and 300 one-row jobs with every padding beat behind the header beats) and `sustained` (the full-rate order, tiles of 16 to 64 rows, on-time and late-ready DMA, 128.000 weights a cycle in both steppings), both failing on the RTL of the freeze. The sign-off's mutation check kills every mutant but three listed survivors (`tb/README.rst`, section 5).
 - The mends of the two faults in the RTL (commits 7696015 to 776f485), each at its cause: the stream buffer's write pointer never trails its read pointer and a skip count drops passed words however they arrive, up to the 8,186 padding beats still to be sent of order rule 5; five FIFO slots drained by sub-stream and the credit rule of specification section 10.1 give A1 the full rate. The link FIFO asserts that no beat or write finds every slot taken.
-- `make route-top` runs `make eco-cone-top` again: `TOP_CONE_ECO` was set after the rule that tests it, so make read it empty and dropped the step. Make's database shows the step in the recipe; no top's route has reached it yet (runs 034 to 037 stopped before it).
+- `make route-top` runs `make eco-cone-top` again: `TOP_CONE_ECO` was set after the rule that tests it, so make read it empty and dropped the step. Make's database shows the step in the recipe; no `make route-top` has reached it yet (run 037 ran the steps of `route-top` after the detailed route one at a time, `eco-cone-top` among them).
 - The lane of the current RTL (run 032, `runs/032-lane-five-slot-fifo.rst`): routed with no router violation, its own checks passing (utilization 53.36%, SLVT 2.35%, spares 2.20% within 16.3 um of each kind, 17 scan chains of at most 498 flops, all shifted by `make scan-lane`), and SIGNOFF PASS with 28 checks on the current limits, whose outline goal is a utilization of 52.5% to 53.5% (53.36%). Its one clock slew miss (74.5 ps at TT on a spare flop whose leaf the router had taken 38 um north and back) is mended by the clock route that now ends the routed ECOs.
 
 Closed on the RTL of the freeze, to be repeated on the current RTL (`runs/` holds each record):
@@ -44,11 +44,11 @@ Closed on the RTL of the freeze, to be repeated on the current RTL (`runs/` hold
 - Own checks of the top, each seen failing on a broken input: utilization, SLVT share, spares and scan paths (`make check-targets-top`), the scan shift simulation (`make scan-top`), flat timing (`make flat-timing`), and the top's static drop with each lane's current along its straps (`make check-ir-top`). The lane's (`make check-targets-lane`, `make scan-lane`) and the four-state reset simulation (`make fourstate`) pass on the current RTL.
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top of the current RTL (runs 034 to 037, `runs/034-top-final-lane-views.rst`, `runs/035-top-hold-electrical.rst`, `runs/036-top-electrical-strap-margin.rst`, `runs/037-top-corner-repair.rst`): tree and global route on the final lane views (no overflow, +2.45 ps), detailed route with one marker left after 20 iterations, threshold voltage swaps (+15.3 ps setup, -20.0 ps hold in the flow's view). `route-top` lists the hold cells (160 pins) and routes them among held wires in the first electrical round (187 hold pins, 26 slew nets), whose route and two marker passes leave no router marker (runs 036 and 037). In run 037 a held net with a pin under an M7 strap kept its wires in the corner passes, so no pass left a short at the via stacks, but the corner faults fell only from 53 to 12 in four passes and moved between line ends, and pass 5 stopped on two markers that named only such held nets. Every fault was two line ends on neighbouring M2 or M3 tracks staggered by 0 to 3 nm; `flow/eco/corner_patch.py` extends one end to overlap the other: resumed at pass 3 with it, the repair patched the 17 faults of check 4 and the corner check passed on M2 to M6, so the first electrical round ended with no router marker; the second round (5 slew nets, 9 hold pins, 37 nets) routed with no marker and one patched corner fault. Still to run: `eco-cone-top` (started), `final-top`, `flat-hold-top`, the own checks and the sign-off, whose DRC must also judge the router's last marker of the detailed route and the patches.
+- The top of the current RTL. Runs 034 to 037 (`runs/034-top-final-lane-views.rst` to `runs/037-top-corner-repair.rst`) took it on the final lane views through the tree (no overflow, +2.45 ps at global route), the detailed route (one marker left), the threshold voltage swaps, both electrical rounds among held wires (no router marker; corner check passing after `flow/eco/corner_patch.py` patched staggered line ends) and the cone ECO's route (13 line ends patched, corner check passing); the machine that held those databases was then replaced before `final-top`, and none of them remains. Run 038 (`runs/038-signoff-from-clean.rst`) lays the top out again from its synthesis, by the rule of `make signoff`, on the final lane views that it wrote; its route, `final-top`, `flat-hold-top`, the own checks and `signoff-top` have not ended, and the sign-off's DRC has yet to judge the line-end patches.
 - Stepping A1 on the current RTL: the lane's change 2 ECO (record A1-17, `runs/a1-17-lane-first-repeater.rst`) takes 16 spares, the first repeater of the flag's wire to `lane_status[3]` beside the flag's inverter, and passes its corner check once a fault that repeats the pass before it has both nets routed again; its sign-off gives SIGNOFF OPEN with 28 checks passed (that output path at +12.9 ps at SS), open only on the frozen M1 `tool:` row (19 new V1 cuts), where `make xor-lane` passes. The top's change 1 at a trial global route (record A1-15) moves 16 count pins on 16 cells and takes no spare; its route, equivalence proof, `make gate-count-top`, XOR and sign-off wait for the routed A0 top.
 - `make a1-gates` fails on change 1 at 34 cells in its spares mapping, where it measures a resynthesis of the ready cone and not the ECO (`eco/README.rst`, section 3).
 - On the RTL of the freeze the top stayed SIGNOFF OPEN on its IR `tool:` row (4.47% and 4.03%, with `make check-ir-top` standing in at 0.76% and 0.72%), the ready cone kept +59.6 ps against the plan's 100 ps (its register's nine gates from `s_axis_tdest[3]`), the input taps covered less than half of the stream inputs' derate penalty (1,212 hold buffers), and the A1 lane and top stayed open on their frozen M1 `tool:` rows, for which `make xor-lane` and `make xor-top` stand in. These `tool:` rows stay in `signoff/pending`; the A1 lane's was tried again on the current RTL (A1-17, 19 V1 cuts) and stands, and the top's IR row waits for the top's sign-off.
-- `make signoff` has not run end to end from a clean checkout, and release 1.0 is not cut (`doc/release.rst`).
+- `make signoff` has not run end to end from a clean checkout. Run 038 started it on a clean checkout of be502c5 with an empty build folder: it signed the lane off (SIGNOFF PASS, 29 checks) and then stopped at the top's final rule, which marked its stage as running in a folder that did not exist yet on an empty build; the rule now makes the folder, and the top goes on by that rule. Release 1.0 is not cut (`doc/release.rst`).
 - The cell count (about 510,000 on the current RTL) is about twice the estimate of 224,000 (plan section 1.3).
 - The pictures of the top show runs 024 and 030, both of the freeze; the lane's shows run 032 (`runs/pictures.rst`).
 
