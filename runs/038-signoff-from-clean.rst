@@ -83,3 +83,47 @@ makes the folder first (``signoff.mk``), and the top is laid out by that rule
 (``make NUM_CORES=8 build/flow_top/results/asap7/wde_top/base/6_final.gds``,
 from 06:08), with the A1 lane's ECO beside it at its 2 threads.
 ``make signoff`` itself has therefore not yet run end to end.
+
+4 The top to its global route
+-----------------------------
+
+``make NUM_CORES=8 build/flow_top/results/asap7/wde_top/base/6_final.gds``
+(06:08, the rule of ``make signoff`` with the folder made first) wrote the
+final lane's views one corner a session, synthesized the top against them,
+and went on:
+
+=======================  ==========  ==================================================
+Stage                    Ended       Figures
+=======================  ==========  ==================================================
+synthesis                06:13       100,292.6 um2 with the lanes
+floorplan                06:15
+global placement         06:30
+placement, repaired      06:39
+clock tree               06:59       3,250 hold buffers; worst setup -1.72 ps, hold
+                                     +0.06 ps in the flow's report
+global route, repaired   07:39       overflow 0 on every layer, 7.88% of the resources;
+                                     worst setup +0.28 ps, TNS 0; 77,105 instances (8
+                                     lanes), 560 hold buffers in the repair;
+                                     199,841 um2 (74%)
+=======================  ==========  ==================================================
+
+Run 034, on the same lane views but placed on views from the lane's global
+route, reached +2.45 ps and 76,809 standard cells at its global route. The
+detailed route started at 07:39 at 8 threads and had not ended when this
+record was written; ``route-top``'s ECOs, ``final-top``, ``flat-hold-top``
+and ``signoff-top`` follow it in the same command.
+
+5 The A1 lane beside the top
+----------------------------
+
+The A1 lane's change 2 (``make build/flow_lane/results/asap7/wde_lane/a1/6_final.gds``,
+2 threads) ran beside the top. Its first route among held wires stopped
+twice at the ECO's time limit of 1,800 s (``ECO_TIMEOUT``, exit 124): from
+06:10 beside the top's placement and CI, and from 06:43 beside the top's
+tree and global route, when it was at 7 router markers in its optimization
+iterations. The first, stopped attempt (05:32, beside the lane's sign-off)
+had ended that route inside the limit and reached its first corner pass.
+``make signoff-lane-a1``, ``make xor-lane`` and ``make gate-count-lane``
+failed for want of the A1 lane (exit 2), so stepping A1 has no layout of
+run 038 yet; the limit stands, and the ECO is to run again with the machine
+less loaded.

@@ -44,8 +44,8 @@ Closed on the RTL of the freeze, to be repeated on the current RTL (`runs/` hold
 - Own checks of the top, each seen failing on a broken input: utilization, SLVT share, spares and scan paths (`make check-targets-top`), the scan shift simulation (`make scan-top`), flat timing (`make flat-timing`), and the top's static drop with each lane's current along its straps (`make check-ir-top`). The lane's (`make check-targets-lane`, `make scan-lane`) and the four-state reset simulation (`make fourstate`) pass on the current RTL.
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top of the current RTL. Runs 034 to 037 (`runs/034-top-final-lane-views.rst` to `runs/037-top-corner-repair.rst`) took it on the final lane views through the tree (no overflow, +2.45 ps at global route), the detailed route (one marker left), the threshold voltage swaps, both electrical rounds among held wires (no router marker; corner check passing after `flow/eco/corner_patch.py` patched staggered line ends) and the cone ECO's route (13 line ends patched, corner check passing); the machine that held those databases was then replaced before `final-top`, and none of them remains. Run 038 (`runs/038-signoff-from-clean.rst`) lays the top out again from its synthesis, by the rule of `make signoff`, on the final lane views that it wrote; its route, `final-top`, `flat-hold-top`, the own checks and `signoff-top` have not ended, and the sign-off's DRC has yet to judge the line-end patches.
-- Stepping A1 on the current RTL: the lane's change 2 ECO (record A1-17, `runs/a1-17-lane-first-repeater.rst`) takes 16 spares, the first repeater of the flag's wire to `lane_status[3]` beside the flag's inverter, and passes its corner check once a fault that repeats the pass before it has both nets routed again; its sign-off gives SIGNOFF OPEN with 28 checks passed (that output path at +12.9 ps at SS), open only on the frozen M1 `tool:` row (19 new V1 cuts), where `make xor-lane` passes. The top's change 1 at a trial global route (record A1-15) moves 16 count pins on 16 cells and takes no spare; its route, equivalence proof, `make gate-count-top`, XOR and sign-off wait for the routed A0 top.
+- The top of the current RTL. Runs 034 to 037 (`runs/034-top-final-lane-views.rst` to `runs/037-top-corner-repair.rst`) took it on the final lane views through the tree (no overflow, +2.45 ps at global route), the detailed route (one marker left), the threshold voltage swaps, both electrical rounds among held wires (no router marker; corner check passing after `flow/eco/corner_patch.py` patched staggered line ends) and the cone ECO's route (13 line ends patched, corner check passing); the machine that held those databases was then replaced before `final-top`, and none of them remains. Run 038 (`runs/038-signoff-from-clean.rst`) lays the top out again from its synthesis, by the rule of `make signoff`, on the final lane views that it wrote (global route with no overflow and +0.28 ps in the flow's report); its detailed route, the routed ECOs, `final-top`, `flat-hold-top`, the own checks and `signoff-top` have not ended, and the sign-off's DRC has yet to judge the line-end patches.
+- Stepping A1 on the current RTL: the lane's change 2 ECO (record A1-17, `runs/a1-17-lane-first-repeater.rst`) takes 16 spares, the first repeater of the flag's wire to `lane_status[3]` beside the flag's inverter, and passes its corner check once a fault that repeats the pass before it has both nets routed again; its sign-off gives SIGNOFF OPEN with 28 checks passed (that output path at +12.9 ps at SS), open only on the frozen M1 `tool:` row (19 new V1 cuts), where `make xor-lane` passes. In run 038 the A1 lane's first route among held wires stopped twice at the ECO's 30-minute limit beside the top's build, so the rebuilt lane has no A1 layout yet. The top's change 1 at a trial global route (record A1-15) moves 16 count pins on 16 cells and takes no spare; its route, equivalence proof, `make gate-count-top`, XOR and sign-off wait for the routed A0 top.
 - `make a1-gates` fails on change 1 at 34 cells in its spares mapping, where it measures a resynthesis of the ready cone and not the ECO (`eco/README.rst`, section 3).
 - On the RTL of the freeze the top stayed SIGNOFF OPEN on its IR `tool:` row (4.47% and 4.03%, with `make check-ir-top` standing in at 0.76% and 0.72%), the ready cone kept +59.6 ps against the plan's 100 ps (its register's nine gates from `s_axis_tdest[3]`), the input taps covered less than half of the stream inputs' derate penalty (1,212 hold buffers), and the A1 lane and top stayed open on their frozen M1 `tool:` rows, for which `make xor-lane` and `make xor-top` stand in. These `tool:` rows stay in `signoff/pending`; the A1 lane's was tried again on the current RTL (A1-17, 19 V1 cuts) and stands, and the top's IR row waits for the top's sign-off.
 - `make signoff` has not run end to end from a clean checkout. Run 038 started it on a clean checkout of be502c5 with an empty build folder: it signed the lane off (SIGNOFF PASS, 29 checks) and then stopped at the top's final rule, which marked its stage as running in a folder that did not exist yet on an empty build; the rule now makes the folder, and the top goes on by that rule. Release 1.0 is not cut (`doc/release.rst`).
