@@ -127,3 +127,9 @@ had ended that route inside the limit and reached its first corner pass.
 failed for want of the A1 lane (exit 2), so stepping A1 has no layout of
 run 038 yet; the limit stands, and the ECO is to run again with the machine
 less loaded.
+
+A third attempt, which ``make abstract-lane-a1`` started at 07:12 through
+the same rule, ended its first route at 07:42 inside the limit with no router
+marker, and its first corner check found 12 corners under 20 nm on M2 and M3
+among 37 nets, as in run A1-17 (12, then 4, 5, 2 and 0); its corner passes
+were running when this record was last written.
