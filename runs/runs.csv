@@ -120,3 +120,6 @@ A1-17,6ce35dc,wde_lane,change 2 ECO on lane 032 with the first repeater beside t
 038,be502c5,wde_top,make signoff stopped at the top's final rule: touch of 6_final.busy in a results folder not yet made on an empty build; the rule now makes the folder,,,,,,
 038,f3f04cc,wde_top,5_1_grt on the final lane views of run 038 (synthesis against them; 3250 hold buffers at the tree; overflow 0; 77105 instances; 8 threads),0.28,0.0,,0,,
 038,f3f04cc,wde_lane_a1,change 2 ECO beside the top's build (2 threads): first route stopped twice at ECO_TIMEOUT 1800 s with 7 markers left; no A1 layout,,,,,,
+039,73c43e5,wde_lane,6_final by make signoff from a clean checkout (8 threads; detailed route 0 violations in 41 min; 982 vt swaps; 464 hold buffers; 2 slew nets; clock route of spare_98_flop's leaf),17.4,,,,0,
+039,73c43e5,wde_lane,signoff run (3 jobs; 26 min): SIGNOFF PASS 29 passed; record check 19 items equal to runs 032 and 038; check-targets-lane and scan-lane pass,17.7,0.0,9.0,0,0,
+039,73c43e5,wde_top,5_1_grt by the rule of make signoff on the final lane views of run 039 (10 threads; 3250 hold buffers at the tree; 560 at global route; overflow 0; the figures of run 038),0.28,0.0,,0,,199841.0

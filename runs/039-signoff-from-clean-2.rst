@@ -1,0 +1,62 @@
+Run 039: both levels from a clean checkout, again
+=================================================
+
+The machine was replaced once more before this run, and the build folder of
+run 038, with every database, view and log of it, was lost. This run lays
+the design out again from the committed files alone: a clean checkout of
+commit ``73c43e5`` with an empty build folder. ``make signoff NUM_CORES=8
+SIGNOFF_JOBS=8`` started at 22:37 and took the lane to its final step; it
+was then stopped (00:42), so that the top, the A1 lane and the lane's
+sign-off could run side by side rather than one after the other:
+
+- the top: ``make NUM_CORES=10 build/flow_top/results/asap7/wde_top/base/6_final.gds``
+  (the rule of ``make signoff``: the final lane's views, one corner a
+  session, synthesis against them, ``route-top`` with its ECOs,
+  ``final-top`` and ``flat-hold-top``), then ``make signoff-top``;
+- the A1 lane: ``make build/flow_lane/results/asap7/wde_lane/a1/6_final.gds``
+  (change 2 at the ECO's 2 threads), then ``make signoff-lane-a1``,
+  ``xor-lane``, ``gate-count-lane`` and ``abstract-lane-a1``;
+- the lane: ``make signoff-lane SIGNOFF_JOBS=3``, ``check-targets-lane``
+  and ``scan-lane``.
+
+The RTL, constraints and flow of the lane are those of runs 032 and 038,
+at the same thread count, so their figures are the reference. This machine
+ran the flow about twice as fast as the one of run 038.
+
+1 Lane, from a clean checkout to its final step
+-----------------------------------------------
+
+=======================  ==========  ==================================  ===============
+Stage                    Ended       This run                            Runs 032, 038
+=======================  ==========  ==================================  ===============
+synthesis                22:40       46,390 cells                        the same
+placement, repaired      22:53
+clock tree               23:00
+global route, repaired   23:15       11,942 um2 (53%), worst setup       the same
+                                     -0.018 ps
+detailed route           00:00       0 violations, 41 min, peak 21.9 GB  the same
+                                                                         (1 h 26 min)
+threshold voltage swaps  00:02       982 swaps, worst setup +17.4 ps     the same
+hold ECO                 00:19       464 buffers                         the same
+slew ECO                 00:34       2 nets                              the same
+clock route              00:36       spare_98_flop's leaf at 78.6 ps     the same
+                                     routed again
+final step and GDS       00:42
+=======================  ==========  ==================================  ===============
+
+The lane took 2 h 5 min from a clean checkout to its GDS at 8 threads.
+
+2 Lane sign-off and own checks
+------------------------------
+
+``make signoff-lane SIGNOFF_JOBS=3`` (00:43 to 01:09) gave **SIGNOFF PASS
+wde_lane: 29 passed** (not applicable: frozen, antenna, rebuilt, levels,
+faults), its figures those of runs 032 and 038 (setup +17.7 ps at SS, hold
++9.0 ps at FF, 44.012 mW, 46,390 cells after synthesis, 128 weights a cycle
+in the workload and both sustained runs), and its record check passing on
+all 19 items. On the same final lane ``make check-targets-lane`` passed
+(utilization 53.36% within 52.5 to 53.5%, SLVT share 2.35%, spares 2.20% of
+cell area with every sample point within 16.32 um of a spare NAND2, 16.00
+of a NOR2 and 15.65 of an inverter, 17 scan chains) and ``make scan-lane``
+shifted all 17 chains (SCAN PASS). ``make fourstate`` passed on the RTL
+(330 checks, no control output unknown).
