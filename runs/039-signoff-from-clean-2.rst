@@ -60,3 +60,34 @@ cell area with every sample point within 16.32 um of a spare NAND2, 16.00
 of a NOR2 and 15.65 of an inverter, 17 scan chains) and ``make scan-lane``
 shifted all 17 chains (SCAN PASS). ``make fourstate`` passed on the RTL
 (330 checks, no control output unknown).
+
+3 The A1 lane
+-------------
+
+``make build/flow_lane/results/asap7/wde_lane/a1/6_final.gds`` (change 2 on
+a copy of the final lane, the ECO's 2 threads, 00:42 to 01:36) beside the
+top's synthesis, placement and tree and the lane's sign-off:
+
+=========================  ==========  ================================================
+Step                       Ended       Figures
+=========================  ==========  ================================================
+edits on spare cells       00:43       16 spares, one of them a flop (spare_60_flop)
+first route among held     00:54       11 minutes, inside the limit of 1,800 s
+wires
+corner passes              01:30       12, 4, 5, 2, then 0 corners under 20 nm on M2 and
+                                       M3 (as in run A1-17); router markers after the
+                                       first two passes (3 and 5, beside the blockages)
+                                       routed again without blockages; CORNER PASS on
+                                       43 nets
+final step and GDS         01:36
+=========================  ==========  ================================================
+
+``make signoff-lane-a1 SIGNOFF_JOBS=3`` (01:36 to 02:09) gave **SIGNOFF OPEN
+wde_lane_a1 (not signed off): 29 passed; open: frozen**, open only on the
+frozen M1 ``tool:`` row of ``signoff/pending``, which counted 16 new V1
+cuts on the ECO's spare cell pins as changes of M1 (19 in run A1-17). Setup
++13.0 ps at SS, hold +9.0 ps at FF, 44.011 mW, 47,295 cells after synthesis
+of the A1 RTL, 128 weights a cycle in the workload and the late-ready
+sustained run, record check 18 of 18. ``make xor-lane`` then gave XOR PASS
+(no difference below V1) and ``make gate-count-lane`` GATE COUNT PASS (17
+gates: 16 spares and one other, limit 30).
