@@ -91,3 +91,39 @@ of the A1 RTL, 128 weights a cycle in the workload and the late-ready
 sustained run, record check 18 of 18. ``make xor-lane`` then gave XOR PASS
 (no difference below V1) and ``make gate-count-lane`` GATE COUNT PASS (17
 gates: 16 spares and one other, limit 30).
+
+``make abstract-lane-a1`` then wrote the A1 lane's views, and ``make
+handoff`` the hand-off views of the lane in both steppings (02:19 and
+02:22: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and
+the SDC of each mode, with their SHA-256 sums, under
+``build/handoff/A0/lane`` and ``build/handoff/A1/lane``).
+
+4 The top
+---------
+
+``make NUM_CORES=10 build/flow_top/results/asap7/wde_top/base/6_final.gds``
+(00:42) wrote the final lane's views one corner a session and took the top
+through the rule of ``make signoff``, with the figures of run 038 at every
+stage up to the global route (at 10 threads here, 8 there):
+
+=======================  ==========  ==================================================
+Stage                    Ended       Figures
+=======================  ==========  ==================================================
+synthesis                00:45
+placement, repaired      00:55       199,013 um2 (74%)
+clock tree               01:02       3,250 hold buffers; worst setup -1.72 ps, hold
+                                     +0.06 ps in the flow's report
+global route, repaired   01:19       overflow 0 on every layer, 7.88% of the
+                                     resources; worst setup +0.28 ps; 560 hold
+                                     buffers; 199,841 um2 (74%); 932,232 um of wire
+=======================  ==========  ==================================================
+
+The detailed route ran at 10 threads beside the A1 lane's sign-off (3 jobs,
+10.5 GB). At 01:43, 24 minutes in and at 90% of its first iteration (13,564
+markers, 29.4 GB), the kernel's memory killer ended the router (peak 30.4
+GB), as it did in run 034 beside the same two runs. The command's next step,
+``make signoff-top``, started the route again from its busy file at the
+default 4 threads; it was stopped, and the top's route was started again at
+02:09, once the A1 lane's sign-off had ended, by ``make NUM_CORES=12`` on the
+same rule, with the router's processes given a lower claim on the memory
+killer than the side runs.
