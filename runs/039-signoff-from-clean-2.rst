@@ -127,3 +127,27 @@ default 4 threads; it was stopped, and the top's route was started again at
 02:09, once the A1 lane's sign-off had ended, by ``make NUM_CORES=12`` on the
 same rule, with the router's processes given a lower claim on the memory
 killer than the side runs.
+
+The second detailed route (02:09 to 03:15, 12 threads, peak 32.4 GB) ended
+after its 20th iteration with one marker, a metal spacing fault on M3
+between ``VSS`` and ``fanout_126_0_7`` at (35.388, 110.717) um, as run 034's
+route ended with one such fault beside ``fanout_129_0_7``
+(``5_route_drc.rpt``). The router's log gave 22,104 violations after its
+first iteration and 3,781 after its second; the marker reports of the
+iterations numbered 2 to 20 hold 3,211, 181, 35, 25, 25, 3, 3, 2, 2, then 1
+or 2 (report 14 is missing, report 1 was written over by the later route).
+
+``route-top`` then went on to the threshold voltage swap
+(``flow/scripts/eco_vt_swap.tcl`` at 12 threads on the extracted routed top:
+worst setup +7.8 ps and worst hold -34.1 ps before it, 13 data drivers over
+300 ps, no clock driver over 60 ps), which stopped with signal 11 inside the
+timing engine's property lookup of a pin (``sta::Properties::getProperty``)
+while it walked the paths under its setup margin. The rule set the routed
+database aside as ``5_route.odb.incomplete``, and the next command of the
+sequence, ``make signoff-top``, started the detailed route a third time from
+the busy file; that route was stopped after 45 minutes, before it could
+write over the finished route's database ``5_2_route.odb``. The finished
+route's log was replaced by the stopped route's, so the figures above come
+from its marker reports. ``5_route.odb`` was put back from the set-aside
+copy (equal to ``5_3_fillcell.odb``), and ``make NUM_CORES=12
+route-eco-top`` started again at 04:09 to see whether the fault repeats.

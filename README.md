@@ -8,12 +8,12 @@ Mangalia-WDE is the sparse weight decompression engine of an automotive NPU, in 
 
 Figures name the run that made them, as recorded in `runs/` and `runs/runs.csv`, and the commit whose files rebuild them. Sign-off figures come from `signoff run` on the final database (extracted parasitics, SS and FF, 5% OCV). The SRAMs have typical-only views with a 10% derate, so every figure on a path through them is an estimate.
 
-The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **The lane of the current RTL is signed off: SIGNOFF PASS, 28 checks passed (run 032, judged on the current limits, whose outline goal is a utilization of 52.5% to 53.5%), and SIGNOFF PASS again, 29 checks passed with the same figures, when `make signoff` laid it out from a clean checkout of be502c5 with an empty build folder (run 038).** The top and both A1 configurations of the current RTL are not signed off. The top of runs 034 to 037 had ended both of its electrical rounds and its cone ECO's route when the machine that held its databases was replaced, and none of its databases remains; run 038 lays the top out again from its synthesis on the final lane views, and its layout and sign-off have not ended; the A1 lane (record A1-17) gives SIGNOFF OPEN on its frozen M1 `tool:` row alone; the A1 top's change 1 has run only at a trial global route (record A1-15). The sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
+The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults that tests found (design plan, section 15): a lane stopped for good once its decoders had passed more than 64 padding beats still to come, and stepping A1 delivered 93 to 106 weights a cycle in the full-rate order. Each lane's link input FIFO now has five slots drained by sub-stream side by side, each stream buffer control has a skip count, and the ready rule counts a credit returned with a take. Both levels and both steppings are therefore laid out again. **The lane of the current RTL is signed off: SIGNOFF PASS, 28 checks passed (run 032, judged on the current limits, whose outline goal is a utilization of 52.5% to 53.5%), and SIGNOFF PASS again, 29 checks passed with the same figures, when `make signoff` laid it out from a clean checkout with an empty build folder, of be502c5 (run 038) and again of 73c43e5 on a replaced machine (run 039).** The top and both A1 configurations of the current RTL are not signed off. The top of runs 034 to 037 had ended both of its electrical rounds and its cone ECO's route when the machine that held its databases was replaced, and none of its databases remains; run 039 lays the top out again from its synthesis on the final lane views, and its layout and sign-off have not ended; the A1 lane (record A1-17, and again run 039 on the rebuilt lane) gives SIGNOFF OPEN on its frozen M1 `tool:` row alone; the A1 top's change 1 has run only at a trial global route (record A1-15). The sections below say how far each got. The layouts and sign-offs of the RTL of the freeze (commit 04c88ae: lane runs 019 and 022, SIGNOFF PASS; top run 031, SIGNOFF OPEN on its IR `tool:` row alone; A1 runs A1-06, A1-12 and A1-13, SIGNOFF OPEN) no longer match the RTL, and the table gives their figures only where the current RTL has none yet, marked "freeze".
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | current RTL: lane SIGNOFF PASS, 28 checks passed, and 29 passed when laid out again from a clean checkout (run 038, the same figures); A1 lane SIGNOFF OPEN, 28 passed (frozen M1 `tool:` row open); top and A1 top not judged yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | lane 032 (0399dc1, judged on the limits of 4f5d6e8), lane 038 (be502c5), A1-17 (6ce35dc); freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane at sign-off +17.7 ps setup SS, +9.0 ps hold FF; A1 lane +12.9 ps on its one output path to `lane_status[3]` and +17.7 ps inside, +9.0 ps hold; top at global route +2.45 ps (flow's estimate); freeze: top +30.1 ps setup SS (ready cone +59.6 ps), +6.5 ps hold FF | lane 032 (0399dc1), A1-17 (6ce35dc), top 034; freeze 031 |
+| Sign-off | SIGNOFF PASS at every level | current RTL: lane SIGNOFF PASS, 28 checks passed, and 29 passed when laid out again from a clean checkout (runs 038 and 039, the same figures); A1 lane SIGNOFF OPEN, 29 passed (frozen M1 `tool:` row open); top and A1 top not judged yet; freeze: lane SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed, IR `tool:` row open), A1 lane and top SIGNOFF OPEN (frozen M1 and IR `tool:` rows) | lane 032 (0399dc1, judged on the limits of 4f5d6e8), lane 038 (be502c5), lane 039 and A1 lane 039 (73c43e5), A1-17 (6ce35dc); freeze: lane 022 (a5855d9), top 031 (4b0a6eb), A1-06, A1-12 |
+| Core clock at SS, 5% OCV, 33 ps uncertainty | 1,111 ps met | lane at sign-off +17.7 ps setup SS, +9.0 ps hold FF; A1 lane +13.0 ps on its one output path to `lane_status[3]` (+12.9 ps in A1-17) and +17.7 ps inside, +9.0 ps hold; top at global route +2.45 ps (flow's estimate); freeze: top +30.1 ps setup SS (ready cone +59.6 ps), +6.5 ps hold FF | lane 032 (0399dc1), A1 lane 039 (73c43e5), top 034; freeze 031 |
 | Throughput, 8 nonzeros a row | 128 weights a cycle | 128.000 in the workload run and in the sustained runs (tiles of 16 to 64 rows, the full-rate order of specification section 3.6, on-time and late-ready DMA) in A0 and A1 on the RTL; the RTL of the freeze gave 127.892 in A0 and 92.725 in A1 in the sustained run | bench, 444972c |
 | Row latency | at most 6 cycles, equal in all lanes | 5 cycles, asserted in every lane in every bench run | bench |
 | Cells | about 224,000 (estimate) | lane 46,390 after synthesis and 54,178 routed; top 76,809 standard cells at global route on the final lane views (flow metrics), so about 510,000 with eight lanes (freeze: lane 43,522 and 51,375, about 486,000 in all) | lane 032, top 034; freeze 022, 024 |
@@ -27,8 +27,8 @@ The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults 
 | Coverage | 90% of lines and branches | 100% and 100% (lane sign-off) | lane 032 |
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; freeze: top 4.47% on VDD and 4.03% on VSS at sign-off (a `tool:` row), 0.76% and 0.72% by `make check-ir-top` | lane 032; freeze 031, 028 |
 | DRC and LVS | clean | lane clean (DRC, LVS, equivalence); freeze: top no marker beyond the stock rules, LVS and routing pass | lane 032; freeze 031 |
-| Metal-only respin A1 | no change below V1, each change at most 30 gates | current RTL: change 2 on the lane takes 16 spare cells, one of them a flop (`make gate-count-lane`: 17 gates), XOR PASS with no difference below V1, corner check PASS; change 1 at the top's trial global route moves 16 count pins on 16 cells with no spare; `make a1-gates` fails on change 1 at 34 cells in its spares mapping (a listed miss, section 3 of `eco/README.rst`); freeze: change 2 15 gates, change 1 17 gates, XOR PASS on both levels | A1-17 (6ce35dc), A1-15; freeze A1-06, A1-13 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 35.3 minutes on a clean clone of be502c5 on the replaced machine, beside the lane's flow at 8 threads | be502c5 |
+| Metal-only respin A1 | no change below V1, each change at most 30 gates | current RTL: change 2 on the lane takes 16 spare cells, one of them a flop (`make gate-count-lane`: 17 gates), XOR PASS with no difference below V1, corner check PASS, in A1-17 and again on the rebuilt lane of run 039; change 1 at the top's trial global route moves 16 count pins on 16 cells with no spare; `make a1-gates` fails on change 1 at 34 cells in its spares mapping (a listed miss, section 3 of `eco/README.rst`); freeze: change 2 15 gates, change 1 17 gates, XOR PASS on both levels | A1-17 (6ce35dc), 039 (73c43e5), A1-15; freeze A1-06, A1-13 |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 18.3 minutes on a clean clone of ff3cc3c, beside the top's detailed route at 12 threads (35.3 minutes on the machine before, at be502c5) | ff3cc3c |
 
 ## Closed and open
 
@@ -44,11 +44,11 @@ Closed on the RTL of the freeze, to be repeated on the current RTL (`runs/` hold
 - Own checks of the top, each seen failing on a broken input: utilization, SLVT share, spares and scan paths (`make check-targets-top`), the scan shift simulation (`make scan-top`), flat timing (`make flat-timing`), and the top's static drop with each lane's current along its straps (`make check-ir-top`). The lane's (`make check-targets-lane`, `make scan-lane`) and the four-state reset simulation (`make fourstate`) pass on the current RTL.
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top of the current RTL. Runs 034 to 037 (`runs/034-top-final-lane-views.rst` to `runs/037-top-corner-repair.rst`) took it on the final lane views through the tree (no overflow, +2.45 ps at global route), the detailed route (one marker left), the threshold voltage swaps, both electrical rounds among held wires (no router marker; corner check passing after `flow/eco/corner_patch.py` patched staggered line ends) and the cone ECO's route (13 line ends patched, corner check passing); the machine that held those databases was then replaced before `final-top`, and none of them remains. Run 038 (`runs/038-signoff-from-clean.rst`) lays the top out again from its synthesis, by the rule of `make signoff`, on the final lane views that it wrote (global route with no overflow and +0.28 ps in the flow's report); its detailed route, the routed ECOs, `final-top`, `flat-hold-top`, the own checks and `signoff-top` have not ended, and the sign-off's DRC has yet to judge the line-end patches.
-- Stepping A1 on the current RTL: the lane's change 2 ECO (record A1-17, `runs/a1-17-lane-first-repeater.rst`) takes 16 spares, the first repeater of the flag's wire to `lane_status[3]` beside the flag's inverter, and passes its corner check once a fault that repeats the pass before it has both nets routed again; its sign-off gives SIGNOFF OPEN with 28 checks passed (that output path at +12.9 ps at SS), open only on the frozen M1 `tool:` row (19 new V1 cuts), where `make xor-lane` passes. In run 038 the A1 lane's first route among held wires stopped twice at the ECO's 30-minute limit beside the top's build, so the rebuilt lane has no A1 layout yet. The top's change 1 at a trial global route (record A1-15) moves 16 count pins on 16 cells and takes no spare; its route, equivalence proof, `make gate-count-top`, XOR and sign-off wait for the routed A0 top.
+- The top of the current RTL. Runs 034 to 037 (`runs/034-top-final-lane-views.rst` to `runs/037-top-corner-repair.rst`) took it on the final lane views through the tree (no overflow, +2.45 ps at global route), the detailed route (one marker left), the threshold voltage swaps, both electrical rounds among held wires (no router marker; corner check passing after `flow/eco/corner_patch.py` patched staggered line ends) and the cone ECO's route (13 line ends patched, corner check passing); the machine that held those databases was then replaced before `final-top`, and none of them remains. Run 038 (`runs/038-signoff-from-clean.rst`) laid the top out again from its synthesis, by the rule of `make signoff`, on the final lane views that it wrote (global route with no overflow and +0.28 ps in the flow's report), and lost it with the next machine during its detailed route. Run 039 (`runs/039-signoff-from-clean-2.rst`) reached the same global route by the same rule; its detailed route ended with one marker (a metal spacing fault on M3 between `VSS` and a fanout net, as in run 034), and the threshold voltage swap that follows it stopped with a segmentation fault inside the timing engine (signal 11) while it listed the failing paths; `route-top`'s ECOs, `final-top`, `flat-hold-top`, the own checks and `signoff-top` have not ended on it, and the sign-off's DRC has yet to judge the line-end patches of the electrical rounds.
+- Stepping A1 on the current RTL: the lane's change 2 ECO (record A1-17, `runs/a1-17-lane-first-repeater.rst`) takes 16 spares, the first repeater of the flag's wire to `lane_status[3]` beside the flag's inverter, and passes its corner check once a fault that repeats the pass before it has both nets routed again; its sign-off gives SIGNOFF OPEN with 28 checks passed (that output path at +12.9 ps at SS), open only on the frozen M1 `tool:` row (19 new V1 cuts), where `make xor-lane` passes. On the lane rebuilt by run 039 (`runs/039-signoff-from-clean-2.rst`) the same ECO passed its corner check after the same passes, `make xor-lane` and `make gate-count-lane` (17 gates) passed, and its sign-off gave SIGNOFF OPEN with 29 checks passed (+13.0 ps on that path), open only on the same row (16 new V1 cuts); the hand-off views of the lane in both steppings were written from it. The top's change 1 at a trial global route (record A1-15) moves 16 count pins on 16 cells and takes no spare; its route, equivalence proof, `make gate-count-top`, XOR and sign-off wait for the routed A0 top.
 - `make a1-gates` fails on change 1 at 34 cells in its spares mapping, where it measures a resynthesis of the ready cone and not the ECO (`eco/README.rst`, section 3).
-- On the RTL of the freeze the top stayed SIGNOFF OPEN on its IR `tool:` row (4.47% and 4.03%, with `make check-ir-top` standing in at 0.76% and 0.72%), the ready cone kept +59.6 ps against the plan's 100 ps (its register's nine gates from `s_axis_tdest[3]`), the input taps covered less than half of the stream inputs' derate penalty (1,212 hold buffers), and the A1 lane and top stayed open on their frozen M1 `tool:` rows, for which `make xor-lane` and `make xor-top` stand in. These `tool:` rows stay in `signoff/pending`; the A1 lane's was tried again on the current RTL (A1-17, 19 V1 cuts) and stands, and the top's IR row waits for the top's sign-off.
-- `make signoff` has not run end to end from a clean checkout. Run 038 started it on a clean checkout of be502c5 with an empty build folder: it signed the lane off (SIGNOFF PASS, 29 checks) and then stopped at the top's final rule, which marked its stage as running in a folder that did not exist yet on an empty build; the rule now makes the folder, and the top goes on by that rule. Release 1.0 is not cut (`doc/release.rst`).
+- On the RTL of the freeze the top stayed SIGNOFF OPEN on its IR `tool:` row (4.47% and 4.03%, with `make check-ir-top` standing in at 0.76% and 0.72%), the ready cone kept +59.6 ps against the plan's 100 ps (its register's nine gates from `s_axis_tdest[3]`), the input taps covered less than half of the stream inputs' derate penalty (1,212 hold buffers), and the A1 lane and top stayed open on their frozen M1 `tool:` rows, for which `make xor-lane` and `make xor-top` stand in. These `tool:` rows stay in `signoff/pending`; the A1 lane's was tried again on the current RTL (A1-17, 19 V1 cuts; run 039, 16) and stands, and the top's IR row waits for the top's sign-off.
+- `make signoff` has not run end to end from a clean checkout. Run 038 started it on a clean checkout of be502c5 with an empty build folder: it signed the lane off (SIGNOFF PASS, 29 checks) and then stopped at the top's final rule, which marked its stage as running in a folder that did not exist yet on an empty build; the rule now makes the folder, and the top goes on by that rule. Run 039 ran it again from a clean checkout of 73c43e5 and stopped it after the lane's final step, so that the top, the A1 lane and the lane's sign-off ran side by side by their own targets. On one machine the command's steps take longer than a working session between stops (run 039: 2 hours for the lane to its GDS, and the top's layout, sign-off and A1 change after it), so it ends only where the build folder survives a stop. Release 1.0 is not cut (`doc/release.rst`).
 - The cell count (about 510,000 on the current RTL) is about twice the estimate of 224,000 (plan section 1.3).
 - The pictures of the top show runs 024 and 030, both of the freeze; the lane's shows run 032 (`runs/pictures.rst`).
 
