@@ -150,4 +150,16 @@ write over the finished route's database ``5_2_route.odb``. The finished
 route's log was replaced by the stopped route's, so the figures above come
 from its marker reports. ``5_route.odb`` was put back from the set-aside
 copy (equal to ``5_3_fillcell.odb``), and ``make NUM_CORES=12
-route-eco-top`` started again at 04:09 to see whether the fault repeats.
+route-eco-top`` (04:17) stopped again at the same place. A copy of the
+script that printed each path point named the first: the top-level port
+``s_axis_tdest[1]``, where the ready cone's paths start. The lane's swaps
+never met a port on a path under the margin. The script now passes over
+top-level ports, which have no cell to swap (``flow/scripts/eco_vt_swap.tcl``),
+and the copy with that change swapped 13 data drivers and 32 cells on 9
+paths, worst setup +7.8 ps to +16.7 ps at SS (hold -34.1 ps at FF before the
+hold listing), 45 swaps in all.
+
+The steps of ``route-top`` after its detailed route then ran one at a time
+in the recipe's order from 04:33 (``route-eco-top``, the two electrical
+rounds, ``eco-cone-top``), so this run does not show ``make route-top``
+ending with ``eco-cone-top`` in one command.

@@ -111,6 +111,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   foreach end $ends {
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
+      # A top-level port has no cell to swap, and the property lookup of
+      # its pin ends the session with signal 11 (run 039: s_axis_tdest[1],
+      # the start of the top's ready cone paths).
+      if {[$pin is_top_level_port]} continue
       if {[get_property $pin is_clock]} continue
       set cell [get_cells -quiet -of_objects $pin]
       if {$cell eq ""} continue
