@@ -160,6 +160,6 @@ paths, worst setup +7.8 ps to +16.7 ps at SS (hold -34.1 ps at FF before the
 hold listing), 45 swaps in all.
 
 The steps of ``route-top`` after its detailed route then ran one at a time
-in the recipe's order from 04:33 (``route-eco-top``, the two electrical
+in the recipe's order from 04:24 (``route-eco-top``, the two electrical
 rounds, ``eco-cone-top``), so this run does not show ``make route-top``
 ending with ``eco-cone-top`` in one command.
