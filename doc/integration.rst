@@ -257,14 +257,15 @@ The frozen M1 check of the sign-off (version 1.6d) counts each new or removed V1
 11 Open items
 =============
 
-The design is not signed off. On the current RTL the lane gives SIGNOFF PASS (run 032, 28 checks passed; run 038, 29 checks passed with the same figures, laid out from a clean checkout), the top of runs 034 to 037 was lost with the machine that held it after its electrical rounds and cone ECO had routed, and run 038 lays it out again from its synthesis, with its final step and sign-off still to run, and stepping A1's lane gives SIGNOFF OPEN on its frozen M1 ``tool:`` row alone (record A1-17) while the A1 top has run only at a trial global route (record A1-15); the rest of this section gives the figures of the RTL of the freeze. On that RTL the lane was signed off (SIGNOFF PASS in runs 019 and 022), and the top of run 031, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029), the flat hold round (run 030) and the ready cone's hold delay on its short paths (run 031), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on runs 030 and 031, and on the A1 hierarchy of runs A1-06 and A1-12. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs, and run 031 took the ready cone from +20.0 to +59.6 ps of setup. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
+The design is not signed off. On the current RTL the lane gives SIGNOFF PASS (run 032, 28 checks passed; runs 038 and 039, 29 checks passed with the same figures, laid out from a clean checkout), the top of runs 034 to 037 was lost with the machine that held it after its electrical rounds and cone ECO had routed, run 038's top was lost with the next machine during its detailed route, and run 039 lays it out again from its synthesis, with its routed ECOs, final step and sign-off still to end, and stepping A1's lane gives SIGNOFF OPEN on its frozen M1 ``tool:`` row alone (record A1-17, and run 039 on the rebuilt lane) while the A1 top has run only at a trial global route (record A1-15); the rest of this section gives the figures of the RTL of the freeze. On that RTL the lane was signed off (SIGNOFF PASS in runs 019 and 022), and the top of run 031, the routed top of run 024 with the supply grid of section 7, the electrical ECO's rounds (runs 027 to 029), the flat hold round (run 030) and the ready cone's hold delay on its short paths (run 031), gives SIGNOFF OPEN at sign-off: 28 checks passed, DRC, LVS, routing, setup and hold in both modes at every corner, slew and clocks among them, and only the IR drop open, on a ``tool:`` row. Flat timing across both levels passes in both modes at SS and FF on runs 030 and 031, and on the A1 hierarchy of runs A1-06 and A1-12. Runs 019, 022 and 024 closed the items that run 018 had left on routing, shorts, setup, port register skew, clock slew and capacitance at the top, and on hold, slew and clock slew in the lane; runs 027 to 030 closed the top's slew, shift hold, routing and flat hold at the lane inputs, and run 031 took the ready cone from +20.0 to +59.6 ps of setup. The following table gives every open item of ``signoff/pending`` and the README with its latest figure and run.
 
 ==========================  ================================================================================  =================
 Item                        Figure                                                                            Run
 ==========================  ================================================================================  =================
-top layout                  run 037 ended both electrical rounds and the cone ECO's route with no router      top 037, 038
+top layout                  run 037 ended both electrical rounds and the cone ECO's route with no router      top 037, 039
                             marker and CORNER PASS after line-end patches, and was lost with its machine
-                            before ``final-top``; run 038 lays the top out again from its synthesis
+                            before ``final-top``; run 039 lays the top out again from its synthesis (detailed
+                            route with one marker; its routed ECOs had not ended when this was written)
 top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with each lane's current at the    top 031
                             centres of its supply straps (a ``tool:`` row, the same in runs 028 to 031);
                             0.76% and 0.72% in ``make check-ir-top``, with the current along the straps (run
@@ -278,9 +279,10 @@ port registers              -23.2 to +29.9 ps about their mean at SS in flat tim
                             plan's 30 ps after two delay cells of the tree went to SLVT (+30.7 ps in run
                             029); the late edge is 50 east registers of lane 2 at 918.0 ps
 top views                   A0 views of run 031 and A1 views of run A1-13 (make handoff), not signed off      top 031, A1-13
-A1 lane sign-off            SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 tool item; output       A1-17
-                            setup +12.9 ps at SS on the flag's path to ``lane_status[3]``
-A1 lane frozen M1           19 new V1 cuts counted as M1 changes by the check, a tool item, XOR passes        A1-17
+A1 lane sign-off            SIGNOFF OPEN, 29 checks passed, open only on the frozen M1 tool item; output       039
+                            setup +13.0 ps at SS on the flag's path to ``lane_status[3]`` (+12.9 ps in A1-17)
+A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check (19 in A1-17), a tool item, XOR  039, A1-17
+                            passes
 A1 top sign-off             SIGNOFF OPEN, 27 checks passed (run A1-12, change 1 on run 030): electrical,      A1-12
                             DRC, LVS, routing and slack pass; open on the IR ``tool:`` row (4.47%, 4.03%),
                             the frozen M1 ``tool:`` row and levels (the A1 lane's OPEN); A1-11 failed slew at
