@@ -264,8 +264,9 @@ Item                        Figure                                              
 ==========================  ================================================================================  =================
 top layout                  run 037 ended both electrical rounds and the cone ECO's route with no router      top 037, 039
                             marker and CORNER PASS after line-end patches, and was lost with its machine
-                            before ``final-top``; run 039 lays the top out again from its synthesis (detailed
-                            route with one marker; its routed ECOs had not ended when this was written)
+                            before ``final-top``; run 039 lays the top out again from its synthesis
+                            (detailed route with one marker; its routed ECOs had not ended when this was
+                            written)
 top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with each lane's current at the    top 031
                             centres of its supply straps (a ``tool:`` row, the same in runs 028 to 031);
                             0.76% and 0.72% in ``make check-ir-top``, with the current along the straps (run
@@ -279,21 +280,22 @@ port registers              -23.2 to +29.9 ps about their mean at SS in flat tim
                             plan's 30 ps after two delay cells of the tree went to SLVT (+30.7 ps in run
                             029); the late edge is 50 east registers of lane 2 at 918.0 ps
 top views                   A0 views of run 031 and A1 views of run A1-13 (make handoff), not signed off      top 031, A1-13
-A1 lane sign-off            SIGNOFF OPEN, 29 checks passed, open only on the frozen M1 tool item; output       039
-                            setup +13.0 ps at SS on the flag's path to ``lane_status[3]`` (+12.9 ps in A1-17)
-A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check (19 in A1-17), a tool item, XOR  039, A1-17
-                            passes
+A1 lane sign-off            SIGNOFF OPEN, 29 checks passed, open only on the frozen M1 tool item; output      039
+                            setup +13.0 ps at SS on the flag's path to ``lane_status[3]`` (+12.9 ps in
+                            A1-17)
+A1 lane frozen M1           16 new V1 cuts counted as M1 changes by the check (19 in A1-17), a tool item,     039, A1-17
+                            XOR passes
 A1 top sign-off             SIGNOFF OPEN, 27 checks passed (run A1-12, change 1 on run 030): electrical,      A1-12
                             DRC, LVS, routing and slack pass; open on the IR ``tool:`` row (4.47%, 4.03%),
-                            the frozen M1 ``tool:`` row and levels (the A1 lane's OPEN); A1-11 failed slew at
-                            lane 3's status bit 3 (373.4 ps at SS), 147.9 ps with a spare repeater; not run
-                            on run A1-13, change 1 on run 031
+                            the frozen M1 ``tool:`` row and levels (the A1 lane's OPEN); A1-11 failed slew
+                            at lane 3's status bit 3 (373.4 ps at SS), 147.9 ps with a spare repeater; not
+                            run on run A1-13, change 1 on run 031
 A1 top frozen M1            3 V1 cuts on cell pins (the spare inverter's output, the new and the former       A1-12
                             landing of ``_74009_/A1``) counted as M1 changes by the check, a tool item, XOR
                             passes
 ``make signoff``            not run end to end from a clean checkout, its parts ran separately; a run on a    none
-                            clean clone lost the lane's hold ECO to the kernel's memory killer, started again
-                            from the lane's detailed route and was stopped; release 1.0 not cut
+                            clean clone lost the lane's hold ECO to the kernel's memory killer, started
+                            again from the lane's detailed route and was stopped; release 1.0 not cut
 cell count                  485,473 against the estimate of 224,000                                           lane 022, top 024
 ==========================  ================================================================================  =================
 
