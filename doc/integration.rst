@@ -265,8 +265,8 @@ Item                        Figure                                              
 top layout                  run 037 ended both electrical rounds and the cone ECO's route with no router      top 037, 039
                             marker and CORNER PASS after line-end patches, and was lost with its machine
                             before ``final-top``; run 039 lays the top out again from its synthesis
-                            (detailed route with one marker; its routed ECOs had not ended when this was
-                            written)
+                            (detailed route with one marker; its first electrical round stopped with two
+                            router markers)
 top IR drop                 4.47% VDD, 4.03% VSS against 2.5% at sign-off, with each lane's current at the    top 031
                             centres of its supply straps (a ``tool:`` row, the same in runs 028 to 031);
                             0.76% and 0.72% in ``make check-ir-top``, with the current along the straps (run

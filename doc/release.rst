@@ -37,4 +37,4 @@ Every open sign-off item stands in ``signoff/pending`` with its figure, and the 
 - The top (run 031) passed 28 checks, DRC (no marker beyond the stock rules on 531 windows), LVS, routing, setup (+30.1 ps at SS), hold in both modes at every corner, slew and clocks among them, and stays open on the IR drop (4.47% on VDD and 4.03% on VSS at sign-off with each lane's current at the centres of its supply straps, a ``tool:`` row, the same in runs 028 to 031; 0.76% in ``make check-ir-top``) (``runs/031-top-ready-cone-hold.rst``). Its ready cone keeps +59.6 ps of setup at SS against the plan's 100 ps (+20.0 ps in run 030).
 - The A1 top (run A1-12) gives SIGNOFF OPEN, 27 checks passed: every check passes or stands open on a pending row, the IR ``tool:`` row at the A0 top's figures, the frozen M1 ``tool:`` row (3 V1 cuts on cell pins) and levels, which follows the A1 lane's OPEN. Run A1-11 had failed slew on lane 3's status bit 3 (373.4 ps at SS), which a spare repeater in change 1 brought to 147.9 ps (``runs/a1-11-12-top-status-repeater.rst``).
 - The A1 lane of the current RTL (run A1-17) gives SIGNOFF OPEN, 28 checks passed, open only on the frozen M1 ``tool:`` row (19 new V1 cuts; the XOR passes); the flag's repeated path to ``lane_status[3]`` keeps +12.9 ps of output setup at SS. Laid out again on the rebuilt lane of run 039 it gives SIGNOFF OPEN with 29 checks passed on the same row alone (16 new V1 cuts, +13.0 ps). On the RTL of the freeze it gave SIGNOFF OPEN on that row alone (run A1-06).
-- ``make signoff`` has not run end to end from a clean checkout. A run on a clean clone lost the lane's hold ECO to the kernel's memory killer beside the top's sign-off, make then took the half-made routed lane as done, and the run was ended, started again from the lane's detailed route and stopped, since that stage could not end before the machine's stop. The routed and final rules now set a failed stage's database aside and mark a running stage, so that make starts it again. Run 038, on a clean checkout with an empty build folder, signed the lane off and stopped at the top's final rule, which marked its stage as running in a folder not yet made; the rule now makes it. Run 039 ran it again on a clean checkout and stopped it after the lane's final step, to run the top, the A1 lane and the lane's sign-off side by side; its steps take longer than a working session between the machine's stops, so the command ends only where the build folder survives a stop.
+- ``make signoff`` has not run end to end from a clean checkout. A run on a clean clone lost the lane's hold ECO to the kernel's memory killer beside the top's sign-off, make then took the half-made routed lane as done, and the run was ended, started again from the lane's detailed route and stopped, since that stage could not end before the machine's stop. The routed and final rules now set a failed stage's database aside and mark a running stage, so that make starts it again. Run 038, on a clean checkout with an empty build folder, signed the lane off and stopped at the top's final rule, which marked its stage as running in a folder not yet made; the rule now makes it. Run 039 ran it again on a clean checkout and stopped it after the lane's final step, to run the top, the A1 lane and the lane's sign-off side by side; the top's first electrical round then stopped with two router markers (``runs/039-signoff-from-clean-2.rst``).

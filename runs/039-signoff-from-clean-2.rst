@@ -163,3 +163,44 @@ The steps of ``route-top`` after its detailed route then ran one at a time
 in the recipe's order from 04:24 (``route-eco-top``, the two electrical
 rounds, ``eco-cone-top``), so this run does not show ``make route-top``
 ending with ``eco-cone-top`` in one command.
+
+=====================  ==========  =====================================================
+Step                   Ended       Figures
+=====================  ==========  =====================================================
+``route-eco-top``      04:27       45 threshold voltage swaps; hold listing of 116 pins
+                                   for the first electrical round
+electrical round 1     04:57       listing: 34 slew nets and 135 shift hold pins (37 of
+                                   them under or beside a strap); first route among held
+                                   wires 1,062 s with 33 router markers on 51 signal
+                                   nets; marker passes 1 to 3 (364, 104 and 117 s) each
+                                   left the same 2 markers; the step stopped there
+                                   ("the router left markers after 3 passes", exit 2)
+=====================  ==========  =====================================================
+
+The two markers that the three passes kept are a cut spacing fault on V3 of
+``_09942_`` at (57.096, 46.248) um, and a metal spacing fault on M3 between
+``_00853_`` and ``VDD`` at (446.454, 194.653) um
+(``5_7_electrical_route_3_drc.rpt``). Which of the two nets the ECO edited,
+and why the marker passes do not move them, was not read before this
+record was written; the second electrical round, ``eco-cone-top``,
+``final-top``, ``flat-hold-top``, the own checks of the top and
+``signoff-top`` did not run. The routed top with its ECO databases is in the
+build folder (``5_route.odb``, ``5_7_electrical_route.odb``), and
+``make eco-electrical-repair-top`` resumes after the first route where the
+folder survives.
+
+5 What this run leaves open
+---------------------------
+
+- The top: the first electrical round's two markers, the rest of
+  ``route-top`` (second round, ``eco-cone-top``), ``final-top``,
+  ``flat-hold-top``, the own checks and ``signoff-top``. ``make route-top``
+  did not run its steps after the detailed route in one command here.
+- Stepping A1 at the top (``eco-top``, XOR, gate count, ``timing-ready-top``,
+  ``signoff-top-a1``) and the top's hand-off views, which wait for the top.
+- ``make signoff`` in one command from a clean checkout. Here the lane took
+  2 h 5 min to its GDS, and the top 35 minutes to its global route, 66
+  minutes of detailed route at 12 threads and 33 minutes for its swaps and
+  first electrical round; the route lost to the memory killer and the swap's
+  fault cost another 2 hours. Whether the whole command fits between two of
+  the machine's stops is not known until it has run once without a fault.

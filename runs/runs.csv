@@ -124,3 +124,4 @@ A1-17,6ce35dc,wde_lane,change 2 ECO on lane 032 with the first repeater beside t
 039,73c43e5,wde_lane,signoff run (3 jobs; 26 min): SIGNOFF PASS 29 passed; record check 19 items equal to runs 032 and 038; check-targets-lane and scan-lane pass,17.7,0.0,9.0,0,0,
 039,73c43e5,wde_top,5_1_grt by the rule of make signoff on the final lane views of run 039 (10 threads; 3250 hold buffers at the tree; 560 at global route; overflow 0; the figures of run 038),0.28,0.0,,0,,199841.0
 039,73c43e5,wde_top,5_2_route (12 threads; after a first route at 10 threads ended by the memory killer): 1 marker (M3 spacing VSS / fanout_126_0_7); the vt swap after it stopped with signal 11,,,,,1,
+039,568bb34,wde_top,route-eco-top (45 vt swaps after the port fix; 116 hold pins listed) and electrical round 1 (34 slew nets; 135 hold pins; 33 markers after the first route; 2 left after 3 marker passes: V3 cut spacing on _09942_; M3 spacing _00853_/VDD); stopped,16.7,,-34.1,,2,

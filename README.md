@@ -28,7 +28,7 @@ The RTL changed after its freeze, at commits 7696015 to 776f485, for two faults 
 | Static IR drop | 3% in all (0.5% lane, 2.5% top) | lane 0.22%; freeze: top 4.47% on VDD and 4.03% on VSS at sign-off (a `tool:` row), 0.76% and 0.72% by `make check-ir-top` | lane 032; freeze 031, 028 |
 | DRC and LVS | clean | lane clean (DRC, LVS, equivalence); freeze: top no marker beyond the stock rules, LVS and routing pass | lane 032; freeze 031 |
 | Metal-only respin A1 | no change below V1, each change at most 30 gates | current RTL: change 2 on the lane takes 16 spare cells, one of them a flop (`make gate-count-lane`: 17 gates), XOR PASS with no difference below V1, corner check PASS, in A1-17 and again on the rebuilt lane of run 039; change 1 at the top's trial global route moves 16 count pins on 16 cells with no spare; `make a1-gates` fails on change 1 at 34 cells in its spares mapping (a listed miss, section 3 of `eco/README.rst`); freeze: change 2 15 gates, change 1 17 gates, XOR PASS on both levels | A1-17 (6ce35dc), 039 (73c43e5), A1-15; freeze A1-06, A1-13 |
-| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 18.3 minutes on a clean clone of ff3cc3c, beside the top's detailed route at 12 threads (35.3 minutes on the machine before, at be502c5) | ff3cc3c |
+| CI (`make ci`) | passes, aim 20 minutes | 16 passed, 0 failed in 17.3 minutes on a clean clone of 568bb34 (18.3 at ff3cc3c), beside the top's flow at 12 threads (35.3 minutes on the machine before, at be502c5) | 568bb34 |
 
 ## Closed and open
 
@@ -44,11 +44,11 @@ Closed on the RTL of the freeze, to be repeated on the current RTL (`runs/` hold
 - Own checks of the top, each seen failing on a broken input: utilization, SLVT share, spares and scan paths (`make check-targets-top`), the scan shift simulation (`make scan-top`), flat timing (`make flat-timing`), and the top's static drop with each lane's current along its straps (`make check-ir-top`). The lane's (`make check-targets-lane`, `make scan-lane`) and the four-state reset simulation (`make fourstate`) pass on the current RTL.
 
 Open (`signoff/pending` lists each sign-off item with its figure):
-- The top of the current RTL. Runs 034 to 037 (`runs/034-top-final-lane-views.rst` to `runs/037-top-corner-repair.rst`) took it on the final lane views through the tree (no overflow, +2.45 ps at global route), the detailed route (one marker left), the threshold voltage swaps, both electrical rounds among held wires (no router marker; corner check passing after `flow/eco/corner_patch.py` patched staggered line ends) and the cone ECO's route (13 line ends patched, corner check passing); the machine that held those databases was then replaced before `final-top`, and none of them remains. Run 038 (`runs/038-signoff-from-clean.rst`) laid the top out again from its synthesis, by the rule of `make signoff`, on the final lane views that it wrote (global route with no overflow and +0.28 ps in the flow's report), and lost it with the next machine during its detailed route. Run 039 (`runs/039-signoff-from-clean-2.rst`) reached the same global route by the same rule; its detailed route ended with one marker (a metal spacing fault on M3 between `VSS` and a fanout net, as in run 034), and the threshold voltage swap that follows it stopped with a segmentation fault inside the timing engine (signal 11) while it listed the failing paths; `route-top`'s ECOs, `final-top`, `flat-hold-top`, the own checks and `signoff-top` have not ended on it, and the sign-off's DRC has yet to judge the line-end patches of the electrical rounds.
+- The top of the current RTL. Runs 034 to 037 (`runs/034-top-final-lane-views.rst` to `runs/037-top-corner-repair.rst`) took it on the final lane views through the tree (no overflow, +2.45 ps at global route), the detailed route (one marker left), the threshold voltage swaps, both electrical rounds among held wires (no router marker; corner check passing after `flow/eco/corner_patch.py` patched staggered line ends) and the cone ECO's route (13 line ends patched, corner check passing); the machine that held those databases was then replaced before `final-top`, and none of them remains. Run 038 (`runs/038-signoff-from-clean.rst`) laid the top out again from its synthesis, by the rule of `make signoff`, on the final lane views that it wrote (global route with no overflow and +0.28 ps in the flow's report), and lost it with the next machine during its detailed route. Run 039 (`runs/039-signoff-from-clean-2.rst`) reached the same global route by the same rule; its detailed route ended with one marker (a metal spacing fault on M3 between `VSS` and a fanout net, as in run 034), and the threshold voltage swap that follows it stopped with a segmentation fault inside the timing engine (signal 11) while it listed the failing paths; with the swap mended (it now passes over top-level ports), `route-eco-top` made 45 swaps and listed 116 hold pins, and the first electrical round stopped with two router markers that three marker passes kept (a V3 cut spacing and an M3 spacing to `VDD`); the second round, `eco-cone-top`, `final-top`, `flat-hold-top`, the own checks and `signoff-top` have not run on it, and the sign-off's DRC has yet to judge the line-end patches of the electrical rounds.
 - Stepping A1 on the current RTL: the lane's change 2 ECO (record A1-17, `runs/a1-17-lane-first-repeater.rst`) takes 16 spares, the first repeater of the flag's wire to `lane_status[3]` beside the flag's inverter, and passes its corner check once a fault that repeats the pass before it has both nets routed again; its sign-off gives SIGNOFF OPEN with 28 checks passed (that output path at +12.9 ps at SS), open only on the frozen M1 `tool:` row (19 new V1 cuts), where `make xor-lane` passes. On the lane rebuilt by run 039 (`runs/039-signoff-from-clean-2.rst`) the same ECO passed its corner check after the same passes, `make xor-lane` and `make gate-count-lane` (17 gates) passed, and its sign-off gave SIGNOFF OPEN with 29 checks passed (+13.0 ps on that path), open only on the same row (16 new V1 cuts); the hand-off views of the lane in both steppings were written from it. The top's change 1 at a trial global route (record A1-15) moves 16 count pins on 16 cells and takes no spare; its route, equivalence proof, `make gate-count-top`, XOR and sign-off wait for the routed A0 top.
 - `make a1-gates` fails on change 1 at 34 cells in its spares mapping, where it measures a resynthesis of the ready cone and not the ECO (`eco/README.rst`, section 3).
 - On the RTL of the freeze the top stayed SIGNOFF OPEN on its IR `tool:` row (4.47% and 4.03%, with `make check-ir-top` standing in at 0.76% and 0.72%), the ready cone kept +59.6 ps against the plan's 100 ps (its register's nine gates from `s_axis_tdest[3]`), the input taps covered less than half of the stream inputs' derate penalty (1,212 hold buffers), and the A1 lane and top stayed open on their frozen M1 `tool:` rows, for which `make xor-lane` and `make xor-top` stand in. These `tool:` rows stay in `signoff/pending`; the A1 lane's was tried again on the current RTL (A1-17, 19 V1 cuts; run 039, 16) and stands, and the top's IR row waits for the top's sign-off.
-- `make signoff` has not run end to end from a clean checkout. Run 038 started it on a clean checkout of be502c5 with an empty build folder: it signed the lane off (SIGNOFF PASS, 29 checks) and then stopped at the top's final rule, which marked its stage as running in a folder that did not exist yet on an empty build; the rule now makes the folder, and the top goes on by that rule. Run 039 ran it again from a clean checkout of 73c43e5 and stopped it after the lane's final step, so that the top, the A1 lane and the lane's sign-off ran side by side by their own targets. On one machine the command's steps take longer than a working session between stops (run 039: 2 hours for the lane to its GDS, and the top's layout, sign-off and A1 change after it), so it ends only where the build folder survives a stop. Release 1.0 is not cut (`doc/release.rst`).
+- `make signoff` has not run end to end from a clean checkout. Run 038 started it on a clean checkout of be502c5 with an empty build folder: it signed the lane off (SIGNOFF PASS, 29 checks) and then stopped at the top's final rule, which marked its stage as running in a folder that did not exist yet on an empty build; the rule now makes the folder, and the top goes on by that rule. Run 039 ran it again from a clean checkout of 73c43e5 and stopped it after the lane's final step, so that the top, the A1 lane and the lane's sign-off ran side by side by their own targets. In run 039 the lane took 2 hours to its GDS and the top 2 h 15 min from its synthesis to the end of its first electrical round, besides 2 hours lost to a route ended by the memory killer and to the swap's fault. Release 1.0 is not cut (`doc/release.rst`).
 - The cell count (about 510,000 on the current RTL) is about twice the estimate of 224,000 (plan section 1.3).
 - The pictures of the top show runs 024 and 030, both of the freeze; the lane's shows run 032 (`runs/pictures.rst`).
 
