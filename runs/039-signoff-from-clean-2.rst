@@ -180,9 +180,11 @@ electrical round 1     04:57       listing: 34 slew nets and 135 shift hold pins
 The two markers that the three passes kept are a cut spacing fault on V3 of
 ``_09942_`` at (57.096, 46.248) um, and a metal spacing fault on M3 between
 ``_00853_`` and ``VDD`` at (446.454, 194.653) um
-(``5_7_electrical_route_3_drc.rpt``). Which of the two nets the ECO edited,
-and why the marker passes do not move them, was not read before this
-record was written; the second electrical round, ``eco-cone-top``,
+(``5_7_electrical_route_3_drc.rpt``). Both nets are among the 423 nets that the
+round's edits listed to route (``5_7_electrical_nets.txt``), and each
+marker pass routed the same two nets again and left the same two faults.
+Why the router does not move them was not read before this record was
+written; the second electrical round, ``eco-cone-top``,
 ``final-top``, ``flat-hold-top``, the own checks of the top and
 ``signoff-top`` did not run. The routed top with its ECO databases is in the
 build folder (``5_route.odb``, ``5_7_electrical_route.odb``), and
